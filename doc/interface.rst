@@ -1,0 +1,164 @@
+Errai-RMSC interface
+====================
+
+This document gives what an integrator and a testbench see of ``rmsc``: its
+ports, the register ring's packet format, the register map, and the outcome
+wherever two requests meet on one address or resource. The function and the
+stream timing are in the specification (*Errai-RMSC specification*).
+
+Ports
+-----
+
+==================  =====  =====  ===========  ===============================================
+Port                Dir    Bits   Clock        Function
+==================  =====  =====  ===========  ===============================================
+clk_pix             in     1                   Pixel clock, 1.0625 GHz
+clk_ring            in     1                   Register ring clock, 50 MHz
+rst_pix_n           in     1      async        Pixel domain reset, active low
+rst_ring_n          in     1      async        Ring domain reset, active low
+s_axis_tdata        in     16     clk_pix      Raw pixel in [9:0]; [15:10] ignored
+s_axis_tvalid       in     1      clk_pix      Pixel valid
+s_axis_tuser        in     1      clk_pix      Start of frame, on pixel (0, 0)
+s_axis_tlast        in     1      clk_pix      End of row, on column W-1
+m_axis_tdata        out    16     clk_pix      Bayer pixel in [9:0]; [15:10] zero; all zero while not valid
+m_axis_tvalid       out    1      clk_pix      Pixel valid
+m_axis_tuser        out    1      clk_pix      Start of frame, on output pixel (0, 0)
+m_axis_tlast        out    1      clk_pix      End of row, on column W-1
+ring_in_valid       in     1      clk_ring     Ring byte valid
+ring_in_sop         in     1      clk_ring     First byte of a packet
+ring_in_data        in     8      clk_ring     Ring byte
+ring_out_valid      out    1      clk_ring     Ring byte valid
+ring_out_sop        out    1      clk_ring     First byte of a packet
+ring_out_data       out    8      clk_ring     Ring byte; zero while not valid
+ring_node_id        in     4      static       Node address on the ring (strap)
+scan_en             in     1      static       Scan enable; 0 in functional mode
+scan_in             in     8      clk_pix      Scan chain inputs (chain 7 on clk_ring)
+scan_out            out    8      clk_pix      Scan chain outputs (chain 7 on clk_ring)
+==================  =====  =====  ===========  ===============================================
+
+``ring_node_id`` must be stable while ``rst_ring_n`` is high. ``scan_en`` is 0
+in every functional cycle. The scan ports carry no function outside shift
+mode, and ``scan_out`` is low in the RTL.
+
+Ring packets
+------------
+
+The register ring is a byte-wide daisy chain on ``clk_ring``. A packet is four
+bytes on four consecutive cycles with RING_IN_VALID high, RING_IN_SOP high on
+the first byte only.
+
+======  ===================================================================
+Byte    Request
+======  ===================================================================
+0       [7:4] target node, [3:2] zero, [1:0] command: 00 read, 01 write,
+        10 reserved, 11 response
+1       Register address
+2       Write data [15:8] (any value for a read)
+3       Write data [7:0] (any value for a read)
+======  ===================================================================
+
+Every byte that enters the node leaves it exactly 5 ``clk_ring`` cycles later:
+a byte transferred in at edge ``n`` is transferred out at edge ``n + 5``, with
+the same valid and SOP. Packets for other nodes, responses (command 11) and
+malformed packets pass unchanged. A request whose target equals
+``ring_node_id`` is carried out and replaced, in the same four slots, by its
+response:
+
+======  ===================================================================
+Byte    Response
+======  ===================================================================
+0       [7:4] this node, [3:2] result, [1:0] 11
+1       Register address, unchanged
+2       Read data [15:8] for a read that succeeded, else byte 2 unchanged
+3       Read data [7:0] for a read that succeeded, else byte 3 unchanged
+======  ===================================================================
+
+======  ===========  ==========================================================
+Result  Name         Meaning
+======  ===========  ==========================================================
+00      OK           Carried out
+01      REFUSED      Refused for the node's state (commit pending, pixel reset)
+10      BAD_ACCESS   No such register, wrong direction, or value out of range
+11      BAD_COMMAND  Command 10
+======  ===========  ==========================================================
+
+Checks apply in this order: command, address and direction, state, value.
+The first that fails gives the result, and nothing is changed.
+
+A packet is malformed when a byte with RING_IN_SOP arrives before the
+previous packet's fourth byte, when RING_IN_VALID is low between the first and
+fourth byte, or when a valid byte without RING_IN_SOP arrives outside a
+packet. A malformed packet is forwarded unchanged and not carried out, even
+if it targets this node, and it sets NODE_STATUS.MALFORMED. A byte with SOP
+that ends a malformed packet starts a new one.
+
+A write takes effect at the edge after its fourth byte is transferred in.
+Read data is sampled at that same edge. A read and a write that target the
+same register in two packets are carried out in packet order.
+
+Register map
+------------
+
+Registers are 16 bits wide. Bits not listed read as 0 and are ignored when
+written. Staging registers live in the ``clk_ring`` domain and are copied
+into the pixel domain's active registers by a commit (*Errai-RMSC
+specification*, *Configuration*).
+
+=========  ============  ======  ======  ===========  ==============================================================
+Address    Name          Access  Reset   Domain       Bits
+=========  ============  ======  ======  ===========  ==============================================================
+0x00       ID            R       0x524D  constant     Block identifier
+0x01       NODE_STATUS   R, W1C  0       clk_ring     [0] COMMIT_PENDING, [1] PIXEL_RESET, [2] MALFORMED (W1C)
+0x02       COMMIT        W       \-      clk_ring     Any write requests a commit; reads as 0
+0x03       STATUS        R       0       clk_pix      [0] LAST, [1] GAP, [2] DROP, [3] SOF, [4] FRAME_END
+0x04       WIDTH         RW      1024    staging      [10:0] W / 4, 4 to 1024 (W from 16 to 4,096)
+0x05       HEIGHT        RW      1530    staging      [10:0] H / 4, 2 to 1530 (H from 8 to 6,120)
+0x06       BLEND         RW      0x0031  staging      [0] ENABLE, [6:4] SHIFT
+0x10-0x1F  CURVE[0-15]   RW      table   staging      [4:0] weight, 0 to 16
+=========  ============  ======  ======  ===========  ==============================================================
+
+The reset values of CURVE are the table in the specification (*Alias detector
+and blend*). With every register at reset, the block runs the product's
+segment (4,096 x 6,120) with no configuration.
+
+STATUS flags are set by the input unit (*Input protocol and errors*), and
+FRAME_END when a frame ends after its flush rows. They are sticky in the pixel
+domain, read in the ring domain through one synchronizer each, and cleared
+by a pixel reset or by the commit that is applied at a start of frame. A
+read of STATUS reflects events up to about three ring cycles before the read.
+
+Outcomes where requests meet
+----------------------------
+
+=================================================  =================================================================
+Case                                               Outcome
+=================================================  =================================================================
+Staging write while a commit is pending            REFUSED; the register is unchanged
+COMMIT write while a commit is pending             REFUSED; the pending commit is unchanged
+COMMIT write while PIXEL_RESET is set              REFUSED; no request is raised
+STATUS read while PIXEL_RESET is set               REFUSED; bytes 2 and 3 pass unchanged
+Staging write while PIXEL_RESET is set             Carried out (the staging registers are in the ring domain)
+Commit request and a start of frame in one cycle   Applied to that frame if the synchronized request is high in
+                                                   the frame's first cycle; a request that rises within the
+                                                   synchronizer's two cycles of it may be applied to that frame
+                                                   or to the next (order free)
+A STATUS flag set and cleared in one cycle         The flag is set (set wins over the commit's clear)
+MALFORMED detected and written 1 in one cycle      MALFORMED stays set
+Read and write of one SRAM in one cycle            Never happens: each buffer reads its four SRAMs in one cycle of
+                                                   a pair and writes one SRAM in the other
+Pixel reset while a commit is pending              The commit survives and is applied at the first start of frame
+                                                   after the reset ends
+Ring reset while a commit is pending               The request drops, the staging registers return to reset one
+                                                   ring cycle later, and the commit is lost unless the pixel domain
+                                                   has already applied it
+Two packets for this node back to back             Both are carried out, in order
+=================================================  =================================================================
+
+Integration
+-----------
+
+The two instances on the logic die share the ring, with different
+``ring_node_id`` straps. Both take the same ``clk_pix`` and ``clk_ring``. The
+second instance's segment starts at column 4,064, so both see the Quad-Bayer
+phase of column 0. The packer receives each instance's rows ``4 x P + 28``
+cycles after the matching input row, where ``P`` is the row period.
