@@ -146,6 +146,9 @@ A STATUS flag set and cleared in one cycle         The flag is set (set wins ove
 MALFORMED detected and written 1 in one cycle      MALFORMED stays set
 Read and write of one SRAM in one cycle            Never happens: each buffer reads its four SRAMs in one cycle of
                                                    a pair and writes one SRAM in the other
+COMMIT write in the three ring cycles after the     REFUSED or carried out (order free): PIXEL_RESET falls within
+pixel domain leaves reset                          three ring cycles after the pixel domain's synchronized reset
+                                                   releases
 Pixel reset while a commit is pending              The commit survives and is applied at the first start of frame
                                                    after the reset ends
 Ring reset while a commit is pending               The request drops, the staging registers return to reset one

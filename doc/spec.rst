@@ -157,13 +157,17 @@ the sum of weight times pixel over the same positions,
 
 .. code-block:: text
 
-   R       = (32768 + S) / (2 * S)            (integer division: round(16384 / S))
-   E(d, k) = min(1023, (T * R + 8192) >> 14)
+   R       = (2^20 + S - 1) / S               (integer division, so R = ceil(2^20 / S))
+   E(d, k) = (T * R) >> 20
 
 If ``S`` is zero for some phase, direction and color, every position of
 color ``k`` gets weight 1 for that case. ``S`` and ``R`` are constants of the
 phase, the direction and the color, and the RTL computes them when it is
-elaborated. The largest ``S`` is 104, and ``T`` needs 17 bits.
+elaborated. The largest ``S`` is 104, so ``T`` needs 17 bits and ``R`` 21.
+
+Rounding ``R`` up makes ``S * R`` exceed ``2^20`` by less than ``S``, so a
+flat patch of value ``p`` gives ``E = p`` exactly (the excess adds less than
+0.11 before the shift), and ``E`` never exceeds 1023 without a clamp.
 
 The value and the color difference carried to the chroma stage are
 

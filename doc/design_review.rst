@@ -1,0 +1,97 @@
+Errai-RMSC design review
+========================
+
+The plan was reviewed before design work started, against the owner's
+requirements only, by reviewers who had no part in it. Each finding below
+came with a case that failed on the plan as first written. The fix is in the
+plan and in the specification (*Errai-RMSC specification*), and the last
+column names the bench run or project script that covers it. A run named
+``run:NAME`` is a run of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``rst_pix_n`` held low and no traffic, the stage enable
+       registers load 0, every stage clock gate closes, and the gated
+       output flags never see a reset edge, so they leave reset unknown.
+       At the end of a row, a flag on a gated clock stays high through
+       the blanking.
+     - high
+     - Port registers and the stream's valid, TUSER and TLAST flags run on
+       ungated clocks. The synchronized reset is ORed into every gate
+       enable. Reset acts on control state only. M_AXIS_TDATA is zero
+       while M_AXIS_TVALID is low.
+     - ``run:blanking_reset``, ``run:reset_pixel``, the four-state reset
+       check, gate-level runs from random starts
+   * - R2
+     - Output pixel (0, 0) needs raw rows -2 and -1 with the colors of rows
+       2 and 3, but row 3 arrives a line after the window for row 0 is due,
+       so a Quad-Bayer mirror cannot meet ``L``. Columns fail the same way,
+       and a flush row written into the raw buffer would overwrite row
+       H-4.
+     - high
+     - The raw window fills virtual lines from row 2, row H-3, column 2 and
+       column W-3. The chroma window mirrors about the edge. Flush rows
+       write nothing.
+     - ``run:edges`` (every pixel of all four edges and corners on random
+       and flat frames, ``L`` on every pixel)
+   * - R3
+     - With macros in R180 or MX, read data pins sit 151 to 217 um up the
+       die, and the capture register beside the northeast chroma SRAM is
+       about 467 um of clock path from the southwest entry, 393 ps with the
+       late derate against the 350 ps cap.
+     - high
+     - Facing pairs are MY, channel, R0, so read and write data sit at the
+       macros' south ends and are captured in the logic band. Each SRAM
+       clock pin gets a single-load spur.
+     - The floorplan check in CI (macro orientation), and the insertion
+       and skew measurement over every sink after the clock tree
+   * - R4
+     - At FF an SDFH launches 45 ps after the clock, while the SRAM needs
+       50 ps of hold plus 10 ps of uncertainty and about 10 ps of OCV. That
+       is 22 ps short at zero skew and 102 ps short with the SRAM clock
+       80 ps late, or 340 to 1,000 hold buffers on 336 SRAM inputs.
+     - medium
+     - Each SRAM clock pin arrives 30 to 50 ps before the band registers.
+       Address and control registers stay in the band. Room for five hold
+       buffers an input is left beside the pins.
+     - Hold at FF in both modes after the clock tree, with the count of
+       hold buffers at SRAM pins in the run record
+   * - R5
+     - A tree with arrivals from 270 to 350 ps meets the 80 ps skew target,
+       but west input registers near the entry arrive at 275 ps against a
+       mean of 325 ps, outside sign-off's 47 ps port-skew bar.
+     - medium
+     - Every ``clk_pix`` port register arrives within 47 ps of the mean at
+       SS and FF, on balanced leaves.
+     - Sign-off's clocks check and the project's skew measurement
+   * - R6
+     - With ``rst_pix_n`` held low, a ring write to COMMIT gets an OK
+       response although the logic that must apply it is in reset.
+     - medium
+     - A pixel-in-reset flag is synchronized into ``clk_ring``. While it is
+       set, COMMIT writes and STATUS reads are refused. A commit pending
+       across a pixel reset survives it.
+     - ``run:pixel_reset_ring``
+   * - R7
+     - The bench sets the row period itself, so a workload with W = 256
+       passes the frame-time goal without a full row, and its activity
+       understates power.
+     - medium
+     - The workload streams W = 4,096 at the minimum blanking and prints
+       ``FIGURE row_pixels``, whose bound is locked at 4,096 or more.
+     - ``run:workload`` and sign-off's goals check
+   * - R8
+     - 470 ps of output delay plus 350 ps of insertion and 90 ps of
+       clock-to-output leaves the east output registers 20 ps short.
+     - not a fault
+     - None. Port budgets count from the mean clock arrival at the
+       registers, so the insertion delay cancels, and what remains is R5.
+     - Sign-off's sdc and slack checks on the ``m_axis`` ports
