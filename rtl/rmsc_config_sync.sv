@@ -1,0 +1,90 @@
+// Pixel-domain side of the configuration commit. We synchronize the ring's
+// commit request, and at the edge that accepts a frame's first pixel we copy
+// the staging registers into the active registers, clear the sticky status
+// flags and raise the acknowledge. The acknowledge falls once the request is
+// seen low, which completes the four-phase handshake.
+module rmsc_config_sync (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             commit_request,
+  input  logic [10:0]      staging_width,
+  input  logic [10:0]      staging_height,
+  input  logic             staging_blend_enable,
+  input  logic [2:0]       staging_blend_shift,
+  input  logic [15:0][4:0] staging_curve,
+  output logic             commit_acknowledge,
+  input  logic             frame_start,
+  input  logic [4:0]       status_events,
+  output logic [4:0]       status_flags,
+  output logic [10:0]      width_quads,
+  output logic [10:0]      height_quads,
+  output logic             blend_enable,
+  output logic [2:0]       blend_shift,
+  output logic [15:0][4:0] curve
+);
+
+  // Reset values
+  localparam logic [10:0] WIDTH_RESET = 11'd1024;
+  localparam logic [10:0] HEIGHT_RESET = 11'd1530;
+  localparam logic BLEND_ENABLE_RESET = 1'b1;
+  localparam logic [2:0] BLEND_SHIFT_RESET = 3'd3;
+  localparam logic [15:0][4:0] CURVE_RESET = {
+    5'd16, 5'd16, 5'd16, 5'd16, 5'd14, 5'd12, 5'd10, 5'd8,
+    5'd6, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0, 5'd0, 5'd0
+  };
+
+  // Commit request
+  // The synchronizer has no reset, so a request that is pending across a
+  // pixel reset is still seen, and applied, after it.
+  logic request_sync;
+  logic apply;
+
+  rmsc_sync_cell u_request_sync (
+    .clk      (clk),
+    .data_in  (commit_request),
+    .data_out (request_sync)
+  );
+
+  assign apply = frame_start && request_sync && !commit_acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      commit_acknowledge <= 1'b0;
+    end else if (apply) begin
+      commit_acknowledge <= 1'b1;
+    end else if (!request_sync) begin
+      commit_acknowledge <= 1'b0;
+    end
+  end
+
+  // Sticky status
+  // An event in the cycle of a commit sets its flag, because set wins over
+  // the commit's clear.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      status_flags <= 5'b00000;
+    end else if (apply) begin
+      status_flags <= status_events;
+    end else begin
+      status_flags <= status_flags | status_events;
+    end
+  end
+
+  // Active registers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      width_quads <= WIDTH_RESET;
+      height_quads <= HEIGHT_RESET;
+      blend_enable <= BLEND_ENABLE_RESET;
+      blend_shift <= BLEND_SHIFT_RESET;
+      curve <= CURVE_RESET;
+    end else if (apply) begin
+      width_quads <= staging_width;
+      height_quads <= staging_height;
+      blend_enable <= staging_blend_enable;
+      blend_shift <= staging_blend_shift;
+      curve <= staging_curve;
+    end
+  end
+
+endmodule

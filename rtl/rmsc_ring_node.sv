@@ -1,0 +1,339 @@
+// Register ring node. Every ring byte passes four stage registers and the
+// output register, so it leaves five clk_ring cycles after it came in. When
+// the stages hold a complete request for this node, we check it and carry it
+// out at that edge, and write the response header and any read data into the
+// passing slots. The staging registers and the commit handshake live here too.
+module rmsc_ring_node (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             ring_in_valid,
+  input  logic             ring_in_sop,
+  input  logic [7:0]       ring_in_data,
+  output logic             ring_out_valid,
+  output logic             ring_out_sop,
+  output logic [7:0]       ring_out_data,
+  input  logic [3:0]       ring_node_id,
+  output logic             commit_request,
+  output logic [10:0]      staging_width,
+  output logic [10:0]      staging_height,
+  output logic             staging_blend_enable,
+  output logic [2:0]       staging_blend_shift,
+  output logic [15:0][4:0] staging_curve,
+  input  logic             commit_acknowledge,
+  input  logic [4:0]       status_flags,
+  input  logic             pixel_in_reset
+);
+
+  // Packet fields
+  localparam logic [1:0] COMMAND_READ = 2'b00;
+  localparam logic [1:0] COMMAND_WRITE = 2'b01;
+  localparam logic [1:0] COMMAND_RESERVED = 2'b10;
+  localparam logic [1:0] COMMAND_RESPONSE = 2'b11;
+
+  localparam logic [1:0] RESULT_OK = 2'b00;
+  localparam logic [1:0] RESULT_REFUSED = 2'b01;
+  localparam logic [1:0] RESULT_BAD_ACCESS = 2'b10;
+  localparam logic [1:0] RESULT_BAD_COMMAND = 2'b11;
+
+  // Register map
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_NODE_STATUS = 8'h01;
+  localparam logic [7:0] ADDRESS_COMMIT = 8'h02;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h03;
+  localparam logic [7:0] ADDRESS_WIDTH = 8'h04;
+  localparam logic [7:0] ADDRESS_HEIGHT = 8'h05;
+  localparam logic [7:0] ADDRESS_BLEND = 8'h06;
+  localparam logic [3:0] ADDRESS_CURVE_PAGE = 4'h1;
+
+  localparam logic [15:0] BLOCK_ID = 16'h524D;
+
+  // Limits and reset values
+  localparam logic [10:0] WIDTH_MIN = 11'd4;
+  localparam logic [10:0] WIDTH_MAX = 11'd1024;
+  localparam logic [10:0] HEIGHT_MIN = 11'd2;
+  localparam logic [10:0] HEIGHT_MAX = 11'd1530;
+  localparam logic [4:0] CURVE_MAX = 5'd16;
+
+  localparam logic [10:0] WIDTH_RESET = 11'd1024;
+  localparam logic [10:0] HEIGHT_RESET = 11'd1530;
+  localparam logic BLEND_ENABLE_RESET = 1'b1;
+  localparam logic [2:0] BLEND_SHIFT_RESET = 3'd3;
+  localparam logic [15:0][4:0] CURVE_RESET = {
+    5'd16, 5'd16, 5'd16, 5'd16, 5'd14, 5'd12, 5'd10, 5'd8,
+    5'd6, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0, 5'd0, 5'd0
+  };
+
+  // Pixel domain levels
+  logic       acknowledge_sync;
+  logic       pixel_reset_sync;
+  logic [4:0] status_sync;
+
+  rmsc_sync_cell u_acknowledge_sync (
+    .clk      (clk),
+    .data_in  (commit_acknowledge),
+    .data_out (acknowledge_sync)
+  );
+
+  rmsc_sync_cell u_pixel_reset_sync (
+    .clk      (clk),
+    .data_in  (pixel_in_reset),
+    .data_out (pixel_reset_sync)
+  );
+
+  for (genvar flag = 0; flag < 5; flag++) begin : g_status_sync
+    rmsc_sync_cell u_status_sync (
+      .clk      (clk),
+      .data_in  (status_flags[flag]),
+      .data_out (status_sync[flag])
+    );
+  end
+
+  // Byte stages, index 0 nearest the input
+  logic [3:0]      byte_valid;
+  logic [3:0]      byte_sop;
+  logic [3:0][7:0] byte_data;
+
+  // Packet framing
+  logic [1:0] bytes_due;
+  logic [1:0] bytes_due_next;
+  logic       malformed_event;
+
+  always_comb begin
+    bytes_due_next = 2'd0;
+    malformed_event = 1'b0;
+    if (byte_valid[0] && byte_sop[0]) begin
+      bytes_due_next = 2'd3;
+      malformed_event = bytes_due != 2'd0;
+    end else if (byte_valid[0]) begin
+      if (bytes_due == 2'd0) begin
+        malformed_event = 1'b1;
+      end else begin
+        bytes_due_next = bytes_due - 2'd1;
+      end
+    end else begin
+      malformed_event = bytes_due != 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bytes_due <= 2'd0;
+    end else begin
+      bytes_due <= bytes_due_next;
+    end
+  end
+
+  // Request decode
+  // A header in stage 3 followed by three valid bytes without SOP is a whole
+  // packet, whatever came before it.
+  logic        packet_complete;
+  logic [1:0]  command;
+  logic [7:0]  address;
+  logic [10:0] write_quads;
+  logic [6:0]  write_low;
+  logic        request_here;
+  logic        is_read;
+  logic        is_write;
+
+  assign packet_complete = byte_valid[3] && byte_sop[3]
+                        && byte_valid[2] && !byte_sop[2]
+                        && byte_valid[1] && !byte_sop[1]
+                        && byte_valid[0] && !byte_sop[0];
+  assign command = byte_data[3][1:0];
+  assign address = byte_data[2];
+  assign write_quads = {byte_data[1][2:0], byte_data[0]};
+  assign write_low = byte_data[0][6:0];
+  assign request_here = reset_n
+                     && packet_complete
+                     && byte_data[3][7:4] == ring_node_id
+                     && command != COMMAND_RESPONSE;
+  assign is_read = command == COMMAND_READ;
+  assign is_write = command == COMMAND_WRITE;
+
+  // Address and access checks
+  logic       address_curve;
+  logic [3:0] curve_index;
+  logic       address_staging;
+  logic       readable;
+  logic       writable;
+
+  assign address_curve = address[7:4] == ADDRESS_CURVE_PAGE;
+  assign curve_index = address[3:0];
+  assign address_staging = address_curve
+                        || address == ADDRESS_WIDTH
+                        || address == ADDRESS_HEIGHT
+                        || address == ADDRESS_BLEND;
+  assign readable = address_curve || address <= ADDRESS_BLEND;
+  assign writable = address_staging
+                 || address == ADDRESS_NODE_STATUS
+                 || address == ADDRESS_COMMIT;
+
+  // State and value checks
+  logic commit_pending;
+  logic refused;
+  logic out_of_range;
+
+  assign commit_pending = commit_request || acknowledge_sync;
+
+  always_comb begin
+    if (is_write) begin
+      refused = (address_staging && commit_pending)
+             || (address == ADDRESS_COMMIT && (commit_pending || pixel_reset_sync));
+    end else begin
+      refused = address == ADDRESS_STATUS && pixel_reset_sync;
+    end
+  end
+
+  always_comb begin
+    out_of_range = 1'b0;
+    if (address == ADDRESS_WIDTH) begin
+      out_of_range = write_quads < WIDTH_MIN || write_quads > WIDTH_MAX;
+    end
+    if (address == ADDRESS_HEIGHT) begin
+      out_of_range = write_quads < HEIGHT_MIN || write_quads > HEIGHT_MAX;
+    end
+    if (address_curve) begin
+      out_of_range = write_low[4:0] > CURVE_MAX;
+    end
+  end
+
+  logic [1:0] result;
+
+  always_comb begin
+    if (command == COMMAND_RESERVED) begin
+      result = RESULT_BAD_COMMAND;
+    end else if (is_write ? !writable : !readable) begin
+      result = RESULT_BAD_ACCESS;
+    end else if (refused) begin
+      result = RESULT_REFUSED;
+    end else if (is_write && out_of_range) begin
+      result = RESULT_BAD_ACCESS;
+    end else begin
+      result = RESULT_OK;
+    end
+  end
+
+  logic read_accept;
+  logic write_accept;
+
+  assign read_accept = request_here && is_read && result == RESULT_OK;
+  assign write_accept = request_here && is_write && result == RESULT_OK;
+
+  // Read data
+  logic        malformed;
+  logic [15:0] read_data;
+
+  always_comb begin
+    read_data = 16'h0000;
+    if (address_curve) begin
+      read_data[4:0] = staging_curve[curve_index];
+    end else begin
+      case (address)
+        ADDRESS_ID: read_data = BLOCK_ID;
+        ADDRESS_NODE_STATUS: read_data[2:0] = {malformed, pixel_reset_sync, commit_pending};
+        ADDRESS_STATUS: read_data[4:0] = status_sync;
+        ADDRESS_WIDTH: read_data[10:0] = staging_width;
+        ADDRESS_HEIGHT: read_data[10:0] = staging_height;
+        ADDRESS_BLEND: read_data[6:0] = {staging_blend_shift, 3'b000, staging_blend_enable};
+        default: read_data = 16'h0000;
+      endcase
+    end
+  end
+
+  // Byte stages and output
+  // Read data goes into the stages that byte 2 and byte 3 enter at this
+  // edge, and the header goes straight into the output register.
+  logic       forward_valid;
+  logic [7:0] response_header;
+
+  assign forward_valid = reset_n && byte_valid[3];
+  assign response_header = {ring_node_id, result, COMMAND_RESPONSE};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      byte_valid <= 4'b0000;
+    end else begin
+      byte_valid <= {byte_valid[2:0], ring_in_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    byte_sop <= {byte_sop[2:0], ring_in_sop};
+    byte_data[0] <= ring_in_data;
+    byte_data[1] <= read_accept ? read_data[7:0] : byte_data[0];
+    byte_data[2] <= read_accept ? read_data[15:8] : byte_data[1];
+    byte_data[3] <= byte_data[2];
+  end
+
+  always_ff @(posedge clk) begin
+    ring_out_valid <= forward_valid;
+    ring_out_sop <= forward_valid && byte_sop[3];
+    if (!forward_valid) begin
+      ring_out_data <= 8'h00;
+    end else if (request_here) begin
+      ring_out_data <= response_header;
+    end else begin
+      ring_out_data <= byte_data[3];
+    end
+  end
+
+  // Node status
+  logic clear_malformed;
+
+  assign clear_malformed = write_accept && address == ADDRESS_NODE_STATUS && write_low[2];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      malformed <= 1'b0;
+    end else if (malformed_event) begin
+      malformed <= 1'b1;
+    end else if (clear_malformed) begin
+      malformed <= 1'b0;
+    end
+  end
+
+  // Commit request
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      commit_request <= 1'b0;
+    end else if (write_accept && address == ADDRESS_COMMIT) begin
+      commit_request <= 1'b1;
+    end else if (acknowledge_sync) begin
+      commit_request <= 1'b0;
+    end
+  end
+
+  // Staging registers
+  // These reset one cycle after the request drops, so the pixel domain never
+  // copies a staging register while it changes.
+  logic staging_reset_n;
+
+  always_ff @(posedge clk) begin
+    staging_reset_n <= reset_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!staging_reset_n) begin
+      staging_width <= WIDTH_RESET;
+      staging_height <= HEIGHT_RESET;
+      staging_blend_enable <= BLEND_ENABLE_RESET;
+      staging_blend_shift <= BLEND_SHIFT_RESET;
+      staging_curve <= CURVE_RESET;
+    end else if (write_accept) begin
+      if (address == ADDRESS_WIDTH) begin
+        staging_width <= write_quads;
+      end
+      if (address == ADDRESS_HEIGHT) begin
+        staging_height <= write_quads;
+      end
+      if (address == ADDRESS_BLEND) begin
+        staging_blend_enable <= write_low[0];
+        staging_blend_shift <= write_low[6:4];
+      end
+      if (address_curve) begin
+        staging_curve[curve_index] <= write_low[4:0];
+      end
+    end
+  end
+
+endmodule
