@@ -50,7 +50,7 @@ the first byte only.
 ======  ===================================================================
 Byte    Request
 ======  ===================================================================
-0       [7:4] target node, [3:2] zero, [1:0] command: 00 read, 01 write,
+0       [7:4] target node, [3:2] ignored, [1:0] command: 00 read, 01 write,
         10 reserved, 11 response
 1       Register address
 2       Write data [15:8] (any value for a read)
@@ -88,9 +88,11 @@ The first that fails gives the result, and nothing is changed.
 A packet is malformed when a byte with RING_IN_SOP arrives before the
 previous packet's fourth byte, when RING_IN_VALID is low between the first and
 fourth byte, or when a valid byte without RING_IN_SOP arrives outside a
-packet. A malformed packet is forwarded unchanged and not carried out, even
+packet. RING_IN_SOP is ignored while RING_IN_VALID is low. A malformed packet is forwarded unchanged and not carried out, even
 if it targets this node, and it sets NODE_STATUS.MALFORMED. A byte with SOP
 that ends a malformed packet starts a new one.
+
+A packet cut off by a ring reset is lost and does not set MALFORMED.
 
 A write takes effect at the edge after its fourth byte is transferred in.
 Read data is sampled at that same edge. A read and a write that target the
@@ -109,7 +111,7 @@ Address    Name          Access  Reset   Domain       Bits
 =========  ============  ======  ======  ===========  ==============================================================
 0x00       ID            R       0x524D  constant     Block identifier
 0x01       NODE_STATUS   R, W1C  0       clk_ring     [0] COMMIT_PENDING, [1] PIXEL_RESET, [2] MALFORMED (W1C)
-0x02       COMMIT        W       \-      clk_ring     Any write requests a commit; reads as 0
+0x02       COMMIT        W       \-      clk_ring     Any write requests a commit. A read returns OK and 0
 0x03       STATUS        R       0       clk_pix      [0] LAST, [1] GAP, [2] DROP, [3] SOF, [4] FRAME_END
 0x04       WIDTH         RW      1024    staging      [10:0] W / 4, 4 to 1024 (W from 16 to 4,096)
 0x05       HEIGHT        RW      1530    staging      [10:0] H / 4, 2 to 1530 (H from 8 to 6,120)
@@ -138,6 +140,10 @@ COMMIT write while a commit is pending             REFUSED; the pending commit i
 COMMIT write while PIXEL_RESET is set              REFUSED; no request is raised
 STATUS read while PIXEL_RESET is set               REFUSED; bytes 2 and 3 pass unchanged
 Staging write while PIXEL_RESET is set             Carried out (the staging registers are in the ring domain)
+Staging read while a commit is pending or          Carried out
+PIXEL_RESET is set
+MALFORMED write-1-to-clear while a commit is        Carried out; NODE_STATUS is never refused
+pending
 Commit request and a start of frame in one cycle   Applied to that frame if the synchronized request is high in
                                                    the frame's first cycle; a request that rises within the
                                                    synchronizer's two cycles of it may be applied to that frame
@@ -153,7 +159,12 @@ Pixel reset while a commit is pending              The commit survives and is ap
                                                    after the reset ends
 Ring reset while a commit is pending               The request drops, the staging registers return to reset one
                                                    ring cycle later, and the commit is lost unless the pixel domain
-                                                   has already applied it
+                                                   has already applied it. COMMIT_PENDING stays set until the
+                                                   acknowledge is seen low, about three ring cycles
+Pixel reset within a few pixel cycles after a       Order free: if the ring has seen the acknowledge, the handshake
+commit was applied                                 ends and the reset returns the active registers to reset values;
+                                                   otherwise the request is still high and the commit is applied
+                                                   again at the next start of frame
 Two packets for this node back to back             Both are carried out, in order
 =================================================  =================================================================
 
