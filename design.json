@@ -21,25 +21,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_pix", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "clk_ring", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_pix",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_pix_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_pix_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rmsc_tb",
-    "files": ["model/rmsc_model.sv", "tb/rmsc_tb.sv"],
+    "files": [
+      "model/rmsc_model.sv",
+      "tb/rmsc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=edges",
+      "+test=reset_pixel",
+      "+test=reset_ring",
+      "+test=blanking_reset",
+      "+test=ring",
+      "+test=commit",
+      "+test=pixel_reset_ring",
+      "+test=protocol",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rmsc_model.sv",
-  "macros": ["fakeram7_2048x39"],
+  "macros": [
+    "fakeram7_2048x39"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/rmsc_func.sdc"]},
-  "goal": {"figure": "frame_time_us", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/rmsc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "frame_time_us",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -247,7 +247,7 @@ timing as the others. The frame ends 32 cycles after the last cycle of flush
 row 3, which leaves time for the last output pixel to leave (``L`` is at
 most 32). The first pixel of the next frame may arrive at that cycle or any
 later one (minimum vertical blanking). At the minimum horizontal blanking
-``P = W + 16``, and the next frame may start ``5 * P + 16`` cycles after the
+``P = W + 16``, and the next frame may start ``5 * P + 15`` cycles after the
 first pixel of the last row.
 
 Output timing
