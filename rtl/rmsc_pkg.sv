@@ -13,6 +13,9 @@ package rmsc_pkg;
   // Raw window in to {value, difference} out
   localparam int ESTIMATE_LATENCY = 7;
 
+  // Raw window in to the selected direction
+  localparam int DIRECTION_LATENCY = 3;
+
   // Chroma window in to output value
   localparam int BLEND_LATENCY = 6;
 

@@ -1,0 +1,141 @@
+// Alias detector and blend
+//
+// At an R or B site we measure how far the color differences of the eight same-color neighbours stray from
+// the centre's, and look the scaled energy up in the curve to get a weight. The weight pulls the centre's
+// difference toward a low-pass estimate of the nine, and the correction is added to the centre value. G sites
+// get a weight of zero, which leaves their value unchanged.
+module rmsc_alias_blend (
+  input  logic              clk,
+  input  logic [24:0][18:0] window,
+  input  logic              phase_x,
+  input  logic              phase_y,
+  input  logic              enable,
+  input  logic [2:0]        shift,
+  input  logic [15:0][4:0]  curve,
+  output logic [9:0]        value
+);
+
+  localparam int PIXEL_BITS = rmsc_pkg::PIXEL_BITS;
+  localparam int DIFF_BITS = rmsc_pkg::DIFF_BITS;
+  localparam int CURVE_BITS = rmsc_pkg::CURVE_BITS;
+  localparam int ENERGY_BITS = 12;
+  localparam int LOWPASS_SUM_BITS = 14;
+  localparam int OFFSET_BITS = DIFF_BITS + 1;
+  localparam int PRODUCT_BITS = 15;
+  localparam int DELTA_BITS = PRODUCT_BITS - 4;
+  localparam int CORRECTED_BITS = PIXEL_BITS + 2;
+  localparam int CENTER_TAP = 12;
+
+  // Same-color taps two pixels apart, the centre included
+  localparam int POINTS = 9;
+
+  function automatic int point_tap(int point);
+    return (point / 3) * 10 + (point % 3) * 2;
+  endfunction
+
+  // Low-pass weights 4, 2 and 1 from the centre outward
+  function automatic int lowpass_shift(int point);
+    return (point / 3 == 1 ? 1 : 0) + (point % 3 == 1 ? 1 : 0);
+  endfunction
+
+  logic signed [DIFF_BITS-1:0]  center_difference;
+  logic [PIXEL_BITS-1:0]        center_value;
+
+  assign center_difference = signed'(window[CENTER_TAP][PIXEL_BITS+:DIFF_BITS]);
+  assign center_value = window[CENTER_TAP][PIXEL_BITS-1:0];
+
+  // Chroma energy and low-pass difference; the centre adds nothing to the energy
+  logic signed [DIFF_BITS-1:0]        point_difference [POINTS];
+  logic signed [DIFF_BITS:0]          deviation [POINTS];
+  logic [ENERGY_BITS-1:0]             energy;
+  logic signed [LOWPASS_SUM_BITS-1:0] lowpass_sum;
+
+  for (genvar point = 0; point < POINTS; point++) begin : g_point
+    assign point_difference[point] = signed'(window[point_tap(point)][PIXEL_BITS+:DIFF_BITS]);
+    assign deviation[point] = point_difference[point] - center_difference;
+  end
+
+  always_comb begin
+    energy = '0;
+    lowpass_sum = LOWPASS_SUM_BITS'(8);
+    for (int point = 0; point < POINTS; point++) begin
+      energy = energy + ENERGY_BITS'(deviation[point] < 0 ? -deviation[point] : deviation[point]);
+      lowpass_sum = lowpass_sum + (LOWPASS_SUM_BITS'(point_difference[point]) <<< lowpass_shift(point));
+    end
+  end
+
+  logic [ENERGY_BITS-1:0]       s1_energy;
+  logic signed [DIFF_BITS-1:0]  s1_lowpass;
+  logic signed [DIFF_BITS-1:0]  s1_center_difference;
+  logic [PIXEL_BITS-1:0]        s1_center_value;
+  logic                         s1_green;
+
+  always_ff @(posedge clk) begin
+    s1_energy <= energy;
+    s1_lowpass <= DIFF_BITS'(lowpass_sum >>> 4);
+    s1_center_difference <= center_difference;
+    s1_center_value <= center_value;
+    s1_green <= phase_x ^ phase_y;
+  end
+
+  // Curve index and distance to the low-pass estimate
+  logic [ENERGY_BITS-1:0]         scaled_energy;
+  logic [3:0]                     s2_index;
+  logic signed [OFFSET_BITS-1:0]  s2_offset;
+  logic [PIXEL_BITS-1:0]          s2_center_value;
+  logic                           s2_green;
+
+  assign scaled_energy = s1_energy >> shift;
+
+  always_ff @(posedge clk) begin
+    s2_index <= (scaled_energy > 15) ? 4'd15 : scaled_energy[3:0];
+    s2_offset <= OFFSET_BITS'(s1_lowpass) - OFFSET_BITS'(s1_center_difference);
+    s2_center_value <= s1_center_value;
+    s2_green <= s1_green;
+  end
+
+  // Blend weight
+  logic [CURVE_BITS-1:0]          s3_weight;
+  logic signed [OFFSET_BITS-1:0]  s3_offset;
+  logic [PIXEL_BITS-1:0]          s3_center_value;
+
+  always_ff @(posedge clk) begin
+    s3_weight <= (enable && !s2_green) ? curve[s2_index] : '0;
+    s3_offset <= s2_offset;
+    s3_center_value <= s2_center_value;
+  end
+
+  // Correction
+  logic signed [PRODUCT_BITS-1:0] s4_product;
+  logic [PIXEL_BITS-1:0]          s4_center_value;
+
+  always_ff @(posedge clk) begin
+    s4_product <= PRODUCT_BITS'(signed'({1'b0, s3_weight}) * s3_offset);
+    s4_center_value <= s3_center_value;
+  end
+
+  logic signed [DELTA_BITS-1:0]     delta;
+  logic signed [CORRECTED_BITS-1:0] s5_corrected;
+
+  assign delta = DELTA_BITS'((s4_product + PRODUCT_BITS'(8)) >>> 4);
+
+  always_ff @(posedge clk) begin
+    s5_corrected <= signed'(CORRECTED_BITS'(s4_center_value)) + CORRECTED_BITS'(delta);
+  end
+
+  // Saturation
+  logic [PIXEL_BITS-1:0] s6_value;
+
+  always_ff @(posedge clk) begin
+    if (s5_corrected < 0) begin
+      s6_value <= '0;
+    end else if (s5_corrected > 1023) begin
+      s6_value <= '1;
+    end else begin
+      s6_value <= s5_corrected[PIXEL_BITS-1:0];
+    end
+  end
+
+  assign value = s6_value;
+
+endmodule

@@ -1,0 +1,376 @@
+// Remosaic interpolator
+//
+// For every direction we form two weighted sums over the raw window, one over the pixels of the Bayer color
+// that the site needs and one over the green pixels. The per-tap weights are powers of two, so each sum is a
+// tree of shifted pixels gated by a phase mask. When the chosen direction arrives, its two sums are multiplied
+// by the reciprocal of their weight total, and the value and its difference to green leave the last stage.
+module rmsc_interpolator #(
+  parameter int NUM_DIRECTIONS = 4
+) (
+  input  logic                  clk,
+  input  logic [24:0][9:0]      window,
+  input  logic [1:0]            phase_x,
+  input  logic [1:0]            phase_y,
+  input  logic [2:0]            direction,
+  output logic [9:0]            value,
+  output logic signed [8:0]     difference
+);
+
+  localparam int PIXEL_BITS = rmsc_pkg::PIXEL_BITS;
+  localparam int DIFF_BITS = rmsc_pkg::DIFF_BITS;
+  localparam int TERM_BITS = PIXEL_BITS + 4;
+  localparam int SUM_BITS = 17;
+  localparam int HALF_BITS = 16;
+  localparam int RECIPROCAL_BITS = 20;
+  localparam int FRACTION_BITS = 20;
+  localparam int SELECT_ENTRIES = 8;
+  localparam int PHASES = 16;
+  localparam int TAPS = 25;
+  localparam int CENTER_TAP = 12;
+
+  localparam int ROLE_COLOR = 0;
+  localparam int ROLE_GREEN = 1;
+  localparam int GREEN = 1;
+
+  // Direction steps
+  function automatic int step_x(int index);
+    case (index)
+      0: return 1;
+      1: return 0;
+      2, 3: return 1;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic int step_y(int index);
+    case (index)
+      0: return 0;
+      1, 2, 4: return 1;
+      default: return -1;
+    endcase
+  endfunction
+
+  // Color code R = 0, G = 1, B = 2, for phase = 4 * (r mod 4) + (x mod 4)
+  function automatic int quad_color(int phase, int dx, int dy);
+    return ((((phase % 4) + dx) & 3) >> 1) + ((((phase / 4) + dy) & 3) >> 1);
+  endfunction
+
+  function automatic int bayer_color(int phase);
+    return ((phase % 4) & 1) + ((phase / 4) & 1);
+  endfunction
+
+  // At a G site the color path also estimates green, which makes its difference zero
+  function automatic int target_color(int role, int phase);
+    return (role == ROLE_GREEN) ? GREEN : bayer_color(phase);
+  endfunction
+
+  function automatic int magnitude(int number);
+    return (number < 0) ? -number : number;
+  endfunction
+
+  function automatic int along_weight(int along);
+    return (along <= 2) ? 4 : (along <= 4) ? 2 : 1;
+  endfunction
+
+  function automatic int across_weight(int across);
+    case (across)
+      0: return 4;
+      1: return 2;
+      2: return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int tap_weight(int index, int tap);
+    int dx;
+    int dy;
+    dx = tap % 5 - 2;
+    dy = tap / 5 - 2;
+    return along_weight(magnitude(dx * step_x(index) + dy * step_y(index)))
+           * across_weight(magnitude(dx * step_y(index) - dy * step_x(index)));
+  endfunction
+
+  // Taps of zero weight count once, for the phases where no tap of the color has a weight
+  function automatic int tap_shift(int index, int tap);
+    int shift;
+    shift = 0;
+    while ((2 ** (shift + 1)) <= tap_weight(index, tap)) begin
+      shift++;
+    end
+    return shift;
+  endfunction
+
+  function automatic int weighted_total(int index, int role, int phase);
+    int total;
+    total = 0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (quad_color(phase, tap % 5 - 2, tap / 5 - 2) == target_color(role, phase)) begin
+        total += tap_weight(index, tap);
+      end
+    end
+    return total;
+  endfunction
+
+  // A centre of the target color is passed through as its own tap, of weight 16, which the multiply returns
+  // exactly.
+  function automatic bit included(int index, int role, int phase, int tap);
+    bit result;
+    if (quad_color(phase, 0, 0) == target_color(role, phase)) begin
+      result = tap == CENTER_TAP;
+    end else if (quad_color(phase, tap % 5 - 2, tap / 5 - 2) != target_color(role, phase)) begin
+      result = 1'b0;
+    end else if (weighted_total(index, role, phase) == 0) begin
+      result = 1'b1;
+    end else begin
+      result = tap_weight(index, tap) > 0;
+    end
+    return result;
+  endfunction
+
+  // Included taps are taken in raster order into numbered slots
+  function automatic int slot_count(int index, int role);
+    int most;
+    int found;
+    most = 0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      found = 0;
+      for (int tap = 0; tap < TAPS; tap++) begin
+        if (included(index, role, phase, tap)) begin
+          found++;
+        end
+      end
+      if (found > most) begin
+        most = found;
+      end
+    end
+    return most;
+  endfunction
+
+  // Tap of a slot, or -1 where the phase has fewer taps
+  function automatic int slot_tap(int index, int role, int phase, int slot);
+    int found;
+    int result;
+    found = 0;
+    result = -1;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (included(index, role, phase, tap)) begin
+        if (found == slot) begin
+          result = tap;
+        end
+        found++;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [RECIPROCAL_BITS-1:0] reciprocal(int index, int role, int phase);
+    int total;
+    total = 0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (included(index, role, phase, tap)) begin
+        total += 2 ** tap_shift(index, tap);
+      end
+    end
+    return RECIPROCAL_BITS'(((2 ** FRACTION_BITS) + total - 1) / total);
+  endfunction
+
+  logic [3:0] phase;
+
+  assign phase = {phase_y, phase_x};
+
+  // Half sums of every direction over the included taps, which the phase picks for each slot
+  logic [NUM_DIRECTIONS-1:0][1:0][HALF_BITS-1:0] color_half;
+  logic [NUM_DIRECTIONS-1:0][1:0][HALF_BITS-1:0] green_half;
+
+  for (genvar d = 0; d < NUM_DIRECTIONS; d++) begin : g_direction
+    localparam int COLOR_SLOTS = slot_count(d, ROLE_COLOR);
+    localparam int GREEN_SLOTS = slot_count(d, ROLE_GREEN);
+
+    logic [COLOR_SLOTS-1:0][TERM_BITS-1:0] color_term;
+    logic [GREEN_SLOTS-1:0][TERM_BITS-1:0] green_term;
+
+    for (genvar k = 0; k < COLOR_SLOTS; k++) begin : g_color_slot
+      logic [PHASES-1:0][TERM_BITS-1:0] term_by_phase;
+
+      for (genvar p = 0; p < PHASES; p++) begin : g_phase
+        localparam int TAP = slot_tap(d, ROLE_COLOR, p, k);
+
+        if (TAP < 0) begin : g_empty
+          assign term_by_phase[p] = '0;
+        end else begin : g_tap
+          assign term_by_phase[p] = TERM_BITS'(window[TAP]) << tap_shift(d, TAP);
+        end
+      end
+
+      assign color_term[k] = term_by_phase[phase];
+    end
+
+    for (genvar k = 0; k < GREEN_SLOTS; k++) begin : g_green_slot
+      logic [PHASES-1:0][TERM_BITS-1:0] term_by_phase;
+
+      for (genvar p = 0; p < PHASES; p++) begin : g_phase
+        localparam int TAP = slot_tap(d, ROLE_GREEN, p, k);
+
+        if (TAP < 0) begin : g_empty
+          assign term_by_phase[p] = '0;
+        end else begin : g_tap
+          assign term_by_phase[p] = TERM_BITS'(window[TAP]) << tap_shift(d, TAP);
+        end
+      end
+
+      assign green_term[k] = term_by_phase[phase];
+    end
+
+    always_comb begin
+      color_half[d] = '0;
+      green_half[d] = '0;
+      for (int k = 0; k < COLOR_SLOTS; k++) begin
+        color_half[d][2 * k / COLOR_SLOTS] = color_half[d][2 * k / COLOR_SLOTS] + HALF_BITS'(color_term[k]);
+      end
+      for (int k = 0; k < GREEN_SLOTS; k++) begin
+        green_half[d][2 * k / GREEN_SLOTS] = green_half[d][2 * k / GREEN_SLOTS] + HALF_BITS'(green_term[k]);
+      end
+    end
+  end
+
+  logic [NUM_DIRECTIONS-1:0][1:0][HALF_BITS-1:0] s1_color_half;
+  logic [NUM_DIRECTIONS-1:0][1:0][HALF_BITS-1:0] s1_green_half;
+  logic [3:0]                                    s1_phase;
+
+  always_ff @(posedge clk) begin
+    s1_color_half <= color_half;
+    s1_green_half <= green_half;
+    s1_phase <= phase;
+  end
+
+  // Full sums, which then wait a cycle for the direction
+  logic [NUM_DIRECTIONS-1:0][SUM_BITS-1:0] s2_color_sum;
+  logic [NUM_DIRECTIONS-1:0][SUM_BITS-1:0] s2_green_sum;
+  logic [NUM_DIRECTIONS-1:0][SUM_BITS-1:0] s3_color_sum;
+  logic [NUM_DIRECTIONS-1:0][SUM_BITS-1:0] s3_green_sum;
+  logic [3:0]                              s2_phase;
+  logic [3:0]                              s3_phase;
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < NUM_DIRECTIONS; d++) begin
+      s2_color_sum[d] <= SUM_BITS'(s1_color_half[d][0]) + SUM_BITS'(s1_color_half[d][1]);
+      s2_green_sum[d] <= SUM_BITS'(s1_green_half[d][0]) + SUM_BITS'(s1_green_half[d][1]);
+    end
+    s2_phase <= s1_phase;
+    s3_color_sum <= s2_color_sum;
+    s3_green_sum <= s2_green_sum;
+    s3_phase <= s2_phase;
+  end
+
+  // Candidates and reciprocals, padded to eight directions
+  logic [SELECT_ENTRIES-1:0][SUM_BITS-1:0]                    color_choice;
+  logic [SELECT_ENTRIES-1:0][SUM_BITS-1:0]                    green_choice;
+  logic [SELECT_ENTRIES-1:0][PHASES-1:0][RECIPROCAL_BITS-1:0] color_reciprocal;
+  logic [SELECT_ENTRIES-1:0][PHASES-1:0][RECIPROCAL_BITS-1:0] green_reciprocal;
+
+  for (genvar d = 0; d < SELECT_ENTRIES; d++) begin : g_choice
+    if (d < NUM_DIRECTIONS) begin : g_used
+      assign color_choice[d] = s3_color_sum[d];
+      assign green_choice[d] = s3_green_sum[d];
+    end else begin : g_unused
+      assign color_choice[d] = '0;
+      assign green_choice[d] = '0;
+    end
+
+    for (genvar p = 0; p < PHASES; p++) begin : g_phase
+      if (d < NUM_DIRECTIONS) begin : g_used
+        assign color_reciprocal[d][p] = reciprocal(d, ROLE_COLOR, p);
+        assign green_reciprocal[d][p] = reciprocal(d, ROLE_GREEN, p);
+      end else begin : g_unused
+        assign color_reciprocal[d][p] = '0;
+        assign green_reciprocal[d][p] = '0;
+      end
+    end
+  end
+
+  // Direction select
+  logic [SUM_BITS-1:0]        s4_color_sum;
+  logic [SUM_BITS-1:0]        s4_green_sum;
+  logic [RECIPROCAL_BITS-1:0] s4_color_reciprocal;
+  logic [RECIPROCAL_BITS-1:0] s4_green_reciprocal;
+
+  always_ff @(posedge clk) begin
+    s4_color_sum <= color_choice[direction];
+    s4_green_sum <= green_choice[direction];
+    s4_color_reciprocal <= color_reciprocal[direction][s3_phase];
+    s4_green_reciprocal <= green_reciprocal[direction][s3_phase];
+  end
+
+  // Reciprocal multiply in three slices of the reciprocal, at bits 0, 7 and 14. Only bits 7 to 29 of the
+  // product reach the estimate, and below bit 7 only the low slice has bits, so they never carry.
+  localparam int SLICE_BITS = 7;
+  localparam int SLICE_PRODUCT_BITS = SUM_BITS + SLICE_BITS;
+  localparam int UPPER_BITS = FRACTION_BITS + PIXEL_BITS - SLICE_BITS;
+  localparam int HIGH_BITS = UPPER_BITS - SLICE_BITS;
+
+  logic [SLICE_PRODUCT_BITS-1:0] color_low;
+  logic [SLICE_PRODUCT_BITS-1:0] color_middle;
+  logic [SLICE_PRODUCT_BITS-1:0] color_high;
+  logic [SLICE_PRODUCT_BITS-1:0] green_low;
+  logic [SLICE_PRODUCT_BITS-1:0] green_middle;
+  logic [SLICE_PRODUCT_BITS-1:0] green_high;
+
+  assign color_low = s4_color_sum * s4_color_reciprocal[0+:SLICE_BITS];
+  assign color_middle = s4_color_sum * s4_color_reciprocal[SLICE_BITS+:SLICE_BITS];
+  assign color_high = s4_color_sum * s4_color_reciprocal[2*SLICE_BITS+:RECIPROCAL_BITS-2*SLICE_BITS];
+  assign green_low = s4_green_sum * s4_green_reciprocal[0+:SLICE_BITS];
+  assign green_middle = s4_green_sum * s4_green_reciprocal[SLICE_BITS+:SLICE_BITS];
+  assign green_high = s4_green_sum * s4_green_reciprocal[2*SLICE_BITS+:RECIPROCAL_BITS-2*SLICE_BITS];
+
+  logic [SLICE_PRODUCT_BITS-SLICE_BITS-1:0] s5_color_low;
+  logic [UPPER_BITS-1:0]                    s5_color_middle;
+  logic [HIGH_BITS-1:0]                     s5_color_high;
+  logic [SLICE_PRODUCT_BITS-SLICE_BITS-1:0] s5_green_low;
+  logic [UPPER_BITS-1:0]                    s5_green_middle;
+  logic [HIGH_BITS-1:0]                     s5_green_high;
+
+  always_ff @(posedge clk) begin
+    s5_color_low <= color_low[SLICE_PRODUCT_BITS-1:SLICE_BITS];
+    s5_color_middle <= color_middle[UPPER_BITS-1:0];
+    s5_color_high <= color_high[HIGH_BITS-1:0];
+    s5_green_low <= green_low[SLICE_PRODUCT_BITS-1:SLICE_BITS];
+    s5_green_middle <= green_middle[UPPER_BITS-1:0];
+    s5_green_high <= green_high[HIGH_BITS-1:0];
+  end
+
+  // Estimates
+  logic [UPPER_BITS-1:0] color_upper;
+  logic [UPPER_BITS-1:0] green_upper;
+  logic [PIXEL_BITS-1:0] s6_color_estimate;
+  logic [PIXEL_BITS-1:0] s6_green_estimate;
+
+  assign color_upper = UPPER_BITS'(s5_color_low) + s5_color_middle + {s5_color_high, SLICE_BITS'(0)};
+  assign green_upper = UPPER_BITS'(s5_green_low) + s5_green_middle + {s5_green_high, SLICE_BITS'(0)};
+
+  always_ff @(posedge clk) begin
+    s6_color_estimate <= color_upper[UPPER_BITS-1:UPPER_BITS-PIXEL_BITS];
+    s6_green_estimate <= green_upper[UPPER_BITS-1:UPPER_BITS-PIXEL_BITS];
+  end
+
+  // Value and saturated difference
+  logic signed [PIXEL_BITS:0]  full_difference;
+  logic [PIXEL_BITS-1:0]       s7_value;
+  logic signed [DIFF_BITS-1:0] s7_difference;
+
+  assign full_difference = signed'({1'b0, s6_color_estimate}) - signed'({1'b0, s6_green_estimate});
+
+  always_ff @(posedge clk) begin
+    s7_value <= s6_color_estimate;
+    if (full_difference > 255) begin
+      s7_difference <= 9'sd255;
+    end else if (full_difference < -256) begin
+      s7_difference <= -9'sd256;
+    end else begin
+      s7_difference <= full_difference[DIFF_BITS-1:0];
+    end
+  end
+
+  assign value = s7_value;
+  assign difference = s7_difference;
+
+endmodule
