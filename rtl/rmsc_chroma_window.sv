@@ -44,7 +44,7 @@ module rmsc_chroma_window (
   always_comb begin
     for (int row = 0; row < 4; row++) begin
       for (int i = 0; i < 4; i++)
-        source[row][i] = s1_rotation[2'(i - row)];
+        source[row][i] = s1_rotation[(i + 4 - row) % 4];
       source[row][4] = 1'b0;
     end
     source[4] = 5'b10000;
