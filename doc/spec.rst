@@ -272,7 +272,7 @@ Throughput
 
 One pixel leaves per cycle within a row. With ``W`` = 4,096, 16 cycles of
 horizontal blanking and the minimum vertical blanking, a frame of 6,120 rows
-takes 6,124 x 4,112 + 16 cycles, 23.7 ms at 1.0625 GHz, or 42 frames per
+takes 6,124 x 4,112 + 15 cycles, 23.7 ms at 1.0625 GHz, or 42 frames per
 second against the 30 that the sensor needs. Measured at the output, the
 blanking between frames is 4 x 4,112 + 32 cycles, which rounds up to 5 line
 periods.
@@ -353,9 +353,9 @@ Edge                     Effect
 Pixel reset alone
 ^^^^^^^^^^^^^^^^^
 
-- From edge 3 of the assertion, M_AXIS_TVALID, M_AXIS_TUSER and
-  M_AXIS_TLAST are low and M_AXIS_TDATA is zero, and no S_AXIS transfer is
-  accepted. A frame in progress is abandoned and its remaining output rows
+- After edge 3 of the assertion, M_AXIS_TVALID, M_AXIS_TUSER and
+  M_AXIS_TLAST are low and M_AXIS_TDATA is zero. No S_AXIS transfer at edge
+  2 or later is accepted (one at edge 2 is captured and then discarded). A frame in progress is abandoned and its remaining output rows
   do not leave.
 - The active registers return to their reset values and STATUS is cleared.
 - The stage clock gates are held open while the reset is asserted, so that
@@ -455,16 +455,21 @@ output pixel ``(x, r)``. Output pixel ``(x, r)`` depends on input pixels up to
 ``(x + 4, r + 4)``, which arrives 4 cycles after ``(x, r + 4)``, so 24 cycles
 remain for the datapath:
 
-=================================================  ======
-Stage group                                        Cycles
-=================================================  ======
-Input port register and raw window entry           planned
-Direction estimator and interpolator               7
-Chroma window entry                                planned
-Alias detector and blend                           6
-Output port register                               1
-Total from input pixel ``(x + 4, r + 4)``          24
-=================================================  ======
+=================================================================  ======
+Stage group                                                        Cycles
+=================================================================  ======
+Input port register, input stage, live-row delay, raw window       6
+Direction estimator and interpolator                               7
+Chroma live-row delay and chroma window                            4
+Alias detector and blend                                           6
+Output port register                                               1
+Total from input pixel ``(x + 4, r + 4)``                          24
+=================================================================  ======
+
+Counted from the transfer of column 0 of an input row at edge ``T``, the
+raw buffer reads word ``p`` of all four SRAMs at edge ``T + 3 + 2p`` and
+writes it at ``T + 4 + 2p``. The chroma buffer follows the same pattern 13
+edges later. The SRAM clock pins take the ungated ``clk_pix``.
 
 Stage registers are named ``s<N>_<name>`` within their module, with ``N``
 counted from the module's input, so that the per-stage slack table can group
