@@ -308,6 +308,11 @@ stop with that row: output row ``r - 4`` of the last input row ``r`` still
 leaves in full, and no later output row leaves. Flags are sticky in the pixel
 domain and read through the STATUS register.
 
+TLAST is checked only on transfers, so a missing pixel at column W-1 raises
+GAP alone. A discarded transfer raises DROP alone, whatever its TUSER and
+TLAST. FRAME_END is raised once, in the cycle at which a frame ends after its
+flush rows, and not for a frame that ends early.
+
 Configuration
 -------------
 
