@@ -1,0 +1,64 @@
+# Synthesis, layout and equivalence commands (gatesyn, laypnr, eqcheck)
+
+SYNTHESIS = gatesyn tools/synth.tcl
+LAYOUT = laypnr -exit
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr -version 2>&1; eqcheck --version 2>&1)
+
+# Slow-corner cells and the SRAM, as synthesis reads them
+ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS = $(foreach vt,LVT RVT,\
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(ASAP7_LIB)/fakeram7_2048x39.lib
+
+# Equivalence of the stitched netlist with the RTL
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one folder below. Scan is
+# compared in functional mode: scan_en is held at 0 and the scan outputs are
+# taken off both sides. With two clocks the control rule is off, so glitches
+# on clocks and resets are left to the crossing check. Where the reference's
+# findings name an x, the netlist may take any value there (golden_x). Both
+# sides start from the two resets: without them no relation between the
+# registers is found, since the datapath registers have no reset and the
+# first cycles differ.
+EQUIV_DIR = $(shell realpath -m build)/equiv
+EQUIV_BUDGET_S ?= 900
+comma = ,
+quote_list = [$(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))]
+
+equiv: build/flow/3_2_stitch.odb build/synth/rmsc.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v $(LAYOUT) flow/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+	  || { tail -n 20 $(EQUIV_DIR)/netlist.log; exit 1; }
+	gatesyn ref --top rmsc $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  $(if $(NUM_DIRECTIONS),-G NUM_DIRECTIONS=$(NUM_DIRECTIONS)) \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
+	cp -r build/synth/stages $(EQUIV_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'rmsc'" \
+	  "verilog_design2_top: 'rmsc'" \
+	  "liberty_files: $(call quote_list,$(EQUIV_LIBS))" \
+	  "mode: reset" \
+	  "reset: {rst_pix_n: 0, rst_ring_n: 0}" \
+	  "reset_cycles: 4" \
+	  "golden_x: $$(grep -q '^\(x\|undriven\|full_case\|parallel_case\) ' $(EQUIV_DIR)/in/findings.txt && echo dont_care || echo free)" \
+	  "coarse_cells: true" \
+	  "clock: ['clk_pix', 'clk_ring']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(FLOW_THREADS)" \
+	  "budget_wall_s: $(EQUIV_BUDGET_S)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1 \
+	  || { tail -n 5 run.log; echo "equivalence: not proved (see $(EQUIV_DIR))"; exit 1; }
+	tail -n 2 $(EQUIV_DIR)/run.log

@@ -1,0 +1,53 @@
+# Synthesis of rmsc with gatesyn at the slow corner
+# Words: output folder, NUM_DIRECTIONS (empty for the RTL's default), threads,
+# then the RTL files in order
+
+lassign $argv out_dir num_directions threads
+set rtl_files [lrange $argv 3 end]
+file mkdir $out_dir
+
+# Libraries, slow corner, LVT and RVT; the SRAM goes last because the first file sets the units
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram7_2048x39.lib
+
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $lef_dir/fakeram7_2048x39.lef
+
+# Flip-flops without a scan twin (DFFHQx4 has Q, the others a reset or are
+# latches), the scan flip-flops, which come in later by swap, and the sub-unit
+# drive strengths that crowd ASAP7's M1 pin access. Clock gates come only from
+# the RTL, since synthesis infers none.
+set_dont_use {
+  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF*
+  *x1p*_ASAP7* *xp*_ASAP7*
+}
+
+# Registers stay as written, never inverted, so the scan swap and the
+# equivalence check can pair them by name.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+set rtl_options {}
+if {$num_directions ne ""} {
+  lappend rtl_options -parameter NUM_DIRECTIONS=$num_directions
+}
+read_rtl -top rmsc {*}$rtl_options {*}$rtl_files
+set_thread_count $threads
+read_sdc -read_dir /opt/signoff constraints/rmsc_func.sdc
+
+synthesize -stages $out_dir/stages
+report_results > $out_dir/results.txt
+report_cell_usage -flat > $out_dir/cells.txt
+report_checks -path_count 20 > $out_dir/paths.txt
+write_netlist $out_dir/rmsc.v
