@@ -1,0 +1,113 @@
+# Errai-RMSC build: synthesis, layout through placement, and the CI checks
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+export FLOW_HOME ?= /opt/orfs/flow
+
+RTL = rtl/rmsc_pkg.sv $(filter-out rtl/rmsc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC = $(sort $(wildcard constraints/*.sdc))
+NUM_DIRECTIONS ?=
+FLOW_THREADS ?= 8
+
+include tools/flow.mk
+include tools/sim.mk
+
+.PHONY: synth floorplan place report picture cell-counts ci ci-flow equiv early check-floorplan FORCE
+
+# Stage keys
+# A key is a hash of everything that its stage reads, the key of the stage
+# before included. It is rewritten only when that hash changes, and stages
+# depend on keys rather than on their inputs' dates, so a stage reruns when
+# the content of an input changes and not when a checkout touches a file.
+define write_key
+	@mkdir -p $(@D)
+	@{ echo '$(TOOL_VERSIONS) $(1)'; for file in $(filter-out FORCE,$^); do echo "$$file"; cat "$$file"; done; } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+synth: build/synth/rmsc.v
+
+build/synth/rmsc.key: $(RTL) $(SDC) tools/synth.tcl FORCE
+	$(call write_key,NUM_DIRECTIONS=$(NUM_DIRECTIONS))
+
+build/synth/rmsc.v: build/synth/rmsc.key
+	$(SYNTHESIS) build/synth "$(NUM_DIRECTIONS)" $(FLOW_THREADS) $(RTL) > build/synth/synth.log 2>&1 \
+	  || { tail -n 20 build/synth/synth.log; exit 1; }
+
+# Layout stages, each from the database of the one before
+FLOW_COMMON = flow/settings.tcl flow/load.tcl $(SDC)
+
+build/flow/2_1_floorplan.key: build/synth/rmsc.key flow/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(call write_key)
+
+build/flow/2_1_floorplan.odb: build/flow/2_1_floorplan.key | build/synth/rmsc.v
+	$(LAYOUT) flow/floorplan.tcl > build/flow/2_1_floorplan.log 2>&1 \
+	  || { tail -n 20 build/flow/2_1_floorplan.log; exit 1; }
+
+define layout_stage
+build/flow/$(1).key: build/flow/$(3).key flow/$(2).tcl $(FLOW_COMMON) FORCE
+	$$(call write_key)
+
+build/flow/$(1).odb: build/flow/$(1).key | build/flow/$(3).odb
+	$$(LAYOUT) flow/$(2).tcl > build/flow/$(1).log 2>&1 \
+	  || { tail -n 20 build/flow/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,2_2_macros,macros,2_1_floorplan))
+$(eval $(call layout_stage,2_3_pins,pins,2_2_macros))
+$(eval $(call layout_stage,2_4_taps,taps,2_3_pins))
+$(eval $(call layout_stage,2_5_grid,power_grid,2_4_taps))
+$(eval $(call layout_stage,2_6_scan,scan_swap,2_5_grid))
+$(eval $(call layout_stage,3_1_global,global_place,2_6_scan))
+$(eval $(call layout_stage,3_2_stitch,scan_stitch,3_1_global))
+$(eval $(call layout_stage,3_3_place,detail_place,3_2_stitch))
+
+floorplan: build/flow/2_6_scan.odb
+place: build/flow/3_3_place.odb
+
+# Placed timing and the layout picture
+report: build/flow/reports/placed_summary.txt
+
+build/flow/reports/placed_summary.txt: build/flow/3_3_place.odb flow/report_placed.tcl
+	$(LAYOUT) flow/report_placed.tcl > build/flow/report_placed.log 2>&1 \
+	  || { tail -n 20 build/flow/report_placed.log; exit 1; }
+
+picture: build/flow/reports/placed.png
+
+build/flow/reports/placed.png: build/flow/3_3_place.odb flow/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=build/flow/3_3_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl > build/flow/picture.log 2>&1 \
+	  || { tail -n 20 build/flow/picture.log; exit 1; }
+
+# Cell counts of the first synthesis for each NUM_DIRECTIONS
+cell-counts:
+	@mkdir -p build/synth
+	@for directions in 2 3 4 5 6; do \
+	  $(SYNTHESIS) build/synth/directions_$$directions $$directions $(FLOW_THREADS) $(RTL) \
+	    > build/synth/directions_$$directions.log 2>&1 || exit 1; \
+	  echo "NUM_DIRECTIONS=$$directions $$(grep -h '^cells\|^registers\|^area' build/synth/directions_$$directions/results.txt | tr '\n' ' ')"; \
+	done
+
+# CI: the sign-off's source checks, then synthesis to a stitched global
+# placement, equivalence, the early sign-off on the placed DEF, and the
+# floorplan and scan targets
+ci:
+	signoff run signoff/rmsc.toml --only lock,design,bench
+	$(MAKE) --no-print-directory ci-flow
+
+ci-flow: build/flow/3_2_stitch.odb
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
+
+early: build/flow/3_2_stitch.odb
+	signoff run signoff/rmsc.toml --early build/flow/3_2_stitch.def
+
+check-floorplan: build/flow/3_2_stitch.odb scripts/check_floorplan.tcl
+	CHECK_FLOORPLAN_DEF=build/flow/2_1_floorplan.def CHECK_DEF=build/flow/3_2_stitch.def \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+
+FORCE:

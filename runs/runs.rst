@@ -1,0 +1,24 @@
+Runs
+====
+
+Every run below is at the slow corner with ideal clocks, 5% derates (10% on
+the SRAM) and 28 ps of setup uncertainty. Slack and area are of the placed
+design; hold, routing overflow and DRC come after the clock tree and routing.
+Each row names the record that tells its story.
+
+==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ======================
+Run                                                 Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow    DRC      Area (um2)  Record
+==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ======================
+Die as core, soft channel blockages                 detailed place   +13.9     0         not run  not routed  not run  30,046      placement
+Legalized in a region, no placement repairs         detailed place   -314.9    -13037.6  not run  not routed  not run  30,006      placement
+Same, scan_en paths false in the flow               detailed place   -15.7     -119.3    not run  not routed  not run  30,006      placement
+Placement repairs back, legalized in the region     detailed place   +20.7     0         not run  not routed  not run  30,044      placement
+Clean rebuild, later RTL                            detailed place   +57.3     0         not run  not routed  not run  29,964      placement
+==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ======================
+
+Area is that of all cells and the SRAMs by the placement's own count. The CI
+part (synthesis to the stitched global placement, the equivalence check, the
+early sign-off and the floorplan check) passed from an empty build folder in
+2 min 41 s and, in a second clean run, 2 min 3 s, on 8 threads. Detailed
+placement, the report and the picture then took 9 s, and the second clean
+run gave the same slack and cell count as the first.

@@ -1,0 +1,49 @@
+include = "signoff/rmsc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/rmsc.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rmsc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rmsc_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and enters a two-stage reset synchronizer in its own domain"
+
+# Ring domain to pixel domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.commit_request"]
+reason = "the commit request enters a two-stage synchronizer in the pixel domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.staging_width", "u_ring_node.staging_height", "u_ring_node.staging_blend_enable", "u_ring_node.staging_blend_shift", "u_ring_node.staging_curve"]
+reason = "the staging registers hold still while a commit is pending, and the pixel domain copies them only when the synchronized commit request is high"
+
+# Pixel domain to ring domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.commit_acknowledge", "u_config_sync.status_flags", "u_input.pixel_in_reset"]
+reason = "the commit acknowledge, each sticky status flag and the pixel-reset flag enter a two-stage synchronizer each in the ring domain"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched into eight chains after global placement"
