@@ -19,6 +19,7 @@ module rmsc_alias_blend (
   localparam int DIFF_BITS = rmsc_pkg::DIFF_BITS;
   localparam int CURVE_BITS = rmsc_pkg::CURVE_BITS;
   localparam int ENERGY_BITS = 12;
+  localparam int HALF_ENERGY_BITS = 11;
   localparam int LOWPASS_SUM_BITS = 14;
   localparam int OFFSET_BITS = DIFF_BITS + 1;
   localparam int PRODUCT_BITS = 15;
@@ -38,69 +39,81 @@ module rmsc_alias_blend (
     return (point / 3 == 1 ? 1 : 0) + (point % 3 == 1 ? 1 : 0);
   endfunction
 
-  logic signed [DIFF_BITS-1:0]  center_difference;
-  logic [PIXEL_BITS-1:0]        center_value;
+  logic signed [DIFF_BITS-1:0] center_difference;
+  logic [PIXEL_BITS-1:0]       center_value;
 
   assign center_difference = signed'(window[CENTER_TAP][PIXEL_BITS+:DIFF_BITS]);
   assign center_value = window[CENTER_TAP][PIXEL_BITS-1:0];
 
-  // Chroma energy and low-pass difference; the centre adds nothing to the energy
+  // Chroma energy and low-pass sum, each in two halves
   logic signed [DIFF_BITS-1:0]        point_difference [POINTS];
   logic signed [DIFF_BITS:0]          deviation [POINTS];
-  logic [ENERGY_BITS-1:0]             energy;
-  logic signed [LOWPASS_SUM_BITS-1:0] lowpass_sum;
+  logic [1:0][HALF_ENERGY_BITS-1:0]   energy_half;
+  logic signed [LOWPASS_SUM_BITS-1:0] lowpass_half [2];
 
   for (genvar point = 0; point < POINTS; point++) begin : g_point
     assign point_difference[point] = signed'(window[point_tap(point)][PIXEL_BITS+:DIFF_BITS]);
     assign deviation[point] = point_difference[point] - center_difference;
   end
 
+  // The centre point adds nothing to the energy
   always_comb begin
-    energy = '0;
-    lowpass_sum = LOWPASS_SUM_BITS'(8);
+    energy_half = '0;
+    lowpass_half[0] = LOWPASS_SUM_BITS'(8);
+    lowpass_half[1] = '0;
     for (int point = 0; point < POINTS; point++) begin
-      energy = energy + ENERGY_BITS'(deviation[point] < 0 ? -deviation[point] : deviation[point]);
-      lowpass_sum = lowpass_sum + (LOWPASS_SUM_BITS'(point_difference[point]) <<< lowpass_shift(point));
+      energy_half[point / 5] = energy_half[point / 5]
+                               + HALF_ENERGY_BITS'(deviation[point] < 0 ? -deviation[point] : deviation[point]);
+      lowpass_half[point / 5] = lowpass_half[point / 5]
+                                + (LOWPASS_SUM_BITS'(point_difference[point]) <<< lowpass_shift(point));
     end
   end
 
-  logic [ENERGY_BITS-1:0]       s1_energy;
-  logic signed [DIFF_BITS-1:0]  s1_lowpass;
-  logic signed [DIFF_BITS-1:0]  s1_center_difference;
-  logic [PIXEL_BITS-1:0]        s1_center_value;
-  logic                         s1_green;
+  logic [1:0][HALF_ENERGY_BITS-1:0]   s1_energy_half;
+  logic signed [LOWPASS_SUM_BITS-1:0] s1_lowpass_half [2];
+  logic signed [DIFF_BITS-1:0]        s1_center_difference;
+  logic [PIXEL_BITS-1:0]              s1_center_value;
+  logic                               s1_green;
 
   always_ff @(posedge clk) begin
-    s1_energy <= energy;
-    s1_lowpass <= DIFF_BITS'(lowpass_sum >>> 4);
+    s1_energy_half <= energy_half;
+    s1_lowpass_half <= lowpass_half;
     s1_center_difference <= center_difference;
     s1_center_value <= center_value;
     s1_green <= phase_x ^ phase_y;
   end
 
-  // Curve index and distance to the low-pass estimate
-  logic [ENERGY_BITS-1:0]         scaled_energy;
-  logic [3:0]                     s2_index;
+  // Energy and distance to the low-pass estimate
+  logic signed [LOWPASS_SUM_BITS-1:0] lowpass_sum;
+  logic signed [DIFF_BITS-1:0]        lowpass;
+
+  assign lowpass_sum = s1_lowpass_half[0] + s1_lowpass_half[1];
+  assign lowpass = DIFF_BITS'(lowpass_sum >>> 4);
+
+  logic [ENERGY_BITS-1:0]         s2_energy;
   logic signed [OFFSET_BITS-1:0]  s2_offset;
   logic [PIXEL_BITS-1:0]          s2_center_value;
   logic                           s2_green;
 
-  assign scaled_energy = s1_energy >> shift;
-
   always_ff @(posedge clk) begin
-    s2_index <= (scaled_energy > 15) ? 4'd15 : scaled_energy[3:0];
-    s2_offset <= OFFSET_BITS'(s1_lowpass) - OFFSET_BITS'(s1_center_difference);
+    s2_energy <= ENERGY_BITS'(s1_energy_half[0]) + ENERGY_BITS'(s1_energy_half[1]);
+    s2_offset <= OFFSET_BITS'(lowpass) - OFFSET_BITS'(s1_center_difference);
     s2_center_value <= s1_center_value;
     s2_green <= s1_green;
   end
 
   // Blend weight
+  logic [ENERGY_BITS-1:0]         scaled_energy;
+  logic [3:0]                     index;
   logic [CURVE_BITS-1:0]          s3_weight;
   logic signed [OFFSET_BITS-1:0]  s3_offset;
   logic [PIXEL_BITS-1:0]          s3_center_value;
 
+  assign scaled_energy = s2_energy >> shift;
+  assign index = (scaled_energy > 15) ? 4'd15 : scaled_energy[3:0];
+
   always_ff @(posedge clk) begin
-    s3_weight <= (enable && !s2_green) ? curve[s2_index] : '0;
+    s3_weight <= (enable && !s2_green) ? curve[index] : '0;
     s3_offset <= s2_offset;
     s3_center_value <= s2_center_value;
   end

@@ -146,7 +146,7 @@ module rmsc_direction_estimator #(
     assign gradient[d] = s2_gradient;
   end
 
-  // Pairwise comparisons: lower[d][e] means direction d beats the earlier direction e
+  // lower[d][e] is set where direction d beats the earlier direction e
   logic [NUM_DIRECTIONS-1:0][NUM_DIRECTIONS-1:0] lower;
   logic [NUM_DIRECTIONS-1:0]                     wins;
   logic [2:0]                                    winner;

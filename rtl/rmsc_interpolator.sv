@@ -1,26 +1,26 @@
 // Remosaic interpolator
 //
 // For every direction we form two weighted sums over the raw window, one over the pixels of the Bayer color
-// that the site needs and one over the green pixels. The per-tap weights are powers of two, so each sum is a
-// tree of shifted pixels gated by a phase mask. When the chosen direction arrives, its two sums are multiplied
-// by the reciprocal of their weight total, and the value and its difference to green leave the last stage.
+// that the site needs and one over the green pixels. The tap weights are powers of two, so each sum is an
+// adder tree of shifted pixels, and the phase picks which tap feeds each input of the tree. When the chosen
+// direction arrives, its two sums are multiplied by the reciprocal of their weight total, which gives the
+// value and, after a subtraction, its difference to green.
 module rmsc_interpolator #(
   parameter int NUM_DIRECTIONS = 4
 ) (
-  input  logic                  clk,
-  input  logic [24:0][9:0]      window,
-  input  logic [1:0]            phase_x,
-  input  logic [1:0]            phase_y,
-  input  logic [2:0]            direction,
-  output logic [9:0]            value,
-  output logic signed [8:0]     difference
+  input  logic              clk,
+  input  logic [24:0][9:0]  window,
+  input  logic [1:0]        phase_x,
+  input  logic [1:0]        phase_y,
+  input  logic [2:0]        direction,
+  output logic [9:0]        value,
+  output logic signed [8:0] difference
 );
 
   localparam int PIXEL_BITS = rmsc_pkg::PIXEL_BITS;
   localparam int DIFF_BITS = rmsc_pkg::DIFF_BITS;
   localparam int TERM_BITS = PIXEL_BITS + 4;
   localparam int SUM_BITS = 17;
-  localparam int HALF_BITS = 16;
   localparam int RECIPROCAL_BITS = 20;
   localparam int FRACTION_BITS = 20;
   localparam int SELECT_ENTRIES = 8;
@@ -90,7 +90,7 @@ module rmsc_interpolator #(
            * across_weight(magnitude(dx * step_y(index) - dy * step_x(index)));
   endfunction
 
-  // Taps of zero weight count once, for the phases where no tap of the color has a weight
+  // A tap of zero weight counts once, which only phases without any weighted tap of the color use
   function automatic int tap_shift(int index, int tap);
     int shift;
     shift = 0;
@@ -111,8 +111,7 @@ module rmsc_interpolator #(
     return total;
   endfunction
 
-  // A centre of the target color is passed through as its own tap, of weight 16, which the multiply returns
-  // exactly.
+  // A centre of the target color is included alone, with its weight of 16, so the multiply returns it exactly
   function automatic bit included(int index, int role, int phase, int tap);
     bit result;
     if (quad_color(phase, 0, 0) == target_color(role, phase)) begin
@@ -179,8 +178,8 @@ module rmsc_interpolator #(
   assign phase = {phase_y, phase_x};
 
   // Half sums of every direction over the included taps, which the phase picks for each slot
-  logic [NUM_DIRECTIONS-1:0][1:0][HALF_BITS-1:0] color_half;
-  logic [NUM_DIRECTIONS-1:0][1:0][HALF_BITS-1:0] green_half;
+  logic [NUM_DIRECTIONS-1:0][1:0][SUM_BITS-1:0] color_half;
+  logic [NUM_DIRECTIONS-1:0][1:0][SUM_BITS-1:0] green_half;
 
   for (genvar d = 0; d < NUM_DIRECTIONS; d++) begin : g_direction
     localparam int COLOR_SLOTS = slot_count(d, ROLE_COLOR);
@@ -225,16 +224,16 @@ module rmsc_interpolator #(
       color_half[d] = '0;
       green_half[d] = '0;
       for (int k = 0; k < COLOR_SLOTS; k++) begin
-        color_half[d][2 * k / COLOR_SLOTS] = color_half[d][2 * k / COLOR_SLOTS] + HALF_BITS'(color_term[k]);
+        color_half[d][2 * k / COLOR_SLOTS] = color_half[d][2 * k / COLOR_SLOTS] + SUM_BITS'(color_term[k]);
       end
       for (int k = 0; k < GREEN_SLOTS; k++) begin
-        green_half[d][2 * k / GREEN_SLOTS] = green_half[d][2 * k / GREEN_SLOTS] + HALF_BITS'(green_term[k]);
+        green_half[d][2 * k / GREEN_SLOTS] = green_half[d][2 * k / GREEN_SLOTS] + SUM_BITS'(green_term[k]);
       end
     end
   end
 
-  logic [NUM_DIRECTIONS-1:0][1:0][HALF_BITS-1:0] s1_color_half;
-  logic [NUM_DIRECTIONS-1:0][1:0][HALF_BITS-1:0] s1_green_half;
+  logic [NUM_DIRECTIONS-1:0][1:0][SUM_BITS-1:0] s1_color_half;
+  logic [NUM_DIRECTIONS-1:0][1:0][SUM_BITS-1:0] s1_green_half;
   logic [3:0]                                    s1_phase;
 
   always_ff @(posedge clk) begin
@@ -301,8 +300,8 @@ module rmsc_interpolator #(
     s4_green_reciprocal <= green_reciprocal[direction][s3_phase];
   end
 
-  // Reciprocal multiply in three slices of the reciprocal, at bits 0, 7 and 14. Only bits 7 to 29 of the
-  // product reach the estimate, and below bit 7 only the low slice has bits, so they never carry.
+  // Reciprocal multiply in three slices of the reciprocal, at bits 0, 7 and 14. The estimate is bits 20 to 29
+  // of the product, and only the low slice has bits below 7, so those never carry and are dropped.
   localparam int SLICE_BITS = 7;
   localparam int SLICE_PRODUCT_BITS = SUM_BITS + SLICE_BITS;
   localparam int UPPER_BITS = FRACTION_BITS + PIXEL_BITS - SLICE_BITS;
