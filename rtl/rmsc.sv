@@ -1,6 +1,6 @@
 // Errai-RMSC top level
 module rmsc #(
-  parameter int NUM_DIRECTIONS = 4
+  parameter int NUM_DIRECTIONS = 6
 ) (
   input  logic        clk_pix,
   input  logic        clk_ring,

@@ -4,7 +4,7 @@ module rmsc_tb;
   import rmsc_model::*;
 
   // Must follow the default NUM_DIRECTIONS of rmsc
-  localparam int DIRECTIONS = 4;
+  localparam int DIRECTIONS = 6;
 
   localparam real RING_PERIOD = 20.0;
   localparam real RING_PHASE = 7.3;
