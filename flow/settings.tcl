@@ -31,18 +31,18 @@ set dont_use_cells {DFF* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
 set flow_scan_en_free 1
 
 # Floorplan
-# The first synthesis of the full RTL (NUM_DIRECTIONS = 4) gave 2,468.3 um2
+# The first synthesis of the full RTL at NUM_DIRECTIONS = 6 gave 2,769.2 um2
 # of standard cells by their LEF outlines, and the eight SRAMs take
-# 8 x 20.33 x 166.6 = 27,095.8 um2. At 53% the core needs 29,564.1 / 0.53 =
-# 55,781 um2. A margin of 1.08 um (4 rows, 10 M1 tracks) keeps the supply
+# 8 x 20.33 x 166.6 = 27,095.8 um2. At 53% the core needs 29,865.0 / 0.53 =
+# 56,349 um2. A margin of 1.08 um (4 rows, 10 M1 tracks) keeps the supply
 # straps off the die edge, so the die is 2.16 um wider and taller than the
-# core, and a die of 1.3:1 then asks for a core of 269.6 x 206.9 um. Rounded
-# to 4,993 sites of 0.054 um and 766 rows of 0.27 um, the core is
-# 269.622 x 206.820 um (55,763 um2, 53.0%) and the die 271.782 x 208.980 um.
-# The SRAMs leave a logic band of 40.2 um below them.
+# core, and a die of 1.3:1 then asks for a core of 271.0 x 207.9 um. Rounded
+# up to 5,023 sites of 0.054 um and 771 rows of 0.27 um, the core is
+# 271.242 x 208.170 um (56,464 um2, 52.9%) and the die 273.402 x 210.330 um
+# (1.2999:1). The SRAMs leave a logic band of 41.6 um below them.
 set core_margin 1.08
-set core_width 269.622
-set core_height 206.820
+set core_width 271.242
+set core_height 208.170
 set site asap7sc7p5t
 set sram_master fakeram7_2048x39
 set sram_width 20.33
