@@ -14,4 +14,6 @@ foreach net [[ord::get_db_block] getNets] {
   foreach bterm [$net getBTerms] { odb::dbBTerm_destroy $bterm }
 }
 
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution $::env(PICTURE_PNG)

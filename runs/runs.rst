@@ -6,15 +6,16 @@ the SRAM) and 28 ps of setup uncertainty. Slack and area are of the placed
 design; hold, routing overflow and DRC come after the clock tree and routing.
 Each row names the record that tells its story.
 
-==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ======================
+==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 Run                                                 Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow    DRC      Area (um2)  Record
-==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ======================
+==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 Die as core, soft channel blockages                 detailed place   +13.9     0         not run  not routed  not run  30,046      placement
 Legalized in a region, no placement repairs         detailed place   -314.9    -13037.6  not run  not routed  not run  30,006      placement
 Same, scan_en paths false in the flow               detailed place   -15.7     -119.3    not run  not routed  not run  30,006      placement
 Placement repairs back, legalized in the region     detailed place   +20.7     0         not run  not routed  not run  30,044      placement
 Clean rebuild, later RTL                            detailed place   +57.3     0         not run  not routed  not run  29,964      placement
-==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ======================
+Six directions, outline derived again               detailed place   +28.0     0         not run  not routed  not run  30,427      placement_six_directions
+==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI
 part (synthesis to the stitched global placement, the equivalence check, the
