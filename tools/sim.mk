@@ -48,3 +48,15 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BUILD)
 	grep -E '^(FIGURE|BENCH)' $(SIM_DIR)/$(SIM)/$*.log | tail -n 6; \
 	printf '%s %s: exit %s, %.1f s\n' $(SIM) $* $$status $$(awk "BEGIN{print $$end - $$start}"); \
 	test $$status -eq 0 && grep -q '^BENCH PASS$$' $(SIM_DIR)/$(SIM)/$*.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$(SIM)/$*.log
+
+# Four-state reset check: no output unknown once the resets have acted
+RESET_CHECK_FILES = $(BENCH_RTL) $(sort $(wildcard tb/models/*.sv)) tb/rmsc_reset_check.sv
+
+.PHONY: reset-check
+reset-check: $(RESET_CHECK_FILES)
+	mkdir -p $(SIM_DIR)/reset_check
+	printf '%s\n' $(abspath $(RESET_CHECK_FILES)) > $(SIM_DIR)/reset_check/files.f
+	poppy sim -f $(SIM_DIR)/reset_check/files.f --top rmsc_reset_check --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) \
+	  > $(SIM_DIR)/reset_check/run.log 2>&1; status=$$?; \
+	grep -E 'unknown output|RESET CHECK' $(SIM_DIR)/reset_check/run.log; \
+	test $$status -eq 0 && grep -q '^RESET CHECK PASS' $(SIM_DIR)/reset_check/run.log
