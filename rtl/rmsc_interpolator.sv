@@ -118,10 +118,10 @@ module rmsc_interpolator #(
       result = tap == CENTER_TAP;
     end else if (quad_color(phase, tap % 5 - 2, tap / 5 - 2) != target_color(role, phase)) begin
       result = 1'b0;
-    end else if (weighted_total(index, role, phase) == 0) begin
+    end else if (tap_weight(index, tap) > 0) begin
       result = 1'b1;
     end else begin
-      result = tap_weight(index, tap) > 0;
+      result = weighted_total(index, role, phase) == 0;
     end
     return result;
   endfunction
