@@ -94,9 +94,20 @@ cell-counts:
 # CI: the sign-off's source checks, then synthesis to a stitched global
 # placement, equivalence, the early sign-off on the placed DEF, and the
 # floorplan and scan targets
+# Each step runs even when one before it failed, and the last line counts them
+CI_STEPS = \
+  "signoff run signoff/rmsc.toml --only lock,design,bench,mutants -j $(FLOW_THREADS) --out build/signoff/ci" \
+  "$(MAKE) --no-print-directory reset-check" \
+  "$(MAKE) --no-print-directory ci-flow"
+
 ci:
-	signoff run signoff/rmsc.toml --only lock,design,bench
-	$(MAKE) --no-print-directory ci-flow
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if eval "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 ci-flow: build/flow/3_2_stitch.odb
 	$(MAKE) --no-print-directory equiv
@@ -111,3 +122,48 @@ check-floorplan: build/flow/3_2_stitch.odb scripts/check_floorplan.tcl
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
 FORCE:
+
+# Clock tree, routing and the final views, at the slow and fast corners
+.PHONY: cts route final check-clocks timing
+
+define corner_stage
+build/flow/$(1).key: build/flow/$(3).key flow/$(2).tcl flow/corners.tcl $(FLOW_COMMON) FORCE
+	$$(call write_key)
+
+build/flow/$(1).odb: build/flow/$(1).key | build/flow/$(3).odb
+	$$(LAYOUT) flow/$(2).tcl > build/flow/$(1).log 2>&1 \
+	  || { tail -n 20 build/flow/$(1).log; exit 1; }
+endef
+
+$(eval $(call corner_stage,4_1_cts,cts,3_3_place))
+$(eval $(call corner_stage,5_1_grt,global_route,4_1_cts))
+$(eval $(call corner_stage,5_2_route,detailed_route,5_1_grt))
+$(eval $(call corner_stage,6_final,finish,5_2_route))
+
+cts: build/flow/4_1_cts.odb
+route: build/flow/5_2_route.odb
+final: build/flow/6_final.gds
+
+PYTHON_EXE ?= python3
+
+build/flow/6_final.gds: build/flow/6_final.odb flow/write_gds.py
+	$(PYTHON_EXE) flow/write_gds.py build/flow/6_final.def $@ > build/flow/6_final_gds.log 2>&1 \
+	  || { tail -n 20 build/flow/6_final_gds.log; exit 1; }
+
+# Insertion, skew and port-register arrival of a stage at both corners
+# (CLOCK_MAX_INSERTION, CLOCK_MAX_SKEW and CLOCK_PORT_WINDOW tighten a limit)
+STAGE ?= 6_final
+
+check-clocks: build/flow/$(STAGE).odb flow/clock_report.tcl
+	@for corner in slow fast; do \
+	  CLOCK_STAGE=$(STAGE) CLOCK_CORNER=$$corner $(LAYOUT) flow/clock_report.tcl > build/flow/clock_$(STAGE)_$$corner.log 2>&1; \
+	  status=$$?; \
+	  cat build/flow/reports/clock_$(STAGE)_$$corner.txt 2>/dev/null || tail -n 20 build/flow/clock_$(STAGE)_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Setup at the slow corner and hold at the fast one
+timing: build/flow/$(STAGE).odb flow/report_timing.tcl
+	TIMING_STAGE=$(STAGE) $(LAYOUT) flow/report_timing.tcl > build/flow/timing_$(STAGE).log 2>&1 \
+	  || { tail -n 20 build/flow/timing_$(STAGE).log; exit 1; }
+	cat build/flow/reports/$(STAGE)_timing.txt
