@@ -29,7 +29,7 @@ column names the bench run or project script that covers it. A run named
        enable. Reset acts on control state only. M_AXIS_TDATA is zero
        while M_AXIS_TVALID is low.
      - ``run:blanking_reset``, ``run:reset_pixel``, the four-state reset
-       check, gate-level runs from random starts
+       check (``make reset-check``), gate-level runs from random starts
    * - R2
      - Output pixel (0, 0) needs raw rows -2 and -1 with the colors of rows
        2 and 3, but row 3 arrives a line after the window for row 0 is due,
