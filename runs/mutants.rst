@@ -31,7 +31,8 @@ Number   Draw     Change
 =======  =======  ====================================================================================
 
 Three of them (26, 90 and 102) hold a stage clock gate open for longer. The
-gated registers then load the values they would have kept, so these cost
-power and change no port, and the proof that would have set them aside did
-not finish within its minute. The other four change what the block does and
-need better tests.
+gated registers then also load in cycles in which no valid pixel is in their
+stage, and the valid flags, which run on the ungated clock, keep those values
+from any port. They are taken here as power-only changes, still to be
+confirmed by a test or an argument. The other four change what the block
+does and need better tests.
