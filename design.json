@@ -7,7 +7,9 @@
     "rtl/rmsc_sync_cell.sv",
     "rtl/rmsc_reset_sync.sv",
     "rtl/rmsc_input.sv",
+    "rtl/rmsc_row_buffer.sv",
     "rtl/rmsc_raw_buffer.sv",
+    "rtl/rmsc_window.sv",
     "rtl/rmsc_raw_window.sv",
     "rtl/rmsc_direction_estimator.sv",
     "rtl/rmsc_interpolator.sv",

@@ -3,8 +3,7 @@
 // It runs the raw buffer's schedule. Word p of all four SRAMs is read on the even column,
 // and the pair is written on the odd column into the SRAM that held the chroma row four
 // above. Chroma rows run two rows behind the input, and the window reads the rows around
-// the output row, which is four behind. Read data is captured at the SRAMs and handed on
-// one pixel per cycle.
+// the output row, which is four behind.
 module rmsc_chroma_buffer (
   input  logic             clk,
   input  logic             sram_clk,
@@ -47,63 +46,20 @@ module rmsc_chroma_buffer (
     next_word <= word + {10'd0, column_odd};
   end
 
-  // Address, control and write data
-  logic [3:0][10:0] s1_address;
-  logic [3:0]       s1_chip_enable;
-  logic [3:0]       s1_write_enable;
-  logic [18:0]      s1_pixel;
-  logic [37:0]      s1_write_data;
-  logic             s1_even;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      s1_address[i] <= word;
-      s1_write_enable[i] <= write_cycle;
-      if (!reset_n)
-        s1_chip_enable[i] <= 1'b0;
-      else
-        s1_chip_enable[i] <= read_cycle | (write_cycle & (write_sram == 2'(i)));
-    end
-    s1_pixel <= {difference, value};
-    s1_write_data <= {difference, value, s1_pixel};
-    s1_even <= ~column_odd;
-  end
-
-  // SRAMs
-  logic [3:0]       chip_enable;
-  logic [3:0][38:0] read_data;
-
-  for (genvar i = 0; i < 4; i++) begin : g_sram
-    assign chip_enable[i] = s1_chip_enable[i] & ~scan_en;
-
-    rmsc_sram u_sram (
-      .clk          (sram_clk),
-      .chip_enable  (chip_enable[i]),
-      .write_enable (s1_write_enable[i]),
-      .address      (s1_address[i]),
-      .write_data   ({1'b0, s1_write_data}),
-      .read_data    (read_data[i])
-    );
-  end
-
-  // Read capture. Each SRAM gets its own copy of the half select, to keep its fanout low
-  // on the path into the window.
-  logic [3:0][37:0] s3_word;
-  logic [3:0][18:0] s3_odd;
-  logic             s2_even;
-  logic [3:0]       s3_even;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      s3_word[i] <= read_data[i][37:0];
-      s3_odd[i] <= s3_word[i][37:19];
-    end
-    s2_even <= s1_even;
-    s3_even <= {4{s2_even}};
-  end
-
-  for (genvar i = 0; i < 4; i++) begin : g_column
-    assign read_column[i] = s3_even[i] ? s3_word[i][18:0] : s3_odd[i];
-  end
+  rmsc_row_buffer #(
+    .PIXEL_BITS (rmsc_pkg::CHROMA_BITS)
+  ) u_row_buffer (
+    .clk         (clk),
+    .sram_clk    (sram_clk),
+    .reset_n     (reset_n),
+    .scan_en     (scan_en),
+    .read_cycle  (read_cycle),
+    .write_cycle (write_cycle),
+    .write_sram  (write_sram),
+    .word        (word),
+    .column_even (~column_odd),
+    .pixel       ({difference, value}),
+    .read_column (read_column)
+  );
 
 endmodule

@@ -23,16 +23,6 @@ module rmsc_config_sync (
   output logic [15:0][4:0] curve
 );
 
-  // Reset values
-  localparam logic [10:0] WIDTH_RESET = 11'd1024;
-  localparam logic [10:0] HEIGHT_RESET = 11'd1530;
-  localparam logic BLEND_ENABLE_RESET = 1'b1;
-  localparam logic [2:0] BLEND_SHIFT_RESET = 3'd3;
-  localparam logic [15:0][4:0] CURVE_RESET = {
-    5'd16, 5'd16, 5'd16, 5'd16, 5'd14, 5'd12, 5'd10, 5'd8,
-    5'd6, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0, 5'd0, 5'd0
-  };
-
   // Commit request
   // The synchronizer has no reset, so a request that is pending across a
   // pixel reset is still seen, and applied, after it.
@@ -73,11 +63,11 @@ module rmsc_config_sync (
   // Active registers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      width_quads <= WIDTH_RESET;
-      height_quads <= HEIGHT_RESET;
-      blend_enable <= BLEND_ENABLE_RESET;
-      blend_shift <= BLEND_SHIFT_RESET;
-      curve <= CURVE_RESET;
+      width_quads <= rmsc_pkg::WIDTH_RESET;
+      height_quads <= rmsc_pkg::HEIGHT_RESET;
+      blend_enable <= rmsc_pkg::BLEND_ENABLE_RESET;
+      blend_shift <= rmsc_pkg::BLEND_SHIFT_RESET;
+      curve <= rmsc_pkg::CURVE_RESET;
     end else if (apply) begin
       width_quads <= staging_width;
       height_quads <= staging_height;

@@ -26,4 +26,37 @@ package rmsc_pkg;
   localparam int CURVE_ENTRIES = 16;
   localparam int CURVE_BITS = 5;
 
+  // Configuration reset values
+  localparam logic [10:0] WIDTH_RESET = 11'd1024;
+  localparam logic [10:0] HEIGHT_RESET = 11'd1530;
+  localparam logic BLEND_ENABLE_RESET = 1'b1;
+  localparam logic [2:0] BLEND_SHIFT_RESET = 3'd3;
+  localparam logic [15:0][4:0] CURVE_RESET = {
+    5'd16, 5'd16, 5'd16, 5'd16, 5'd14, 5'd12, 5'd10, 5'd8,
+    5'd6, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0, 5'd0, 5'd0
+  };
+
+  // Direction steps
+  function automatic int step_x(int index);
+    case (index)
+      0: return 1;
+      1: return 0;
+      2, 3: return 1;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic int step_y(int index);
+    case (index)
+      0: return 0;
+      1, 2, 4: return 1;
+      default: return -1;
+    endcase
+  endfunction
+
+  // Color code R = 0, G = 1, B = 2 at an offset, for phase = 4 * (r mod 4) + (x mod 4)
+  function automatic int quad_color(int phase, int dx, int dy);
+    return ((((phase % 4) + dx) & 3) >> 1) + ((((phase / 4) + dy) & 3) >> 1);
+  endfunction
+
 endpackage

@@ -47,21 +47,12 @@ module rmsc_ring_node (
 
   localparam logic [15:0] BLOCK_ID = 16'h524D;
 
-  // Limits and reset values
+  // Limits
   localparam logic [10:0] WIDTH_MIN = 11'd4;
   localparam logic [10:0] WIDTH_MAX = 11'd1024;
   localparam logic [10:0] HEIGHT_MIN = 11'd2;
   localparam logic [10:0] HEIGHT_MAX = 11'd1530;
   localparam logic [4:0] CURVE_MAX = 5'd16;
-
-  localparam logic [10:0] WIDTH_RESET = 11'd1024;
-  localparam logic [10:0] HEIGHT_RESET = 11'd1530;
-  localparam logic BLEND_ENABLE_RESET = 1'b1;
-  localparam logic [2:0] BLEND_SHIFT_RESET = 3'd3;
-  localparam logic [15:0][4:0] CURVE_RESET = {
-    5'd16, 5'd16, 5'd16, 5'd16, 5'd14, 5'd12, 5'd10, 5'd8,
-    5'd6, 5'd4, 5'd3, 5'd2, 5'd1, 5'd0, 5'd0, 5'd0
-  };
 
   // Pixel domain levels
   logic       acknowledge_sync;
@@ -314,11 +305,11 @@ module rmsc_ring_node (
 
   always_ff @(posedge clk) begin
     if (!staging_reset_n) begin
-      staging_width <= WIDTH_RESET;
-      staging_height <= HEIGHT_RESET;
-      staging_blend_enable <= BLEND_ENABLE_RESET;
-      staging_blend_shift <= BLEND_SHIFT_RESET;
-      staging_curve <= CURVE_RESET;
+      staging_width <= rmsc_pkg::WIDTH_RESET;
+      staging_height <= rmsc_pkg::HEIGHT_RESET;
+      staging_blend_enable <= rmsc_pkg::BLEND_ENABLE_RESET;
+      staging_blend_shift <= rmsc_pkg::BLEND_SHIFT_RESET;
+      staging_curve <= rmsc_pkg::CURVE_RESET;
     end else if (write_accept) begin
       if (address == ADDRESS_WIDTH) begin
         staging_width <= write_quads;
