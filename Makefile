@@ -128,7 +128,7 @@ FORCE:
 
 define corner_stage
 build/flow/$(1).key: build/flow/$(3).key flow/$(2).tcl flow/corners.tcl $(FLOW_COMMON) FORCE
-	$$(call write_key)
+	$$(call write_key,$(CLOCK_TREE_OPTIONS))
 
 build/flow/$(1).odb: build/flow/$(1).key | build/flow/$(3).odb
 	$$(LAYOUT) flow/$(2).tcl > build/flow/$(1).log 2>&1 \
@@ -156,6 +156,7 @@ STAGE ?= 6_final
 
 check-clocks: build/flow/$(STAGE).odb flow/clock_report.tcl
 	@for corner in slow fast; do \
+	  rm -f build/flow/reports/clock_$(STAGE)_$$corner.txt; \
 	  CLOCK_STAGE=$(STAGE) CLOCK_CORNER=$$corner $(LAYOUT) flow/clock_report.tcl > build/flow/clock_$(STAGE)_$$corner.log 2>&1; \
 	  status=$$?; \
 	  cat build/flow/reports/clock_$(STAGE)_$$corner.txt 2>/dev/null || tail -n 20 build/flow/clock_$(STAGE)_$$corner.log; \

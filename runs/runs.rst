@@ -1,10 +1,12 @@
 Runs
 ====
 
-Every run below is at the slow corner with ideal clocks, 5% derates (10% on
-the SRAM) and 28 ps of setup uncertainty. Slack and area are of the placed
-design; hold, routing overflow and DRC come after the clock tree and routing.
-Each row names the record that tells its story.
+Every run below has 5% derates (10% on the SRAM) and 28 ps of setup
+uncertainty. Up to detailed placement, slack is at the slow corner with ideal
+clocks, and slack and area are of the placed design. From the clock tree on,
+clocks are propagated, setup is at SS and hold at FF, and the DRC column
+counts the router's violations. Each row names the record that tells its
+story.
 
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 Run                                                 Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow    DRC      Area (um2)  Record
@@ -15,6 +17,12 @@ Same, scan_en paths false in the flow               detailed place   -15.7     -
 Placement repairs back, legalized in the region     detailed place   +20.7     0         not run  not routed  not run  30,044      placement
 Clean rebuild, later RTL                            detailed place   +57.3     0         not run  not routed  not run  29,964      placement
 Six directions, outline derived again               detailed place   +28.0     0         not run  not routed  not run  30,427      placement_six_directions
+First route, timing without extracted wires         detailed route   +60.1     0         -42.8    2 edges     2        not read    clock_tree_route
+SRAM clock line, route, hold margin 5 ps            detailed route   +31.0     0         +4.8     0           2        30,442      clock_tree_route
+Scratch copy, clk_pix pin on the die, margin 5      detailed route   +33.8     0         -4.0     not kept    0        not read    clock_tree_route
+Same copy, hold margin 15 ps                        detailed route   +33.2     0         +3.6     0           0        not read    clock_tree_route
+Hold margin 15 ps                                   detailed route   +30.9     0         +7.6     0           2        30,451      clock_tree_route
+Same layout, sign-off slack and clocks              detailed route   +38.2     0         +11.8    0           not run  30,451      clock_tree_route
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI
