@@ -62,3 +62,9 @@ equiv: build/flow/3_2_stitch.odb build/synth/rmsc.v
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1 \
 	  || { tail -n 5 run.log; echo "equivalence: not proved (see $(EQUIV_DIR))"; exit 1; }
 	tail -n 2 $(EQUIV_DIR)/run.log
+
+# Clock tree options that OpenROAD's tree builder does not take. Without a
+# bound on skew, laypnr's tree builder spends skew on timing. The tree gets
+# 40 ps of the 80 ps budget, and the rest is left to routing and the SRAM
+# clock spurs.
+export CLOCK_TREE_OPTIONS = -max_skew 40
