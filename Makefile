@@ -168,3 +168,21 @@ timing: build/flow/$(STAGE).odb flow/report_timing.tcl
 	TIMING_STAGE=$(STAGE) $(LAYOUT) flow/report_timing.tcl > build/flow/timing_$(STAGE).log 2>&1 \
 	  || { tail -n 20 build/flow/timing_$(STAGE).log; exit 1; }
 	cat build/flow/reports/$(STAGE)_timing.txt
+
+# Whole sign-off from the sources: the layout to GDS, the sign-off command and
+# the project's own checks. Each step runs even when one before it failed.
+SIGNOFF_STEPS = \
+  "signoff run signoff/rmsc.toml -j $(FLOW_THREADS)" \
+  "$(MAKE) --no-print-directory check-clocks STAGE=6_final" \
+  "$(MAKE) --no-print-directory reset-check" \
+  "$(MAKE) --no-print-directory check-floorplan"
+
+.PHONY: signoff
+signoff: build/flow/6_final.gds
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if eval "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
 set half_width [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 2}]
 
 # The clock enters at the southwest corner, beside the sensor's clock generator
-place_pin -pin_name clk_pix -layer $pin_layer_vertical -location [list $clock_pin_offset 0]
+place_pin -pin_name clk_pix -layer $pin_layer_vertical -location [list $clock_pin_offset 0] -force_to_die_boundary
 
 # Pixel in on the west edge and pixel out on the east edge, both in the band
 set_io_pin_constraint -pin_names [get_ports s_axis_*] -region left:2-[expr {$band_top - 2}]
