@@ -20,24 +20,11 @@ module rmsc_direction_estimator #(
   localparam int GRADIENT_BITS = 15;
   localparam int PHASES = 16;
 
-  // Direction steps and weights
-  function automatic int step_x(int index);
-    case (index)
-      0: return 1;
-      1: return 0;
-      2, 3: return 1;
-      default: return 3;
-    endcase
-  endfunction
+  import rmsc_pkg::step_x;
+  import rmsc_pkg::step_y;
+  import rmsc_pkg::quad_color;
 
-  function automatic int step_y(int index);
-    case (index)
-      0: return 0;
-      1, 2, 4: return 1;
-      default: return -1;
-    endcase
-  endfunction
-
+  // Direction weights
   function automatic int gradient_weight(int index);
     case (index)
       0, 1: return 3;
@@ -46,9 +33,13 @@ module rmsc_direction_estimator #(
     endcase
   endfunction
 
-  // Color code R = 0, G = 1, B = 2 at an offset, for phase = 4 * (r mod 4) + (x mod 4)
-  function automatic int quad_color(int phase, int dx, int dy);
-    return ((((phase % 4) + dx) & 3) >> 1) + ((((phase / 4) + dy) & 3) >> 1);
+  function automatic int trailing_zeros(int number);
+    int count;
+    count = 0;
+    while (((number >> count) & 1) == 0) begin
+      count++;
+    end
+    return count;
   endfunction
 
   function automatic bit in_window(int dx, int dy);
@@ -128,9 +119,11 @@ module rmsc_direction_estimator #(
       end
     end
 
-    // Weighted gradient
-    logic [PAIR_SUM_BITS-1:0]  pair_sum;
-    logic [GRADIENT_BITS-1:0]  s2_gradient;
+    // Weighted gradient, less the trailing zeros of an even weight
+    localparam int WEIGHT_SHIFT = trailing_zeros(gradient_weight(d));
+
+    logic [PAIR_SUM_BITS-1:0]            pair_sum;
+    logic [GRADIENT_BITS-1:WEIGHT_SHIFT] s2_gradient;
 
     always_comb begin
       pair_sum = '0;
@@ -140,10 +133,10 @@ module rmsc_direction_estimator #(
     end
 
     always_ff @(posedge clk) begin
-      s2_gradient <= GRADIENT_BITS'(pair_sum * gradient_weight(d));
+      s2_gradient <= (GRADIENT_BITS - WEIGHT_SHIFT)'(pair_sum * (gradient_weight(d) >> WEIGHT_SHIFT));
     end
 
-    assign gradient[d] = s2_gradient;
+    assign gradient[d] = GRADIENT_BITS'(s2_gradient) << WEIGHT_SHIFT;
   end
 
   // lower[d][e] is set where direction d beats the earlier direction e

@@ -32,29 +32,11 @@ module rmsc_interpolator #(
   localparam int ROLE_GREEN = 1;
   localparam int GREEN = 1;
 
-  // Direction steps
-  function automatic int step_x(int index);
-    case (index)
-      0: return 1;
-      1: return 0;
-      2, 3: return 1;
-      default: return 3;
-    endcase
-  endfunction
+  import rmsc_pkg::step_x;
+  import rmsc_pkg::step_y;
+  import rmsc_pkg::quad_color;
 
-  function automatic int step_y(int index);
-    case (index)
-      0: return 0;
-      1, 2, 4: return 1;
-      default: return -1;
-    endcase
-  endfunction
-
-  // Color code R = 0, G = 1, B = 2, for phase = 4 * (r mod 4) + (x mod 4)
-  function automatic int quad_color(int phase, int dx, int dy);
-    return ((((phase % 4) + dx) & 3) >> 1) + ((((phase / 4) + dy) & 3) >> 1);
-  endfunction
-
+  // Bayer color code of a site
   function automatic int bayer_color(int phase);
     return ((phase % 4) & 1) + ((phase / 4) & 1);
   endfunction
@@ -162,6 +144,55 @@ module rmsc_interpolator #(
     return result;
   endfunction
 
+  // Live bits of the two half sums and the full sum, from the lowest tap shift up to the width of the largest
+  // sum. The others are always zero, and synthesis keeps every register, so they are not stored.
+  typedef struct packed {
+    logic [4:0] low;
+    logic [4:0] top;
+  } live_bits_t;
+
+  typedef live_bits_t [2:0] sum_bits_t;
+
+  function automatic sum_bits_t sum_bits(int index, int role);
+    sum_bits_t result;
+    int slots;
+    int found;
+    int part;
+    int shift;
+    int lowest [3];
+    int largest [3];
+    int total [3];
+    slots = slot_count(index, role);
+    lowest = '{SUM_BITS, SUM_BITS, SUM_BITS};
+    largest = '{0, 0, 0};
+    for (int phase = 0; phase < PHASES; phase++) begin
+      found = 0;
+      total = '{0, 0, 0};
+      for (int tap = 0; tap < TAPS; tap++) begin
+        if (included(index, role, phase, tap)) begin
+          part = 2 * found / slots;
+          shift = tap_shift(index, tap);
+          total[part] += ((2 ** PIXEL_BITS) - 1) * (2 ** shift);
+          total[2] += ((2 ** PIXEL_BITS) - 1) * (2 ** shift);
+          lowest[part] = (shift < lowest[part]) ? shift : lowest[part];
+          lowest[2] = (shift < lowest[2]) ? shift : lowest[2];
+          found++;
+        end
+      end
+      for (int k = 0; k < 3; k++) begin
+        largest[k] = (total[k] > largest[k]) ? total[k] : largest[k];
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      result[k].low = 5'(lowest[k]);
+      result[k].top = '0;
+      while ((2 ** result[k].top) <= largest[k]) begin
+        result[k].top++;
+      end
+    end
+    return result;
+  endfunction
+
   function automatic logic [RECIPROCAL_BITS-1:0] reciprocal(int index, int role, int phase);
     int total;
     total = 0;
@@ -177,13 +208,15 @@ module rmsc_interpolator #(
 
   assign phase = {phase_y, phase_x};
 
-  // Half sums of every direction over the included taps, which the phase picks for each slot
-  logic [NUM_DIRECTIONS-1:0][1:0][SUM_BITS-1:0] color_half;
-  logic [NUM_DIRECTIONS-1:0][1:0][SUM_BITS-1:0] green_half;
+  // Full sums of every direction, delayed one cycle to meet the direction
+  logic [NUM_DIRECTIONS-1:0][SUM_BITS-1:0] color_sum;
+  logic [NUM_DIRECTIONS-1:0][SUM_BITS-1:0] green_sum;
 
   for (genvar d = 0; d < NUM_DIRECTIONS; d++) begin : g_direction
     localparam int COLOR_SLOTS = slot_count(d, ROLE_COLOR);
     localparam int GREEN_SLOTS = slot_count(d, ROLE_GREEN);
+    localparam sum_bits_t COLOR_BITS = sum_bits(d, ROLE_COLOR);
+    localparam sum_bits_t GREEN_BITS = sum_bits(d, ROLE_GREEN);
 
     logic [COLOR_SLOTS-1:0][TERM_BITS-1:0] color_term;
     logic [GREEN_SLOTS-1:0][TERM_BITS-1:0] green_term;
@@ -220,44 +253,64 @@ module rmsc_interpolator #(
       assign green_term[k] = term_by_phase[phase];
     end
 
+    // Half sums
+    logic [1:0][SUM_BITS-1:0] color_half;
+    logic [1:0][SUM_BITS-1:0] green_half;
+
     always_comb begin
-      color_half[d] = '0;
-      green_half[d] = '0;
+      color_half = '0;
+      green_half = '0;
       for (int k = 0; k < COLOR_SLOTS; k++) begin
-        color_half[d][2 * k / COLOR_SLOTS] = color_half[d][2 * k / COLOR_SLOTS] + SUM_BITS'(color_term[k]);
+        color_half[2 * k / COLOR_SLOTS] = color_half[2 * k / COLOR_SLOTS] + SUM_BITS'(color_term[k]);
       end
       for (int k = 0; k < GREEN_SLOTS; k++) begin
-        green_half[d][2 * k / GREEN_SLOTS] = green_half[d][2 * k / GREEN_SLOTS] + SUM_BITS'(green_term[k]);
+        green_half[2 * k / GREEN_SLOTS] = green_half[2 * k / GREEN_SLOTS] + SUM_BITS'(green_term[k]);
       end
     end
-  end
 
-  logic [NUM_DIRECTIONS-1:0][1:0][SUM_BITS-1:0] s1_color_half;
-  logic [NUM_DIRECTIONS-1:0][1:0][SUM_BITS-1:0] s1_green_half;
-  logic [3:0]                                    s1_phase;
+    logic [COLOR_BITS[0].top-1:COLOR_BITS[0].low] s1_color_first;
+    logic [COLOR_BITS[1].top-1:COLOR_BITS[1].low] s1_color_second;
+    logic [GREEN_BITS[0].top-1:GREEN_BITS[0].low] s1_green_first;
+    logic [GREEN_BITS[1].top-1:GREEN_BITS[1].low] s1_green_second;
 
-  always_ff @(posedge clk) begin
-    s1_color_half <= color_half;
-    s1_green_half <= green_half;
-    s1_phase <= phase;
-  end
-
-  // Full sums, which then wait a cycle for the direction
-  logic [NUM_DIRECTIONS-1:0][SUM_BITS-1:0] s2_color_sum;
-  logic [NUM_DIRECTIONS-1:0][SUM_BITS-1:0] s2_green_sum;
-  logic [NUM_DIRECTIONS-1:0][SUM_BITS-1:0] s3_color_sum;
-  logic [NUM_DIRECTIONS-1:0][SUM_BITS-1:0] s3_green_sum;
-  logic [3:0]                              s2_phase;
-  logic [3:0]                              s3_phase;
-
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < NUM_DIRECTIONS; d++) begin
-      s2_color_sum[d] <= SUM_BITS'(s1_color_half[d][0]) + SUM_BITS'(s1_color_half[d][1]);
-      s2_green_sum[d] <= SUM_BITS'(s1_green_half[d][0]) + SUM_BITS'(s1_green_half[d][1]);
+    always_ff @(posedge clk) begin
+      s1_color_first <= color_half[0][COLOR_BITS[0].top-1:COLOR_BITS[0].low];
+      s1_color_second <= color_half[1][COLOR_BITS[1].top-1:COLOR_BITS[1].low];
+      s1_green_first <= green_half[0][GREEN_BITS[0].top-1:GREEN_BITS[0].low];
+      s1_green_second <= green_half[1][GREEN_BITS[1].top-1:GREEN_BITS[1].low];
     end
+
+    // Full sums
+    logic [SUM_BITS-1:0]                          color_full;
+    logic [SUM_BITS-1:0]                          green_full;
+    logic [COLOR_BITS[2].top-1:COLOR_BITS[2].low] s2_color_sum;
+    logic [GREEN_BITS[2].top-1:GREEN_BITS[2].low] s2_green_sum;
+    logic [COLOR_BITS[2].top-1:COLOR_BITS[2].low] s3_color_sum;
+    logic [GREEN_BITS[2].top-1:GREEN_BITS[2].low] s3_green_sum;
+
+    assign color_full = (SUM_BITS'(s1_color_first) << COLOR_BITS[0].low)
+                        + (SUM_BITS'(s1_color_second) << COLOR_BITS[1].low);
+    assign green_full = (SUM_BITS'(s1_green_first) << GREEN_BITS[0].low)
+                        + (SUM_BITS'(s1_green_second) << GREEN_BITS[1].low);
+
+    always_ff @(posedge clk) begin
+      s2_color_sum <= color_full[COLOR_BITS[2].top-1:COLOR_BITS[2].low];
+      s2_green_sum <= green_full[GREEN_BITS[2].top-1:GREEN_BITS[2].low];
+      s3_color_sum <= s2_color_sum;
+      s3_green_sum <= s2_green_sum;
+    end
+
+    assign color_sum[d] = SUM_BITS'(s3_color_sum) << COLOR_BITS[2].low;
+    assign green_sum[d] = SUM_BITS'(s3_green_sum) << GREEN_BITS[2].low;
+  end
+
+  logic [3:0] s1_phase;
+  logic [3:0] s2_phase;
+  logic [3:0] s3_phase;
+
+  always_ff @(posedge clk) begin
+    s1_phase <= phase;
     s2_phase <= s1_phase;
-    s3_color_sum <= s2_color_sum;
-    s3_green_sum <= s2_green_sum;
     s3_phase <= s2_phase;
   end
 
@@ -269,8 +322,8 @@ module rmsc_interpolator #(
 
   for (genvar d = 0; d < SELECT_ENTRIES; d++) begin : g_choice
     if (d < NUM_DIRECTIONS) begin : g_used
-      assign color_choice[d] = s3_color_sum[d];
-      assign green_choice[d] = s3_green_sum[d];
+      assign color_choice[d] = color_sum[d];
+      assign green_choice[d] = green_sum[d];
     end else begin : g_unused
       assign color_choice[d] = '0;
       assign green_choice[d] = '0;
