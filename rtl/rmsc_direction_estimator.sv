@@ -102,8 +102,11 @@ module rmsc_direction_estimator #(
       logic [PHASES-1:0][PIXEL_BITS-1:0] second_by_phase;
 
       for (genvar p = 0; p < PHASES; p++) begin : g_phase
-        assign first_by_phase[p] = window[pair_tap(d, p, j, 1'b0)];
-        assign second_by_phase[p] = window[pair_tap(d, p, j, 1'b1)];
+        localparam int FIRST_TAP = pair_tap(d, p, j, 1'b0);
+        localparam int SECOND_TAP = pair_tap(d, p, j, 1'b1);
+
+        assign first_by_phase[p] = window[FIRST_TAP];
+        assign second_by_phase[p] = window[SECOND_TAP];
       end
 
       assign first[j] = first_by_phase[phase];
@@ -121,6 +124,7 @@ module rmsc_direction_estimator #(
 
     // Weighted gradient, less the trailing zeros of an even weight
     localparam int WEIGHT_SHIFT = trailing_zeros(gradient_weight(d));
+    localparam int WEIGHT = gradient_weight(d) >> WEIGHT_SHIFT;
 
     logic [PAIR_SUM_BITS-1:0]            pair_sum;
     logic [GRADIENT_BITS-1:WEIGHT_SHIFT] s2_gradient;
@@ -133,7 +137,7 @@ module rmsc_direction_estimator #(
     end
 
     always_ff @(posedge clk) begin
-      s2_gradient <= (GRADIENT_BITS - WEIGHT_SHIFT)'(pair_sum * (gradient_weight(d) >> WEIGHT_SHIFT));
+      s2_gradient <= (GRADIENT_BITS - WEIGHT_SHIFT)'(pair_sum * WEIGHT);
     end
 
     assign gradient[d] = GRADIENT_BITS'(s2_gradient) << WEIGHT_SHIFT;

@@ -230,7 +230,9 @@ module rmsc_interpolator #(
         if (TAP < 0) begin : g_empty
           assign term_by_phase[p] = '0;
         end else begin : g_tap
-          assign term_by_phase[p] = TERM_BITS'(window[TAP]) << tap_shift(d, TAP);
+          localparam int SHIFT = tap_shift(d, TAP);
+
+          assign term_by_phase[p] = TERM_BITS'(window[TAP]) << SHIFT;
         end
       end
 
@@ -246,7 +248,9 @@ module rmsc_interpolator #(
         if (TAP < 0) begin : g_empty
           assign term_by_phase[p] = '0;
         end else begin : g_tap
-          assign term_by_phase[p] = TERM_BITS'(window[TAP]) << tap_shift(d, TAP);
+          localparam int SHIFT = tap_shift(d, TAP);
+
+          assign term_by_phase[p] = TERM_BITS'(window[TAP]) << SHIFT;
         end
       end
 
@@ -331,8 +335,11 @@ module rmsc_interpolator #(
 
     for (genvar p = 0; p < PHASES; p++) begin : g_phase
       if (d < NUM_DIRECTIONS) begin : g_used
-        assign color_reciprocal[d][p] = reciprocal(d, ROLE_COLOR, p);
-        assign green_reciprocal[d][p] = reciprocal(d, ROLE_GREEN, p);
+        localparam logic [RECIPROCAL_BITS-1:0] COLOR_RECIPROCAL = reciprocal(d, ROLE_COLOR, p);
+        localparam logic [RECIPROCAL_BITS-1:0] GREEN_RECIPROCAL = reciprocal(d, ROLE_GREEN, p);
+
+        assign color_reciprocal[d][p] = COLOR_RECIPROCAL;
+        assign green_reciprocal[d][p] = GREEN_RECIPROCAL;
       end else begin : g_unused
         assign color_reciprocal[d][p] = '0;
         assign green_reciprocal[d][p] = '0;
