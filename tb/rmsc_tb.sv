@@ -10,6 +10,7 @@ module rmsc_tb;
   localparam real RING_PHASE = 7.3;
   localparam int ERROR_LIMIT = 10;
   localparam logic [3:0] DEFAULT_NODE = 4'hA;
+  localparam int LONG_PERIOD = 34000;
 
   // Clocks and ports
   real pix_period = 0.941;
@@ -131,6 +132,9 @@ module rmsc_tb;
   localparam int IMAGE_GRAIN = 6;
   localparam int IMAGE_KINDS = 7;
 
+  // Constant along (3, -1), not drawn by the random run
+  localparam int IMAGE_DIAGONAL = 7;
+
   class image_source;
     int kind;
     int image_seed;
@@ -182,6 +186,7 @@ module rmsc_tb;
         IMAGE_EXTREME: return (hash3(x, r, image_seed) & 32'h20) ? PIXEL_MAX : 0;
         IMAGE_STRIPES: return ((x + r * (image_seed % 3)) & 1) ? shade[quad_color(x, r)] : shade[(quad_color(x, r) + 1) % 3];
         IMAGE_GRAIN: return grain(x, r);
+        IMAGE_DIAGONAL: return int'(hash3(x + 3 * r, 0, image_seed) % 1024);
         default: return scene(x, r);
       endcase
     endfunction
@@ -1008,8 +1013,8 @@ module rmsc_tb;
       if (c == 1)
         steep_curve(target);
       configure(target);
-      for (int f = 0; f < 3; f++) begin
-        int kind = (f == 0) ? IMAGE_RANDOM : (f == 1) ? IMAGE_COLOR : (c % 2 == 0) ? IMAGE_EXTREME : IMAGE_FLAT;
+      for (int f = 0; f < ((c == 1) ? 4 : 3); f++) begin
+        int kind = (f == 0) ? IMAGE_RANDOM : (f == 1) ? IMAGE_COLOR : (f == 3) ? IMAGE_DIAGONAL : (c % 2 == 0) ? IMAGE_EXTREME : IMAGE_FLAT;
         image_source image = new(kind, 100 * c + f, widths[c]);
         push_frame(image, widths[c], heights[c], MIN_HBLANK);
         push_min_vblank(widths[c], MIN_HBLANK);
@@ -1192,6 +1197,26 @@ module rmsc_tb;
     pixel_wait_idle();
     if (commits_applied != 3)
       fail($sformatf("%0d commits applied, expected 3", commits_applied));
+    expect_status(5'b1_0000);
+
+    // Row period past half the range of its counter, with a reset once flush row 0 has left
+    image = new(IMAGE_RANDOM, 55, 16);
+    for (int r = 0; r < 8; r++) begin
+      push_row(image, r, 16, r == 0);
+      if (r == 6)
+        pixel_idle(LONG_PERIOD - 16);
+      else if (r < 7)
+        pixel_idle(MIN_HBLANK);
+    end
+    pixel_idle(LONG_PERIOD + LATENCY + 30);
+    pixel_reset_level(0);
+    pixel_idle(20);
+    pixel_reset_level(1);
+    pixel_idle(30);
+    commit();
+    image = new(IMAGE_SCENE, 56, 16);
+    push_frame(image, 16, 8, MIN_HBLANK);
+    pixel_wait_idle();
     expect_status(5'b1_0000);
   endtask
 
@@ -1769,7 +1794,7 @@ module rmsc_tb;
     endcase
     if (test_name == "workload" || test_name == "reset_pixel")
       watchdog_ns = 400000.0;
-    if (test_name == "random")
+    if (test_name == "random" || test_name == "blanking_reset")
       watchdog_ns = 200000.0;
 
     tables = new(DIRECTIONS);
