@@ -30,9 +30,30 @@ Number   Draw     Change
 108      control  bit 5 of the row-period counter stuck at 1 in its increment
 =======  =======  ====================================================================================
 
-Three of them (26, 90 and 102) hold a stage clock gate open for longer. The
-gated registers then also load in cycles in which no valid pixel is in their
-stage, and the valid flags, which run on the ungated clock, keep those values
-from any port. They are taken here as power-only changes, still to be
-confirmed by a test or an argument. The other four change what the block
-does and need better tests.
+Each survivor was then worked through against the RTL and the mutated
+netlists that the check leaves beside its report:
+
+=======  =================================================================================================
+Number   Outcome
+=======  =================================================================================================
+108      Caught now. With the bit stuck, the period counter saturates after 32,765 steps instead of
+         65,534, so flush rows start about 1,200 cycles early. The ``blanking_reset`` run now has a
+         frame whose last two rows start 34,000 cycles apart, and fails on this mutant at edge 70,620.
+28       Not observable. The constant is a tap shift at phase 13 (x mod 4 = 1, r mod 4 = 3), a B site
+         in a green quad position, where every direction's green estimate is the centre pixel alone
+         with weight 16. The inverted bit adds 8 to a term of 16w, which the reciprocal of 16
+         truncates away. A frame along the shallow direction (value a function of x + 3r), now in
+         the ``edges`` run, makes direction 5 win at 22 of 24 such sites and still passes.
+4        Not observable. The select then also fires in flush row 2, whose centre row H is below the
+         frame, and the chroma window never uses that row.
+22       Not observable within the interface's tolerance. FRAME_END is set up to 30 cycles early,
+         and through the synchronizer the earliest ring read that can see it falls after the true
+         end. STATUS reads are allowed about three ring cycles of lag.
+26, 90,  Power only. The raw buffer, estimate and blend clock gates are held open. These groups are
+102      plain pipelines with no register that feeds back on itself. In the extra cycles the SRAM
+         chip enables load 0, and the other values reach only window columns that the edge fill
+         replaces, or the output port, which sends zero while not valid.
+=======  =================================================================================================
+
+These readings rest on the RTL and on runs of the named mutants alone. The
+whole draw has not been run again with the new testbench.
