@@ -132,8 +132,9 @@ module rmsc_tb;
   localparam int IMAGE_GRAIN = 6;
   localparam int IMAGE_KINDS = 7;
 
-  // Constant along (3, -1), not drawn by the random run
+  // Constant along (3, -1) and (3, 1), not drawn by the random run
   localparam int IMAGE_DIAGONAL = 7;
+  localparam int IMAGE_SHALLOW = 8;
 
   class image_source;
     int kind;
@@ -187,6 +188,7 @@ module rmsc_tb;
         IMAGE_STRIPES: return ((x + r * (image_seed % 3)) & 1) ? shade[quad_color(x, r)] : shade[(quad_color(x, r) + 1) % 3];
         IMAGE_GRAIN: return grain(x, r);
         IMAGE_DIAGONAL: return int'(hash3(x + 3 * r, 0, image_seed) % 1024);
+        IMAGE_SHALLOW: return int'(hash3(3 * r - x + 4096, 0, image_seed) % 1024);
         default: return scene(x, r);
       endcase
     endfunction
@@ -1013,8 +1015,9 @@ module rmsc_tb;
       if (c == 1)
         steep_curve(target);
       configure(target);
-      for (int f = 0; f < ((c == 1) ? 4 : 3); f++) begin
-        int kind = (f == 0) ? IMAGE_RANDOM : (f == 1) ? IMAGE_COLOR : (f == 3) ? IMAGE_DIAGONAL : (c % 2 == 0) ? IMAGE_EXTREME : IMAGE_FLAT;
+      for (int f = 0; f < ((c == 1 || c == 3) ? 4 : 3); f++) begin
+        int kind = (f == 0) ? IMAGE_RANDOM : (f == 1) ? IMAGE_COLOR : (f == 3) ? ((c == 1) ? IMAGE_DIAGONAL : IMAGE_SHALLOW)
+                   : (c % 2 == 0) ? IMAGE_EXTREME : IMAGE_FLAT;
         image_source image = new(kind, 100 * c + f, widths[c]);
         push_frame(image, widths[c], heights[c], MIN_HBLANK);
         push_min_vblank(widths[c], MIN_HBLANK);
