@@ -1015,9 +1015,10 @@ module rmsc_tb;
       if (c == 1)
         steep_curve(target);
       configure(target);
-      for (int f = 0; f < ((c == 1 || c == 3) ? 4 : 3); f++) begin
+      // The steep curve of c = 1 lets every color difference reach the output
+      for (int f = 0; f < ((c == 1) ? 6 : (c == 3) ? 4 : 3); f++) begin
         int kind = (f == 0) ? IMAGE_RANDOM : (f == 1) ? IMAGE_COLOR : (f == 3) ? ((c == 1) ? IMAGE_DIAGONAL : IMAGE_SHALLOW)
-                   : (c % 2 == 0) ? IMAGE_EXTREME : IMAGE_FLAT;
+                   : (f >= 4) ? IMAGE_SHALLOW : (c % 2 == 0) ? IMAGE_EXTREME : IMAGE_FLAT;
         image_source image = new(kind, 100 * c + f, widths[c]);
         push_frame(image, widths[c], heights[c], MIN_HBLANK);
         push_min_vblank(widths[c], MIN_HBLANK);
