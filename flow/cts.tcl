@@ -129,7 +129,7 @@ foreach iterm $sram_clock_pins mouth_x $mouths {
   $iterm connect $net
   set buffers {}
   for {set index $count} {$index > 0} {incr index -1} {
-    set input [expr {$index > 1 ? [add_clock_net ${name}_clock_spur$index] : [line_net_at $mouth_x]}]
+    set input [expr {$index > 1 ? [add_clock_net ${name}_clock_spur${index}_net] : [line_net_at $mouth_x]}]
     set y [expr {$bottom + ($index - 1) * ($pin_y - $bottom) / ($count - 1)}]
     lappend buffers [add_buffer ${name}_clock_spur$index $clock_buffer $mouth_x $y $input $net]
     set net $input
@@ -156,7 +156,7 @@ foreach spur $spurs {
   if {$delay_step == 0} {
     set before [clock_arrival $pin]
     set input [[$foot findITerm A] getNet]
-    set probe_net [add_clock_net sram_clock_probe]
+    set probe_net [add_clock_net sram_clock_probe_net]
     set probe [add_buffer sram_clock_probe $spur_delay_buffer $x $y $input $probe_net]
     [$foot findITerm A] connect $probe_net
     estimate_parasitics -placement
@@ -170,7 +170,7 @@ foreach spur $spurs {
   set name [string map {_spur1 {}} [$foot getName]]
   for {set index 1} {$index <= $count} {incr index} {
     set input [[$foot findITerm A] getNet]
-    set delayed [add_clock_net ${name}_delay$index]
+    set delayed [add_clock_net ${name}_delay${index}_net]
     add_buffer ${name}_delay$index $spur_delay_buffer $x $y $input $delayed
     [$foot findITerm A] connect $delayed
   }
