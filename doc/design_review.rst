@@ -51,8 +51,9 @@ column names the bench run or project script that covers it. A run named
      - Facing pairs are MY, channel, R0, so read and write data sit at the
        macros' south ends and are captured in the logic band. Each SRAM
        clock pin gets a single-load spur.
-     - The floorplan check in CI (macro orientation), and the insertion
-       and skew measurement over every sink after the clock tree
+     - The floorplan check in CI (macro orientation), and
+       ``make check-clocks`` over every sink: 278.5 ps of insertion and
+       51.9 ps of skew at SS over 3,034 sinks, SRAM clock pins included
    * - R4
      - At FF an SDFH launches 45 ps after the clock, while the SRAM needs
        50 ps of hold plus 10 ps of uncertainty and about 10 ps of OCV. That
@@ -62,8 +63,9 @@ column names the bench run or project script that covers it. A run named
      - Each SRAM clock pin arrives 30 to 50 ps before the band registers.
        Address and control registers stay in the band. Room for five hold
        buffers an input is left beside the pins.
-     - Hold at FF in both modes after the clock tree, with the count of
-       hold buffers at SRAM pins in the run record
+     - Hold at FF in both modes after the clock tree: +3.4 ps in the first
+       whole sign-off run, with 44 of 717 hold buffers in front of SRAM
+       inputs (``runs/clock_tree_route.rst``)
    * - R5
      - A tree with arrivals from 270 to 350 ps meets the 80 ps skew target,
        but west input registers near the entry arrive at 275 ps against a
@@ -71,7 +73,8 @@ column names the bench run or project script that covers it. A run named
      - medium
      - Every ``clk_pix`` port register arrives within 47 ps of the mean at
        SS and FF, on balanced leaves.
-     - Sign-off's clocks check and the project's skew measurement
+     - Sign-off's clocks check (port skew 10.6 ps) and ``make
+       check-clocks`` (13.6 ps at SS, 8.2 ps at FF)
    * - R6
      - With ``rst_pix_n`` held low, a ring write to COMMIT gets an OK
        response although the logic that must apply it is in reset.

@@ -5,8 +5,8 @@ Every run below has 5% derates (10% on the SRAM) and 28 ps of setup
 uncertainty. Up to detailed placement, slack is at the slow corner with ideal
 clocks, and slack and area are of the placed design. From the clock tree on,
 clocks are propagated, setup is at SS and hold at FF, and the DRC column
-counts the router's violations. Each row names the record that tells its
-story.
+counts the router's violations (sign-off's DRC markers are in the record).
+Each row names the record that tells its story.
 
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 Run                                                 Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow    DRC      Area (um2)  Record
@@ -23,6 +23,8 @@ Scratch copy, clk_pix pin on the die, margin 5      detailed route   +33.8     0
 Same copy, hold margin 15 ps                        detailed route   +33.2     0         +3.6     0           0        not read    clock_tree_route
 Hold margin 15 ps                                   detailed route   +30.9     0         +7.6     0           2        30,451      clock_tree_route
 Same layout, sign-off slack and clocks              detailed route   +38.2     0         +11.8    0           not run  30,451      clock_tree_route
+Clock pin on the die edge, port buffers             GDS              +28.0     0         +10.8    0           0        not read    signoff_first
+Whole sign-off run, commit d2f05fc                  sign-off         +39.3     0         +3.4     0           0        30,307      signoff_first
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI

@@ -14,32 +14,39 @@ north edge in facing pairs (raw row buffer west, chroma row buffer east),
 and the logic sits in the band below them. It is drawn from the placed
 database of the run in `runs/placement_six_directions.rst`.
 
-**Status: not signed off.** The block is placed; clock tree, routing, GDS
-and a whole sign-off run are still to come. `signoff/pending` lists what is
-open.
+**Status: not signed off.** The block is routed to GDS, and the first whole
+sign-off run (commit `d2f05fc`) passed timing in both modes at every corner,
+the clocks, electrical, constraint, placement, grid, routing, antenna and LVS
+checks, but not DRC, and the final netlist could not be read back. That
+netlist fault is fixed in commit `def605f`; the DRC markers are open.
+`signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
-Every figure below comes from the run named in its last column. Figures from
-placement rest on ideal clocks and the SRAM's typical-only timing view, so
-they are estimates until the routed design is extracted.
+Figures marked "sign-off" come from the whole sign-off run of commit
+`d2f05fc` (`runs/signoff_first.rst`); clock figures from `make check-clocks`
+on the routed database of commit `def605f`. Timing through the SRAMs rests on
+their typical-only view (derated by 10%), so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock at SS, 0.63 V, 100 C | 941 ps, setup slack >= 0 | +28.0 ps worst slack, 0 failing endpoints (placed, ideal clocks) | placement, NUM_DIRECTIONS = 6 |
-| Hold at FF | slack >= 0 | not run (no clock tree yet) | |
-| Ring clock | 20 ns | met (placed) | placement, NUM_DIRECTIONS = 6 |
-| Input delay, west edge | 380 ps | in the SDC, checked by the early sign-off | CI |
-| Output delay, east edge | 470 ps | in the SDC, checked by the early sign-off | CI |
-| Insertion delay, skew | <= 350 ps, <= 80 ps | not run (no clock tree yet) | |
-| Outline | 1.3:1, 53% at the first floorplan | die 273.402 x 210.330 um (1.2999:1), core 52.9% | floorplan |
-| Signal layers | M1 to M7, M8 and M9 for power | set in the flow; not routed yet | |
-| Static IR drop | <= 3% per rail | not run | |
-| SLVT share | <= 32% of cells | 0% (LVT and RVT only) | placement, NUM_DIRECTIONS = 6 |
-| Size | about 50,000 cells | 21,523 placed standard cells (taps not counted) | placement, NUM_DIRECTIONS = 6 |
+| Pixel clock setup at SS, 0.63 V, 100 C | 941 ps, slack >= 0 | +39.3 ps (func), +692 ps (shift) | sign-off |
+| Hold at FF | slack >= 0 | +3.4 ps (both modes) | sign-off |
+| Ring clock | 20 ns | met in both modes | sign-off |
+| Input delay, west edge | 380 ps | met (from the mean clock arrival) | sign-off |
+| Output delay, east edge | 470 ps | met (from the mean clock arrival) | sign-off |
+| Insertion delay at SS | <= 350 ps | 278.5 ps over 3,034 sinks, SRAM pins included | check-clocks |
+| Skew at SS | <= 80 ps | 51.9 ps (sign-off's register skew: 22.3 ps) | check-clocks, sign-off |
+| Port registers from the mean arrival | <= 47 ps | 13.6 ps at SS, 8.2 ps at FF | check-clocks |
+| Outline | 1.3:1, 53% at the first floorplan | die 273.402 x 210.330 um (1.300:1), 52.89% | floorplan check |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 signals, supply pins on M9 | sign-off routing, floorplan check |
+| DRC | no class beyond a stock block's | 78 markers (M4.S.2, M4.W.5) | sign-off |
+| Static IR drop | <= 3% per rail | not measured (the run stopped at the netlist) | sign-off |
+| SLVT share | <= 32% of cells | 0% (LVT and RVT only) | synthesis settings |
+| Size | about 50,000 cells | 22,225 placed cells (taps not counted) | sign-off |
 | Latency | 4 lines + L, L <= 32 | L = 28 on every pixel | testbench, workload run |
-| Frame time, two instances at 30 fps | <= 33,333 us | 4,112 x (6,120 + 5) / 1,062.5 = 23,704 us | testbench, workload run |
-| Full-width rows in the workload | >= 4,096 pixels | 4,096 | testbench, workload run |
+| Frame time, two instances at 30 fps | <= 33,333 us | 23,704 us | sign-off goals |
+| Full-width rows in the workload | >= 4,096 pixels | 4,096 | sign-off goals |
 
 The size target is not met by any setting of `NUM_DIRECTIONS`: two to six
 directions gave 12,492 to 20,197 cells at the first synthesis
@@ -73,6 +80,9 @@ the sign-off command `signoff`. `build/` is the only output folder.
 | `make synth` | Synthesis |
 | `make place` | Layout through detailed placement |
 | `make report picture` | Placed timing and the layout picture |
+| `make final` | Clock tree, routing, the final DEF and the GDS |
+| `make check-clocks` | Insertion delay, skew and port-register arrival at SS and FF |
+| `make signoff` | Everything to GDS, then the sign-off command and the project's own checks |
 
 Sign-off is `signoff run signoff/rmsc.toml`; only `SIGNOFF PASS` signs the
 block off.
