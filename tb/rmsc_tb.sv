@@ -1006,18 +1006,21 @@ module rmsc_tb;
   endtask
 
   task automatic run_edges();
-    int widths[4] = '{16, 32, 16, 32};
-    int heights[4] = '{8, 12, 12, 8};
+    int widths[5] = '{16, 32, 16, 32, 64};
+    int heights[5] = '{8, 12, 12, 8, 16};
     idle_noise = 1;
     data_noise = 1;
-    for (int c = 0; c < 4; c++) begin
-      rmsc_config target = make_config(widths[c], heights[c], c != 3, (c == 1) ? 0 : c + 1);
-      if (c == 1)
+    for (int c = 0; c < 5; c++) begin
+      rmsc_config target = make_config(widths[c], heights[c], c != 3, (c == 1 || c == 4) ? 0 : c + 1);
+      if (c == 1 || c == 4)
         steep_curve(target);
       configure(target);
-      // The steep curve of c = 1 lets every color difference reach the output
-      for (int f = 0; f < ((c == 1) ? 6 : (c == 3) ? 4 : 3); f++) begin
-        int kind = (f == 0) ? IMAGE_RANDOM : (f == 1) ? IMAGE_COLOR : (f == 3) ? ((c == 1) ? IMAGE_DIAGONAL : IMAGE_SHALLOW)
+      // The steep curve of c = 1 and c = 4 lets every color difference reach
+      // the output. Configuration 4 streams shallow frames alone, because a
+      // low bit of a green estimate shows only where it crosses a whole step.
+      for (int f = 0; f < ((c == 1) ? 6 : (c == 3 || c == 4) ? 4 : 3); f++) begin
+        int kind = (c == 4) ? IMAGE_SHALLOW : (f == 0) ? IMAGE_RANDOM : (f == 1) ? IMAGE_COLOR
+                   : (f == 3) ? ((c == 1) ? IMAGE_DIAGONAL : IMAGE_SHALLOW)
                    : (f >= 4) ? IMAGE_SHALLOW : (c % 2 == 0) ? IMAGE_EXTREME : IMAGE_FLAT;
         image_source image = new(kind, 100 * c + f, widths[c]);
         push_frame(image, widths[c], heights[c], MIN_HBLANK);
