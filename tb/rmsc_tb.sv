@@ -132,7 +132,9 @@ module rmsc_tb;
   localparam int IMAGE_GRAIN = 6;
   localparam int IMAGE_KINDS = 7;
 
-  // Constant along (3, -1) and (3, 1), not drawn by the random run
+  // Constant along (3, -1) and (3, 1), not drawn by the random run. The
+  // shallow one keeps a small swing so that color differences stay clear of
+  // their clamp.
   localparam int IMAGE_DIAGONAL = 7;
   localparam int IMAGE_SHALLOW = 8;
 
@@ -188,7 +190,7 @@ module rmsc_tb;
         IMAGE_STRIPES: return ((x + r * (image_seed % 3)) & 1) ? shade[quad_color(x, r)] : shade[(quad_color(x, r) + 1) % 3];
         IMAGE_GRAIN: return grain(x, r);
         IMAGE_DIAGONAL: return int'(hash3(x + 3 * r, 0, image_seed) % 1024);
-        IMAGE_SHALLOW: return int'(hash3(3 * r - x + 4096, 0, image_seed) % 1024);
+        IMAGE_SHALLOW: return 448 + int'(hash3(3 * r - x + 4096, 0, image_seed) % 128);
         default: return scene(x, r);
       endcase
     endfunction
