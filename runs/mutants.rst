@@ -57,3 +57,27 @@ Number   Outcome
 
 These readings rest on the RTL and on runs of the named mutants alone. The
 whole draw has not been run again with the new testbench.
+
+Second draw
+===========
+
+The interpolator and stream refactors changed the RTL text, so the draw
+moved. On commit ``b031571`` the check caught 25 of 30 over all modules
+(83.3%, bar 85%) and passed the control bar. The survivors were 14 (the raw
+window gate's test enable stuck at 1, which only holds a gate open), 20, 23,
+24, 90 and 103 as above, and a new one:
+
+.. code-block:: text
+
+   survivor 31 (all): rtl/rmsc_interpolator.sv:300:
+     u_interpolator.g_direction[4].s3_green_sum[0] stuck at 0
+
+A low bit of direction 4's green sum moves the green estimate by one only
+where the product crosses a whole step, about once in 2S sites, and then
+only through a color difference that is not clamped and a blend weight
+that is not zero. Three tests were added one after another, each run
+through the whole draw again: frames constant along (3, 1), the same under
+the steep curve with the blend on, and a 64 x 16 configuration of such
+frames with a swing of 128 codes so that differences stay off their clamp.
+The mutant survived all three (runs of ``dbee2e5``, ``ffd3163`` and
+``2b8f2ed``). It stays open in ``signoff/pending`` with its figure.

@@ -47,3 +47,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched into eight chains after global placement"
+
+# Stream ports' unused bits
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[10]", "m_axis_tdata[11]", "m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]"]
+reason = "the pixel stream carries 10 bits in a 16-bit TDATA, and the interface drives the upper six output bits to zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[10]", "s_axis_tdata[11]", "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]"]
+reason = "the pixel stream carries 10 bits in a 16-bit TDATA, and the interface ignores the upper six input bits"
