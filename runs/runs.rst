@@ -33,3 +33,9 @@ early sign-off and the floorplan check) passed from an empty build folder in
 2 min 41 s and, in a second clean run, 2 min 3 s, on 8 threads. Detailed
 placement, the report and the picture then took 9 s, and the second clean
 run gave the same slack and cell count as the first.
+
+The whole test command, ``make ci`` through ``.ci/run`` on a clean clone of
+commit ``5fed7b4`` with an empty HOME, passed in 7 min 30 s: sign-off's lock,
+design, bench and mutant checks (mutants open on survivor 31, as listed),
+the four-state reset check, and the flow to the stitched placement with the
+equivalence check, the early sign-off and the floorplan check.
