@@ -57,8 +57,8 @@ Byte    Request
 3       Write data [7:0] (any value for a read)
 ======  ===================================================================
 
-Every byte that enters the node leaves it exactly 5 ``clk_ring`` cycles later:
-a byte transferred in at edge ``n`` is transferred out at edge ``n + 5``, with
+Every byte that enters the node leaves it exactly 8 ``clk_ring`` cycles later:
+a byte transferred in at edge ``n`` is transferred out at edge ``n + 8``, with
 the same valid and SOP. Packets for other nodes, responses (command 11) and
 malformed packets pass unchanged. A request whose target equals
 ``ring_node_id`` is carried out and replaced, in the same four slots, by its
@@ -94,9 +94,14 @@ that ends a malformed packet starts a new one.
 
 A packet cut off by a ring reset is lost and does not set MALFORMED.
 
-A write takes effect at the edge after its fourth byte is transferred in.
-Read data is sampled at that same edge. A read and a write that target the
-same register in two packets are carried out in packet order.
+A request is decoded at the edge after its fourth byte is transferred in,
+and a write to a staging register or to NODE_STATUS takes effect at that
+edge. The result of a COMMIT write and of a STATUS or FRAME read is settled
+three edges later, because it waits for the pixel-reset flag (*Errai-RMSC
+specification*, *Pixel-reset flag*). A COMMIT that is carried out raises its
+request at that edge, and the read data of every read is sampled there too.
+A read and a write that target the same register in two packets are carried
+out in packet order.
 
 Register map
 ------------
@@ -111,11 +116,12 @@ Address    Name          Access  Reset   Domain       Bits
 =========  ============  ======  ======  ===========  ==============================================================
 0x00       ID            R       0x524D  constant     Block identifier
 0x01       NODE_STATUS   R, W1C  0       clk_ring     [0] COMMIT_PENDING, [1] PIXEL_RESET, [2] MALFORMED (W1C)
-0x02       COMMIT        W       \-      clk_ring     Any write requests a commit. A read returns OK and 0
-0x03       STATUS        R       0       clk_pix      [0] LAST, [1] GAP, [2] DROP, [3] SOF, [4] FRAME_END
+0x02       COMMIT        W       \-      clk_ring     [8] AT_FRAME, [7:0] TARGET. A write requests a commit. A read returns OK and 0
+0x03       STATUS        R       0       clk_pix      [0] LAST, [1] GAP, [2] DROP, [3] SOF, [4] FRAME_END, [5] LATE
 0x04       WIDTH         RW      1024    staging      [10:0] W / 4, 4 to 1024 (W from 16 to 4,096)
 0x05       HEIGHT        RW      1530    staging      [10:0] H / 4, 2 to 1530 (H from 8 to 6,120)
 0x06       BLEND         RW      0x0031  staging      [0] ENABLE, [6:4] SHIFT
+0x07       FRAME         R       0       clk_pix      [7:0] number that the next start of frame will carry
 0x10-0x1F  CURVE[0-15]   RW      table   staging      [4:0] weight, 0 to 16
 =========  ============  ======  ======  ===========  ==============================================================
 
@@ -123,8 +129,9 @@ The reset values of CURVE are the table in the specification (*Alias detector
 and blend*). With every register at reset, the block runs the product's
 segment (4,096 x 6,120) with no configuration.
 
-STATUS flags are set by the input unit (*Input protocol and errors*), and
-FRAME_END when a frame ends after its flush rows. They are sticky in the pixel
+STATUS flags are set by the input unit (*Input protocol and errors*),
+FRAME_END when a frame ends after its flush rows, and LATE when a commit
+with AT_FRAME is applied after its target frame (*Frame numbers*). They are sticky in the pixel
 domain, read in the ring domain through one synchronizer each, and cleared
 by a pixel reset or by the commit that is applied at a start of frame. A
 read of STATUS reflects events up to about three ring cycles before the read.
@@ -137,8 +144,10 @@ Case                                               Outcome
 =================================================  =================================================================
 Staging write while a commit is pending            REFUSED; the register is unchanged
 COMMIT write while a commit is pending             REFUSED; the pending commit is unchanged
-COMMIT write while PIXEL_RESET is set              REFUSED; no request is raised
-STATUS read while PIXEL_RESET is set               REFUSED; bytes 2 and 3 pass unchanged
+COMMIT write decoded while the pixel domain is in  REFUSED; no request is raised
+reset
+STATUS or FRAME read decoded while the pixel       REFUSED; bytes 2 and 3 pass unchanged
+domain is in reset
 Staging write while PIXEL_RESET is set             Carried out (the staging registers are in the ring domain)
 Staging read while a commit is pending or          Carried out
 PIXEL_RESET is set
@@ -152,11 +161,17 @@ A STATUS flag set and cleared in one cycle         The flag is set (set wins ove
 MALFORMED detected and written 1 in one cycle      MALFORMED stays set
 Read and write of one SRAM in one cycle            Never happens: each buffer reads its four SRAMs in one cycle of
                                                    a pair and writes one SRAM in the other
-COMMIT write in the three ring cycles after the     REFUSED or carried out (order free): PIXEL_RESET falls within
-pixel domain leaves reset                          three ring cycles after the pixel domain's synchronized reset
-                                                   releases
-Pixel reset while a commit is pending              The commit survives and is applied at the first start of frame
-                                                   after the reset ends
+COMMIT write, STATUS or FRAME read decoded within  REFUSED or carried out (order free), because the flag may
+three ring cycles before a pixel reset, or up to   be seen in the three edges that settle the result
+64 pixel cycles plus three ring cycles after it
+ends
+COMMIT with AT_FRAME whose target frame has        Applied at the next start of frame, with STATUS.LATE set
+already started
+COMMIT with AT_FRAME and a target up to 128        Waits for the target frame; staging writes are refused until
+frames ahead                                       then
+Pixel reset while a commit is pending              The commit survives. It is applied at the first start of frame
+                                                   after the reset ends, or with AT_FRAME as its TARGET gives,
+                                                   counted from frame 0 after the reset
 Ring reset while a commit is pending               The request drops, the staging registers return to reset one
                                                    ring cycle later, and the commit is lost unless the pixel domain
                                                    has already applied it. COMMIT_PENDING stays set until the

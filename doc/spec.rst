@@ -288,7 +288,7 @@ check.
 Event                                         Effect                                                           Flag
 ============================================  ===============================================================  ==========
 TUSER transfer while idle                     Starts a frame at pixel (0, 0); loads the active registers       none
-                                              if a commit is waiting
+                                              if a commit is due
 Transfer without TUSER while idle             Discarded                                                        DROP
 Transfer within 16 cycles after a row         Discarded                                                        DROP
 Transfer while flushing or before the frame   Discarded. A frame whose first pixel is discarded is lost        DROP
@@ -318,19 +318,65 @@ Configuration
 
 The ring node writes staging registers in the ``clk_ring`` domain. A write
 to COMMIT raises a request that crosses into the pixel domain through a
-synchronizer. At the next start of frame (a TUSER transfer accepted while
-idle), the pixel domain copies every staging register into its active
-register in that cycle, clears STATUS, and acknowledges. The frame that
-starts in that cycle uses the new values. The request and the acknowledge
-form a four-phase handshake, and the commit is pending from the COMMIT write
-until the acknowledge has been seen low again in the ring domain. While it
-is pending, writes to staging registers and to COMMIT are refused with an
-error response, so the staging registers never change while the pixel
-domain may copy them.
+synchronizer. At the start of frame that the commit names (a TUSER transfer
+accepted while idle), the pixel domain copies every staging register into
+its active register in that cycle, clears STATUS, and acknowledges. The
+frame that starts in that cycle uses the new values. The request and the
+acknowledge form a four-phase handshake, and the commit is pending from the
+COMMIT write until the acknowledge has been seen low again in the ring
+domain. While it is pending, writes to staging registers and to COMMIT are
+refused with an error response, so the staging registers never change while
+the pixel domain may copy them.
 
 Because a frame ends 32 cycles after its last flush row, every output pixel
 of the previous frame has left before the next frame can start, and no
 pixel is processed with a mix of old and new values.
+
+Frame numbers
+^^^^^^^^^^^^^
+
+The pixel domain numbers the frames it starts, modulo 256. The first frame
+after a pixel reset is frame 0, and each start of frame takes the next
+number. The FRAME register reads the number that the next start of frame
+will carry, through one synchronizer for each bit of a Gray-coded copy, so
+a read is never off by more than one frame.
+
+A COMMIT write carries AT_FRAME in bit 8 and TARGET in bits 7 to 0. With
+AT_FRAME low, the commit is applied at the first start of frame after the
+synchronized request is seen. With AT_FRAME high, it is applied at the first
+start of frame whose number ``n`` satisfies ``(n - TARGET) mod 256 < 128``.
+That is frame TARGET itself when the request is seen in time, and
+otherwise the next frame, in which case STATUS.LATE is set along with the
+commit's clear. A target up to 128 frames ahead waits for it.
+
+The two instances on the logic die take one ``rst_pix_n`` and the same
+starts of frame, so their frame numbers agree. To change both at once,
+firmware reads FRAME from one node, writes the staging registers of both,
+and writes COMMIT with AT_FRAME high and TARGET two frames ahead to each.
+Both switch at the start of that frame as long as both requests reach the
+pixel domain before it, which a frame time of 33 ms leaves ample room for.
+A LATE flag on either node shows that the pair split. Commits with
+AT_FRAME low are for a single instance, or for settings where a one-frame
+split does not matter, because two nodes can see one start of frame on
+either side of their requests.
+
+Pixel-reset flag
+^^^^^^^^^^^^^^^^
+
+The pixel domain raises a flag while its synchronized reset is asserted and
+holds it for 64 ``clk_pix`` cycles after release (60 ns, three ring
+periods), so the ring domain sees even the shortest pixel reset. The flag
+crosses through a synchronizer and is read as NODE_STATUS.PIXEL_RESET.
+
+A COMMIT write and a read of STATUS or FRAME depend on pixel-domain logic,
+so the ring node settles their result three ring cycles after the request
+is decoded, which covers the flag's worst crossing time. The request is
+refused if the flag is seen at the decoding edge or at any of the three
+edges that follow. A request decoded while the pixel domain's control
+registers are in reset is therefore always refused, and one decoded within
+three ring cycles before a pixel reset, or up to 64 pixel cycles plus three
+ring cycles after it ends, may be refused as well (order free). No COMMIT
+is raised and no read data is returned for a refused request.
 
 Resets
 ------
@@ -362,17 +408,19 @@ Pixel reset alone
   M_AXIS_TLAST are low and M_AXIS_TDATA is zero. No S_AXIS transfer at edge
   2 or later is accepted (one at edge 2 is captured and then discarded). A frame in progress is abandoned and its remaining output rows
   do not leave.
-- The active registers return to their reset values and STATUS is cleared.
+- The active registers return to their reset values, STATUS is cleared and
+  the frame number returns to 0.
 - The stage clock gates are held open while the reset is asserted, so that
   every gated control register sees reset edges.
 - The ring node keeps working. The PIXEL_RESET bit of NODE_STATUS is set
-  while the pixel domain is in reset, seen through a two-stage synchronizer
-  in the ``clk_ring`` domain. While it is set, COMMIT writes and STATUS
-  reads are refused with an error response, because the logic that would
-  carry them out is in reset.
+  while the pixel domain is in reset and for 64 cycles after, seen through
+  a two-stage synchronizer in the ``clk_ring`` domain. COMMIT writes and
+  reads of STATUS and FRAME are refused around it as *Pixel-reset flag*
+  gives, because the logic that would carry them out is in reset.
 - A commit that is pending when the pixel reset arrives survives it. It is
-  applied at the first start of frame after the reset ends, with the staging
-  values, which cannot change while it is pending.
+  applied with the staging values, which cannot change while it is pending,
+  at the first start of frame after the reset ends, or with AT_FRAME at its
+  TARGET counted from frame 0.
 - The input unit leaves reset idle, with no frame to end. The first
   transfer that can be accepted is the one at edge 3 of the release. If it
   carries TUSER, it starts a frame at pixel (0, 0).
@@ -411,7 +459,9 @@ Signal                            From                To            Scheme
 Commit request                    clk_ring            clk_pix       synchronizer
 Commit acknowledge                clk_pix             clk_ring      synchronizer
 Staging registers                 clk_ring            clk_pix       qualified by the commit request
+COMMIT target                     clk_ring            clk_pix       qualified by the commit request
 STATUS flags                      clk_pix             clk_ring      synchronizer, one per flag (sticky levels)
+Frame number                      clk_pix             clk_ring      synchronizer, one per bit of a Gray code
 Pixel domain in reset             clk_pix             clk_ring      synchronizer
 ``rst_pix_n``, ``rst_ring_n``     pins                own domain    reset synchronizer
 ================================  ==================  ============  ===========================================
