@@ -150,6 +150,19 @@ build/flow/6_final.gds: build/flow/6_final.odb flow/write_gds.py
 	$(PYTHON_EXE) flow/write_gds.py build/flow/6_final.def $@ > build/flow/6_final_gds.log 2>&1 \
 	  || { tail -n 20 build/flow/6_final_gds.log; exit 1; }
 
+# Hand-off views: GDS, LEF, Liberty and parasitics at each corner, the
+# functional constraints and the netlist
+.PHONY: views
+views: build/views/rmsc.gds
+
+build/views/rmsc.gds: build/flow/6_final.gds flow/views.tcl
+	mkdir -p $(@D)
+	@for corner in slow fast; do \
+	  VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > build/views/views_$$corner.log 2>&1 \
+	    || { tail -n 20 build/views/views_$$corner.log; exit 1; }; \
+	done
+	cp build/flow/6_final.gds $@
+
 # Insertion, skew and port-register arrival of a stage at both corners
 # (CLOCK_MAX_INSERTION, CLOCK_MAX_SKEW and CLOCK_PORT_WINDOW tighten a limit)
 STAGE ?= 6_final

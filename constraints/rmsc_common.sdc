@@ -1,7 +1,11 @@
 # Drivers, derates, crossings and resets common to both modes (ps, fF)
 
 # Drivers
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without the driver, which the block's
+# user supplies (view_without_drivers).
+if {![info exists view_without_drivers] || !$view_without_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
