@@ -20,16 +20,6 @@ foreach inst [$block getInsts] {
   lappend sram_clock_pins $iterm
 }
 
-# Register trees
-# Options that only some tree builders take come from the environment.
-set tree_options {}
-if {[info exists ::env(CLOCK_TREE_OPTIONS)]} { set tree_options $::env(CLOCK_TREE_OPTIONS) }
-set clock_buffer BUFx12_ASAP7_75t_L
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -apply_ndr root_only {*}$tree_options
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 # Mean register arrival of clk_pix
 proc clock_arrival {pin} {
   get_property $pin arrival_max_rise
@@ -58,13 +48,50 @@ proc add_clock_net {name} {
   return $net
 }
 
+# Clock trunk
+# clk_pix enters at the southwest corner, far from most of its registers. A
+# root buffer beside the port drives a trunk with a wide rule to a buffer in
+# the middle of the logic band, and the tree builder balances the registers
+# from there. The trunk and the tree's upper levels route on M6 and M7.
+set port_net [[$block findBTerm clk_pix] getNet]
+set port_box [[$block findBTerm clk_pix] getBBox]
+set core [$block getCoreArea]
+set trunk_root_x [expr {[$port_box xMax] + [ord::microns_to_dbu 4.0]}]
+set trunk_root_y [expr {[$core yMin] + [ord::microns_to_dbu 1.0]}]
+set trunk_end_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set trunk_end_y [expr {[$core yMin] + [ord::microns_to_dbu 20.0]}]
+set clock_buffer BUFx12_ASAP7_75t_L
+set trunk_buffer BUFx24_ASAP7_75t_L
+
+set trunk_sinks [$port_net getITerms]
+set trunk_net [add_clock_net clock_trunk_net]
+set tree_net [add_clock_net clock_tree_net]
+add_buffer clock_trunk_root $trunk_buffer $trunk_root_x $trunk_root_y $port_net $trunk_net
+add_buffer clock_trunk_end $trunk_buffer $trunk_end_x $trunk_end_y $trunk_net $tree_net
+foreach iterm $trunk_sinks {
+  $iterm disconnect
+  $iterm connect $tree_net
+}
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+assign_ndr -ndr clock_trunk -net clock_trunk_net
+set_dont_touch [get_cells {clock_trunk_root clock_trunk_end}]
+detailed_placement
+
+# Register trees
+# Options that only some tree builders take come from the environment.
+set tree_options {}
+if {[info exists ::env(CLOCK_TREE_OPTIONS)]} { set tree_options $::env(CLOCK_TREE_OPTIONS) }
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -apply_ndr root_only {*}$tree_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # SRAM clock line
 # The line leaves the clock port beside the register tree's root, so it adds
 # no load to that tree. It runs north to the top of the band and then east
 # under the SRAMs, with a buffer at least every 130 um. It ends
 # a channel width short of the last mouth, so that both spurs of a channel
 # take the same line net.
-set port_box [[$block findBTerm clk_pix] getBBox]
 set line_x [expr {[$port_box xMax] + [ord::microns_to_dbu 1.0]}]
 set line_bottom [expr {[[$block getCoreArea] yMin] + [ord::microns_to_dbu 1.0]}]
 set line_y [expr {[tcl::mathfunc::min {*}[lmap iterm $sram_clock_pins { [[$iterm getInst] getBBox] yMin }]] - [ord::microns_to_dbu 2.0]}]

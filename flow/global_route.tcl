@@ -5,7 +5,9 @@ set ::clock_tree_built 1
 load_stage_corners 4_1_cts
 
 # Routing settings
-# Signals stay on M2 to M7 and clocks on M4 to M7, below the supply layers.
+# Signals stay on M2 to M7, below the supply layers. The clock trunk and
+# the trees' upper levels take M6 and M7, and the nets at the registers
+# route with the signals.
 # A quarter of each layer's tracks is held back for the detailed router.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25

@@ -68,7 +68,7 @@ set top_strap_pitch 21.6
 
 # Routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 
 # Placement
 set place_density 0.60
