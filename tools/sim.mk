@@ -60,3 +60,41 @@ reset-check: $(RESET_CHECK_FILES)
 	  > $(SIM_DIR)/reset_check/run.log 2>&1; status=$$?; \
 	grep -E 'unknown output|RESET CHECK' $(SIM_DIR)/reset_check/run.log; \
 	test $$status -eq 0 && grep -q '^RESET CHECK PASS' $(SIM_DIR)/reset_check/run.log
+
+# Scan shift through every chain of the final netlist, with the kit's cell
+# models and the SRAM model
+# The kit models its cells at RVT only, so the LVT and SLVT cells get copies
+# renamed to their suffix. The cells' specify blocks are off (-nospecify), so
+# the shift runs without delays. Chains whose trace fails are shifted all the
+# same, and both verdicts are printed.
+SCAN_NETLIST ?= build/flow/6_final.v
+SCAN_STITCH_REPORT ?= build/flow/reports/scan_chains.txt
+SCAN_DIR ?= $(SIM_DIR)/scan_shift
+SCAN_TIMEOUT_S ?= 900
+KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_RVT_MODELS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_MODELS)/asap7sc7p5t_$(group)_RVT_*.v))
+SCAN_SHIFT_FILES = scripts/scan_chains.py tb/rmsc_scan_shift.sv tb/models/fakeram7_2048x39.sv constraints/rmsc_shift.sdc
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_NETLIST) $(SCAN_STITCH_REPORT) $(SCAN_SHIFT_FILES)
+	@test $(words $(KIT_RVT_MODELS)) -eq 5 || { echo "kit cell models not found in $(KIT_MODELS)"; exit 1; }
+	@rm -rf $(SCAN_DIR)
+	@mkdir -p $(SCAN_DIR)/models
+	@for model in $(KIT_RVT_MODELS); do \
+	  cp $$model $(SCAN_DIR)/models/ || exit 1; \
+	  for vt in L SL; do \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$vt'/g' $$model > $(SCAN_DIR)/models/$$(basename $$model .v)_as_$$vt.v || exit 1; \
+	  done; \
+	done
+	@printf '%s\n' $(abspath $(SCAN_DIR))/models/*.v $(abspath tb/models/fakeram7_2048x39.sv $(SCAN_NETLIST) tb/rmsc_scan_shift.sv) \
+	  > $(SCAN_DIR)/files.f
+	@echo "== chains of $(SCAN_NETLIST)"
+	@timeout $(SCAN_TIMEOUT_S) $(PYTHON_EXE) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --stitch-report $(SCAN_STITCH_REPORT) \
+	  --sdc constraints/rmsc_shift.sdc --plusargs $(SCAN_DIR)/chains.f $(SCAN_DIR)/models/*.v tb/models/fakeram7_2048x39.sv \
+	  | tee $(SCAN_DIR)/chains.log; traced=$${PIPESTATUS[0]}; \
+	echo "== shift simulation"; \
+	timeout $(SCAN_TIMEOUT_S) poppy sim -f $(SCAN_DIR)/files.f -f $(SCAN_DIR)/chains.f --top rmsc_scan_shift \
+	  --timescale 1ns/1ps -nospecify --seed $(SIM_SEED) --threads $(SIM_THREADS) > $(SCAN_DIR)/run.log 2>&1; simulated=$$?; \
+	grep -E '^(ok|FAIL|chain)|SCAN SHIFT' $(SCAN_DIR)/run.log | head -n 40 | grep . || tail -n 20 $(SCAN_DIR)/run.log; \
+	echo "chain trace: exit $$traced, simulation: exit $$simulated"; \
+	test $$traced -eq 0 && test $$simulated -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/run.log
