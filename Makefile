@@ -188,7 +188,11 @@ SIGNOFF_STEPS = \
   "signoff run signoff/rmsc.toml -j $(FLOW_THREADS)" \
   "$(MAKE) --no-print-directory check-clocks STAGE=6_final" \
   "$(MAKE) --no-print-directory reset-check" \
-  "$(MAKE) --no-print-directory check-floorplan"
+  "$(MAKE) --no-print-directory check-floorplan" \
+  "$(MAKE) --no-print-directory scan-shift" \
+  "$(MAKE) --no-print-directory vt-share" \
+  "$(MAKE) --no-print-directory utilization" \
+  "$(MAKE) --no-print-directory hold-buffers STAGE=6_final"
 
 .PHONY: signoff
 signoff: build/flow/6_final.gds
@@ -199,3 +203,40 @@ signoff: build/flow/6_final.gds
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Threshold mix, utilization and hold into the SRAMs
+# Each prints its figures and ends on a PASS or FAIL line. A script that
+# crashes, times out or stops before that line fails.
+.PHONY: vt-share utilization hold-buffers
+
+CHECK_TIMEOUT_S ?= 900
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+VT_SHARE_DEF ?= build/flow/6_final.def
+
+vt-share: $(VT_SHARE_DEF) scripts/vt_share.py
+	timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/vt_share.py --def $(VT_SHARE_DEF) \
+	  $(foreach vt,SL L R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF)/fakeram7_2048x39.lef
+
+UTILIZATION_FLOORPLAN_DEF ?= build/flow/2_1_floorplan.def
+UTILIZATION_FINAL_DEF ?= build/flow/6_final.def
+
+utilization: $(UTILIZATION_FLOORPLAN_DEF) $(UTILIZATION_FINAL_DEF) scripts/utilization.tcl
+	@rm -f build/flow/reports/utilization.txt
+	@UTILIZATION_FLOORPLAN_DEF=$(UTILIZATION_FLOORPLAN_DEF) UTILIZATION_FINAL_DEF=$(UTILIZATION_FINAL_DEF) \
+	  timeout $(CHECK_TIMEOUT_S) $(LAYOUT) scripts/utilization.tcl > build/flow/utilization.log 2>&1; \
+	status=$$?; \
+	cat build/flow/reports/utilization.txt 2>/dev/null || tail -n 20 build/flow/utilization.log; \
+	test $$status -eq 0 && grep -q '^UTILIZATION PASS' build/flow/reports/utilization.txt
+
+# Hold buffers in front of the SRAM inputs, in both modes at the fast corner
+hold-buffers: build/flow/$(STAGE).odb scripts/hold_buffers.tcl
+	@for mode in func shift; do \
+	  report=build/flow/reports/hold_buffers_$(STAGE)_$$mode.txt; \
+	  rm -f $$report; \
+	  HOLD_STAGE=$(STAGE) HOLD_MODE=$$mode timeout $(CHECK_TIMEOUT_S) $(LAYOUT) scripts/hold_buffers.tcl \
+	    > build/flow/hold_buffers_$(STAGE)_$$mode.log 2>&1; \
+	  status=$$?; \
+	  cat $$report 2>/dev/null || tail -n 20 build/flow/hold_buffers_$(STAGE)_$$mode.log; \
+	  [ $$status -eq 0 ] && grep -q '^HOLD BUFFERS PASS' $$report || exit 1; \
+	done
