@@ -182,11 +182,23 @@ timing: build/flow/$(STAGE).odb flow/report_timing.tcl
 	  || { tail -n 20 build/flow/timing_$(STAGE).log; exit 1; }
 	cat build/flow/reports/$(STAGE)_timing.txt
 
+# Worst setup slack of each pipeline stage at the slow corner
+# (STAGE_SPREAD_LIMIT tightens the limit on the arithmetic stages' spread)
+.PHONY: stage-slack
+
+stage-slack: build/flow/$(STAGE).odb scripts/stage_slack.tcl
+	@rm -f build/flow/reports/stage_slack.txt
+	@STAGE_SLACK_STAGE=$(STAGE) $(LAYOUT) scripts/stage_slack.tcl > build/flow/stage_slack_$(STAGE).log 2>&1; \
+	  status=$$?; \
+	  cat build/flow/reports/stage_slack.txt 2>/dev/null || tail -n 20 build/flow/stage_slack_$(STAGE).log; \
+	  exit $$status
+
 # Whole sign-off from the sources: the layout to GDS, the sign-off command and
 # the project's own checks. Each step runs even when one before it failed.
 SIGNOFF_STEPS = \
   "signoff run signoff/rmsc.toml -j $(FLOW_THREADS)" \
   "$(MAKE) --no-print-directory check-clocks STAGE=6_final" \
+  "$(MAKE) --no-print-directory stage-slack STAGE=6_final" \
   "$(MAKE) --no-print-directory reset-check" \
   "$(MAKE) --no-print-directory check-floorplan" \
   "$(MAKE) --no-print-directory scan-shift" \

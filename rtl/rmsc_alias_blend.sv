@@ -2,8 +2,8 @@
 //
 // At an R or B site we measure how far the color differences of the eight same-color neighbours stray from
 // the centre's, and look the scaled energy up in the curve to get a weight. The weight pulls the centre's
-// difference toward a low-pass estimate of the nine, and the correction is added to the centre value. G sites
-// get a weight of zero, which leaves their value unchanged.
+// difference toward a low-pass estimate of the nine, and the correction is added to the centre value. G sites,
+// and every site while the blend is disabled, pass the centre value through at the last stage.
 module rmsc_alias_blend (
   input  logic              clk,
   input  logic [24:0][18:0] window,
@@ -83,69 +83,89 @@ module rmsc_alias_blend (
     s1_green <= phase_x ^ phase_y;
   end
 
-  // Energy and distance to the low-pass estimate
+  // Distance to the low-pass estimate
   logic signed [LOWPASS_SUM_BITS-1:0] lowpass_sum;
   logic signed [DIFF_BITS-1:0]        lowpass;
 
   assign lowpass_sum = s1_lowpass_half[0] + s1_lowpass_half[1];
   assign lowpass = DIFF_BITS'(lowpass_sum >>> 4);
 
-  logic [ENERGY_BITS-1:0]         s2_energy;
-  logic signed [OFFSET_BITS-1:0]  s2_offset;
-  logic [PIXEL_BITS-1:0]          s2_center_value;
-  logic                           s2_green;
+  logic [1:0][HALF_ENERGY_BITS-1:0] s2_energy_half;
+  logic signed [OFFSET_BITS-1:0]    s2_offset;
+  logic [PIXEL_BITS-1:0]            s2_center_value;
+  logic                             s2_green;
 
   always_ff @(posedge clk) begin
-    s2_energy <= ENERGY_BITS'(s1_energy_half[0]) + ENERGY_BITS'(s1_energy_half[1]);
+    s2_energy_half <= s1_energy_half;
     s2_offset <= OFFSET_BITS'(lowpass) - OFFSET_BITS'(s1_center_difference);
     s2_center_value <= s1_center_value;
     s2_green <= s1_green;
   end
 
-  // Blend weight
+  // Energy and blend weight
+  logic [ENERGY_BITS-1:0]         energy;
   logic [ENERGY_BITS-1:0]         scaled_energy;
   logic [3:0]                     index;
   logic [CURVE_BITS-1:0]          s3_weight;
   logic signed [OFFSET_BITS-1:0]  s3_offset;
   logic [PIXEL_BITS-1:0]          s3_center_value;
+  logic                           s3_green;
 
-  assign scaled_energy = s2_energy >> shift;
+  assign energy = ENERGY_BITS'(s2_energy_half[0]) + ENERGY_BITS'(s2_energy_half[1]);
+  assign scaled_energy = energy >> shift;
   assign index = (scaled_energy > 15) ? 4'd15 : scaled_energy[3:0];
 
   always_ff @(posedge clk) begin
-    s3_weight <= (enable && !s2_green) ? curve[index] : '0;
+    s3_weight <= curve[index];
     s3_offset <= s2_offset;
     s3_center_value <= s2_center_value;
+    s3_green <= s2_green;
   end
 
-  // Correction
-  logic signed [PRODUCT_BITS-1:0] s4_product;
-  logic [PIXEL_BITS-1:0]          s4_center_value;
+  // Correction, as two partial products split at bit 3 of the weight
+  localparam int WEIGHT_SPLIT = 3;
+  localparam int LOW_PRODUCT_BITS = OFFSET_BITS + WEIGHT_SPLIT;
+  localparam int HIGH_PRODUCT_BITS = OFFSET_BITS + CURVE_BITS - WEIGHT_SPLIT;
+
+  logic signed [LOW_PRODUCT_BITS-1:0]  s4_low_product;
+  logic signed [HIGH_PRODUCT_BITS-1:0] s4_high_product;
+  logic [PIXEL_BITS-1:0]               s4_center_value;
+  logic                                s4_green;
 
   always_ff @(posedge clk) begin
-    s4_product <= PRODUCT_BITS'(signed'({1'b0, s3_weight}) * s3_offset);
+    s4_low_product <= LOW_PRODUCT_BITS'(signed'({1'b0, s3_weight[WEIGHT_SPLIT-1:0]}) * s3_offset);
+    s4_high_product <= HIGH_PRODUCT_BITS'(signed'({1'b0, s3_weight[CURVE_BITS-1:WEIGHT_SPLIT]}) * s3_offset);
     s4_center_value <= s3_center_value;
+    s4_green <= s3_green;
   end
 
+  logic signed [PRODUCT_BITS-1:0] s5_product;
+  logic [PIXEL_BITS-1:0]          s5_center_value;
+  logic                           s5_green;
+
+  always_ff @(posedge clk) begin
+    s5_product <= PRODUCT_BITS'(s4_low_product) + (PRODUCT_BITS'(s4_high_product) <<< WEIGHT_SPLIT);
+    s5_center_value <= s4_center_value;
+    s5_green <= s4_green;
+  end
+
+  // Rounding, corrected value and saturation
   logic signed [DELTA_BITS-1:0]     delta;
-  logic signed [CORRECTED_BITS-1:0] s5_corrected;
+  logic signed [CORRECTED_BITS-1:0] corrected;
+  logic [PIXEL_BITS-1:0]            s6_value;
 
-  assign delta = DELTA_BITS'((s4_product + PRODUCT_BITS'(8)) >>> 4);
-
-  always_ff @(posedge clk) begin
-    s5_corrected <= signed'(CORRECTED_BITS'(s4_center_value)) + CORRECTED_BITS'(delta);
-  end
-
-  // Saturation
-  logic [PIXEL_BITS-1:0] s6_value;
+  assign delta = DELTA_BITS'((s5_product + PRODUCT_BITS'(8)) >>> 4);
+  assign corrected = signed'(CORRECTED_BITS'(s5_center_value)) + CORRECTED_BITS'(delta);
 
   always_ff @(posedge clk) begin
-    if (s5_corrected < 0) begin
+    if (!enable || s5_green) begin
+      s6_value <= s5_center_value;
+    end else if (corrected < 0) begin
       s6_value <= '0;
-    end else if (s5_corrected > 1023) begin
+    end else if (corrected > 1023) begin
       s6_value <= '1;
     end else begin
-      s6_value <= s5_corrected[PIXEL_BITS-1:0];
+      s6_value <= corrected[PIXEL_BITS-1:0];
     end
   end
 

@@ -2,9 +2,10 @@
 //
 // For every direction we form two weighted sums over the raw window, one over the pixels of the Bayer color
 // that the site needs and one over the green pixels. The tap weights are powers of two, so each sum is an
-// adder tree of shifted pixels, and the phase picks which tap feeds each input of the tree. When the chosen
-// direction arrives, its two sums are multiplied by the reciprocal of their weight total, which gives the
-// value and, after a subtraction, its difference to green.
+// adder tree of shifted pixels, and the phase picks which tap feeds each input of the tree. The tree ends in
+// three partial sums that are added over the next two stages. When the chosen direction arrives, its two sums
+// are multiplied by the reciprocal of their weight total, which gives the value and, after a subtraction, its
+// difference to green.
 module rmsc_interpolator #(
   parameter int NUM_DIRECTIONS = 4
 ) (
@@ -144,14 +145,19 @@ module rmsc_interpolator #(
     return result;
   endfunction
 
-  // Live bits of the two half sums and the full sum, from the lowest tap shift up to the width of the largest
-  // sum. The others are always zero, and synthesis keeps every register, so they are not stored.
+  // Live bits of the three partial sums, of the first two added and of the full sum, from the lowest tap shift
+  // up to the width of the largest sum. The others are always zero, and synthesis keeps every register, so
+  // they are not stored.
+  localparam int PARTS = 3;
+  localparam int PAIR = 3;
+  localparam int FULL = 4;
+
   typedef struct packed {
     logic [4:0] low;
     logic [4:0] top;
   } live_bits_t;
 
-  typedef live_bits_t [2:0] sum_bits_t;
+  typedef live_bits_t [4:0] sum_bits_t;
 
   function automatic sum_bits_t sum_bits(int index, int role);
     sum_bits_t result;
@@ -159,31 +165,35 @@ module rmsc_interpolator #(
     int found;
     int part;
     int shift;
-    int lowest [3];
-    int largest [3];
-    int total [3];
+    int lowest [5];
+    int largest [5];
+    int total [5];
     slots = slot_count(index, role);
-    lowest = '{SUM_BITS, SUM_BITS, SUM_BITS};
-    largest = '{0, 0, 0};
+    lowest = '{SUM_BITS, SUM_BITS, SUM_BITS, SUM_BITS, SUM_BITS};
+    largest = '{0, 0, 0, 0, 0};
     for (int phase = 0; phase < PHASES; phase++) begin
       found = 0;
-      total = '{0, 0, 0};
+      total = '{0, 0, 0, 0, 0};
       for (int tap = 0; tap < TAPS; tap++) begin
         if (included(index, role, phase, tap)) begin
-          part = 2 * found / slots;
+          part = PARTS * found / slots;
           shift = tap_shift(index, tap);
           total[part] += ((2 ** PIXEL_BITS) - 1) * (2 ** shift);
-          total[2] += ((2 ** PIXEL_BITS) - 1) * (2 ** shift);
+          total[FULL] += ((2 ** PIXEL_BITS) - 1) * (2 ** shift);
           lowest[part] = (shift < lowest[part]) ? shift : lowest[part];
-          lowest[2] = (shift < lowest[2]) ? shift : lowest[2];
+          lowest[FULL] = (shift < lowest[FULL]) ? shift : lowest[FULL];
+          if (part < 2) begin
+            total[PAIR] += ((2 ** PIXEL_BITS) - 1) * (2 ** shift);
+            lowest[PAIR] = (shift < lowest[PAIR]) ? shift : lowest[PAIR];
+          end
           found++;
         end
       end
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 5; k++) begin
         largest[k] = (total[k] > largest[k]) ? total[k] : largest[k];
       end
     end
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 5; k++) begin
       result[k].low = 5'(lowest[k]);
       result[k].top = '0;
       while ((2 ** result[k].top) <= largest[k]) begin
@@ -208,7 +218,7 @@ module rmsc_interpolator #(
 
   assign phase = {phase_y, phase_x};
 
-  // Full sums of every direction, delayed one cycle to meet the direction
+  // Full sums of every direction
   logic [NUM_DIRECTIONS-1:0][SUM_BITS-1:0] color_sum;
   logic [NUM_DIRECTIONS-1:0][SUM_BITS-1:0] green_sum;
 
@@ -257,55 +267,75 @@ module rmsc_interpolator #(
       assign green_term[k] = term_by_phase[phase];
     end
 
-    // Half sums
-    logic [1:0][SUM_BITS-1:0] color_half;
-    logic [1:0][SUM_BITS-1:0] green_half;
+    // Partial sums
+    logic [PARTS-1:0][SUM_BITS-1:0] color_part;
+    logic [PARTS-1:0][SUM_BITS-1:0] green_part;
 
     always_comb begin
-      color_half = '0;
-      green_half = '0;
+      color_part = '0;
+      green_part = '0;
       for (int k = 0; k < COLOR_SLOTS; k++) begin
-        color_half[2 * k / COLOR_SLOTS] = color_half[2 * k / COLOR_SLOTS] + SUM_BITS'(color_term[k]);
+        color_part[PARTS * k / COLOR_SLOTS] = color_part[PARTS * k / COLOR_SLOTS] + SUM_BITS'(color_term[k]);
       end
       for (int k = 0; k < GREEN_SLOTS; k++) begin
-        green_half[2 * k / GREEN_SLOTS] = green_half[2 * k / GREEN_SLOTS] + SUM_BITS'(green_term[k]);
+        green_part[PARTS * k / GREEN_SLOTS] = green_part[PARTS * k / GREEN_SLOTS] + SUM_BITS'(green_term[k]);
       end
     end
 
     logic [COLOR_BITS[0].top-1:COLOR_BITS[0].low] s1_color_first;
     logic [COLOR_BITS[1].top-1:COLOR_BITS[1].low] s1_color_second;
+    logic [COLOR_BITS[2].top-1:COLOR_BITS[2].low] s1_color_third;
     logic [GREEN_BITS[0].top-1:GREEN_BITS[0].low] s1_green_first;
     logic [GREEN_BITS[1].top-1:GREEN_BITS[1].low] s1_green_second;
+    logic [GREEN_BITS[2].top-1:GREEN_BITS[2].low] s1_green_third;
 
     always_ff @(posedge clk) begin
-      s1_color_first <= color_half[0][COLOR_BITS[0].top-1:COLOR_BITS[0].low];
-      s1_color_second <= color_half[1][COLOR_BITS[1].top-1:COLOR_BITS[1].low];
-      s1_green_first <= green_half[0][GREEN_BITS[0].top-1:GREEN_BITS[0].low];
-      s1_green_second <= green_half[1][GREEN_BITS[1].top-1:GREEN_BITS[1].low];
+      s1_color_first <= color_part[0][COLOR_BITS[0].top-1:COLOR_BITS[0].low];
+      s1_color_second <= color_part[1][COLOR_BITS[1].top-1:COLOR_BITS[1].low];
+      s1_color_third <= color_part[2][COLOR_BITS[2].top-1:COLOR_BITS[2].low];
+      s1_green_first <= green_part[0][GREEN_BITS[0].top-1:GREEN_BITS[0].low];
+      s1_green_second <= green_part[1][GREEN_BITS[1].top-1:GREEN_BITS[1].low];
+      s1_green_third <= green_part[2][GREEN_BITS[2].top-1:GREEN_BITS[2].low];
     end
 
-    // Full sums
-    logic [SUM_BITS-1:0]                          color_full;
-    logic [SUM_BITS-1:0]                          green_full;
-    logic [COLOR_BITS[2].top-1:COLOR_BITS[2].low] s2_color_sum;
-    logic [GREEN_BITS[2].top-1:GREEN_BITS[2].low] s2_green_sum;
-    logic [COLOR_BITS[2].top-1:COLOR_BITS[2].low] s3_color_sum;
-    logic [GREEN_BITS[2].top-1:GREEN_BITS[2].low] s3_green_sum;
+    // First two parts
+    logic [SUM_BITS-1:0]                                color_pair;
+    logic [SUM_BITS-1:0]                                green_pair;
+    logic [COLOR_BITS[PAIR].top-1:COLOR_BITS[PAIR].low] s2_color_pair;
+    logic [GREEN_BITS[PAIR].top-1:GREEN_BITS[PAIR].low] s2_green_pair;
+    logic [COLOR_BITS[2].top-1:COLOR_BITS[2].low]       s2_color_third;
+    logic [GREEN_BITS[2].top-1:GREEN_BITS[2].low]       s2_green_third;
 
-    assign color_full = (SUM_BITS'(s1_color_first) << COLOR_BITS[0].low)
+    assign color_pair = (SUM_BITS'(s1_color_first) << COLOR_BITS[0].low)
                         + (SUM_BITS'(s1_color_second) << COLOR_BITS[1].low);
-    assign green_full = (SUM_BITS'(s1_green_first) << GREEN_BITS[0].low)
+    assign green_pair = (SUM_BITS'(s1_green_first) << GREEN_BITS[0].low)
                         + (SUM_BITS'(s1_green_second) << GREEN_BITS[1].low);
 
     always_ff @(posedge clk) begin
-      s2_color_sum <= color_full[COLOR_BITS[2].top-1:COLOR_BITS[2].low];
-      s2_green_sum <= green_full[GREEN_BITS[2].top-1:GREEN_BITS[2].low];
-      s3_color_sum <= s2_color_sum;
-      s3_green_sum <= s2_green_sum;
+      s2_color_pair <= color_pair[COLOR_BITS[PAIR].top-1:COLOR_BITS[PAIR].low];
+      s2_green_pair <= green_pair[GREEN_BITS[PAIR].top-1:GREEN_BITS[PAIR].low];
+      s2_color_third <= s1_color_third;
+      s2_green_third <= s1_green_third;
     end
 
-    assign color_sum[d] = SUM_BITS'(s3_color_sum) << COLOR_BITS[2].low;
-    assign green_sum[d] = SUM_BITS'(s3_green_sum) << GREEN_BITS[2].low;
+    // Full sums
+    logic [SUM_BITS-1:0]                                color_full;
+    logic [SUM_BITS-1:0]                                green_full;
+    logic [COLOR_BITS[FULL].top-1:COLOR_BITS[FULL].low] s3_color_sum;
+    logic [GREEN_BITS[FULL].top-1:GREEN_BITS[FULL].low] s3_green_sum;
+
+    assign color_full = (SUM_BITS'(s2_color_pair) << COLOR_BITS[PAIR].low)
+                        + (SUM_BITS'(s2_color_third) << COLOR_BITS[2].low);
+    assign green_full = (SUM_BITS'(s2_green_pair) << GREEN_BITS[PAIR].low)
+                        + (SUM_BITS'(s2_green_third) << GREEN_BITS[2].low);
+
+    always_ff @(posedge clk) begin
+      s3_color_sum <= color_full[COLOR_BITS[FULL].top-1:COLOR_BITS[FULL].low];
+      s3_green_sum <= green_full[GREEN_BITS[FULL].top-1:GREEN_BITS[FULL].low];
+    end
+
+    assign color_sum[d] = SUM_BITS'(s3_color_sum) << COLOR_BITS[FULL].low;
+    assign green_sum[d] = SUM_BITS'(s3_green_sum) << GREEN_BITS[FULL].low;
   end
 
   logic [3:0] s1_phase;
@@ -318,11 +348,45 @@ module rmsc_interpolator #(
     s3_phase <= s2_phase;
   end
 
-  // Candidates and reciprocals, padded to eight directions
-  logic [SELECT_ENTRIES-1:0][SUM_BITS-1:0]                    color_choice;
-  logic [SELECT_ENTRIES-1:0][SUM_BITS-1:0]                    green_choice;
-  logic [SELECT_ENTRIES-1:0][PHASES-1:0][RECIPROCAL_BITS-1:0] color_reciprocal;
-  logic [SELECT_ENTRIES-1:0][PHASES-1:0][RECIPROCAL_BITS-1:0] green_reciprocal;
+  // Reciprocals in three slices, at bits 0, 7 and 14. The estimate is bits 20 to 29 of the product, and only
+  // the low slice has bits below 7, so those never carry and are dropped. The high slice of every reciprocal
+  // has at most two bits set, so its product is taken in the select stage as two shifted copies of the sum,
+  // which leaves the multiply stage only the low and middle slices.
+  localparam int SLICE_BITS = 7;
+  localparam int LOW_SLICES_BITS = 2 * SLICE_BITS;
+  localparam int HIGH_SLICE_BITS = RECIPROCAL_BITS - LOW_SLICES_BITS;
+  localparam int SLICE_PRODUCT_BITS = SUM_BITS + SLICE_BITS;
+  localparam int UPPER_BITS = FRACTION_BITS + PIXEL_BITS - SLICE_BITS;
+  localparam int HIGH_BITS = UPPER_BITS - SLICE_BITS;
+  localparam int SHIFT_BITS = 3;
+  localparam int COPIES = 2;
+
+  // Position of a set bit of the high slice, counted from the bottom, or -1 where there are fewer
+  function automatic int high_bit(logic [RECIPROCAL_BITS-1:0] reciprocal_value, int which);
+    int found;
+    int result;
+    found = 0;
+    result = -1;
+    for (int position = 0; position < HIGH_SLICE_BITS; position++) begin
+      if (reciprocal_value[LOW_SLICES_BITS + position]) begin
+        if (found == which) begin
+          result = position;
+        end
+        found++;
+      end
+    end
+    return result;
+  endfunction
+
+  // Candidates, reciprocals and copy shifts, padded to eight directions
+  logic [SELECT_ENTRIES-1:0][SUM_BITS-1:0]                           color_choice;
+  logic [SELECT_ENTRIES-1:0][SUM_BITS-1:0]                           green_choice;
+  logic [SELECT_ENTRIES-1:0][PHASES-1:0][LOW_SLICES_BITS-1:0]        color_reciprocal;
+  logic [SELECT_ENTRIES-1:0][PHASES-1:0][LOW_SLICES_BITS-1:0]        green_reciprocal;
+  logic [SELECT_ENTRIES-1:0][PHASES-1:0][COPIES-1:0]                 color_copy_used;
+  logic [SELECT_ENTRIES-1:0][PHASES-1:0][COPIES-1:0]                 green_copy_used;
+  logic [SELECT_ENTRIES-1:0][PHASES-1:0][COPIES-1:0][SHIFT_BITS-1:0] color_copy_shift;
+  logic [SELECT_ENTRIES-1:0][PHASES-1:0][COPIES-1:0][SHIFT_BITS-1:0] green_copy_shift;
 
   for (genvar d = 0; d < SELECT_ENTRIES; d++) begin : g_choice
     if (d < NUM_DIRECTIONS) begin : g_used
@@ -338,88 +402,142 @@ module rmsc_interpolator #(
         localparam logic [RECIPROCAL_BITS-1:0] COLOR_RECIPROCAL = reciprocal(d, ROLE_COLOR, p);
         localparam logic [RECIPROCAL_BITS-1:0] GREEN_RECIPROCAL = reciprocal(d, ROLE_GREEN, p);
 
-        assign color_reciprocal[d][p] = COLOR_RECIPROCAL;
-        assign green_reciprocal[d][p] = GREEN_RECIPROCAL;
+        if (high_bit(COLOR_RECIPROCAL, COPIES) >= 0 || high_bit(GREEN_RECIPROCAL, COPIES) >= 0) begin : g_check
+          $error("reciprocal of direction %0d, phase %0d has more than two bits set in its high slice", d, p);
+        end
+
+        assign color_reciprocal[d][p] = COLOR_RECIPROCAL[LOW_SLICES_BITS-1:0];
+        assign green_reciprocal[d][p] = GREEN_RECIPROCAL[LOW_SLICES_BITS-1:0];
+
+        for (genvar k = 0; k < COPIES; k++) begin : g_copy
+          localparam int COLOR_BIT = high_bit(COLOR_RECIPROCAL, k);
+          localparam int GREEN_BIT = high_bit(GREEN_RECIPROCAL, k);
+
+          assign color_copy_used[d][p][k] = COLOR_BIT >= 0;
+          assign green_copy_used[d][p][k] = GREEN_BIT >= 0;
+          assign color_copy_shift[d][p][k] = SHIFT_BITS'((COLOR_BIT < 0) ? 0 : COLOR_BIT);
+          assign green_copy_shift[d][p][k] = SHIFT_BITS'((GREEN_BIT < 0) ? 0 : GREEN_BIT);
+        end
       end else begin : g_unused
         assign color_reciprocal[d][p] = '0;
         assign green_reciprocal[d][p] = '0;
+        assign color_copy_used[d][p] = '0;
+        assign green_copy_used[d][p] = '0;
+        assign color_copy_shift[d][p] = '0;
+        assign green_copy_shift[d][p] = '0;
       end
     end
   end
 
-  // Direction select
-  logic [SUM_BITS-1:0]        s4_color_sum;
-  logic [SUM_BITS-1:0]        s4_green_sum;
-  logic [RECIPROCAL_BITS-1:0] s4_color_reciprocal;
-  logic [RECIPROCAL_BITS-1:0] s4_green_reciprocal;
+  // Direction select and the high slice's copies
+  logic [SUM_BITS-1:0]               color_chosen;
+  logic [SUM_BITS-1:0]               green_chosen;
+  logic [COPIES-1:0]                 color_used;
+  logic [COPIES-1:0]                 green_used;
+  logic [COPIES-1:0][SHIFT_BITS-1:0] color_shift;
+  logic [COPIES-1:0][SHIFT_BITS-1:0] green_shift;
+
+  assign color_chosen = color_choice[direction];
+  assign green_chosen = green_choice[direction];
+  assign color_used = color_copy_used[direction][s3_phase];
+  assign green_used = green_copy_used[direction][s3_phase];
+  assign color_shift = color_copy_shift[direction][s3_phase];
+  assign green_shift = green_copy_shift[direction][s3_phase];
+
+  logic [SUM_BITS-1:0]              s4_color_sum;
+  logic [SUM_BITS-1:0]              s4_green_sum;
+  logic [LOW_SLICES_BITS-1:0]       s4_color_reciprocal;
+  logic [LOW_SLICES_BITS-1:0]       s4_green_reciprocal;
+  logic [COPIES-1:0][HIGH_BITS-1:0] s4_color_copy;
+  logic [COPIES-1:0][HIGH_BITS-1:0] s4_green_copy;
 
   always_ff @(posedge clk) begin
-    s4_color_sum <= color_choice[direction];
-    s4_green_sum <= green_choice[direction];
+    s4_color_sum <= color_chosen;
+    s4_green_sum <= green_chosen;
     s4_color_reciprocal <= color_reciprocal[direction][s3_phase];
     s4_green_reciprocal <= green_reciprocal[direction][s3_phase];
+    for (int k = 0; k < COPIES; k++) begin
+      s4_color_copy[k] <= color_used[k] ? HIGH_BITS'(color_chosen) << color_shift[k] : '0;
+      s4_green_copy[k] <= green_used[k] ? HIGH_BITS'(green_chosen) << green_shift[k] : '0;
+    end
   end
 
-  // Reciprocal multiply in three slices of the reciprocal, at bits 0, 7 and 14. The estimate is bits 20 to 29
-  // of the product, and only the low slice has bits below 7, so those never carry and are dropped.
-  localparam int SLICE_BITS = 7;
-  localparam int SLICE_PRODUCT_BITS = SUM_BITS + SLICE_BITS;
-  localparam int UPPER_BITS = FRACTION_BITS + PIXEL_BITS - SLICE_BITS;
-  localparam int HIGH_BITS = UPPER_BITS - SLICE_BITS;
-
+  // Reciprocal multiply
   logic [SLICE_PRODUCT_BITS-1:0] color_low;
   logic [SLICE_PRODUCT_BITS-1:0] color_middle;
-  logic [SLICE_PRODUCT_BITS-1:0] color_high;
   logic [SLICE_PRODUCT_BITS-1:0] green_low;
   logic [SLICE_PRODUCT_BITS-1:0] green_middle;
-  logic [SLICE_PRODUCT_BITS-1:0] green_high;
 
   assign color_low = s4_color_sum * s4_color_reciprocal[0+:SLICE_BITS];
   assign color_middle = s4_color_sum * s4_color_reciprocal[SLICE_BITS+:SLICE_BITS];
-  assign color_high = s4_color_sum * s4_color_reciprocal[2*SLICE_BITS+:RECIPROCAL_BITS-2*SLICE_BITS];
   assign green_low = s4_green_sum * s4_green_reciprocal[0+:SLICE_BITS];
   assign green_middle = s4_green_sum * s4_green_reciprocal[SLICE_BITS+:SLICE_BITS];
-  assign green_high = s4_green_sum * s4_green_reciprocal[2*SLICE_BITS+:RECIPROCAL_BITS-2*SLICE_BITS];
 
   logic [SLICE_PRODUCT_BITS-SLICE_BITS-1:0] s5_color_low;
   logic [UPPER_BITS-1:0]                    s5_color_middle;
-  logic [HIGH_BITS-1:0]                     s5_color_high;
+  logic [COPIES-1:0][HIGH_BITS-1:0]         s5_color_copy;
   logic [SLICE_PRODUCT_BITS-SLICE_BITS-1:0] s5_green_low;
   logic [UPPER_BITS-1:0]                    s5_green_middle;
-  logic [HIGH_BITS-1:0]                     s5_green_high;
+  logic [COPIES-1:0][HIGH_BITS-1:0]         s5_green_copy;
 
   always_ff @(posedge clk) begin
     s5_color_low <= color_low[SLICE_PRODUCT_BITS-1:SLICE_BITS];
     s5_color_middle <= color_middle[UPPER_BITS-1:0];
-    s5_color_high <= color_high[HIGH_BITS-1:0];
+    s5_color_copy <= s4_color_copy;
     s5_green_low <= green_low[SLICE_PRODUCT_BITS-1:SLICE_BITS];
     s5_green_middle <= green_middle[UPPER_BITS-1:0];
-    s5_green_high <= green_high[HIGH_BITS-1:0];
+    s5_green_copy <= s4_green_copy;
   end
 
-  // Estimates
-  logic [UPPER_BITS-1:0] color_upper;
-  logic [UPPER_BITS-1:0] green_upper;
-  logic [PIXEL_BITS-1:0] s6_color_estimate;
-  logic [PIXEL_BITS-1:0] s6_green_estimate;
+  // Estimates, in two parts at bit 13 of the sum. The low part gives only its carry into the estimate, and
+  // the carry is added in the next stage.
+  localparam int SPLIT_BITS = UPPER_BITS - PIXEL_BITS;
+  localparam int COPY_SPLIT_BITS = SPLIT_BITS - SLICE_BITS;
+  localparam int LOW_SUM_BITS = SPLIT_BITS + 2;
+  localparam int CARRY_BITS = 2;
 
-  assign color_upper = UPPER_BITS'(s5_color_low) + s5_color_middle + {s5_color_high, SLICE_BITS'(0)};
-  assign green_upper = UPPER_BITS'(s5_green_low) + s5_green_middle + {s5_green_high, SLICE_BITS'(0)};
+  logic [LOW_SUM_BITS-1:0] color_low_sum;
+  logic [LOW_SUM_BITS-1:0] green_low_sum;
+  logic [CARRY_BITS-1:0] s6_color_carry;
+  logic [CARRY_BITS-1:0] s6_green_carry;
+  logic [PIXEL_BITS-1:0] s6_color_upper;
+  logic [PIXEL_BITS-1:0] s6_green_upper;
+
+  assign color_low_sum = LOW_SUM_BITS'(s5_color_low[SPLIT_BITS-1:0])
+                         + LOW_SUM_BITS'(s5_color_middle[SPLIT_BITS-1:0])
+                         + LOW_SUM_BITS'({s5_color_copy[0][COPY_SPLIT_BITS-1:0], SLICE_BITS'(0)})
+                         + LOW_SUM_BITS'({s5_color_copy[1][COPY_SPLIT_BITS-1:0], SLICE_BITS'(0)});
+  assign green_low_sum = LOW_SUM_BITS'(s5_green_low[SPLIT_BITS-1:0])
+                         + LOW_SUM_BITS'(s5_green_middle[SPLIT_BITS-1:0])
+                         + LOW_SUM_BITS'({s5_green_copy[0][COPY_SPLIT_BITS-1:0], SLICE_BITS'(0)})
+                         + LOW_SUM_BITS'({s5_green_copy[1][COPY_SPLIT_BITS-1:0], SLICE_BITS'(0)});
 
   always_ff @(posedge clk) begin
-    s6_color_estimate <= color_upper[UPPER_BITS-1:UPPER_BITS-PIXEL_BITS];
-    s6_green_estimate <= green_upper[UPPER_BITS-1:UPPER_BITS-PIXEL_BITS];
+    s6_color_carry <= color_low_sum[LOW_SUM_BITS-1:SPLIT_BITS];
+    s6_green_carry <= green_low_sum[LOW_SUM_BITS-1:SPLIT_BITS];
+    s6_color_upper <= PIXEL_BITS'(s5_color_low[SLICE_PRODUCT_BITS-SLICE_BITS-1:SPLIT_BITS])
+                      + s5_color_middle[UPPER_BITS-1:SPLIT_BITS]
+                      + s5_color_copy[0][HIGH_BITS-1:COPY_SPLIT_BITS]
+                      + s5_color_copy[1][HIGH_BITS-1:COPY_SPLIT_BITS];
+    s6_green_upper <= PIXEL_BITS'(s5_green_low[SLICE_PRODUCT_BITS-SLICE_BITS-1:SPLIT_BITS])
+                      + s5_green_middle[UPPER_BITS-1:SPLIT_BITS]
+                      + s5_green_copy[0][HIGH_BITS-1:COPY_SPLIT_BITS]
+                      + s5_green_copy[1][HIGH_BITS-1:COPY_SPLIT_BITS];
   end
 
   // Value and saturated difference
+  logic [PIXEL_BITS-1:0]       color_estimate;
+  logic [PIXEL_BITS-1:0]       green_estimate;
   logic signed [PIXEL_BITS:0]  full_difference;
   logic [PIXEL_BITS-1:0]       s7_value;
   logic signed [DIFF_BITS-1:0] s7_difference;
 
-  assign full_difference = signed'({1'b0, s6_color_estimate}) - signed'({1'b0, s6_green_estimate});
+  assign color_estimate = s6_color_upper + PIXEL_BITS'(s6_color_carry);
+  assign green_estimate = s6_green_upper + PIXEL_BITS'(s6_green_carry);
+  assign full_difference = signed'({1'b0, color_estimate}) - signed'({1'b0, green_estimate});
 
   always_ff @(posedge clk) begin
-    s7_value <= s6_color_estimate;
+    s7_value <= color_estimate;
     if (full_difference > 255) begin
       s7_difference <= 9'sd255;
     end else if (full_difference < -256) begin

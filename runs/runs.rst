@@ -25,6 +25,7 @@ Hold margin 15 ps                                   detailed route   +30.9     0
 Same layout, sign-off slack and clocks              detailed route   +38.2     0         +11.8    0           not run  30,451      clock_tree_route
 Clock pin on the die edge, port buffers             GDS              +28.0     0         +10.8    0           0        not read    signoff_first
 Whole sign-off run, commit d2f05fc                  sign-off         +39.3     0         +3.4     0           0        30,307      signoff_first
+Arithmetic stages balanced, 141.7 ps spread         GDS              +25.2     0         +8.6     1 edge      0        30,602      stage_balance
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI

@@ -46,6 +46,7 @@ their typical-only view (derated by 10%), so those figures are estimates.
 | Static IR drop | <= 3% per rail | 1.80% on VDD, 2.29% on VSS, at 48.1 mW (TT, workload) | netlist checks, `def605f` |
 | SLVT share | <= 32% of cells | 0% (LVT and RVT only) | synthesis settings |
 | Size | about 50,000 cells | 22,225 placed cells (taps not counted) | sign-off |
+| Setup slack by pipeline stage at SS | every datapath stage positive, arithmetic stages within 150 ps | worst +25.2 ps, spread 141.7 ps | stage-slack (`runs/stage_balance.rst`) |
 | Latency | 4 lines + L, L <= 32 | L = 28 on every pixel | testbench, workload run |
 | Frame time, two instances at 30 fps | <= 33,333 us | 23,704 us | sign-off goals |
 | Full-width rows in the workload | >= 4,096 pixels | 4,096 | sign-off goals |
@@ -64,7 +65,7 @@ directions gave 12,492 to 20,197 cells at the first synthesis
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | Layout stages (OpenROAD commands) and their settings |
 | `tools/` | Everything that names a particular tool: synthesis script, make include, versions |
-| `scripts/` | The floorplan and scan check that CI runs on the placed design |
+| `scripts/` | The floorplan and scan check that CI runs on the placed design, and the per-stage slack table |
 | `signoff/` | Sign-off configuration, the locked limits and the open items |
 | `runs/` | The table of runs and a record of each run that decided something |
 
@@ -84,6 +85,7 @@ the sign-off command `signoff`. `build/` is the only output folder.
 | `make report picture` | Placed timing and the layout picture |
 | `make final` | Clock tree, routing, the final DEF and the GDS |
 | `make check-clocks` | Insertion delay, skew and port-register arrival at SS and FF |
+| `make stage-slack` | Worst setup slack of each pipeline stage of the routed design at SS |
 | `make signoff` | Everything to GDS, then the sign-off command and the project's own checks |
 
 Sign-off is `signoff run signoff/rmsc.toml`; only `SIGNOFF PASS` signs the
