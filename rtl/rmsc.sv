@@ -48,13 +48,16 @@ module rmsc #(
 
   // Ring node and configuration
   logic             commit_request;
+  logic             commit_at_frame;
+  logic [7:0]       commit_target;
   logic             commit_acknowledge;
   logic [10:0]      staging_width;
   logic [10:0]      staging_height;
   logic             staging_blend_enable;
   logic [2:0]       staging_blend_shift;
   logic [15:0][4:0] staging_curve;
-  logic [4:0]       status_flags;
+  logic [5:0]       status_flags;
+  logic [7:0]       frame_number_gray;
   logic             pixel_in_reset;
   logic             frame_start;
   logic [4:0]       status_events;
@@ -75,6 +78,8 @@ module rmsc #(
     .ring_out_data        (ring_out_data),
     .ring_node_id         (ring_node_id),
     .commit_request       (commit_request),
+    .commit_at_frame      (commit_at_frame),
+    .commit_target        (commit_target),
     .staging_width        (staging_width),
     .staging_height       (staging_height),
     .staging_blend_enable (staging_blend_enable),
@@ -82,6 +87,7 @@ module rmsc #(
     .staging_curve        (staging_curve),
     .commit_acknowledge   (commit_acknowledge),
     .status_flags         (status_flags),
+    .frame_number_gray    (frame_number_gray),
     .pixel_in_reset       (pixel_in_reset)
   );
 
@@ -89,6 +95,8 @@ module rmsc #(
     .clk                  (clk_pix),
     .reset_n              (pixel_reset_n),
     .commit_request       (commit_request),
+    .commit_at_frame      (commit_at_frame),
+    .commit_target        (commit_target),
     .staging_width        (staging_width),
     .staging_height       (staging_height),
     .staging_blend_enable (staging_blend_enable),
@@ -98,6 +106,7 @@ module rmsc #(
     .frame_start          (frame_start),
     .status_events        (status_events),
     .status_flags         (status_flags),
+    .frame_number_gray    (frame_number_gray),
     .width_quads          (width_quads),
     .height_quads         (height_quads),
     .blend_enable         (blend_enable),

@@ -1,12 +1,15 @@
-// Pixel-domain side of the configuration commit. We synchronize the ring's
-// commit request, and at the edge that accepts a frame's first pixel we copy
-// the staging registers into the active registers, clear the sticky status
-// flags and raise the acknowledge. The acknowledge falls once the request is
-// seen low, which completes the four-phase handshake.
+// Pixel-domain side of the configuration commit. We count the frames that
+// start, synchronize the ring's commit request, and at the first accepted
+// frame start that the commit is due at we copy the staging registers into
+// the active registers, clear the sticky status flags and raise the
+// acknowledge. The acknowledge falls once the request is seen low, which
+// completes the four-phase handshake.
 module rmsc_config_sync (
   input  logic             clk,
   input  logic             reset_n,
   input  logic             commit_request,
+  input  logic             commit_at_frame,
+  input  logic [7:0]       commit_target,
   input  logic [10:0]      staging_width,
   input  logic [10:0]      staging_height,
   input  logic             staging_blend_enable,
@@ -15,7 +18,8 @@ module rmsc_config_sync (
   output logic             commit_acknowledge,
   input  logic             frame_start,
   input  logic [4:0]       status_events,
-  output logic [4:0]       status_flags,
+  output logic [5:0]       status_flags,
+  output logic [7:0]       frame_number_gray,
   output logic [10:0]      width_quads,
   output logic [10:0]      height_quads,
   output logic             blend_enable,
@@ -23,11 +27,31 @@ module rmsc_config_sync (
   output logic [15:0][4:0] curve
 );
 
+  // Frame numbers
+  logic [7:0] frame_number;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      frame_number <= 8'd0;
+    end else if (frame_start) begin
+      frame_number <= frame_number + 8'd1;
+    end
+  end
+
+  // The Gray copy follows the count one cycle later and needs no reset of its
+  // own. It feeds the ring's synchronizers directly, one bit each.
+  always_ff @(posedge clk) begin
+    frame_number_gray <= frame_number ^ (frame_number >> 1);
+  end
+
   // Commit request
   // The synchronizer has no reset, so a request that is pending across a
   // pixel reset is still seen, and applied, after it.
-  logic request_sync;
-  logic apply;
+  logic       request_sync;
+  logic [7:0] frame_distance;
+  logic       commit_due;
+  logic       commit_late;
+  logic       apply;
 
   rmsc_sync_cell u_request_sync (
     .clk      (clk),
@@ -35,7 +59,13 @@ module rmsc_config_sync (
     .data_out (request_sync)
   );
 
-  assign apply = frame_start && request_sync && !commit_acknowledge;
+  // A commit with a target is due in that frame and the 127 after it, and
+  // late in all but the first.
+  assign frame_distance = frame_number - commit_target;
+  assign commit_due = !commit_at_frame || !frame_distance[7];
+  assign commit_late = commit_at_frame && frame_distance != 8'd0;
+
+  assign apply = frame_start && request_sync && !commit_acknowledge && commit_due;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -52,11 +82,11 @@ module rmsc_config_sync (
   // the commit's clear.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      status_flags <= 5'b00000;
+      status_flags <= 6'b000000;
     end else if (apply) begin
-      status_flags <= status_events;
+      status_flags <= {commit_late, status_events};
     end else begin
-      status_flags <= status_flags | status_events;
+      status_flags <= status_flags | {1'b0, status_events};
     end
   end
 

@@ -227,8 +227,19 @@ module rmsc_input (
   end
 
   // Reset flag for the ring domain, straight from a register
+  // The flag is held for 64 cycles after the synchronized reset releases, so
+  // the ring domain sees it for at least three of its own cycles.
+  logic [5:0] reset_hold_count;
+
   always_ff @(posedge clk) begin
-    pixel_in_reset <= ~reset_n;
+    if (!reset_n) begin
+      reset_hold_count <= 6'd63;
+      pixel_in_reset <= 1'b1;
+    end else begin
+      if (reset_hold_count != 6'd0)
+        reset_hold_count <= reset_hold_count - 6'd1;
+      pixel_in_reset <= reset_hold_count != 6'd0;
+    end
   end
 
   // Column flags by stage. Tap N holds the flags of the column that was in stage 0 N cycles

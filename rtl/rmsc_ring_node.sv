@@ -1,8 +1,9 @@
-// Register ring node. Every ring byte passes four stage registers and the
-// output register, so it leaves five clk_ring cycles after it came in. When
-// the stages hold a complete request for this node, we check it and carry it
-// out at that edge, and write the response header and any read data into the
-// passing slots. The staging registers and the commit handshake live here too.
+// Register ring node. Every ring byte passes seven stage registers and the
+// output register, so it leaves eight clk_ring cycles after it came in. We
+// check a request for this node when its header reaches stage 3, and staging
+// and NODE_STATUS writes take effect at that edge. Three edges later, as the
+// header moves to the output register, we settle the result, raise a commit,
+// sample read data and write the response into the passing slots.
 module rmsc_ring_node (
   input  logic             clk,
   input  logic             reset_n,
@@ -14,13 +15,16 @@ module rmsc_ring_node (
   output logic [7:0]       ring_out_data,
   input  logic [3:0]       ring_node_id,
   output logic             commit_request,
+  output logic             commit_at_frame,
+  output logic [7:0]       commit_target,
   output logic [10:0]      staging_width,
   output logic [10:0]      staging_height,
   output logic             staging_blend_enable,
   output logic [2:0]       staging_blend_shift,
   output logic [15:0][4:0] staging_curve,
   input  logic             commit_acknowledge,
-  input  logic [4:0]       status_flags,
+  input  logic [5:0]       status_flags,
+  input  logic [7:0]       frame_number_gray,
   input  logic             pixel_in_reset
 );
 
@@ -43,6 +47,7 @@ module rmsc_ring_node (
   localparam logic [7:0] ADDRESS_WIDTH = 8'h04;
   localparam logic [7:0] ADDRESS_HEIGHT = 8'h05;
   localparam logic [7:0] ADDRESS_BLEND = 8'h06;
+  localparam logic [7:0] ADDRESS_FRAME = 8'h07;
   localparam logic [3:0] ADDRESS_CURVE_PAGE = 4'h1;
 
   localparam logic [15:0] BLOCK_ID = 16'h524D;
@@ -57,7 +62,8 @@ module rmsc_ring_node (
   // Pixel domain levels
   logic       acknowledge_sync;
   logic       pixel_reset_sync;
-  logic [4:0] status_sync;
+  logic [5:0] status_sync;
+  logic [7:0] frame_gray_sync;
 
   rmsc_sync_cell u_acknowledge_sync (
     .clk      (clk),
@@ -71,7 +77,7 @@ module rmsc_ring_node (
     .data_out (pixel_reset_sync)
   );
 
-  for (genvar flag = 0; flag < 5; flag++) begin : g_status_sync
+  for (genvar flag = 0; flag < 6; flag++) begin : g_status_sync
     rmsc_sync_cell u_status_sync (
       .clk      (clk),
       .data_in  (status_flags[flag]),
@@ -79,10 +85,27 @@ module rmsc_ring_node (
     );
   end
 
+  for (genvar index = 0; index < 8; index++) begin : g_frame_sync
+    rmsc_sync_cell u_frame_sync (
+      .clk      (clk),
+      .data_in  (frame_number_gray[index]),
+      .data_out (frame_gray_sync[index])
+    );
+  end
+
+  // Frame number back from Gray code
+  logic [7:0] frame_number;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      frame_number[index] = ^(frame_gray_sync >> index);
+    end
+  end
+
   // Byte stages, index 0 nearest the input
-  logic [3:0]      byte_valid;
-  logic [3:0]      byte_sop;
-  logic [3:0][7:0] byte_data;
+  logic [6:0]      byte_valid;
+  logic [6:0]      byte_sop;
+  logic [6:0][7:0] byte_data;
 
   // Packet framing
   logic [1:0] bytes_due;
@@ -123,7 +146,6 @@ module rmsc_ring_node (
   logic [10:0] write_quads;
   logic [6:0]  write_low;
   logic        request_here;
-  logic        is_read;
   logic        is_write;
 
   assign packet_complete = byte_valid[3] && byte_sop[3]
@@ -138,7 +160,6 @@ module rmsc_ring_node (
                      && packet_complete
                      && byte_data[3][7:4] == ring_node_id
                      && command != COMMAND_RESPONSE;
-  assign is_read = command == COMMAND_READ;
   assign is_write = command == COMMAND_WRITE;
 
   // Address and access checks
@@ -154,26 +175,25 @@ module rmsc_ring_node (
                         || address == ADDRESS_WIDTH
                         || address == ADDRESS_HEIGHT
                         || address == ADDRESS_BLEND;
-  assign readable = address_curve || address <= ADDRESS_BLEND;
+  assign readable = address_curve || address <= ADDRESS_FRAME;
   assign writable = address_staging
                  || address == ADDRESS_NODE_STATUS
                  || address == ADDRESS_COMMIT;
 
   // State and value checks
+  // A COMMIT write and reads of STATUS and FRAME depend on the pixel domain,
+  // so the pixel-reset flag refuses them here and again as they settle.
   logic commit_pending;
+  logic pixel_dependent;
   logic refused;
   logic out_of_range;
 
   assign commit_pending = commit_request || acknowledge_sync;
+  assign pixel_dependent = is_write ? address == ADDRESS_COMMIT
+                                    : address == ADDRESS_STATUS || address == ADDRESS_FRAME;
 
-  always_comb begin
-    if (is_write) begin
-      refused = (address_staging && commit_pending)
-             || (address == ADDRESS_COMMIT && (commit_pending || pixel_reset_sync));
-    end else begin
-      refused = address == ADDRESS_STATUS && pixel_reset_sync;
-    end
-  end
+  assign refused = (is_write && (address_staging || address == ADDRESS_COMMIT) && commit_pending)
+                || (pixel_dependent && pixel_reset_sync);
 
   always_comb begin
     out_of_range = 1'b0;
@@ -204,11 +224,56 @@ module rmsc_ring_node (
     end
   end
 
-  logic read_accept;
   logic write_accept;
 
-  assign read_accept = request_here && is_read && result == RESULT_OK;
   assign write_accept = request_here && is_write && result == RESULT_OK;
+
+  // Settling record
+  // Decodes come at least four edges apart, because a packet is four bytes,
+  // so one record settles before the next request is decoded and requests
+  // take effect in packet order.
+  logic [2:0] settle_stage;
+  logic [1:0] settle_result;
+  logic       settle_pixel;
+  logic       settle_here;
+  logic       settle_refused;
+  logic [1:0] final_result;
+
+  assign settle_here = reset_n && settle_stage[2];
+  assign settle_refused = settle_pixel && pixel_reset_sync;
+  assign final_result = settle_refused ? RESULT_REFUSED : settle_result;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      settle_stage <= 3'b000;
+    end else begin
+      settle_stage <= {settle_stage[1:0], request_here};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_here) begin
+      settle_result <= result;
+      settle_pixel <= pixel_dependent && result == RESULT_OK;
+    end else if (settle_refused) begin
+      settle_result <= RESULT_REFUSED;
+      settle_pixel <= 1'b0;
+    end
+  end
+
+  // Settling request, from the header and address now in stages 6 and 5
+  logic [1:0] settle_command;
+  logic [7:0] settle_address;
+  logic       read_accept;
+  logic       commit_accept;
+
+  assign settle_command = byte_data[6][1:0];
+  assign settle_address = byte_data[5];
+  assign read_accept = settle_here && settle_command == COMMAND_READ && final_result == RESULT_OK;
+  assign commit_accept = settle_here
+                      && settle_command == COMMAND_WRITE
+                      && settle_address == ADDRESS_COMMIT
+                      && final_result == RESULT_OK;
 
   // Read data
   logic        malformed;
@@ -216,55 +281,59 @@ module rmsc_ring_node (
 
   always_comb begin
     read_data = 16'h0000;
-    if (address_curve) begin
-      read_data[4:0] = staging_curve[curve_index];
+    if (settle_address[7:4] == ADDRESS_CURVE_PAGE) begin
+      read_data[4:0] = staging_curve[settle_address[3:0]];
     end else begin
-      case (address)
+      case (settle_address)
         ADDRESS_ID: read_data = BLOCK_ID;
         ADDRESS_NODE_STATUS: read_data[2:0] = {malformed, pixel_reset_sync, commit_pending};
-        ADDRESS_STATUS: read_data[4:0] = status_sync;
+        ADDRESS_STATUS: read_data[5:0] = status_sync;
         ADDRESS_WIDTH: read_data[10:0] = staging_width;
         ADDRESS_HEIGHT: read_data[10:0] = staging_height;
         ADDRESS_BLEND: read_data[6:0] = {staging_blend_shift, 3'b000, staging_blend_enable};
+        ADDRESS_FRAME: read_data[7:0] = frame_number;
         default: read_data = 16'h0000;
       endcase
     end
   end
 
   // Byte stages and output
-  // Read data goes into the stages that byte 2 and byte 3 enter at this
-  // edge, and the header goes straight into the output register.
+  // Read data goes into the stages that byte 2 and byte 3 enter at the
+  // settling edge, and the header goes straight into the output register.
   logic       forward_valid;
   logic [7:0] response_header;
 
-  assign forward_valid = reset_n && byte_valid[3];
-  assign response_header = {ring_node_id, result, COMMAND_RESPONSE};
+  assign forward_valid = reset_n && byte_valid[6];
+  assign response_header = {ring_node_id, final_result, COMMAND_RESPONSE};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      byte_valid <= 4'b0000;
+      byte_valid <= 7'b0000000;
     end else begin
-      byte_valid <= {byte_valid[2:0], ring_in_valid};
+      byte_valid <= {byte_valid[5:0], ring_in_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    byte_sop <= {byte_sop[2:0], ring_in_sop};
+    byte_sop <= {byte_sop[5:0], ring_in_sop};
     byte_data[0] <= ring_in_data;
-    byte_data[1] <= read_accept ? read_data[7:0] : byte_data[0];
-    byte_data[2] <= read_accept ? read_data[15:8] : byte_data[1];
+    byte_data[1] <= byte_data[0];
+    byte_data[2] <= byte_data[1];
     byte_data[3] <= byte_data[2];
+    byte_data[4] <= read_accept ? read_data[7:0] : byte_data[3];
+    byte_data[5] <= read_accept ? read_data[15:8] : byte_data[4];
+    byte_data[6] <= byte_data[5];
   end
 
   always_ff @(posedge clk) begin
     ring_out_valid <= forward_valid;
-    ring_out_sop <= forward_valid && byte_sop[3];
+    ring_out_sop <= forward_valid && byte_sop[6];
     if (!forward_valid) begin
       ring_out_data <= 8'h00;
-    end else if (request_here) begin
+    end else if (settle_here) begin
       ring_out_data <= response_header;
     end else begin
-      ring_out_data <= byte_data[3];
+      ring_out_data <= byte_data[6];
     end
   end
 
@@ -287,20 +356,32 @@ module rmsc_ring_node (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       commit_request <= 1'b0;
-    end else if (write_accept && address == ADDRESS_COMMIT) begin
+    end else if (commit_accept) begin
       commit_request <= 1'b1;
     end else if (acknowledge_sync) begin
       commit_request <= 1'b0;
     end
   end
 
-  // Staging registers
+  // Staging registers and the commit target
   // These reset one cycle after the request drops, so the pixel domain never
-  // copies a staging register while it changes.
+  // copies them while they change. The target is written with the request
+  // and, like the staging registers, holds while the commit is pending.
   logic staging_reset_n;
 
   always_ff @(posedge clk) begin
     staging_reset_n <= reset_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!staging_reset_n) begin
+      commit_at_frame <= 1'b0;
+      commit_target <= 8'd0;
+    end else if (commit_accept) begin
+      // Write data bytes 2 and 3 are in stages 4 and 3 as the COMMIT settles
+      commit_at_frame <= byte_data[4][0];
+      commit_target <= byte_data[3];
+    end
   end
 
   always_ff @(posedge clk) begin

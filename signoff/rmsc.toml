@@ -35,11 +35,21 @@ scheme = "qualified"
 from = ["u_ring_node.staging_width", "u_ring_node.staging_height", "u_ring_node.staging_blend_enable", "u_ring_node.staging_blend_shift", "u_ring_node.staging_curve"]
 reason = "the staging registers hold still while a commit is pending, and the pixel domain copies them only when the synchronized commit request is high"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.commit_at_frame", "u_ring_node.commit_target"]
+reason = "the commit target is written only with the commit request and holds still while the commit is pending, and the pixel domain compares it with the frame number only when the synchronized commit request is high"
+
 # Pixel domain to ring domain
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_sync.commit_acknowledge", "u_config_sync.status_flags", "u_input.pixel_in_reset"]
-reason = "the commit acknowledge, each sticky status flag and the pixel-reset flag enter a two-stage synchronizer each in the ring domain"
+reason = "the commit acknowledge, each sticky status flag (LATE included) and the pixel-reset flag enter a two-stage synchronizer each in the ring domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.frame_number_gray"]
+reason = "the frame number crosses as a Gray-coded register, one bit into each two-stage synchronizer, so a read sees at most one bit in change"
 
 # Scan
 [[inserted]]
