@@ -11,6 +11,12 @@ package rmsc_model;
   localparam int PERIOD_LIMIT = 65535;
   localparam int RECIP_SHIFT = 20;
 
+  // Ring node timing, in clk_ring edges, and the pixel-reset flag's hold in clk_pix cycles
+  localparam int RING_FORWARD = 8;
+  localparam int RESULT_SETTLE = 3;
+  localparam int PIXEL_FLAG_HOLD = 64;
+  localparam int FRAME_NUMBERS = 256;
+
   // Colors
   localparam int RED = 0;
   localparam int GREEN = 1;
@@ -34,6 +40,7 @@ package rmsc_model;
   localparam logic [7:0] ADDR_WIDTH = 8'h04;
   localparam logic [7:0] ADDR_HEIGHT = 8'h05;
   localparam logic [7:0] ADDR_BLEND = 8'h06;
+  localparam logic [7:0] ADDR_FRAME = 8'h07;
   localparam logic [7:0] ADDR_CURVE = 8'h10;
   localparam logic [15:0] ID_VALUE = 16'h524D;
 
@@ -43,7 +50,8 @@ package rmsc_model;
   localparam int FLAG_DROP = 2;
   localparam int FLAG_SOF = 3;
   localparam int FLAG_FRAME_END = 4;
-  localparam int FLAG_COUNT = 5;
+  localparam int FLAG_LATE = 5;
+  localparam int FLAG_COUNT = 6;
   localparam int NODE_COMMIT_PENDING = 0;
   localparam int NODE_PIXEL_RESET = 1;
   localparam int NODE_MALFORMED = 2;
@@ -52,6 +60,14 @@ package rmsc_model;
   localparam int COMMIT_NONE = 0;
   localparam int COMMIT_WAITING = 1;
   localparam int COMMIT_UNSURE = 2;
+
+  // COMMIT write data
+  localparam int COMMIT_AT_FRAME = 8;
+
+  // Whether a commit may be applied at the start of frame that carries this number
+  function automatic bit commit_due(int number, bit at_frame, int target);
+    return !at_frame || ((number - target) & (FRAME_NUMBERS - 1)) < FRAME_NUMBERS / 2;
+  endfunction
 
   function automatic int color_of(int cx, int cy);
     if (cx == 0 && cy == 0)
@@ -330,6 +346,11 @@ package rmsc_model;
     endfunction
 
     function int output_pixel(int x, int r);
+      return output_pixel_with(x, r, config_used);
+    endfunction
+
+    // The chroma pixels do not depend on the configuration, so any one can be tried
+    function int output_pixel_with(int x, int r, rmsc_config blend_config);
       int v0;
       int d0;
       int energy = 0;
@@ -350,10 +371,10 @@ package rmsc_model;
         energy += magnitude(near[i] - d0);
       end
 
-      index = energy >>> config_used.shift;
+      index = energy >>> blend_config.shift;
       if (index > 15)
         index = 15;
-      weight = config_used.enable ? config_used.curve[index] : 0;
+      weight = blend_config.enable ? blend_config.curve[index] : 0;
       lowpass = (4 * d0 + 2 * (near[0] + near[1] + near[2] + near[3]) + near[4] + near[5] + near[6] + near[7] + 8) >>> 4;
       delta = (weight * (lowpass - d0) + 8) >>> 4;
       return clamp(v0 + delta, 0, PIXEL_MAX);
@@ -377,9 +398,13 @@ package rmsc_model;
     bit [FLAG_COUNT-1:0] flags;
     realtime flag_time[FLAG_COUNT];
     int frames_started;
+    int frame_number;
+    int frame_number_previous;
+    realtime frame_number_time;
 
     // What the last edge did
     bit commit_applied;
+    bit commit_late;
     int output_row;
     rmsc_frame output_frame;
     string hazard;
@@ -390,11 +415,15 @@ package rmsc_model;
       for (int b = 0; b < FLAG_COUNT; b++)
         flag_time[b] = 0;
       frames_started = 0;
+      frame_number = 0;
+      frame_number_previous = 0;
+      frame_number_time = 0;
       reset(0);
     endfunction
 
     function void clear_events();
       commit_applied = 0;
+      commit_late = 0;
       output_row = -1;
       output_frame = null;
       hazard = "";
@@ -415,11 +444,20 @@ package rmsc_model;
         end
     endfunction
 
+    function void set_frame_number(int number, realtime now);
+      if (number != frame_number) begin
+        frame_number_previous = frame_number;
+        frame_number = number;
+        frame_number_time = now;
+      end
+    endfunction
+
     // Synchronized pixel reset acting at this edge
     function void reset(realtime now);
       clear_events();
       active.reset();
       clear_flags(now);
+      set_frame_number(0, now);
       state = IDLE;
       frame = null;
       row = 0;
@@ -464,7 +502,7 @@ package rmsc_model;
     endfunction
 
     function void step(longint cycle, bit valid, bit user, bit last, int data, realtime now,
-                       int commit_state, rmsc_config commit_config);
+                       int commit_state, rmsc_config commit_config, bit at_frame, int target);
       clear_events();
 
       // Flush rows and the end of a frame
@@ -490,15 +528,21 @@ package rmsc_model;
       case (state)
         IDLE: begin
           if (valid && user) begin
-            if (commit_state == COMMIT_UNSURE)
+            bit due = commit_due(frame_number, at_frame, target);
+            if (commit_state == COMMIT_UNSURE && due)
               hazard = "start of frame while a commit request may be crossing";
-            if (commit_state == COMMIT_WAITING) begin
+            if (commit_state == COMMIT_WAITING && due) begin
               active = commit_config.copy();
               clear_flags(now);
               commit_applied = 1;
+              if (at_frame && frame_number != target) begin
+                set_flag(FLAG_LATE, now);
+                commit_late = 1;
+              end
             end
             frame = new(tables, active);
             frames_started++;
+            set_frame_number((frame_number + 1) % FRAME_NUMBERS, now);
             row = 0;
             start_row(cycle, now);
             take_pixel(cycle, valid, user, last, data, now);
@@ -610,7 +654,13 @@ package rmsc_model;
     endfunction
 
     static function bit is_mapped(logic [7:0] address);
-      return address <= ADDR_BLEND || is_staging(address);
+      return address <= ADDR_FRAME || is_staging(address);
+    endfunction
+
+    // Requests whose result waits for the pixel-reset flag
+    static function bit needs_pixel(logic [1:0] command, logic [7:0] address);
+      return (command == CMD_WRITE && address == ADDR_COMMIT) ||
+             (command == CMD_READ && (address == ADDR_STATUS || address == ADDR_FRAME));
     endfunction
 
     static function bit is_writable(logic [7:0] address);
@@ -627,22 +677,26 @@ package rmsc_model;
       return 1;
     endfunction
 
-    function logic [15:0] read_value(logic [7:0] address, bit pending, bit pixel_reset, logic [4:0] status);
+    function logic [15:0] read_value(logic [7:0] address, bit pending, bit pixel_reset,
+                                     logic [FLAG_COUNT-1:0] status, int frame_number);
       case (address)
         ADDR_ID: return ID_VALUE;
         ADDR_NODE_STATUS: return {13'd0, malformed, pixel_reset, pending};
         ADDR_COMMIT: return 16'd0;
-        ADDR_STATUS: return {11'd0, status};
+        ADDR_STATUS: return {10'd0, status};
         ADDR_WIDTH: return width;
         ADDR_HEIGHT: return height;
         ADDR_BLEND: return blend;
+        ADDR_FRAME: return 16'(frame_number);
         default: return curve[address - ADDR_CURVE];
       endcase
     endfunction
 
-    // Checks in the order command, address and direction, state, value
+    // Checks in the order command, address and direction, state, value. The
+    // flag argument tells whether the pixel-reset flag was seen while the
+    // result settled.
     function logic [1:0] result(logic [1:0] command, logic [7:0] address, logic [15:0] value,
-                                bit pending, bit pixel_reset);
+                                bit pending, bit flag_seen);
       if (command == CMD_RESERVED)
         return RESULT_BAD_COMMAND;
       if (!is_mapped(address))
@@ -651,9 +705,9 @@ package rmsc_model;
         return RESULT_BAD_ACCESS;
       if (command == CMD_WRITE && is_staging(address) && pending)
         return RESULT_REFUSED;
-      if (command == CMD_WRITE && address == ADDR_COMMIT && (pending || pixel_reset))
+      if (command == CMD_WRITE && address == ADDR_COMMIT && pending)
         return RESULT_REFUSED;
-      if (command == CMD_READ && address == ADDR_STATUS && pixel_reset)
+      if (needs_pixel(command, address) && flag_seen)
         return RESULT_REFUSED;
       if (command == CMD_WRITE && !in_range(address, value))
         return RESULT_BAD_ACCESS;

@@ -11,6 +11,7 @@ module rmsc_tb;
   localparam int ERROR_LIMIT = 10;
   localparam logic [3:0] DEFAULT_NODE = 4'hA;
   localparam int LONG_PERIOD = 34000;
+  localparam int SHORT_RESET = 16;
 
   // Clocks and ports
   real pix_period = 0.941;
@@ -222,10 +223,13 @@ module rmsc_tb;
   output_row_t output_rows[$];
 
   // Pixel-domain state the ring needs
+  localparam realtime NEVER = 1.0e12;
   bit pixel_sync_first = 1;
   bit pixel_sync_second = 1;
   bit pixel_in_reset = 0;
-  realtime pixel_reset_change = 0;
+  realtime reset_begin[$];
+  realtime reset_finish[$];
+  realtime ring_settle_until = 0;
   bit pixel_checking = 0;
   longint pixel_edge = 0;
 
@@ -262,6 +266,14 @@ module rmsc_tb;
 
   function automatic void pixel_reset_level(bit level);
     pixel_queued_level = level;
+  endfunction
+
+  // Pull rst_pix_n low from the next clk_pix edge on, over whatever is queued
+  function automatic void pixel_reset_pulse(int cycles);
+    while (pixel_queue.size() < cycles)
+      pixel_push(0, 0, 0, 0);
+    for (int i = 0; i < cycles; i++)
+      pixel_queue[i].reset_n = 0;
   endfunction
 
   function automatic int upper_noise(int x, int r);
@@ -313,7 +325,13 @@ module rmsc_tb;
   realtime commit_apply_time = 0;
   realtime commit_drop_time = -1000;
   rmsc_config commit_config = null;
+  bit commit_at_frame = 0;
+  int commit_target = 0;
+  bit parsed_at_frame = 0;
+  int parsed_target = 0;
   int commits_applied = 0;
+  int applied_frame = -1;
+  bit applied_late = 0;
 
   function automatic realtime commit_settle();
     return 10 * RING_PERIOD + 10 * pix_period;
@@ -347,10 +365,72 @@ module rmsc_tb;
     return next_edge <= to;
   endfunction
 
-  function automatic int pixel_reset_seen_at(realtime at);
-    if (pixel_reset_change > at - 3 * RING_PERIOD - 4 * pix_period)
+  function automatic realtime ring_edge_time(longint edge_number);
+    return RING_PHASE + (edge_number - 1) * RING_PERIOD;
+  endfunction
+
+  function automatic longint first_edge_after(realtime at);
+    return longint'($floor((at - RING_PHASE) / RING_PERIOD)) + 2;
+  endfunction
+
+  // Pixel reset and its flag as 1 or 0 where certain, and 2 near a change
+
+  function automatic int pixel_reset_state(realtime at);
+    realtime margin = 2 * pix_period;
+    int state = 0;
+    foreach (reset_begin[i]) begin
+      if (at >= reset_begin[i] + margin && at <= reset_finish[i] - margin)
+        return 1;
+      if (at > reset_begin[i] - margin && at < reset_finish[i] + margin)
+        state = 2;
+    end
+    return state;
+  endfunction
+
+  function automatic int pixel_flag_state(realtime at);
+    realtime margin = 4 * pix_period;
+    int state = 0;
+    foreach (reset_begin[i]) begin
+      realtime fall = reset_finish[i] + (PIXEL_FLAG_HOLD - 1) * pix_period;
+      if (at >= reset_begin[i] + margin && at <= fall - margin)
+        return 1;
+      if (at > reset_begin[i] - margin && at < fall + margin)
+        state = 2;
+    end
+    return state;
+  endfunction
+
+  // Decoded from three ring cycles before a pixel reset to 64 pixel cycles and three ring cycles after it
+  function automatic bit pixel_reset_near(realtime decode);
+    foreach (reset_begin[i])
+      if (decode >= reset_begin[i] - 3 * RING_PERIOD &&
+          decode <= reset_finish[i] + PIXEL_FLAG_HOLD * pix_period + 3 * RING_PERIOD)
+        return 1;
+    return 0;
+  endfunction
+
+  // The flag seen through the two-stage synchronizer at the decoding edge or
+  // the three after it was taken at one of the edges from one before the
+  // decoding edge to one after it. Near a reset either outcome is allowed.
+  function automatic int flag_refusal(realtime decode);
+    bit refused = pixel_reset_state(decode) == 1;
+    for (int k = -1; k <= 1; k++)
+      if (pixel_flag_state(decode + k * RING_PERIOD) == 1)
+        refused = 1;
+    if (refused && !pixel_reset_near(decode))
+      fail("model: a refusal outside the window around a pixel reset");
+    if (decode < ring_settle_until)
+      return refused ? 1 : 2;
+    return refused ? 1 : pixel_reset_near(decode) ? 2 : 0;
+  endfunction
+
+  // NODE_STATUS.PIXEL_RESET sampled at this edge holds the flag from one or two edges before
+  function automatic int pixel_reset_bit(realtime sample);
+    int later = pixel_flag_state(sample - RING_PERIOD);
+    int earlier = pixel_flag_state(sample - 2 * RING_PERIOD);
+    if (sample < ring_settle_until)
       return 2;
-    return pixel_in_reset;
+    return (later == earlier) ? later : 2;
   endfunction
 
   // Check what the last edge set, then drive the next one
@@ -465,7 +545,12 @@ module rmsc_tb;
 
     if (in_reset != pixel_in_reset) begin
       pixel_in_reset = in_reset;
-      pixel_reset_change = now;
+      if (in_reset) begin
+        reset_begin.push_back(now + pix_period / 2);
+        reset_finish.push_back(NEVER);
+      end
+      else
+        reset_finish[$] = now + pix_period / 2;
       if (in_reset && commit_phase == COMMIT_APPLIED && now < commit_apply_time + commit_settle()) begin
         if (ring_edge_between(commit_apply_time - pix_period, now + 2 * pix_period))
           fail("stimulus hazard: pixel reset while the ring may have seen the commit acknowledge");
@@ -485,14 +570,20 @@ module rmsc_tb;
       return;
     end
 
-    input_model.step(cycle, item.valid, item.user, item.last, int'(item.data), now,
-                     commit_visibility(now), commit_config);
+    if (commit_unresolved)
+      input_model.step(cycle, item.valid, item.user, item.last, int'(item.data), now,
+                       commit_visibility(now), commit_config, parsed_at_frame, parsed_target);
+    else
+      input_model.step(cycle, item.valid, item.user, item.last, int'(item.data), now,
+                       commit_visibility(now), commit_config, commit_at_frame, commit_target);
     if (input_model.hazard != "")
       fail($sformatf("stimulus hazard at edge %0d: %s", cycle, input_model.hazard));
     if (input_model.commit_applied) begin
       commit_phase = COMMIT_APPLIED;
       commit_apply_time = now;
       commits_applied++;
+      applied_frame = (input_model.frame_number + FRAME_NUMBERS - 1) % FRAME_NUMBERS;
+      applied_late = input_model.commit_late;
     end
     if (input_model.output_row >= 0) begin
       output_row_t entry;
@@ -528,6 +619,8 @@ module rmsc_tb;
     logic [7:0] request[4];
     logic [7:0] response[4];
     logic [7:0] mask[4];
+    logic [15:0] choices[2];
+    int choice_count;
     bit resolved;
   } ring_response_t;
 
@@ -538,7 +631,6 @@ module rmsc_tb;
   bit ring_sync_second = 1;
   bit ring_checking = 0;
   longint ring_edge = 0;
-  realtime ring_settle_until = 0;
   bit history_valid[16];
   bit history_sop[16];
   logic [7:0] history_data[16];
@@ -577,75 +669,89 @@ module rmsc_tb;
   task automatic ring_drain();
     while (ring_queue.size() != 0)
       @(negedge clk_ring);
-    repeat (8) @(negedge clk_ring);
+    repeat (RING_FORWARD + RESULT_SETTLE + 1) @(negedge clk_ring);
   endtask
 
   task automatic ring_cycles(int cycles);
     repeat (cycles) @(negedge clk_ring);
   endtask
 
-  // Outcome of a request, from the model state at the edge that carries it out
+  // Outcome of a request, from the model state at the edge where its result
+  // settles, three edges after the one that decodes it
   function automatic void resolve_response(int index, longint first);
     realtime at = $realtime - RING_PERIOD / 2;
+    realtime decode = at - RESULT_SETTLE * RING_PERIOD;
     logic [1:0] command = ring_responses[index].request[0][1:0];
     logic [7:0] address = ring_responses[index].request[1];
     logic [15:0] value = {ring_responses[index].request[2], ring_responses[index].request[3]};
-    int pending = commit_pending_at(at);
-    int pixel_reset = pixel_reset_seen_at(at);
-    logic [4:0] status_unknown = 0;
+    int pending = commit_pending_at(decode);
+    int settled_pending = commit_pending_at(at);
+    int refusal = flag_refusal(decode);
+    int reset_bit = pixel_reset_bit(at);
+    logic [FLAG_COUNT-1:0] status_unknown = 0;
     logic [15:0] read_unknown = 0;
     bit found = 0;
     logic [1:0] chosen_result = RESULT_OK;
     logic [15:0] chosen_data = 0;
-    logic [15:0] chosen_unknown = 0;
     logic [1:0] seen_result = ring_out_data[3:2];
+
+    // A COMMIT sees the pending state from its decoding edge to its settling edge
+    if (command == CMD_WRITE && address == ADDR_COMMIT && pending != settled_pending)
+      pending = 2;
 
     for (int b = 0; b < FLAG_COUNT; b++)
       if (input_model.flag_time[b] > at - 4 * RING_PERIOD - 4 * pix_period || at < ring_settle_until)
         status_unknown[b] = 1;
-    if (malformed_edge >= first + 3)
-      read_unknown[NODE_MALFORMED] = 1;
-    if (at < ring_settle_until) begin
-      read_unknown[NODE_PIXEL_RESET] = 1;
-      if (pixel_reset != 1)
-        pixel_reset = 2;
+    if (address == ADDR_STATUS)
+      read_unknown = {10'd0, status_unknown};
+    if (address == ADDR_NODE_STATUS) begin
+      if (malformed_edge >= first + RING_FORWARD - 2)
+        read_unknown[NODE_MALFORMED] = 1;
+      if (settled_pending == 2)
+        read_unknown[NODE_COMMIT_PENDING] = 1;
+      if (reset_bit == 2)
+        read_unknown[NODE_PIXEL_RESET] = 1;
     end
 
     // Every combination of what the node may have seen
     for (int p = 0; p < 2; p++)
       for (int q = 0; q < 2; q++) begin
         logic [1:0] result;
-        logic [15:0] data;
-        logic [15:0] unknown = read_unknown;
-        if ((pending != 2 && p != pending) || (pixel_reset != 2 && q != pixel_reset))
+        if ((pending != 2 && p != pending) || (refusal != 2 && q != refusal))
           continue;
         result = ring_registers.result(command, address, value, p, q);
-        data = ring_registers.read_value(address, p, q, input_model.flags);
-        if (address == ADDR_STATUS)
-          unknown |= {11'd0, status_unknown};
-        if (address == ADDR_NODE_STATUS) begin
-          if (pending == 2)
-            unknown[NODE_COMMIT_PENDING] = 1;
-          if (pixel_reset == 2)
-            unknown[NODE_PIXEL_RESET] = 1;
-        end
         if (!found || (result == seen_result && chosen_result != seen_result)) begin
           chosen_result = result;
-          chosen_data = data;
-          chosen_unknown = unknown;
           found = 1;
         end
       end
+    chosen_data = ring_registers.read_value(address, settled_pending == 1, reset_bit == 1, input_model.flags,
+                                            input_model.frame_number);
 
     ring_responses[index].response[0] = {ring_node_id, chosen_result, CMD_RESPONSE};
     ring_responses[index].response[1] = address;
     ring_responses[index].mask[0] = 8'hFF;
     ring_responses[index].mask[1] = 8'hFF;
+    ring_responses[index].choice_count = 0;
     if (command == CMD_READ && chosen_result == RESULT_OK) begin
       ring_responses[index].response[2] = chosen_data[15:8];
       ring_responses[index].response[3] = chosen_data[7:0];
-      ring_responses[index].mask[2] = ~chosen_unknown[15:8];
-      ring_responses[index].mask[3] = ~chosen_unknown[7:0];
+      ring_responses[index].mask[2] = ~read_unknown[15:8];
+      ring_responses[index].mask[3] = ~read_unknown[7:0];
+
+      // FRAME may still show the number before the last change, or any value after a ring reset
+      if (address == ADDR_FRAME) begin
+        ring_responses[index].mask[2] = 8'h00;
+        ring_responses[index].mask[3] = 8'h00;
+        if (at >= ring_settle_until) begin
+          ring_responses[index].choices[0] = chosen_data;
+          ring_responses[index].choice_count = 1;
+          if (input_model.frame_number_time > at - 4 * RING_PERIOD - 4 * pix_period) begin
+            ring_responses[index].choices[1] = 16'(input_model.frame_number_previous);
+            ring_responses[index].choice_count = 2;
+          end
+        end
+      end
     end
     else begin
       ring_responses[index].response[2] = value[15:8];
@@ -661,6 +767,8 @@ module rmsc_tb;
         commit_phase = COMMIT_RAISED;
         commit_raise_time = at;
         commit_config = ring_registers.staged();
+        commit_at_frame = value[COMMIT_AT_FRAME];
+        commit_target = int'(value[7:0]);
       end
       else
         ring_registers.write(address, value, malformed_edge >= first + 4);
@@ -670,7 +778,7 @@ module rmsc_tb;
   endfunction
 
   function automatic void check_ring_outputs();
-    longint k = ring_edge - 4;
+    longint k = ring_edge - (RING_FORWARD - 1);
     int slot = int'(k & 15);
     bit expect_valid = 0;
     bit expect_sop = 0;
@@ -697,8 +805,17 @@ module rmsc_tb;
       if (byte_index == 2)
         seen_high_byte = ring_out_data;
       if (byte_index == 3) begin
+        logic [15:0] seen_data = {seen_high_byte, ring_out_data};
+        bit matched = ring_responses[responder].choice_count == 0;
+        for (int c = 0; c < ring_responses[responder].choice_count; c++)
+          if (seen_data === ring_responses[responder].choices[c])
+            matched = 1;
+        if (ring_checking && !matched)
+          fail($sformatf("read of register %h gave %h, expected %h or the value before it (%h)",
+                         ring_responses[responder].request[1], seen_data, ring_responses[responder].choices[0],
+                         ring_responses[responder].choices[ring_responses[responder].choice_count - 1]));
         response_result[responses_seen] = ring_responses[responder].response[0][3:2];
-        response_data[responses_seen] = {seen_high_byte, ring_out_data};
+        response_data[responses_seen] = seen_data;
         responses_seen++;
       end
     end
@@ -749,10 +866,10 @@ module rmsc_tb;
 
     if (in_reset) begin
       ring_checking = 1;
-      for (int i = 0; i <= 4; i++)
+      for (int i = 0; i < RING_FORWARD; i++)
         history_valid[int'((cycle - i) & 15)] = 0;
       foreach (ring_responses[i])
-        if (ring_responses[i].first + 7 >= cycle)
+        if (ring_responses[i].first + RING_FORWARD + 2 >= cycle)
           fail("stimulus hazard: ring reset while a request is carried out");
       ring_responses.delete();
       ring_parser.reset();
@@ -780,8 +897,11 @@ module rmsc_tb;
       entry.request = ring_parser.bytes;
       entry.resolved = 0;
       ring_responses.push_back(entry);
-      if (ring_parser.bytes[0][1:0] == CMD_WRITE && ring_parser.bytes[1] == ADDR_COMMIT)
+      if (ring_parser.bytes[0][1:0] == CMD_WRITE && ring_parser.bytes[1] == ADDR_COMMIT) begin
         commit_unresolved = 1;
+        parsed_at_frame = ring_parser.bytes[2][0];
+        parsed_target = int'(ring_parser.bytes[3]);
+      end
     end
   endfunction
 
@@ -850,9 +970,9 @@ module rmsc_tb;
       fail($sformatf("read register %h: result %0d data %h, expected OK %h", address, result, data, expected));
   endtask
 
-  task automatic expect_status(logic [4:0] expected);
+  task automatic expect_status(logic [FLAG_COUNT-1:0] expected);
     ring_cycles(6);
-    expect_register(ADDR_STATUS, {11'd0, expected});
+    expect_register(ADDR_STATUS, {10'd0, expected});
   endtask
 
   task automatic wait_commit_settled();
@@ -864,6 +984,77 @@ module rmsc_tb;
     wait_commit_settled();
     write_register(ADDR_COMMIT, 16'h0001, RESULT_OK);
     ring_cycles(3);
+  endtask
+
+  task automatic commit_at(int target);
+    wait_commit_settled();
+    write_register(ADDR_COMMIT, 16'h0100 | 16'(target & (FRAME_NUMBERS - 1)), RESULT_OK);
+    ring_cycles(3);
+  endtask
+
+  task automatic read_frame(output int number);
+    logic [1:0] result;
+    logic [15:0] data;
+    read_register(ADDR_FRAME, result, data);
+    if (result !== RESULT_OK)
+      fail($sformatf("FRAME read: result %0d", result));
+    number = int'(data);
+  endtask
+
+  task automatic expect_frame(int expected);
+    int number;
+    ring_cycles(6);
+    read_frame(number);
+    if (number != expected)
+      fail($sformatf("FRAME read %0d, expected %0d", number, expected));
+  endtask
+
+  // A request whose fourth byte goes in the edge before decode_edge. The
+  // packet is queued just after the edge before its first byte.
+  task automatic request_decoded_at(logic [1:0] command, logic [7:0] address, logic [15:0] value, longint decode_edge,
+                                    output logic [1:0] result, output logic [15:0] data);
+    int ticket;
+    realtime queue_time = ring_edge_time(decode_edge - 5) + 1.0;
+    while (ring_queue.size() != 0)
+      @(negedge clk_ring);
+    if ($realtime > queue_time)
+      fail($sformatf("stimulus timing: too late for a request decoded at ring edge %0d", decode_edge));
+    else
+      #(queue_time - $realtime);
+    ticket = requests_sent;
+    requests_sent++;
+    ring_packet(ring_node_id, command, address, value);
+    while (responses_seen <= ticket)
+      @(negedge clk_ring);
+    result = response_result[ticket];
+    data = response_data[ticket];
+  endtask
+
+  // First decoding edge past the order-free window of the last pixel reset
+  function automatic longint flag_clear_edge();
+    return first_edge_after(reset_finish[$] + PIXEL_FLAG_HOLD * pix_period + 3 * RING_PERIOD);
+  endfunction
+
+  // A short pixel reset just after the next ring edge, over the traffic that is queued
+  task automatic short_reset_at_ring_edge();
+    @(posedge clk_ring);
+    #0.1;
+    pixel_reset_pulse(SHORT_RESET);
+    pixel_cycles(SHORT_RESET + 8);
+  endtask
+
+  // A pixel reset of SHORT_RESET cycles that starts just after ring edge
+  // decode_edge + offset, so that it ends before the next ring edge
+  task automatic short_reset_request(logic [1:0] command, logic [7:0] address, logic [15:0] value, int offset,
+                                     output logic [1:0] result, output logic [15:0] data);
+    longint decode_edge = ring_edge + 8;
+    fork
+      request_decoded_at(command, address, value, decode_edge, result, data);
+      begin
+        #(ring_edge_time(decode_edge + offset) + 0.1 - $realtime);
+        pixel_reset_pulse(SHORT_RESET);
+      end
+    join
   endtask
 
   // Stage a configuration, then commit it
@@ -989,7 +1180,7 @@ module rmsc_tb;
     push_min_vblank(4096, MIN_HBLANK);
     push_frame(second, 4096, 8, MIN_HBLANK);
     pixel_wait_idle();
-    expect_status(5'b1_0000);
+    expect_status(6'b01_0000);
 
     if (seen_frames != 2)
       fail($sformatf("%0d output frames seen, expected 2", seen_frames));
@@ -1030,7 +1221,7 @@ module rmsc_tb;
       end
       pixel_wait_idle();
     end
-    expect_status(5'b1_0000);
+    expect_status(6'b01_0000);
   endtask
 
   task automatic run_reset_pixel();
@@ -1069,7 +1260,7 @@ module rmsc_tb;
     // The frame runs on the reset configuration while the narrow one is committed
     wait_frames(3);
     pixel_cycles(300);
-    expect_status(5'b0_0000);
+    expect_status(6'b00_0000);
     commit();
 
     // Second reset in the middle of row 5, held while the node is read
@@ -1092,21 +1283,21 @@ module rmsc_tb;
     pixel_wait_idle();
     if (commits_applied != 2)
       fail($sformatf("%0d commits applied, expected 2", commits_applied));
-    expect_status(5'b1_0000);
+    expect_status(6'b01_0000);
     wait_commit_settled();
     expect_register(ADDR_NODE_STATUS, 16'h0000);
   endtask
 
   task automatic run_reset_ring();
-    rmsc_config first = make_config(64, 16, 1, 2);
-    rmsc_config second = make_config(64, 16, 0, 5);
+    rmsc_config first = make_config(64, 24, 1, 2);
+    rmsc_config second = make_config(64, 24, 0, 5);
     image_source image;
 
     configure(first);
     background_traffic = 1;
     for (int f = 0; f < 7; f++) begin
       image = new(IMAGE_RANDOM, 30 + f, 64);
-      push_frame(image, 64, 16, MIN_HBLANK);
+      push_frame(image, 64, 24, MIN_HBLANK);
       push_min_vblank(64, MIN_HBLANK);
     end
 
@@ -1157,7 +1348,7 @@ module rmsc_tb;
     commit();
     pixel_drain();
     image = new(IMAGE_SCENE, 38, 64);
-    push_frame(image, 64, 16, MIN_HBLANK);
+    push_frame(image, 64, 24, MIN_HBLANK);
     pixel_wait_idle();
     if (commits_applied != 2)
       fail($sformatf("%0d commits applied, expected 2", commits_applied));
@@ -1206,7 +1397,7 @@ module rmsc_tb;
     pixel_wait_idle();
     if (commits_applied != 3)
       fail($sformatf("%0d commits applied, expected 3", commits_applied));
-    expect_status(5'b1_0000);
+    expect_status(6'b01_0000);
 
     // Row period past half the range of its counter, with a reset once flush row 0 has left
     image = new(IMAGE_RANDOM, 55, 16);
@@ -1226,7 +1417,7 @@ module rmsc_tb;
     image = new(IMAGE_SCENE, 56, 16);
     push_frame(image, 16, 8, MIN_HBLANK);
     pixel_wait_idle();
-    expect_status(5'b1_0000);
+    expect_status(6'b01_0000);
   endtask
 
   task automatic run_ring();
@@ -1249,6 +1440,7 @@ module rmsc_tb;
     expect_register(ADDR_WIDTH, 16'd1024);
     expect_register(ADDR_HEIGHT, 16'd1530);
     expect_register(ADDR_BLEND, 16'h0031);
+    expect_register(ADDR_FRAME, 16'h0000);
     for (int i = 0; i < 16; i++)
       expect_register(ADDR_CURVE + 8'(i), 16'(defaults.curve[i]));
 
@@ -1307,10 +1499,11 @@ module rmsc_tb;
     // Address, direction and command
     write_register(ADDR_ID, 16'h0000, RESULT_BAD_ACCESS);
     write_register(ADDR_STATUS, 16'h001F, RESULT_BAD_ACCESS);
-    write_register(8'h07, 16'h0001, RESULT_BAD_ACCESS);
+    write_register(ADDR_FRAME, 16'h0001, RESULT_BAD_ACCESS);
+    write_register(8'h08, 16'h0001, RESULT_BAD_ACCESS);
     write_register(8'h20, 16'h0001, RESULT_BAD_ACCESS);
     foreach (width_values[i]) begin
-      logic [7:0] address = (i == 0) ? 8'h07 : (i == 1) ? 8'h0F : (i == 2) ? 8'h20 : (i == 3) ? 8'h80 : 8'hFF;
+      logic [7:0] address = (i == 0) ? 8'h08 : (i == 1) ? 8'h0F : (i == 2) ? 8'h20 : (i == 3) ? 8'h80 : 8'hFF;
       read_register(address, result, data);
       if (result !== RESULT_BAD_ACCESS)
         fail($sformatf("read of unmapped address %h gave result %0d", address, result));
@@ -1318,7 +1511,7 @@ module rmsc_tb;
     ring_request(CMD_RESERVED, ADDR_WIDTH, 16'd8, result, data);
     if (result !== RESULT_BAD_COMMAND)
       fail("reserved command not answered with BAD_COMMAND");
-    ring_request(CMD_RESERVED, 8'h07, 16'd8, result, data);
+    ring_request(CMD_RESERVED, 8'h08, 16'd8, result, data);
     if (result !== RESULT_BAD_COMMAND)
       fail("reserved command to an unmapped address not answered with BAD_COMMAND");
     expect_register(ADDR_WIDTH, 16'h0010);
@@ -1341,7 +1534,7 @@ module rmsc_tb;
     write_register(ADDR_WIDTH, 16'd2000, RESULT_REFUSED);
     write_register(ADDR_CURVE, 16'd30, RESULT_REFUSED);
     write_register(ADDR_BLEND, 16'h0000, RESULT_REFUSED);
-    write_register(8'h07, 16'd8, RESULT_BAD_ACCESS);
+    write_register(ADDR_FRAME, 16'd8, RESULT_BAD_ACCESS);
     write_register(ADDR_ID, 16'd8, RESULT_BAD_ACCESS);
     write_register(ADDR_COMMIT, 16'h0001, RESULT_REFUSED);
     write_register(ADDR_NODE_STATUS, 16'h0007, RESULT_OK);
@@ -1352,7 +1545,7 @@ module rmsc_tb;
     pixel_wait_idle();
     wait_commit_settled();
     expect_register(ADDR_NODE_STATUS, 16'h0000);
-    expect_status(5'b1_0000);
+    expect_status(6'b01_0000);
     write_register(ADDR_WIDTH, 16'd8, RESULT_OK);
 
     // Gap inside a packet for this node
@@ -1445,18 +1638,18 @@ module rmsc_tb;
     // STATUS survives a frame start without a commit, and a commit clears it
     pixel_push(1, 0, 0, 9);
     pixel_idle(30);
-    expect_status(5'b1_0100);
+    expect_status(6'b01_0100);
     push_frame(image, 32, 12, MIN_HBLANK);
     pixel_wait_idle();
-    expect_status(5'b1_0100);
+    expect_status(6'b01_0100);
     configure(third);
     image = new(IMAGE_COLOR, 74, 16);
     push_frame(image, 16, 12, MIN_HBLANK);
     wait_frames(5);
     pixel_cycles(200);
-    expect_status(5'b0_0000);
+    expect_status(6'b00_0000);
     pixel_wait_idle();
-    expect_status(5'b1_0000);
+    expect_status(6'b01_0000);
 
     // A staging write alone changes nothing
     configure(fourth);
@@ -1505,28 +1698,28 @@ module rmsc_tb;
     write_register(ADDR_BLEND, 16'h0011, RESULT_OK);
     expect_register(ADDR_BLEND, 16'h0011);
 
-    // COMMIT carried out in the first ring cycle after the release
+    // A COMMIT decoded at the first ring edge after the release is refused,
+    // because the flag is held past it. One at the first edge after the flag
+    // can have fallen is carried out.
     background_traffic = 0;
     ring_drain();
-    @(posedge clk_ring);
-    #1;
-    ring_packet(ring_node_id, CMD_WRITE, ADDR_COMMIT, 16'h0001);
-    requests_sent++;
-    #(4 * RING_PERIOD + 3.0);
-    @(posedge clk_pix);
-    #0.1;
-    pixel_reset_level(1);
-    pixel_push(0, 0, 0, 0);
-    while (responses_seen < requests_sent)
-      @(negedge clk_ring);
-    result = response_result[requests_sent - 1];
-    $display("COMMIT in the first ring cycle after the pixel reset: result %0d", result);
-
-    // Either outcome, but the next COMMIT must agree with it
-    ring_cycles(6);
-    ring_request(CMD_WRITE, ADDR_COMMIT, 16'h0001, second_result, data);
-    if (!(result == RESULT_OK && second_result == RESULT_REFUSED) && !(result == RESULT_REFUSED && second_result == RESULT_OK))
-      fail($sformatf("COMMIT results %0d then %0d after the pixel reset", result, second_result));
+    begin
+      longint decode_edge = ring_edge + 8;
+      fork
+        request_decoded_at(CMD_WRITE, ADDR_COMMIT, 16'h0001, decode_edge, result, data);
+        begin
+          #(ring_edge_time(decode_edge) - 5 * pix_period - $realtime);
+          pixel_reset_level(1);
+          pixel_push(0, 0, 0, 0);
+          pixel_cycles(8);
+          request_decoded_at(CMD_WRITE, ADDR_COMMIT, 16'h0001, flag_clear_edge(), second_result, data);
+        end
+      join
+    end
+    if (result !== RESULT_REFUSED)
+      fail($sformatf("COMMIT at the first ring edge after the pixel reset: result %0d", result));
+    if (second_result !== RESULT_OK)
+      fail($sformatf("COMMIT once the pixel-reset flag has fallen: result %0d", second_result));
     ring_cycles(3);
     background_traffic = 1;
     push_frame(image, 16, 8, MIN_HBLANK);
@@ -1568,7 +1761,7 @@ module rmsc_tb;
       fail($sformatf("%0d commits applied, expected 3", commits_applied));
     wait_commit_settled();
     expect_register(ADDR_NODE_STATUS, 16'h0000);
-    expect_status(5'b1_0000);
+    expect_status(6'b01_0000);
 
     // A pixel reset right after the frame start that applied a commit, before the ring can
     // have seen the acknowledge, leaves the commit pending; the next frame applies it again
@@ -1608,7 +1801,7 @@ module rmsc_tb;
     pixel_push(1, 0, 1, 2);
     pixel_idle(20);
     pixel_wait_idle();
-    expect_status(5'b0_0100);
+    expect_status(6'b00_0100);
 
     // TLAST early, then missing
     configure(narrow);
@@ -1620,7 +1813,7 @@ module rmsc_tb;
         pixel_idle(MIN_HBLANK);
     end
     pixel_wait_idle();
-    expect_status(5'b1_0001);
+    expect_status(6'b01_0001);
 
     // TVALID gaps inside rows
     commit();
@@ -1634,7 +1827,7 @@ module rmsc_tb;
         pixel_idle(MIN_HBLANK);
     end
     pixel_wait_idle();
-    expect_status(5'b1_0010);
+    expect_status(6'b01_0010);
 
     // Transfers inside the minimum row gap, at its first and last cycle
     commit();
@@ -1654,7 +1847,7 @@ module rmsc_tb;
         pixel_idle(MIN_HBLANK);
     end
     pixel_wait_idle();
-    expect_status(5'b1_0100);
+    expect_status(6'b01_0100);
 
     // TUSER in the middle of a row is taken as data
     commit();
@@ -1666,7 +1859,7 @@ module rmsc_tb;
         pixel_idle(MIN_HBLANK);
     end
     pixel_wait_idle();
-    expect_status(5'b1_1000);
+    expect_status(6'b01_1000);
 
     // A frame that starts during the flush rows is lost whole
     commit();
@@ -1675,7 +1868,7 @@ module rmsc_tb;
     pixel_idle(period + 3);
     push_frame(image, 16, 8, MIN_HBLANK);
     pixel_wait_idle();
-    expect_status(5'b1_0100);
+    expect_status(6'b01_0100);
 
     // And one that starts between the last flush row and the frame end
     commit();
@@ -1683,7 +1876,7 @@ module rmsc_tb;
     pixel_idle(FLUSH_ROWS * period + 10);
     push_frame(image, 16, 8, MIN_HBLANK);
     pixel_wait_idle();
-    expect_status(5'b1_0100);
+    expect_status(6'b01_0100);
 
     // TUSER at the start of row 5 ends the frame with no flush rows
     commit();
@@ -1694,7 +1887,7 @@ module rmsc_tb;
     end
     push_frame(image, 16, 8, MIN_HBLANK);
     pixel_wait_idle();
-    expect_status(5'b0_1100);
+    expect_status(6'b00_1100);
 
     // A start 31 cycles after the last flush row is still inside the frame
     commit();
@@ -1703,7 +1896,7 @@ module rmsc_tb;
     pixel_idle(FLUSH_ROWS * period + FRAME_END_DELAY - 2);
     pixel_push(1, 1, 0, 5);
     pixel_wait_idle();
-    expect_status(5'b1_0100);
+    expect_status(6'b01_0100);
 
     // After an early end, a start 31 cycles after the last complete row is dropped
     commit();
@@ -1715,7 +1908,7 @@ module rmsc_tb;
     pixel_idle(FRAME_END_DELAY - MIN_HBLANK - 3);
     pixel_push(1, 1, 0, 7);
     pixel_wait_idle();
-    expect_status(5'b0_1100);
+    expect_status(6'b00_1100);
 
     // A start 33 cycles after it is taken
     commit();
@@ -1728,7 +1921,7 @@ module rmsc_tb;
     image = new(IMAGE_COLOR, 98, 16);
     push_frame(image, 16, 8, MIN_HBLANK);
     pixel_wait_idle();
-    expect_status(5'b1_1100);
+    expect_status(6'b01_1100);
 
     // After a long row gap the early end is already over, and the next start is taken at once
     commit();
@@ -1740,7 +1933,7 @@ module rmsc_tb;
     pixel_idle(1);
     push_frame(image, 16, 8, MIN_HBLANK);
     pixel_wait_idle();
-    expect_status(5'b1_1100);
+    expect_status(6'b01_1100);
     if (commits_applied != 11)
       fail($sformatf("%0d commits applied, expected 11", commits_applied));
   endtask
@@ -1782,6 +1975,232 @@ module rmsc_tb;
       fail($sformatf("%0d commits applied, expected %0d", commits_applied, frames / 2));
   endtask
 
+  task automatic run_short_reset();
+    rmsc_config narrow = make_config(16, 8, 1, 3);
+    rmsc_config wide = make_config(256, 8, 1, 1);
+    image_source image = new(IMAGE_RANDOM, 111, 256);
+    image_source scene = new(IMAGE_SCENE, 112, 4096);
+    logic [1:0] commands[4] = '{CMD_WRITE, CMD_READ, CMD_READ, CMD_READ};
+    logic [7:0] addresses[4] = '{ADDR_COMMIT, ADDR_STATUS, ADDR_FRAME, ADDR_NODE_STATUS};
+    logic [1:0] result;
+    logic [15:0] data;
+    int number;
+
+    steep_curve(wide);
+    configure(narrow);
+    for (int f = 0; f < 2; f++) begin
+      push_frame(image, 16, 8, MIN_HBLANK);
+      push_min_vblank(16, MIN_HBLANK);
+    end
+    pixel_wait_idle();
+    expect_frame(2);
+    stage(wide);
+
+    // Requests decoded at the edge just before a short pixel reset, and at
+    // the edge just after it, before the ring can have seen the flag
+    for (int offset = 0; offset >= -1; offset--)
+      foreach (addresses[i]) begin
+        short_reset_request(commands[i], addresses[i], 16'h0001, offset, result, data);
+        if (addresses[i] == ADDR_NODE_STATUS) begin
+          if (result !== RESULT_OK || data[NODE_PIXEL_RESET] !== 1'b1)
+            fail($sformatf("NODE_STATUS around a short pixel reset: result %0d data %h", result, data));
+        end
+        else if (result !== RESULT_REFUSED)
+          fail($sformatf("request to register %h decoded %0d ring edges from a short pixel reset: result %0d",
+                         addresses[i], offset, result));
+        ring_cycles(4);
+      end
+
+    // No commit was raised, so a frame runs on the reset configuration until
+    // a short reset in the middle of row 6 abandons it
+    ring_cycles(8);
+    expect_register(ADDR_NODE_STATUS, 16'h0000);
+    for (int r = 0; r < 6; r++) begin
+      push_row(scene, r, 4096, r == 0);
+      pixel_idle(MIN_HBLANK);
+    end
+    for (int x = 0; x < 600; x++)
+      pixel_push(1, 0, x == 4095, scene.value(x, 6));
+    while (pixel_queue.size() > 300)
+      @(negedge clk_pix);
+    short_reset_at_ring_edge();
+    if (commits_applied != 1)
+      fail($sformatf("%0d commits applied after the refused ones, expected 1", commits_applied));
+
+    // Each kind of request at the first ring edge after the flag can have fallen
+    request_decoded_at(CMD_READ, ADDR_STATUS, 16'h0000, flag_clear_edge(), result, data);
+    if (result !== RESULT_OK)
+      fail($sformatf("STATUS read once the pixel-reset flag has fallen: result %0d", result));
+    pixel_drain();
+    short_reset_at_ring_edge();
+    request_decoded_at(CMD_READ, ADDR_FRAME, 16'h0000, flag_clear_edge(), result, data);
+    if (result !== RESULT_OK || data !== 16'h0000)
+      fail($sformatf("FRAME read once the pixel-reset flag has fallen: result %0d data %h", result, data));
+    short_reset_at_ring_edge();
+    request_decoded_at(CMD_WRITE, ADDR_COMMIT, 16'h0001, flag_clear_edge(), result, data);
+    if (result !== RESULT_OK)
+      fail($sformatf("COMMIT once the pixel-reset flag has fallen: result %0d", result));
+    ring_cycles(3);
+    push_frame(image, 256, 8, MIN_HBLANK);
+    pixel_wait_idle();
+    if (commits_applied != 2)
+      fail($sformatf("%0d commits applied, expected 2", commits_applied));
+
+    // A commit pending across a short reset in mid-row is applied at the first frame after it
+    stage(narrow);
+    push_frame(image, 256, 8, MIN_HBLANK);
+    wait_frames(5);
+    commit();
+    while (pixel_queue.size() > 1000)
+      @(negedge clk_pix);
+    short_reset_at_ring_edge();
+    pixel_drain();
+    ring_cycles(8);
+    expect_register(ADDR_NODE_STATUS, 16'h0001);
+    expect_frame(0);
+    push_frame(image, 16, 8, MIN_HBLANK);
+    pixel_wait_idle();
+    if (commits_applied != 3)
+      fail($sformatf("%0d commits applied, expected 3", commits_applied));
+    expect_status(6'b01_0000);
+    read_frame(number);
+    if (number != 1)
+      fail($sformatf("FRAME read %0d after one frame, expected 1", number));
+  endtask
+
+  task automatic run_at_frame();
+    rmsc_config narrow = make_config(16, 8, 1, 3);
+    rmsc_config wide = make_config(32, 8, 1, 1);
+    rmsc_config tall = make_config(16, 12, 0, 2);
+    image_source image = new(IMAGE_RANDOM, 121, 32);
+    int number;
+
+    steep_curve(wide);
+
+    // FRAME counts the starts of frame from 0
+    expect_frame(0);
+    configure(narrow);
+    for (int f = 0; f < 3; f++) begin
+      push_frame(image, 16, 8, MIN_HBLANK);
+      pixel_wait_idle();
+      expect_frame(f + 1);
+    end
+
+    // Target two frames ahead, applied at exactly that frame
+    read_frame(number);
+    stage(wide);
+    commit_at(number + 2);
+    write_register(ADDR_CURVE, 16'd5, RESULT_REFUSED);
+    for (int f = 0; f < 3; f++) begin
+      push_frame(image, (f == 2) ? 32 : 16, 8, MIN_HBLANK);
+      pixel_wait_idle();
+      if (f == 2)
+        wait_commit_settled();
+      expect_register(ADDR_NODE_STATUS, (f == 2) ? 16'h0000 : 16'h0001);
+    end
+    if (commits_applied != 2 || applied_frame != number + 2 || applied_late)
+      fail($sformatf("commit for frame %0d: %0d applied, last at frame %0d, late %0d", number + 2,
+                     commits_applied, applied_frame, applied_late));
+    expect_status(6'b01_0000);
+
+    // A target that has already started is applied at the next frame, with LATE
+    read_frame(number);
+    stage(tall);
+    commit_at(number - 1);
+    push_frame(image, 16, 12, MIN_HBLANK);
+    pixel_wait_idle();
+    if (commits_applied != 3 || applied_frame != number || !applied_late)
+      fail($sformatf("late commit: %0d applied, last at frame %0d, late %0d", commits_applied, applied_frame, applied_late));
+    expect_status(6'b11_0000);
+
+    // 127 frames behind is still late
+    read_frame(number);
+    stage(narrow);
+    commit_at(number - 127);
+    push_frame(image, 16, 8, MIN_HBLANK);
+    pixel_wait_idle();
+    if (commits_applied != 4 || applied_frame != number || !applied_late)
+      fail($sformatf("commit 127 frames late: %0d applied, last at frame %0d, late %0d", commits_applied, applied_frame,
+                     applied_late));
+    expect_status(6'b11_0000);
+
+    // 127 ahead waits. After a pixel reset the count restarts at 0, where the
+    // target is late, so the commit is applied at the first frame.
+    read_frame(number);
+    stage(wide);
+    commit_at(number + 127);
+    for (int f = 0; f < 2; f++) begin
+      push_frame(image, 16, 8, MIN_HBLANK);
+      pixel_wait_idle();
+    end
+    expect_register(ADDR_NODE_STATUS, 16'h0001);
+    pixel_reset_level(0);
+    pixel_idle(30);
+    pixel_reset_level(1);
+    pixel_drain();
+    expect_frame(0);
+    expect_status(6'b00_0000);
+    push_frame(image, 32, 8, MIN_HBLANK);
+    pixel_wait_idle();
+    if (commits_applied != 5 || applied_frame != 0 || !applied_late)
+      fail($sformatf("commit across the pixel reset: %0d applied, last at frame %0d, late %0d", commits_applied,
+                     applied_frame, applied_late));
+    expect_status(6'b11_0000);
+    expect_frame(1);
+  endtask
+
+  task automatic run_frame_wrap();
+    rmsc_config narrow = make_config(16, 8, 1, 3);
+    rmsc_config changed = make_config(16, 8, 1, 1);
+    rmsc_config last = make_config(16, 8, 0, 3);
+    image_source image = new(IMAGE_RANDOM, 131, 16);
+    int number;
+    int target;
+
+    steep_curve(changed);
+    configure(narrow);
+    for (int f = 0; f < 2; f++) begin
+      push_frame(image, 16, 8, MIN_HBLANK);
+      push_min_vblank(16, MIN_HBLANK);
+    end
+    pixel_wait_idle();
+
+    // 128 frames ahead waits for its frame
+    stage(changed);
+    read_frame(number);
+    target = (number + 128) % FRAME_NUMBERS;
+    commit_at(target);
+    write_register(ADDR_BLEND, 16'h0000, RESULT_REFUSED);
+    for (int f = 0; f < 130; f++) begin
+      push_frame(image, 16, 8, MIN_HBLANK);
+      push_min_vblank(16, MIN_HBLANK);
+    end
+    pixel_wait_idle();
+    if (commits_applied != 2 || applied_frame != target || applied_late)
+      fail($sformatf("commit 128 frames ahead for frame %0d: %0d applied, last at frame %0d, late %0d", target,
+                     commits_applied, applied_frame, applied_late));
+
+    // A target past the wrap of the frame number
+    for (int f = input_model.frame_number; f < 250; f++) begin
+      push_frame(image, 16, 8, MIN_HBLANK);
+      push_min_vblank(16, MIN_HBLANK);
+    end
+    pixel_wait_idle();
+    stage(last);
+    read_frame(number);
+    target = (number + 8) % FRAME_NUMBERS;
+    commit_at(target);
+    for (int f = 0; f < 12; f++) begin
+      push_frame(image, 16, 8, MIN_HBLANK);
+      pixel_wait_idle();
+      expect_frame((number + f + 1) % FRAME_NUMBERS);
+    end
+    if (commits_applied != 3 || applied_frame != target || applied_late)
+      fail($sformatf("commit past the wrap for frame %0d: %0d applied, last at frame %0d, late %0d", target,
+                     commits_applied, applied_frame, applied_late));
+    expect_status(6'b01_0000);
+  endtask
+
   // Watchdog, set per run
   realtime watchdog_ns = 100000.0;
 
@@ -1803,8 +2222,10 @@ module rmsc_tb;
     endcase
     if (test_name == "workload" || test_name == "reset_pixel")
       watchdog_ns = 400000.0;
-    if (test_name == "random" || test_name == "blanking_reset")
+    if (test_name == "random" || test_name == "blanking_reset" || test_name == "short_reset")
       watchdog_ns = 200000.0;
+    if (test_name == "frame_wrap")
+      watchdog_ns = 400000.0;
 
     tables = new(DIRECTIONS);
     input_model = new(tables);
@@ -1827,6 +2248,9 @@ module rmsc_tb;
       "pixel_reset_ring": run_pixel_reset_ring();
       "protocol": run_protocol();
       "random": run_random();
+      "short_reset": run_short_reset();
+      "at_frame": run_at_frame();
+      "frame_wrap": run_frame_wrap();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     pixel_cycles(40);
