@@ -8,7 +8,8 @@ SIM_PERIOD_NS ?= 0.941
 
 BENCH_RTL ?= rtl/rmsc_pkg.sv $(filter-out rtl/rmsc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_FILES = $(BENCH_RTL) model/rmsc_model.sv $(sort $(wildcard tb/models/*.sv)) tb/rmsc_tb.sv
-BENCH_RUNS = workload edges reset_pixel reset_ring blanking_reset ring commit pixel_reset_ring protocol random1 random2
+BENCH_RUNS = workload edges reset_pixel reset_ring blanking_reset ring commit pixel_reset_ring protocol short_reset \
+  at_frame frame_wrap random1 random2
 
 # random<N> runs the random test with seed N
 bench_plusargs = $(if $(filter random%,$1),+test=random +seed=$(patsubst random%,%,$1),+test=$1) +period_ns=$(SIM_PERIOD_NS)
@@ -48,6 +49,39 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BUILD)
 	grep -E '^(FIGURE|BENCH)' $(SIM_DIR)/$(SIM)/$*.log | tail -n 6; \
 	printf '%s %s: exit %s, %.1f s\n' $(SIM) $* $$status $$(awk "BEGIN{print $$end - $$start}"); \
 	test $$status -eq 0 && grep -q '^BENCH PASS$$' $(SIM_DIR)/$(SIM)/$*.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$(SIM)/$*.log
+
+# Two instances on one ring. PAIR_PLUSARGS=+at_frame_low makes both commits
+# use AT_FRAME low, which must show the pair splitting.
+PAIR_FILES = $(BENCH_RTL) model/rmsc_model.sv $(sort $(wildcard tb/models/*.sv)) tb/rmsc_pair_tb.sv
+PAIR_PLUSARGS ?=
+PAIR_BINARY = $(SIM_DIR)/verilator_pair/rmsc_pair_tb
+
+ifeq ($(SIM),verilator)
+PAIR_BUILD = $(PAIR_BINARY)
+PAIR_RUN = $(PAIR_BINARY) +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED)
+else
+PAIR_BUILD = $(SIM_DIR)/poppy_pair/files.f
+PAIR_RUN = poppy sim -f $(SIM_DIR)/poppy_pair/files.f --top rmsc_pair_tb --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(SIM_THREADS)
+endif
+
+.PHONY: bench-pair
+
+$(SIM_DIR)/poppy_pair/files.f: $(PAIR_FILES)
+	mkdir -p $(@D)
+	printf '%s\n' $(abspath $(PAIR_FILES)) > $@
+
+$(PAIR_BINARY): $(PAIR_FILES)
+	mkdir -p $(@D)
+	verilator --binary --timing --top-module rmsc_pair_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j $(SIM_THREADS) --Mdir $(@D) -o rmsc_pair_tb $(PAIR_FILES) > $(@D)/build.log 2>&1 \
+	  || (tail -n 30 $(@D)/build.log; exit 1)
+
+bench-pair: $(PAIR_BUILD)
+	mkdir -p $(SIM_DIR)/$(SIM)
+	@$(PAIR_RUN) $(PAIR_PLUSARGS) > $(SIM_DIR)/$(SIM)/pair.log 2>&1; status=$$?; \
+	grep -E '^(node|BENCH)' $(SIM_DIR)/$(SIM)/pair.log | tail -n 8; \
+	printf '%s pair %s: exit %s\n' $(SIM) '$(PAIR_PLUSARGS)' $$status; \
+	test $$status -eq 0 && grep -q '^BENCH PASS$$' $(SIM_DIR)/$(SIM)/pair.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$(SIM)/pair.log
 
 # Four-state reset check: no output unknown once the resets have acted
 RESET_CHECK_FILES = $(BENCH_RTL) $(sort $(wildcard tb/models/*.sv)) tb/rmsc_reset_check.sv
