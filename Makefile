@@ -61,7 +61,8 @@ $(eval $(call layout_stage,2_4_taps,taps,2_3_pins))
 $(eval $(call layout_stage,2_5_grid,power_grid,2_4_taps))
 $(eval $(call layout_stage,2_6_scan,scan_swap,2_5_grid))
 $(eval $(call layout_stage,3_1_global,global_place,2_6_scan))
-$(eval $(call layout_stage,3_2_stitch,scan_stitch,3_1_global))
+$(eval $(call layout_stage,3_1_clone,clone_registers,3_1_global))
+$(eval $(call layout_stage,3_2_stitch,scan_stitch,3_1_clone))
 $(eval $(call layout_stage,3_3_place,detail_place,3_2_stitch))
 
 floorplan: build/flow/2_6_scan.odb

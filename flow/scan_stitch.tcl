@@ -1,7 +1,7 @@
 # Scan chains, stitched by location
 source flow/settings.tcl
 source flow/load.tcl
-load_stage 3_1_global
+load_stage 3_1_clone
 
 set block [ord::get_db_block]
 
