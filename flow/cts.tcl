@@ -246,7 +246,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

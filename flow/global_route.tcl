@@ -25,7 +25,7 @@ puts [format "routed before repair: setup WNS %.1f ps at slow, hold WNS %.1f ps 
 # than the global routes.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
