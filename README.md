@@ -77,9 +77,10 @@ the sign-off command `signoff`. `build/` is the only output folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench and mutant checks, the four-state reset check, then synthesis to a stitched global placement, the equivalence check, the early sign-off and the floorplan check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the two-instance bench, then synthesis to a stitched global placement, the equivalence check, the early sign-off and the floorplan check |
 | `make reset-check` | The four-state simulation in which no output may be unknown after reset |
 | `make bench` | Every testbench run in the simulator |
+| `make bench-pair` | Two instances on one ring switching configuration at one start of frame |
 | `make synth` | Synthesis |
 | `make place` | Layout through detailed placement |
 | `make report picture` | Placed timing and the layout picture |
