@@ -52,8 +52,9 @@ column names the bench run or project script that covers it. A run named
        macros' south ends and are captured in the logic band. Each SRAM
        clock pin gets a single-load spur.
      - The floorplan check in CI (macro orientation), and
-       ``make check-clocks`` over every sink: 278.5 ps of insertion and
-       51.9 ps of skew at SS over 3,034 sinks, SRAM clock pins included
+       ``make check-clocks`` over every sink: 290.4 ps of insertion and
+       66.3 ps of skew at SS over 3,635 sinks, SRAM clock pins included
+       (routed layout of commit ``8c2a874``)
    * - R4
      - At FF an SDFH launches 45 ps after the clock, while the SRAM needs
        50 ps of hold plus 10 ps of uncertainty and about 10 ps of OCV. That
@@ -63,9 +64,10 @@ column names the bench run or project script that covers it. A run named
      - Each SRAM clock pin arrives 30 to 50 ps before the band registers.
        Address and control registers stay in the band. Room for five hold
        buffers an input is left beside the pins.
-     - Hold at FF in both modes after the clock tree: +3.4 ps in the first
-       whole sign-off run, with 44 of 717 hold buffers in front of SRAM
-       inputs (``runs/clock_tree_route.rst``)
+     - ``make hold-buffers``: on the routed layout of commit ``8c2a874``,
+       42 of 677 hold buffers stand in front of SRAM inputs, at most 3 on
+       one input, and the worst SRAM hold slack at FF is +28.0 ps in both
+       modes. Sign-off's slack check gives hold at FF for the whole block
    * - R5
      - A tree with arrivals from 270 to 350 ps meets the 80 ps skew target,
        but west input registers near the entry arrive at 275 ps against a
@@ -73,8 +75,8 @@ column names the bench run or project script that covers it. A run named
      - medium
      - Every ``clk_pix`` port register arrives within 47 ps of the mean at
        SS and FF, on balanced leaves.
-     - Sign-off's clocks check (port skew 10.6 ps) and ``make
-       check-clocks`` (13.6 ps at SS, 8.2 ps at FF)
+     - Sign-off's clocks check and ``make check-clocks``: 6.1 ps at SS and
+       2.1 ps at FF from the mean (commit ``8c2a874``)
    * - R6
      - With ``rst_pix_n`` held low, a ring write to COMMIT gets an OK
        response although the logic that must apply it is in reset.
@@ -82,7 +84,7 @@ column names the bench run or project script that covers it. A run named
      - A pixel-in-reset flag is synchronized into ``clk_ring``. While it is
        set, COMMIT writes and STATUS reads are refused. A commit pending
        across a pixel reset survives it.
-     - ``run:pixel_reset_ring``
+     - ``run:pixel_reset_ring``, ``run:short_reset``
    * - R7
      - The bench sets the row period itself, so a workload with W = 256
        passes the frame-time goal without a full row, and its activity
@@ -98,3 +100,30 @@ column names the bench run or project script that covers it. A run named
      - None. Port budgets count from the mean clock arrival at the
        registers, so the insertion delay cancels, and what remains is R5.
      - Sign-off's sdc and slack checks on the ``m_axis`` ports
+   * - R9
+     - Firmware commits a new curve to node 0 and, 1 us later, to node 1,
+       and the common start of frame falls between the two. Node 0 applies
+       it to frame N and node 1 to frame N + 1, so frame N is suppressed
+       differently on each side of the seam. At one update a frame this
+       happens about every 18 minutes.
+     - medium
+     - The pixel domain numbers its frames and the ring reads the number
+       through a Gray-coded crossing (FRAME). A COMMIT can carry a target
+       frame and is applied at its start. A target that has passed is
+       applied at the next frame and raises STATUS.LATE.
+     - ``make bench-pair`` (two instances on one ring, commits on either
+       side of a start of frame; it reports the split when the commits
+       carry no target), ``run:at_frame``, ``run:frame_wrap``
+   * - R10
+     - A pixel reset of 16 cycles fits between two ring edges, so the
+       two-stage synchronizer never shows PIXEL_RESET, and a COMMIT
+       decoded in that time gets OK. A longer reset leaves the same blind
+       time of up to two ring cycles at its start.
+     - medium
+     - The pixel-reset flag is held 64 pixel cycles past release, and the
+       results of COMMIT, STATUS and FRAME settle three ring edges after
+       decode, refused if the flag shows at any of them. Ring forwarding
+       grows from 5 to 8 cycles to carry the settled result.
+     - ``run:short_reset`` (each request decoded just before and just after
+       a 16-cycle reset is refused, and no commit is applied later),
+       ``run:pixel_reset_ring``
