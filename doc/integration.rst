@@ -32,6 +32,11 @@ Signal pins are on M4 (east and west edges) and M5 (south edge). Signals
 route on M1 to M7 inside the block, so the die may route over it on M8 and
 M9 only where it joins the block's supply.
 
+The GDS holds each of the eight SRAMs as an empty cell named
+``fakeram7_2048x39``, placed where the DEF puts it. The kit has only an
+abstract of this memory, so the die's merge must replace that cell with the
+memory's own layout.
+
 Supply
 ------
 

@@ -26,6 +26,7 @@ Same layout, sign-off slack and clocks              detailed route   +38.2     0
 Clock pin on the die edge, port buffers             GDS              +28.0     0         +10.8    0           0        not read    signoff_first
 Whole sign-off run, commit d2f05fc                  sign-off         +39.3     0         +3.4     0           0        30,307      signoff_first
 Arithmetic stages balanced, 141.7 ps spread         GDS              +25.2     0         +8.6     1 edge      0        30,602      stage_balance
+SRAM cells left empty in the GDS                    sign-off, part   +37.1     0         +6.9     not read    0        not read    drc_sram_edges
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI
