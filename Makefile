@@ -198,8 +198,10 @@ stage-slack: build/flow/$(STAGE).odb scripts/stage_slack.tcl
 
 # Whole sign-off from the sources: the layout to GDS, the sign-off command and
 # the project's own checks. Each step runs even when one before it failed.
+# SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_OPTIONS ?=
 SIGNOFF_STEPS = \
-  "signoff run signoff/rmsc.toml -j $(FLOW_THREADS)" \
+  "signoff run signoff/rmsc.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
   "$(MAKE) --no-print-directory check-clocks STAGE=6_final" \
   "$(MAKE) --no-print-directory stage-slack STAGE=6_final" \
   "$(MAKE) --no-print-directory reset-check" \
