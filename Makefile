@@ -154,16 +154,18 @@ build/flow/6_final.gds: build/flow/6_final.odb flow/write_gds.py
 	  || { tail -n 20 build/flow/6_final_gds.log; exit 1; }
 
 # Hand-off views: GDS, LEF, Liberty and parasitics at each corner, the
-# functional constraints and the netlist
+# functional constraints, the netlist, the stage-slack table and the clone list
 .PHONY: views
 views: build/views/rmsc.gds
 
-build/views/rmsc.gds: build/flow/6_final.gds flow/views.tcl
+build/views/rmsc.gds: build/flow/6_final.gds flow/views.tcl scripts/stage_slack.tcl
 	mkdir -p $(@D)
 	@for corner in slow fast; do \
 	  VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > build/views/views_$$corner.log 2>&1 \
 	    || { tail -n 20 build/views/views_$$corner.log; exit 1; }; \
 	done
+	$(MAKE) --no-print-directory stage-slack STAGE=6_final > /dev/null
+	cp build/flow/reports/stage_slack.txt build/flow/reports/clone_list.csv build/views/
 	cp build/flow/6_final.gds $@
 
 # Insertion, skew and port-register arrival of a stage at both corners

@@ -86,6 +86,7 @@ the sign-off command `signoff`. `build/` is the only output folder.
 | `make place` | Layout through detailed placement |
 | `make report picture` | Placed timing and the layout picture |
 | `make final` | Clock tree, routing, the final DEF and the GDS |
+| `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF at SS and FF, SDC, netlist, the stage-slack table and the clone list |
 | `make check-clocks` | Insertion delay, skew and port-register arrival at SS and FF |
 | `make stage-slack` | Worst setup slack of each pipeline stage of the routed design at SS |
 | `make signoff` | Everything to GDS, then the sign-off command and the project's own checks |
