@@ -66,9 +66,7 @@
       "+test=commit",
       "+test=pixel_reset_ring",
       "+test=protocol",
-      "+test=short_reset",
       "+test=at_frame",
-      "+test=frame_wrap",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

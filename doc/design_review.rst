@@ -84,7 +84,7 @@ column names the bench run or project script that covers it. A run named
      - A pixel-in-reset flag is synchronized into ``clk_ring``. While it is
        set, COMMIT writes and STATUS reads are refused. A commit pending
        across a pixel reset survives it.
-     - ``run:pixel_reset_ring``, ``run:short_reset``
+     - ``run:pixel_reset_ring``
    * - R7
      - The bench sets the row period itself, so a workload with W = 256
        passes the frame-time goal without a full row, and its activity
@@ -113,7 +113,8 @@ column names the bench run or project script that covers it. A run named
        applied at the next frame and raises STATUS.LATE.
      - ``make bench-pair`` (two instances on one ring, commits on either
        side of a start of frame; it reports the split when the commits
-       carry no target), ``run:at_frame``, ``run:frame_wrap``
+       carry no target), ``run:at_frame`` (late targets, then a target
+       128 frames ahead and one past the wrap of the frame number)
    * - R10
      - A pixel reset of 16 cycles fits between two ring edges, so the
        two-stage synchronizer never shows PIXEL_RESET, and a COMMIT
@@ -124,6 +125,6 @@ column names the bench run or project script that covers it. A run named
        results of COMMIT, STATUS and FRAME settle three ring edges after
        decode, refused if the flag shows at any of them. Ring forwarding
        grows from 5 to 8 cycles to carry the settled result.
-     - ``run:short_reset`` (each request decoded just before and just after
-       a 16-cycle reset is refused, and no commit is applied later),
-       ``run:pixel_reset_ring``
+     - ``run:pixel_reset_ring`` (after its long resets, each request
+       decoded just before and just after a 16-cycle reset is refused, and
+       no commit is applied later)

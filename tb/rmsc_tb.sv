@@ -1985,6 +1985,8 @@ module rmsc_tb;
     logic [1:0] result;
     logic [15:0] data;
     int number;
+    int applied = commits_applied;
+    int started = input_model.frames_started;
 
     steep_curve(wide);
     configure(narrow);
@@ -2024,8 +2026,8 @@ module rmsc_tb;
     while (pixel_queue.size() > 300)
       @(negedge clk_pix);
     short_reset_at_ring_edge();
-    if (commits_applied != 1)
-      fail($sformatf("%0d commits applied after the refused ones, expected 1", commits_applied));
+    if (commits_applied != applied + 1)
+      fail($sformatf("%0d commits applied after the refused ones, expected 1", commits_applied - applied));
 
     // Each kind of request at the first ring edge after the flag can have fallen
     request_decoded_at(CMD_READ, ADDR_STATUS, 16'h0000, flag_clear_edge(), result, data);
@@ -2043,13 +2045,13 @@ module rmsc_tb;
     ring_cycles(3);
     push_frame(image, 256, 8, MIN_HBLANK);
     pixel_wait_idle();
-    if (commits_applied != 2)
-      fail($sformatf("%0d commits applied, expected 2", commits_applied));
+    if (commits_applied != applied + 2)
+      fail($sformatf("%0d commits applied, expected 2", commits_applied - applied));
 
     // A commit pending across a short reset in mid-row is applied at the first frame after it
     stage(narrow);
     push_frame(image, 256, 8, MIN_HBLANK);
-    wait_frames(5);
+    wait_frames(started + 5);
     commit();
     while (pixel_queue.size() > 1000)
       @(negedge clk_pix);
@@ -2060,8 +2062,8 @@ module rmsc_tb;
     expect_frame(0);
     push_frame(image, 16, 8, MIN_HBLANK);
     pixel_wait_idle();
-    if (commits_applied != 3)
-      fail($sformatf("%0d commits applied, expected 3", commits_applied));
+    if (commits_applied != applied + 3)
+      fail($sformatf("%0d commits applied, expected 3", commits_applied - applied));
     expect_status(6'b01_0000);
     read_frame(number);
     if (number != 1)
@@ -2156,6 +2158,7 @@ module rmsc_tb;
     image_source image = new(IMAGE_RANDOM, 131, 16);
     int number;
     int target;
+    int applied = commits_applied;
 
     steep_curve(changed);
     configure(narrow);
@@ -2171,14 +2174,23 @@ module rmsc_tb;
     target = (number + 128) % FRAME_NUMBERS;
     commit_at(target);
     write_register(ADDR_BLEND, 16'h0000, RESULT_REFUSED);
-    for (int f = 0; f < 130; f++) begin
+    for (int f = 0; f < 4; f++) begin
       push_frame(image, 16, 8, MIN_HBLANK);
       push_min_vblank(16, MIN_HBLANK);
     end
     pixel_wait_idle();
-    if (commits_applied != 2 || applied_frame != target || applied_late)
+
+    // Still pending a few frames in, because this image looks the same under
+    // both settings
+    expect_register(ADDR_NODE_STATUS, 16'h0001);
+    for (int f = 4; f < 130; f++) begin
+      push_frame(image, 16, 8, MIN_HBLANK);
+      push_min_vblank(16, MIN_HBLANK);
+    end
+    pixel_wait_idle();
+    if (commits_applied != applied + 2 || applied_frame != target || applied_late)
       fail($sformatf("commit 128 frames ahead for frame %0d: %0d applied, last at frame %0d, late %0d", target,
-                     commits_applied, applied_frame, applied_late));
+                     commits_applied - applied, applied_frame, applied_late));
 
     // A target past the wrap of the frame number
     for (int f = input_model.frame_number; f < 250; f++) begin
@@ -2195,10 +2207,25 @@ module rmsc_tb;
       pixel_wait_idle();
       expect_frame((number + f + 1) % FRAME_NUMBERS);
     end
-    if (commits_applied != 3 || applied_frame != target || applied_late)
+    if (commits_applied != applied + 3 || applied_frame != target || applied_late)
       fail($sformatf("commit past the wrap for frame %0d: %0d applied, last at frame %0d, late %0d", target,
-                     commits_applied, applied_frame, applied_late));
+                     commits_applied - applied, applied_frame, applied_late));
     expect_status(6'b01_0000);
+  endtask
+
+  // A pixel reset in blanking between two sequences of one run. We wait for
+  // the ring's pixel-reset flag to fall, so the next sequence starts at frame 0
+  // with COMMIT accepted, as after power-up.
+  task automatic reset_between_sequences();
+    pixel_wait_idle();
+    wait_commit_settled();
+    pixel_reset_level(0);
+    pixel_idle(30);
+    pixel_reset_level(1);
+    pixel_drain();
+    ring_cycles(8);
+    expect_register(ADDR_NODE_STATUS, 16'h0000);
+    expect_frame(0);
   endtask
 
   // Watchdog, set per run
@@ -2222,10 +2249,12 @@ module rmsc_tb;
     endcase
     if (test_name == "workload" || test_name == "reset_pixel")
       watchdog_ns = 400000.0;
-    if (test_name == "random" || test_name == "blanking_reset" || test_name == "short_reset")
+    if (test_name == "random" || test_name == "blanking_reset")
       watchdog_ns = 200000.0;
-    if (test_name == "frame_wrap")
-      watchdog_ns = 400000.0;
+    if (test_name == "pixel_reset_ring")
+      watchdog_ns = 300000.0;
+    if (test_name == "at_frame")
+      watchdog_ns = 500000.0;
 
     tables = new(DIRECTIONS);
     input_model = new(tables);
@@ -2245,12 +2274,17 @@ module rmsc_tb;
       "blanking_reset": run_blanking_reset();
       "ring": run_ring();
       "commit": run_commit();
-      "pixel_reset_ring": run_pixel_reset_ring();
+      "pixel_reset_ring": begin
+        run_pixel_reset_ring();
+        reset_between_sequences();
+        run_short_reset();
+      end
       "protocol": run_protocol();
       "random": run_random();
-      "short_reset": run_short_reset();
-      "at_frame": run_at_frame();
-      "frame_wrap": run_frame_wrap();
+      "at_frame": begin
+        run_at_frame();
+        run_frame_wrap();
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     pixel_cycles(40);
