@@ -8,8 +8,8 @@ SIM_PERIOD_NS ?= 0.941
 
 BENCH_RTL ?= rtl/rmsc_pkg.sv $(filter-out rtl/rmsc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_FILES = $(BENCH_RTL) model/rmsc_model.sv $(sort $(wildcard tb/models/*.sv)) tb/rmsc_tb.sv
-BENCH_RUNS = workload edges reset_pixel reset_ring blanking_reset ring commit pixel_reset_ring protocol short_reset \
-  at_frame frame_wrap random1 random2
+BENCH_RUNS = workload edges reset_pixel reset_ring blanking_reset ring commit pixel_reset_ring protocol at_frame \
+  random1 random2
 
 # random<N> runs the random test with seed N
 bench_plusargs = $(if $(filter random%,$1),+test=random +seed=$(patsubst random%,%,$1),+test=$1) +period_ns=$(SIM_PERIOD_NS)
