@@ -200,6 +200,12 @@ stage-slack: build/flow/$(STAGE).odb scripts/stage_slack.tcl
 
 # Whole sign-off from the sources: the layout to GDS, the sign-off command and
 # the project's own checks. Each step runs even when one before it failed.
+# Clone list of the final layout: source, copies and the fanout of each
+.PHONY: clone-list
+clone-list: build/flow/6_final.def scripts/clone_list.py
+	timeout 300 $(PYTHON_EXE) scripts/clone_list.py --list build/flow/reports/clone_list.csv --def build/flow/6_final.def
+
+# The block is flat, so there is no join of partition timing to check.
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_OPTIONS ?=
 SIGNOFF_STEPS = \
@@ -211,7 +217,8 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory scan-shift" \
   "$(MAKE) --no-print-directory vt-share" \
   "$(MAKE) --no-print-directory utilization" \
-  "$(MAKE) --no-print-directory hold-buffers STAGE=6_final"
+  "$(MAKE) --no-print-directory hold-buffers STAGE=6_final" \
+  "$(MAKE) --no-print-directory clone-list"
 
 .PHONY: signoff
 signoff: build/flow/6_final.gds

@@ -117,3 +117,18 @@ enables and clock gates, but not shift timing, which is left to sign-off's
 slack check in the shift mode. Capture and the SRAM contents are not
 exercised. The hold figures are at FF alone, and hold at SS is in the timing
 report.
+
+Clone list
+----------
+
+``make clone-list`` reads the clone list that the clone stage writes
+(``build/flow/reports/clone_list.csv``) and the final DEF. It prints each
+cloned register with its copies and the fanout of each, and fails when a
+listed register or clone is missing from the final layout or is not a scan
+flip-flop, when a register has no row of its own, when a row can't be read,
+or when the list is empty or missing. On the routed layout of commit
+``8c2a874`` it listed 24 registers with 170 clones and passed. On
+``tests/cases/clone_list_missing.csv``, which names a clone that was never
+made, it printed ``error: u_direction_estimator.s3_direction[0]$_DFF_P__clone9
+is not in the final layout`` and ``CLONE LIST FAIL``. It failed the same way
+on a list file that does not exist.
