@@ -56,7 +56,10 @@ the RTL), which both passed on commit ``8c2a874``.
 Job                                             Result                       Time
 ==============================================  ===========================  ========
 RTL against the global placement, commit        equivalent                   20 s
-``a94d48a`` and later
-Same, the D pin of ``u_alias_blend.s6_value[0]``  no answer (budget spent)     4.8 min
-moved to the net of ``s6_value[1]``
+``b87b134``
+Same, one D pin moved to a neighbour's net      no answer (budget spent)     4.8 min
 ==============================================  ===========================  ========
+
+In the damaged copy the D pin of ``u_alias_blend.s6_value[0]`` took the net
+of ``s6_value[1]``, and the check failed because only an equivalent verdict
+passes.
