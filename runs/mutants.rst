@@ -81,3 +81,29 @@ the steep curve with the blend on, and a 64 x 16 configuration of such
 frames with a swing of 128 codes so that differences stay off their clamp.
 The mutant survived all three (runs of ``dbee2e5``, ``ffd3163`` and
 ``2b8f2ed``). It stays open in ``signoff/pending`` with its figure.
+
+Third draw
+==========
+
+The frame-number, reset-flag and stage-balance changes moved the RTL text
+again. In the whole sign-off run of commit ``8c2a874`` the check caught 26 of
+30 over all modules (86.7%, bar 85%) and passed the control bar. Ten mutants
+were set aside by the check's own rule and redrawn, as they touch only a
+RAM's idle pins, unused reads or scan mode. The survivors:
+
+=======  ====================================================================================================
+Number   Change and reading
+=======  ====================================================================================================
+15       ``scan_en`` stuck at 1 at the test-enable pin of the raw window's clock gate. The gate is then
+         always open, which costs power only, as for 14 of the second draw.
+23       ``ended`` inverted in the input unit's frame-end pulse, as 22 of the first draw: FRAME_END comes
+         up to 30 cycles early, and no STATUS read through the synchronizer can see the difference.
+28       ``start`` stuck at 1 in the raw buffer's clock-gate enable, as 26 of the first draw: power only.
+30       Bit 3 of a tap constant inverted in direction 5's green term, as 28 of the first draw: the term
+         is truncated away by the reciprocal at that phase.
+=======  ====================================================================================================
+
+Survivor 31 of the second draw (a low bit of direction 4's green sum) was
+not drawn again, because the interpolator's adder tree was rewritten. These
+readings rest on the RTL and on the earlier runs of the like mutants; the new
+survivors were not run alone.
