@@ -267,6 +267,11 @@ Rows ``0`` to ``3`` of a frame therefore produce no output, and output row
 every cycle in which M_AXIS_TVALID is low. ``L`` is frozen at RTL freeze
 because the downstream packer's line timing counts on it.
 
+The RTL is frozen at commit ``6222450`` with ``L = 28`` cycles, measured on
+every output pixel by the testbench. A later change to the RTL needs a
+reason from a report, a review or a failing test, named in its commit
+message.
+
 Throughput
 ^^^^^^^^^^
 

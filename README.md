@@ -24,6 +24,13 @@ from the SRAM abstract streamed into the GDS. With the SRAM cells left empty,
 DRC found no marker beyond a stock block's (`runs/drc_sram_edges.rst`).
 `signoff/pending` lists every open item with its figure.
 
+## RTL freeze
+
+The RTL is frozen at commit `6222450`, with the fixed pipeline delay
+L = 28 cycles (output pixel (x, r) leaves 28 cycles after input pixel
+(x, r + 4)). A later change to the RTL needs a reason from a report, a
+review or a failing test, named in its commit message.
+
 ## Targets and results
 
 Figures marked "sign-off" come from the whole sign-off run of commit
