@@ -27,6 +27,7 @@ Clock pin on the die edge, port buffers             GDS              +28.0     0
 Whole sign-off run, commit d2f05fc                  sign-off         +39.3     0         +3.4     0           0        30,307      signoff_first
 Arithmetic stages balanced, 141.7 ps spread         GDS              +25.2     0         +8.6     1 edge      0        30,602      stage_balance
 SRAM cells left empty in the GDS                    sign-off, part   +37.1     0         +6.9     not read    0        not read    drc_sram_edges
+Whole sign-off run, commit 5703542                  sign-off         +67.2     0         +8.3     0           0        30,483      signoff_final
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI
@@ -41,3 +42,7 @@ commit ``5fed7b4`` with an empty HOME, passed in 7 min 30 s: sign-off's lock,
 design, bench and mutant checks (mutants open on survivor 31, as listed),
 the four-state reset check, and the flow to the stitched placement with the
 equivalence check, the early sign-off and the floorplan check.
+
+On commit ``5703542`` the test command, with coverage and the two-instance
+bench added, passed through ``.ci/run`` on a clean clone with an empty HOME in
+11 min 52 s (4 passed, 0 failed).
