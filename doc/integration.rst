@@ -82,6 +82,18 @@ Output pixel ``(x, r)`` leaves exactly 28 cycles after input pixel
 plus 28 cycles. Flush rows carry the last four rows of a frame out at the
 same spacing. The packer can count on this figure in every netlist.
 
+Register ring and configuration
+-------------------------------
+
+Each instance holds a ring byte for 8 ``clk_ring`` cycles, so a packet takes
+16 cycles through both instances on the die, plus whatever other nodes the
+ring carries. Both instances must take one ``rst_pix_n`` and the same starts
+of frame, so that their frame numbers agree. To change a setting on both at
+once, firmware reads FRAME from either node, writes the staging registers of
+both, and commits each with AT_FRAME set and TARGET two frames ahead. A LATE
+flag in either node's STATUS afterwards shows that the two switched in
+different frames (*Errai-RMSC specification*, *Frame numbers*).
+
 Scan
 ----
 
