@@ -45,4 +45,4 @@ equivalence check, the early sign-off and the floorplan check.
 
 On commit ``5703542`` the test command, with coverage and the two-instance
 bench added, passed through ``.ci/run`` on a clean clone with an empty HOME in
-11 min 52 s (4 passed, 0 failed).
+11 min 52 s (4 passed, 0 failed), and on commit ``e4f57a5`` in 9 min 48 s.
