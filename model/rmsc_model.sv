@@ -503,6 +503,8 @@ package rmsc_model;
 
     function void step(longint cycle, bit valid, bit user, bit last, int data, realtime now,
                        int commit_state, rmsc_config commit_config, bit at_frame, int target);
+      bit frame_end = 0;
+
       clear_events();
 
       // Flush rows and the end of a frame
@@ -512,18 +514,10 @@ package rmsc_model;
             output_row = frame.height - FLUSH_ROWS + k;
             output_frame = frame;
           end
-        if (cycle == end_cycle)
-          set_flag(FLAG_FRAME_END, now);
+        frame_end = (cycle == end_cycle);
       end
-      if ((state == FLUSH || state == ENDING) && cycle > end_cycle)
+      if ((state == FLUSH || state == ENDING) && cycle >= end_cycle)
         state = IDLE;
-
-      // The documents allow the first start at the end cycle or one later, so a start there is flagged
-      if ((state == FLUSH || state == ENDING) && cycle == end_cycle && valid && user) begin
-        hazard = "start of frame on the ambiguous first cycle after a frame end";
-        set_flag(FLAG_DROP, now);
-        return;
-      end
 
       case (state)
         IDLE: begin
@@ -577,6 +571,10 @@ package rmsc_model;
             set_flag(FLAG_DROP, now);
         end
       endcase
+
+      // A start in the end cycle may apply a commit, whose clear loses to FRAME_END
+      if (frame_end)
+        set_flag(FLAG_FRAME_END, now);
     endfunction
   endclass
 

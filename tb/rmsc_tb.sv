@@ -293,9 +293,11 @@ module rmsc_tb;
     end
   endfunction
 
-  // Next frame exactly at the minimum vertical blanking after the last row
+  // Next frame in the end cycle of the last one, the earliest it may start.
+  // That cycle comes 4 * P + 32 cycles after the last pixel, so 4 * P + 31
+  // idle cycles go between them.
   function automatic void push_min_vblank(int width, int hblank);
-    pixel_idle(FLUSH_ROWS * (width + hblank) + FRAME_END_DELAY);
+    pixel_idle(FLUSH_ROWS * (width + hblank) + FRAME_END_DELAY - 1);
   endfunction
 
   task automatic pixel_drain();
@@ -1790,8 +1792,11 @@ module rmsc_tb;
 
   task automatic run_protocol();
     rmsc_config narrow = make_config(16, 8, 1, 3);
+    rmsc_config shifted = make_config(16, 8, 1, 1);
     image_source image;
     int period = 16 + MIN_HBLANK;
+    int number;
+    int started;
 
     idle_noise = 1;
     data_noise = 1;
@@ -1889,14 +1894,35 @@ module rmsc_tb;
     pixel_wait_idle();
     expect_status(6'b00_1100);
 
-    // A start 31 cycles after the last flush row is still inside the frame
+    // A frame that starts one cycle before the frame end is lost whole
     commit();
     image = new(IMAGE_RANDOM, 97, 16);
     push_frame(image, 16, 8, MIN_HBLANK);
     pixel_idle(FLUSH_ROWS * period + FRAME_END_DELAY - 2);
-    pixel_push(1, 1, 0, 5);
+    push_frame(image, 16, 8, MIN_HBLANK);
     pixel_wait_idle();
     expect_status(6'b01_0100);
+
+    // One in the end cycle is taken. We apply a commit with it and read STATUS
+    // inside that frame, because FRAME_END is set in the cycle of the commit's
+    // clear and must survive it.
+    read_frame(number);
+    stage(shifted);
+    commit_at(number + 1);
+    started = input_model.frames_started;
+    push_frame(image, 16, 8, MIN_HBLANK);
+    push_min_vblank(16, MIN_HBLANK);
+    image = new(IMAGE_COLOR, 99, 16);
+    push_frame(image, 16, 8, MIN_HBLANK);
+    wait_frames(started + 2);
+    expect_register(ADDR_STATUS, 16'h0010);
+    if (input_model.state == rmsc_input_model::IDLE)
+      fail("STATUS read after the frame that started in the end cycle had ended");
+    pixel_wait_idle();
+    expect_status(6'b01_0000);
+    if (applied_frame != (number + 1) % FRAME_NUMBERS || applied_late)
+      fail($sformatf("commit for frame %0d applied at frame %0d, late %0d", (number + 1) % FRAME_NUMBERS,
+                     applied_frame, applied_late));
 
     // After an early end, a start 31 cycles after the last complete row is dropped
     commit();
@@ -1910,14 +1936,14 @@ module rmsc_tb;
     pixel_wait_idle();
     expect_status(6'b00_1100);
 
-    // A start 33 cycles after it is taken
+    // A start 32 cycles after it is taken
     commit();
     for (int r = 0; r < 5; r++) begin
       push_row(image, r, 16, r == 0);
       pixel_idle(MIN_HBLANK);
     end
     pixel_push(1, 1, 0, 6);
-    pixel_idle(FRAME_END_DELAY - MIN_HBLANK - 1);
+    pixel_idle(FRAME_END_DELAY - MIN_HBLANK - 2);
     image = new(IMAGE_COLOR, 98, 16);
     push_frame(image, 16, 8, MIN_HBLANK);
     pixel_wait_idle();
@@ -1934,8 +1960,8 @@ module rmsc_tb;
     push_frame(image, 16, 8, MIN_HBLANK);
     pixel_wait_idle();
     expect_status(6'b01_1100);
-    if (commits_applied != 11)
-      fail($sformatf("%0d commits applied, expected 11", commits_applied));
+    if (commits_applied != 12)
+      fail($sformatf("%0d commits applied, expected 12", commits_applied));
   endtask
 
   task automatic run_random();
