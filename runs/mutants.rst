@@ -107,3 +107,9 @@ Survivor 31 of the second draw (a low bit of direction 4's green sum) was
 not drawn again, because the interpolator's adder tree was rewritten. These
 readings rest on the RTL and on the earlier runs of the like mutants; the new
 survivors were not run alone.
+
+In the whole sign-off run of commit ``1114959`` the same draw caught 27 of 30
+over all modules (90%). Survivor 23 was caught there by the protocol run's
+STATUS read inside a frame that starts exactly at the frame end, which
+expects FRAME_END alone. The control draw left 90 and 106, which hold the
+blend and estimate clock gates open, a power cost only.

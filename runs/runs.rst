@@ -28,6 +28,7 @@ Whole sign-off run, commit d2f05fc                  sign-off         +39.3     0
 Arithmetic stages balanced, 141.7 ps spread         GDS              +25.2     0         +8.6     1 edge      0        30,602      stage_balance
 SRAM cells left empty in the GDS                    sign-off, part   +37.1     0         +6.9     not read    0        not read    drc_sram_edges
 Whole sign-off run, commit 5703542                  sign-off         +67.2     0         +8.3     0           0        30,483      signoff_final
+Whole sign-off run, commit 1114959, recorded        sign-off         +67.2     0         +8.3     0           0        30,483      signoff_final
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI
@@ -45,4 +46,4 @@ equivalence check, the early sign-off and the floorplan check.
 
 On commit ``5703542`` the test command, with coverage and the two-instance
 bench added, passed through ``.ci/run`` on a clean clone with an empty HOME in
-11 min 52 s (4 passed, 0 failed), and on commit ``e4f57a5`` in 9 min 48 s.
+11 min 52 s (4 passed, 0 failed), on commit ``e4f57a5`` in 9 min 48 s, and on commit ``1114959`` in 9 min 47 s.

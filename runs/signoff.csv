@@ -12,7 +12,7 @@ rmsc,frame_time_us,23704.5
 rmsc,hold_slack_ns,0.0083
 rmsc,max_delays_ns,0.941
 rmsc,period_ns,0.941
-rmsc,power_mw,49.3911
+rmsc,power_mw,49.3942
 rmsc,setup_slack_ns,0.067152
 rmsc,synth_cells,20491
 rmsc,timed_endpoints,16196

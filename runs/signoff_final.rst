@@ -2,22 +2,25 @@ Whole sign-off run of the frozen RTL
 ====================================
 
 ``make signoff SIGNOFF_OPTIONS=--record`` ran on a clean clone of commit
-``5703542`` with eight threads: synthesis to GDS, ``signoff run
+``1114959`` with eight threads: synthesis to GDS, ``signoff run
 signoff/rmsc.toml --record`` over every check in both modes and at every
-corner, then the project's own checks. It took 34 min 22 s. The verdict was
-SIGNOFF PASS, and the run wrote ``runs/signoff.csv``.
+corner, then the project's own checks. It took 31 min 18 s. The verdict was
+SIGNOFF PASS, and the run wrote ``runs/signoff.csv``. An earlier whole run
+of commit ``5703542``, before the testbench took the next frame exactly at
+the frame end, gave the same verdict and the same figures but for power
+(49.391 mW) and one mutant fewer caught (26 of 30).
 
 .. code-block:: text
 
-   PASS  slack        36 of 36 items passed, 143 s
-   PASS  clocks       16 of 16 items passed, 959 s
-   PASS  equiv        6 of 6 items passed, 777 s
-   PASS  rtl          7 of 7 items passed, 1586 s
-   PASS  coverage     3 of 3 items passed, 1278 s
-   PASS  gatesim      24 of 24 items passed, 1430 s
-   PASS  ir           2 of 2 items passed, 1586 s
-   PASS  drc          3 of 3 items passed, 1877 s
-   PASS  mutants      2 of 2 items passed, 1911 s
+   PASS  slack        36 of 36 items passed, 128 s
+   PASS  clocks       16 of 16 items passed, 706 s
+   PASS  equiv        6 of 6 items passed, 769 s
+   PASS  coverage     3 of 3 items passed, 973 s
+   PASS  rtl          7 of 7 items passed, 1213 s
+   PASS  gatesim      24 of 24 items passed, 1283 s
+   PASS  ir           2 of 2 items passed, 1491 s
+   PASS  drc          3 of 3 items passed, 1727 s
+   PASS  mutants      2 of 2 items passed, 1742 s
    SIGNOFF PASS rmsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The checks not listed above (lock, size, structure, design, parasitics,
@@ -38,7 +41,7 @@ Port-register skew, clk_pix, SS and FF     5.9 ps and 2.2 ps from the mean (bar 
 Power, workload at TT                      49.39 mW
 Static IR drop                             1.90% on VDD, 2.26% on VSS
 Coverage                                   100% of lines, 99.4% of branches
-Mutants                                    26 of 30 over all modules, 18 of 20 in control logic
+Mutants                                    27 of 30 over all modules, 18 of 20 in control logic
 Synthesized cells                          20,491
 Placed cell area                           3,387.7 um2
 Die and core area                          57,504.6 um2 and 56,464.4 um2

@@ -12,10 +12,10 @@ carries two instances, each on a 4,096-column segment of every row.
 The picture shows the placed block: the eight SRAMs stand flush with the
 north edge in facing pairs (raw row buffer west, chroma row buffer east),
 and the logic sits in the band below them. It is drawn from the placed
-database of commit `5703542`.
+database of commit `1114959`.
 
 **Status: signed off at the block level, one target open.** The whole
-sign-off run of commit `5703542` (`runs/signoff_final.rst`) ended in
+sign-off run of commit `1114959` (`runs/signoff_final.rst`) ended in
 SIGNOFF PASS: every check passed in both modes at every corner, and its
 figures are recorded in `runs/signoff.csv`. The project's own checks in
 `make signoff` (clock insertion and skew, per-stage slack, four-state reset,
@@ -33,7 +33,7 @@ review or a failing test, named in its commit message.
 
 ## Targets and results
 
-Every figure comes from the whole sign-off run of commit `5703542`: "sign-off"
+Every figure comes from the whole sign-off run of commit `1114959`: "sign-off"
 marks the sign-off command's checks, and the other names are the project's
 own steps of `make signoff` in that run. Timing through the SRAMs rests on
 their typical-only view (derated by 10%), so those figures are estimates.
