@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; this is the ceiling for the size check
-cells = 100000
+# planned size, corrected at the first synthesis to about 22,600 placed cells
+# at six directions; the setting is twice that, as a ceiling for the size check
+cells = 45000
 
 [limits]
 ir_drop_pct = 3
@@ -88,3 +89,14 @@ max = 33333
 [[goal]]
 figure = "bench_row_pixels"
 min = 4096
+
+# the outline at RTL freeze: 1.3:1, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 57600
+
+# the fixed pipeline delay frozen at RTL freeze, in cycles after four line times
+[[goal]]
+figure = "bench_latency_cycles"
+min = 28
+max = 28
