@@ -83,6 +83,16 @@ build/flow/reports/placed.png: build/flow/3_3_place.odb flow/picture.tcl
 	  openroad -exit -no_init flow/picture.tcl > build/flow/picture.log 2>&1 \
 	  || { tail -n 20 build/flow/picture.log; exit 1; }
 
+# Routed layout picture, the README's doc/images/routed.png
+.PHONY: final-picture
+final-picture: build/flow/reports/routed.png
+
+build/flow/reports/routed.png: build/flow/6_final.odb flow/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=build/flow/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl > build/flow/picture_final.log 2>&1 \
+	  || { tail -n 20 build/flow/picture_final.log; exit 1; }
+
 # Cell counts of the first synthesis for each NUM_DIRECTIONS
 cell-counts:
 	@mkdir -p build/synth
