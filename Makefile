@@ -89,7 +89,7 @@ final-picture: build/flow/reports/routed.png
 
 build/flow/reports/routed.png: build/flow/6_final.odb flow/picture.tcl
 	mkdir -p $(@D)
-	PICTURE_DEF=build/flow/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=build/flow/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture.tcl > build/flow/picture_final.log 2>&1 \
 	  || { tail -n 20 build/flow/picture_final.log; exit 1; }
 
