@@ -153,16 +153,20 @@ build/flow/6_final.gds: build/flow/6_final.odb flow/write_gds.py
 	$(PYTHON_EXE) flow/write_gds.py build/flow/6_final.def $@ > build/flow/6_final_gds.log 2>&1 \
 	  || { tail -n 20 build/flow/6_final_gds.log; exit 1; }
 
-# Hand-off views: GDS, LEF, Liberty and parasitics at each corner, the
-# functional constraints, the netlist, the stage-slack table and the clone list
+# Hand-off views: GDS, LEF, netlist, Liberty and parasitics at each corner,
+# the constraints of both modes, the stage-slack table and the clone list
 .PHONY: views
 views: build/views/rmsc.gds
 
-build/views/rmsc.gds: build/flow/6_final.gds flow/views.tcl scripts/stage_slack.tcl
+build/views/rmsc.gds: build/flow/6_final.gds flow/views.tcl flow/corners.tcl flow/settings.tcl $(SDC) scripts/stage_slack.tcl
 	mkdir -p $(@D)
 	@for corner in slow fast; do \
-	  VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > build/views/views_$$corner.log 2>&1 \
+	  VIEW_CORNER=$$corner FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT) flow/views.tcl > build/views/views_$$corner.log 2>&1 \
 	    || { tail -n 20 build/views/views_$$corner.log; exit 1; }; \
+	done
+	@for mode in func shift; do \
+	  VIEW_MODE=$$mode FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT) flow/views.tcl > build/views/views_$$mode.log 2>&1 \
+	    || { tail -n 20 build/views/views_$$mode.log; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory stage-slack STAGE=6_final > /dev/null
 	cp build/flow/reports/stage_slack.txt build/flow/reports/clone_list.csv build/views/
