@@ -172,6 +172,50 @@ build/views/rmsc.gds: build/flow/6_final.gds flow/views.tcl flow/corners.tcl flo
 	cp build/flow/reports/stage_slack.txt build/flow/reports/clone_list.csv build/views/
 	cp build/flow/6_final.gds $@
 
+# Read-back of the views, each in a session of its own: the abstract and
+# the timing model under an empty top against the routed database's own port
+# timing at each corner, and the netlist with its parasitics and each mode's
+# constraints. VIEWS_DIR names another set of views to read.
+.PHONY: views-check
+VIEWS_DIR ?= build/views
+VIEWS_FILES = rmsc.gds rmsc.lef rmsc.v rmsc_slow.lib rmsc_fast.lib rmsc_slow.spef rmsc_fast.spef \
+  rmsc_func.sdc rmsc_shift.sdc stage_slack.txt clone_list.csv
+VIEWS_SESSIONS = layout:slow layout:fast abstract:slow abstract:fast \
+  netlist:slow:func netlist:slow:shift netlist:fast:func netlist:fast:shift
+
+views-check: $(VIEWS_DIR)/rmsc.gds build/flow/6_final.odb scripts/views_check.tcl tests/cases/rmsc_empty_top.v
+	@mkdir -p $(VIEWS_DIR)/check
+	@failed=0; \
+	for file in $(VIEWS_FILES); do \
+	  test -s $(VIEWS_DIR)/$$file || { echo "FAIL  $$file is missing"; failed=$$((failed + 1)); }; \
+	done; \
+	cmp -s $(VIEWS_DIR)/rmsc.gds build/flow/6_final.gds \
+	  && echo "PASS  GDS equals the final layout's" \
+	  || { echo "FAIL  GDS differs from the final layout's"; failed=$$((failed + 1)); }; \
+	tail -n 1 $(VIEWS_DIR)/stage_slack.txt | grep -qx PASS \
+	  && echo "PASS  stage-slack table" \
+	  || { echo "FAIL  stage-slack table does not end in PASS"; failed=$$((failed + 1)); }; \
+	timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/clone_list.py --list $(VIEWS_DIR)/clone_list.csv --def build/flow/6_final.def \
+	  > $(VIEWS_DIR)/check/clone_list.log 2>&1 \
+	  && echo "PASS  clone list against the final layout" \
+	  || { echo "FAIL  clone list"; tail -n 5 $(VIEWS_DIR)/check/clone_list.log; failed=$$((failed + 1)); }; \
+	for session in $(VIEWS_SESSIONS); do \
+	  IFS=: read check corner mode <<< "$$session"; \
+	  name=$(VIEWS_DIR)/check/$${check}_$$corner$${mode:+_$$mode}; \
+	  rm -f $$name.txt; \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK=$$check VIEWS_CORNER=$$corner VIEWS_MODE=$$mode FLOW_THREADS=$(FLOW_THREADS) \
+	    timeout $(CHECK_TIMEOUT_S) $(LAYOUT) scripts/views_check.tcl > $$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx 'VIEWS CHECK PASS' $$name.txt; then \
+	    echo "PASS  $$session"; \
+	  else \
+	    echo "FAIL  $$session"; failed=$$((failed + 1)); \
+	    if grep -q '^problem' $$name.log; then grep -h '^problem' $$name.log | head -n 10; else tail -n 3 $$name.log; fi; \
+	  fi; \
+	done; \
+	echo "$$failed failed"; \
+	test $$failed -eq 0
+
 # Insertion, skew and port-register arrival of a stage at both corners
 # (CLOCK_MAX_INSERTION, CLOCK_MAX_SKEW and CLOCK_PORT_WINDOW tighten a limit)
 STAGE ?= 6_final
