@@ -175,6 +175,7 @@ switch -- $session {
     # The model's setup and hold arcs include the block's derates, but its
     # delay arcs are nominal, so the top derates these as sign-off does.
     port_constraints
+    port_figures $checks/ports_model_nominal_$corner.tsv
     set_timing_derate -early 0.95
     set_timing_derate -late 1.05
     port_figures $checks/ports_model_$corner.tsv
