@@ -111,6 +111,16 @@ switch -- $session {
       puts $out "$clock\t$period"
     }
     close $out
+
+    # Clock arrival for the die to balance against: the mean over the
+    # registers, which the port budgets count from, and the extremes
+    set ::clock_tree_built 1
+    source /opt/signoff/sdc.tcl
+    set out [open $checks/clocks_layout_$corner.tsv w]
+    foreach clock {clk_pix clk_ring} {
+      puts $out [format "%s\t%.1f" $clock [mean_clock_arrival $clock]]
+    }
+    close $out
     report_clock_latency -digits 1
     foreach clock {clk_pix clk_ring} {
       report_net -digits 3 $clock
