@@ -8,10 +8,9 @@ set ::clock_tree_built 1
 set views build/views
 file mkdir $views
 
-# Every view is written from the constraints without the input driving cell.
-# A timing model counts that cell into every arc, and a written
-# set_driving_cell names a library of the slow corner, which the fast corner
-# can't read.
+# Every view is written from the constraints without the input driving cell,
+# because a timing model counts that cell into every arc. The die's own
+# drivers take its place, in the constraints as in the model.
 set ::view_without_drivers 1
 
 # Timing model and parasitics at one corner
