@@ -12,7 +12,7 @@ figures come from the whole sign-off run of commit ``8f830f5`` (``make
 signoff SIGNOFF_OPTIONS=--release``, eight threads), which ended in
 SIGNOFF PASS and passed all ten of the project's own checks. The view
 figures come from ``make views`` and ``make views-check`` on commit
-``37bc6c8`` with four threads, which read the routed database of that
+``c7f536d`` with four threads, which read the routed database of that
 sign-off run.
 
 Hand-off views
