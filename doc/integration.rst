@@ -38,9 +38,9 @@ Each timing model is written in a session that loads only its own corner's
 libraries, because a model written with both corners loaded mixes them.
 Written that way, the fast model gave ``clk_pix`` a least period of 884 ps,
 the slow corner's, for 490 ps. The kit has one set of extraction rules, so
-the two SPEF files hold the same parasitics. ``make views`` writes the GDS
-again from the final DEF, and it differs from the sign-off run's only in the
-dates of its records.
+the two SPEF files hold the same parasitics. In the view runs, make wrote
+the GDS again from the final DEF, and it differs from the sign-off run's
+only in the dates of its records.
 
 Every view is written without an input driving cell. Sign-off timed the
 block with a ``BUFx2_ASAP7_75t_R`` driving each input, and a model written
