@@ -159,7 +159,10 @@ final: build/flow/6_final.gds
 
 PYTHON_EXE ?= python3
 
-build/flow/6_final.gds: build/flow/6_final.odb flow/write_gds.py
+build/flow/6_final_gds.key: build/flow/6_final.key flow/write_gds.py FORCE
+	$(call write_key)
+
+build/flow/6_final.gds: build/flow/6_final_gds.key | build/flow/6_final.odb
 	$(PYTHON_EXE) flow/write_gds.py build/flow/6_final.def $@ > build/flow/6_final_gds.log 2>&1 \
 	  || { tail -n 20 build/flow/6_final_gds.log; exit 1; }
 
@@ -168,7 +171,10 @@ build/flow/6_final.gds: build/flow/6_final.odb flow/write_gds.py
 .PHONY: views
 views: build/views/rmsc.gds
 
-build/views/rmsc.gds: build/flow/6_final.gds flow/views.tcl flow/corners.tcl flow/settings.tcl $(SDC) scripts/stage_slack.tcl
+build/views/views.key: build/flow/6_final_gds.key flow/views.tcl flow/corners.tcl flow/settings.tcl $(SDC) scripts/stage_slack.tcl FORCE
+	$(call write_key)
+
+build/views/rmsc.gds: build/views/views.key | build/flow/6_final.gds
 	mkdir -p $(@D)
 	@for corner in slow fast; do \
 	  VIEW_CORNER=$$corner FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT) flow/views.tcl > build/views/views_$$corner.log 2>&1 \
