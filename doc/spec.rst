@@ -9,10 +9,11 @@ sensor's logic die carries two instances. Each instance receives a
 columns, which gives each instance the context its windows need at the seam.
 
 This document fixes the function bit for bit, the stream timing, the pipeline
-delay, the error and reset behaviour, and the floorplan and clocking. The
-ports and the register map are in the interface document (*Errai-RMSC
-interface*). The reference model (``model/rmsc_model.sv``) follows this
-document, and the RTL is checked against the model on every pixel.
+delay, the error and reset behaviour, and the physical design (size,
+floorplan, power grid and clocking). The ports and the register map are in
+the interface document (*Errai-RMSC interface*). The reference model
+(``model/rmsc_model.sv``) follows this document, and the RTL is checked
+against the model on every pixel.
 
 Data flow
 ---------
@@ -103,8 +104,8 @@ due. Every virtual pixel keeps the Quad-Bayer color of its position.
 Direction estimator
 -------------------
 
-``NUM_DIRECTIONS`` (2 to 6, default 4) candidate directions are evaluated,
-in this order. Each has a step ``s = (sx, sy)`` and a weight ``w``:
+``NUM_DIRECTIONS`` (2 to 6, and 6 in ``rmsc``) candidate directions are
+evaluated, in this order. Each has a step ``s = (sx, sy)`` and a weight ``w``:
 
 =====  ===========================  ==========  ====
 Index  Direction                    Step        w
@@ -535,13 +536,419 @@ Stage registers are named ``s<N>_<name>`` within their module, with ``N``
 counted from the module's input, so that the per-stage slack table can group
 timing endpoints by module and stage.
 
+Planned size
+------------
+
+The requirements estimated the block at about 50,000 standard cells as
+placed, beside the eight SRAMs. The first synthesis of the complete RTL gave
+far fewer at every setting of ``NUM_DIRECTIONS`` (run record *Cell counts by
+NUM_DIRECTIONS*):
+
+==============  ============================
+NUM_DIRECTIONS  Cells at the first synthesis
+==============  ============================
+2               12,492
+3               14,740
+4               17,599
+5               18,715
+6               20,197
+==============  ============================
+
+A direction costs about (20,197 - 12,492) / 4 = 1,926 cells. At six
+directions, the largest setting allowed (*Direction estimator*), the frozen
+RTL gives 20,491 cells at synthesis and 22,641 as placed, taps, fill and SRAMs
+aside (whole sign-off run of commit ``8f830f5``). Repair, port and hold
+buffers, register clones and the clock trees thus add about 10% (22,641 /
+20,491 = 1.105). Reaching 50,000 placed cells would take about 45,000 at
+synthesis, or some 19 directions at 1,926 cells each.
+
+The planned size is therefore about 22,600 placed cells at
+``NUM_DIRECTIONS`` = 6, and this plan replaces the requirements' estimate of
+50,000 cells. It is the complete function at the largest accepted setting.
+Every unit is present at full size, none is cut, and no logic is added to
+reach the old figure. The sign-off size setting is 45,000 cells, twice the
+plan.
+
+Floorplan
+---------
+
+The block is one flat core. The eight SRAMs stand in a row along the north
+edge, and the logic fills a band along the south edge, where the pins and
+the clock entry are.
+
+Outline
+^^^^^^^
+
+The outline is a rectangle 1.3 times as wide as tall, sized so that the
+standard cells and the SRAMs fill 53% of the core at the first floorplan.
+The first synthesis at six directions gave 2,769.2 um2 of standard cells,
+counted by their LEF outlines as placement counts them, and the SRAMs take
+8 x 20.33 x 166.6 = 27,095.8 um2:
+
+.. code-block:: text
+
+   cells and SRAMs   2,769.2 + 27,095.8 = 29,865.0 um2
+   core at 53%       29,865.0 / 0.53 = 56,349 um2
+   die               core + 2 x 1.08 um each way, 1.3 times as wide as tall
+                     so the core is about 271.0 x 207.9 um
+   core height       771 rows of 0.270 um = 208.170 um, die 210.330 um
+   core width        5,023 sites of 0.054 um = 271.242 um, die 273.402 um
+
+The height is rounded up to whole rows, and the width is then the largest
+whole number of sites that keeps the die at 1.3 times its height
+(1.3 x 210.330 - 2.16 = 271.269 um). The die is 273.402 x 210.330 um
+(57,504.6 um2, 1.2999:1) and the core 56,464.4 um2, 52.9% full at that
+floorplan. The frozen RTL synthesizes to 2,840.4 um2, which fills
+(2,840.4 + 27,095.8) / 56,464.4 = 53.02% of the core. The outline is frozen,
+and the sign-off limits hold the die area to 57,600 um2 or less.
+
+The core starts 1.08 um (four rows) inside the die on every side. The
+margin keeps the ends of the supply straps off the die edge, where each
+would become a supply pin, and leaves the supply pins on M9 alone.
+
+SRAM banks
+^^^^^^^^^^
+
+The SRAM has its 92 signal pins on one long edge, on M4, 1.776 um apart.
+From the south end they are the read data (``rd_out``, 0 to 67.6 um), the
+write data (``wd_in``, 70.3 to 137.8 um), the address (140.6 to 158.4 um),
+the write and chip enables, and the clock (164.7 um). In R0 that edge faces
+west.
+
+The raw row buffer's four SRAMs form the west bank and the chroma row
+buffer's the east bank. Each bank holds two facing pairs, an MY macro on the
+left and an R0 on the right, so both pin edges of a pair face the channel
+between them and the pinless backs of neighbouring pairs abut. Both
+orientations keep the read data at the south end, next to the logic. In
+R180 or MX the read data would sit 151 to 217 um up the die, and the
+registers that capture them would be too far from the clock entry for the
+insertion cap (*Errai-RMSC design review*, R3).
+
+==================  ===========  ============  ====================
+SRAM (``g_sram``)   Orientation  x (um)        Pin edge faces
+==================  ===========  ============  ====================
+raw 0               MY           1.080         channel at 21.41
+raw 1               R0           41.410        channel at 21.41
+raw 2               MY           61.740        channel at 82.07
+raw 3               R0           102.070       channel at 82.07
+chroma 0            MY           151.002       channel at 171.33
+chroma 1            R0           191.332       channel at 171.33
+chroma 2            MY           211.662       channel at 231.99
+chroma 3            R0           251.992       channel at 231.99
+==================  ===========  ============  ====================
+
+A pair shows 2 x 92 = 184 pins to its channel. Each pin is reached on M4,
+straight out of the macro's edge. M4 is no limit, since the 1.776 um
+between pins holds 37 of its 48 nm tracks. A net that runs along the channel to
+the band turns onto M5, which is vertical with a 48 nm pitch. If all 184
+nets of a pair did so, the channel's mouth would need
+184 x 0.048 = 8.8 um of M5, or 8.8 / 0.75 = 11.8 um with the quarter of
+every layer that global routing keeps for the detailed router. The channel
+is 20 um wide. The rest holds the M5 supply straps that cross it and rows
+for the taps, the tie cells of unused SRAM inputs, the clock spurs and the
+hold buffers of the SRAM inputs, with room for up to five on each input. A
+channel under 14 um would get no taps in its rows, and the floorplan check
+holds every channel to 14 um or more. The SRAM blocks only M1 to M4, so
+the router may also take SRAM nets over the banks on M5 to M7, and in the
+routed layout many of them go that way.
+
+Read data leave a channel at its south mouth, less than 68 um from the band,
+and are captured by the row buffer's read registers (``s3_word``,
+``s3_odd``) beside the mouths. Write data enter 70 to 138 um up the channel,
+and the address, the enables and the clock near its north end.
+
+Each bank is 4 x 20.33 + 2 x 20 = 121.32 um wide. With the outer macros
+flush with the core's west and east edges, the gap between the banks is
+271.242 - 2 x 121.32 = 28.602 um (x = 122.40 to 151.00 um), between the
+pinless backs of raw SRAM 3 and chroma SRAM 0. The gap is part of the logic
+region. All eight SRAMs stand at y = 42.624 um, on the M4 pitch. Their pins
+then lie on M4 tracks, and their tops are 26 nm below the core's north edge.
+The north edge carries no pins, and pushing the macros against it leaves
+one unbroken band for the logic along the south edge, next to every port
+and the clock entry.
+
+Logic band
+^^^^^^^^^^
+
+The band runs under the SRAMs from y = 1.08 to 42.624 um, 271.2 x 41.5 um
+(153 rows). With the middle gap (28.6 x 166.6 = 4,765 um2) the logic region
+is about 16,030 um2, for 3,387.7 um2 of placed cells, or 21% (whole sign-off
+run of commit ``8f830f5``).
+
+Pixels flow west to east through it. They enter at the west edge into the
+input unit. The raw row buffer's bank stands over the west half, with its
+read registers near the channel mouths. The raw window, the direction
+estimator and the interpolator follow in the middle of the band, around the
+foot of the middle gap. The chroma row buffer's bank stands over the east
+half, and the chroma window, the alias detector and blend, and the output
+unit follow toward the east edge, where the pixels leave. The ring node and
+the configuration sync sit on the south side of the band, near the ring
+pins.
+
+.. figure:: images/placed.png
+   :width: 100%
+
+   The placed block, west on the left, from the placed database of the whole
+   sign-off run of commit ``8f830f5``. The SRAMs are drawn light, the
+   standard cells grey, and the pins as triangles on the edges.
+
+Placement
+^^^^^^^^^
+
+The current placement is timing driven at a target density of 0.60, and its
+cells are then legalized inside the band and the middle gap. The logic
+gathers in the middle of the band, about 80 to 220 um from the west edge,
+and in the lower half of the middle gap. The west and east fifths of the
+band hold about 360 cells. The address and write-enable registers of both
+row buffers stand at the north end of the middle gap, level with the
+address pins, and reach them over the banks on M6. In the
+final layout of the whole sign-off run of commit ``8f830f5``, 16,207 of the
+22,641 placed cells lie in the band, 6,285 in the middle gap and 149 in the
+channels.
+
+Pins
+^^^^
+
+Signal pins are on M4 on the west and east edges and on M5 on the south
+edge, at the positions of the whole sign-off run of commit ``8f830f5``:
+
+================  ======================================  =====  ===================  ================================================
+Edge              Ports                                   Layer  Position (um)        Reason
+================  ======================================  =====  ===================  ================================================
+West              ``s_axis_*`` (19)                       M4     y = 2.0 to 40.6      Defect correction abuts on the west
+East              ``m_axis_*`` (19)                       M4     y = 28.9 to 39.8     The CSI-2 packer lies across the die
+South             ``clk_pix``                             M5     x = 1.98             The clock generator is at the southwest corner
+South, west half  ``ring_*`` (24), ``clk_ring``,          M5     x = 4.0 to 136.6     The register ring passes south-west of the block
+                  ``rst_*``, ``scan_*`` (17)
+North             none                                                                The SRAMs line it
+================  ======================================  =====  ===================  ================================================
+
+The pixel pins stay within the band, from y = 2 um to 2 um below the SRAMs,
+because the SRAMs fill the rest of the west and east edges. The resets, the
+ring clock and the scan ports share the south edge's west half with the
+ring, near the clock entry and the ring node. The supply pins are the M9
+straps of the power grid.
+
+Power grid
+----------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V at the typical
+corner. The rails alternate between the nets from row to row, and each
+strap pitch below carries one ``VDD`` and one ``VSS`` strap, half a pitch
+apart:
+
+=====  ==========  ==========  ==========  ========================  =========================================
+Layer  Direction   Width (um)  Pitch (um)  Where                     Purpose
+=====  ==========  ==========  ==========  ========================  =========================================
+M1     horizontal  0.018       0.27        every row                 Follow-pin rails of the cells
+M2     horizontal  0.018       0.27        every row                 Doubles the M1 rails
+M5     vertical    0.12        10.8        whole core                Ties the rails to M6
+M5     vertical    0.12        4.32        over each SRAM            Ties the SRAM's M4 supply bars to M6
+M6     horizontal  0.288       10.8        whole core                Crosses the core east to west
+M7     vertical    0.544       21.6        whole core                Joins M6 to M8, which run the same way
+M8     horizontal  1.6         21.6        whole core                Carries the supply across the core
+M9     vertical    1.6         21.6        whole core                Carries the supply, and forms the pins
+=====  ==========  ==========  ==========  ========================  =========================================
+
+The straps cost little routing. Both nets together take
+2 x 0.12 / 10.8 = 2.2% of M5 over the logic, 2 x 0.288 / 10.8 = 5.3% of M6,
+2 x 0.544 / 21.6 = 5.0% of M7 and 2 x 0.12 / 4.32 = 5.6% of M5 over the
+SRAMs, while M8 and M9 carry no signals. The SRAM has an M4 supply bar every
+0.384 um along its height, alternating between the nets, and every M5 strap
+over it crosses all the bars of its own net. The supply pins are 12 ``VDD``
+and 13 ``VSS`` straps on M9, 1.6 um wide and 208.2 um long, and the die's
+grid must land on each of them.
+
+Static IR drop must stay within 3% of the supply on each rail, 21 mV, with
+every SRAM drawing 1.2 mW. Sign-off adds those 1.2 mW to what the kit's
+SRAM model states (about 3.0 mW for each SRAM at the workload), and the
+analysis counts 4.21 mW for each. In the whole sign-off run of commit
+``8f830f5`` the workload at TT drew 49.4 mW. The SRAMs took 33.7 mW of it
+(68%) and the standard cells 15.7 mW. With 1.2 mW for each SRAM alone, the
+SRAMs would be 9.6 of 25.3 mW (38%). The block draws
+49.4 / 0.7 = 71 mA, about 6 mA for each ``VDD`` pin strap. The drop was
+13.3 mV (1.90%) on ``VDD`` and 15.8 mV (2.26%) on ``VSS``, fed at the M9
+pins with an ideal supply. Both figures rest on the SRAM's power model and
+are estimates. The die's grid adds its own drop to ours, and the block's
+share of the 3% is to be set with the die's grid (*Errai-RMSC integration
+notes*, *Supply*).
+
+Clock tree
+----------
+
+``clk_pix`` enters at the southwest corner, and most of its 3,635 sinks lie
+80 to 230 um east of it. The tree has three parts.
+
+The trunk is a BUFx24 beside the port that drives a wire with a non-default
+rule (64 nm wide and 64 nm apart on M6 and M7, twice the usual) east along
+the bottom of the band and north to a second BUFx24 in the middle of the
+band, at x = 136.9 um and y = 21.1 um. It is about 150 um long. The tree
+builder puts its own root buffer between the port and the trunk.
+
+Below the trunk, the tree builder balances every ``clk_pix`` register, the
+stage clock gates and the trees below them with BUFx12 buffers. It is given
+40 ps of skew, half the block's budget. The trunk and the tree's upper
+levels route on M6 and M7, the nets at the registers with the signals.
+``clk_ring`` gets a tree of its own from its pin on the south edge for its
+240 registers.
+
+The SRAM clock pins are taken off the register tree and get a line of their
+own from the port. It starts with a small BUFx4f beside the port, since the
+port's driver also feeds the register tree and a large load there would
+slow every register. BUFx16f buffers follow no more than 130 um apart,
+north to 2 um below the SRAMs and then east under them. It ends one
+channel width short of the last mouth, so that both SRAMs of a channel take
+the same line net. Each SRAM clock pin is 164.7 um up its channel, and a
+spur of three buffers climbs to it from the mouth. A spur that would arrive
+more than 40 ps ahead of the mean register gets BUFx2 delay buffers at its
+foot, and its buffers are then sized together to land as near 40 ps ahead as
+they can, on placement estimates.
+
+The lead comes from the SRAM's hold at the fast corner. An SRAM input must
+hold 50 ps after the SRAM's clock, plus 10 ps of hold uncertainty, and a
+band register launches about 45 ps after its own clock (SDFH, clock to QN,
+at FF). Because the SRAM line and the register tree part at the port, the
+5% derates act on both whole clock paths, about 8.5 ps each at the fast
+corner's mean arrival of about 170 ps. With no lead, each of the 336 SRAM
+inputs that switch would be short by
+
+.. code-block:: text
+
+   50 + 10 + 2 x 8.5 - 0.95 x 45 = 34 ps
+
+and would need one or two hold buffers. A lead pays this back, and the read
+path gains the same time. The skew budget sets the upper end, because the
+SRAM clock pins are sinks of ``clk_pix``. The lead and the registers' spread
+above the mean share the 80 ps. The tree builder's 40 ps allows about 20 ps
+above the mean, and routing moves arrivals by about as much again, so
+40 ps is the most we give the lead. The lead shrinks at FF, where buffer
+delays shrink more than the tree's wires, and hold repair covers the rest.
+
+=========================================  ==============  ===================================
+Figure                                     Budget          Whole sign-off run of commit 8f830f5
+=========================================  ==============  ===================================
+Insertion, latest sink at SS               350 ps          290.4 ps
+Skew over all 3,635 sinks at SS            80 ps           66.3 ps
+Register tree skew, tree builder's share   40 ps           14.5 ps at the clock tree stage
+SRAM lead on the mean register, SS         about 40 ps     26.2 to 60.9 ps
+SRAM lead on the mean register, FF         not set         7.9 to 48.8 ps
+Port registers from the mean, SS and FF    47 ps           6.1 ps and 2.1 ps
+``clk_ring`` insertion and skew at SS      350 ps, 80 ps   89.5 ps, 1.9 ps
+=========================================  ==============  ===================================
+
+The skew counts every sink, SRAM clock pins included, with late arrivals. The
+earliest sink is an SRAM clock pin and the latest register is 5.4 ps after the
+mean. Nearly all of the 66.3 ps is therefore SRAM lead. After routing the raw
+bank's spurs arrive 55 to 61 ps ahead at SS and the chroma bank's 26 to 53 ps,
+with its east pair last. The spurs are tuned on placement estimates, and
+routing moves them. Hold repair put 42 buffers in front of SRAM inputs, at
+most 3 on one input, and the worst hold slack at an SRAM input is +28.0 ps at
+FF.
+
+Every ``clk_pix`` port register must arrive within 47 ps (5% of the period)
+of the mean register arrival at SS and FF, since the port budgets count
+from that mean. The input and output registers therefore hang on balanced
+leaves of the tree and not on the trunk near the entry.
+
+Timing budgets
+--------------
+
+Setup and hold must be met in both modes at SS (0.63 V, 100 C) and FF, with
+extracted wires:
+
+=========================  ===========================================================
+Item                       Value
+=========================  ===========================================================
+Setup uncertainty          28 ps on every clock, both modes
+Hold uncertainty           10 ps on every clock, both modes
+On-chip variation          5% early and late on cell and net delays
+SRAM                       10% early and late on its own delays, since its view is
+                           typical only
+Input drivers              BUFx2_ASAP7_75t_R on every input
+Output loads               10 fF on ``m_axis_*``, 5 fF on the other outputs
+=========================  ===========================================================
+
+Port budgets count from the mean clock arrival at the domain's registers,
+so the block's insertion delay cancels at the boundary:
+
+===========================================  ========  ======  ======  =======================
+Ports                                        Clock     Input   Output  Left inside the block
+===========================================  ========  ======  ======  =======================
+``s_axis_*``, ``scan_en``, ``scan_in[6:0]``  clk_pix   380 ps          941 - 380 - 28 = 533 ps
+``m_axis_*``, ``scan_out[6:0]``              clk_pix           470 ps  941 - 470 - 28 = 443 ps
+``ring_*``, ``ring_node_id``                 clk_ring  9 ns    9 ns    about 11 ns
+``scan_in[7]``, ``scan_out[7]``              clk_ring  380 ps  470 ps  about 19 ns
+Every port, shift mode                       either    2 ns    2 ns    about 8 ns
+===========================================  ========  ======  ======  =======================
+
+Minimum input and output delays are zero. The SRAM's read data appear
+218 ps after its clock, 240 ps with its derate. Since the SRAM is clocked
+about 40 ps early, a read has 941 + 40 - 240 - 28 = 713 ps, less the
+register's setup, to reach its capture register in the band. Paths through
+the SRAM rest on its typical-only view and are estimates.
+
+Every exception in the constraints, with its reason:
+
+===================================================  ===============================  =======================================================
+Constraint                                           Paths                            Reason
+===================================================  ===============================  =======================================================
+``set_max_delay 941 -ignore_clock_latency``          ``clk_ring`` to ``clk_pix``      The clocks are asynchronous. The commit request enters
+and ``set_false_path -hold``                                                          a synchronizer, and the staging registers and the
+                                                                                      commit target hold still while it crosses. One pixel
+                                                                                      period bounds the wire, and hold between unrelated
+                                                                                      edges means nothing
+The same two                                         ``clk_pix`` to ``clk_ring``      The acknowledge, the status flags, the Gray-coded frame
+                                                                                      number and the pixel-reset flag each enter a
+                                                                                      synchronizer
+``set_input_delay 0``, ``set_max_delay 941`` and     ``rst_pix_n``, ``rst_ring_n``    Each pin is asynchronous and feeds only the first stage
+``set_false_path -hold``                                                              of its reset synchronizer. The zero delay makes the path
+                                                                                      timed at all, and the pin changes at no clock edge
+``set_case_analysis 0``, functional mode             ``scan_en``                      Low in every functional cycle. It takes the scan muxes
+                                                                                      and the clock gates' test pins out of functional paths
+``set_false_path -from``, functional mode,           ``scan_en``                      Repair gives no buffer tree to a pin under case
+layout flow only                                                                      analysis, and the scan paths need hold repair. The pin
+                                                                                      never changes in this mode
+``set_case_analysis 1``, shift mode                  ``scan_en``                      High for the whole shift, so every flip-flop takes its
+                                                                                      scan input and every clock gate is open
+===================================================  ===============================  =======================================================
+
+In the whole sign-off run of commit ``8f830f5`` the worst setup slack at SS
+was +67.2 ps in the functional mode and +327.7 ps in shift, and the worst
+hold slack at FF +8.3 ps in both.
+
 Scan
 ----
 
-Every flip-flop is replaced by its scan version after the floorplan, and
-eight chains are stitched by location after global placement. Chain 7 holds
-the ``clk_ring`` domain and chains 0 to 6 the ``clk_pix`` domain, so no chain
-crosses a clock, and no chain ends on the first stage of a synchronizer. The
-scan ports exist in the RTL, with ``scan_out`` tied low until stitching. In
-shift mode ``scan_en`` is 1 and both clock ports carry the 100 MHz shift
-clock.
+Every flip-flop is replaced by its scan version (SDFH or SDFL of the same
+drive and threshold) after the floorplan, and eight chains are stitched by
+location after global placement. Chain 7 holds the ``clk_ring`` domain and
+chains 0 to 6 the ``clk_pix`` domain, so no chain crosses a clock. The two
+stages of a synchronizer are stitched together, the first ahead of the
+second, so no chain ends on a first stage. The scan ports exist in the RTL,
+with ``scan_out`` tied low until stitching.
+
+The seven ``clk_pix`` chains take stripes of equal flip-flop count from west
+to east. Within its stripe a chain runs north through the west half in rows
+5.4 um tall, turning at the end of each row, and back south through the
+east half, so both of its ends lie near the scan pins on the south edge.
+Each flip-flop's SI takes the QN of the one before, and every stage of a
+chain inverts the data. In the whole sign-off run of commit ``8f830f5``:
+
+=====  ========  ==========  ==============================================  ============
+Chain  Clock     Flip-flops  Mostly                                          Output
+=====  ========  ==========  ==============================================  ============
+0      clk_pix   519         Raw row buffer, input unit, configuration sync  inverted
+1      clk_pix   518         Direction estimator, raw window                 not inverted
+2      clk_pix   518         Raw window, interpolator                        not inverted
+3      clk_pix   518         Interpolator                                    not inverted
+4      clk_pix   518         Interpolator, chroma row buffer                 not inverted
+5      clk_pix   518         Interpolator, chroma window, alias blend        not inverted
+6      clk_pix   518         Chroma row buffer, alias blend, chroma window   not inverted
+7      clk_ring  240         Ring node                                       not inverted
+=====  ========  ==========  ==============================================  ============
+
+The output column also counts the inverters that repair left in a chain.
+A full load takes 519 shift cycles, 5.19 us at 100 MHz. In shift mode
+``scan_en`` is 1, both clock ports carry the 100 MHz shift clock, every stage
+clock gate is open through its test enable, and the SRAMs' chip enables are
+low, so shifting cannot write the arrays.
