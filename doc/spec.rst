@@ -804,6 +804,23 @@ more than 40 ps ahead of the mean register gets BUFx2 delay buffers at its
 foot, and its buffers are then sized together to land as near 40 ps ahead as
 they can, on placement estimates.
 
+In the whole sign-off run of commit ``8f830f5`` the insertion at SS (late
+arrivals, extracted wires) splits as follows:
+
+===============================  ===============
+Point                            Arrival (ps)
+===============================  ===============
+Trunk's first buffer, input      38.7
+Trunk's end buffer, output       124.7
+Mean register                    285.0
+Latest register                  290.4
+SRAM line's last buffer, output  159.6
+SRAM clock pins                  224.1 to 258.7
+===============================  ===============
+
+The entry and the trunk take 125 ps and the register tree about 160 ps,
+which leaves 59.6 ps of the 350 ps cap.
+
 The lead comes from the SRAM's hold at the fast corner. An SRAM input must
 hold 50 ps after the SRAM's clock, plus 10 ps of hold uncertainty, and a
 band register launches about 45 ps after its own clock (SDFH, clock to QN,
@@ -865,7 +882,7 @@ On-chip variation          5% early and late on cell and net delays
 SRAM                       10% early and late on its own delays, since its view is
                            typical only
 Input drivers              BUFx2_ASAP7_75t_R on every input
-Output loads               10 fF on ``m_axis_*``, 5 fF on the other outputs
+Output loads               10 fF on ``m_axis_*`` in the functional mode, 5 fF otherwise
 =========================  ===========================================================
 
 Port budgets count from the mean clock arrival at the domain's registers,
