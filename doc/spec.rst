@@ -638,19 +638,18 @@ chroma 3            R0           251.992       channel at 231.99
 ==================  ===========  ============  ====================
 
 A pair shows 2 x 92 = 184 pins to its channel. Each pin is reached on M4,
-straight out of the macro's edge. M4 is no limit, since the 1.776 um
-between pins holds 37 of its 48 nm tracks. A net that runs along the channel to
-the band turns onto M5, which is vertical with a 48 nm pitch. If all 184
-nets of a pair did so, the channel's mouth would need
-184 x 0.048 = 8.8 um of M5, or 8.8 / 0.75 = 11.8 um with the quarter of
-every layer that global routing keeps for the detailed router. The channel
-is 20 um wide. The rest holds the M5 supply straps that cross it and rows
-for the taps, the tie cells of unused SRAM inputs, the clock spurs and the
-hold buffers of the SRAM inputs, with room for up to five on each input. A
-channel under 14 um would get no taps in its rows, and the floorplan check
-holds every channel to 14 um or more. The SRAM blocks only M1 to M4, so
-the router may also take SRAM nets over the banks on M5 to M7, and in the
-routed layout many of them go that way.
+straight out of the macro's edge. M4 is no limit, since the 1.776 um between
+pins holds 37 of its 48 nm tracks. A net that runs along the channel to the
+band turns onto M5, which is vertical with a 48 nm pitch. If all 184 nets of a
+pair did so, the channel's mouth would need 184 x 0.048 = 8.8 um of M5, or 8.8
+/ 0.75 = 11.8 um with the quarter of every layer that global routing keeps for
+the detailed router. The channel is 20 um wide. The rest holds the M5 supply
+straps that cross it and rows for the taps, the tie cells of unused SRAM
+inputs, the clock spurs and the hold buffers of the SRAM inputs, with room for
+up to five on each input. A channel under 14 um would get no taps in its rows,
+and the floorplan check holds every channel to 14 um or more. The SRAM blocks
+only M1 to M4, so the router may also take SRAM nets over the banks on M5 to
+M7, and in the routed layout many of them go that way.
 
 Read data leave a channel at its south mouth, less than 68 um from the band,
 and are captured by the row buffer's read registers (``s3_word``,
@@ -696,15 +695,14 @@ Placement
 ^^^^^^^^^
 
 The current placement is timing driven at a target density of 0.60, and its
-cells are then legalized inside the band and the middle gap. The logic
-gathers in the middle of the band, about 80 to 220 um from the west edge,
-and in the lower half of the middle gap. The west and east fifths of the
-band hold about 360 cells. The address and write-enable registers of both
-row buffers stand at the north end of the middle gap, level with the
-address pins, and reach them over the banks on M6. In the
-final layout of the whole sign-off run of commit ``8f830f5``, 16,207 of the
-22,641 placed cells lie in the band, 6,285 in the middle gap and 149 in the
-channels.
+cells are then legalized inside the band and the middle gap. The logic gathers
+in the middle of the band, about 80 to 220 um from the west edge, and in the
+lower half of the middle gap. The west and east fifths of the band hold about
+360 cells. The address and write-enable registers of both row buffers stand at
+the north end of the middle gap, level with the address pins, and reach them
+over the banks on M6. In the final layout of the whole sign-off run of commit
+``8f830f5``, 16,207 of the 22,641 placed cells lie in the band, 6,285 in the
+middle gap and 149 in the channels.
 
 Pins
 ^^^^
@@ -759,19 +757,27 @@ over it crosses all the bars of its own net. The supply pins are 12 ``VDD``
 and 13 ``VSS`` straps on M9, 1.6 um wide and 208.2 um long, and the die's
 grid must land on each of them.
 
-Static IR drop must stay within 3% of the supply on each rail, 21 mV, with
-every SRAM drawing 1.2 mW. Sign-off adds those 1.2 mW to what the kit's
-SRAM model states (about 3.0 mW for each SRAM at the workload), and the
-analysis counts 4.21 mW for each. In the whole sign-off run of commit
-``8f830f5`` the workload at TT drew 49.4 mW. The SRAMs took 33.7 mW of it
-(68%) and the standard cells 15.7 mW. With 1.2 mW for each SRAM alone, the
-SRAMs would be 9.6 of 25.3 mW (38%). The block draws
-49.4 / 0.7 = 71 mA, about 6 mA for each ``VDD`` pin strap. The drop was
-13.3 mV (1.90%) on ``VDD`` and 15.8 mV (2.26%) on ``VSS``, fed at the M9
-pins with an ideal supply. Both figures rest on the SRAM's power model and
-are estimates. The die's grid adds its own drop to ours, and the block's
-share of the 3% is to be set with the die's grid (*Errai-RMSC integration
-notes*, *Supply*).
+Static IR drop must stay within 3% of the supply on each rail (21 mV),
+with every SRAM drawing 1.2 mW. Sign-off adds those 1.2 mW to what the
+kit's SRAM model states, about 3.0 mW for each SRAM at the workload, and
+counts 4.21 mW for each. The SRAMs then draw most of the power:
+
+===========================  ===========  ======================================
+Figure                       Limit        Whole sign-off run of commit 8f830f5
+===========================  ===========  ======================================
+Power, workload at TT                     49.4 mW
+SRAMs, 4.21 mW each                       33.7 mW (68%)
+Standard cells                            15.7 mW
+Static drop on ``VDD``       21 mV (3%)   13.3 mV (1.90%)
+Static drop on ``VSS``       21 mV (3%)   15.8 mV (2.26%)
+===========================  ===========  ======================================
+
+With 1.2 mW for each SRAM alone, the SRAMs would be 9.6 of 25.3 mW (38%).
+The block draws 49.4 / 0.7 = 71 mA, about 6 mA for each ``VDD`` pin strap.
+The drop is taken with an ideal supply at the M9 pins, and both power and
+drop rest on the SRAM's power model, so they are estimates. The die's grid
+adds its own drop to ours, and the block's share of the 3% is to be set
+with the die's grid (*Errai-RMSC integration notes*, *Supply*).
 
 Clock tree
 ----------
@@ -804,30 +810,13 @@ more than 40 ps ahead of the mean register gets BUFx2 delay buffers at its
 foot, and its buffers are then sized together to land as near 40 ps ahead as
 they can, on placement estimates.
 
-In the whole sign-off run of commit ``8f830f5`` the insertion at SS (late
-arrivals, extracted wires) splits as follows:
-
-===============================  ===============
-Point                            Arrival (ps)
-===============================  ===============
-Trunk's first buffer, input      38.7
-Trunk's end buffer, output       124.7
-Mean register                    285.0
-Latest register                  290.4
-SRAM line's last buffer, output  159.6
-SRAM clock pins                  224.1 to 258.7
-===============================  ===============
-
-The entry and the trunk take 125 ps and the register tree about 160 ps,
-which leaves 59.6 ps of the 350 ps cap.
-
-The lead comes from the SRAM's hold at the fast corner. An SRAM input must
-hold 50 ps after the SRAM's clock, plus 10 ps of hold uncertainty, and a
-band register launches about 45 ps after its own clock (SDFH, clock to QN,
-at FF). Because the SRAM line and the register tree part at the port, the
-5% derates act on both whole clock paths, about 8.5 ps each at the fast
-corner's mean arrival of about 170 ps. With no lead, each of the 336 SRAM
-inputs that switch would be short by
+The 40 ps lead of the SRAM clocks comes from the SRAM's hold at the fast
+corner. An SRAM input must hold 50 ps after the SRAM's clock, plus 10 ps of
+hold uncertainty, and a band register launches about 45 ps after its own clock
+(SDFH, clock to QN, at FF). Because the SRAM line and the register tree part
+at the port, the 5% derates act on both whole clock paths, about 8.5 ps each
+at the fast corner's mean arrival of about 170 ps. With no lead, each of the
+336 SRAM inputs that switch would be short by
 
 .. code-block:: text
 
@@ -852,6 +841,23 @@ SRAM lead on the mean register, FF         not set         7.9 to 48.8 ps
 Port registers from the mean, SS and FF    47 ps           6.1 ps and 2.1 ps
 ``clk_ring`` insertion and skew at SS      350 ps, 80 ps   89.5 ps, 1.9 ps
 =========================================  ==============  ===================================
+
+In the same run the insertion at SS (late arrivals, extracted wires) splits
+as follows:
+
+===============================  ===============
+Point                            Arrival (ps)
+===============================  ===============
+Trunk's first buffer, input      38.7
+Trunk's end buffer, output       124.7
+Mean register                    285.0
+Latest register                  290.4
+SRAM line's last buffer, output  159.6
+SRAM clock pins                  224.1 to 258.7
+===============================  ===============
+
+The entry and the trunk take 125 ps and the register tree about 160 ps,
+which leaves 59.6 ps of the 350 ps cap.
 
 The skew counts every sink, SRAM clock pins included, with late arrivals. The
 earliest sink is an SRAM clock pin and the latest register is 5.4 ps after the
