@@ -34,7 +34,7 @@ set flow_scan_en_free 1
 # The first synthesis of the full RTL at NUM_DIRECTIONS = 6 gave 2,769.2 um2
 # of standard cells by their LEF outlines, and the eight SRAMs take
 # 8 x 20.33 x 166.6 = 27,095.8 um2. At 53% the core needs 29,865.0 / 0.53 =
-# 56,349 um2. A margin of 1.08 um (4 rows, 10 M1 tracks) keeps the supply
+# 56,349 um2. A margin of 1.08 um (4 rows, 30 M1 tracks) keeps the supply
 # straps off the die edge, so the die is 2.16 um wider and taller than the
 # core, and a die of 1.3:1 then asks for a core of 271.0 x 207.9 um. Rounded
 # up to 5,023 sites of 0.054 um and 771 rows of 0.27 um, the core is
