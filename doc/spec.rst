@@ -704,6 +704,20 @@ over the banks on M6. In the final layout of the whole sign-off run of commit
 ``8f830f5``, 16,207 of the 22,641 placed cells lie in the band, 6,285 in the
 middle gap and 149 in the channels.
 
+We keep the middle gap open to logic. The band is only 41.6 um tall, and
+with the gap closed the whole west-to-east flow has to cross from the
+direction estimator into the interpolator within that height. In a trial
+with a placement blockage over the gap, global routing overflowed 1,300
+tracks at first and kept 5 edges over capacity after repair, all of them
+horizontal edges at x = 94 to 106 um where the raw window's outputs enter
+the interpolator. With the gap open, half of the interpolator stands above
+the band and no edge is left over capacity. The SRAM paths keep more than
+420 ps of setup slack either way, and the address and control registers in
+the gap have more hold margin at the SRAM inputs than they had in the band.
+The figures are in the run record of the placement along the data flow, and
+``scripts/placed_units.py`` draws the placement coloured by unit
+(``doc/images/placed_units.png``).
+
 Pins
 ^^^^
 
