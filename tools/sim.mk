@@ -132,3 +132,44 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_STITCH_REPORT) $(SCAN_SHIFT_FILES)
 	grep -E '^(ok|FAIL|chain)|SCAN SHIFT' $(SCAN_DIR)/run.log | head -n 40 | grep . || tail -n 20 $(SCAN_DIR)/run.log; \
 	echo "chain trace: exit $$traced, simulation: exit $$simulated"; \
 	test $$traced -eq 0 && test $$simulated -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/run.log
+
+# Stage clock gates against their enable windows, from the RTL in GATE_RTL
+GATE_RTL ?= rtl
+GATE_CHECK_DIR ?= $(SIM_DIR)/gate_check
+GATE_CHECK_FILES = $(GATE_RTL)/rmsc_pkg.sv $(filter-out $(GATE_RTL)/rmsc_pkg.sv,$(sort $(wildcard $(GATE_RTL)/*.sv))) \
+  $(sort $(wildcard tb/models/*.sv)) tb/rmsc_gate_check.sv
+
+.PHONY: gate-check gate-check-bugs
+gate-check: $(GATE_CHECK_FILES)
+	@mkdir -p $(GATE_CHECK_DIR)
+	@printf '%s\n' $(abspath $(GATE_CHECK_FILES)) > $(GATE_CHECK_DIR)/files.f
+	@poppy sim -f $(GATE_CHECK_DIR)/files.f --top rmsc_gate_check --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) \
+	  > $(GATE_CHECK_DIR)/run.log 2>&1; status=$$?; \
+	grep -E '^gate |GATE CHECK' $(GATE_CHECK_DIR)/run.log || tail -n 20 $(GATE_CHECK_DIR)/run.log; \
+	echo "$(GATE_RTL): exit $$status"; \
+	test $$status -eq 0 && grep -q '^GATE CHECK PASS' $(GATE_CHECK_DIR)/run.log && ! grep -q 'GATE CHECK FAIL' $(GATE_CHECK_DIR)/run.log
+
+# Each gate-open bug in tests/cases, applied to a copy of the RTL, must end
+# the gate check on its own FAIL verdict
+GATE_BUGS = $(sort $(wildcard tests/cases/gate_open_*.patch))
+GATE_BUG_DIR = $(SIM_DIR)/gate_bugs
+
+gate-check-bugs: $(GATE_BUGS) tb/rmsc_gate_check.sv
+	@test -n "$(GATE_BUGS)" || { echo "no gate-open bugs in tests/cases"; exit 1; }
+	@missed=0; \
+	for bug in $(GATE_BUGS); do \
+	  name=$$(basename $$bug .patch); \
+	  rm -rf $(GATE_BUG_DIR)/$$name; \
+	  mkdir -p $(GATE_BUG_DIR)/$$name; \
+	  cp -r rtl $(GATE_BUG_DIR)/$$name/ || exit 1; \
+	  patch -s -p1 -d $(GATE_BUG_DIR)/$$name < $$bug || { echo "$$name: patch does not apply"; exit 1; }; \
+	  $(MAKE) --no-print-directory gate-check GATE_RTL=$(GATE_BUG_DIR)/$$name/rtl GATE_CHECK_DIR=$(GATE_BUG_DIR)/$$name/run \
+	    > $(GATE_BUG_DIR)/$$name/make.log 2>&1; \
+	  if grep -q '^GATE CHECK FAIL: .*outside every' $(GATE_BUG_DIR)/$$name/run/run.log; then \
+	    echo "$$name: caught"; grep '^GATE CHECK FAIL: .*outside' $(GATE_BUG_DIR)/$$name/run/run.log; \
+	  else \
+	    echo "$$name: missed"; tail -n 5 $(GATE_BUG_DIR)/$$name/make.log; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "$$missed gate-open bugs missed"; \
+	test $$missed -eq 0
