@@ -101,6 +101,7 @@ CI_STEPS = \
   "signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out build/signoff/ci" \
   "$(MAKE) --no-print-directory reset-check" \
   "$(MAKE) --no-print-directory bench-pair" \
+  "$(MAKE) --no-print-directory gate-check" \
   "$(MAKE) --no-print-directory ci-flow"
 
 ci:
@@ -213,6 +214,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory check-clocks STAGE=6_final" \
   "$(MAKE) --no-print-directory stage-slack STAGE=6_final" \
   "$(MAKE) --no-print-directory reset-check" \
+  "$(MAKE) --no-print-directory gate-check" \
   "$(MAKE) --no-print-directory check-floorplan" \
   "$(MAKE) --no-print-directory scan-shift" \
   "$(MAKE) --no-print-directory vt-share" \
