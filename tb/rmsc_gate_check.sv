@@ -219,7 +219,7 @@ module rmsc_gate_check;
   int output_rows = 0;
 
   always @(posedge clk_pix)
-    if (m_axis_tvalid === 1'b1) begin
+    if (m_axis_tvalid === 1'b1 && edge_number >= FIRST_JUDGED_EDGE) begin
       output_pixels++;
       if (m_axis_tlast === 1'b1)
         output_rows++;
