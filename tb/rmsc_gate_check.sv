@@ -102,7 +102,8 @@ module rmsc_gate_check;
   // is read at the falling edge that follows.
   int gated_count [GROUPS];
   int gated_seen [GROUPS];
-  longint gated_edges [GROUPS][$];
+  int gated_group [$];
+  longint gated_edge [$];
 
   initial
     for (int g = 0; g < GROUPS; g++) begin
@@ -122,8 +123,10 @@ module rmsc_gate_check;
 
   always @(negedge clk_pix)
     for (int g = 0; g < GROUPS; g++) begin
-      if (gated_count[g] != gated_seen[g] && edge_number >= FIRST_JUDGED_EDGE)
-        gated_edges[g].push_back(edge_number);
+      if (gated_count[g] != gated_seen[g] && edge_number >= FIRST_JUDGED_EDGE) begin
+        gated_group.push_back(g);
+        gated_edge.push_back(edge_number);
+      end
       gated_seen[g] = gated_count[g];
     end
 
@@ -204,15 +207,19 @@ module rmsc_gate_check;
     repeat (3) @(negedge clk_ring);
   endtask
 
-  // Every response must come back from this node with result OK
+  // Every response must come back from this node with result OK. The ring
+  // outputs are judged from the fourth ring edge, once the ring reset has acted.
   int responses = 0;
+  int ring_edges = 0;
 
-  always @(posedge clk_ring)
-    if (ring_out_valid === 1'b1 && ring_out_sop === 1'b1) begin
+  always @(posedge clk_ring) begin
+    ring_edges <= ring_edges + 1;
+    if (ring_out_valid === 1'b1 && ring_out_sop === 1'b1 && ring_edges >= FIRST_JUDGED_EDGE - 1) begin
       responses++;
       if (ring_out_data !== {NODE, 2'b00, 2'b11})
         fail($sformatf("ring response byte %h, expected an OK response from node %h", ring_out_data, NODE));
     end
+  end
 
   // Output pixels, to show that the configured frames ran
   int output_pixels = 0;
@@ -234,7 +241,11 @@ module rmsc_gate_check;
     int most = 0;
     int stray = 0;
     longint first_stray = -1;
-    longint edges [$] = gated_edges[g];
+    longint edges [$];
+
+    foreach (gated_edge[k])
+      if (gated_group[k] == g)
+        edges.push_back(gated_edge[k]);
 
     foreach (row_start[i]) begin
       longint open = row_start[i] + FIRST_EDGE[g] - 1;
