@@ -139,14 +139,23 @@ GATE_CHECK_DIR ?= $(SIM_DIR)/gate_check
 GATE_CHECK_FILES = $(GATE_RTL)/rmsc_pkg.sv $(filter-out $(GATE_RTL)/rmsc_pkg.sv,$(sort $(wildcard $(GATE_RTL)/*.sv))) \
   $(sort $(wildcard tb/models/*.sv)) tb/rmsc_gate_check.sv
 
+ifeq ($(SIM),verilator)
+GATE_CHECK_RUN = verilator --binary --timing --top-module rmsc_gate_check --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j $(SIM_THREADS) --Mdir $(GATE_CHECK_DIR)/verilator -o gate_check \
+	  -f $(GATE_CHECK_DIR)/files.f > $(GATE_CHECK_DIR)/build.log 2>&1 \
+	  && $(GATE_CHECK_DIR)/verilator/gate_check +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED)
+else
+GATE_CHECK_RUN = poppy sim -f $(GATE_CHECK_DIR)/files.f --top rmsc_gate_check --timescale 1ns/1ps --seed $(SIM_SEED) \
+	  --threads $(SIM_THREADS)
+endif
+
 .PHONY: gate-check gate-check-bugs
 gate-check: $(GATE_CHECK_FILES)
 	@mkdir -p $(GATE_CHECK_DIR)
 	@printf '%s\n' $(abspath $(GATE_CHECK_FILES)) > $(GATE_CHECK_DIR)/files.f
-	@poppy sim -f $(GATE_CHECK_DIR)/files.f --top rmsc_gate_check --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) \
-	  > $(GATE_CHECK_DIR)/run.log 2>&1; status=$$?; \
-	grep -E '^gate |GATE CHECK' $(GATE_CHECK_DIR)/run.log || tail -n 20 $(GATE_CHECK_DIR)/run.log; \
-	echo "$(GATE_RTL): exit $$status"; \
+	@$(GATE_CHECK_RUN) > $(GATE_CHECK_DIR)/run.log 2>&1; status=$$?; \
+	grep -E '^gate |GATE CHECK' $(GATE_CHECK_DIR)/run.log || tail -n 20 $(GATE_CHECK_DIR)/run.log $(GATE_CHECK_DIR)/build.log; \
+	echo "$(SIM) $(GATE_RTL): exit $$status"; \
 	test $$status -eq 0 && grep -q '^GATE CHECK PASS' $(GATE_CHECK_DIR)/run.log && ! grep -q 'GATE CHECK FAIL' $(GATE_CHECK_DIR)/run.log
 
 # Each gate-open bug in tests/cases, applied to a copy of the RTL, must end
