@@ -113,3 +113,147 @@ over all modules (90%). Survivor 23 was caught there by the protocol run's
 STATUS read inside a frame that starts exactly at the frame end, which
 expects FRAME_END alone. The control draw left 90 and 106, which hold the
 blend and estimate clock gates open, a power cost only.
+
+Draw of commit 8f830f5
+======================
+
+The check ran with ``--only lock,design,bench,mutants`` on four threads on
+commit ``8f830f5``, and the reference sign-off run of the same commit gave
+the same verdict for every mutant. It caught 27 of 30 over all modules (bar
+26) and 18 of 20 in control logic (bar 14), after setting aside ten by its
+own rule. The survivors:
+
+.. code-block:: text
+
+   survivor 15 (all): rtl/rmsc_clock_gate.sv:9: u_chroma_buffer.u_row_buffer.scan_en stuck at 1 at pin SE of u_raw_window_gate.u_cell
+   survivor 28 (all): rtl/rmsc_input.sv:310: u_input.start stuck at 1 in '~reset_n | start', in the logic of u_input.raw_buffer_clock_enable
+   survivor 30 (all): rtl/rmsc_interpolator.sv:267: bit 3 of a constant inverted in 'term_by_phase[phase]', in the logic of
+                      u_interpolator.g_direction[5].green_term (Yosys's $bmux, pin A, bit 159 of 192)
+   survivor 90 (control): rtl/rmsc_input.sv:315: '~reset_n' stuck at 1, in the logic of u_input.blend_clock_enable
+   survivor 106 (control): rtl/rmsc_input.sv:312: '~reset_n | valid_delay[ESTIMATE_TAP-1] | valid_delay[CHROMA_TAP-1]' stuck at 1,
+                      in the logic of u_input.estimate_clock_enable
+
+Each survivor was run alone twice: through the check's own ``.log.cmd`` (the
+``at_frame`` run, which ends on BENCH PASS for all five), and as a patch in
+``tests/cases`` applied to a copy of the RTL in the build folder.
+
+Gate-open survivors
+-------------------
+
+Survivors 15, 28, 90 and 106 hold the raw window, raw buffer, blend and
+estimate clock gates open in every cycle. No pixel or register read
+changes, because these groups are plain pipelines whose extra loads reach
+nothing that an output uses, so the sign-off bench cannot see them and may
+not look inside the block. They are now caught by the gate check
+(``tb/rmsc_gate_check.sv``, ``make gate-check``), a bench of our own that
+counts each gated clock's edges. It runs as a CI step and as a step of
+``make signoff``, in the project's simulator by default and also under
+``SIM=verilator``.
+
+The check streams two 32 x 8 frames, one at the minimum horizontal blanking
+of 16 cycles and one at 40, with their flush rows, then a 24-cycle pixel
+reset while idle. With column 0 of a row transferred at edge ``T``, the
+specification's pipeline table and SRAM timing give the edges at which each
+group takes a pixel of the row, virtual columns included. The enable window
+of *Clock gating* adds at most one edge on each side, so a row may have at
+most the span plus two gated edges, and an edge outside every row's window
+and every reset's window is a fault. A received row must also get every
+edge of its span, and a reset every edge from edge 4 of its assertion to
+edge 3 of its release (the synchronized reset, one register later).
+
+==============  ==============  ==================  ===========  =============  =====================
+Group           First edge      Last edge           Span, W=32   Window, W=32   Measured, every row
+==============  ==============  ==================  ===========  =============  =====================
+Raw buffer      T + 2           T + W + 3           34           36             35
+Raw window      T + 2           T + W + 6           37           39             38
+Estimate        T + 8           T + W + 13          38           40             39
+Chroma buffer   T + 15          T + W + 16          34           36             35
+Chroma window   T + 15          T + W + 19          37           39             38
+Blend           T + 21          T + W + 25          37           39             38
+==============  ==============  ==================  ===========  =============  =====================
+
+The raw buffer loads the address of word ``p`` at ``T + 2 + 2p`` for its
+read at ``T + 3 + 2p`` and hands column ``x`` to the window at
+``T + x + 4``. The raw window's live-row delay takes column ``x`` at
+``T + x + 2`` and its last stage takes virtual column ``W + 1`` at
+``T + W + 6``. The estimator's seven stages take centre ``x`` from
+``T + x + 8``, the chroma units follow the raw ones 13 edges later, and the
+blend's six stages take centre ``x`` from ``T + x + 21``, so that the output
+port register loads it at ``T + x + 27``. Each gate passes the span and the
+edge after it, one fewer than the window allows, and the clocks are quiet
+in every blanking.
+
+``make gate-check-bugs`` applies each gate-open patch to a copy of the RTL
+and passes only when the check fails on its own verdict. All four fail in
+both simulators, with the same counts:
+
+=================================  ==========================  ============  ===============================
+Patch in tests/cases               Mutant                      Gated edges   Edges outside every window
+=================================  ==========================  ============  ===============================
+(none, rtl/)                       none                        968 to 1064   0
+gate_open_raw_window_test.patch    15, raw window              3086          2019, the first at edge 109
+gate_open_raw_buffer_start.patch   28, raw buffer              3086          2091, the first at edge 109
+gate_open_blend_reset.patch        90, blend                   3086          2019, the first at edge 109
+gate_open_estimate_enable.patch    106, estimate               3086          1995, the first at edge 109
+=================================  ==========================  ============  ===============================
+
+Survivor 30
+-----------
+
+The constant is bit 3 of the phase-13 term of one of direction 5's green
+slots 1 to 3 (the report names bit 159 of a 192-bit select, and all three
+slots are alike). At phase 13 (x mod 4 = 1, r mod 4 = 3) the site needs B
+and its Quad-Bayer color is G, so every green estimate is the centre pixel
+alone at weight 16 and those slots are empty. The mutant turns the green sum
+from ``16p`` into ``16p + 8``. The reciprocal of 16 is ``2^16``, and
+``(16p + 8) * 2^16 >> 20`` is still ``p``, so no output changes.
+
+``yosys -c tb/rmsc_interpolator_equiv.tcl`` proves this. It applies
+``tests/cases/interpolator_mutant_30.patch`` to a copy of the interpolator,
+makes the pipeline registers of both copies transparent, and checks each
+miter with ABC's ``iprove``. That is sound because the window and the phase
+reach the outputs through seven registers on every path and the direction
+through four, so equal logic gives equal outputs once all stages are
+loaded. The control sets bit 4 instead, which must show a difference.
+
+==========  =====  ===============  ======
+Term        Slot   ABC              Time
+==========  =====  ===============  ======
+8 (mutant)  1      UNSATISFIABLE    2.5 s
+8 (mutant)  2      UNSATISFIABLE    2.9 s
+8 (mutant)  3      UNSATISFIABLE    2.5 s
+16          1      SATISFIABLE      0.4 s
+16          2      SATISFIABLE      1.9 s
+16          3      SATISFIABLE      1.7 s
+==========  =====  ===============  ======
+
+Survivor 30 is therefore equivalent, and no test can catch it. Two
+sequential proofs of the same miter were tried first and stopped without an
+answer: SymbiYosys with ABC's PDR after 20 minutes (it did not even find the
+control's difference), and k-induction with Yices after 5 minutes.
+
+Result
+------
+
+The check ran again on commit ``d242646`` (the sign-off bench and
+``design.json`` are unchanged since ``8f830f5``), with the same verdict for
+every mutant: 27 of 30 and 18 of 20, and the same five survivors. The
+sign-off check runs only the sign-off bench, so its figures cannot move. All
+12 bench runs pass in the project's simulator (``make bench``, 11.9 s of runs) and in
+Verilator (``make bench SIM=verilator``, 3.5 s of runs after a 3 min 51 s
+build), under the 40 s limit.
+
+=========  ====================  ==============================================================
+Survivor   Change                Now
+=========  ====================  ==============================================================
+15         raw window gate open  caught by the gate check (commit ``aa6ddb7``, step ``8169614``)
+28         raw buffer gate open  caught by the gate check
+30         none at any output    proved equivalent (commit ``4f8e38f``)
+90         blend gate open       caught by the gate check
+106        estimate gate open    caught by the gate check
+=========  ====================  ==============================================================
+
+Not checked: the gate check takes its windows from the specification's
+timing, and the pipeline-balance argument behind the proof of survivor 30
+was read from the RTL, not proved by a tool. The gate check was not run on
+a netlist, where the kit's clock-gate cell replaces the behavioural model.
