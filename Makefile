@@ -102,16 +102,17 @@ cell-counts:
 	  echo "NUM_DIRECTIONS=$$directions $$(grep -h '^cells\|^registers\|^area' build/synth/directions_$$directions/results.txt | tr '\n' ' ')"; \
 	done
 
-# CI: the sign-off's source checks with coverage, the reset check and the
-# two-instance bench, then synthesis to a stitched global
-# placement, equivalence, the early sign-off on the placed DEF, and the
-# floorplan and scan targets
+# CI: the sign-off's source checks with coverage, the reset check, the
+# two-instance bench and the stage clock-gate check with its gate-open bugs,
+# then synthesis to a stitched global placement, equivalence, the early
+# sign-off on the placed DEF, and the floorplan and scan targets
 # Each step runs even when one before it failed, and the last line counts them
 CI_STEPS = \
   "signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out build/signoff/ci" \
   "$(MAKE) --no-print-directory reset-check" \
   "$(MAKE) --no-print-directory bench-pair" \
   "$(MAKE) --no-print-directory gate-check" \
+  "$(MAKE) --no-print-directory gate-check-bugs" \
   "$(MAKE) --no-print-directory ci-flow"
 
 ci:
