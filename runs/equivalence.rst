@@ -63,3 +63,87 @@ Same, one D pin moved to a neighbour's net      no answer (budget spent)     4.8
 In the damaged copy the D pin of ``u_alias_blend.s6_value[0]`` took the net
 of ``s6_value[1]``, and the check failed because only an equivalent verdict
 passes.
+
+Cloned netlist against the global placement
+-------------------------------------------
+
+To cover the last netlist of CI's flow we tried a second proof: the global
+placement (``3_1_global``) as golden against the cloned and stitched netlist
+(``3_2_stitch``), both written by the same netlist script with the scan
+outputs taken off and scan_en held at 0. With scan_en at 0 every scan
+flip-flop takes D, so the global placement's SI pins on ``scan_in[0]`` and
+the stitched chains should not matter, and the clock gates' test enable is
+off as well. As a control, the global placement against itself was proved in
+about 1 s in both clock setups below, so the netlists, libraries and scan
+settings are read correctly.
+
+Every clone shares the CLK, D and SE nets of its source, and every clone is
+clocked by a stage clock gate (raw window, direction estimator, blend). The
+gate enables are held high during reset, so after four pixel-clock edges in
+reset a clone holds what its source holds, and from then on the two load the
+same D on the same gated edge. From power-up alone this is not true, since a
+closed gate can keep a clone and its source apart.
+
+Three setups were tried on commit ``8f830f5`` (4 threads, 600 s budget,
+except where noted), and none gave an answer:
+
+1. Reset with edges of both clocks counted. Rounds of one ``clk_pix`` and one
+   ``clk_ring`` edge are applied during the eight reset cycles, so that the
+   gates open in reset, in reset mode and in the one-way replacement mode.
+   The 170 clones found no partner and the 24 source registers stayed
+   unknown.
+2. The ring clock held at 0 and eight ``clk_pix`` edges in reset, since every
+   clone is on the pixel clock. We also swapped golden and candidate and let
+   the check choose unreset registers after the reset. A candidate with a
+   single clone (one load of ``u_direction_estimator.s3_direction[0]`` moved
+   onto a copy of it) also gave no answer, where the same netlist without
+   the copy was proved in 1 s.
+3. The clone list as a map for the check. Each row of the clone list maps the
+   clone's output net in the stitched netlist onto its register's output net
+   in the global placement. With the map the check proved every one of its
+   15,593 step goals, so the cloned netlist does step exactly as the
+   global placement does once each clone equals its source. It still found
+   no start relation, in reset with the ring clock held, with unreset
+   registers chosen after the reset, in replacement mode, with rounds of both
+   clocks, and with the start of each clone stated as its source.
+
+=================================================================  ======================  ========
+Job (global placement against the stitched netlist)                Result                  Time
+=================================================================  ======================  ========
+Global placement against itself, both clocks, rounds in reset      equivalent              1 s
+Global placement against itself, ring clock held                   equivalent              1 s
+1. Rounds of both clocks in reset, reset mode                      no answer (budget)      8.2 min
+1. Same, replacement mode                                          no answer (budget)      8.0 min
+2. Ring clock held, eight pixel edges in reset                     no answer (budget)      9.3 min
+2. Same, golden and candidate swapped                              no answer (budget)      9.3 min
+2. Same, unreset registers chosen after the reset                  no answer (budget)      9.3 min
+2. One clone only (300 s budget)                                   no answer (budget)      4.5 min
+3. Clone map, ring clock held                                      no answer, steps        9.6 min
+                                                                   proved
+3. Same, unreset registers chosen after the reset                  no answer, steps        9.6 min
+                                                                   proved
+3. Same, replacement mode                                          no answer, steps        9.6 min
+                                                                   proved
+3. Clone map and clone starts, ring clock held                     no answer, steps        9.6 min
+                                                                   proved
+3. Clone map, rounds of both clocks in reset                       no answer, steps        9.8 min
+                                                                   proved
+=================================================================  ======================  ========
+
+The check's list of what the reset sets shows where the start is lost.
+After the eight reset edges it counts 341 registers as set, and a clone and
+its source both fall among the 2,399 that are unset and may show at a port.
+An unset register is taken as free on its own, so the fact that a clone and
+its source loaded the same value in reset is not kept, and without it no
+relation holds at the start. The map proves the step but cannot supply that
+start. On a small netlist of a gated register and one clone, the check did
+carry the copy through the reset edges with one clock, and failed with
+rounds of both clocks, so on the full design the loss also depends on its
+size, which we could not separate further. No damaged candidate was run,
+since no setup passed on the good one, and these runs leave nothing in CI.
+
+The proof of the cloned netlist therefore stays open, and CI still proves
+the RTL against the global placement alone. The cloned and stitched netlist
+is left to the sign-off's equiv and rtl checks, as before. The check's
+messages from these runs are kept in the tool notes (Log excerpts,
+Equivalence).
