@@ -26,10 +26,11 @@ EQUIV_LIBS = $(foreach vt,LVT RVT,\
 # first cycles differ.
 # The check takes the global placement, whose flip-flops are already the
 # scan flip-flops, ahead of the register clones. eqcheck gave no answer on
-# the cloned netlist within 10 minutes in several setups: the clones have no
-# reset, and with two clocks no tick is counted while reset is held, so no
-# clone is known to start equal to its register. The cloned and stitched
-# netlist is proved by the sign-off's equiv and rtl checks instead.
+# the cloned netlist within 10 minutes in every setup tried, against the RTL
+# or against the global placement, with the clone list as a map too: a clone
+# and its source are both unset after the reset, so no clone is known to
+# start equal to its register. The cloned and stitched netlist is proved by
+# the sign-off's equiv and rtl checks instead.
 EQUIV_STAGE = 3_1_global
 EQUIV_DIR = $(shell realpath -m build)/equiv
 EQUIV_BUDGET_S ?= 900
