@@ -12,7 +12,7 @@ FLOW_THREADS ?= 8
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: synth floorplan place report picture cell-counts ci ci-flow equiv early check-floorplan FORCE
+.PHONY: synth floorplan place report picture cell-counts ci ci-flow equiv equiv-clones equiv-clones-bugs early check-floorplan FORCE
 
 # Stage keys
 # A key is a hash of everything that its stage reads, the key of the stage
@@ -126,8 +126,43 @@ ci:
 
 ci-flow: build/flow/3_2_stitch.odb
 	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory equiv-clones
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
+
+# Equivalence of the cloned, stitched netlist with the global placement.
+# The equivalence check gave no answer on this pair in any setup (clones
+# have no reset), so an open-tool proof from all registers at zero stands in
+# for it. EQUIV_CLONES_DAMAGE=N applies case N of the damage cases to a copy
+# of the cloned netlist first.
+EQUIV_CLONES_CASES = tests/cases/equiv_clone_damage.txt
+EQUIV_CLONES_DIR = build/equiv_clones
+EQUIV_CLONES_TIMEOUT_S ?= 900
+EQUIV_CLONES_DAMAGE ?=
+
+equiv-clones: build/flow/3_2_stitch.odb scripts/equiv_clones.py flow/equiv_netlist.tcl tb/models/ICGx1_ASAP7_75t_R.sv
+	@mkdir -p $(EQUIV_CLONES_DIR)
+	@for stage in 3_1_global 3_2_stitch; do \
+	  EQUIV_STAGE=$$stage EQUIV_NETLIST=$(EQUIV_CLONES_DIR)/$$stage.v $(LAYOUT) flow/equiv_netlist.tcl \
+	    > $(EQUIV_CLONES_DIR)/$$stage.log 2>&1 || { tail -n 20 $(EQUIV_CLONES_DIR)/$$stage.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/equiv_clones.py --gold $(EQUIV_CLONES_DIR)/3_1_global.v --gate $(EQUIV_CLONES_DIR)/3_2_stitch.v \
+	  --work $(EQUIV_CLONES_DIR)/$(if $(EQUIV_CLONES_DAMAGE),damaged,proof) --model tb/models/ICGx1_ASAP7_75t_R.sv \
+	  --macro-lib $(filter %fakeram7_2048x39.lib,$(EQUIV_LIBS)) \
+	  $(addprefix --lib ,$(filter-out %fakeram7_2048x39.lib,$(EQUIV_LIBS))) \
+	  --timeout $(EQUIV_CLONES_TIMEOUT_S) $(if $(EQUIV_CLONES_DAMAGE),--damage-file $(EQUIV_CLONES_CASES) --damage $(EQUIV_CLONES_DAMAGE))
+
+# Each damage case must fail the proof
+equiv-clones-bugs: $(EQUIV_CLONES_CASES)
+	@cases=$$(grep -cv '^#\|^$$' $(EQUIV_CLONES_CASES)); missed=0; \
+	test $$cases -gt 0 || { echo "no damage cases"; exit 1; }; \
+	for case in $$(seq 1 $$cases); do \
+	  if $(MAKE) --no-print-directory equiv-clones EQUIV_CLONES_DAMAGE=$$case; then \
+	    echo "damage case $$case: missed"; missed=$$((missed + 1)); \
+	  else echo "damage case $$case: caught"; fi; \
+	done; \
+	echo "$$missed of $$cases damaged netlists missed"; \
+	test $$missed -eq 0
 
 early: build/flow/3_2_stitch.odb
 	signoff run signoff/rmsc.toml --early build/flow/3_2_stitch.def

@@ -40,9 +40,9 @@ two clocks the check counts no tick while the resets are held, so nothing
 says a clone starts equal to its register. Seven setups were tried, each
 ending without an answer: hints that map each clone onto its register, the
 global placement against the stitched netlist with those hints, the same with
-``unset_registers: chosen_after_reset``, with ``search: moved``, with ticks
-counted on each clock, with ``clk_ring`` held and one clock, and in mode
-``replace``. A short proof of the hinted map alone did go through, so the
+unreset registers chosen after the reset, with a search for moved registers,
+with ticks counted on each clock, with ``clk_ring`` held and one clock, and
+in the one-way replacement mode. A short proof of the hinted map alone did go through, so the
 clones do copy their registers from one cycle to the next.
 
 The check now takes the global placement (``3_1_global``), whose flip-flops
@@ -142,8 +142,52 @@ rounds of both clocks, so on the full design the loss also depends on its
 size, which we could not separate further. No damaged candidate was run,
 since no setup passed on the good one, and these runs leave nothing in CI.
 
-The proof of the cloned netlist therefore stays open, and CI still proves
-the RTL against the global placement alone. The cloned and stitched netlist
-is left to the sign-off's equiv and rtl checks, as before. The check's
-messages from these runs are kept in the tool notes (Log excerpts,
-Equivalence).
+Open-tool proof of the cloned netlist
+-------------------------------------
+
+Since the equivalence check could not supply the start, an open-tool proof
+stands in for this step (``make equiv-clones``, ``scripts/equiv_clones.py``),
+and it runs in CI after ``make equiv``. Yosys reads both netlists with the
+kit's slow-corner Liberty as cell models and the project's model of the
+clock gate cell, cuts the SRAMs out (their inputs become compared outputs
+and their read data inputs common to both sides), ties scan_en low, leaves
+the scan outputs out and builds a miter. Every clock becomes a free input
+sampled at each step, which covers the two asynchronous clocks and the stage
+clock gates. All registers of both netlists start at zero, so each clone
+starts equal to its source, which is the map that the third setup above
+needed. ABC's ``dprove`` then proves the miter by register correspondence.
+
+The first miter failed at the second step. The buffers on scan_en flatten
+into aliases of it, and tying scan_en low with a plain ``connect -set``
+first cut every alias from its driver, so the scan enables of the flip-flops
+were left undriven and later set to zero, and the inverted enable inside
+each scan flip-flop's model read 0. The global placement's SI pins on
+``scan_in[0]`` then differed from the stitched chains. The tie now keeps the
+drivers (``-nounset``), and a ``check -assert`` on the miter fails the proof
+on any undriven or doubly driven net, so such a cut can no longer pass
+silently.
+
+On commit ``8f830f5``, from the build of its whole sign-off run, with the
+damage cases of ``tests/cases/equiv_clone_damage.txt``:
+
+=====================================================================  ==========================================  ========
+Job (global placement against the cloned and stitched netlist)         Result                                      Time
+=====================================================================  ==========================================  ========
+Both netlists as built                                                 equivalent (14,978 registers in the miter,  2.3 min
+                                                                       all matched by correspondence)
+Case 1: D of ``u_direction_estimator.s3_direction[0]`` clone 1 moved   not equivalent, an output differs at        6.1 min
+to the D net of the direction bit 1 clone                              step 37
+Case 2: a load of ``u_raw_window.s4_phase_x[0]`` clone 1 moved to      no answer within 900 s, which fails         16.6 min
+the output of ``s4_phase_x[1]`` clone 1
+=====================================================================  ==========================================  ========
+
+``make equiv-clones-bugs`` runs both damage cases and passes only when each
+fails the proof. It is not part of CI, since the second case takes the whole
+budget.
+
+Not covered: the proof holds from the all-zero start only, which is one
+start in which every clone equals its source. It compares the functional
+mode alone, as ``make equiv`` does. The clock gate is the project's own
+behavioural model, not the kit's cell, and the SRAMs are compared at their
+pins only. The final netlist after the clock tree and routing is left to
+the sign-off's equiv and rtl checks.

@@ -93,15 +93,10 @@ final layout, so the inverter rule was left as it is.
 Equivalence
 -----------
 
-``make equiv`` on the stitched netlist gave no answer. eqcheck spent its
+``make equiv`` on the stitched netlist gave no answer. The check spent its
 whole 900 s budget and found no relation between the registers, with 493
-registers left without a partner:
-
-.. code-block:: text
-
-   diagnosis: 493 registers have no partner
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search reached the end
-   of its wall budget; no-proof no relation between the registers was found
+registers left without a partner (its messages are kept in the tool notes,
+Log excerpts).
 
 Without clones the same job proved the netlist in 1.2 min (see Equivalence
 of the stitched netlist), so the copies are the likely cause. A missing answer fails CI as a difference does, so
