@@ -29,6 +29,10 @@ Arithmetic stages balanced, 141.7 ps spread         GDS              +25.2     0
 SRAM cells left empty in the GDS                    sign-off, part   +37.1     0         +6.9     not read    0        not read    drc_sram_edges
 Whole sign-off run, commit 5703542                  sign-off         +67.2     0         +8.3     0           0        30,483      signoff_final
 Whole sign-off run, commit 1114959, recorded        sign-off         +67.2     0         +8.3     0           0        30,483      signoff_final
+Whole run, commit 8f830f5, release bars             sign-off         +67.2     0         +8.3     0           0        30,483      signoff_release
+Middle gap blocked in global placement, 8f830f5     global route     +60.8     0         +15.0    5 edges     not run  not read    placement_dataflow
+Whole run, commit ab36313, recorded                 sign-off         +67.2     0         +8.3     0           0        30,483      signoff_release
+Release run, commit ab36313, release bars           sign-off         +67.2     0         +8.3     0           0        30,483      signoff_release
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI
@@ -46,4 +50,6 @@ equivalence check, the early sign-off and the floorplan check.
 
 On commit ``5703542`` the test command, with coverage and the two-instance
 bench added, passed through ``.ci/run`` on a clean clone with an empty HOME in
-11 min 52 s (4 passed, 0 failed), on commit ``e4f57a5`` in 9 min 48 s, and on commit ``1114959`` in 9 min 47 s.
+11 min 52 s (4 passed, 0 failed), on commit ``e4f57a5`` in 9 min 48 s, and on commit ``1114959`` in 9 min 47 s. The test command on
+commit ``ab36313``, with the clock-gate check, its gate-open bugs and the
+proof of the cloned netlist added, passed in 9 min 26 s.
