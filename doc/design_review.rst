@@ -8,6 +8,14 @@ plan and in the specification (*Errai-RMSC specification*), and the last
 column names the bench run or project script that covers it. A run named
 ``run:NAME`` is a run of the top-level testbench (``+test=NAME``).
 
+Every item is covered on commit ``ab36313`` by its whole sign-off run with the
+release bars (``make signoff``, run record *Release run*). In
+that run sign-off's bench check passed every ``run:NAME`` on the RTL, and its
+gatesim check passed them on the synthesized and final netlists. The project
+steps named below ran in the same ``make signoff``, except ``make
+bench-pair``, which runs in the test command (``make ci``) on the same
+commit.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 33 22
@@ -54,7 +62,7 @@ column names the bench run or project script that covers it. A run named
      - The floorplan check in CI (macro orientation), and
        ``make check-clocks`` over every sink: 290.4 ps of insertion and
        66.3 ps of skew at SS over 3,635 sinks, SRAM clock pins included
-       (whole sign-off run of commit ``1114959``)
+       (whole sign-off run of commit ``ab36313``)
    * - R4
      - At FF an SDFH launches 45 ps after the clock, while the SRAM needs
        50 ps of hold plus 10 ps of uncertainty and about 10 ps of OCV. That
@@ -63,8 +71,12 @@ column names the bench run or project script that covers it. A run named
      - medium
      - Each SRAM clock pin arrives 30 to 50 ps before the band registers.
        Address and control registers stay in the band. Room for five hold
-       buffers an input is left beside the pins.
-     - ``make hold-buffers`` in the whole sign-off run of commit ``1114959``:
+       buffers an input is left beside the pins. The placer puts the
+       address and control registers in the middle gap beside the SRAMs
+       instead, where a routing trial gave them more hold margin at the
+       SRAM inputs than in the band (run record of the placement along
+       the data flow).
+     - ``make hold-buffers`` in the whole sign-off run of commit ``ab36313``:
        42 of 677 hold buffers stand in front of SRAM inputs, at most 3 on
        one input, and the worst SRAM hold slack at FF is +28.0 ps in both
        modes. Sign-off's slack check gives +8.3 ps of hold at FF for the
@@ -77,7 +89,7 @@ column names the bench run or project script that covers it. A run named
      - Every ``clk_pix`` port register arrives within 47 ps of the mean at
        SS and FF, on balanced leaves.
      - Sign-off's clocks check and ``make check-clocks``: 6.1 ps at SS and
-       2.1 ps at FF from the mean (whole sign-off run of commit ``1114959``)
+       2.1 ps at FF from the mean (whole sign-off run of commit ``ab36313``)
    * - R6
      - With ``rst_pix_n`` held low, a ring write to COMMIT gets an OK
        response although the logic that must apply it is in reset.
