@@ -13,7 +13,10 @@ signoff SIGNOFF_OPTIONS=--release``, eight threads), which ended in
 SIGNOFF PASS and passed all ten of the project's own checks. The view
 figures come from ``make views`` and ``make views-check`` on commit
 ``c7f536d`` with four threads, which read the routed database of that
-sign-off run.
+sign-off run. The release run of commit ``ab36313`` (release 1.0) rebuilt
+the same final DEF byte for byte, and its ``make views views-check`` wrote
+the same LEF, Liberty, netlist and constraints and the same read-back
+reports, so every figure here holds for the release.
 
 Hand-off views
 --------------

@@ -576,6 +576,11 @@ The block is one flat core. The eight SRAMs stand in a row along the north
 edge, and the logic fills a band along the south edge, where the pins and
 the clock entry are.
 
+The routed figures of this chapter come from the whole sign-off run of
+commit ``8f830f5``. The release run of commit ``ab36313`` rebuilt the same
+synthesized netlist and final DEF, byte for byte, so they hold for release
+1.0 unchanged.
+
 Outline
 ^^^^^^^
 
