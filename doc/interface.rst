@@ -96,10 +96,11 @@ A packet cut off by a ring reset is lost and does not set MALFORMED.
 
 A request is decoded at the edge after its fourth byte is transferred in,
 and a write to a staging register or to NODE_STATUS takes effect at that
-edge. The result of a COMMIT write and of a STATUS or FRAME read is settled
+edge. The result of a COMMIT or CANCEL write and of a STATUS or FRAME read is settled
 three edges later, because it waits for the pixel-reset flag (*Errai-RMSC
 specification*, *Pixel-reset flag*). A COMMIT that is carried out raises its
-request at that edge, and the read data of every read is sampled there too.
+request at that edge, a CANCEL that is carried out drops it there, and the
+read data of every read is sampled there too.
 A read and a write that target the same register in two packets are carried
 out in packet order.
 
@@ -122,6 +123,7 @@ Address    Name          Access  Reset   Domain       Bits
 0x05       HEIGHT        RW      1530    staging      [10:0] H / 4, 2 to 1530 (H from 8 to 6,120)
 0x06       BLEND         RW      0x0031  staging      [0] ENABLE, [6:4] SHIFT
 0x07       FRAME         R       0       clk_pix      [7:0] number that the next start of frame will carry
+0x08       CANCEL        W       \-      clk_ring     A write withdraws a pending AT_FRAME commit. Data is ignored
 0x10-0x1F  CURVE[0-15]   RW      table   staging      [4:0] weight, 0 to 16
 =========  ============  ======  ======  ===========  ==============================================================
 
@@ -135,6 +137,19 @@ with AT_FRAME is applied after its target frame (*Frame numbers*). They are stic
 domain, read in the ring domain through one synchronizer each, and cleared
 by a pixel reset or by the commit that is applied at a start of frame. A
 read of STATUS reflects events up to about three ring cycles before the read.
+
+A write to CANCEL withdraws a pending commit with AT_FRAME high. It is
+carried out (OK) only if, at the decoding edge and again at the settling
+edge, a commit request is raised and not yet acknowledged, the commit has
+AT_FRAME high, ``(TARGET - FRAME) mod 256`` lies between 2 and 128, and the
+pixel-reset flag is not seen at the decoding edge or the three edges after
+it. FRAME is the value that a FRAME read would return at that edge. The
+specification derives this margin (*Errai-RMSC specification*, *Commit
+cancel*). A CANCEL that is carried out drops the request at the settling
+edge: the commit is never applied, COMMIT_PENDING reads 0 from the next
+packet on, and staging writes and COMMIT are accepted again. The staging
+registers, TARGET and AT_FRAME keep their values. Otherwise the CANCEL is
+REFUSED and changes nothing.
 
 Outcomes where requests meet
 ----------------------------
@@ -181,6 +196,29 @@ commit was applied                                 ends and the reset returns th
                                                    otherwise the request is still high and the commit is applied
                                                    again at the next start of frame
 Two packets for this node back to back             Both are carried out, in order
+CANCEL with no commit pending, or after the        REFUSED; nothing changes
+acknowledge is seen
+CANCEL of a commit with AT_FRAME low               REFUSED; the commit is applied at the next start of frame
+CANCEL with ``(TARGET - FRAME) mod 256`` of 0, 1   REFUSED; the commit is applied as TARGET gives (at once, LATE
+or 129 to 255                                      set, when it is already due)
+CANCEL with ``(TARGET - FRAME) mod 256`` from 2    OK; the commit is never applied, even when starts of frame
+to 128                                             arrive at the shortest interval around the settling edge
+CANCEL at the margin's edge while FRAME changes    The value read at the settling edge decides. A start of frame
+                                                   that the ring node has not seen yet cannot apply the commit
+                                                   when the CANCEL is OK
+CANCEL decoded while the pixel-reset flag is seen  REFUSED; the commit survives the pixel reset as before
+or within three ring cycles before it is seen
+CANCEL settling within three ring cycles after     The reset is not seen, so the rule is judged on the old FRAME.
+``rst_pix_n`` falls                                With TARGET of 0, 1 or 129 to 255 the commit may be applied at
+                                                   frame 0 or 1 after the reset although the CANCEL is OK. Firmware
+                                                   must not pulse ``rst_pix_n`` while a CANCEL is in flight
+Ring reset with a CANCEL in flight                 The packet is lost; the request drops with the ring reset anyway
+Staging write or COMMIT in the packet right after  Carried out: the request is already low at its decoding edge,
+an OK CANCEL                                       and the pixel domain has seen it low before any staging register
+                                                   changes
+CANCEL in the packet right after a COMMIT          Judged on that commit; OK if it has AT_FRAME high and a TARGET
+                                                   within the rule
+Read of CANCEL                                     BAD_ACCESS
 =================================================  =================================================================
 
 Integration

@@ -366,6 +366,76 @@ AT_FRAME low are for a single instance, or for settings where a one-frame
 split does not matter, because two nodes can see one start of frame on
 either side of their requests.
 
+Commit cancel
+^^^^^^^^^^^^^
+
+A commit with AT_FRAME can wait up to 128 frames, and every staging write
+is refused meanwhile. A write to CANCEL (address 0x08) withdraws such a
+commit without a ring reset. When the cancel is carried out, the ring node
+drops the commit request at the edge where the CANCEL's result settles. The
+commit is never applied, COMMIT_PENDING clears, the staging registers, TARGET
+and AT_FRAME keep their values, and staging writes and COMMIT are accepted
+again from the next packet on. The write data of a CANCEL is ignored.
+
+A cancel is only safe if the pixel domain cannot apply the commit before
+the falling request reaches it. The ring node judges that from its own copy
+of the frame number (the value a FRAME read returns), which lags the pixel
+domain, so it needs a margin on TARGET. The margin follows from these
+latencies, counted from a rising ``clk_pix`` edge at which a frame starts:
+
+=================================================  ==========================================
+Step                                               Worst-case time
+=================================================  ==========================================
+Frame number to its Gray copy                      1 ``clk_pix`` period
+Gray copy to the ring's synchronizer input         1 ``clk_pix`` period (the crossing bound)
+Synchronizer and the ring edge that reads it       3 ``clk_ring`` periods
+Falling request to the pixel synchronizer input    1 ``clk_pix`` period (the crossing bound)
+Synchronizer and the last edge that may apply      3 ``clk_pix`` periods
+=================================================  ==========================================
+
+So a start of frame that the ring node has not yet seen when the CANCEL
+settles, and a start that can still apply the commit after it, both lie in
+one window of 3 ring periods and 6 pixel periods (65.6 ns, 70 pixel cycles
+at the nominal clocks). The shortest interval between two starts of frame
+that the block accepts is 47 pixel cycles: a frame of the minimum width
+(16 pixels) that ends early at the TUSER on the first pixel of its row 1
+ends after 16 cycles, and the next frame may start 32 cycles later (*Input
+protocol and errors*). At most two starts of frame fall in the window, and
+they carry the numbers FRAME and FRAME + 1 as the ring node reads FRAME.
+Neither applies the commit when TARGET is at least two frames ahead. The
+rule is therefore
+
+.. code-block:: text
+
+   CANCEL is carried out only if 2 <= (TARGET - FRAME) mod 256 <= 128
+
+with FRAME as the ring node reads it at the settling edge. The upper bound
+is the waiting range of an AT_FRAME commit: beyond 128 the commit is
+already due and is applied at the next start of frame.
+
+The result of a CANCEL settles three ring cycles after it is decoded, like
+a COMMIT (*Pixel-reset flag*). It is REFUSED, and nothing changes, if at the
+decoding edge or at the settling edge any of these holds:
+
+- no commit request is raised, or the pixel domain's acknowledge is seen
+  (no commit pending, or the commit has been applied),
+- the pending commit has AT_FRAME low, since it is applied at the first
+  start of frame after the request is seen,
+- TARGET breaks the rule above,
+- the pixel-reset flag is seen at the decoding edge or at any of the three
+  edges that follow.
+
+A read of CANCEL is BAD_ACCESS, like any read of a write-only register.
+
+The ring node cannot see a pixel reset that is asserted within 3 ring
+periods before the CANCEL settles. The frame number restarts at 0 there,
+and a short reset lets frame 0 start about six pixel cycles after the pin
+falls. If TARGET is 0 or 1 or lies between 129 and 255, frame 0 or frame 1
+after that reset can apply the commit before the withdrawal arrives, while
+the CANCEL is answered OK. Firmware must therefore not assert ``rst_pix_n``
+while a CANCEL may be in flight on the ring, and after a pixel reset it
+reads NODE_STATUS.PIXEL_RESET low before it sends one.
+
 Pixel-reset flag
 ^^^^^^^^^^^^^^^^
 
