@@ -6,6 +6,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 RTL = rtl/rmsc_pkg.sv $(filter-out rtl/rmsc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC = $(sort $(wildcard constraints/*.sdc))
+# Synthesis and layout read only the functional constraints, so a change to
+# the shift constraints leaves their stages as built.
+FLOW_SDC = constraints/rmsc_common.sdc constraints/rmsc_func.sdc
 NUM_DIRECTIONS ?=
 FLOW_THREADS ?= 8
 
@@ -29,7 +32,7 @@ endef
 # Synthesis
 synth: build/synth/rmsc.v
 
-build/synth/rmsc.key: $(RTL) $(SDC) tools/synth.tcl FORCE
+build/synth/rmsc.key: $(RTL) $(FLOW_SDC) tools/synth.tcl FORCE
 	$(call write_key,NUM_DIRECTIONS=$(NUM_DIRECTIONS))
 
 build/synth/rmsc.v: build/synth/rmsc.key
@@ -37,7 +40,7 @@ build/synth/rmsc.v: build/synth/rmsc.key
 	  || { tail -n 20 build/synth/synth.log; exit 1; }
 
 # Layout stages, each from the database of the one before
-FLOW_COMMON = flow/settings.tcl flow/load.tcl $(SDC)
+FLOW_COMMON = flow/settings.tcl flow/load.tcl $(FLOW_SDC)
 
 build/flow/2_1_floorplan.key: build/synth/rmsc.key flow/floorplan.tcl $(FLOW_COMMON) FORCE
 	$(call write_key)
@@ -368,3 +371,27 @@ hold-buffers: build/flow/$(STAGE).odb scripts/hold_buffers.tcl
 	  cat $$report 2>/dev/null || tail -n 20 build/flow/hold_buffers_$(STAGE)_$$mode.log; \
 	  [ $$status -eq 0 ] && grep -q '^HOLD BUFFERS PASS' $$report || exit 1; \
 	done
+
+# Release 1.1 ECO sources
+# The frozen RTL, model and testbenches are copied into build/eco/src and the
+# patches in eco/ are applied there in name order, so the released sources
+# stay as they are and make still rebuilds the 1.0 database from them.
+ECO_SRC = build/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_BASE = $(RTL) $(sort $(wildcard model/*.sv tb/*.sv tb/*.tcl tb/models/*.sv)) design.json
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+
+build/eco/src.key: $(ECO_BASE) $(ECO_PATCHES) FORCE
+	$(call write_key)
+
+$(ECO_SRC)/applied: build/eco/src.key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch -r - < $$patch || exit 1; \
+	done
+	touch $@
