@@ -395,3 +395,54 @@ $(ECO_SRC)/applied: build/eco/src.key
 	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch -r - < $$patch || exit 1; \
 	done
 	touch $@
+
+# Release 1.1 ECO on the routed database
+# The patched copy is synthesized with the released script, and the ECO
+# stage copies the changed registers' cones from that netlist into the final
+# database of release 1.0.
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+
+.PHONY: eco-synth eco
+eco-synth: build/eco/synth/rmsc.v
+
+build/eco/synth/rmsc.key: build/eco/src.key $(FLOW_SDC) tools/synth.tcl FORCE
+	$(call write_key,NUM_DIRECTIONS=$(NUM_DIRECTIONS))
+
+build/eco/synth/rmsc.v: build/eco/synth/rmsc.key | $(ECO_SRC)/applied
+	$(SYNTHESIS) build/eco/synth "$(NUM_DIRECTIONS)" $(FLOW_THREADS) $(ECO_RTL) > build/eco/synth/synth.log 2>&1 \
+	  || { tail -n 20 build/eco/synth/synth.log; exit 1; }
+
+# The changed registers and their cones, proved against the released netlist
+# by ABC, then the patch, placement of the new cells and the incremental route
+ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBS = $(foreach vt,LVT RVT,\
+  $(ECO_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ECO_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ECO_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ECO_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+ECO_LEFS = $(foreach vt,L R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF)/fakeram7_2048x39.lef
+
+eco: build/eco/7_eco.gds
+
+build/eco/cones.txt: build/synth/rmsc.v build/eco/synth/rmsc.v scripts/eco_cones.py
+	$(PYTHON_EXE) scripts/eco_cones.py --old build/synth/rmsc.v --new build/eco/synth/rmsc.v \
+	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(ECO_LIBS)) --out $@.new > build/eco/cones.log 2>&1 \
+	  || { tail -n 20 build/eco/cones.log; exit 1; }
+	mv $@.new $@
+	cat build/eco/cones.log
+
+build/eco/7_eco.key: build/flow/6_final.key build/eco/synth/rmsc.key flow/eco.tcl scripts/eco_cones.py flow/corners.tcl $(FLOW_COMMON) FORCE
+	$(call write_key)
+
+build/eco/7_eco.odb: build/eco/7_eco.key build/eco/cones.txt | build/flow/6_final.odb
+	ECO_CONES=build/eco/cones.txt FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT) flow/eco.tcl > build/eco/7_eco.log 2>&1 \
+	  || { tail -n 20 build/eco/7_eco.log; exit 1; }
+	cat build/eco/reports/7_eco_summary.txt
+
+build/eco/7_eco_gds.key: build/eco/7_eco.key flow/write_gds.py FORCE
+	$(call write_key)
+
+build/eco/7_eco.gds: build/eco/7_eco_gds.key | build/eco/7_eco.odb
+	$(PYTHON_EXE) flow/write_gds.py build/eco/7_eco.def $@ > build/eco/7_eco_gds.log 2>&1 \
+	  || { tail -n 20 build/eco/7_eco_gds.log; exit 1; }
