@@ -446,3 +446,13 @@ build/eco/7_eco_gds.key: build/eco/7_eco.key flow/write_gds.py FORCE
 build/eco/7_eco.gds: build/eco/7_eco_gds.key | build/eco/7_eco.odb
 	$(PYTHON_EXE) flow/write_gds.py build/eco/7_eco.def $@ > build/eco/7_eco_gds.log 2>&1 \
 	  || { tail -n 20 build/eco/7_eco_gds.log; exit 1; }
+
+# Picture of the ECO's area, doc/images/eco_area.png
+.PHONY: eco-picture
+eco-picture: build/eco/reports/eco_area.png
+
+build/eco/reports/eco_area.png: build/eco/7_eco.odb flow/eco_picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=build/eco/7_eco.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init flow/eco_picture.tcl > build/eco/picture.log 2>&1 \
+	  || { tail -n 20 build/eco/picture.log; exit 1; }
