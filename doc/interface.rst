@@ -138,18 +138,24 @@ domain, read in the ring domain through one synchronizer each, and cleared
 by a pixel reset or by the commit that is applied at a start of frame. A
 read of STATUS reflects events up to about three ring cycles before the read.
 
-A write to CANCEL withdraws a pending commit with AT_FRAME high. It is
-carried out (OK) only if, at the decoding edge and again at the settling
-edge, a commit request is raised and not yet acknowledged, the commit has
-AT_FRAME high, ``(TARGET - FRAME) mod 256`` lies between 2 and 128, and the
-pixel-reset flag is not seen at the decoding edge or the three edges after
-it. FRAME is the value that a FRAME read would return at that edge. The
-specification derives this margin (*Errai-RMSC specification*, *Commit
-cancel*). A CANCEL that is carried out drops the request at the settling
-edge: the commit is never applied, COMMIT_PENDING reads 0 from the next
-packet on, and staging writes and COMMIT are accepted again. The staging
+A write to CANCEL withdraws a pending commit with AT_FRAME high. Its data is
+ignored. The CANCEL is carried out (OK) only if all of these hold at the
+decoding edge and again at the settling edge:
+
+- a commit request is raised and the acknowledge is not seen,
+- the pending commit has AT_FRAME high,
+- ``2 <= (TARGET - FRAME) mod 256 <= 128``, with FRAME the value that a
+  FRAME read would return at that edge,
+- the pixel-reset flag is not seen at the decoding edge or the three edges
+  after it.
+
+*Errai-RMSC specification*, *Commit cancel*, derives the margin and the
+ring clock it needs. A CANCEL that is carried out drops the request at the
+settling edge. The commit is never applied, COMMIT_PENDING reads 0 from the
+next packet on, and staging writes and COMMIT are accepted again. The staging
 registers, TARGET and AT_FRAME keep their values. Otherwise the CANCEL is
-REFUSED and changes nothing.
+REFUSED and changes nothing. The pixel reset hazard and the procedure for a
+pair of instances are in the same section.
 
 Outcomes where requests meet
 ----------------------------
@@ -199,25 +205,28 @@ Two packets for this node back to back             Both are carried out, in orde
 CANCEL with no commit pending, or after the        REFUSED; nothing changes
 acknowledge is seen
 CANCEL of a commit with AT_FRAME low               REFUSED; the commit is applied at the next start of frame
-CANCEL with ``(TARGET - FRAME) mod 256`` of 0, 1   REFUSED; the commit is applied as TARGET gives (at once, LATE
-or 129 to 255                                      set, when it is already due)
+CANCEL with ``(TARGET - FRAME) mod 256`` of 0, 1   REFUSED; the commit is applied as TARGET gives (at the next start
+or 129 to 255 at either edge                       of frame, LATE set, when it is already due)
 CANCEL with ``(TARGET - FRAME) mod 256`` from 2    OK; the commit is never applied, even when starts of frame
-to 128                                             arrive at the shortest interval around the settling edge
-CANCEL at the margin's edge while FRAME changes    The value read at the settling edge decides. A start of frame
-                                                   that the ring node has not seen yet cannot apply the commit
-                                                   when the CANCEL is OK
-CANCEL decoded while the pixel-reset flag is seen  REFUSED; the commit survives the pixel reset as before
-or within three ring cycles before it is seen
-CANCEL settling within three ring cycles after     The reset is not seen, so the rule is judged on the old FRAME.
-``rst_pix_n`` falls                                With TARGET of 0, 1 or 129 to 255 the commit may be applied at
-                                                   frame 0 or 1 after the reset although the CANCEL is OK. Firmware
-                                                   must not pulse ``rst_pix_n`` while a CANCEL is in flight
+to 128 at both edges                               arrive at the shortest interval around the settling edge
+CANCEL while FRAME changes between the decoding    Each edge judges the value it reads, and both must pass. A start
+and the settling edge                              of frame that the ring node has not seen yet cannot apply the
+                                                   commit when the CANCEL is OK
+CANCEL with the pixel-reset flag seen at the       REFUSED; the commit survives the pixel reset as before
+decoding edge or any of the three after it
+CANCEL settling within 44 ns after ``rst_pix_n``   The reset may go unseen, and the rule is judged on the old FRAME.
+falls                                              With TARGET 0 or 129 to 255 the commit may be applied at frame 0
+                                                   although the CANCEL is OK, and COMMIT_PENDING may read 1 for up
+                                                   to two ring cycles after the settling edge. Firmware must not
+                                                   assert ``rst_pix_n`` while a CANCEL is in flight
 Ring reset with a CANCEL in flight                 The packet is lost; the request drops with the ring reset anyway
 Staging write or COMMIT in the packet right after  Carried out: the request is already low at its decoding edge,
 an OK CANCEL                                       and the pixel domain has seen it low before any staging register
                                                    changes
 CANCEL in the packet right after a COMMIT          Judged on that commit; OK if it has AT_FRAME high and a TARGET
                                                    within the rule
+CANCEL to both instances around a start of frame   Order free: one may be OK and the other REFUSED. Firmware then
+                                                   writes COMMIT again to the node whose CANCEL was carried out
 Read of CANCEL                                     BAD_ACCESS
 =================================================  =================================================================
 

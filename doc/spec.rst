@@ -372,69 +372,89 @@ Commit cancel
 A commit with AT_FRAME can wait up to 128 frames, and every staging write
 is refused meanwhile. A write to CANCEL (address 0x08) withdraws such a
 commit without a ring reset. When the cancel is carried out, the ring node
-drops the commit request at the edge where the CANCEL's result settles. The
-commit is never applied, COMMIT_PENDING clears, the staging registers, TARGET
-and AT_FRAME keep their values, and staging writes and COMMIT are accepted
-again from the next packet on. The write data of a CANCEL is ignored.
+drops the commit request at the edge where the CANCEL's result settles, three
+ring cycles after it is decoded. The commit is never applied, and the
+staging registers, TARGET and AT_FRAME keep their values. The conditions
+and outcomes are listed in *Errai-RMSC interface* (register CANCEL and the
+outcome table). This section derives the margin on TARGET that they use.
 
 A cancel is only safe if the pixel domain cannot apply the commit before
 the falling request reaches it. The ring node judges that from its own copy
 of the frame number (the value a FRAME read returns), which lags the pixel
-domain, so it needs a margin on TARGET. The margin follows from these
-latencies, counted from a rising ``clk_pix`` edge at which a frame starts:
+domain. With ``Tp`` the pixel period and ``Tr`` the ring period, and times
+counted from the rising ``clk_pix`` edge at which a frame starts:
 
 =================================================  ==========================================
 Step                                               Worst-case time
 =================================================  ==========================================
-Frame number to its Gray copy                      1 ``clk_pix`` period
-Gray copy to the ring's synchronizer input         1 ``clk_pix`` period (the crossing bound)
-Synchronizer and the ring edge that reads it       3 ``clk_ring`` periods
-Falling request to the pixel synchronizer input    1 ``clk_pix`` period (the crossing bound)
-Synchronizer and the last edge that may apply      3 ``clk_pix`` periods
+Frame number to its Gray copy                      ``Tp``
+Gray copy to the ring's synchronizer input         ``Tp`` (the crossing bound)
+Synchronizer, as read at the settling edge         ``2 Tr``
+Falling request to the pixel synchronizer input    ``Tp`` (the crossing bound)
+Synchronizer and the last edge that may apply      ``3 Tp``
 =================================================  ==========================================
 
-So a start of frame that the ring node has not yet seen when the CANCEL
-settles, and a start that can still apply the commit after it, both lie in
-one window of 3 ring periods and 6 pixel periods (65.6 ns, 70 pixel cycles
-at the nominal clocks). The shortest interval between two starts of frame
-that the block accepts is 47 pixel cycles: a frame of the minimum width
-(16 pixels) that ends early at the TUSER on the first pixel of its row 1
-ends after 16 cycles, and the next frame may start 32 cycles later (*Input
-protocol and errors*). At most two starts of frame fall in the window, and
-they carry the numbers FRAME and FRAME + 1 as the ring node reads FRAME.
-Neither applies the commit when TARGET is at least two frames ahead. The
-rule is therefore
+The settling edge reads the frame number that the first synchronizer stage
+took two ring edges earlier, so a start of frame that the ring node has not
+seen, and a start that can still apply the commit after the request falls,
+both lie in one window of ``2 Tr + 6 Tp``. That is 45.6 ns (49 pixel
+cycles) at 50 MHz and 1.0625 GHz.
 
-.. code-block:: text
+Without a pixel reset between them, two starts of frame are at least 47
+pixel cycles apart. A frame of the minimum width (16 pixels) that ends early
+at the TUSER on the first pixel of its row 1 ends after 16 cycles, and the
+next frame may start 32 cycles later (*Input protocol and errors*). So at
+most two starts fall in the window, and they carry the numbers FRAME and
+FRAME + 1 as the ring node reads FRAME. Neither applies the commit when
+``(TARGET - FRAME) mod 256`` is at least 2. Above 128 the commit is
+already due and is applied at the next start of frame. The rule is
+therefore ``2 <= (TARGET - FRAME) mod 256 <= 128``.
 
-   CANCEL is carried out only if 2 <= (TARGET - FRAME) mod 256 <= 128
+The rule needs at most two starts in the window, that is
+``2 Tr + 6 Tp < 94 Tp``, so the ring period must stay below 44 pixel periods
+(41.4 ns at 1.0625 GHz). A slower ring clock, such as one used at bring-up,
+must not be used with CANCEL.
 
-with FRAME as the ring node reads it at the settling edge. The upper bound
-is the waiting range of an AT_FRAME commit: beyond 128 the commit is
-already due and is applied at the next start of frame.
+The rule is checked at the decoding edge and again at the settling edge.
+The check at the decoding edge matters at the upper bound. A commit written
+with TARGET 129 frames ahead is due at once and is applied, late, at the
+next start, and the ring node may first see that start's frame number between
+the two edges (reading 129 at the decoding edge and 128 at the settling
+edge). The check at the decoding edge refuses it, whatever the order in
+which the acknowledge and the Gray code cross.
 
-The result of a CANCEL settles three ring cycles after it is decoded, like
-a COMMIT (*Pixel-reset flag*). It is REFUSED, and nothing changes, if at the
-decoding edge or at the settling edge any of these holds:
+Pixel reset and CANCEL
+""""""""""""""""""""""
 
-- no commit request is raised, or the pixel domain's acknowledge is seen
-  (no commit pending, or the commit has been applied),
-- the pending commit has AT_FRAME low, since it is applied at the first
-  start of frame after the request is seen,
-- TARGET breaks the rule above,
-- the pixel-reset flag is seen at the decoding edge or at any of the three
-  edges that follow.
+A pixel reset restarts the frame number at 0, and the first frame after a
+short reset can start at the fifth ``clk_pix`` edge after ``rst_pix_n``
+falls (4 to 5 pixel periods), so the 47-cycle interval does not hold across
+it. The pixel-reset flag is set at the third edge and is seen at the settling
+edge when the pin falls more than ``2 Tr + 4 Tp`` (44 ns) before it, and the
+CANCEL is then REFUSED. A fall within those 44 ns can go unseen, and the
+CANCEL is judged on the old FRAME. If TARGET is 0 or lies between 129 and
+255, frame 0 after the reset is due and can apply the commit before the
+withdrawal arrives, while the CANCEL is answered OK. Frame 1 cannot, because
+the reset has returned WIDTH to 4,096 pixels and frame 1 starts over 4,000
+cycles after frame 0. The acknowledge of such an apply then reaches the ring
+node after the settling edge, so COMMIT_PENDING may read 1, and a staging
+write or COMMIT may be REFUSED, for up to two ring cycles after it. STATUS
+has been cleared by the reset, so nothing records the apply. Firmware must
+therefore not assert ``rst_pix_n`` while a CANCEL may be in flight, and after
+a pixel reset it waits for NODE_STATUS.PIXEL_RESET to read 0 before it sends
+one.
 
-A read of CANCEL is BAD_ACCESS, like any read of a write-only register.
+Cancel on both instances
+""""""""""""""""""""""""
 
-The ring node cannot see a pixel reset that is asserted within 3 ring
-periods before the CANCEL settles. The frame number restarts at 0 there,
-and a short reset lets frame 0 start about six pixel cycles after the pin
-falls. If TARGET is 0 or 1 or lies between 129 and 255, frame 0 or frame 1
-after that reset can apply the commit before the withdrawal arrives, while
-the CANCEL is answered OK. Firmware must therefore not assert ``rst_pix_n``
-while a CANCEL may be in flight on the ring, and after a pixel reset it
-reads NODE_STATUS.PIXEL_RESET low before it sends one.
+Each node judges its CANCEL at its own settling edge, a few ring cycles apart
+on the shared ring, so a start of frame between them can let one CANCEL
+through and refuse the other, and the pair would then split at TARGET with
+no LATE flag. Firmware sends both CANCELs while ``(TARGET - FRAME) mod 256``
+is at least 3. If one is REFUSED, it writes COMMIT again to the node whose
+CANCEL was carried out, with the same AT_FRAME and TARGET. The staging
+values are still there, so that COMMIT is accepted and both nodes switch at
+TARGET, or, if it arrives too late, the LATE flag shows the split.
 
 Pixel-reset flag
 ^^^^^^^^^^^^^^^^
@@ -525,7 +545,9 @@ Clock          func         shift        Contents
 ``clk_ring``   20 ns        10 ns        Ring node and staging registers
 =============  ===========  ===========  ======================================
 
-The two clocks are asynchronous. Signals cross between them only through
+The two clocks are asynchronous, and ``clk_ring`` must not be slower than
+44 pixel periods (41.4 ns at 1.0625 GHz), because the CANCEL margin rests on
+it (*Commit cancel*). Signals cross between them only through
 ``rmsc_sync_cell`` (a two-stage synchronizer) or as data qualified by a
 synchronized handshake:
 
