@@ -105,13 +105,15 @@ cell-counts:
 	  echo "NUM_DIRECTIONS=$$directions $$(grep -h '^cells\|^registers\|^area' build/synth/directions_$$directions/results.txt | tr '\n' ' ')"; \
 	done
 
-# CI: the sign-off's source checks with coverage, the reset check, the
+# CI: the sign-off's source checks with coverage, the same checks but
+# coverage and mutants on the ECO's patched copy, the reset check, the
 # two-instance bench and the stage clock-gate check with its gate-open bugs,
 # then synthesis to a stitched global placement, equivalence, the early
 # sign-off on the placed DEF, and the floorplan and scan targets
 # Each step runs even when one before it failed, and the last line counts them
 CI_STEPS = \
   "signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out build/signoff/ci" \
+  "$(MAKE) --no-print-directory eco-src && signoff run signoff/rmsc_eco.toml --only lock,design,bench -j $(FLOW_THREADS) --out build/signoff/ci_eco" \
   "$(MAKE) --no-print-directory reset-check" \
   "$(MAKE) --no-print-directory bench-pair" \
   "$(MAKE) --no-print-directory gate-check" \
