@@ -69,6 +69,7 @@ set new_nets {}
 set touched_nets {}
 set reused_count 0
 set net_of {}
+set gate_of {}
 
 proc has_driver {net} {
   foreach bterm [$net getBTerms] {
@@ -134,7 +135,7 @@ proc clean_name {name} {
 }
 
 proc cone_net {net} {
-  global block db gates leaves existing driver_of net_of new_cells new_nets touched_nets reused_count
+  global block db gates leaves existing driver_of net_of gate_of new_cells new_nets touched_nets reused_count
   if {[dict exists $net_of $net]} { return [dict get $net_of $net] }
   if {[dict exists $leaves $net]} {
     set db_net [leaf_net [dict get $leaves $net]]
@@ -144,16 +145,27 @@ proc cone_net {net} {
     incr reused_count
   } else {
     if {![dict exists $driver_of $net]} { error "net $net of the cone has no driver in the list" }
+    # A gate with two outputs (FA, HA) is built once, for whichever is asked first.
     lassign [dict get $driver_of $net] gate output_pin
-    set master [$db findMaster [dict get $gates $gate master]]
-    set inst [odb::dbInst_create $block $master "eco_[clean_name $gate]"]
+    set built [dict exists $gate_of $gate]
+    if {$built} {
+      set inst [dict get $gate_of $gate]
+    } else {
+      set master [$db findMaster [dict get $gates $gate master]]
+      set inst [odb::dbInst_create $block $master "eco_[clean_name $gate]"]
+      if {$inst eq "NULL"} { error "cannot create eco_[clean_name $gate]" }
+      dict set gate_of $gate $inst
+      lappend new_cells $inst
+    }
     set db_net [odb::dbNet_create $block "eco_net_[clean_name $net]"]
     [$inst findITerm $output_pin] connect $db_net
-    lappend new_cells $inst
     lappend new_nets $db_net
     dict set net_of $net $db_net
-    dict for {pin input} [dict get $gates $gate pins] {
-      if {$pin ne $output_pin} { [$inst findITerm $pin] connect [cone_net $input] }
+    if {!$built} {
+      dict for {pin input} [dict get $gates $gate pins] {
+        if {[dict exists $driver_of $input] && [lindex [dict get $driver_of $input] 0] eq $gate} continue
+        [$inst findITerm $pin] connect [cone_net $input]
+      }
     }
   }
   dict set net_of $net $db_net
