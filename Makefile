@@ -427,17 +427,14 @@ ECO_LEFS = $(foreach vt,L R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KI
 
 eco: build/eco/7_eco.gds
 
-build/eco/cones.txt: build/synth/rmsc.v build/eco/synth/rmsc.v scripts/eco_cones.py
-	$(PYTHON_EXE) scripts/eco_cones.py --old build/synth/rmsc.v --new build/eco/synth/rmsc.v \
-	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(ECO_LIBS)) --out $@.new > build/eco/cones.log 2>&1 \
-	  || { tail -n 20 build/eco/cones.log; exit 1; }
-	mv $@.new $@
-	cat build/eco/cones.log
-
 build/eco/7_eco.key: build/flow/6_final.key build/eco/synth/rmsc.key flow/eco.tcl scripts/eco_cones.py flow/corners.tcl $(FLOW_COMMON) FORCE
 	$(call write_key)
 
-build/eco/7_eco.odb: build/eco/7_eco.key build/eco/cones.txt | build/flow/6_final.odb
+build/eco/7_eco.odb: build/eco/7_eco.key | build/flow/6_final.odb build/eco/synth/rmsc.v
+	$(PYTHON_EXE) scripts/eco_cones.py --old build/synth/rmsc.v --new build/eco/synth/rmsc.v \
+	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(ECO_LIBS)) --out build/eco/cones.txt > build/eco/cones.log 2>&1 \
+	  || { tail -n 20 build/eco/cones.log; exit 1; }
+	cat build/eco/cones.log
 	ECO_CONES=build/eco/cones.txt FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT) flow/eco.tcl > build/eco/7_eco.log 2>&1 \
 	  || { tail -n 20 build/eco/7_eco.log; exit 1; }
 	cat build/eco/reports/7_eco_summary.txt

@@ -32,6 +32,6 @@ select -type Inst -name eco_* -highlight 0
 select -type Net -name eco_net_* -highlight 1
 
 set width [expr {[lindex $area 2] - [lindex $area 0]}]
-save_image -area $area -resolution [expr {$width / 1600.0}] $::env(PICTURE_PNG)
+save_image -area $area -resolution [expr {$width / 1000.0}] $::env(PICTURE_PNG)
 puts [format "ECO area: %.2f %.2f %.2f %.2f um, %d new cells" {*}$area [llength $boxes]]
 exit
