@@ -1,0 +1,168 @@
+Release 1.1 ECO on the routed database
+======================================
+
+Release 1.1 adds CANCEL (address 0x08) to the ring node. The patch
+``eco/10_cancel_rtl.patch`` has 105 lines, of which 28 are added and 8 removed
+in ``rtl/rmsc_ring_node.sv``, and it adds no flip-flop. We put it into the
+routed database of release 1.0 (``build/flow/6_final.odb``, commit ab36313)
+as a functional ECO, so that the placement, clock tree and wiring of 1.0 stay
+as they were. The run below is ``make eco FLOW_THREADS=4`` from a clean
+``build/eco`` at commit 8281253, on the stored 1.0 build.
+
+Which registers change
+----------------------
+
+``make eco-synth`` synthesizes the patched copy in ``build/eco/src`` with
+the released script. It gives 20,418 cells against 20,499 for release 1.0
+(81 fewer), with 3,697 registers in both. Flat synthesis rebuilds logic far
+from the ring node, so the two netlists cannot be compared gate by gate. A
+first structural compare (each cone hashed by cell and pin) marked 2,327 of
+the 7,873 endpoints as changed, the pixel output port among them.
+
+``scripts/eco_cones.py`` therefore proves the difference. It cuts both
+netlists at the registers, SRAMs, clock gates and ports, joins them over these
+leaves in one miter with an XOR for each endpoint pair, and lets ABC's SAT
+sweeping (``fraig``) reduce every output that it proves equal to constant 0.
+An output that the proof leaves open counts as changed, so an unfinished
+proof can only make the patch larger. In the same miter, each gate output of
+the new netlist is paired with a net of the 1.0 netlist that has the same
+value over 4,096 random patterns, and the pairs proved equal may be taken
+from the database instead of being built again.
+
+.. code-block:: text
+
+   cells: 20499 in the old netlist, 20418 in the new (-81)
+   endpoints: 7873, 7867 proved unchanged
+   changed registers: 6
+   cone gates: 153
+   cone nets proved equal to an old net: 68
+
+All six changed registers are in the ring node, and each follows from the
+patch:
+
+=================================  =================================================
+Register                           Changed by
+=================================  =================================================
+``commit_request``                 an accepted CANCEL clears it
+``settle_result[0]``, ``[1]``      a CANCEL write is decoded as OK or REFUSED
+``settle_pixel``                   a CANCEL is a pixel-dependent write
+``ring_out_data[2]``, ``[3]``      the response's result field, which is REFUSED
+                                   when the window has closed by the settling edge
+=================================  =================================================
+
+The patch
+---------
+
+``flow/eco.tcl`` reads the cone list into the 1.0 database and builds each
+new next state from its D net backwards. A leaf becomes the output net of the
+register, SRAM or port of the same name. The scan swap kept QN, so every
+register leaf has the polarity of the synthesized netlist and no inverter was
+needed. A net proved equal to a 1.0 net is taken from the database when that
+net is still there, which held for 50 of them, and the rest of the cone is
+built from the new netlist's gates. The D pins of the six scan flip-flops
+are then moved to the new nets (none of them has a clone), and the gates that
+drove only the old next states are swept back to the first cell with another
+load. This removed eight cells.
+
+Each new cell starts at the mean of the placed cells it connects to. The fill
+and decap cells within 6 um of the new cells are taken out, every start cell
+is set LOCKED, and ``detailed_placement`` moves only the 78 new cells (2.0 um
+at most, 50.3 um in all). The start cells go back to PLACED, each fill cell
+that overlaps no new cell is put back as it was (1,548 of 1,625), and
+``filler_placement`` fills the gaps. On the placed estimates every new path
+kept more than the flow's 15 ps of hold margin at FF (43.0 ps at least), so
+no delay cell went in. The 175 nets that gained or lost a pin lost their
+wires, and the incremental global route and ``detailed_route`` drew them
+again. The router had 11 violations after its first pass and none after the
+second.
+
+Results
+-------
+
+The timing lines come from the ECO stage's own extraction. The sign-off
+lines come from ``signoff run signoff/rmsc_eco.toml --only slack`` on the
+ECO and from the 1.0 release run on the 1.0 layout. The frozen figures
+compare the ECO's DEF with ``build/flow/6_final.def``.
+
+=========================================  ===========  ===========
+Figure                                     Release 1.0  ECO
+=========================================  ===========  ===========
+Synthesized cells                          20,499       20,418
+Placed cells (sign-off)                    22,641       22,711
+Cells added, frozen check                               78
+Cells removed, frozen check                             8
+Cells resized, frozen check                             0
+Cells moved, frozen check                               0
+Nets rerouted, frozen check                             188
+Router violations                          0            0
+Setup WNS at SS, ECO stage (ps)            +56.7        +56.7
+Hold WNS at FF, ECO stage (ps)             +9.7         +9.7
+Worst new path, setup at SS (ps)                        +10,613.8
+Worst new path, hold at FF (ps)                         +43.2
+Sign-off setup at SS, func (ps)            +67.2        +67.2
+Sign-off hold at FF, func (ps)             +8.3         +8.3
+Sign-off setup at SS, shift (ps)           +327.7       +303.7
+=========================================  ===========  ===========
+
+The new paths are on the 20 ns ring clock, so setup has ample room. The
+worst new hold path runs from ``byte_data[50]`` to ``ring_out_data[2]``.
+Shift setup at SS lost 24 ps but stays far from the limit. We did not look
+into which path set it. The frozen check counts 188 rerouted nets where the
+stage destroyed the wires of 175, so the router also redrew 13 neighbours.
+
+Sign-off
+--------
+
+``signoff run signoff/rmsc_eco.toml --only frozen,equiv,rtl,structure,placement,routing -j 4``
+gave:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 29 s
+   PASS  structure    7 of 7 items passed, 29 s
+   FAIL  frozen       5 of 6 items passed, 68 s
+           fail placement: 8 changes: _22772_ (removed), _22773_ (removed), _22776_ (removed), _22777_ (removed), _22830_ (removed) and 3 more
+   PASS  routing      6 of 6 items passed, 228 s
+   PASS  equiv        6 of 6 items passed, 229 s
+   PASS  rtl          7 of 7 items passed, 359 s
+           note: not a full proof: 95 of 12066 compare points rest on 20000 random cycles (u_direction_estimator.g_direction[0].s2_gradient[10], ...)
+
+Equiv proves the ECO netlist against the patched synthesis, and rtl against
+the patched RTL. The 95 points of rtl that rest on random cycles are
+registers of the interpolator (61), the direction estimator (27) and the
+alias blend (7), far from the patch, and the 1.0 release run has the same
+note.
+
+Open items
+----------
+
+- Frozen fails on placement because it counts the eight swept gates as
+  removed start cells. The ECO configuration keeps placement without an
+  ``except`` list, so it cannot pass while dead gates are swept. The fix
+  belongs in ``[frozen]``: an ``except`` list with the eight instance names
+  (``_22772_``, ``_22773_``, ``_22776_``, ``_22777_``, ``_22830_``,
+  ``_22849_``, ``_39165_``, ``_39170_``) and the reason that they drove only
+  the old next state of the changed registers. The configuration was not
+  changed here.
+- Not run on the ECO: lock, design and bench (CI runs them on the patched
+  copy), gatesim, crossings, antenna, DRC, LVS, the grid, power and IR drop,
+  clocks and electrical checks, and the project's own scripts (scan shift,
+  stage slack, clone list, utilization).
+- The cone list was seen to fail on a damaged netlist: with the inverter in
+  front of ``m_axis_tdata[3]`` turned into a buffer in a copy of the patched
+  netlist, ``eco_cones.py`` stopped with ``1 changed cones end elsewhere than
+  at a flip-flop's D`` and exit status 1. A changed register whose cone ends
+  at a port or SRAM pin is not handled and stops the run the same way.
+- A clean rebuild of ``build/eco`` gave the same DEF and netlist byte for
+  byte. The GDS differs in its bytes, which we did not look into.
+
+Picture
+-------
+
+``make eco-picture`` draws the ECO's DEF around the new cells, with the new
+cells in green and the nets they drive in yellow, and wiring, supply and fill
+hidden. Unlike ``flow/picture.tcl`` it runs OpenROAD with the GUI offscreen,
+since highlighting needs it. The picture is of this run.
+
+.. image:: ../doc/images/eco_area.png
+   :width: 60%
