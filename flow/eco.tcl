@@ -272,10 +272,12 @@ foreach cell $new_cells {
 
 # Hold on the new paths
 # With the placed estimates, a changed register whose data arrives within
-# the flow's hold margin of 15 ps at the fast corner gets a delay cell in
-# front of its D pin. Only new cells are added, so no start cell moves.
+# the flow's hold margin of 15 ps at the fast corner gets a buffer in front
+# of its D pin, of the kind that the flow's hold repair used. Only new cells
+# are added, so no start cell moves.
 estimate_parasitics -placement
 set hold_margin 15
+if {[info exists ::env(ECO_HOLD_MARGIN)]} { set hold_margin $::env(ECO_HOLD_MARGIN) }
 set buffer_index 0
 foreach name $reconnected {
   set pin [get_pins "[string map {[ \\[ ] \\]} $name]/D"]
@@ -284,15 +286,17 @@ foreach name $reconnected {
   if {$slack >= $hold_margin} continue
   incr buffer_index
   set iterm [[$block findInst $name] findITerm D]
-  insert_buffer -load_pins [list $pin] -buffer_cell HB1xp67_ASAP7_75t_R \
-    -buffer_name eco_hold_$buffer_index -net_name eco_hold_net_$buffer_index
-  set buffer [$block findInst eco_hold_$buffer_index]
+  set buffer [insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R \
+    -buffer_name eco_hold_$buffer_index -net_name eco_hold_net_$buffer_index]
+  set buffer [$block findInst [get_full_name $buffer]]
   lassign [center [$iterm getInst]] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend new_cells $buffer
   lappend new_nets [$iterm getNet]
+  note "hold buffer [$buffer getName] in front of $name/D"
 }
+note "new cells to place: [llength $new_cells]"
 
 # Legal places for the new cells alone
 # Fill and decap cells near the new cells are taken out for detailed
