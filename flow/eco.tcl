@@ -380,16 +380,21 @@ detailed_route -output_drc $eco_reports/7_eco_drc.rpt -verbose 1
 stage_parasitics $eco_dir/7_eco.spef
 note [format "after: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
   [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+set missed {}
 foreach name $reconnected {
   set pin [get_pins "[string map {[ \\[ ] \\]} $name]/D"]
-  note [format "%s/D: setup slack %.1f ps at slow, hold slack %.1f ps at fast" $name \
-    [get_property $pin slack_max] [get_property $pin slack_min]]
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  note [format "%s/D: setup slack %.1f ps at slow, hold slack %.1f ps at fast" $name $setup $hold]
+  if {$setup < 0 || $hold < 0} { lappend missed $name }
 }
 report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_cells eco_*] -filter "direction == output"] \
   -format full_clock_expanded -digits 1 > $eco_reports/7_eco_setup_paths.txt
 report_checks -path_delay min -corner fast -through [get_pins -of_objects [get_cells eco_*] -filter "direction == output"] \
   -format full_clock_expanded -digits 1 > $eco_reports/7_eco_hold_paths.txt
 close $summary
+if {[llength $missed]} { error "new paths miss timing at [join $missed {, }]" }
+if {[file size $eco_reports/7_eco_drc.rpt] > 0} { error "the router left violations, see $eco_reports/7_eco_drc.rpt" }
 
 write_db $eco_dir/7_eco.odb
 write_def $eco_dir/7_eco.def
