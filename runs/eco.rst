@@ -7,7 +7,9 @@ in ``rtl/rmsc_ring_node.sv``, and it adds no flip-flop. We put it into the
 routed database of release 1.0 (``build/flow/6_final.odb``, commit ab36313)
 as a functional ECO, so that the placement, clock tree and wiring of 1.0 stay
 as they were. The run below is ``make eco FLOW_THREADS=4`` from a clean
-``build/eco`` at commit 8281253, on the stored 1.0 build.
+``build/eco`` at commit 8281253, on the stored 1.0 build. The stage was
+rerun at commit 64474a7, after the changes to its hold step and its final
+checks, and wrote the same DEF and netlist byte for byte.
 
 Which registers change
 ----------------------
@@ -71,7 +73,11 @@ at most, 50.3 um in all). The start cells go back to PLACED, each fill cell
 that overlaps no new cell is put back as it was (1,548 of 1,625), and
 ``filler_placement`` fills the gaps. On the placed estimates every new path
 kept more than the flow's 15 ps of hold margin at FF (43.0 ps at least), so
-no delay cell went in. The 175 nets that gained or lost a pin lost their
+no buffer went in. To see that step work, we ran the stage once by hand with
+``ECO_HOLD_MARGIN=45``. It put a BUFx2 in front of ``ring_out_data[2]`` and
+``ring_out_data[3]``, whose routed hold slack rose from 43.2 and 43.9 ps to
+55.1 and 55.8 ps, and the router again ended with no violation. That layout
+was not kept. The 175 nets that gained or lost a pin lost their
 wires, and the incremental global route and ``detailed_route`` drew them
 again. The router had 11 violations after its first pass and none after the
 second.
@@ -153,6 +159,9 @@ Open items
   netlist, ``eco_cones.py`` stopped with ``1 changed cones end elsewhere than
   at a flip-flop's D`` and exit status 1. A changed register whose cone ends
   at a port or SRAM pin is not handled and stops the run the same way.
+- The stage stops before writing its database when a changed register's
+  new path misses setup or hold, or when the router leaves a violation.
+  Neither stop has been seen to fire.
 - A clean rebuild of ``build/eco`` gave the same DEF and netlist byte for
   byte. The GDS differs in its bytes, which we did not look into.
 
