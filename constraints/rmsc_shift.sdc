@@ -12,10 +12,6 @@ if {[info exists clock_tree_built] && $clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Scan enable is high for the whole shift, so every flip-flop takes its scan
-# input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # Loads
 set_load 5 [get_ports {m_axis_* ring_out_* scan_out*}]
 
@@ -41,3 +37,11 @@ set_input_delay {*}$ring_clock -max 2000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 2000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# Scan enable
+# scan_en is timed with the clk_pix inputs, on the shift budget. Both clock
+# ports carry the one shift clock, so its paths into the ring domain get one
+# shift period in place of the functional crossing bound of 941 ps, which
+# they would miss by 2.4 ns after the input delay. Their hold check stays
+# dropped, as for every crossing from clk_pix.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_ring]
