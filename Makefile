@@ -206,60 +206,82 @@ build/flow/6_final.gds: build/flow/6_final_gds.key | build/flow/6_final.odb
 	$(PYTHON_EXE) flow/write_gds.py build/flow/6_final.def $@ > build/flow/6_final_gds.log 2>&1 \
 	  || { tail -n 20 build/flow/6_final_gds.log; exit 1; }
 
-# Hand-off views: GDS, LEF, netlist, Liberty and parasitics at each corner,
-# the constraints of both modes, the stage-slack table and the clone list
+# Hand-off views: GDS, LEF, netlist, Liberty of each mode at each corner,
+# parasitics at each corner, the constraints of both modes, the stage-slack
+# table and the clone list. The timing views are written from the parasitics
+# that a sign-off run extracted from the same database. VIEWS_DATABASE and
+# VIEWS_SIGNOFF name another pair, such as build/eco/7_eco with
+# build/signoff/rmsc_eco.
 .PHONY: views
+VIEWS_DATABASE ?= build/flow/6_final
+VIEWS_SIGNOFF ?= build/signoff/rmsc
+VIEWS_PARASITICS = $(VIEWS_SIGNOFF)/parasitics
+VIEWS_ENV = VIEW_DATABASE=$(VIEWS_DATABASE) VIEW_SIGNOFF=$(VIEWS_SIGNOFF) FLOW_THREADS=$(FLOW_THREADS)
+
 views: build/views/rmsc.gds
 
-build/views/views.key: build/flow/6_final_gds.key flow/views.tcl flow/corners.tcl flow/settings.tcl $(SDC) scripts/stage_slack.tcl FORCE
-	$(call write_key)
+build/views/views.key: $(VIEWS_DATABASE).odb $(VIEWS_DATABASE).def $(VIEWS_DATABASE).gds \
+  $(VIEWS_PARASITICS)/SS.spef $(VIEWS_PARASITICS)/FF.spef \
+  flow/views.tcl flow/corners.tcl flow/settings.tcl $(SDC) scripts/stage_slack.tcl FORCE
+	$(call write_key,$(VIEWS_DATABASE) $(VIEWS_SIGNOFF))
 
-build/views/rmsc.gds: build/views/views.key | build/flow/6_final.gds
+build/views/rmsc.gds: build/views/views.key
 	mkdir -p $(@D)
+	rm -f $(@D)/*.lib $(@D)/*.spef $(@D)/*.sdc
 	@for corner in slow fast; do \
-	  VIEW_CORNER=$$corner FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT) flow/views.tcl > build/views/views_$$corner.log 2>&1 \
-	    || { tail -n 20 build/views/views_$$corner.log; exit 1; }; \
+	  for mode in func shift; do \
+	    $(VIEWS_ENV) VIEW_CORNER=$$corner VIEW_MODE=$$mode $(LAYOUT) flow/views.tcl > build/views/views_$${mode}_$$corner.log 2>&1 \
+	      || { tail -n 20 build/views/views_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 	@for mode in func shift; do \
-	  VIEW_MODE=$$mode FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT) flow/views.tcl > build/views/views_$$mode.log 2>&1 \
+	  $(VIEWS_ENV) VIEW_MODE=$$mode $(LAYOUT) flow/views.tcl > build/views/views_$$mode.log 2>&1 \
 	    || { tail -n 20 build/views/views_$$mode.log; exit 1; }; \
 	done
-	$(MAKE) --no-print-directory stage-slack STAGE=6_final > /dev/null
+	cp $(VIEWS_PARASITICS)/SS.spef build/views/rmsc_slow.spef
+	cp $(VIEWS_PARASITICS)/FF.spef build/views/rmsc_fast.spef
+	$(MAKE) --no-print-directory stage-slack STAGE=$(notdir $(VIEWS_DATABASE)) > /dev/null
 	cp build/flow/reports/stage_slack.txt build/flow/reports/clone_list.csv build/views/
-	cp build/flow/6_final.gds $@
+	cp $(VIEWS_DATABASE).gds $@
 
-# Read-back of the views, each in a session of its own: the abstract and
-# the timing model under an empty top against the routed database's own port
-# timing at each corner, and the netlist with its parasitics and each mode's
-# constraints. VIEWS_DIR names another set of views to read.
+# Read-back of the views, each in a session of its own: the timing model of
+# each mode under an empty top against the database's own port timing on
+# sign-off's parasitics at each corner, the abstract, and the netlist with
+# the parasitics and each mode's constraints. VIEWS_DIR names another set of
+# views to read.
 .PHONY: views-check
 VIEWS_DIR ?= build/views
-VIEWS_FILES = rmsc.gds rmsc.lef rmsc.v rmsc_slow.lib rmsc_fast.lib rmsc_slow.spef rmsc_fast.spef \
-  rmsc_func.sdc rmsc_shift.sdc stage_slack.txt clone_list.csv
-VIEWS_SESSIONS = layout:slow layout:fast abstract:slow abstract:fast \
-  netlist:slow:func netlist:slow:shift netlist:fast:func netlist:fast:shift
+VIEWS_FILES = rmsc.gds rmsc.lef rmsc.v rmsc_func_slow.lib rmsc_func_fast.lib rmsc_shift_slow.lib rmsc_shift_fast.lib \
+  rmsc_slow.spef rmsc_fast.spef rmsc_func.sdc rmsc_shift.sdc stage_slack.txt clone_list.csv
+VIEWS_SESSIONS = $(foreach check,layout abstract netlist,$(foreach corner,slow fast,$(foreach mode,func shift,$(check):$(corner):$(mode))))
 
-views-check: $(VIEWS_DIR)/rmsc.gds build/flow/6_final.odb scripts/views_check.tcl tests/cases/rmsc_empty_top.v
+views-check: $(VIEWS_DIR)/rmsc.gds $(VIEWS_DATABASE).odb scripts/views_check.tcl tests/cases/rmsc_empty_top.v
 	@mkdir -p $(VIEWS_DIR)/check
 	@failed=0; \
 	for file in $(VIEWS_FILES); do \
 	  test -s $(VIEWS_DIR)/$$file || { echo "FAIL  $$file is missing"; failed=$$((failed + 1)); }; \
 	done; \
-	cmp -s $(VIEWS_DIR)/rmsc.gds build/flow/6_final.gds \
-	  && echo "PASS  GDS equals the final layout's" \
-	  || { echo "FAIL  GDS differs from the final layout's"; failed=$$((failed + 1)); }; \
+	cmp -s $(VIEWS_DIR)/rmsc.gds $(VIEWS_DATABASE).gds \
+	  && echo "PASS  GDS equals the database's" \
+	  || { echo "FAIL  GDS differs from the database's"; failed=$$((failed + 1)); }; \
+	for corner in slow:SS fast:FF; do \
+	  cmp -s $(VIEWS_DIR)/rmsc_$${corner%:*}.spef $(VIEWS_PARASITICS)/$${corner#*:}.spef \
+	    && echo "PASS  SPEF at $${corner#*:} equals sign-off's" \
+	    || { echo "FAIL  SPEF at $${corner#*:} differs from sign-off's"; failed=$$((failed + 1)); }; \
+	done; \
 	tail -n 1 $(VIEWS_DIR)/stage_slack.txt | grep -qx PASS \
 	  && echo "PASS  stage-slack table" \
 	  || { echo "FAIL  stage-slack table does not end in PASS"; failed=$$((failed + 1)); }; \
-	timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/clone_list.py --list $(VIEWS_DIR)/clone_list.csv --def build/flow/6_final.def \
+	timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/clone_list.py --list $(VIEWS_DIR)/clone_list.csv --def $(VIEWS_DATABASE).def \
 	  > $(VIEWS_DIR)/check/clone_list.log 2>&1 \
-	  && echo "PASS  clone list against the final layout" \
+	  && echo "PASS  clone list against the database" \
 	  || { echo "FAIL  clone list"; tail -n 5 $(VIEWS_DIR)/check/clone_list.log; failed=$$((failed + 1)); }; \
 	for session in $(VIEWS_SESSIONS); do \
 	  IFS=: read check corner mode <<< "$$session"; \
-	  name=$(VIEWS_DIR)/check/$${check}_$$corner$${mode:+_$$mode}; \
+	  name=$(VIEWS_DIR)/check/$${check}_$${corner}_$$mode; \
 	  rm -f $$name.txt; \
-	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK=$$check VIEWS_CORNER=$$corner VIEWS_MODE=$$mode FLOW_THREADS=$(FLOW_THREADS) \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) \
+	  VIEWS_CHECK=$$check VIEWS_CORNER=$$corner VIEWS_MODE=$$mode FLOW_THREADS=$(FLOW_THREADS) \
 	    timeout $(CHECK_TIMEOUT_S) $(LAYOUT) scripts/views_check.tcl > $$name.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -qx 'VIEWS CHECK PASS' $$name.txt; then \

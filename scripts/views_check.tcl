@@ -1,4 +1,4 @@
-# Read-back of the hand-off views, one session for each view and corner
+# Read-back of the hand-off views, one session for each view, corner and mode
 source flow/settings.tcl
 source flow/corners.tcl
 if {[info exists ::env(FLOW_THREADS)]} {
@@ -13,37 +13,57 @@ set checks $views/check
 file mkdir $checks
 set session $::env(VIEWS_CHECK)
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 switch -- $corner {
-  slow    { set libs $slow_libs }
-  fast    { set libs $fast_libs }
+  slow    { set libs $slow_libs; set spef_name SS }
+  fast    { set libs $fast_libs; set spef_name FF }
   default { error "unknown corner '$corner', not slow or fast" }
 }
+if {$mode ni {func shift}} {
+  error "unknown mode '$mode', not func or shift"
+}
+set database $::env(VIEWS_DATABASE)
+set signoff_spef $::env(VIEWS_SIGNOFF)/parasitics/$spef_name.spef
+set suffix ${mode}_$corner
 set problems {}
 
-# Port clocks (ps, fF)
+# Port clocks of each mode (ps, fF)
 # Chain 7 of the scan ports runs on clk_ring, the other chains on clk_pix.
-set port_clocks {
-  clk_pix  941   {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast m_axis_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
-  clk_ring 20000 {ring_in_* ring_node_id* ring_out_* scan_in[7] scan_out[7]}
-}
+# The functional mode holds scan_en at 0, so the scan inputs have no arc
+# there.
+set pixel_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast m_axis_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+set ring_ports {ring_in_* ring_node_id* ring_out_* scan_in[7] scan_out[7]}
+set port_clocks [dict get [list \
+  func  [list clk_pix 941 $pixel_ports clk_ring 20000 $ring_ports] \
+  shift [list clk_pix 10000 [concat $pixel_ports scan_en] clk_ring 10000 [concat $ring_ports scan_en]]] $mode]
 
 # Port timing against the clock pins
 # Every data port gets a zero delay on its own clock and the loads of the
-# functional constraints, with no uncertainty, so that each figure is what a
+# mode's constraints, with no uncertainty, so that each figure is what a
 # timing model's arc gives: setup and hold at an input, the latest and
-# earliest clock-to-output at an output.
+# earliest clock-to-output at an output. The model has an arc from scan_en
+# to each clock pin in shift mode, so here scan_en gets a delay on each
+# clock, and the launch on the other clock is cut so that each arc can be
+# read alone.
 proc port_constraints {} {
-  global port_clocks
+  global port_clocks mode
   foreach {clock period ports} $port_clocks {
     create_clock -name $clock -period $period [get_ports $clock]
     set_propagated_clock [get_clocks $clock]
     set inputs [get_ports $ports -filter "direction == input"]
     set outputs [get_ports $ports -filter "direction == output"]
-    set_input_delay 0 -clock $clock $inputs
+    set_input_delay 0 -clock $clock -add_delay $inputs
     set_output_delay 0 -clock $clock $outputs
   }
-  set_load 10 [get_ports m_axis_*]
-  set_load 5 [get_ports {ring_out_* scan_out*}]
+  if {$mode eq "func"} {
+    set_load 10 [get_ports m_axis_*]
+    set_load 5 [get_ports {ring_out_* scan_out*}]
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    set_load 5 [get_ports {m_axis_* ring_out_* scan_out*}]
+    set_false_path -from [get_clocks clk_pix] -through [get_ports scan_en] -to [get_clocks clk_ring]
+    set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_pix]
+  }
 }
 
 proc port_figures {file} {
@@ -54,12 +74,16 @@ proc port_figures {file} {
     foreach port [get_ports $ports] {
       set name [get_full_name $port]
       set direction [get_property $port direction]
-      set side [expr {$direction eq "input" ? "-from" : "-to"}]
-      set late [lindex [find_timing_paths $side $port -path_delay max] 0]
-      set early [lindex [find_timing_paths $side $port -path_delay min] 0]
+      if {$direction eq "input"} {
+        set selection [list -from $port -to [get_clocks $clock]]
+      } else {
+        set selection [list -to $port]
+      }
+      set late [lindex [find_timing_paths {*}$selection -path_delay max] 0]
+      set early [lindex [find_timing_paths {*}$selection -path_delay min] 0]
       if {$late eq "" && $early eq ""} continue
       if {$late eq "" || $early eq ""} {
-        error "$name has only one side of its timing"
+        error "$name has only one side of its timing on $clock"
       }
       set late_slack [get_property $late slack]
       set early_slack [get_property $early slack]
@@ -80,7 +104,7 @@ proc read_figures {file} {
   gets $in
   while {[gets $in line] >= 0} {
     lassign [split $line \t] port clock direction late early
-    dict set figures $port [list $clock $direction $late $early]
+    dict set figures [list $port $clock] [list $direction $late $early]
   }
   close $in
   return $figures
@@ -89,24 +113,22 @@ proc read_figures {file} {
 switch -- $session {
 
   layout {
-    # The routed database at one corner, extracted afresh, with the derates
-    # of sign-off and no input driver
+    # The routed database at one corner on sign-off's parasitics, with the
+    # derates of sign-off and no input driver
     define_corners $corner
     foreach lib $libs { read_liberty -corner $corner $lib }
-    read_db $results/6_final.odb
-    if {[stage_parasitics $checks/6_final_$corner.spef] ne "extracted"} {
-      error "6_final has no routed wires"
-    }
+    read_db $database.odb
+    read_spef -corner $corner $signoff_spef
     set ::view_without_drivers 1
     port_constraints
     source constraints/rmsc_common.sdc
-    port_figures $checks/ports_layout_$corner.tsv
+    port_figures $checks/ports_layout_$suffix.tsv
 
-    # Least period of each clock, with the uncertainty of the functional
+    # Least period of each clock, with the setup uncertainty of the
     # constraints, as the model states it
     set_clock_uncertainty -setup 28 [all_clocks]
     with_output_to_variable periods {report_clock_min_period}
-    set out [open $checks/periods_layout_$corner.tsv w]
+    set out [open $checks/periods_layout_$suffix.tsv w]
     foreach {match clock period} [regexp -all -inline {(\S+) period_min = ([-0-9.]+)} $periods] {
       puts $out "$clock\t$period"
     }
@@ -116,7 +138,7 @@ switch -- $session {
     # registers, which the port budgets count from, and the extremes
     set ::clock_tree_built 1
     source /opt/signoff/sdc.tcl
-    set out [open $checks/clocks_layout_$corner.tsv w]
+    set out [open $checks/clocks_layout_$suffix.tsv w]
     foreach clock {clk_pix clk_ring} {
       puts $out [format "%s\t%.1f" $clock [mean_clock_arrival $clock]]
     }
@@ -128,10 +150,11 @@ switch -- $session {
   }
 
   abstract {
-    # Empty top over the abstract and the timing model
+    # Empty top over the abstract and the timing model of one mode
+    set library rmsc_$suffix
     read_lef $tech_lef
     read_lef $views/rmsc.lef
-    read_liberty $views/rmsc_$corner.lib
+    read_liberty $views/$library.lib
     read_verilog tests/cases/rmsc_empty_top.v
     link_design rmsc_empty_top
 
@@ -172,7 +195,10 @@ switch -- $session {
     if {[lsort $supplies] ne {VDD VSS}} {
       lappend problems "LEF supply pins are '$supplies', not VDD and VSS"
     }
-    set model_pins [get_lib_pins rmsc_$corner/rmsc/*]
+    set model_pins [get_lib_pins $library/rmsc/*]
+    if {[llength $model_pins] == 0} {
+      error "the model $library has no pins"
+    }
     foreach pin $model_pins {
       set name [get_full_name $pin]
       if {[$master findMTerm $name] eq "NULL"} {
@@ -181,46 +207,51 @@ switch -- $session {
     }
 
     # Port timing of the model against the routed database
-    # Both come from one extraction at one corner and agree to rounding.
-    # The model's setup and hold arcs include the block's derates, but its
-    # delay arcs are nominal, so the top derates these as sign-off does.
+    # Both come from sign-off's extraction at one corner and agree to
+    # rounding. The model's setup and hold arcs include the block's derates,
+    # but its delay arcs are nominal, so the top derates these as sign-off
+    # does.
     port_constraints
-    port_figures $checks/ports_model_nominal_$corner.tsv
+    port_figures $checks/ports_model_nominal_$suffix.tsv
     set_timing_derate -early 0.95
     set_timing_derate -late 1.05
-    port_figures $checks/ports_model_$corner.tsv
+    port_figures $checks/ports_model_$suffix.tsv
     set tolerance 2.0
-    set layout [read_figures $checks/ports_layout_$corner.tsv]
-    set model [read_figures $checks/ports_model_$corner.tsv]
-    foreach port [lsort -unique [concat [dict keys $layout] [dict keys $model]]] {
-      if {![dict exists $model $port]} {
-        lappend problems "$port is timed in the layout but has no arc in the model"
+    set layout [read_figures $checks/ports_layout_$suffix.tsv]
+    set model [read_figures $checks/ports_model_$suffix.tsv]
+    if {[dict size $layout] == 0} {
+      error "no port timing of the layout in $checks/ports_layout_$suffix.tsv"
+    }
+    foreach key [lsort -unique [concat [dict keys $layout] [dict keys $model]]] {
+      lassign $key port clock
+      if {![dict exists $model $key]} {
+        lappend problems "$port is timed on $clock in the layout but has no arc in the model"
         continue
       }
-      if {![dict exists $layout $port]} {
-        lappend problems "$port has an arc in the model but no path in the layout"
+      if {![dict exists $layout $key]} {
+        lappend problems "$port has an arc on $clock in the model but no path in the layout"
         continue
       }
-      lassign [dict get $layout $port] clock direction layout_late layout_early
-      lassign [dict get $model $port] model_clock model_direction model_late model_early
-      if {$model_clock ne $clock || $model_direction ne $direction} {
-        lappend problems "$port is $model_direction on $model_clock in the model, $direction on $clock in the layout"
+      lassign [dict get $layout $key] direction layout_late layout_early
+      lassign [dict get $model $key] model_direction model_late model_early
+      if {$model_direction ne $direction} {
+        lappend problems "$port is $model_direction in the model, $direction in the layout"
       }
       foreach side {late early} {
         set difference [expr {[set model_$side] - [set layout_$side]}]
         if {abs($difference) > $tolerance} {
-          lappend problems [format "%s %s %.1f ps in the model, %.1f ps in the layout" \
-            $port $side [set model_$side] [set layout_$side]]
+          lappend problems [format "%s %s on %s %.1f ps in the model, %.1f ps in the layout" \
+            $port $side $clock [set model_$side] [set layout_$side]]
         }
       }
     }
-    puts "ports compared: [dict size $layout]"
+    puts "port arcs compared: [dict size $layout]"
 
     # Least clock periods of the model against the routed database
-    set file [open $views/rmsc_$corner.lib]
+    set file [open $views/$library.lib]
     set text [read $file]
     close $file
-    set file [open $checks/periods_layout_$corner.tsv]
+    set file [open $checks/periods_layout_$suffix.tsv]
     set periods [split [string trim [read $file]] \n]
     close $file
     if {[llength $periods] != 2} {
@@ -239,7 +270,6 @@ switch -- $session {
 
   netlist {
     # Netlist, parasitics and the constraints of one mode
-    set mode $::env(VIEWS_MODE)
     define_corners $corner
     foreach lib $libs { read_liberty -corner $corner $lib }
     read_verilog $views/rmsc.v
@@ -318,6 +348,7 @@ switch -- $session {
       ring_out -to   {ring_out_*}
       scan_in  -from {scan_in*}
       scan_out -to   {scan_out*}
+      scan_en  -from {scan_en}
     }
     foreach {group side ports} $groups {
       set selection [expr {$side eq "" ? {} : [list $side [get_ports $ports]]}]
@@ -341,7 +372,7 @@ switch -- $session {
 }
 
 # Result
-set report $checks/${session}_$corner[expr {$session eq "netlist" ? "_$::env(VIEWS_MODE)" : ""}].txt
+set report $checks/${session}_${corner}_$mode.txt
 set out [open $report w]
 foreach problem $problems {
   puts $out $problem
