@@ -89,6 +89,8 @@ The SRAM timing rests on its typical-only view with a 10% derate, so paths
 through it are estimates. The kit has no antenna rules and no LVS deck, so
 LVS traced the GDS to the cells' pins and extracted no device. DRC ran on 124
 of the die's 616 windows, as the check draws them. The SRAM cells are empty
-in the GDS, and the die's merge must fill them. The rtl check proved all but
-95 of 12,066 compare points (registers of the estimator's gradient stage
-among them), which rest on 20,000 random cycles.
+in the GDS, and the die's merge must fill them. The rtl check of this run
+left 95 of 12,066 compare points (registers of the estimator's gradient
+stage among them) to 20,000 random cycles. The count depends on the speed
+of the machine (run record *Release run*, section *Open compare points of
+the rtl check*).

@@ -113,6 +113,40 @@ record run of the same commit ran beside it. The new steps were the
 gate-open bugs (all four caught) and the proof of the cloned netlist
 (equivalent, in about two minutes).
 
+Open compare points of the rtl check
+------------------------------------
+
+The rtl check proves the final netlist against the RTL point by point with
+ABC, in two passes. The first allows 100 conflicts a node and three minutes,
+and the second takes what the first left open with 3,000 conflicts and two
+minutes. A pass that runs out of time is dropped, and every point still open
+then rests on the random runs. Both limits grow with the configuration's
+``patience``, which we leave at 1. So the count depends on how fast the
+machine runs that one ABC process, not on the thread count, since ABC uses
+one core whatever ``-j`` says.
+
+On the 1.0 database the second pass starts with 319 open points and ends
+with 95. The check's folder keeps both sides (``rtl/abc.aig`` holds the
+question, with 319 outputs still open, and ``rtl/abc.rest.aig`` the answer,
+with 95). Run alone on this machine with the check's own command line, the
+second pass took 79.6 s of its 120 s.
+
+=====================================  ===============================  ===============  ===========
+Run                                    Conditions                       Second pass      Open points
+=====================================  ===============================  ===============  ===========
+Release run of ``ab36313``             whole run, eight threads         within 2 min     95
+``--only rtl -j 4``, 1.0 database      alone                            79 s             95
+``--only rtl -j 8``, 1.0 database      beside a timing run at ``-j 4``  84 s             95
+Clean ``make signoff`` of ``38a62cc``  another machine                  ran out of time  319
+=====================================  ===============================  ===============  ===========
+
+The 319 of the last run (which listed ``u_alias_blend.s1_energy_half``
+among them) is exactly what the first pass leaves, so its second pass ran
+out of time. That run still ended in SIGNOFF PASS, because the random runs
+found no difference. We tried to slow the pass here by sharing its core with
+a busy loop, but ABC ran at full speed on another core, so that run was
+stopped and gives no figure.
+
 Not judged
 ----------
 
@@ -121,8 +155,9 @@ through it are estimates. The kit has no antenna rules and no LVS deck, so
 LVS traced the GDS to the cells' pins and extracted no device. DRC ran on 124
 of the die's 616 windows, as the check draws them, and 36,739 markers in 13
 rules that stock blocks also break were not judged. The SRAM cells are empty
-in the GDS. The rtl check proved all but 95 of 12,066 compare points (the
-estimator's gradient stage among them), which rest on 20,000 random cycles.
+in the GDS. The rtl check left 95 of 12,066 compare points (the estimator's
+gradient stage among them) to 64 random runs of 20,000 cycles. That count
+is not fixed, as the section above shows.
 Mutant survivors 15, 28, 90 and 106 are caught by the clock-gate check
 outside the sign-off bench, and 30 is proved equivalent, so the sign-off
 mutant figures stay at 27 of 30 and 18 of 20.

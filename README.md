@@ -46,8 +46,12 @@ Not run or not judged:
   cells' pins and extracted no device.
 - DRC ran on the windows that the check draws, not on the whole die.
 - The SRAM cells are empty in the GDS, and the die's merge must fill them.
-- The rtl check proves most compare points and leaves the rest to 20,000
-  random cycles (the record gives the count).
+- The rtl check proves most compare points and leaves the rest to 64
+  random runs of 20,000 cycles. How many it leaves depends on the speed of
+  the machine, because its second proof pass has two minutes. The release
+  run and two reruns on its database left 95 of 12,066, and a clean run of
+  `38a62cc` on another machine left 319 (run record *Release run*, section *Open
+  compare points of the rtl check*).
 - CI's proof of the cloned netlist against the global placement starts from
   all registers at zero and runs on open tools, since the equivalence check
   found no start for the clones (run record *Equivalence of the stitched
