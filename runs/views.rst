@@ -1,0 +1,90 @@
+Views on sign-off's parasitics
+==============================
+
+The hand-off views of release 1.0 were written from the router's own
+extraction of the final database. Sign-off extracts the same database again
+with its own via resistances, so the two disagreed. The views put the mean
+``clk_pix`` arrival 22.0 ps (SS) and 12.5 ps (FF) earlier than sign-off did,
+and their port margins differed from sign-off's by up to about 30 ps, while
+hold at ``scan_in`` is signed off with only 8.3 ps to spare.
+
+Change
+------
+
+``make views`` (commit ``b5ff1d9``) now reads the database named by
+``VIEWS_DATABASE`` (``build/flow/6_final`` by default) and the SPEF files
+that the sign-off run named by ``VIEWS_SIGNOFF`` (``build/signoff/rmsc`` by
+default) extracted from it. The SPEF views are copies of those files. Each
+timing model is written in a session with only its own corner's libraries
+and sign-off's SPEF of that corner, from the constraints without
+``set_driving_cell``, and every corner now gets one model for each mode.
+The shift model has the arcs of ``scan_en`` to both clock pins, since the
+shift constraints time it (run record *Scan enable in shift mode*). For
+release 1.1 the same rules take ``VIEWS_DATABASE=build/eco/7_eco`` and
+``VIEWS_SIGNOFF=build/signoff/rmsc_eco``.
+
+``make views-check`` times the database on sign-off's SPEF in each mode and
+at each corner and compares every port arc of each model with it, within
+2 ps. It also requires the SPEF views to equal sign-off's files.
+
+Results
+-------
+
+On commit ``b5ff1d9``, with the 1.0 database and the release run's
+parasitics, ``make views`` took 30 s and ``make views-check`` 16 s with four
+threads. All 17 read-back steps passed. The LEF, the netlist, the
+stage-slack table and the clone list are byte for byte those of release 1.0.
+The derated arcs of each model agree with the database within 0.6 ps at
+every port, in both modes and at both corners.
+
+=====================================  ============  ===========  ========
+Mean arrival at the registers (ps)     Views of 1.0  These views  Sign-off
+=====================================  ============  ===========  ========
+``clk_pix`` at SS                      250.3         257.6        272.3
+``clk_pix`` at FF                      158.9         164.6        171.4
+``clk_ring`` at SS                     63.6          63.5         81.5
+``clk_ring`` at FF                     38.8          38.7         46.3
+=====================================  ============  ===========  ========
+
+The difference that is left is the driving cell on the clock ports, which
+sign-off's constraints put on every input and the views leave out. With the
+driver in, a session of our own on the same database and SPEF gave 272.2,
+171.3, 81.5 and 46.3 ps, and the same setup and hold slack as sign-off
+(+67.1 ps at SS, +8.2 ps at FF).
+
+The port slack that ``views-check`` reads from the views' netlist, SPEF and
+constraints still differs from sign-off's at the outputs (``m_axis`` setup
++206.2 ps at SS, against +228.5 ps). That is a difference of timers, not of
+parasitics. For an output budget counted from a reference register, the
+router's timer takes that register's early clock arrival and removes the
+common path's pessimism, while sign-off's timer takes the late arrival.
+OpenROAD on sign-off's copy of the database, with the same SPEF and
+constraints, gave +228.5 ps. The
+integration notes therefore quote sign-off's own port figures.
+
+Damaged set
+-----------
+
+A copy of the new views with the 1.0 functional models (renamed to the new
+library names) and the 1.0 SPEF at FF, both from the router's extraction,
+was read with ``make views-check VIEWS_DIR=build/views_damaged``. Three
+steps failed, with 91 and 84 arc figures more than 2 ps off at SS and FF
+(up to 16.1 ps, at ``scan_in[2]``):
+
+.. code-block:: text
+
+   FAIL  SPEF at FF differs from sign-off's
+   FAIL  abstract:slow:func
+   problem: m_axis_tlast late on clk_pix 473.1 ps in the model, 481.7 ps in the layout
+   problem: s_axis_tvalid late on clk_pix -78.9 ps in the model, -84.9 ps in the layout
+   FAIL  abstract:fast:func
+   problem: m_axis_tlast late on clk_pix 266.6 ps in the model, 273.3 ps in the layout
+   3 failed
+
+Not done
+--------
+
+The stage-slack table of the views still comes from the layout stages in
+``build/flow``, so ``make views`` with the ECO's database stops at that
+step until the stage-slack script can read a database elsewhere. The views
+were not timed at a die, and the timing models have no power data.
