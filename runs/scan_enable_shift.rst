@@ -140,7 +140,9 @@ Not run or not judged
   and failed in shift mode. With the scan multiplexers no longer held on
   their scan inputs, both reset pins now reach their synchronizers in this
   mode, and the reset's crossing entry in the sign-off configuration names
-  the functional mode only. That entry must cover shift mode too.
+  the functional mode only. That entry must cover shift mode too. A scratch
+  copy of the configuration with ``modes = ["func", "shift"]`` on it, kept
+  in the build folder, passed the crossings check (10 of 10 items).
 - The figures that ``runs/signoff.csv`` records change with the new
   constraints (timed and excepted endpoints, the longest maximum delay and
   the hold slack), so the next whole run needs a recorded run beside it.
