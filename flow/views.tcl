@@ -11,8 +11,7 @@ file mkdir $views
 
 # Database and sign-off run
 # The timing views read the parasitics that sign-off extracted from this
-# database, so that their arcs and the reference registers of their
-# constraints are the ones that sign-off timed.
+# database, so that they time the same wires as sign-off.
 set database $::env(VIEW_DATABASE)
 set parasitics $::env(VIEW_SIGNOFF)/parasitics
 set spef_names {slow SS fast FF}
