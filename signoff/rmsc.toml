@@ -21,8 +21,8 @@ name = "fakeram7_2048x39"
 [[crossing]]
 scheme = "reset"
 from = ["rst_pix_n", "rst_ring_n"]
-modes = ["func"]
-reason = "each reset pin is asynchronous and enters a two-stage reset synchronizer in its own domain"
+modes = ["func", "shift"]
+reason = "each reset pin is asynchronous and enters a two-stage reset synchronizer in its own domain; in shift mode scan_en is free, so the synchronizers' scan multiplexers are timed too"
 
 # Ring domain to pixel domain
 [[crossing]]
