@@ -1042,8 +1042,10 @@ The same two                                         ``clk_pix`` to ``clk_ring``
 ``set_false_path -from``, functional mode,           ``scan_en``                      Repair gives no buffer tree to a pin under case
 layout flow only                                                                      analysis, and the scan paths need hold repair. The pin
                                                                                       never changes in this mode
-``set_case_analysis 1``, shift mode                  ``scan_en``                      High for the whole shift, so every flip-flop takes its
-                                                                                      scan input and every clock gate is open
+``set_max_delay 10000``, shift mode                  ``scan_en`` to ``clk_ring``      The enable is timed as a ``clk_pix`` input on the shift
+                                                                                      budget. Both clock ports carry the one shift clock, so
+                                                                                      its loads in the ring domain get one shift period in
+                                                                                      place of the functional crossing bound
 ===================================================  ===============================  =======================================================
 
 In the whole sign-off run of commit ``8f830f5`` the worst setup slack at SS
@@ -1085,4 +1087,7 @@ The output column also counts the inverters that repair left in a chain.
 A full load takes 519 shift cycles, 5.19 us at 100 MHz. In shift mode
 ``scan_en`` is 1, both clock ports carry the 100 MHz shift clock, every stage
 clock gate is open through its test enable, and the SRAMs' chip enables are
-low, so shifting cannot write the arrays.
+low, so shifting cannot write the arrays. The shift constraints time
+``scan_en`` itself as a ``clk_pix`` input, from 0 to 2 ns after the mean
+clock arrival, so its buffer tree to every scan multiplexer, clock-gate test
+pin and SRAM chip enable is held to the shift period and to hold at FF.
