@@ -133,6 +133,10 @@ gave:
    PASS  rtl          7 of 7 items passed, 359 s
            note: not a full proof: 95 of 12066 compare points rest on 20000 random cycles (u_direction_estimator.g_direction[0].s2_gradient[10], ...)
 
+The ECO configuration then gained shift mode in its reset crossing, which
+none of these checks reads. Frozen alone, run again with that version, gave
+the same line.
+
 Equiv proves the ECO netlist against the patched synthesis, and rtl against
 the patched RTL. The 95 points of rtl that rest on random cycles are
 registers of the interpolator (61), the direction estimator (27) and the
