@@ -212,7 +212,7 @@ build/flow/6_final.gds: build/flow/6_final_gds.key | build/flow/6_final.odb
 # parasitics at each corner, the constraints of both modes, the stage-slack
 # table and the clone list. The timing views are written from the parasitics
 # that a sign-off run extracted from the same database. VIEWS_DATABASE and
-# VIEWS_SIGNOFF name another pair, such as build/eco/7_eco with
+# VIEWS_SIGNOFF name another pair, such as build/flow/7_eco with
 # build/signoff/rmsc_eco.
 .PHONY: views
 VIEWS_DATABASE ?= build/flow/6_final
@@ -447,12 +447,12 @@ ECO_LIBS = $(foreach vt,LVT RVT,\
   $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 ECO_LEFS = $(foreach vt,L R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF)/fakeram7_2048x39.lef
 
-eco: build/eco/7_eco.gds
+eco: build/flow/7_eco.gds
 
-build/eco/7_eco.key: build/flow/6_final.key build/eco/synth/rmsc.key flow/eco.tcl scripts/eco_cones.py flow/corners.tcl $(FLOW_COMMON) FORCE
+build/flow/7_eco.key: build/flow/6_final.key build/eco/synth/rmsc.key flow/eco.tcl scripts/eco_cones.py flow/corners.tcl $(FLOW_COMMON) FORCE
 	$(call write_key)
 
-build/eco/7_eco.odb: build/eco/7_eco.key | build/flow/6_final.odb build/eco/synth/rmsc.v
+build/flow/7_eco.odb: build/flow/7_eco.key | build/flow/6_final.odb build/eco/synth/rmsc.v
 	$(PYTHON_EXE) scripts/eco_cones.py --old build/synth/rmsc.v --new build/eco/synth/rmsc.v \
 	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(ECO_LIBS)) --out build/eco/cones.txt > build/eco/cones.log 2>&1 \
 	  || { tail -n 20 build/eco/cones.log; exit 1; }
@@ -461,19 +461,19 @@ build/eco/7_eco.odb: build/eco/7_eco.key | build/flow/6_final.odb build/eco/synt
 	  || { tail -n 20 build/eco/7_eco.log; exit 1; }
 	cat build/eco/reports/7_eco_summary.txt
 
-build/eco/7_eco_gds.key: build/eco/7_eco.key flow/write_gds.py FORCE
+build/flow/7_eco_gds.key: build/flow/7_eco.key flow/write_gds.py FORCE
 	$(call write_key)
 
-build/eco/7_eco.gds: build/eco/7_eco_gds.key | build/eco/7_eco.odb
-	$(PYTHON_EXE) flow/write_gds.py build/eco/7_eco.def $@ > build/eco/7_eco_gds.log 2>&1 \
+build/flow/7_eco.gds: build/flow/7_eco_gds.key | build/flow/7_eco.odb
+	$(PYTHON_EXE) flow/write_gds.py build/flow/7_eco.def $@ > build/eco/7_eco_gds.log 2>&1 \
 	  || { tail -n 20 build/eco/7_eco_gds.log; exit 1; }
 
 # Picture of the ECO's area, doc/images/eco_area.png
 .PHONY: eco-picture
 eco-picture: build/eco/reports/eco_area.png
 
-build/eco/reports/eco_area.png: build/eco/7_eco.odb flow/eco_picture.tcl
+build/eco/reports/eco_area.png: build/flow/7_eco.odb flow/eco_picture.tcl
 	mkdir -p $(@D)
-	PICTURE_DEF=build/eco/7_eco.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=build/flow/7_eco.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init flow/eco_picture.tcl > build/eco/picture.log 2>&1 \
 	  || { tail -n 20 build/eco/picture.log; exit 1; }

@@ -296,6 +296,34 @@ foreach name $reconnected {
   lappend new_nets [$iterm getNet]
   note "hold buffer [$buffer getName] in front of $name/D"
 }
+# Scan enable delay for shift mode
+# The 1.0 flow left scan_en's paths false, so its hold repair never saw them,
+# and in shift mode the enable reached six scan-enable pins beside its port
+# buffer 14 ps too early at FF. Two buffers after the port buffer, ahead of
+# the whole enable tree, add about 25 ps to every branch, where setup has
+# 6 ns to spare. One buffer left the worst branch 1.6 ps short.
+set enable_port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+if {[llength $enable_port_loads] != 1} { error "scan_en drives [llength $enable_port_loads] pins, not its port buffer alone" }
+set enable_buffer [[lindex $enable_port_loads 0] getInst]
+foreach iterm [$enable_buffer getITerms] {
+  if {[$iterm isOutputSignal]} { set enable_net [$iterm getNet] }
+}
+set enable_loads [get_pins -of_objects [get_nets [$enable_net getName]] -filter "direction == input"]
+note "scan_en port buffer [$enable_buffer getName] drives [llength $enable_loads] pins"
+lappend new_nets $enable_net
+foreach step {1 2} {
+  set buffer [insert_buffer -load_pins $enable_loads -buffer_cell BUFx2_ASAP7_75t_R \
+    -buffer_name eco_scan_enable_$step -net_name eco_scan_enable_net_$step]
+  set buffer [$block findInst [get_full_name $buffer]]
+  lassign [center $enable_buffer] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  lappend new_nets [[$buffer findITerm Y] getNet]
+  set enable_loads [get_pins [get_full_name [get_cells [$buffer getName]]]/A]
+  note "scan enable buffer [$buffer getName] after [$enable_buffer getName]"
+}
+
 note "new cells to place: [llength $new_cells]"
 
 # Legal places for the new cells alone
@@ -396,6 +424,6 @@ close $summary
 if {[llength $missed]} { error "new paths miss timing at [join $missed {, }]" }
 if {[file size $eco_reports/7_eco_drc.rpt] > 0} { error "the router left violations, see $eco_reports/7_eco_drc.rpt" }
 
-write_db $eco_dir/7_eco.odb
-write_def $eco_dir/7_eco.def
-write_verilog -remove_cells [list $tap_master *FILLER* DECAP*] $eco_dir/7_eco.v
+write_db $results/7_eco.odb
+write_def $results/7_eco.def
+write_verilog -remove_cells [list $tap_master *FILLER* DECAP*] $results/7_eco.v

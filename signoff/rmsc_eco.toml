@@ -4,8 +4,8 @@ design = "eco/design.json"
 
 [files]
 synth = "build/eco/synth/rmsc.v"
-def = "build/eco/7_eco.def"
-gds = "build/eco/7_eco.gds"
+def = "build/flow/7_eco.def"
+gds = "build/flow/7_eco.gds"
 
 [[mode]]
 name = "func"
@@ -22,7 +22,22 @@ name = "fakeram7_2048x39"
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.1 is a functional ECO on the routed database of release 1.0, which must keep its ports, pins, outline, clock tree and the place of every cell it had"
+reason = "release 1.1 is a functional ECO on the routed database of release 1.0, which must keep its ports, pins, outline, clock tree and the place of every cell it had; the eight cells under except are the gates that drove only the old next state of the six changed ring-node registers, and the ECO sweeps them"
+except = ["_22772_", "_22773_", "_22776_", "_22777_", "_22830_", "_22849_", "_39165_", "_39170_"]
+
+# ECO targets on the frozen figures
+# The changed registers' cones hold 153 gates in the patched synthesis, so
+# the ECO may add at most twice that. No start cell may move.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 306
+
+[[goal]]
+figure = "nets_rerouted"
 
 # Resets
 [[crossing]]
