@@ -326,13 +326,16 @@ stage-slack: build/flow/$(STAGE).odb scripts/stage_slack.tcl
 	  cat build/flow/reports/stage_slack.txt 2>/dev/null || tail -n 20 build/flow/stage_slack_$(STAGE).log; \
 	  exit $$status
 
-# Whole sign-off from the sources: the layout to GDS, the sign-off command and
-# the project's own checks. Each step runs even when one before it failed.
-# Clone list of the final layout: source, copies and the fanout of each
-.PHONY: clone-list
-clone-list: build/flow/6_final.def scripts/clone_list.py
-	timeout 300 $(PYTHON_EXE) scripts/clone_list.py --list build/flow/reports/clone_list.csv --def build/flow/6_final.def
+# Clone list of a final layout: source, copies and the fanout of each
+CLONE_LIST_DEF ?= build/flow/6_final.def
 
+.PHONY: clone-list
+clone-list: $(CLONE_LIST_DEF) scripts/clone_list.py
+	timeout 300 $(PYTHON_EXE) scripts/clone_list.py --list build/flow/reports/clone_list.csv --def $(CLONE_LIST_DEF)
+
+# Whole sign-off from the sources: the 1.0 layout to GDS and the ECO of
+# release 1.1 on it, then for each the sign-off command and the project's own
+# checks. Each step runs even when one before it failed.
 # The block is flat, so there is no join of partition timing to check.
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_OPTIONS ?=
@@ -347,10 +350,20 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory vt-share" \
   "$(MAKE) --no-print-directory utilization" \
   "$(MAKE) --no-print-directory hold-buffers STAGE=6_final" \
-  "$(MAKE) --no-print-directory clone-list"
+  "$(MAKE) --no-print-directory clone-list" \
+  "signoff run signoff/rmsc_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
+  "$(MAKE) --no-print-directory check-clocks STAGE=7_eco" \
+  "$(MAKE) --no-print-directory stage-slack STAGE=7_eco" \
+  "$(MAKE) --no-print-directory reset-check BENCH_RTL='$(ECO_RTL)'" \
+  "$(MAKE) --no-print-directory gate-check GATE_RTL=$(ECO_SRC)/rtl" \
+  "$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/7_eco.v" \
+  "$(MAKE) --no-print-directory vt-share VT_SHARE_DEF=build/flow/7_eco.def" \
+  "$(MAKE) --no-print-directory utilization UTILIZATION_FINAL_DEF=build/flow/7_eco.def" \
+  "$(MAKE) --no-print-directory hold-buffers STAGE=7_eco" \
+  "$(MAKE) --no-print-directory clone-list CLONE_LIST_DEF=build/flow/7_eco.def"
 
 .PHONY: signoff
-signoff: build/flow/6_final.gds
+signoff: build/flow/6_final.gds build/flow/7_eco.gds $(ECO_SRC)/applied
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
