@@ -211,12 +211,12 @@ build/flow/6_final.gds: build/flow/6_final_gds.key | build/flow/6_final.odb
 # Hand-off views: GDS, LEF, netlist, Liberty of each mode at each corner,
 # parasitics at each corner, the constraints of both modes, the stage-slack
 # table and the clone list. The timing views are written from the parasitics
-# that a sign-off run extracted from the same database. VIEWS_DATABASE and
-# VIEWS_SIGNOFF name another pair, such as build/flow/7_eco with
-# build/signoff/rmsc_eco.
+# that a sign-off run extracted from the same database. They are those of
+# release 1.1, the ECO, by default. VIEWS_DATABASE and VIEWS_SIGNOFF name
+# another pair, such as build/flow/6_final with build/signoff/rmsc.
 .PHONY: views
-VIEWS_DATABASE ?= build/flow/6_final
-VIEWS_SIGNOFF ?= build/signoff/rmsc
+VIEWS_DATABASE ?= build/flow/7_eco
+VIEWS_SIGNOFF ?= build/signoff/rmsc_eco
 VIEWS_PARASITICS = $(VIEWS_SIGNOFF)/parasitics
 VIEWS_ENV = VIEW_DATABASE=$(VIEWS_DATABASE) VIEW_SIGNOFF=$(VIEWS_SIGNOFF) FLOW_THREADS=$(FLOW_THREADS)
 
@@ -243,6 +243,7 @@ build/views/rmsc.gds: build/views/views.key
 	cp $(VIEWS_PARASITICS)/SS.spef build/views/rmsc_slow.spef
 	cp $(VIEWS_PARASITICS)/FF.spef build/views/rmsc_fast.spef
 	$(MAKE) --no-print-directory stage-slack STAGE=$(notdir $(VIEWS_DATABASE)) > /dev/null
+	$(MAKE) --no-print-directory clone-list CLONE_LIST_DEF=$(VIEWS_DATABASE).def > /dev/null
 	cp build/flow/reports/stage_slack.txt build/flow/reports/clone_list.csv build/views/
 	cp $(VIEWS_DATABASE).gds $@
 
