@@ -6,14 +6,14 @@ rmsc,bench_vblank_lines,5
 rmsc,cell_area_um2,3387.74
 rmsc,core_area_um2,56464.4
 rmsc,die_area_um2,57504.6
-rmsc,excepted_endpoints,528
+rmsc,excepted_endpoints,1248
 rmsc,exceptions,8
 rmsc,frame_time_us,23704.5
-rmsc,hold_slack_ns,0.0083
-rmsc,max_delays_ns,0.941
+rmsc,hold_slack_ns,-0.014067
+rmsc,max_delays_ns,10.941
 rmsc,period_ns,0.941
 rmsc,power_mw,49.3942
 rmsc,setup_slack_ns,0.067152
 rmsc,synth_cells,20491
-rmsc,timed_endpoints,16196
+rmsc,timed_endpoints,20077
 rmsc,wire_length_um,172736
