@@ -86,13 +86,15 @@ build/flow/reports/placed.png: build/flow/3_3_place.odb flow/picture.tcl
 	  openroad -exit -no_init flow/picture.tcl > build/flow/picture.log 2>&1 \
 	  || { tail -n 20 build/flow/picture.log; exit 1; }
 
-# Routed layout picture, the README's doc/images/routed.png
+# Routed layout picture, the README's doc/images/routed.png, of release 1.1
+# (PICTURE_STAGE=6_final draws release 1.0)
 .PHONY: final-picture
+PICTURE_STAGE ?= 7_eco
 final-picture: build/flow/reports/routed.png
 
-build/flow/reports/routed.png: build/flow/6_final.odb flow/picture.tcl
+build/flow/reports/routed.png: build/flow/$(PICTURE_STAGE).odb flow/picture.tcl
 	mkdir -p $(@D)
-	PICTURE_DEF=build/flow/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=build/flow/$(PICTURE_STAGE).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture.tcl > build/flow/picture_final.log 2>&1 \
 	  || { tail -n 20 build/flow/picture_final.log; exit 1; }
 

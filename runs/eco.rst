@@ -82,6 +82,39 @@ wires, and the incremental global route and ``detailed_route`` drew them
 again. The router had 11 violations after its first pass and none after the
 second.
 
+Scan enable in shift mode
+-------------------------
+
+Once the shift constraints time ``scan_en`` (run record *Scan enable in
+shift mode*), the 1.0 layout misses hold in shift mode by 14.1 ps at FF at
+six scan-enable pins of ``g_direction[4]`` and ``[5]`` ``s2_gradient``,
+which the port buffer ``input1521`` drives directly beside the two buffer
+chains of the enable tree. The ECO is the first change to the routed
+database, so the stage mends that too. We tried the fix in a scratch session
+on the 1.0 database with sign-off's FF parasitics and the shift constraints,
+before putting it into the stage:
+
+====================================================  ==============================
+Trial (BUFx2, new wires not extracted)                Worst shift hold at FF (ps)
+====================================================  ==============================
+none                                                  -14.2
+one buffer in front of the six pins                   -0.1
+two buffers in front of the six pins                  -0.07, at another branch
+one buffer after ``input1521``, ahead of every load   -1.6
+two buffers after ``input1521``, ahead of every load  +8.2 (``scan_en`` itself +9.6)
+====================================================  ==============================
+
+Buffering only the six pins takes load off ``input1521``, so the two chains
+start earlier and their own pins fall short instead. Two buffers ahead of
+the whole tree add about 25 ps to every branch, where setup has 6 ns to
+spare, so the stage now finds the port buffer of ``scan_en`` by query and
+puts two BUFx2 after it. With them, ``make eco`` at commit ``ab0aa42`` added
+80 cells (78 for the patch and the two buffers), removed the same 8 and
+rerouted 178 nets in the stage's own count, and the router again ended with
+no violation. Sign-off's slack check on that layout (``--only
+slack,frozen,goals``) passed all 36 items, with a worst hold of +8.2 ps over
+both modes and every corner.
+
 Results
 -------
 
