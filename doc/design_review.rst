@@ -141,3 +141,110 @@ commit.
      - ``run:pixel_reset_ring`` (after its long resets, each request
        decoded just before and just after a 16-cycle reset is refused, and
        no commit is applied later)
+
+Release 1.1
+-----------
+
+Before its patch was written, the design of CANCEL (*Errai-RMSC
+specification*, *Commit cancel*) was reviewed in the same way by a reviewer
+who had no part in it, against the specification, the interface and the 1.0
+RTL, with short simulations of the 1.0 pixel domain against a model of the
+rule. Release 1.0's own review found three more faults. The specification
+and the interface were fixed before the patch, and every run named below is
+a run of the patched testbench (``eco/20_cancel_tests.patch``) or a check of
+the ECO's own sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - The margin was derived for 50 MHz but no clock limit was stated.
+       With frames that end early every 47 pixel cycles and a ring period
+       of 50 ns, a CANCEL settles as OK on FRAME 50 with TARGET 52, and
+       frame 52 starts 1.3 ns later while the request is still seen high,
+       so the commit is applied. The window was also counted as three ring
+       periods where the settling edge reads a value sampled two earlier.
+     - medium
+     - The window is ``2 Tr + 6 Tp``, and the specification requires the
+       ring period to stay below 44 pixel periods (41.4 ns), in its Clocks
+       section as well.
+     - ``run:protocol`` (the race sweep: TARGET 1, 2 and 129 ahead, three
+       starts 47 cycles apart swept from 130 cycles before to 20 after the
+       settling edge, at the specified clocks)
+   * - R12
+     - The pixel-reset hazard was misstated. A reset that falls 43 to
+       60 ns before the settling edge is seen and refuses the CANCEL; frame
+       0 starts 4 to 5 pixel periods after the fall, not six; frame 1 can
+       never apply the commit, because the reset sets W back to 4,096; and
+       after an OK CANCEL whose commit frame 0 applied, COMMIT_PENDING
+       reads 1 and the next staging write is refused for up to two ring
+       cycles.
+     - medium
+     - The specification and the interface give the unseen window (44 ns),
+       frame 0 only, TARGET 0 or 129 to 255 only, the effect on the next
+       packets, and the firmware rule not to assert ``rst_pix_n`` while a
+       CANCEL is in flight.
+     - ``run:pixel_reset_ring`` (CANCELs around short resets: refused
+       while the flag is seen, OK and not applied when settling 20 and 40 ns
+       after the fall)
+   * - R13
+     - The rule was written three times and one copy said that the value
+       at the settling edge decides. Checked at the settling edge alone, a
+       COMMIT 129 frames ahead is applied late at the next start, the node
+       reads 129 at decode and 128 at settling, and only the order in which
+       the acknowledge and the Gray code cross keeps the CANCEL from an OK.
+     - low
+     - The conditions stand once, in the interface, checked at both edges.
+       The specification derives the margin and gives the reason for the
+       check at decode.
+     - ``run:protocol`` (TARGET 129 ahead, always refused and applied late),
+       ``run:at_frame`` (TARGET 0, 1, 2, 128, 129 and 255 ahead)
+   * - R14
+     - Two nodes cancel one pair commit. The first settles on FRAME 10
+       with TARGET 12 and is OK; frame 10 starts before the second settles,
+       which reads 11 and is refused; the pair splits at frame 12 with no
+       LATE flag.
+     - low
+     - The specification gives the procedure: cancel while TARGET is at
+       least 3 ahead, and write COMMIT again to the node whose CANCEL was
+       carried out if the other is refused.
+     - Not covered by a run: the two-instance bench (``make bench-pair``)
+       is the 1.0 bench and sends no CANCEL. The single-node outcomes it
+       rests on are covered by ``run:at_frame``
+   * - R15
+     - Sign-off held ``scan_en`` by case analysis in both modes and the flow
+       made its paths false, so its tree was never timed. Timed in shift
+       mode, the 1.0 layout misses hold by 14.1 ps at FF at six scan-enable
+       pins that the port buffer drives directly.
+     - medium
+     - The shift constraints time ``scan_en`` as an input on the shift
+       budget. The 1.0 layout stays as built and its miss is listed; the
+       ECO puts two buffers after the port buffer, ahead of the whole tree.
+     - Sign-off's slack check on both configurations (run records *Scan
+       enable in shift mode* and *Release 1.1 ECO on the routed database*)
+   * - R16
+     - The hand-off views came from the router's own extraction, whose
+       ``clk_pix`` mean arrival was 22 ps (SS) and 12 ps (FF) below
+       sign-off's and whose port margins differed by up to 30 ps, beside a
+       signed-off hold of +8.3 ps at ``scan_in``.
+     - medium
+     - The Liberty and SPEF views are written from sign-off's own
+       parasitics, one model per mode and corner, and the integration notes
+       quote sign-off's port figures alone.
+     - ``make views-check`` (SPEF equal to sign-off's, every arc read back
+       against the database on sign-off's parasitics)
+   * - R17
+     - The rtl check left 319 of 12,066 compare points to random cycles on
+       one clean run of ``38a62cc`` and 95 in the release record, which
+       quoted its count as fixed.
+     - low
+     - The README and the run records give the counts seen, the runs, and
+       that the time allowed to the check's second proof pass decides them.
+     - Run record *Release run*, section *Open compare points of the rtl
+       check*
