@@ -17,3 +17,21 @@ rmsc,setup_slack_ns,0.067152
 rmsc,synth_cells,20491
 rmsc,timed_endpoints,20077
 rmsc,wire_length_um,172736
+rmsc_eco,bench_latency_cycles,28
+rmsc_eco,bench_line_cycles,4112
+rmsc_eco,bench_row_pixels,4096
+rmsc_eco,bench_vblank_lines,5
+rmsc_eco,cell_area_um2,3394.95
+rmsc_eco,core_area_um2,56464.4
+rmsc_eco,die_area_um2,57504.6
+rmsc_eco,excepted_endpoints,1248
+rmsc_eco,exceptions,8
+rmsc_eco,frame_time_us,23704.5
+rmsc_eco,hold_slack_ns,0.008216
+rmsc_eco,max_delays_ns,10.941
+rmsc_eco,period_ns,0.941
+rmsc_eco,power_mw,49.3943
+rmsc_eco,setup_slack_ns,0.067152
+rmsc_eco,synth_cells,20410
+rmsc_eco,timed_endpoints,20077
+rmsc_eco,wire_length_um,173009
