@@ -366,7 +366,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory clone-list CLONE_LIST_DEF=build/flow/7_eco.def"
 
 .PHONY: signoff
-signoff: build/flow/6_final.gds build/flow/7_eco.gds $(ECO_SRC)/applied
+signoff: build/flow/6_final.gds build/flow/7_eco.gds build/eco/src/applied
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
