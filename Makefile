@@ -454,13 +454,7 @@ build/eco/synth/rmsc.v: build/eco/synth/rmsc.key | $(ECO_SRC)/applied
 
 # The changed registers and their cones, proved against the released netlist
 # by ABC, then the patch, placement of the new cells and the incremental route
-ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ECO_LIBS = $(foreach vt,LVT RVT,\
-  $(ECO_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(ECO_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(ECO_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(ECO_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+ECO_LIBS = $(filter-out %fakeram7_2048x39.lib,$(EQUIV_LIBS))
 ECO_LEFS = $(foreach vt,L R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF)/fakeram7_2048x39.lef
 
 eco: build/flow/7_eco.gds
