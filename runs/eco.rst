@@ -118,79 +118,72 @@ both modes and every corner.
 Results
 -------
 
-The timing lines come from the ECO stage's own extraction. The sign-off
-lines come from ``signoff run signoff/rmsc_eco.toml --only slack`` on the
-ECO and from the 1.0 release run on the 1.0 layout. The frozen figures
+The stage lines come from the ECO stage's own extraction, at commit
+``ab0aa42`` with the scan-enable buffers. The sign-off lines come from the
+whole run of the ECO's configuration on the sources of commit ``bc6e6f0``
+(``signoff run signoff/rmsc_eco.toml -j 8 --record``, SIGNOFF PASS in
+25 min 40 s), and for release 1.0 from its release run. The frozen figures
 compare the ECO's DEF with ``build/flow/6_final.def``.
 
 =========================================  ===========  ===========
 Figure                                     Release 1.0  ECO
 =========================================  ===========  ===========
-Synthesized cells                          20,499       20,418
-Placed cells (sign-off)                    22,641       22,711
-Cells added, frozen check                               78
+Synthesized cells (synthesis report)       20,499       20,418
+Synthesized cells (sign-off's count)       20,491       20,410
+Placed cells (sign-off)                    22,641       22,713
+Cells added, frozen check                               80
 Cells removed, frozen check                             8
 Cells resized, frozen check                             0
 Cells moved, frozen check                               0
-Nets rerouted, frozen check                             188
+Nets rerouted, frozen check                             191
 Router violations                          0            0
 Setup WNS at SS, ECO stage (ps)            +56.7        +56.7
 Hold WNS at FF, ECO stage (ps)             +9.7         +9.7
-Worst new path, setup at SS (ps)                        +10,613.8
-Worst new path, hold at FF (ps)                         +43.2
+Worst new path, setup at SS (ps)                        +10,612.6
+Worst new path, hold at FF (ps)                         +43.3
 Sign-off setup at SS, func (ps)            +67.2        +67.2
+Sign-off setup at SS, shift (ps)           +327.7       +303.8
 Sign-off hold at FF, func (ps)             +8.3         +8.3
-Sign-off setup at SS, shift (ps)           +327.7       +303.7
+Sign-off hold at FF, shift (ps)            +8.3         +8.2
+Static IR drop, VDD and VSS (%)            1.90, 2.26   1.90, 2.26
 =========================================  ===========  ===========
 
-The new paths are on the 20 ns ring clock, so setup has ample room. The
-worst new hold path runs from ``byte_data[50]`` to ``ring_out_data[2]``.
-Shift setup at SS lost 24 ps but stays far from the limit. We did not look
-into which path set it. The frozen check counts 188 rerouted nets where the
-stage destroyed the wires of 175, so the router also redrew 13 neighbours.
+The 1.0 column's shift figures are those of its own release run, whose
+constraints still held ``scan_en``. Under the constraints of release 1.1
+the 1.0 layout gives -14.1 ps of shift hold at FF. The new paths are on the
+20 ns ring clock, so setup has ample room, and the worst new hold path runs
+from ``byte_data[50]`` to ``ring_out_data[2]``. Shift setup at SS is 24 ps
+lower than in release 1.0, which we did not trace to a path. The frozen
+check counts 191 rerouted nets where the stage destroyed the wires of 178,
+so the router also redrew 13 neighbours.
 
 Sign-off
 --------
 
-``signoff run signoff/rmsc_eco.toml --only frozen,equiv,rtl,structure,placement,routing -j 4``
-gave:
+The whole run of the ECO's configuration passed every check. Its frozen
+check, with the eight swept gates listed under ``except`` and their reason,
+and its goals on the frozen figures:
 
 .. code-block:: text
 
-   PASS  placement    4 of 4 items passed, 29 s
-   PASS  structure    7 of 7 items passed, 29 s
-   FAIL  frozen       5 of 6 items passed, 68 s
-           fail placement: 8 changes: _22772_ (removed), _22773_ (removed), _22776_ (removed), _22777_ (removed), _22830_ (removed) and 3 more
-   PASS  routing      6 of 6 items passed, 228 s
-   PASS  equiv        6 of 6 items passed, 229 s
-   PASS  rtl          7 of 7 items passed, 359 s
-           note: not a full proof: 95 of 12066 compare points rest on 20000 random cycles (u_direction_estimator.g_direction[0].s2_gradient[10], ...)
+   PASS  frozen       7 of 7 items passed, 85 s
+           note: placement: frozen.except allows 8 changes
+   PASS  goals        7 of 7 items passed, 0 s
+           cells_moved: 0 (at most 0)
+           cells_added: 80 (at most 306)
+           note: nets_rerouted = 191, with no bound
+   SIGNOFF PASS rmsc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The ECO configuration then gained shift mode in its reset crossing, which
-none of these checks reads. Frozen alone, run again with that version, gave
-the same line.
-
-Equiv proves the ECO netlist against the patched synthesis, and rtl against
-the patched RTL. The 95 points of rtl that rest on random cycles are
-registers of the interpolator (61), the direction estimator (27) and the
-alias blend (7), far from the patch, and the 1.0 release run has the same
-note.
+The bound on cells added is twice the 153 gates of the changed cones in the
+patched synthesis. Equiv proves the ECO netlist against the patched
+synthesis, and rtl against the patched RTL. The rtl check left 95 of
+12,066 compare points to random cycles, registers of the interpolator (61),
+the direction estimator (27) and the alias blend (7), far from the patch,
+as in the 1.0 release run.
 
 Open items
 ----------
 
-- Frozen fails on placement because it counts the eight swept gates as
-  removed start cells. The ECO configuration keeps placement without an
-  ``except`` list, so it cannot pass while dead gates are swept. The fix
-  belongs in ``[frozen]``: an ``except`` list with the eight instance names
-  (``_22772_``, ``_22773_``, ``_22776_``, ``_22777_``, ``_22830_``,
-  ``_22849_``, ``_39165_``, ``_39170_``) and the reason that they drove only
-  the old next state of the changed registers. The configuration was not
-  changed here.
-- Not run on the ECO: lock, design and bench (CI runs them on the patched
-  copy), gatesim, crossings, antenna, DRC, LVS, the grid, power and IR drop,
-  clocks and electrical checks, and the project's own scripts (scan shift,
-  stage slack, clone list, utilization).
 - The cone list was seen to fail on a damaged netlist: with the inverter in
   front of ``m_axis_tdata[3]`` turned into a buffer in a copy of the patched
   netlist, ``eco_cones.py`` stopped with ``1 changed cones end elsewhere than
@@ -199,8 +192,12 @@ Open items
 - The stage stops before writing its database when a changed register's
   new path misses setup or hold, or when the router leaves a violation.
   Neither stop has been seen to fire.
-- A clean rebuild of ``build/eco`` gave the same DEF and netlist byte for
-  byte. The GDS differs in its bytes, which we did not look into.
+- The scan-enable step checks that ``scan_en`` drives one port buffer and
+  nothing else, and stops otherwise. Its delay was sized in a scratch
+  session whose new wires were not extracted, and sign-off's slack check is
+  what holds it.
+- Clean rebuilds of the ECO gave the same DEF and netlist byte for byte.
+  The GDS differs in its bytes, which we did not look into.
 
 Picture
 -------
