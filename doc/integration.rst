@@ -5,33 +5,68 @@ Errai-RMSC integration notes
 instances sit on the die, each taking a 4,096-column segment of every row.
 This page gives what the die's integrators need beyond the interface
 document (*Errai-RMSC interface*) to place, supply, clock and time the
-routed block.
+routed block of release 1.1.
 
-The figures come from three runs, and each table names its own. The
-supply and clock-tree figures come from the whole sign-off run of commit
-``8f830f5`` (``make signoff SIGNOFF_OPTIONS=--release``, eight threads),
-which ended in SIGNOFF PASS and passed all ten of the project's own checks.
-The release run of commit ``ab36313`` (release 1.0) rebuilt the same final
-DEF byte for byte. The port timing comes from sign-off's timing checks of
-commit ``db7fbf4`` on that database, which also time ``scan_en`` in shift
-mode (run record *Scan enable in shift mode*). The view figures come from
-``make views`` and ``make views-check`` on commit ``b5ff1d9`` with four
-threads, which read the same database and the parasitics that the release
-run extracted from it (run record *Views on sign-off's parasitics*).
+Release 1.1 is the routed layout of release 1.0 (commit ``ab36313``) with a
+functional ECO made on its database, written as stage ``7_eco`` of the
+flow. The figures of release 1.1 come from three runs, and each table
+names its own. Most come from the whole sign-off run of the ECO configuration
+(``signoff/rmsc_eco.toml``) on the sources of commit ``bc6e6f0``, which read
+the ECO database and ended in SIGNOFF PASS, with 29 checks passed and five
+not applicable. The view figures come from ``make views`` and ``make
+views-check`` on commit ``bc6e6f0`` with four threads, which read the same
+database and the parasitics that this sign-off run extracted from it. The
+sign-off command does not run the project's own clock-tree and scan shift
+checks, so those figures are still release 1.0's, from the whole sign-off
+run of commit ``8f830f5`` (``make signoff SIGNOFF_OPTIONS=--release``, eight
+threads).
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 adds one ring register, CANCEL (0x08), and mends the hold miss
+that ``scan_en`` had in shift mode in release 1.0. The register is
+described under *Register ring and configuration* and the new ``scan_en``
+figures under *Port timing*. Everything else that the die sees is as in
+release 1.0.
+
+The ECO changed the layout only where the new logic went. Sign-off's frozen
+check in the ECO's sign-off run compares the ECO's DEF with the final DEF of
+release 1.0:
+
+===============  =====  ==============================================================
+Change           Count  Cells or nets
+===============  =====  ==============================================================
+Cells added      80     78 for CANCEL in the ring node's area, and two ``BUFx2`` after
+                        the port buffer of ``scan_en``
+Cells removed    8      Gates that drove only the old next state of six ring-node
+                        registers
+Cells resized    0
+Cells moved      0
+Nets rerouted    191    Nets that gained or lost a pin, and neighbours that the router
+                        redrew
+===============  =====  ==============================================================
+
+The check held the ports, pins, pin order, outline, clock tree and
+placement, and passed. These are therefore as in release 1.0, and every
+cell of release 1.0 other than the eight removed ones keeps its place. The
+block now holds 22,713 placed cells, 72 more than release 1.0. The run
+record *Release 1.1 ECO on the routed database* describes how the ECO was
+made.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/views/``:
+``make views`` writes the views of the ECO layout into ``build/views/``:
 
 =====================  ===============================================  ==========================================
 View                   File                                             Contents
 =====================  ===============================================  ==========================================
-Layout                 ``rmsc.gds``                                     The final layout, SRAM cells empty
+Layout                 ``rmsc.gds``                                     The ECO layout, SRAM cells empty
 Abstract               ``rmsc.lef``                                     Outline, pins, supply straps, obstructions
 Liberty, SS            ``rmsc_func_slow.lib``, ``rmsc_shift_slow.lib``  0.63 V, 100 C, each mode
 Liberty, FF            ``rmsc_func_fast.lib``, ``rmsc_shift_fast.lib``  Fast corner, each mode
-Parasitics             ``rmsc_slow.spef``, ``rmsc_fast.spef``           Sign-off's extraction of the final layout
+Parasitics             ``rmsc_slow.spef``, ``rmsc_fast.spef``           Sign-off's extraction of the ECO layout
 Netlist                ``rmsc.v``                                       Without taps, fillers and decaps
 Constraints            ``rmsc_func.sdc``, ``rmsc_shift.sdc``            Functional and scan shift mode
 Stage slack            ``stage_slack.txt``                              Setup slack of each pipeline stage at SS
@@ -41,9 +76,11 @@ Register clones        ``clone_list.csv``                               Source, 
 The SPEF files are those of the sign-off run of the same database, and the
 timing models are written from them, so that the views and sign-off time
 the same wires. ``make views`` takes the database and the sign-off run as
-``VIEWS_DATABASE`` and ``VIEWS_SIGNOFF``, which default to
-``build/flow/6_final`` and ``build/signoff/rmsc``. The kit has one set of
-extraction rules, so the two SPEF files hold the same parasitics.
+``VIEWS_DATABASE`` and ``VIEWS_SIGNOFF``, which default to the ECO's
+``build/flow/7_eco`` and ``build/signoff/rmsc_eco``. With
+``build/flow/6_final`` and ``build/signoff/rmsc`` they give release 1.0's
+views. The kit has one set of extraction rules, so the two SPEF files hold
+the same parasitics.
 
 Each timing model is written in a session that loads only its own corner's
 libraries, because a model written with both corners loaded mixes them.
@@ -121,7 +158,7 @@ judges static drop at the power of the testbench's sustained workload at TT
 (0.7 V), with each SRAM counted at 1.2 mW. The specification allows 3% per
 rail. The drops of the die's grid and the block's grid add, so the budget is
 shared between the two levels, and the die keeps what the block leaves. The
-sign-off run gave:
+ECO's sign-off run gave the same drops as release 1.0:
 
 ============================================  ================  ================
 Rail                                          VDD               VSS
@@ -132,9 +169,9 @@ Left for the die, from bumps to the straps    1.10% (7.7 mV)    0.74% (5.2 mV)
 
 Note that the drop along the straps themselves counts to the die's share,
 since sign-off takes them as ideal. The block draws 49.4 mW in that
-workload (sign-off, TT), 33.7 mW of it in the SRAMs. The SRAM's power is
-only what its typical view and the 1.2 mW allowance state, so the power and
-both drops are estimates.
+workload (the ECO's sign-off run, TT), 33.7 mW of it in the SRAMs. The
+SRAM's power is only what its typical view and the 1.2 mW allowance state,
+so the power and both drops are estimates.
 
 Clocks
 ------
@@ -146,33 +183,46 @@ scan shift both clock ports carry the 100 MHz shift clock.
 The port budgets count from the mean clock arrival at the block's
 registers, so the die must balance its own registers on the block's ports
 against that arrival, not against the clock pin. Sign-off and the views
-read the same parasitics. Sign-off's figure is still 14.7 ps (SS) and
-6.8 ps (FF) later than the views' for ``clk_pix``, because sign-off's
+read the same parasitics. Sign-off's figure is still 14.8 ps (SS) and
+6.7 ps (FF) later than the views' for ``clk_pix``, because sign-off's
 constraints put a ``BUFx2_ASAP7_75t_R`` on the clock ports as on every
 input, and the views leave that driver to the die. A die timed on the views
 should balance to the views' figure, and a die timed flat on sign-off's
-constraints to sign-off's:
+constraints to sign-off's. The sign-off row comes from the ECO's sign-off
+run and the others from the views of commit ``bc6e6f0``:
 
 ==========================================  =============  =============  ============  ============
 Figure (ps, fF)                             clk_pix SS     clk_pix FF     clk_ring SS   clk_ring FF
 ==========================================  =============  =============  ============  ============
-Mean arrival at the registers, sign-off     272.3          171.4          81.5          46.3
-Mean arrival at the registers, views        257.6          164.6          63.5          38.7
-Earliest and latest rising arrival, views   182.7, 284.2   107.7, 183.5   57.4, 69.5    35.0, 42.4
-Clock tree arcs of the model, rise          192.4, 270.7   113.4, 174.7   60.4, 66.2    36.8, 40.4
-Least period of the model                   873.9          487.0          897.7         448.3
+Mean arrival at the registers, sign-off     272.4          171.4          81.5          46.3
+Mean arrival at the registers, views        257.6          164.7          63.5          38.7
+Earliest and latest rising arrival, views   182.7, 284.3   107.7, 183.5   57.4, 69.6    35.0, 42.4
+Clock tree arcs of the model, rise          192.4, 270.8   113.4, 174.8   60.4, 66.3    36.8, 40.4
+Least period of the model                   873.9          487.0          1,594.3       791.9
 Clock pin capacitance, model                2.49           2.87           3.02          3.25
 ==========================================  =============  =============  ============  ============
 
 The earliest ``clk_pix`` arrival is at the SRAM clock pins, which the tree
-clocks up to 74.9 ps ahead of the mean register at SS. The clock tree arcs of the
-model are nominal and taken at zero input slew, while the views' arrivals
-include the 5% derates. The routed database gives the model's least periods
-within 0.2 ps, and the shift model's are the same. The pin capacitance is
-that of the whole net behind the pin, up to the first buffer of each tree.
-The project's clock check in the sign-off run gave an insertion delay of
-290.4 ps and a skew of 66.3 ps for ``clk_pix`` at SS, and 89.5 ps and 1.9 ps
-for ``clk_ring``, against limits of 350 ps and 80 ps.
+clocks up to 74.9 ps ahead of the mean register at SS. The clock tree arcs
+of the model are nominal and taken at zero input slew, while the views'
+arrivals include the 5% derates. The routed database gives the model's
+least periods within 0.2 ps, and the shift model's are the same. The pin
+capacitance is that of the whole net behind the pin, up to the first buffer
+of each tree.
+
+The least period of ``clk_ring`` was 897.7 ps at SS in release 1.0's
+views. It rose because the longest ring-domain path now runs from the
+frame-number synchronizer to ``commit_request`` through the check that
+CANCEL makes on TARGET, and the ECO's sign-off run leaves that path
+18,411.7 ps of slack in the 20 ns period.
+
+The ECO left the clock tree as it was, as the frozen check shows. The
+project's clock check in the 1.0 sign-off run gave an insertion delay of
+290.4 ps and a skew of 66.3 ps for ``clk_pix`` at SS, and 89.5 ps and
+1.9 ps for ``clk_ring``, against limits of 350 ps and 80 ps. Sign-off's
+own clock check in the ECO's run passed, with the ``clk_pix`` port
+registers within 5.9 ps of their mean arrival at SS (limit 47.05 ps) and
+a worst clock slew of 25.2 ps at TT (limit 60 ps).
 
 ``rst_pix_n`` and ``rst_ring_n`` are asynchronous at the pins and each is
 synchronized inside the block, so either may be driven by any source. The
@@ -196,37 +246,57 @@ Scan                    2 ns (shift mode)   100 MHz shift
 
 Within these budgets the block leaves the following worst slack (ps) on
 the paths from its inputs and to its outputs, with setup taken at SS and
-hold at FF. The ring inputs include ``ring_node_id``. Sign-off's timing
-checks of commit ``db7fbf4`` on the 1.0 database gave these figures, and
-its functional ones equal those of the release run:
+hold at FF. The ring inputs include ``ring_node_id``. The ECO's sign-off
+run gave these figures from its path lists:
 
 =====================  ===========  ===========  ===========  ===========
 Ports                  func setup   func hold    shift setup  shift hold
 =====================  ===========  ===========  ===========  ===========
-``s_axis_*``           300.5        10.7         7,739.5      10.7
-``m_axis_*``           228.5        67.4         7,775.9      61.9
-``ring_in_*``          10,296.8     15.9         7,296.8      15.9
-``ring_out_*``         10,808.8     52.8         7,808.8      52.8
-``scan_in``            326.2        8.3          7,765.2      8.3
-``scan_out``           251.8        38.2         7,780.8      38.2
-``scan_en``            held at 0    held at 0    5,987.7      -14.1
-Whole block            67.2         8.3          327.7        -14.1
+``s_axis_*``           300.0        10.7         7,739.0      10.7
+``m_axis_*``           229.0        67.4         7,776.4      61.9
+``ring_in_*``          10,299.6     15.9         7,299.6      15.9
+``ring_out_*``         10,808.7     52.8         7,808.7      52.8
+``scan_in``            325.8        8.3          7,764.8      8.3
+``scan_out``           252.3        38.2         7,781.3      38.2
+``scan_en``            held at 0    held at 0    5,938.5      8.2
+Whole block            67.2         8.3          303.8        8.2
 =====================  ===========  ===========  ===========  ===========
 
-Note that ``scan_en`` misses hold in shift mode, by 8.0 ps at SS and
-14.1 ps at FF. Its port buffer drives the scan-enable pins of six direction
-estimator registers directly, and those are clocked after the reference
-register of the budget. The shift model's hold arc carries the requirement
-(``scan_en`` must stay 159.4 ps after the ``clk_pix`` edge at the pin at
-FF), so a die timed on it sees the miss until the layout is mended. In the
+In release 1.0, ``scan_en`` missed hold in shift mode (sign-off's timing
+checks of commit ``db7fbf4`` on the 1.0 database, run record *Scan enable
+in shift mode*). Its port buffer drove the scan-enable pins of six
+direction estimator registers directly, and those are clocked after the
+reference register of the budget. The ECO puts two ``BUFx2`` after that
+port buffer, ahead of every load of the enable tree, which delays the whole
+tree. The figures that moved are:
+
+==================================  ===========  ===========
+Figure (ps)                         Release 1.0  Release 1.1
+==================================  ===========  ===========
+``scan_en``, shift setup at SS      5,987.7      5,938.5
+``scan_en``, shift hold at SS       -8.0         40.7
+``scan_en``, shift hold at FF       -14.1        8.2
+Whole block, shift setup at SS      327.7        303.8
+Whole block, shift hold at FF       -14.1        8.2
+==================================  ===========  ===========
+
+Every other figure of the port table is within 3 ps of release 1.0's. The
+whole block's worst shift setup is an internal path, the same as in release
+1.0 (``u_ring_node.commit_target[2]`` to ``u_config_sync.curve[59]``), and
+we did not look into why it lost 23.9 ps. ``scan_en`` now sets the block's
+worst hold in shift mode, 0.1 ps below ``scan_in``. The shift model's hold
+arc carries its requirement (``scan_en`` must stay 137.2 ps after the
+``clk_pix`` edge at the pin at FF, against 159.4 ps in release 1.0). In the
 functional mode the tightest port is ``scan_in``, whose chains start close
 to the pins, so the die must not launch scan data ahead of the mean
 arrival.
 
 The views' constraints take their reference registers on the same
-parasitics. Their output figures are up to 22 ps more pessimistic in the
-router's timer, a difference of the timers' handling of the reference
-register, so only sign-off's figures are given here.
+parasitics. Timed in the router's timer, the views-check sessions of commit
+``bc6e6f0`` differ from sign-off by up to 23 ps at the ports (``m_axis_*``
+setup at SS is +206.2 ps there, against +229.0 ps), because the two timers
+handle the reference register differently (run record *Views on sign-off's
+parasitics*). Only sign-off's figures are given here.
 
 The timing model states the port timing against the clock pin, at zero
 input slew and with the loads of the constraints (10 fF on ``m_axis_*`` and
@@ -235,40 +305,40 @@ shift mode). At an input it gives setup and hold, and at an output the
 latest and earliest clock-to-output. A bus shows its worst bit. The model
 column is the arc as written, and the layout column is the routed
 database's own timing on sign-off's SPEF at the same corner with the 5%
-derates. Both come from the view runs, and all rows but the last four are
-of the functional model:
+derates. Both come from the view runs of commit ``bc6e6f0`` on the ECO
+database, and all rows but the last four are of the functional model:
 
 =====================  ===============  =========  =========  =========  =========
 Port                   Arc              SS model   SS layout  FF model   FF layout
 =====================  ===============  =========  =========  =========  =========
-``s_axis_tdata``       setup            -68.5      -68.5      -71.9      -71.9
+``s_axis_tdata``       setup            -68.6      -68.6      -72.0      -72.0
 \                      hold             186.2      186.2      135.0      135.0
-``s_axis_tvalid``      setup            -84.9      -84.9      -77.5      -77.5
-\                      hold             170.6      170.6      125.5      125.5
-``m_axis_tdata``       latest output    466.8      489.9      264.3      277.5
-\                      earliest output  419.6      399.1      245.3      233.0
-``m_axis_tvalid``      latest output    450.6      473.0      258.1      271.0
-\                      earliest output  425.2      404.5      249.2      236.8
-``ring_in_data``       setup            56.9       57.0       21.7       21.7
+``s_axis_tvalid``      setup            -85.0      -85.0      -77.6      -77.6
+\                      hold             170.6      170.6      125.6      125.6
+``m_axis_tdata``       latest output    466.9      490.0      264.3      277.5
+\                      earliest output  419.6      399.2      245.3      233.1
+``m_axis_tvalid``      latest output    450.6      473.1      258.2      271.0
+\                      earliest output  425.3      404.5      249.3      236.9
+``ring_in_data``       setup            57.0       57.0       21.7       21.7
 \                      hold             -5.6       -5.6       10.7       10.7
-``ring_in_valid``      setup            60.1       60.0       24.5       24.5
-\                      hold             -9.6       -9.6       7.5        7.5
+``ring_in_valid``      setup            59.9       59.9       24.4       24.4
+\                      hold             -9.5       -9.5       7.5        7.5
 ``ring_out_data``      latest output    220.9      231.7      111.3      116.8
-\                      earliest output  199.6      189.8      103.7      98.5
+\                      earliest output  199.7      189.9      103.7      98.5
 ``ring_out_valid``     latest output    220.1      230.9      111.0      116.4
-\                      earliest output  204.5      194.4      105.4      100.1
-``scan_in[6:0]``       setup            -79.4      -79.4      -76.2      -76.2
-\                      hold             200.9      200.8      137.6      137.6
-``scan_in[7]``         setup            44.4       44.4       13.6       13.6
-\                      hold             10.1       10.1       15.7       15.7
-``scan_out[6:0]``      latest output    444.4      466.5      258.1      271.0
-\                      earliest output  353.8      336.5      212.3      201.7
-``scan_out[7]``        latest output    243.1      255.3      121.7      127.7
-\                      earliest output  233.7      222.1      117.3      111.4
-``scan_en``            setup, clk_pix   1,693.2    1,693.2    744.2      744.2
-\                      hold, clk_pix    241.1      241.1      159.4      159.4
-\                      setup, clk_ring  964.0      964.0      452.4      452.4
-\                      hold, clk_ring   -408.1     -408.1     -200.9     -200.9
+\                      earliest output  204.5      194.4      105.3      100.1
+``scan_in[6:0]``       setup            -79.5      -79.5      -76.2      -76.2
+\                      hold             201.0      201.0      137.7      137.7
+``scan_in[7]``         setup            44.2       44.2       13.5       13.5
+\                      hold             10.2       10.2       15.8       15.8
+``scan_out[6:0]``      latest output    444.5      466.6      258.2      271.0
+\                      earliest output  353.9      336.5      212.3      201.7
+``scan_out[7]``        latest output    242.2      254.4      121.3      127.2
+\                      earliest output  232.7      221.3      116.9      111.0
+``scan_en``            setup, clk_pix   1,741.9    1,741.9    769.5      769.5
+\                      hold, clk_pix    192.0      192.0      137.2      137.2
+\                      setup, clk_ring  1,013.8    1,013.8    478.2      478.2
+\                      hold, clk_ring   -457.5     -457.5     -223.3     -223.3
 =====================  ===============  =========  =========  =========  =========
 
 The setup and hold arcs equal the layout's within 0.1 ps. The output arcs
@@ -282,8 +352,8 @@ The large hold figures at the inputs follow from the clock latency. Data at
 pin (SS), because the edge reaches the registers about 258 ps later.
 A die register that is clocked at the mean port-register arrival and
 launches the data meets this with the 0 ps hold budget. The long setup arc
-of ``scan_en`` is its buffer tree, which takes up to 1.9 ns at SS to reach
-every scan multiplexer.
+of ``scan_en`` is its buffer tree to every scan multiplexer, which the two
+ECO buffers lengthened by 48.7 ps at SS.
 
 Latency
 -------
@@ -291,7 +361,9 @@ Latency
 Output pixel ``(x, r)`` leaves exactly 28 cycles after input pixel
 ``(x, r + 4)``, so each output row trails its input row by four row periods
 plus 28 cycles. Flush rows carry the last four rows of a frame out at the
-same spacing. The packer can count on this figure in every netlist.
+same spacing. The packer can count on this figure in every netlist. In the
+ECO's sign-off run the testbench measured 28 cycles, and the gate-level
+simulation of the ECO's routed netlist passed all twelve runs.
 
 Register ring and configuration
 -------------------------------
@@ -305,6 +377,24 @@ both, and commits each with AT_FRAME set and TARGET two frames ahead. A LATE
 flag in either node's STATUS afterwards shows that the two switched in
 different frames (*Errai-RMSC specification*, *Frame numbers*).
 
+Release 1.1 adds the write-only register CANCEL at address 0x08. A write to
+it withdraws a commit that waits with AT_FRAME for its target frame, so
+firmware can take back a commit set up to 128 frames ahead without a ring
+reset. The conditions under which the node carries a CANCEL out, and its
+outcome when it meets other requests, are given in *Errai-RMSC interface*,
+*Register map* and *Outcomes where requests meet*. Two rules of *Errai-RMSC specification*,
+*Commit cancel*, concern the die's firmware directly. The pixel-reset rule
+(*Pixel reset and CANCEL*) says how ``rst_pix_n`` and a CANCEL may overlap,
+and the pair procedure (*Cancel on both instances*) says how firmware
+cancels on both instances and repairs a split. The same section bounds the
+ring clock period with which CANCEL may be used, which matters if the die
+slows ``clk_ring`` at bring-up.
+
+ID reads 0x524D in both releases. A release 1.0 block answers a write to
+0x08 with BAD_ACCESS, and a release 1.1 block answers a CANCEL with no
+commit pending with REFUSED and changes nothing, so such a write tells the
+two apart.
+
 Scan
 ----
 
@@ -312,8 +402,10 @@ Eight chains are stitched by location after placement. Chains 0 to 6 run
 on ``clk_pix`` and chain 7 on ``clk_ring``. The scan flops have only an
 inverting output, and the stitching adds inverters on some chains, so each
 chain either inverts what it shifts or not, and the tester's patterns must
-follow the table. The project's scan shift check in the sign-off run traced
-the chains of the routed netlist and shifted a pattern through each:
+follow the table. The project's scan shift check in the 1.0 sign-off run
+(commit ``8f830f5``) traced the chains of the routed netlist and shifted a
+pattern through each. The ECO adds no flip-flop. The ECO's sign-off run
+does not include this check, so the figures are release 1.0's:
 
 ========  ==========  ============  ============
 Chain     Clock       Flip-flops    Output
@@ -363,13 +455,20 @@ The SPEF views must equal sign-off's files. The netlist is linked against
 each corner's libraries with its SPEF and each mode's SDC. Every driver
 with a load must have parasitics, every object that the SDC names must
 exist, and check_setup must find nothing but the six ignored input bits.
-The GDS must equal the final layout's, the stage-slack table must end in
-PASS, and the clone list must match the final layout.
+The GDS must equal the database's, the stage-slack table must end in PASS,
+and the clone list must match the database's DEF.
 
-The check was seen to fail on a damaged set of views, in which the
-functional models and the FF parasitics were those of release 1.0, written
-from the router's own extraction. Three of its steps failed, with these
-lines among others:
+On commit ``bc6e6f0`` the check read the views of the ECO database. All
+twelve sessions and the clone list passed, the stage-slack table of
+``7_eco`` ends in PASS, and the GDS and both SPEF views are byte for byte
+those of the ECO layout and its sign-off run. The abstract sessions
+compared 66 port arcs in the functional mode and 68 in shift mode, and the
+clone list holds 24 cloned registers with 170 clones.
+
+The check was seen to fail on the 1.0 database (commit ``b5ff1d9``), on a
+damaged set of views whose functional models and FF parasitics were the
+first release 1.0 ones, written from the router's own extraction. Three of
+its steps failed, with these lines among others:
 
 .. code-block:: text
 
@@ -381,6 +480,6 @@ An earlier damaged set (a LEF without ``ring_in_sop``, a fast model written
 with both corners loaded, and a functional SDC that named
 ``ring_out_vaild``) failed the 1.0 form of the check in four sessions.
 
-The check does not judge the GDS beyond its identity with the final
+The check does not judge the GDS beyond its identity with the ECO
 layout's, which sign-off's DRC and LVS read, and it does not time the views
 at the die. The timing models have no power data.
