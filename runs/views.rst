@@ -12,16 +12,17 @@ Change
 ------
 
 ``make views`` (commit ``b5ff1d9``) now reads the database named by
-``VIEWS_DATABASE`` (``build/flow/6_final`` by default) and the SPEF files
-that the sign-off run named by ``VIEWS_SIGNOFF`` (``build/signoff/rmsc`` by
-default) extracted from it. The SPEF views are copies of those files. Each
+``VIEWS_DATABASE`` and the SPEF files that the sign-off run named by
+``VIEWS_SIGNOFF`` extracted from it. They were first written with the 1.0
+pair (``build/flow/6_final``, ``build/signoff/rmsc``) as default, and are
+now those of release 1.1 by default. The SPEF views are copies of those files. Each
 timing model is written in a session with only its own corner's libraries
 and sign-off's SPEF of that corner, from the constraints without
 ``set_driving_cell``, and every corner now gets one model for each mode.
 The shift model has the arcs of ``scan_en`` to both clock pins, since the
 shift constraints time it (run record *Scan enable in shift mode*). For
-release 1.1 the same rules take ``VIEWS_DATABASE=build/eco/7_eco`` and
-``VIEWS_SIGNOFF=build/signoff/rmsc_eco``.
+release 1.1 the same rules take ``build/flow/7_eco``, the ECO's stage, and
+``build/signoff/rmsc_eco``.
 
 ``make views-check`` times the database on sign-off's SPEF in each mode and
 at each corner and compares every port arc of each model with it, within
@@ -84,7 +85,8 @@ steps failed, with 91 and 84 arc figures more than 2 ps off at SS and FF
 Not done
 --------
 
-The stage-slack table of the views still comes from the layout stages in
-``build/flow``, so ``make views`` with the ECO's database stops at that
-step until the stage-slack script can read a database elsewhere. The views
-were not timed at a die, and the timing models have no power data.
+The stage-slack script reads its stage from ``build/flow``. The ECO now
+writes its stage ``7_eco`` there, and ``make views`` and ``make
+views-check`` passed on it at commit ``bc6e6f0`` (every read-back step).
+The views were not timed at a die, and the timing models have no power
+data.
