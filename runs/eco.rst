@@ -153,7 +153,11 @@ constraints still held ``scan_en``. Under the constraints of release 1.1
 the 1.0 layout gives -14.1 ps of shift hold at FF. The new paths are on the
 20 ns ring clock, so setup has ample room, and the worst new hold path runs
 from ``byte_data[50]`` to ``ring_out_data[2]``. Shift setup at SS is 24 ps
-lower than in release 1.0, which we did not trace to a path. The frozen
+lower than in release 1.0. The worst shift path runs from
+``commit_target[2]`` in the ring node to the active curve registers, a
+crossing that the common constraints bound to 941 ps in both modes, and the
+ECO hangs one more gate of the CANCEL margin compare (``eco_23107``) on that
+register's output net. The frozen
 check counts 191 rerouted nets where the stage destroyed the wires of 178,
 so the router also redrew 13 neighbours.
 
