@@ -33,6 +33,12 @@ Whole run, commit 8f830f5, release bars             sign-off         +67.2     0
 Middle gap blocked in global placement, 8f830f5     global route     +60.8     0         +15.0    5 edges     not run  not read    placement_dataflow
 Whole run, commit ab36313, recorded                 sign-off         +67.2     0         +8.3     0           0        30,483      signoff_release
 Release run, commit ab36313, release bars           sign-off         +67.2     0         +8.3     0           0        30,483      signoff_release
+1.0 layout, scan_en timed in shift, db7fbf4         sign-off, part   +67.2     0         -14.1    not read    not run  30,483      scan_enable_shift
+Whole run of the 1.0 layout, shift timing, c8ec69d  sign-off         +67.2     0         -14.1    0           0        30,483      signoff_release_1_1
+ECO stage, CANCEL cones only, 8281253               ECO route        +56.7     0         +9.7     0           0        not read    eco
+ECO stage with the scan_en delay, ab0aa42           ECO route        +56.7     0         +9.7     0           0        30,491      eco
+Whole run of the ECO, bc6e6f0 sources, recorded     sign-off         +67.2     0         +8.2     0           0        30,491      eco
+Release 1.1 run, commit 0636ff2, release bars       sign-off         +67.2     0         +8.2     0           0        30,491      signoff_release_1_1
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI
