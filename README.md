@@ -26,8 +26,10 @@ in the same `make signoff` ended in SIGNOFF FAIL on it alone.
 
 ## Release 1.1
 
-Release 1.1 is commit `0636ff2`; later commits change only documents. It
-makes four changes to release 1.0:
+Release 1.1 is commit `0636ff2`. Later commits change documents, and one
+make variable (the cone proof's list of libraries, which now takes the same
+files from the equivalence check's list). It makes four changes to release
+1.0:
 
 - **CANCEL (0x08).** A new write-only ring register withdraws a commit with
   AT_FRAME that is still waiting for its frame, provided that the target is
