@@ -2,11 +2,18 @@
 
 SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit
+
+# Open tools behind the project's own proofs (the ECO's cone list and the
+# proof of the register clones)
+YOSYS = yosys
+ABC = yosys-abc
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr -version 2>&1; eqcheck --version 2>&1)
 
 # Slow-corner cells and the SRAM, as synthesis reads them
 ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQUIV_LIBS = $(foreach vt,LVT RVT,\
+# The 1.2 GHz grade takes SLVT cells too.
+EQUIV_VTS = LVT RVT $(if $(filter 1200,$(GRADE)),SLVT)
+EQUIV_LIBS = $(foreach vt,$(EQUIV_VTS),\
   $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
@@ -32,21 +39,21 @@ EQUIV_LIBS = $(foreach vt,LVT RVT,\
 # start equal to its register. The cloned and stitched netlist is proved by
 # the sign-off's equiv and rtl checks instead.
 EQUIV_STAGE = 3_1_global
-EQUIV_DIR = $(shell realpath -m build)/equiv
+EQUIV_DIR = $(shell realpath -m $(GRADE_BUILD))/equiv
 EQUIV_BUDGET_S ?= 900
 comma = ,
 quote_list = [$(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))]
 
-equiv: build/flow/$(EQUIV_STAGE).odb build/synth/rmsc.v
+equiv: $(FLOW_DIR)/$(EQUIV_STAGE).odb $(SYNTH_DIR)/rmsc.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	EQUIV_STAGE=$(EQUIV_STAGE) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v $(LAYOUT) flow/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
 	  || { tail -n 20 $(EQUIV_DIR)/netlist.log; exit 1; }
 	gatesyn ref --top rmsc $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  $(if $(NUM_DIRECTIONS),-G NUM_DIRECTIONS=$(NUM_DIRECTIONS)) \
-	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
-	cp -r build/synth/stages $(EQUIV_DIR)/in/stages
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \

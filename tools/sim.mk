@@ -101,8 +101,8 @@ reset-check: $(RESET_CHECK_FILES)
 # renamed to their suffix. The cells' specify blocks are off (-nospecify), so
 # the shift runs without delays. Chains whose trace fails are shifted all the
 # same, and both verdicts are printed.
-SCAN_NETLIST ?= build/flow/6_final.v
-SCAN_STITCH_REPORT ?= build/flow/reports/scan_chains.txt
+SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
+SCAN_STITCH_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
 SCAN_DIR ?= $(SIM_DIR)/scan_shift
 SCAN_TIMEOUT_S ?= 900
 KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell

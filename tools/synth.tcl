@@ -6,9 +6,23 @@ lassign $argv out_dir num_directions threads
 set rtl_files [lrange $argv 3 end]
 file mkdir $out_dir
 
-# Libraries, slow corner, LVT and RVT; the SRAM goes last because the first file sets the units
+# Speed grade
+# The 1.2 GHz grade (FLOW_GRADE=1200) is built for 833 ps, which the
+# constraints read from PIXEL_PERIOD, and may take SLVT cells.
+set grade 1062
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} { set grade $::env(FLOW_GRADE) }
+switch -- $grade {
+  1062 { set vt_flavors {LVT RVT} }
+  1200 {
+    set vt_flavors {LVT RVT SLVT}
+    set ::env(PIXEL_PERIOD) 833
+  }
+  default { error "unknown speed grade '$grade', not 1062 or 1200" }
+}
+
+# Libraries, slow corner; the SRAM goes last because the first file sets the units
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT} {
+foreach vt $vt_flavors {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
@@ -19,8 +33,9 @@ read_liberty $lib_dir/fakeram7_2048x39.lib
 
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
-read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+foreach vt $vt_flavors {
+  read_lef $lef_dir/asap7sc7p5t_28_[dict get {LVT L RVT R SLVT SL} $vt]_1x_220121a.lef
+}
 read_lef $lef_dir/fakeram7_2048x39.lef
 
 # Flip-flops without a scan twin (DFFHQx4 has Q, the others a reset or are
