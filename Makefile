@@ -12,6 +12,31 @@ FLOW_SDC = constraints/rmsc_common.sdc constraints/rmsc_func.sdc
 NUM_DIRECTIONS ?=
 FLOW_THREADS ?= 8
 
+# Speed grade
+# Without GRADE, make builds the 1.0625 GHz grade: release 1.0's layout in
+# build/, on which the ECO of release 1.1 stands. GRADE=1200 lays out the
+# 1.2 GHz grade afresh from the patched RTL in build/grade_1200, with the same
+# stage scripts, which read the grade from FLOW_GRADE. GRADE_BUILD names
+# another folder for a trial.
+GRADE ?=
+ECO_SRC = build/eco/src
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ifeq ($(GRADE),)
+GRADE_BUILD ?= build
+SYNTH_RTL = $(RTL)
+SIGNOFF_CONFIG = signoff/rmsc.toml
+else ifeq ($(GRADE),1200)
+GRADE_BUILD ?= build/grade_1200
+SYNTH_RTL = $(ECO_RTL)
+SIGNOFF_CONFIG = signoff/rmsc_1200.toml
+else
+$(error unknown GRADE '$(GRADE)', not empty or 1200)
+endif
+SYNTH_DIR = $(GRADE_BUILD)/synth
+FLOW_DIR = $(GRADE_BUILD)/flow
+export FLOW_GRADE = $(GRADE)
+export FLOW_GRADE_BUILD = $(GRADE_BUILD)
+
 include tools/flow.mk
 include tools/sim.mk
 
@@ -30,32 +55,32 @@ define write_key
 endef
 
 # Synthesis
-synth: build/synth/rmsc.v
+synth: $(SYNTH_DIR)/rmsc.v
 
-build/synth/rmsc.key: $(RTL) $(FLOW_SDC) tools/synth.tcl FORCE
-	$(call write_key,NUM_DIRECTIONS=$(NUM_DIRECTIONS))
+$(SYNTH_DIR)/rmsc.key: $(SYNTH_RTL) $(FLOW_SDC) tools/synth.tcl FORCE
+	$(call write_key,NUM_DIRECTIONS=$(NUM_DIRECTIONS)$(if $(GRADE), GRADE=$(GRADE)))
 
-build/synth/rmsc.v: build/synth/rmsc.key
-	$(SYNTHESIS) build/synth "$(NUM_DIRECTIONS)" $(FLOW_THREADS) $(RTL) > build/synth/synth.log 2>&1 \
-	  || { tail -n 20 build/synth/synth.log; exit 1; }
+$(SYNTH_DIR)/rmsc.v: $(SYNTH_DIR)/rmsc.key
+	$(SYNTHESIS) $(SYNTH_DIR) "$(NUM_DIRECTIONS)" $(FLOW_THREADS) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 
 # Layout stages, each from the database of the one before
 FLOW_COMMON = flow/settings.tcl flow/load.tcl $(FLOW_SDC)
 
-build/flow/2_1_floorplan.key: build/synth/rmsc.key flow/floorplan.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/2_1_floorplan.key: $(SYNTH_DIR)/rmsc.key flow/floorplan.tcl $(FLOW_COMMON) FORCE
 	$(call write_key)
 
-build/flow/2_1_floorplan.odb: build/flow/2_1_floorplan.key | build/synth/rmsc.v
-	$(LAYOUT) flow/floorplan.tcl > build/flow/2_1_floorplan.log 2>&1 \
-	  || { tail -n 20 build/flow/2_1_floorplan.log; exit 1; }
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.key | $(SYNTH_DIR)/rmsc.v
+	$(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/2_1_floorplan.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/2_1_floorplan.log; exit 1; }
 
 define layout_stage
-build/flow/$(1).key: build/flow/$(3).key flow/$(2).tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/$(1).key: $(FLOW_DIR)/$(3).key flow/$(2).tcl $(FLOW_COMMON) FORCE
 	$$(call write_key)
 
-build/flow/$(1).odb: build/flow/$(1).key | build/flow/$(3).odb
-	$$(LAYOUT) flow/$(2).tcl > build/flow/$(1).log 2>&1 \
-	  || { tail -n 20 build/flow/$(1).log; exit 1; }
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).key | $(FLOW_DIR)/$(3).odb
+	$$(LAYOUT) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
 
 $(eval $(call layout_stage,2_2_macros,macros,2_1_floorplan))
@@ -68,43 +93,43 @@ $(eval $(call layout_stage,3_1_clone,clone_registers,3_1_global))
 $(eval $(call layout_stage,3_2_stitch,scan_stitch,3_1_clone))
 $(eval $(call layout_stage,3_3_place,detail_place,3_2_stitch))
 
-floorplan: build/flow/2_6_scan.odb
-place: build/flow/3_3_place.odb
+floorplan: $(FLOW_DIR)/2_6_scan.odb
+place: $(FLOW_DIR)/3_3_place.odb
 
 # Placed timing and the layout picture
-report: build/flow/reports/placed_summary.txt
+report: $(FLOW_DIR)/reports/placed_summary.txt
 
-build/flow/reports/placed_summary.txt: build/flow/3_3_place.odb flow/report_placed.tcl
-	$(LAYOUT) flow/report_placed.tcl > build/flow/report_placed.log 2>&1 \
-	  || { tail -n 20 build/flow/report_placed.log; exit 1; }
+$(FLOW_DIR)/reports/placed_summary.txt: $(FLOW_DIR)/3_3_place.odb flow/report_placed.tcl
+	$(LAYOUT) flow/report_placed.tcl > $(FLOW_DIR)/report_placed.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/report_placed.log; exit 1; }
 
-picture: build/flow/reports/placed.png
+picture: $(FLOW_DIR)/reports/placed.png
 
-build/flow/reports/placed.png: build/flow/3_3_place.odb flow/picture.tcl
+$(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/3_3_place.odb flow/picture.tcl
 	mkdir -p $(@D)
-	PICTURE_DEF=build/flow/3_3_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init flow/picture.tcl > build/flow/picture.log 2>&1 \
-	  || { tail -n 20 build/flow/picture.log; exit 1; }
+	PICTURE_DEF=$(FLOW_DIR)/3_3_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 
 # Routed layout picture, the README's doc/images/routed.png, of release 1.1
 # (PICTURE_STAGE=6_final draws release 1.0)
 .PHONY: final-picture
 PICTURE_STAGE ?= 7_eco
-final-picture: build/flow/reports/routed.png
+final-picture: $(FLOW_DIR)/reports/routed.png
 
-build/flow/reports/routed.png: build/flow/$(PICTURE_STAGE).odb flow/picture.tcl
+$(FLOW_DIR)/reports/routed.png: $(FLOW_DIR)/$(PICTURE_STAGE).odb flow/picture.tcl
 	mkdir -p $(@D)
-	PICTURE_DEF=build/flow/$(PICTURE_STAGE).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init flow/picture.tcl > build/flow/picture_final.log 2>&1 \
-	  || { tail -n 20 build/flow/picture_final.log; exit 1; }
+	PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/picture_final.log; exit 1; }
 
 # Cell counts of the first synthesis for each NUM_DIRECTIONS
 cell-counts:
-	@mkdir -p build/synth
+	@mkdir -p $(SYNTH_DIR)
 	@for directions in 2 3 4 5 6; do \
-	  $(SYNTHESIS) build/synth/directions_$$directions $$directions $(FLOW_THREADS) $(RTL) \
-	    > build/synth/directions_$$directions.log 2>&1 || exit 1; \
-	  echo "NUM_DIRECTIONS=$$directions $$(grep -h '^cells\|^registers\|^area' build/synth/directions_$$directions/results.txt | tr '\n' ' ')"; \
+	  $(SYNTHESIS) $(SYNTH_DIR)/directions_$$directions $$directions $(FLOW_THREADS) $(RTL) \
+	    > $(SYNTH_DIR)/directions_$$directions.log 2>&1 || exit 1; \
+	  echo "NUM_DIRECTIONS=$$directions $$(grep -h '^cells\|^registers\|^area' $(SYNTH_DIR)/directions_$$directions/results.txt | tr '\n' ' ')"; \
 	done
 
 # CI: the sign-off's source checks with coverage, the same checks but
@@ -131,7 +156,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-flow: build/flow/3_2_stitch.odb
+ci-flow: $(FLOW_DIR)/3_2_stitch.odb
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory equiv-clones
 	$(MAKE) --no-print-directory early
@@ -147,7 +172,7 @@ EQUIV_CLONES_DIR = build/equiv_clones
 EQUIV_CLONES_TIMEOUT_S ?= 900
 EQUIV_CLONES_DAMAGE ?=
 
-equiv-clones: build/flow/3_2_stitch.odb scripts/equiv_clones.py flow/equiv_netlist.tcl tb/models/ICGx1_ASAP7_75t_R.sv
+equiv-clones: $(FLOW_DIR)/3_2_stitch.odb scripts/equiv_clones.py flow/equiv_netlist.tcl tb/models/ICGx1_ASAP7_75t_R.sv
 	@mkdir -p $(EQUIV_CLONES_DIR)
 	@for stage in 3_1_global 3_2_stitch; do \
 	  EQUIV_STAGE=$$stage EQUIV_NETLIST=$(EQUIV_CLONES_DIR)/$$stage.v $(LAYOUT) flow/equiv_netlist.tcl \
@@ -157,7 +182,7 @@ equiv-clones: build/flow/3_2_stitch.odb scripts/equiv_clones.py flow/equiv_netli
 	  --work $(EQUIV_CLONES_DIR)/$(if $(EQUIV_CLONES_DAMAGE),damaged,proof) --model tb/models/ICGx1_ASAP7_75t_R.sv \
 	  --macro-lib $(filter %fakeram7_2048x39.lib,$(EQUIV_LIBS)) \
 	  $(addprefix --lib ,$(filter-out %fakeram7_2048x39.lib,$(EQUIV_LIBS))) \
-	  --timeout $(EQUIV_CLONES_TIMEOUT_S) $(if $(EQUIV_CLONES_DAMAGE),--damage-file $(EQUIV_CLONES_CASES) --damage $(EQUIV_CLONES_DAMAGE))
+	  --yosys $(YOSYS) --abc $(ABC) --timeout $(EQUIV_CLONES_TIMEOUT_S) $(if $(EQUIV_CLONES_DAMAGE),--damage-file $(EQUIV_CLONES_CASES) --damage $(EQUIV_CLONES_DAMAGE))
 
 # Each damage case must fail the proof
 equiv-clones-bugs: $(EQUIV_CLONES_CASES)
@@ -171,11 +196,11 @@ equiv-clones-bugs: $(EQUIV_CLONES_CASES)
 	echo "$$missed of $$cases damaged netlists missed"; \
 	test $$missed -eq 0
 
-early: build/flow/3_2_stitch.odb
-	signoff run signoff/rmsc.toml --early build/flow/3_2_stitch.def
+early: $(FLOW_DIR)/3_2_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_2_stitch.def
 
-check-floorplan: build/flow/3_2_stitch.odb scripts/check_floorplan.tcl
-	CHECK_FLOORPLAN_DEF=build/flow/2_1_floorplan.def CHECK_DEF=build/flow/3_2_stitch.def \
+check-floorplan: $(FLOW_DIR)/3_2_stitch.odb scripts/check_floorplan.tcl
+	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/2_1_floorplan.def CHECK_DEF=$(FLOW_DIR)/3_2_stitch.def \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
 FORCE:
@@ -184,12 +209,12 @@ FORCE:
 .PHONY: cts route final check-clocks timing
 
 define corner_stage
-build/flow/$(1).key: build/flow/$(3).key flow/$(2).tcl flow/corners.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/$(1).key: $(FLOW_DIR)/$(3).key flow/$(2).tcl flow/corners.tcl $(FLOW_COMMON) FORCE
 	$$(call write_key,$(CLOCK_TREE_OPTIONS))
 
-build/flow/$(1).odb: build/flow/$(1).key | build/flow/$(3).odb
-	$$(LAYOUT) flow/$(2).tcl > build/flow/$(1).log 2>&1 \
-	  || { tail -n 20 build/flow/$(1).log; exit 1; }
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).key | $(FLOW_DIR)/$(3).odb
+	$$(LAYOUT) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
 
 $(eval $(call corner_stage,4_1_cts,cts,3_3_place))
@@ -197,18 +222,18 @@ $(eval $(call corner_stage,5_1_grt,global_route,4_1_cts))
 $(eval $(call corner_stage,5_2_route,detailed_route,5_1_grt))
 $(eval $(call corner_stage,6_final,finish,5_2_route))
 
-cts: build/flow/4_1_cts.odb
-route: build/flow/5_2_route.odb
-final: build/flow/6_final.gds
+cts: $(FLOW_DIR)/4_1_cts.odb
+route: $(FLOW_DIR)/5_2_route.odb
+final: $(FLOW_DIR)/6_final.gds
 
 PYTHON_EXE ?= python3
 
-build/flow/6_final_gds.key: build/flow/6_final.key flow/write_gds.py FORCE
+$(FLOW_DIR)/6_final_gds.key: $(FLOW_DIR)/6_final.key flow/write_gds.py FORCE
 	$(call write_key)
 
-build/flow/6_final.gds: build/flow/6_final_gds.key | build/flow/6_final.odb
-	$(PYTHON_EXE) flow/write_gds.py build/flow/6_final.def $@ > build/flow/6_final_gds.log 2>&1 \
-	  || { tail -n 20 build/flow/6_final_gds.log; exit 1; }
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final_gds.key | $(FLOW_DIR)/6_final.odb
+	$(PYTHON_EXE) flow/write_gds.py $(FLOW_DIR)/6_final.def $@ > $(FLOW_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/6_final_gds.log; exit 1; }
 
 # Hand-off views: GDS, LEF, netlist, Liberty of each mode at each corner,
 # parasitics at each corner, the constraints of both modes, the stage-slack
@@ -303,46 +328,90 @@ views-check: $(VIEWS_DIR)/rmsc.gds $(VIEWS_DATABASE).odb scripts/views_check.tcl
 # (CLOCK_MAX_INSERTION, CLOCK_MAX_SKEW and CLOCK_PORT_WINDOW tighten a limit)
 STAGE ?= 6_final
 
-check-clocks: build/flow/$(STAGE).odb flow/clock_report.tcl
+check-clocks: $(FLOW_DIR)/$(STAGE).odb flow/clock_report.tcl
 	@for corner in slow fast; do \
-	  rm -f build/flow/reports/clock_$(STAGE)_$$corner.txt; \
-	  CLOCK_STAGE=$(STAGE) CLOCK_CORNER=$$corner $(LAYOUT) flow/clock_report.tcl > build/flow/clock_$(STAGE)_$$corner.log 2>&1; \
+	  rm -f $(FLOW_DIR)/reports/clock_$(STAGE)_$$corner.txt; \
+	  CLOCK_STAGE=$(STAGE) CLOCK_CORNER=$$corner $(LAYOUT) flow/clock_report.tcl > $(FLOW_DIR)/clock_$(STAGE)_$$corner.log 2>&1; \
 	  status=$$?; \
-	  cat build/flow/reports/clock_$(STAGE)_$$corner.txt 2>/dev/null || tail -n 20 build/flow/clock_$(STAGE)_$$corner.log; \
+	  cat $(FLOW_DIR)/reports/clock_$(STAGE)_$$corner.txt 2>/dev/null || tail -n 20 $(FLOW_DIR)/clock_$(STAGE)_$$corner.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
 # Setup at the slow corner and hold at the fast one
-timing: build/flow/$(STAGE).odb flow/report_timing.tcl
-	TIMING_STAGE=$(STAGE) $(LAYOUT) flow/report_timing.tcl > build/flow/timing_$(STAGE).log 2>&1 \
-	  || { tail -n 20 build/flow/timing_$(STAGE).log; exit 1; }
-	cat build/flow/reports/$(STAGE)_timing.txt
+timing: $(FLOW_DIR)/$(STAGE).odb flow/report_timing.tcl
+	TIMING_STAGE=$(STAGE) $(LAYOUT) flow/report_timing.tcl > $(FLOW_DIR)/timing_$(STAGE).log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/timing_$(STAGE).log; exit 1; }
+	cat $(FLOW_DIR)/reports/$(STAGE)_timing.txt
 
 # Worst setup slack of each pipeline stage at the slow corner
 # (STAGE_SPREAD_LIMIT tightens the limit on the arithmetic stages' spread)
 .PHONY: stage-slack
 
-stage-slack: build/flow/$(STAGE).odb scripts/stage_slack.tcl
-	@rm -f build/flow/reports/stage_slack.txt
-	@STAGE_SLACK_STAGE=$(STAGE) $(LAYOUT) scripts/stage_slack.tcl > build/flow/stage_slack_$(STAGE).log 2>&1; \
+stage-slack: $(FLOW_DIR)/$(STAGE).odb scripts/stage_slack.tcl
+	@rm -f $(FLOW_DIR)/reports/stage_slack.txt
+	@STAGE_SLACK_STAGE=$(STAGE) $(LAYOUT) scripts/stage_slack.tcl > $(FLOW_DIR)/stage_slack_$(STAGE).log 2>&1; \
 	  status=$$?; \
-	  cat build/flow/reports/stage_slack.txt 2>/dev/null || tail -n 20 build/flow/stage_slack_$(STAGE).log; \
+	  cat $(FLOW_DIR)/reports/stage_slack.txt 2>/dev/null || tail -n 20 $(FLOW_DIR)/stage_slack_$(STAGE).log; \
 	  exit $$status
 
 # Clone list of a final layout: source, copies and the fanout of each
-CLONE_LIST_DEF ?= build/flow/6_final.def
+CLONE_LIST_DEF ?= $(FLOW_DIR)/6_final.def
 
 .PHONY: clone-list
 clone-list: $(CLONE_LIST_DEF) scripts/clone_list.py
-	timeout 300 $(PYTHON_EXE) scripts/clone_list.py --list build/flow/reports/clone_list.csv --def $(CLONE_LIST_DEF)
+	timeout 300 $(PYTHON_EXE) scripts/clone_list.py --list $(FLOW_DIR)/reports/clone_list.csv --def $(CLONE_LIST_DEF)
 
-# Whole sign-off from the sources: the 1.0 layout to GDS and the ECO of
-# release 1.1 on it, then for each the sign-off command and the project's own
-# checks. Each step runs even when one before it failed.
+# Whole sign-off of the current release, 1.2, from the sources: the check
+# that the released databases still rebuild, then each grade with the
+# sign-off command and the project's own checks. The 1.0625 GHz grade is the
+# ECO of release 1.1 on the 1.0 layout, and the 1.2 GHz grade its own layout
+# (GRADE=1200). Each step runs even when one before it failed, and make
+# exits 0 only when every step passed.
 # The block is flat, so there is no join of partition timing to check.
-# SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv
+# SIGNOFF_OPTIONS=--release applies the release bars, and --record, in a run
+# of its own, writes the run's figures to runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
+GRADE_1200 = $(MAKE) --no-print-directory GRADE=1200
 SIGNOFF_STEPS = \
+  "$(MAKE) --no-print-directory rebuild-check" \
+  "signoff run signoff/rmsc_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
+  "$(MAKE) --no-print-directory check-clocks STAGE=7_eco" \
+  "$(MAKE) --no-print-directory stage-slack STAGE=7_eco" \
+  "$(MAKE) --no-print-directory reset-check BENCH_RTL='$(ECO_RTL)'" \
+  "$(MAKE) --no-print-directory gate-check GATE_RTL=$(ECO_SRC)/rtl" \
+  "$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/7_eco.v" \
+  "$(MAKE) --no-print-directory vt-share VT_SHARE_DEF=build/flow/7_eco.def" \
+  "$(MAKE) --no-print-directory utilization UTILIZATION_FINAL_DEF=build/flow/7_eco.def" \
+  "$(MAKE) --no-print-directory hold-buffers STAGE=7_eco" \
+  "$(MAKE) --no-print-directory clone-list CLONE_LIST_DEF=build/flow/7_eco.def" \
+  "signoff run signoff/rmsc_1200.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
+  "$(GRADE_1200) check-clocks" \
+  "$(GRADE_1200) stage-slack" \
+  "$(GRADE_1200) check-floorplan" \
+  "$(GRADE_1200) scan-shift" \
+  "$(GRADE_1200) vt-share" \
+  "$(GRADE_1200) utilization" \
+  "$(GRADE_1200) hold-buffers" \
+  "$(GRADE_1200) clone-list"
+
+.PHONY: signoff signoff-1.0 grade-1200
+signoff: build/flow/6_final.gds build/flow/7_eco.gds build/eco/src/applied grade-1200
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if eval "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+grade-1200:
+	$(GRADE_1200) final
+
+# Release 1.0's own configuration, on the frozen 1.0 layout. Timed under the
+# shift constraints of release 1.1 it misses the hold of scan_en, which is
+# listed in signoff/pending and mended by the ECO, so with the release bars
+# this target ends in SIGNOFF FAIL on that item.
+SIGNOFF_1_0_STEPS = \
   "signoff run signoff/rmsc.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
   "$(MAKE) --no-print-directory check-clocks STAGE=6_final" \
   "$(MAKE) --no-print-directory stage-slack STAGE=6_final" \
@@ -353,27 +422,46 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory vt-share" \
   "$(MAKE) --no-print-directory utilization" \
   "$(MAKE) --no-print-directory hold-buffers STAGE=6_final" \
-  "$(MAKE) --no-print-directory clone-list" \
-  "signoff run signoff/rmsc_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
-  "$(MAKE) --no-print-directory check-clocks STAGE=7_eco" \
-  "$(MAKE) --no-print-directory stage-slack STAGE=7_eco" \
-  "$(MAKE) --no-print-directory reset-check BENCH_RTL='$(ECO_RTL)'" \
-  "$(MAKE) --no-print-directory gate-check GATE_RTL=$(ECO_SRC)/rtl" \
-  "$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/7_eco.v" \
-  "$(MAKE) --no-print-directory vt-share VT_SHARE_DEF=build/flow/7_eco.def" \
-  "$(MAKE) --no-print-directory utilization UTILIZATION_FINAL_DEF=build/flow/7_eco.def" \
-  "$(MAKE) --no-print-directory hold-buffers STAGE=7_eco" \
-  "$(MAKE) --no-print-directory clone-list CLONE_LIST_DEF=build/flow/7_eco.def"
+  "$(MAKE) --no-print-directory clone-list"
 
-.PHONY: signoff
-signoff: build/flow/6_final.gds build/flow/7_eco.gds build/eco/src/applied
+signoff-1.0: build/flow/6_final.gds
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_1_0_STEPS); do \
 	  echo "== $$step"; \
 	  if eval "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Released databases
+# The digests were taken by make release-digests from a clean build of
+# release 1.1 (commit 0636ff2), and rebuild-check holds today's build of the
+# 1.0625 GHz grade to them, file for file. The stage scripts serve both
+# grades, so this is what shows that the default grade is untouched.
+RELEASE_FILES = build/synth/rmsc.v build/flow/6_final.def build/flow/6_final.v \
+  build/eco/synth/rmsc.v build/flow/7_eco.def build/flow/7_eco.v
+RELEASE_DIGESTS = runs/release_digests.sha256
+REBUILD_FOLDER ?= .
+
+.PHONY: release-digests rebuild-check
+# REBUILD_FOLDER names the checkout whose build/ the digests are taken from
+# or compared with.
+release-digests: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_FILES))
+	{ echo "# Written by make release-digests from a clean build of release 1.1 (commit 0636ff2), 8 threads"; \
+	  cd $(REBUILD_FOLDER) && sha256sum $(RELEASE_FILES); } > $(RELEASE_DIGESTS).new
+	mv $(RELEASE_DIGESTS).new $(RELEASE_DIGESTS)
+
+rebuild-check: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_FILES)) $(RELEASE_DIGESTS)
+	@test $$(grep -vc '^#' $(RELEASE_DIGESTS)) -eq $(words $(RELEASE_FILES)) \
+	  || { echo "REBUILD CHECK FAIL: $(RELEASE_DIGESTS) does not list the $(words $(RELEASE_FILES)) files"; exit 1; }
+	@failed=0; \
+	while read -r digest file; do \
+	  case "$$digest" in '#'*|'') continue;; esac; \
+	  built=$$(sha256sum < $(REBUILD_FOLDER)/$$file 2>/dev/null | cut -d ' ' -f 1); \
+	  if [ "$$built" = "$$digest" ]; then echo "equal    $$file"; \
+	  else echo "DIFFERS  $$file"; failed=$$((failed + 1)); fi; \
+	done < $(RELEASE_DIGESTS); \
+	if [ $$failed -eq 0 ]; then echo "REBUILD CHECK PASS"; else echo "REBUILD CHECK FAIL: $$failed files differ"; exit 1; fi
 
 # Threshold mix, utilization and hold into the SRAMs
 # Each prints its figures and ends on a PASS or FAIL line. A script that
@@ -383,32 +471,32 @@ signoff: build/flow/6_final.gds build/flow/7_eco.gds build/eco/src/applied
 CHECK_TIMEOUT_S ?= 900
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
-VT_SHARE_DEF ?= build/flow/6_final.def
+VT_SHARE_DEF ?= $(FLOW_DIR)/6_final.def
 
 vt-share: $(VT_SHARE_DEF) scripts/vt_share.py
 	timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/vt_share.py --def $(VT_SHARE_DEF) \
 	  $(foreach vt,SL L R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF)/fakeram7_2048x39.lef
 
-UTILIZATION_FLOORPLAN_DEF ?= build/flow/2_1_floorplan.def
-UTILIZATION_FINAL_DEF ?= build/flow/6_final.def
+UTILIZATION_FLOORPLAN_DEF ?= $(FLOW_DIR)/2_1_floorplan.def
+UTILIZATION_FINAL_DEF ?= $(FLOW_DIR)/6_final.def
 
 utilization: $(UTILIZATION_FLOORPLAN_DEF) $(UTILIZATION_FINAL_DEF) scripts/utilization.tcl
-	@rm -f build/flow/reports/utilization.txt
+	@rm -f $(FLOW_DIR)/reports/utilization.txt
 	@UTILIZATION_FLOORPLAN_DEF=$(UTILIZATION_FLOORPLAN_DEF) UTILIZATION_FINAL_DEF=$(UTILIZATION_FINAL_DEF) \
-	  timeout $(CHECK_TIMEOUT_S) $(LAYOUT) scripts/utilization.tcl > build/flow/utilization.log 2>&1; \
+	  timeout $(CHECK_TIMEOUT_S) $(LAYOUT) scripts/utilization.tcl > $(FLOW_DIR)/utilization.log 2>&1; \
 	status=$$?; \
-	cat build/flow/reports/utilization.txt 2>/dev/null || tail -n 20 build/flow/utilization.log; \
-	test $$status -eq 0 && grep -q '^UTILIZATION PASS' build/flow/reports/utilization.txt
+	cat $(FLOW_DIR)/reports/utilization.txt 2>/dev/null || tail -n 20 $(FLOW_DIR)/utilization.log; \
+	test $$status -eq 0 && grep -q '^UTILIZATION PASS' $(FLOW_DIR)/reports/utilization.txt
 
 # Hold buffers in front of the SRAM inputs, in both modes at the fast corner
-hold-buffers: build/flow/$(STAGE).odb scripts/hold_buffers.tcl
+hold-buffers: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffers.tcl
 	@for mode in func shift; do \
-	  report=build/flow/reports/hold_buffers_$(STAGE)_$$mode.txt; \
+	  report=$(FLOW_DIR)/reports/hold_buffers_$(STAGE)_$$mode.txt; \
 	  rm -f $$report; \
 	  HOLD_STAGE=$(STAGE) HOLD_MODE=$$mode timeout $(CHECK_TIMEOUT_S) $(LAYOUT) scripts/hold_buffers.tcl \
-	    > build/flow/hold_buffers_$(STAGE)_$$mode.log 2>&1; \
+	    > $(FLOW_DIR)/hold_buffers_$(STAGE)_$$mode.log 2>&1; \
 	  status=$$?; \
-	  cat $$report 2>/dev/null || tail -n 20 build/flow/hold_buffers_$(STAGE)_$$mode.log; \
+	  cat $$report 2>/dev/null || tail -n 20 $(FLOW_DIR)/hold_buffers_$(STAGE)_$$mode.log; \
 	  [ $$status -eq 0 ] && grep -q '^HOLD BUFFERS PASS' $$report || exit 1; \
 	done
 
@@ -416,7 +504,6 @@ hold-buffers: build/flow/$(STAGE).odb scripts/hold_buffers.tcl
 # The frozen RTL, model and testbenches are copied into build/eco/src and the
 # patches in eco/ are applied there in name order, so the released sources
 # stay as they are and make still rebuilds the 1.0 database from them.
-ECO_SRC = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_BASE = $(RTL) $(sort $(wildcard model/*.sv tb/*.sv tb/*.tcl tb/models/*.sv)) design.json
 
@@ -440,12 +527,14 @@ $(ECO_SRC)/applied: build/eco/src.key
 # The patched copy is synthesized with the released script, and the ECO
 # stage copies the changed registers' cones from that netlist into the final
 # database of release 1.0.
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
-
 .PHONY: eco-synth eco
 eco-synth: build/eco/synth/rmsc.v
 
-build/eco/synth/rmsc.key: build/eco/src.key $(FLOW_SDC) tools/synth.tcl FORCE
+# The patched sources come from the copy, and only their content keys the
+# synthesis, so a patch that changes tests alone leaves the netlist as built.
+$(ECO_RTL): $(ECO_SRC)/applied ;
+
+build/eco/synth/rmsc.key: $(ECO_RTL) $(FLOW_SDC) tools/synth.tcl FORCE
 	$(call write_key,NUM_DIRECTIONS=$(NUM_DIRECTIONS))
 
 build/eco/synth/rmsc.v: build/eco/synth/rmsc.key | $(ECO_SRC)/applied
@@ -464,7 +553,7 @@ build/flow/7_eco.key: build/flow/6_final.key build/eco/synth/rmsc.key flow/eco.t
 
 build/flow/7_eco.odb: build/flow/7_eco.key | build/flow/6_final.odb build/eco/synth/rmsc.v
 	$(PYTHON_EXE) scripts/eco_cones.py --old build/synth/rmsc.v --new build/eco/synth/rmsc.v \
-	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(ECO_LIBS)) --out build/eco/cones.txt > build/eco/cones.log 2>&1 \
+	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --lib ,$(ECO_LIBS)) --abc $(ABC) --out build/eco/cones.txt > build/eco/cones.log 2>&1 \
 	  || { tail -n 20 build/eco/cones.log; exit 1; }
 	cat build/eco/cones.log
 	ECO_CONES=build/eco/cones.txt FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT) flow/eco.tcl > build/eco/7_eco.log 2>&1 \

@@ -20,15 +20,17 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
 # Clock domain crossings
 # clk_ring and clk_pix are asynchronous. A signal from the ring domain either
 # enters a two-stage synchronizer (the commit request) or is staging data that
-# stays still while that request crosses, so each path is held to one pixel
-# period, and the hold check, which means nothing between unrelated edges, is
-# dropped.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_pix]
+# stays still while that request crosses, so each path is held to one
+# functional pixel period of the speed grade, and the hold check, which means
+# nothing between unrelated edges, is dropped.
+set crossing_bound 941
+if {[info exists ::env(PIXEL_PERIOD)]} { set crossing_bound $::env(PIXEL_PERIOD) }
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_pix]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_pix]
 
 # The acknowledge, the status flags and the pixel-reset flag go the other way,
 # each into a synchronizer, and get the same bound for the same reason.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_ring]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_ring]
 
 # Resets
@@ -38,5 +40,5 @@ set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_ring]
 # hold is dropped because the pin changes at no clock edge.
 set_input_delay 0 -clock clk_pix [get_ports rst_pix_n]
 set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_pix_n rst_ring_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_pix_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_pix_n rst_ring_n}]

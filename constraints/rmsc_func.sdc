@@ -1,7 +1,11 @@
 # Errai-RMSC functional mode (ps, fF)
 
 # clk_pix
-create_clock -name clk_pix -period 941 [get_ports clk_pix]
+# The period is the speed grade's: 941 ps, or 833 ps for the 1.2 GHz grade,
+# whose flow and sign-off set PIXEL_PERIOD.
+set pixel_period 941
+if {[info exists ::env(PIXEL_PERIOD)]} { set pixel_period $::env(PIXEL_PERIOD) }
+create_clock -name clk_pix -period $pixel_period [get_ports clk_pix]
 set_clock_uncertainty -setup 28 [get_clocks clk_pix]
 set_clock_uncertainty -hold 10 [get_clocks clk_pix]
 

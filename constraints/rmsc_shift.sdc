@@ -41,7 +41,7 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 # Scan enable
 # scan_en is timed with the clk_pix inputs, on the shift budget. Both clock
 # ports carry the one shift clock, so its paths into the ring domain get one
-# shift period in place of the functional crossing bound of 941 ps, which
+# shift period in place of the functional crossing bound (one pixel period), which
 # they would miss by 2.4 ns after the input delay. Their hold check stays
 # dropped, as for every crossing from clk_pix.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_ring]

@@ -111,7 +111,7 @@ foreach source $sources {
   lassign $source register loads tree_cells
   set name [$register getName]
   set output_net [[$register findITerm QN] getNet]
-  set vt [string index [[$register getMaster] getName] end]
+  regexp {_([A-Z]+)$} [[$register getMaster] getName] -> vt
 
   foreach load $loads { [lindex $load 0] disconnect }
   foreach cell $tree_cells {

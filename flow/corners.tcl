@@ -1,6 +1,6 @@
 # Slow and fast corners for the stages from the clock tree on
 set fast_libs {}
-foreach vt {LVT RVT} {
+foreach vt $vt_flavors {
   lappend fast_libs \
     $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
     $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \

@@ -9,8 +9,12 @@ read_guides $results/5_1_grt.guide
 # Fill
 # Decap and filler cells go in ahead of the router, because decaps that come
 # after it can sit against wires on M1.
+# SLVT cells sit on an implant of their own, so a grade that uses them needs
+# SLVT fillers too.
+set fill_vts {R L}
+if {"SLVT" in $vt_flavors} { lappend fill_vts SL }
 set fill_cells {}
-foreach vt {R L} {
+foreach vt $fill_vts {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }

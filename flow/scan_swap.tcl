@@ -13,7 +13,7 @@ set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_([LR])$} $master -> edge drive vt]} {
+  if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(L|R|SL)$} $master -> edge drive vt]} {
     if {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
       error "$name is a $master, which has no scan twin"
     }

@@ -1,14 +1,39 @@
 # Errai-RMSC flow settings, by stage
 
+# Speed grade
+# One flow lays out both grades. The 1.0625 GHz grade (1062, the default) is
+# release 1.0's layout, which the ECO of release 1.1 takes on. The 1.2 GHz
+# grade (1200) is laid out afresh from the patched RTL at 833 ps in a build
+# folder of its own, and its repairs may also take SLVT cells.
+set grade 1062
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} { set grade $::env(FLOW_GRADE) }
+switch -- $grade {
+  1062 {
+    set grade_build build
+    set pixel_period 941
+    set vt_flavors {LVT RVT}
+  }
+  1200 {
+    set grade_build build/grade_1200
+    set pixel_period 833
+    set vt_flavors {LVT RVT SLVT}
+  }
+  default { error "unknown speed grade '$grade', not 1062 or 1200" }
+}
+if {[info exists ::env(FLOW_GRADE_BUILD)] && $::env(FLOW_GRADE_BUILD) ne ""} { set grade_build $::env(FLOW_GRADE_BUILD) }
+set ::env(PIXEL_PERIOD) $pixel_period
+
 # Kit and run
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-set cell_lefs [list \
-  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $platform_dir/lef/fakeram7_2048x39.lef]
+set vt_lef_names {LVT L RVT R SLVT SL}
+set cell_lefs {}
+foreach vt $vt_flavors {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_lef_names $vt]_1x_220121a.lef
+}
+lappend cell_lefs $platform_dir/lef/fakeram7_2048x39.lef
 set slow_libs {}
-foreach vt {LVT RVT} {
+foreach vt $vt_flavors {
   lappend slow_libs \
     $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
     $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
@@ -18,9 +43,9 @@ foreach vt {LVT RVT} {
 }
 lappend slow_libs $platform_dir/lib/NLDM/fakeram7_2048x39.lib
 set func_sdc constraints/rmsc_func.sdc
-set netlist build/synth/rmsc.v
-set results build/flow
-set reports build/flow/reports
+set netlist $grade_build/synth/rmsc.v
+set results $grade_build/flow
+set reports $grade_build/flow/reports
 set thread_count 8
 
 # Timing

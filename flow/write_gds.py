@@ -22,6 +22,7 @@ options.lefdef_config.lef_files = [
         "asap7_tech_1x_201209.lef",
         "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_R_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef",
         "fakeram7_2048x39.lef",
     )
 ]
@@ -32,7 +33,7 @@ top = layout.top_cell()
 # Cell layouts
 # Each standard cell's LEF view is replaced by its drawn layout.
 replaced = set()
-for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds"):
+for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"):
     library = db.Layout()
     library.read(os.path.join(platform, "gds", name))
     for source in library.each_cell():

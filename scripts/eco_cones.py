@@ -349,7 +349,7 @@ def main():
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, once a file")
     parser.add_argument("--lib", action="append", required=True, help="cell Liberty, once a file")
-    parser.add_argument("--abc", default="yosys-abc", help="ABC executable")
+    parser.add_argument("--abc", required=True, help="ABC executable")
     parser.add_argument("--out", required=True, help="cone list for the ECO script")
     arguments = parser.parse_args()
 

@@ -41,6 +41,8 @@ def main():
     parser.add_argument("--damage-file", help="damage cases, one a line: INSTANCE PIN NET")
     parser.add_argument("--damage", type=int, help="case number in the damage file, from 1, applied to a copy of the gate netlist")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--yosys", required=True, help="Yosys executable")
+    parser.add_argument("--abc", required=True, help="ABC executable")
     arguments = parser.parse_args()
 
     work = pathlib.Path(arguments.work)
@@ -93,7 +95,7 @@ def main():
     ]
     (work / "miter.ys").write_text("\n".join(script) + "\n")
     try:
-        miter = subprocess.run(["yosys", "-q", "-l", str(work / "miter.log"), str(work / "miter.ys")],
+        miter = subprocess.run([arguments.yosys, "-q", "-l", str(work / "miter.log"), str(work / "miter.ys")],
                                capture_output=True, text=True, timeout=arguments.timeout)
     except subprocess.TimeoutExpired:
         sys.exit(f"EQUIV CLONES FAIL: the miter took over {arguments.timeout} s")
@@ -103,7 +105,7 @@ def main():
 
     # Proof
     try:
-        proof = subprocess.run(["yosys-abc", "-c", f"read_aiger {work / 'miter.aig'}; print_stats; dprove -v"],
+        proof = subprocess.run([arguments.abc, "-c", f"read_aiger {work / 'miter.aig'}; print_stats; dprove -v"],
                                capture_output=True, text=True, timeout=arguments.timeout)
     except subprocess.TimeoutExpired:
         sys.exit(f"EQUIV CLONES FAIL: no answer within {arguments.timeout} s")
