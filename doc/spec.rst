@@ -279,9 +279,9 @@ Throughput
 One pixel leaves per cycle within a row. With ``W`` = 4,096, 16 cycles of
 horizontal blanking and the minimum vertical blanking, a frame of 6,120 rows
 takes 6,124 x 4,112 + 15 cycles, 23.7 ms at 1.0625 GHz, or 42 frames per
-second against the 30 that the sensor needs. Measured at the output, the
-blanking between frames is 4 x 4,112 + 32 cycles, which rounds up to 5 line
-periods.
+second against the 30 that the sensor needs (*Speed grades* gives the 1.2 GHz
+grade's figures). Measured at the output, the blanking between frames is 4 x
+4,112 + 32 cycles, which rounds up to 5 line periods.
 
 Input protocol and errors
 -------------------------
@@ -398,7 +398,8 @@ The settling edge reads the frame number that the first synchronizer stage
 took two ring edges earlier, so a start of frame that the ring node has not
 seen, and a start that can still apply the commit after the request falls,
 both lie in one window of ``2 Tr + 6 Tp``. That is 45.6 ns (49 pixel
-cycles) at 50 MHz and 1.0625 GHz.
+cycles) at 50 MHz and 1.0625 GHz, and *Speed grades* gives this section's
+figures for the 1.2 GHz grade.
 
 Without a pixel reset between them, two starts of frame are at least 47
 pixel cycles apart. A frame of the minimum width (16 pixels) that ends early
@@ -427,12 +428,12 @@ Pixel reset and CANCEL
 """"""""""""""""""""""
 
 A pixel reset restarts the frame number at 0, and the first frame after a
-short reset can start at the fifth ``clk_pix`` edge after ``rst_pix_n``
-falls (4 to 5 pixel periods), so the 47-cycle interval does not hold across
-it. The pixel-reset flag is set at the third edge and is seen at the settling
-edge when the pin falls more than ``2 Tr + 4 Tp`` (44 ns) before it, and the
-CANCEL is then REFUSED. A fall within those 44 ns can go unseen, and the
-CANCEL is judged on the old FRAME. If TARGET is 0 or lies between 129 and
+short reset can start at the fifth ``clk_pix`` edge after ``rst_pix_n`` falls
+(4 to 5 pixel periods), so the 47-cycle interval does not hold across it. The
+pixel-reset flag is set at the third edge and is seen at the settling edge
+when the pin falls more than ``2 Tr + 4 Tp`` (44 ns at 1.0625 GHz) before it,
+and the CANCEL is then REFUSED. A fall within those 44 ns can go unseen, and
+the CANCEL is judged on the old FRAME. If TARGET is 0 or lies between 129 and
 255, frame 0 after the reset is due and can apply the commit before the
 withdrawal arrives, while the CANCEL is answered OK. Frame 1 cannot, because
 the reset has returned WIDTH to 4,096 pixels and frame 1 starts over 4,000
@@ -460,9 +461,9 @@ Pixel-reset flag
 ^^^^^^^^^^^^^^^^
 
 The pixel domain raises a flag while its synchronized reset is asserted and
-holds it for 64 ``clk_pix`` cycles after release (60 ns, three ring
-periods), so the ring domain sees even the shortest pixel reset. The flag
-crosses through a synchronizer and is read as NODE_STATUS.PIXEL_RESET.
+holds it for 64 ``clk_pix`` cycles after release (60 ns, three ring periods,
+at 1.0625 GHz), so the ring domain sees even the shortest pixel reset. The
+flag crosses through a synchronizer and is read as NODE_STATUS.PIXEL_RESET.
 
 A COMMIT write and a read of STATUS or FRAME depend on pixel-domain logic,
 so the ring node settles their result three ring cycles after the request
@@ -545,9 +546,11 @@ Clock          func         shift        Contents
 ``clk_ring``   20 ns        10 ns        Ring node and staging registers
 =============  ===========  ===========  ======================================
 
-The two clocks are asynchronous, and ``clk_ring`` must not be slower than
-44 pixel periods (41.4 ns at 1.0625 GHz), because the CANCEL margin rests on
-it (*Commit cancel*). Signals cross between them only through
+The ``clk_pix`` period in the table is the 1.0625 GHz grade's, and the
+1.2 GHz grade runs it at 0.833 ns (*Speed grades*). The two clocks are
+asynchronous, and ``clk_ring`` must not be slower than 44 pixel periods
+(41.4 ns at 1.0625 GHz, 36.7 ns at 1.2 GHz), because the CANCEL margin rests
+on it (*Commit cancel*). Signals cross between them only through
 ``rmsc_sync_cell`` (a two-stage synchronizer) or as data qualified by a
 synchronized handshake:
 
@@ -979,10 +982,11 @@ routing moves them. Hold repair put 42 buffers in front of SRAM inputs, at
 most 3 on one input, and the worst hold slack at an SRAM input is +28.0 ps at
 FF.
 
-Every ``clk_pix`` port register must arrive within 47 ps (5% of the period)
-of the mean register arrival at SS and FF, since the port budgets count
-from that mean. The input and output registers therefore hang on balanced
-leaves of the tree and not on the trunk near the entry.
+Every ``clk_pix`` port register must arrive within 5% of the period (47 ps at
+941 ps, 41.7 ps in the 1.2 GHz grade) of the mean register arrival at SS and
+FF, since the port budgets count from that mean. The input and output
+registers therefore hang on balanced leaves of the tree and not on the trunk
+near the entry.
 
 Timing budgets
 --------------
@@ -1019,7 +1023,9 @@ Minimum input and output delays are zero. The SRAM's read data appear
 218 ps after its clock, 240 ps with its derate. Since the SRAM is clocked
 about 40 ps early, a read has 941 + 40 - 240 - 28 = 713 ps, less the
 register's setup, to reach its capture register in the band. Paths through
-the SRAM rest on its typical-only view and are estimates.
+the SRAM rest on its typical-only view and are estimates. The periods in
+these budgets are the 1.0625 GHz grade's, and *Speed grades* gives them at
+833 ps.
 
 Every exception in the constraints, with its reason:
 
@@ -1048,9 +1054,205 @@ layout flow only                                                                
                                                                                       place of the functional crossing bound
 ===================================================  ===============================  =======================================================
 
+The bound of 941 ps is one pixel period, which the constraints take from
+``PIXEL_PERIOD``, so it is 833 ps in the 1.2 GHz grade.
+
 In the whole sign-off run of commit ``8f830f5`` the worst setup slack at SS
 was +67.2 ps in the functional mode and +327.7 ps in shift, and the worst
 hold slack at FF +8.3 ps in both.
+
+Speed grades
+------------
+
+From release 1.2 the block comes in two speed grades of one function. The
+1.0625 GHz grade runs ``clk_pix`` at 941 ps. It is release 1.1, the CANCEL
+ECO on release 1.0's routed layout (``signoff/rmsc_eco.toml``). The 1.2 GHz
+grade runs ``clk_pix`` at 833 ps in the functional mode. It has release
+1.1's RTL and the same SRAMs, outline, ports, pins and pin order, and it is
+laid out afresh by the same flow (``signoff/rmsc_1200.toml`` with the locked
+``signoff/rmsc_1200.limits.toml``). Every other target is shared, port
+budgets in picoseconds included. Where another section gives a time that
+follows the pixel period, it is the 1.0625 GHz grade's.
+
+The grade is a parameter of the flow. ``make final GRADE=1200`` exports
+``FLOW_GRADE=1200`` and builds the patched RTL in ``build/grade_1200``. The
+stage scripts read the grade in ``flow/settings.tcl``, which sets the period,
+the build folder and the threshold voltages allowed, and the synthesis
+script reads it the same way. The constraints take the period from
+``PIXEL_PERIOD`` (941 ps when unset), which the flow and the grade's
+sign-off configuration set to 833.
+
+Where the period bites
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 leaves release 1.0's pixel domain as it was, so we timed release
+1.0's placement (stage ``3_3_place`` of commit ``ab36313``) at 833 ps with
+the grade's constraints, estimated wires, ideal clocks, scan flip-flops,
+clock gates, 5% OCV and 28 ps of uncertainty. Setup fails in 13 of the 16
+arithmetic stages, and the worst six are:
+
+===============  ==========  =====  ==========  ==========  ======
+Stage            Slack (ps)  Cells  Cells (ps)  Wires (ps)  Fanout
+===============  ==========  =====  ==========  ==========  ======
+blend s6         -79.1       17     743.8       1.0         10
+blend s3         -53.8       21     735.1       20.0        34
+interpolator s5  -46.4       21     674.1       64.5        16
+blend s4         -41.4       14     712.9       27.3        3
+estimator s2     -39.7       14     677.5       49.4        3
+blend s1         -38.1       21     696.2       30.7        11
+===============  ==========  =====  ==========  ==========  ======
+
+The other seven lie between -29.6 ps (estimator s3) and -16.3 ps (blend
+s2). Logic depth sets the limit. The worst paths of the 13 stages spend 641
+to 744 ps in 11 to 25 cells and at most 64.5 ps in wires, and none passes an
+SRAM. Every other datapath stage passes, the chroma buffer lowest at
++84.3 ps, and the SRAM and output stages keep 275.6 to 520.0 ps. At 941 ps
+the routed release had its worst stage, the estimator's gradient stage
+(estimator s2), at +56.7 ps, and the period loses 108 ps. The RTL and its
+28 cycles are fixed, so the grade closes these stages with faster cells.
+
+Threshold voltages
+^^^^^^^^^^^^^^^^^^
+
+The 1.0625 GHz grade has LVT and RVT cells only. The 1.2 GHz grade's
+synthesis maps at 833 ps with LVT, RVT and SLVT cells, and the layout's
+repairs may take SLVT too. SLVT may make up at most 32% of the cells, which
+``make vt-share`` (``scripts/vt_share.py``) counts in the final DEF as SLVT
+cells over logic cells.
+Every standard cell but taps, fillers, decaps and end caps is a logic cell,
+so flip-flops, clock, hold and tie cells count, and empty rows do not
+dilute the share.
+
+SLVT is picked by timing and belongs on the deep arithmetic stages above,
+while the SRAM, port and control stages have the margin for LVT and RVT.
+Flip-flops and clock-tree buffers must stay LVT or RVT. An SLVT flip-flop
+launches earlier at FF and takes hold margin from every path it starts,
+the SRAM inputs among them, whose 40 ps clock lead assumes an SDFH's 45 ps.
+Buffers of different thresholds scale differently from SS to FF, so a tree
+balanced at SS would lose its skew at FF. The clock scripts name LVT
+buffers throughout.
+
+SLVT costs hold, because data paths of SLVT cells are faster at FF too and
+more short paths need hold buffers. It costs power, because SLVT leaks far
+more, on top of a clock 941 / 833 = 1.13 times as fast. Sign-off measures
+the grade's power and static drop on the same grid, where release 1.0 used
+2.26% of the 3% on ``VSS``.
+
+SLVT enters at synthesis. A trial that synthesized with LVT and RVT only and
+left SLVT to repair ended at 33.5%, over the budget. The first trial layout
+with SLVT from synthesis gave the figures below, routed ones by the router's
+own extraction. The grade's sign-off run will replace them.
+
+=======================================  ========================  ======
+Figure                                   First trial               Limit
+=======================================  ========================  ======
+Cells at synthesis, SLVT among them      21,033, 5,878 (28%)
+SLVT after layout, share of logic cells  24.9%                     32%
+Setup at SS, routed, worst stage         +56.4 ps (estimator s2)   0
+Hold at FF, routed                       +4.2 ps                   0
+Arithmetic spread at SS, routed          96.0 ps                   150 ps
+=======================================  ========================  ======
+
+Clock tree and floorplan
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The clock tree keeps the structure of *Clock tree* and its caps of 350 ps
+of insertion and 80 ps of skew. The 40 ps lead of the SRAM clocks rests on
+hold at FF, not on the period, so ``flow/cts.tcl`` still aims each spur
+40 ps ahead of the mean register, and a read has 833 + 40 - 240 - 28 =
+605 ps, less setup. We add no useful skew by hand, and the tree builder may
+spend skew on timing within its 40 ps as before. On the worst paths of the
+routed trial, launch minus capture arrival lies between -2.2 and +7.0 ps in
+every arithmetic stage, so the grade closes by its cells. Every ``clk_pix``
+port register must arrive within 5% of the period of the mean register,
+41.7 ps (the 1.0625 GHz layout stayed within 6.1 ps).
+
+The floorplan does not change. The grade keeps the outline, the SRAM places
+and orientations, the pins in their order and the power grid, so a die
+takes either grade, and its sign-off holds ports, pins, pin order and
+outline to release 1.1's final layout. The SRAMs would move only for a
+reason that a run shows, and none has. The grade's own synthesis must fill
+the core to 53.0% within 0.5, which allows 2,548 to the core to 53.0% within 0.5, which allows 2,548 to 3,113 um2 of cells
+(2,840.4 um2 in the 1.0625 GHz grade).
+
+Port budgets
+^^^^^^^^^^^^
+
+The port budgets stay in picoseconds, because they are the neighbours' own
+delays, and they take a larger share of the period:
+
+===========================================  ======  ======  ====================  ====================
+Ports                                        Input   Output  Left at 941 ps        Left at 833 ps
+===========================================  ======  ======  ====================  ====================
+``s_axis_*``, ``scan_en``, ``scan_in[6:0]``  380 ps          941 - 380 - 28 = 533  833 - 380 - 28 = 425
+``m_axis_*``, ``scan_out[6:0]``                      470 ps  941 - 470 - 28 = 443  833 - 470 - 28 = 335
+===========================================  ======  ======  ====================  ====================
+
+The input delay grows from 40% to 46% of the period and the output delay
+from 50% to 56%. In the placed timing at 833 ps every path into the input
+unit keeps at least 114.8 ps. The ring ports and chain 7 (on ``clk_ring``)
+and the shift mode keep the budgets of *Timing budgets*.
+
+Crossings, resets and CANCEL
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every crossing between the clocks, and the path from each reset pin to its
+synchronizer, is bounded by one pixel period from ``PIXEL_PERIOD``, 833 ps,
+which is the ``Tp`` of each crossing in *Commit cancel*. The synchronizers
+keep two stages. In the routed trial the pixel reset synchronizer had
+674.1 ps of setup slack between its stages, and the worst paths of the
+configuration and ring node stages, both of them crossings, had 249.1 ps and
+672.6 ps. With ``Tr`` = 20 ns:
+
+=================================================  ====================  ====================
+Figure                                             941 ps                833 ps
+=================================================  ====================  ====================
+CANCEL window, ``2 Tr + 6 Tp``                     45.6 ns, 48.5 ``Tp``  45.0 ns, 54.0 ``Tp``
+Shortest interval between starts, 47 cycles        44.2 ns               39.2 ns
+Ring period limit, ``44 Tp``                       41.4 ns               36.7 ns
+Ring clock of 20 ns                                21.3 ``Tp``           24.0 ``Tp``
+Unseen fall of ``rst_pix_n``, ``2 Tr + 4 Tp``      43.8 ns (44 ns)       43.3 ns
+Pixel-reset flag after release, 64 cycles          60.2 ns, 3.0 ``Tr``   53.3 ns, 2.7 ``Tr``
+=================================================  ====================  ====================
+
+Starts of frame are still at least 47 cycles apart, so three span at least
+94 cycles, the window of 54.0 pixel periods holds at most two, and the rule
+``2 <= (TARGET - FRAME) mod 256 <= 128`` stands. The ring period must now
+stay below 36.7 ns (27.3 MHz). The 20 ns ring clock meets that, but a ring
+clock between 36.7 and 41.4 ns, which serves CANCEL in the 1.0625 GHz grade,
+must not be used with CANCEL in this one.
+
+A fall of ``rst_pix_n`` more than 43.3 ns before the settling edge is seen,
+so the 44 ns of *Pixel reset and CANCEL* and of *Errai-RMSC interface*
+bound the unseen window in both grades and the firmware rule stands. Frame
+0 can start 3.3 to 4.2 ns after the pin falls and frame 1 over 4,000
+cycles (3.3 us) after frame 0, so only frame 0 can apply the commit. The
+pixel-reset flag now outlasts a release by 2.7 ring periods rather than
+three. A request decoded during a pixel reset is refused as long as the
+flag stays up for a ring period and the crossing bound after release
+(20.8 ns), which 53.3 ns covers. The testbench's race sweep
+(``run:protocol``) runs at 941 ps unless given ``+period_ns``, so until it
+runs at 0.833 ns these figures rest on the derivation.
+
+Line and frame timing
+^^^^^^^^^^^^^^^^^^^^^
+
+The stream is timed in cycles and does not change: rows of 4,096 pixels and
+16 cycles of blanking, the flush rows, the frame end and ``L`` = 28 cycles.
+
+=================================================  ====================  ====================
+Figure                                             1.0625 GHz            1.2 GHz
+=================================================  ====================  ====================
+Line, 4,112 cycles                                 3.87 us               3.43 us
+Frame at minimum blanking, 6,124 x 4,112 + 15      23.7 ms, 42.2 fps     21.0 ms, 47.7 fps
+Frame-time goal, 4,112 x 6,125 cycles              23,704 us             20,980 us
+=================================================  ====================  ====================
+
+The grade's limits lock the frame time as ``bench_line_cycles * (6120 +
+bench_vblank_lines) / 1200.5`` at most 33,333 us. The two instances carry
+their segments side by side, so 30 frames per second need 33,333 us from
+each, which lines of up to 6,533 cycles would still meet. The goal's
+1,200.5 MHz is 1 / 833 ps (1,200.48 MHz) rounded, 0.3 us off the frame.
 
 Scan
 ----
