@@ -47,6 +47,12 @@ set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
 }
 
+# SLVT serves the logic alone: flip-flops stay LVT or RVT, because their
+# clock-to-output at FF sets the hold margin of every path they launch.
+if {"SLVT" in $vt_flavors} {
+  set_dont_use {DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+}
+
 # Registers stay as written, never inverted, so the scan swap and the
 # equivalence check can pair them by name.
 set_design_rules -same_polarity
