@@ -93,6 +93,14 @@ $(eval $(call layout_stage,3_1_clone,clone_registers,3_1_global))
 $(eval $(call layout_stage,3_2_stitch,scan_stitch,3_1_clone))
 $(eval $(call layout_stage,3_3_place,detail_place,3_2_stitch))
 
+# The 1.2 GHz grade copies its pins from the 1.0625 GHz grade's layout.
+ifneq ($(GRADE),)
+$(FLOW_DIR)/2_3_pins.key: build/flow/2_3_pins.def
+
+build/flow/2_3_pins.def:
+	$(MAKE) --no-print-directory GRADE= build/flow/2_3_pins.odb
+endif
+
 floorplan: $(FLOW_DIR)/2_6_scan.odb
 place: $(FLOW_DIR)/3_3_place.odb
 
@@ -136,7 +144,8 @@ cell-counts:
 # coverage and mutants on the ECO's patched copy, the reset check, the
 # two-instance bench and the stage clock-gate check with its gate-open bugs,
 # then synthesis to a stitched global placement, equivalence, the early
-# sign-off on the placed DEF, and the floorplan and scan targets
+# sign-off on the placed DEF, and the floorplan and scan targets, for the
+# 1.0 layout and again for the 1.2 GHz grade with its lock and design checks
 # Each step runs even when one before it failed, and the last line counts them
 CI_STEPS = \
   "signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out build/signoff/ci" \
@@ -145,7 +154,9 @@ CI_STEPS = \
   "$(MAKE) --no-print-directory bench-pair" \
   "$(MAKE) --no-print-directory gate-check" \
   "$(MAKE) --no-print-directory gate-check-bugs" \
-  "$(MAKE) --no-print-directory ci-flow"
+  "$(MAKE) --no-print-directory ci-flow" \
+  "signoff run signoff/rmsc_1200.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200" \
+  "$(MAKE) --no-print-directory ci-flow GRADE=1200"
 
 ci:
 	@passed=0; failed=0; \
@@ -353,6 +364,19 @@ stage-slack: $(FLOW_DIR)/$(STAGE).odb scripts/stage_slack.tcl
 	  status=$$?; \
 	  cat $(FLOW_DIR)/reports/stage_slack.txt 2>/dev/null || tail -n 20 $(FLOW_DIR)/stage_slack_$(STAGE).log; \
 	  exit $$status
+
+# Plan of the 1.2 GHz grade: release 1.0's placement, whose pixel domain
+# release 1.1 leaves as it is, timed at the grade's period with its
+# libraries, ideal clocks, scan flip-flops, clock gates, derates and
+# uncertainty. The table is expected to show negative stages, so only a run
+# that writes no table fails.
+.PHONY: grade-plan
+grade-plan: build/flow/3_3_place.odb scripts/stage_slack.tcl
+	@mkdir -p build/grade_plan
+	@rm -f build/grade_plan/stage_slack.txt
+	@FLOW_GRADE=1200 FLOW_GRADE_BUILD=build STAGE_SLACK_STAGE=3_3_place STAGE_SLACK_REPORT=build/grade_plan/stage_slack.txt \
+	  $(LAYOUT) scripts/stage_slack.tcl > build/grade_plan/stage_slack.log 2>&1; \
+	cat build/grade_plan/stage_slack.txt 2>/dev/null || { tail -n 20 build/grade_plan/stage_slack.log; exit 1; }
 
 # Clone list of a final layout: source, copies and the fanout of each
 CLONE_LIST_DEF ?= $(FLOW_DIR)/6_final.def

@@ -26,6 +26,54 @@ puts [format "routed before repair: setup WNS %.1f ps at slow, hold WNS %.1f ps 
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 40
+
+# SLVT budget
+# Setup repair takes SLVT cells freely, and the specification allows them on
+# at most 32% of the logic cells. A grade with SLVT keeps to 28%, so that
+# later steps and a changed netlist stay inside the limit: power recovery
+# first gives spare slack back, and then the SLVT cells with the most setup
+# slack go back to LVT, which has the same footprint, until the share is
+# within the budget. Hold is repaired after this, on the slower cells.
+if {"SLVT" in $vt_flavors} {
+  set slvt_budget 28.0
+  proc slvt_cells {} {
+    set cells {}
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} continue
+      incr count
+      if {[string match *_ASAP7_75t_SL [$master getName]]} { lappend cells $inst }
+    }
+    list $count $cells
+  }
+  proc output_slack {inst} {
+    set slack 1e9
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin_slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+      if {$pin_slack ne "" && $pin_slack < $slack} { set slack $pin_slack }
+    }
+    return $slack
+  }
+
+  repair_timing -recover_power 100 -setup_margin 40
+  lassign [slvt_cells] count cells
+  puts [format "SLVT after power recovery: %d of %d logic cells (%.1f%%)" [llength $cells] $count [expr {100.0 * [llength $cells] / $count}]]
+  set excess [expr {[llength $cells] - int(floor($slvt_budget * $count / 100.0))}]
+  if {$excess > 0} {
+    set ranked [lsort -real -decreasing -index 1 [lmap inst $cells { list $inst [output_slack $inst] }]]
+    foreach entry [lrange $ranked 0 [expr {$excess - 1}]] {
+      set inst [lindex $entry 0]
+      set lvt [string map {_ASAP7_75t_SL _ASAP7_75t_L} [[$inst getMaster] getName]]
+      $inst swapMaster [[ord::get_db] findMaster $lvt]
+    }
+    puts [format "SLVT budget: %d cells back to LVT, the least slack among them %.1f ps" $excess [lindex $ranked [expr {$excess - 1}] 1]]
+  }
+  lassign [slvt_cells] count cells
+  puts [format "SLVT within the budget: %d of %d logic cells (%.1f%%), setup WNS %.1f ps at slow" \
+    [llength $cells] $count [expr {100.0 * [llength $cells] / $count}] [worst_slack -max -corner slow]]
+}
 repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt

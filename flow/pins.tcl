@@ -13,6 +13,42 @@ foreach inst [$block getInsts] {
 }
 set half_width [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 2}]
 
+# Drop-in pins
+# The 1.2 GHz grade takes every pin of the 1.0625 GHz grade's layout exactly,
+# shape, layer and status, so that a die can take either grade without a
+# change to its floorplan.
+if {$pin_reference ne ""} {
+  set reference [open $pin_reference]
+  set text [read $reference]
+  close $reference
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> reference_units]} { error "$pin_reference has no units" }
+  if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> pin_text]} { error "$pin_reference has no pins" }
+  set copied 0
+  foreach entry [lrange [split [string map [list "\n    - " "\x01"] "\n$pin_text"] "\x01"] 1 end] {
+    if {![regexp {^(\S+) } $entry -> name]
+        || ![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2]
+        || ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $entry -> status x y]} {
+      error "unread pin in $pin_reference: $entry"
+    }
+    set bterm [$block findBTerm [string map {\\ {}} $name]]
+    if {$bterm eq "NULL"} { error "$pin_reference places $name, which rmsc does not have" }
+    set scale [expr {double([$block getDbUnitsPerMicron]) / $reference_units}]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+      [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}] \
+      [expr {round(($x + $x2) * $scale)}] [expr {round(($y + $y2) * $scale)}]
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+    incr copied
+  }
+  foreach bterm [$block getBTerms] {
+    if {![llength [$bterm getBPins]]} { error "[$bterm getName] has no pin in $pin_reference" }
+  }
+  puts "pins copied from $pin_reference: $copied"
+  write_db $results/2_3_pins.odb
+  write_def $results/2_3_pins.def
+  exit
+}
+
 # The clock enters at the southwest corner, beside the sensor's clock generator
 place_pin -pin_name clk_pix -layer $pin_layer_vertical -location [list $clock_pin_offset 0] -force_to_die_boundary
 

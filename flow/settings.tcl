@@ -12,11 +12,13 @@ switch -- $grade {
     set grade_build build
     set pixel_period 941
     set vt_flavors {LVT RVT}
+    set pin_reference ""
   }
   1200 {
     set grade_build build/grade_1200
     set pixel_period 833
     set vt_flavors {LVT RVT SLVT}
+    set pin_reference build/flow/2_3_pins.def
   }
   default { error "unknown speed grade '$grade', not 1062 or 1200" }
 }
@@ -53,6 +55,9 @@ set thread_count 8
 # flip-flops without a scan twin. The flow leaves scan_en free, which the
 # functional constraints explain; sign-off holds it by case analysis.
 set dont_use_cells {DFF* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
+if {"SLVT" in $vt_flavors} {
+  lappend dont_use_cells SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+}
 set flow_scan_en_free 1
 
 # Floorplan

@@ -76,8 +76,54 @@ foreach cell [all_registers] {
   }
 }
 
+# Parts of a path
+# Cell and wire delays, the number of cells, the largest fanout driven and
+# the clock skew between launch and capture (none with ideal clocks), which
+# tell whether logic depth, wire, fanout, an SRAM's access or the tree limits
+# the path.
+proc path_parts {path} {
+  set cells 0
+  set cell_delay 0.0
+  set wire_delay 0.0
+  set fanout 0
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne ""} {
+      lassign $previous previous_pin previous_arrival
+      set step [expr {$arrival - $previous_arrival}]
+      if {[get_property $previous_pin direction] eq "output"} {
+        set wire_delay [expr {$wire_delay + $step}]
+      } else {
+        set cell_delay [expr {$cell_delay + $step}]
+        incr cells
+      }
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set net [get_nets -of_objects $pin]
+      if {$net ne ""} {
+        set fanout [expr {max($fanout, [llength [get_pins -of_objects $net -filter "direction==input"]])}]
+      }
+    }
+    set previous [list $pin $arrival]
+  }
+  set start_pin [get_property $path startpoint]
+  set start_cell [get_cells -of_objects $start_pin]
+  set sram [expr {[get_property [get_lib_cells -of_objects $start_cell] name] eq "fakeram7_2048x39"}]
+  set end_cell [get_cells -of_objects [get_property $path endpoint]]
+  set skew 0.0
+  set launch_clock [get_pins -quiet -of_objects $start_cell -filter "is_clock==1"]
+  set capture_clock [get_pins -quiet -of_objects $end_cell -filter "is_clock==1"]
+  if {$::clock_tree_built && [llength $launch_clock] == 1 && [llength $capture_clock] == 1} {
+    set skew [expr {[get_property $launch_clock arrival_max_rise] - [get_property $capture_clock arrival_max_rise]}]
+  }
+  list $cells $cell_delay $wire_delay $fanout $sram $skew
+}
+
 # Worst path of each stage
 set rows {}
+set causes {}
 set failures {}
 set arithmetic {}
 foreach {name kind pattern} $stages {
@@ -93,6 +139,7 @@ foreach {name kind pattern} $stages {
   set start [get_full_name [get_property $path startpoint]]
   set slack [get_property $path slack]
   lappend rows [list $name $kind [llength [dict get $ends $name]] $slack $start [get_full_name $pin]]
+  lappend causes [list $name {*}[path_parts $path]]
   if {$kind ne "control" && $slack < 0} {
     lappend failures [format "%s is negative, %.1f ps" $name $slack]
   }
@@ -121,8 +168,10 @@ if {[llength $arithmetic]} {
 }
 
 # Table
-file mkdir $reports
-set report [open $reports/stage_slack.txt w]
+set report_file $reports/stage_slack.txt
+if {[info exists ::env(STAGE_SLACK_REPORT)]} { set report_file $::env(STAGE_SLACK_REPORT) }
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
 puts $report "Setup slack by stage, $stage at the slow corner, $wires wires, functional mode"
 puts $report ""
 puts $report [format "%-20s %-10s %9s %10s  %s" Stage Kind Endpoints "Slack ps" "Worst path"]
@@ -133,6 +182,14 @@ foreach row $rows {
   } else {
     puts $report [format "%-20s %-10s %9d %10.1f  %s -> %s" $name $kind $count $slack $start $end]
   }
+}
+puts $report ""
+puts $report "Parts of each worst path (ps; skew is launch minus capture arrival)"
+puts $report [format "%-20s %5s %10s %10s %7s %6s %7s" Stage Cells "Cell delay" "Wire delay" Fanout SRAM Skew]
+foreach cause $causes {
+  lassign $cause name cells cell_delay wire_delay fanout sram skew
+  puts $report [format "%-20s %5d %10.1f %10.1f %7d %6s %7.1f" $name $cells $cell_delay $wire_delay $fanout \
+    [expr {$sram ? "yes" : "no"}] $skew]
 }
 puts $report ""
 puts $report "Arithmetic stages are those of the direction estimator, the interpolator and the blend."

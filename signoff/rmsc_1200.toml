@@ -1,6 +1,6 @@
 include = "signoff/rmsc_1200.limits.toml"
 name = "rmsc_1200"
-design = "eco/design.json"
+design = "eco/design_1200.json"
 
 [files]
 synth = "build/grade_1200/synth/rmsc.v"
