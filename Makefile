@@ -119,10 +119,11 @@ $(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/3_3_place.odb flow/picture.tcl
 	  openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 
-# Routed layout picture, the README's doc/images/routed.png, of release 1.1
-# (PICTURE_STAGE=6_final draws release 1.0)
+# Routed layout picture of release 1.1 (doc/images/routed.png), or with
+# GRADE=1200 of the 1.2 GHz grade (doc/images/routed_1200.png);
+# PICTURE_STAGE=6_final without a grade draws release 1.0
 .PHONY: final-picture
-PICTURE_STAGE ?= 7_eco
+PICTURE_STAGE ?= $(if $(GRADE),6_final,7_eco)
 final-picture: $(FLOW_DIR)/reports/routed.png
 
 $(FLOW_DIR)/reports/routed.png: $(FLOW_DIR)/$(PICTURE_STAGE).odb flow/picture.tcl

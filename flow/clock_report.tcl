@@ -13,7 +13,8 @@ set wires [stage_parasitics $results/${stage}_$corner.spef]
 # never loosen one.
 set max_insertion 350.0
 set max_skew 80.0
-set port_window 47.0
+# Port registers may sit 5% of the pixel period off the mean register.
+set port_window [expr {0.05 * $pixel_period}]
 foreach {name variable} {CLOCK_MAX_INSERTION max_insertion CLOCK_MAX_SKEW max_skew CLOCK_PORT_WINDOW port_window} {
   if {[info exists ::env($name)]} { set $variable [expr {min([set $variable], $::env($name))}] }
 }
