@@ -239,39 +239,48 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final_gds.key | $(FLOW_DIR)/6_final.odb
 # parasitics at each corner, the constraints of both modes, the stage-slack
 # table and the clone list. The timing views are written from the parasitics
 # that a sign-off run extracted from the same database. They are those of
-# release 1.1, the ECO, by default. VIEWS_DATABASE and VIEWS_SIGNOFF name
-# another pair, such as build/flow/6_final with build/signoff/rmsc.
+# release 1.1, the ECO, by default, and with GRADE=1200 those of the 1.2 GHz
+# grade's final stage in its own build folder. VIEWS_DATABASE and
+# VIEWS_SIGNOFF name another pair, such as build/flow/6_final with
+# build/signoff/rmsc.
 .PHONY: views
+ifeq ($(GRADE),)
 VIEWS_DATABASE ?= build/flow/7_eco
 VIEWS_SIGNOFF ?= build/signoff/rmsc_eco
+VIEWS_BUILD ?= build/views
+else
+VIEWS_DATABASE ?= $(FLOW_DIR)/6_final
+VIEWS_SIGNOFF ?= build/signoff/rmsc_$(GRADE)
+VIEWS_BUILD ?= $(GRADE_BUILD)/views
+endif
 VIEWS_PARASITICS = $(VIEWS_SIGNOFF)/parasitics
-VIEWS_ENV = VIEW_DATABASE=$(VIEWS_DATABASE) VIEW_SIGNOFF=$(VIEWS_SIGNOFF) FLOW_THREADS=$(FLOW_THREADS)
+VIEWS_ENV = VIEW_DATABASE=$(VIEWS_DATABASE) VIEW_SIGNOFF=$(VIEWS_SIGNOFF) VIEW_DIR=$(VIEWS_BUILD) FLOW_THREADS=$(FLOW_THREADS)
 
-views: build/views/rmsc.gds
+views: $(VIEWS_BUILD)/rmsc.gds
 
-build/views/views.key: $(VIEWS_DATABASE).odb $(VIEWS_DATABASE).def $(VIEWS_DATABASE).gds \
+$(VIEWS_BUILD)/views.key: $(VIEWS_DATABASE).odb $(VIEWS_DATABASE).def $(VIEWS_DATABASE).gds \
   $(VIEWS_PARASITICS)/SS.spef $(VIEWS_PARASITICS)/FF.spef \
   flow/views.tcl flow/corners.tcl flow/settings.tcl $(SDC) scripts/stage_slack.tcl FORCE
-	$(call write_key,$(VIEWS_DATABASE) $(VIEWS_SIGNOFF))
+	$(call write_key,$(VIEWS_DATABASE) $(VIEWS_SIGNOFF)$(if $(GRADE), GRADE=$(GRADE)))
 
-build/views/rmsc.gds: build/views/views.key
+$(VIEWS_BUILD)/rmsc.gds: $(VIEWS_BUILD)/views.key
 	mkdir -p $(@D)
 	rm -f $(@D)/*.lib $(@D)/*.spef $(@D)/*.sdc
 	@for corner in slow fast; do \
 	  for mode in func shift; do \
-	    $(VIEWS_ENV) VIEW_CORNER=$$corner VIEW_MODE=$$mode $(LAYOUT) flow/views.tcl > build/views/views_$${mode}_$$corner.log 2>&1 \
-	      || { tail -n 20 build/views/views_$${mode}_$$corner.log; exit 1; }; \
+	    $(VIEWS_ENV) VIEW_CORNER=$$corner VIEW_MODE=$$mode $(LAYOUT) flow/views.tcl > $(@D)/views_$${mode}_$$corner.log 2>&1 \
+	      || { tail -n 20 $(@D)/views_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
 	@for mode in func shift; do \
-	  $(VIEWS_ENV) VIEW_MODE=$$mode $(LAYOUT) flow/views.tcl > build/views/views_$$mode.log 2>&1 \
-	    || { tail -n 20 build/views/views_$$mode.log; exit 1; }; \
+	  $(VIEWS_ENV) VIEW_MODE=$$mode $(LAYOUT) flow/views.tcl > $(@D)/views_$$mode.log 2>&1 \
+	    || { tail -n 20 $(@D)/views_$$mode.log; exit 1; }; \
 	done
-	cp $(VIEWS_PARASITICS)/SS.spef build/views/rmsc_slow.spef
-	cp $(VIEWS_PARASITICS)/FF.spef build/views/rmsc_fast.spef
+	cp $(VIEWS_PARASITICS)/SS.spef $(@D)/rmsc_slow.spef
+	cp $(VIEWS_PARASITICS)/FF.spef $(@D)/rmsc_fast.spef
 	$(MAKE) --no-print-directory stage-slack STAGE=$(notdir $(VIEWS_DATABASE)) > /dev/null
 	$(MAKE) --no-print-directory clone-list CLONE_LIST_DEF=$(VIEWS_DATABASE).def > /dev/null
-	cp build/flow/reports/stage_slack.txt build/flow/reports/clone_list.csv build/views/
+	cp $(FLOW_DIR)/reports/stage_slack.txt $(FLOW_DIR)/reports/clone_list.csv $(@D)/
 	cp $(VIEWS_DATABASE).gds $@
 
 # Read-back of the views, each in a session of its own: the timing model of
@@ -280,7 +289,7 @@ build/views/rmsc.gds: build/views/views.key
 # the parasitics and each mode's constraints. VIEWS_DIR names another set of
 # views to read.
 .PHONY: views-check
-VIEWS_DIR ?= build/views
+VIEWS_DIR ?= $(VIEWS_BUILD)
 VIEWS_FILES = rmsc.gds rmsc.lef rmsc.v rmsc_func_slow.lib rmsc_func_fast.lib rmsc_shift_slow.lib rmsc_shift_fast.lib \
   rmsc_slow.spef rmsc_fast.spef rmsc_func.sdc rmsc_shift.sdc stage_slack.txt clone_list.csv
 VIEWS_SESSIONS = $(foreach check,layout abstract netlist,$(foreach corner,slow fast,$(foreach mode,func shift,$(check):$(corner):$(mode))))

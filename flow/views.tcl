@@ -7,6 +7,9 @@ if {[info exists ::env(FLOW_THREADS)]} {
 set_thread_count $thread_count
 set ::clock_tree_built 1
 set views build/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set views $::env(VIEW_DIR)
+}
 file mkdir $views
 
 # Database and sign-off run

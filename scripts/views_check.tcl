@@ -34,7 +34,7 @@ set problems {}
 set pixel_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast m_axis_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
 set ring_ports {ring_in_* ring_node_id* ring_out_* scan_in[7] scan_out[7]}
 set port_clocks [dict get [list \
-  func  [list clk_pix 941 $pixel_ports clk_ring 20000 $ring_ports] \
+  func  [list clk_pix $pixel_period $pixel_ports clk_ring 20000 $ring_ports] \
   shift [list clk_pix 10000 [concat $pixel_ports scan_en] clk_ring 10000 [concat $ring_ports scan_en]]] $mode]
 
 # Port timing against the clock pins
