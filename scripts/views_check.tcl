@@ -322,6 +322,30 @@ switch -- $session {
       }
     }
     puts "objects named in the constraints: [dict size $named]"
+
+    # Pixel period of the grade
+    # The functional clk_pix and every crossing and reset bound carry it, in
+    # both modes. Only the bound of scan_en in shift mode is a shift period.
+    set bounds {}
+    foreach line [split [string map [list "\\\n" " "] $text] \n] {
+      if {[regexp {^set_max_delay } $line] && ![string match *scan_en* $line]} {
+        regexp {([0-9.]+)\s*$} $line -> bound
+        lappend bounds $bound
+      }
+    }
+    if {[llength $bounds] == 0} {
+      lappend problems "the constraints bound no crossing"
+    }
+    if {$mode eq "func"} {
+      lappend bounds [get_property [get_clocks clk_pix] period]
+    }
+    foreach bound $bounds {
+      if {abs($bound - $pixel_period) > 0.01} {
+        lappend problems [format "the constraints carry %.1f ps where the grade's pixel period is %.1f ps" $bound $pixel_period]
+      }
+    }
+    puts "pixel period in the constraints: [lsort -unique [lmap bound $bounds {format %.1f $bound}]] ps"
+
     set unread {s_axis_tdata[10] s_axis_tdata[11] s_axis_tdata[12] s_axis_tdata[13] s_axis_tdata[14] s_axis_tdata[15]}
     with_output_to_variable gaps {check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks -clock_gating}
     if {[string trim $gaps] ne ""} {
