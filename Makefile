@@ -287,14 +287,18 @@ $(VIEWS_BUILD)/rmsc.gds: $(VIEWS_BUILD)/views.key
 # each mode under an empty top against the database's own port timing on
 # sign-off's parasitics at each corner, the abstract, and the netlist with
 # the parasitics and each mode's constraints. VIEWS_DIR names another set of
-# views to read.
+# views to read. A grade's abstract must also be a drop-in for release 1.1's
+# (VIEWS_LEF_RELEASE, written by make views without GRADE): the same size and
+# the same pins with the same shapes, obstructions aside.
 .PHONY: views-check
 VIEWS_DIR ?= $(VIEWS_BUILD)
+VIEWS_LEF_RELEASE ?= $(if $(GRADE),build/views/rmsc.lef)
 VIEWS_FILES = rmsc.gds rmsc.lef rmsc.v rmsc_func_slow.lib rmsc_func_fast.lib rmsc_shift_slow.lib rmsc_shift_fast.lib \
   rmsc_slow.spef rmsc_fast.spef rmsc_func.sdc rmsc_shift.sdc stage_slack.txt clone_list.csv
 VIEWS_SESSIONS = $(foreach check,layout abstract netlist,$(foreach corner,slow fast,$(foreach mode,func shift,$(check):$(corner):$(mode))))
 
-views-check: $(VIEWS_DIR)/rmsc.gds $(VIEWS_DATABASE).odb scripts/views_check.tcl tests/cases/rmsc_empty_top.v
+views-check: $(VIEWS_DIR)/rmsc.gds $(VIEWS_DATABASE).odb scripts/views_check.tcl tests/cases/rmsc_empty_top.v \
+  $(if $(VIEWS_LEF_RELEASE),scripts/lef_dropin.py)
 	@mkdir -p $(VIEWS_DIR)/check
 	@failed=0; \
 	for file in $(VIEWS_FILES); do \
@@ -315,6 +319,10 @@ views-check: $(VIEWS_DIR)/rmsc.gds $(VIEWS_DATABASE).odb scripts/views_check.tcl
 	  > $(VIEWS_DIR)/check/clone_list.log 2>&1 \
 	  && echo "PASS  clone list against the database" \
 	  || { echo "FAIL  clone list"; tail -n 5 $(VIEWS_DIR)/check/clone_list.log; failed=$$((failed + 1)); }; \
+	if [ -n "$(VIEWS_LEF_RELEASE)" ]; then \
+	  timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/lef_dropin.py --release $(VIEWS_LEF_RELEASE) --lef $(VIEWS_DIR)/rmsc.lef \
+	    || failed=$$((failed + 1)); \
+	fi; \
 	for session in $(VIEWS_SESSIONS); do \
 	  IFS=: read check corner mode <<< "$$session"; \
 	  name=$(VIEWS_DIR)/check/$${check}_$${corner}_$$mode; \
