@@ -441,6 +441,121 @@ die leaves the following alone:
   while ``rst_ring_n`` is high.
 - Its own grid within its share of the drop budget, from the supply table.
 
+The 1.2 GHz grade
+-----------------
+
+A second speed grade runs ``clk_pix`` at 1.2 GHz (833 ps). It has the
+function of release 1.1, CANCEL included, and is laid out afresh from the
+patched RTL by the same flow with ``GRADE=1200``, whose repairs may also take
+SLVT cells. It is meant to take the place of the 1.0625 GHz grade on the die
+without a change to the die's floorplan, so it must keep release 1.1's
+outline, ports, pins and pin order. Its layout is still being tuned, and
+the figures below are those of today's flow.
+
+They come from one set of runs on the sources of commit ``5889a09`` with
+four threads. Both layouts were built (``make eco`` and ``make final
+GRADE=1200``), sign-off's timing group ran on each (``signoff run ...
+--only timing``), and then ``make views`` and ``make views-check`` ran with
+and without ``GRADE=1200``. The release 1.1 figures of these runs equal the
+ones quoted in the sections above, and the release's power is that of the
+ECO's whole sign-off run. No other sign-off check has run on the grade, so
+it is not signed off.
+
+=============================  ================================  ==================================
+Item                           1.0625 GHz (release 1.1)          1.2 GHz
+=============================  ================================  ==================================
+``clk_pix`` period             941 ps                            833 ps
+Database                       ``build/flow/7_eco``              ``build/grade_1200/flow/6_final``
+Views                          ``build/views/``                  ``build/grade_1200/views/``
+Cell flavours                  LVT and RVT                       LVT, RVT and SLVT (24.9% of the
+                                                                 logic cells)
+Register clones                24 registers, 170 clones          26 registers, 165 clones
+Worst setup at SS, sign-off    +67.2 ps (func), +303.8 (shift)   +63.7 ps (func), +258.6 (shift)
+Worst hold at FF, sign-off     +8.3 ps (func), +8.2 (shift)      +2.4 ps in both modes
+Power, TT workload             49.4 mW (the ECO's whole          not measured
+                               sign-off run)
+=============================  ================================  ==================================
+
+The views keep their file names in both grades, and the Liberty libraries
+keep theirs too (``rmsc_func_slow`` and so on, each with the one cell
+``rmsc``). A die therefore chooses its grade by the folder it reads, and
+must never load both. The grade's netlist uses SLVT cells, so any tool that
+reads it needs the kit's SLVT libraries beside the LVT and RVT ones. The
+grade's abstract also obstructs the SLVT implant layers, which is the only
+difference in its obstructions.
+
+The grade's abstract does not yet keep release 1.1's pins. ``make
+views-check GRADE=1200`` finds the same size and the same 85 pins with the
+same direction, use and layer, and the supply straps and ``clk_pix`` in
+place, but 74 of the 83 signal pins lie elsewhere on their edges, up to
+131.9 um from release 1.1's place (``clk_ring`` is at x = 134.976 um on the
+south edge, against 99.936 um). A die can't take this layout in place of
+release 1.1 until its pins follow release 1.1's.
+
+The clocks as the views and sign-off see them:
+
+==========================================  ===========  ===========  ===========  ===========
+Figure (ps, fF)                             clk_pix SS   clk_pix FF   clk_ring SS  clk_ring FF
+==========================================  ===========  ===========  ===========  ===========
+Mean arrival, sign-off, 1.0625 GHz          272.4        171.4        81.5         46.3
+Mean arrival, sign-off, 1.2 GHz             271.2        173.2        115.2        69.6
+Mean arrival, views, 1.0625 GHz             257.6        164.7        63.5         38.7
+Mean arrival, views, 1.2 GHz                256.5        166.4        106.7        65.7
+Least period of the model, 1.0625 GHz       873.9        487.0        1,594.3      791.9
+Least period of the model, 1.2 GHz          769.4        445.3        1,753.1      868.8
+Clock pin capacitance, 1.0625 GHz           2.49         2.87         3.02         3.25
+Clock pin capacitance, 1.2 GHz              2.49         2.87         1.31         1.54
+==========================================  ===========  ===========  ===========  ===========
+
+``clk_pix`` reaches the registers within 2 ps of release 1.1 in both
+grades, so the die's pixel-side balance holds for either. ``clk_ring``
+arrives 43.2 ps later at SS in the grade, and the die's ring-side registers
+should be clocked at the grade's own figure. The model's least period of
+``clk_pix`` at SS leaves 63.6 ps of the 833 ps period, against 63.7 ps of
+setup slack at sign-off.
+
+The functional model's port arcs as written, worst bit of each bus, with
+``scan_en`` from the shift model:
+
+=====================  ===============  ==========  ==========  ==========  ==========
+Port                   Arc              SS, 941     SS, 833     FF, 941     FF, 833
+=====================  ===============  ==========  ==========  ==========  ==========
+``s_axis_tdata``       setup            -68.6       -46.7       -72.0       -62.0
+\                      hold             186.2       165.7       135.0       128.0
+``s_axis_tvalid``      setup            -85.0       -126.4      -77.6       -93.2
+\                      hold             170.6       206.7       125.6       137.7
+``m_axis_tdata``       latest output    466.9       435.4       264.3       250.9
+\                      earliest output  419.6       387.0       245.3       233.4
+``m_axis_tvalid``      latest output    450.6       425.3       258.2       250.0
+\                      earliest output  425.3       398.5       249.3       240.4
+``ring_in_data``       setup            57.0        62.6        21.7        14.4
+\                      hold             -5.6        35.1        10.7        32.5
+``ring_in_valid``      setup            59.9        50.8        24.4        10.0
+\                      hold             -9.5        21.7        7.5         26.4
+``ring_out_data``      latest output    220.9       389.3       111.3       191.6
+\                      earliest output  199.7       325.2       103.7       169.3
+``ring_out_valid``     latest output    220.1       359.5       111.0       180.5
+\                      earliest output  204.5       333.3       105.3       172.8
+``scan_in[6:0]``       setup            -79.5       -86.5       -76.2       -73.2
+\                      hold             201.0       207.9       137.7       145.6
+``scan_in[7]``         setup            44.2        -15.9       13.5        -10.9
+\                      hold             10.2        66.9        15.8        41.7
+``scan_out[6:0]``      latest output    444.5       451.1       258.2       258.6
+\                      earliest output  353.9       359.6       212.3       220.2
+``scan_out[7]``        latest output    242.2       343.6       121.3       177.9
+\                      earliest output  232.7       327.3       116.9       170.9
+``scan_en``            setup, clk_pix   1,741.9     1,654.8     769.5       777.0
+\                      hold, clk_pix    192.0       190.0       137.2       137.2
+\                      setup, clk_ring  1,013.8     809.2       478.2       374.5
+\                      hold, clk_ring   -457.5      -251.6      -223.3      -110.0
+=====================  ===============  ==========  ==========  ==========  ==========
+
+In both grades every arc agreed with its routed database within 2 ps (66
+arcs in the functional mode, 68 in shift mode). Note that the die must hold
+``s_axis_tvalid`` 36.1 ps longer after the ``clk_pix`` edge at SS than for
+release 1.1, and that the ring outputs switch up to 168.4 ps later, which
+the 9 ns ring budget covers. The pixel outputs switch up to 32.6 ps earlier.
+
 Reading the views back
 ----------------------
 
@@ -479,6 +594,16 @@ its steps failed, with these lines among others:
 An earlier damaged set (a LEF without ``ring_in_sop``, a fast model written
 with both corners loaded, and a functional SDC that named
 ``ring_out_vaild``) failed the 1.0 form of the check in four sessions.
+
+Both grades' SDC views must carry their own pixel period on ``clk_pix`` and
+on every crossing and reset bound. With ``GRADE=1200`` the check reads
+``build/grade_1200/views/`` and also holds the grade's abstract to release
+1.1's, which ``make views`` writes into ``build/views/``: the same size, and
+the same pins with the same direction, use, layers and shapes. Obstructions
+may differ. A scratch copy of the grade's views with one pin of release
+1.1's abstract moved by 0.864 um and the functional SDC at 941 ps failed
+both items (run record *Views on sign-off's parasitics*, section *The 1.2
+GHz grade*).
 
 The check does not judge the GDS beyond its identity with the ECO
 layout's, which sign-off's DRC and LVS read, and it does not time the views
