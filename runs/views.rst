@@ -82,6 +82,84 @@ steps failed, with 91 and 84 arc figures more than 2 ps off at SS and FF
    problem: m_axis_tlast late on clk_pix 266.6 ps in the model, 273.3 ps in the layout
    3 failed
 
+The 1.2 GHz grade
+-----------------
+
+``make views GRADE=1200`` writes the 1.2 GHz grade's views from its final
+stage (``build/grade_1200/flow/6_final``) and the parasitics of its own
+sign-off run (``build/signoff/rmsc_1200``) into
+``build/grade_1200/views/``. The scripts take the folder from the
+environment, and ``settings.tcl`` gives them the grade's 833 ps and its
+SLVT libraries. Without ``GRADE`` the views of release 1.1 came out byte for
+byte as before the change, every view compared.
+
+``make views-check`` gained two items. The netlist sessions require the
+grade's pixel period on ``clk_pix`` and on every crossing and reset bound of
+the SDC views. With ``GRADE=1200`` a short script (``lef_dropin.py``)
+compares the grade's abstract with release 1.1's in size, pin names,
+direction, use, and every pin's layers and shapes, and leaves the
+obstructions alone.
+
+On the sources of commit ``5889a09``, with four threads, sign-off's timing
+group on each layout wrote the SPEF files, and ``make views GRADE=1200``
+took 28 s and ``make views-check GRADE=1200`` 17 s. Every read-back step of
+the grade passed but one. The GDS and SPEF views equal their sources, the
+stage-slack table ends in PASS (worst +56.4 ps, spread 96.0 ps), the clone
+list holds 26 registers with 165 clones, all twelve sessions passed with 66
+and 68 port arcs within 2 ps, and both SDC views carry 833 ps. The abstract
+failed on its pins:
+
+.. code-block:: text
+
+   PASS  size 273.402 x 210.33 um against 273.402 x 210.33 um
+   PASS  pin names, 85 against 85
+   PASS  pin direction of 85 pins
+   PASS  pin use of 85 pins
+   FAIL  pin shapes and layers, 108 shapes of 85 pins
+         clk_ring: M5 RECT 134.976 0 135 0.084 in place of M5 RECT 99.936 0 99.96 0.084
+         m_axis_tdata[0]: M4 RECT 273.318 38.112 273.402 38.136 in place of M4 RECT 273.318 29.184 273.402 29.208
+
+74 of the 83 signal pins sit elsewhere on their own edge and layer, up to
+131.9 um away. The supply straps, ``clk_pix``, ``scan_in[3:0]`` and
+``s_axis_tdata[15:12]`` are in place. The pin stage runs the pin placer on
+each grade's own netlist within the same edge regions, so the pins fall
+differently, and the grade needs release 1.1's pin places before it can
+drop in. The same run on release 1.1's views passed all 17 steps.
+
+To see the new items fail on one known fault each, we copied the grade's
+views to ``build/grade_1200/views_damaged`` and put in release 1.1's
+abstract, since the grade's own already fails, with the M4 shape of
+``s_axis_tvalid`` moved up by 0.864 um (y = 33.12 to 33.984 um). We also
+set the functional SDC's ``clk_pix`` period to 941 ps. ``make views-check
+GRADE=1200 VIEWS_DIR=build/grade_1200/views_damaged`` failed three steps
+and passed the rest:
+
+.. code-block:: text
+
+   FAIL  pin shapes and layers, 108 shapes of 85 pins
+         s_axis_tvalid: M4 RECT 0 33.984 0.084 34.008 in place of M4 RECT 0 33.12 0.084 33.144
+   FAIL  netlist:slow:func
+   problem: the constraints carry 941.0 ps where the grade's pixel period is 833.0 ps
+   FAIL  netlist:fast:func
+   problem: the constraints carry 941.0 ps where the grade's pixel period is 833.0 ps
+   3 failed
+
+=======================================  ==============  ===========================
+Figure                                   Release 1.1     1.2 GHz grade
+=======================================  ==============  ===========================
+Sign-off setup at SS (func)              +67.2 ps        +63.7 ps
+Sign-off hold at FF                      +8.2 ps         +2.4 ps
+Least ``clk_pix`` period of the model    873.9 ps        769.4 ps
+Mean ``clk_pix`` arrival, views, SS      257.6 ps        256.5 ps
+Mean ``clk_ring`` arrival, views, SS     63.5 ps         106.7 ps
+Read-back steps failed                   0 of 17         1 of 22 (pin shapes)
+=======================================  ==============  ===========================
+
+Not checked for the grade: sign-off's other groups, among them the frozen
+check, which also holds the pin order, and placement, routing, DRC, LVS,
+power and drop. The views were not timed at a die. The grade's layout is
+still being tuned, so these figures will be taken again.
+
 Not done
 --------
 
