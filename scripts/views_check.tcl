@@ -34,7 +34,7 @@ set problems {}
 set pixel_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast m_axis_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
 set ring_ports {ring_in_* ring_node_id* ring_out_* scan_in[7] scan_out[7]}
 set port_clocks [dict get [list \
-  func  [list clk_pix 941 $pixel_ports clk_ring 20000 $ring_ports] \
+  func  [list clk_pix $pixel_period $pixel_ports clk_ring 20000 $ring_ports] \
   shift [list clk_pix 10000 [concat $pixel_ports scan_en] clk_ring 10000 [concat $ring_ports scan_en]]] $mode]
 
 # Port timing against the clock pins
@@ -322,6 +322,30 @@ switch -- $session {
       }
     }
     puts "objects named in the constraints: [dict size $named]"
+
+    # Pixel period of the grade
+    # The functional clk_pix and every crossing and reset bound carry it, in
+    # both modes. Only the bound of scan_en in shift mode is a shift period.
+    set bounds {}
+    foreach line [split [string map [list "\\\n" " "] $text] \n] {
+      if {[regexp {^set_max_delay } $line] && ![string match *scan_en* $line]} {
+        regexp {([0-9.]+)\s*$} $line -> bound
+        lappend bounds $bound
+      }
+    }
+    if {[llength $bounds] == 0} {
+      lappend problems "the constraints bound no crossing"
+    }
+    if {$mode eq "func"} {
+      lappend bounds [get_property [get_clocks clk_pix] period]
+    }
+    foreach bound $bounds {
+      if {abs($bound - $pixel_period) > 0.01} {
+        lappend problems [format "the constraints carry %.1f ps where the grade's pixel period is %.1f ps" $bound $pixel_period]
+      }
+    }
+    puts "pixel period in the constraints: [lsort -unique [lmap bound $bounds {format %.1f $bound}]] ps"
+
     set unread {s_axis_tdata[10] s_axis_tdata[11] s_axis_tdata[12] s_axis_tdata[13] s_axis_tdata[14] s_axis_tdata[15]}
     with_output_to_variable gaps {check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks -clock_gating}
     if {[string trim $gaps] ne ""} {
