@@ -20,9 +20,11 @@ puts [format "routed before repair: setup WNS %.1f ps at slow, hold WNS %.1f ps 
 
 # Repair
 # Cells that repair adds or moves are routed again at the end of the
-# incremental session. Hold is repaired to 15 ps, because extraction after
-# detailed routing has read up to 11 ps less hold slack at the fast corner
-# than the global routes.
+# incremental session. Hold is repaired to the grade's margin, 15 ps at
+# 1.0625 GHz, because extraction after detailed routing has read up to 11 ps
+# less hold slack at the fast corner than the global routes. The 1.2 GHz
+# grade's first layout kept only 2.4 ps at sign-off with 15 ps here, so it
+# takes 25 ps.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 40
@@ -74,7 +76,7 @@ if {"SLVT" in $vt_flavors} {
   puts [format "SLVT within the budget: %d of %d logic cells (%.1f%%), setup WNS %.1f ps at slow" \
     [llength $cells] $count [expr {100.0 * [llength $cells] / $count}] [worst_slack -max -corner slow]]
 }
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
