@@ -24,7 +24,9 @@ puts [format "routed before repair: setup WNS %.1f ps at slow, hold WNS %.1f ps 
 # 1.0625 GHz, because extraction after detailed routing has read up to 11 ps
 # less hold slack at the fast corner than the global routes. The 1.2 GHz
 # grade's first layout kept only 2.4 ps at sign-off with 15 ps here, so it
-# takes 25 ps.
+# takes 25 ps, and its hold repair must leave 40 ps of setup slack: without
+# that bound it put delay buffers on shared launch nets and took setup from
+# +47.4 to +15.4 ps.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 40
@@ -76,7 +78,7 @@ if {"SLVT" in $vt_flavors} {
   puts [format "SLVT within the budget: %d of %d logic cells (%.1f%%), setup WNS %.1f ps at slow" \
     [llength $cells] $count [expr {100.0 * [llength $cells] / $count}] [worst_slack -max -corner slow]]
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold {*}$hold_repair
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -13,14 +13,14 @@ switch -- $grade {
     set pixel_period 941
     set vt_flavors {LVT RVT}
     set pin_reference ""
-    set hold_margin 15
+    set hold_repair {-hold_margin 15}
   }
   1200 {
     set grade_build build/grade_1200
     set pixel_period 833
     set vt_flavors {LVT RVT SLVT}
     set pin_reference build/flow/2_3_pins.def
-    set hold_margin 25
+    set hold_repair {-hold_margin 25 -setup_margin 40}
   }
   default { error "unknown speed grade '$grade', not 1062 or 1200" }
 }
