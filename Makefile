@@ -484,16 +484,18 @@ RELEASE_FILES = build/synth/rmsc.v build/flow/6_final.def build/flow/6_final.v \
   build/eco/synth/rmsc.v build/flow/7_eco.def build/flow/7_eco.v
 RELEASE_DIGESTS = runs/release_digests.sha256
 REBUILD_FOLDER ?= .
+# The DEF and the netlist come with the stage's database, which has the rule.
+RELEASE_STAGES = build/synth/rmsc.v build/flow/6_final.odb build/eco/synth/rmsc.v build/flow/7_eco.odb
 
 .PHONY: release-digests rebuild-check
 # REBUILD_FOLDER names the checkout whose build/ the digests are taken from
 # or compared with.
-release-digests: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_FILES))
+release-digests: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_STAGES))
 	{ echo "# Written by make release-digests from a clean build of release 1.1 (commit 0636ff2), 8 threads"; \
 	  cd $(REBUILD_FOLDER) && sha256sum $(RELEASE_FILES); } > $(RELEASE_DIGESTS).new
 	mv $(RELEASE_DIGESTS).new $(RELEASE_DIGESTS)
 
-rebuild-check: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_FILES)) $(RELEASE_DIGESTS)
+rebuild-check: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_STAGES)) $(RELEASE_DIGESTS)
 	@test $$(grep -vc '^#' $(RELEASE_DIGESTS)) -eq $(words $(RELEASE_FILES)) \
 	  || { echo "REBUILD CHECK FAIL: $(RELEASE_DIGESTS) does not list the $(words $(RELEASE_FILES)) files"; exit 1; }
 	@failed=0; \
