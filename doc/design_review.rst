@@ -7,6 +7,9 @@ came with a case that failed on the plan as first written. The fix is in the
 plan and in the specification (*Errai-RMSC specification*), and the last
 column names the bench run or project script that covers it. A run named
 ``run:NAME`` is a run of the top-level testbench (``+test=NAME``).
+The plan of the 1.2 GHz grade (*Errai-RMSC specification*, *Speed grades*)
+was later reviewed the same way, by a reviewer who had no part in it, and
+its findings are under *Release 1.2*.
 
 Every item is covered on commit ``ab36313`` by its whole sign-off run with the
 release bars (``make signoff``, run record *Release run*). In
@@ -248,3 +251,126 @@ the ECO's own sign-off configuration.
        that the time allowed to the check's second proof pass decides them.
      - Run record *Release run*, section *Open compare points of the rtl
        check*
+
+Release 1.2
+-----------
+
+The figures below come from the grade's trial layout, built from commit
+``4fa71b5`` with ``make final GRADE=1200``. They are timed by the router's
+extraction where a project script is named, and by sign-off's own where
+sign-off is named (its slack, clocks, electrical, sdc, power, ir and frozen
+checks on that layout). The fixes are not yet in the plan or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - The grade is to keep release 1.1's pins and pin order, but its pin
+       stage runs ``place_pins`` afresh on the grade's own netlist. In the
+       trial 74 of the 83 signal pins lie elsewhere than in release 1.1's
+       final DEF and 55 change their order along an edge.
+       ``s_axis_tdata[11]`` moves from y = 40.52 to 2.41 um on the west edge,
+       ``m_axis_tdata[0]`` from y = 29.20 to 38.12 um on the east edge, and
+       ``scan_in[4]`` to ``scan_in[7]`` from about x = 136 um to x = 5 um on
+       the south edge. A die wired for one grade is then wrong for the
+       other, and sign-off's frozen check fails on pins (74 changes) and pin
+       order (55).
+     - high
+     - In the 1.2 GHz grade the pin stage puts every pin on its layer and
+       place in release 1.1's final DEF with ``place_pin``, reading them from
+       that DEF, and ``place_pins`` runs for the 1.0625 GHz grade only. The
+       grade's placement then follows those pins.
+     - Sign-off's frozen check on the grade
+       (``signoff run signoff/rmsc_1200.toml --only frozen``)
+   * - R19
+     - The grade's sign-off reads release 1.1's design description, whose
+       ``clk_pix`` is 0.941 ns, and sign-off runs every bench run at that
+       period. Its power check then finds the workload at 0.941 ns against
+       the 0.833 ns signed off and fails (``period/clk_pix``), and the ir
+       check cannot run, so the grade's drop is never judged. The power seen
+       at 0.941 ns was 50.5 mW.
+     - medium
+     - The grade's sign-off configuration sets ``[power] workload =
+       "test=workload +period_ns=0.833"``. The bench takes the first period
+       it is given, so the one that sign-off appends is ignored. With this
+       setting both checks passed on the trial layout at 55.6 mW. On the
+       patched bench, ``run:protocol`` (the CANCEL race sweep) and
+       ``run:pixel_reset_ring`` also passed at 0.833 ns in the simulator. At
+       TARGET 2 ahead, 35 cancels were carried out and 41 refused, and no
+       cancelled commit was applied.
+     - Sign-off's power and ir checks on the grade's configuration
+   * - R20
+     - At 0.833 ns the block draws 55.6 mW, and sign-off's static drop is
+       18.0 mV (2.57%) on ``VDD`` and 15.2 mV (2.18%) on ``VSS``. Release
+       1.1 dropped 13.3 mV on ``VDD``, and the integration notes leave the
+       die 7.7 mV of the 21 mV there. A die whose grid uses that share and
+       takes the 1.2 GHz grade drops 18.0 + 7.7 = 25.7 mV (3.67%) on ``VDD``,
+       against 21 mV. Scaling release 1.1's drop by power
+       (13.3 x 55.6 / 49.4 = 15.0 mV) would miss 3 mV of it, because the
+       new placement moves the worst ``VDD`` point into the band at x =
+       112 um.
+     - medium
+     - The block alone passes, with 3.0 mV to spare on ``VDD`` and 5.8 mV
+       on ``VSS``. The integration notes give the die the smaller share of
+       the two grades on each rail (3.0 mV on ``VDD``, 5.2 mV on ``VSS``),
+       and the figures are marked as estimates, since they rest on the
+       SRAM's typical view.
+     - Sign-off's ir check on both configurations, with R19's fix in the
+       grade's, and the integration notes' supply table for both grades
+   * - R21
+     - The specification keeps flip-flops and clock cells out of SLVT, but
+       nothing in the flow does. Synthesis bars no SLVT cell, the scan swap
+       keeps each flip-flop's threshold, and repair may take any SDFH or
+       ICG. Synthesis gave 12 SLVT flip-flops, the trial layout has 502 of
+       3,862, and 4 of the 6 stage clock gates are SLVT
+       (``u_estimate_gate``, ``u_blend_gate``, ``u_raw_buffer_gate``,
+       ``u_raw_window_gate``). The reason given does not hold either. At FF
+       with the early derate, 1.1 fF of load and a 15 ps clock slew, SDFHx1
+       gives QN after 32.0 ps in RVT, 25.8 ps in LVT and 22.1 ps in SLVT, so
+       an LVT flip-flop takes most of the hold margin that the rule
+       protects. Through an SLVT inverter and NAND2 (4.2 and 4.0 ps) the
+       SLVT path arrives at 30.5 ps, 19 ps short of a capture register
+       40 ps later with 10 ps of uncertainty, where the RVT path is 5 ps
+       short. Sign-off's worst hold, +2.4 ps at FF, ends at an SLVT
+       flip-flop behind the SLVT gate ``u_estimate_gate``. The SRAM inputs
+       are safe in the trial only because all 336 launch from RVT
+       flip-flops (31.0 ps of hold at FF in ``make hold-buffers``).
+     - low
+     - Synthesis and the layout's repairs bar SLVT flip-flops and clock
+       gates in the 1.2 GHz grade (``DFF*_SL``, ``SDF*_SL`` and ``ICG*_SL``
+       on both dont-use lists), and the SRAM lead is derived again from the
+       fastest flip-flop left, about 26 ps for LVT rather than 45 ps. If
+       setup then fails, the rule leaves the specification, and hold rests
+       on repair and sign-off alone.
+     - To be run: ``grep -cE ' (DFF|SDF|ICG)[A-Za-z0-9]*_ASAP7_75t_SL '
+       build/grade_1200/flow/6_final.def``, which must print 0, then
+       ``make hold-buffers GRADE=1200`` and sign-off's slack check
+   * - R22
+     - ``make check-clocks`` holds the port registers to 47.0 ps from the
+       mean in both grades (``flow/clock_report.tcl``), so in the 1.2 GHz
+       grade it passes a port register 44 ps from the mean that sign-off's
+       clocks check fails at 41.65 ps, 5% of 833 ps. In the trial the
+       farthest is 8.0 ps at SS and 4.9 ps at FF.
+     - low
+     - The script takes the window as 5% of the grade's period from
+       ``flow/settings.tcl``, 47.05 ps or 41.65 ps.
+     - ``make check-clocks GRADE=1200``, whose port line must show the
+       grade's limit (41.7 ps) rather than 47.0, and sign-off's clocks check
+   * - R23
+     - The output budget leaves 833 - 470 - 28 = 335 ps, and 293 ps once a
+       port register may arrive 41.7 ps from the mean, for the clock to QN,
+       an inverter, the output buffer and the wire to the east edge. At 56%
+       of the period one might expect that to be short.
+     - not a fault
+     - None. The worst output, ``m_axis_tdata[2]``, takes 190.3 ps
+       (96.2 + 32.2 + 57.9 + 4.0) and keeps 128.8 ps at SS on sign-off's
+       parasitics. The inputs keep 185.8 ps, although three hold buffers of
+       about 112 ps at SS stand in front of ``s_axis_tdata[4]``.
+     - Sign-off's slack check on the grade (setup +63.7 ps at SS and hold
+       +2.4 ps at FF in both modes)
