@@ -83,6 +83,74 @@ bench-pair: $(PAIR_BUILD)
 	printf '%s pair %s: exit %s\n' $(SIM) '$(PAIR_PLUSARGS)' $$status; \
 	test $$status -eq 0 && grep -q '^BENCH PASS$$' $(SIM_DIR)/$(SIM)/pair.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$(SIM)/pair.log
 
+# CANCEL runs of release 1.1, built from the patched copy in build/eco/src
+# (make eco-src): bench-pair-cancel sends CANCELs to both nodes of a pair,
+# bench-cancel-sweep sweeps the fall of rst_pix_n across the edge of the time
+# in which a CANCEL may miss the pixel reset, and bench-cancel-hazard lets it
+# fall inside that time
+CANCEL_SRC = build/eco/src
+CANCEL_DIR = $(SIM_DIR)/cancel
+CANCEL_TIMEOUT_S ?= 300
+CANCEL_COMMON = $(addprefix $(CANCEL_SRC)/,rtl/rmsc_pkg.sv $(filter-out rtl/rmsc_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+  model/rmsc_model.sv $(sort $(wildcard tb/models/*.sv)))
+CANCEL_BENCH_FILES = $(CANCEL_COMMON) $(CANCEL_SRC)/tb/rmsc_tb.sv
+CANCEL_PAIR_FILES = $(CANCEL_COMMON) $(CANCEL_SRC)/tb/rmsc_pair_tb.sv
+CANCEL_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique -j $(SIM_THREADS)
+
+ifeq ($(SIM),verilator)
+CANCEL_BENCH_BUILD = $(CANCEL_DIR)/verilator/rmsc_tb
+CANCEL_BENCH_RUN = $(CANCEL_BENCH_BUILD) +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED)
+CANCEL_PAIR_BUILD = $(CANCEL_DIR)/verilator_pair/rmsc_pair_tb
+CANCEL_PAIR_RUN = $(CANCEL_PAIR_BUILD) +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED)
+else
+CANCEL_BENCH_BUILD = $(CANCEL_DIR)/poppy/bench.f
+CANCEL_BENCH_RUN = poppy sim -f $(CANCEL_BENCH_BUILD) --top rmsc_tb --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(SIM_THREADS)
+CANCEL_PAIR_BUILD = $(CANCEL_DIR)/poppy/pair.f
+CANCEL_PAIR_RUN = poppy sim -f $(CANCEL_PAIR_BUILD) --top rmsc_pair_tb --timescale 1ns/1ps --seed $(SIM_SEED) \
+  --threads $(SIM_THREADS)
+endif
+
+.PHONY: bench-pair-cancel bench-cancel-sweep bench-cancel-hazard
+
+$(CANCEL_DIR)/poppy/bench.f: $(CANCEL_SRC)/applied
+	mkdir -p $(@D)
+	printf '%s\n' $(abspath $(CANCEL_BENCH_FILES)) > $@
+
+$(CANCEL_DIR)/poppy/pair.f: $(CANCEL_SRC)/applied
+	mkdir -p $(@D)
+	printf '%s\n' $(abspath $(CANCEL_PAIR_FILES)) > $@
+
+$(CANCEL_DIR)/verilator/rmsc_tb: $(CANCEL_SRC)/applied
+	mkdir -p $(@D)
+	$(CANCEL_VERILATOR) --top-module rmsc_tb --Mdir $(@D) -o rmsc_tb $(CANCEL_BENCH_FILES) > $(@D)/build.log 2>&1 \
+	  || (tail -n 30 $(@D)/build.log; exit 1)
+
+$(CANCEL_DIR)/verilator_pair/rmsc_pair_tb: $(CANCEL_SRC)/applied
+	mkdir -p $(@D)
+	$(CANCEL_VERILATOR) --top-module rmsc_pair_tb --Mdir $(@D) -o rmsc_pair_tb $(CANCEL_PAIR_FILES) > $(@D)/build.log 2>&1 \
+	  || (tail -n 30 $(@D)/build.log; exit 1)
+
+# A run passes when the simulator exits cleanly within the time-out and
+# prints BENCH PASS and no BENCH FAIL. The pair bench ignores a plusarg that
+# it does not know, so its run must also print the last CANCEL case.
+bench-cancel-sweep bench-cancel-hazard: bench-cancel-%: $(CANCEL_BENCH_BUILD)
+	@mkdir -p $(CANCEL_DIR)/$(SIM)
+	@log=$(CANCEL_DIR)/$(SIM)/$*.log; start=$$(date +%s.%N); \
+	timeout $(CANCEL_TIMEOUT_S) $(CANCEL_BENCH_RUN) +test=cancel_reset_$* +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	status=$$?; end=$$(date +%s.%N); \
+	grep -E '^(cancel reset (sweep|hazard)|BENCH)' $$log | tail -n 12; \
+	printf '%s cancel %s: exit %s, %.1f s\n' $(SIM) $* $$status $$(awk "BEGIN{print $$end - $$start}"); \
+	test $$status -eq 0 && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log
+
+bench-pair-cancel: $(CANCEL_PAIR_BUILD)
+	@mkdir -p $(CANCEL_DIR)/$(SIM)
+	@log=$(CANCEL_DIR)/$(SIM)/pair.log; start=$$(date +%s.%N); \
+	timeout $(CANCEL_TIMEOUT_S) $(CANCEL_PAIR_RUN) +cancel > $$log 2>&1; status=$$?; end=$$(date +%s.%N); \
+	grep -E '^(node|pair|BENCH)' $$log | tail -n 10; \
+	printf '%s pair cancel: exit %s, %.1f s\n' $(SIM) $$status $$(awk "BEGIN{print $$end - $$start}"); \
+	test $$status -eq 0 && grep -q '^pair cancel recovery:' $$log && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log
+
 # Four-state reset check: no output unknown once the resets have acted
 RESET_CHECK_FILES = $(BENCH_RTL) $(sort $(wildcard tb/models/*.sv)) tb/rmsc_reset_check.sv
 
