@@ -192,7 +192,12 @@ the ECO's own sign-off configuration.
        CANCEL is in flight.
      - ``run:pixel_reset_ring`` (CANCELs around short resets: refused
        while the flag is seen, OK and not applied when settling 20 and 40 ns
-       after the fall)
+       after the fall), ``run:cancel_reset_sweep`` (``make
+       bench-cancel-sweep``: the fall swept from 38 to 50 ns before the
+       settling edge in 0.25 ns steps, for TARGET 2 and 128 ahead) and
+       ``run:cancel_reset_hazard`` (``make bench-cancel-hazard``: a fall
+       30 ns before the settling edge with frame 0 due, which firmware must
+       avoid), run record *CANCEL on a pair and around a pixel reset*
    * - R13
      - The rule was written three times and one copy said that the value
        at the settling edge decides. Checked at the settling edge alone, a
@@ -214,9 +219,11 @@ the ECO's own sign-off configuration.
      - The specification gives the procedure: cancel while TARGET is at
        least 3 ahead, and write COMMIT again to the node whose CANCEL was
        carried out if the other is refused.
-     - Not covered by a run: the two-instance bench (``make bench-pair``)
-       is the 1.0 bench and sends no CANCEL. The single-node outcomes it
-       rests on are covered by ``run:at_frame``
+     - ``make bench-pair-cancel`` (two instances on one ring: CANCELs three
+       frames ahead withdraw on both nodes, CANCELs two frames ahead around
+       a start of frame split the pair at TARGET with no LATE flag, and a
+       second COMMIT to the node whose CANCEL was carried out brings both to
+       TARGET), with the single-node outcomes in ``run:at_frame``
    * - R15
      - Sign-off held ``scan_en`` by case analysis in both modes and the flow
        made its paths false, so its tree was never timed. Timed in shift
