@@ -210,8 +210,8 @@ Run                Simulated time  Four-state simulator, compile        Verilato
                                    and run
 =================  ==============  ===================================  ===================================
 pair cancel        55 us           0.9 to 1.5 s                         0.2 s
-reset sweep        338 us          0.9 to 1.6 s                         1.0 to 1.6 s
-reset hazard       17 us           0.4 to 0.8 s                         0.1 s
+reset sweep        338 us          0.9 to 2.0 s                         1.0 to 1.6 s
+reset hazard       17 us           0.4 to 1.0 s                         0.1 s
 =================  ==============  ===================================  ===================================
 
 The Verilator builds took 31 s for the pair bench and 7.4 minutes for the
