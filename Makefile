@@ -143,7 +143,9 @@ cell-counts:
 
 # CI: the sign-off's source checks with coverage, the same checks but
 # coverage and mutants on the ECO's patched copy, the reset check, the
-# two-instance bench and the stage clock-gate check with its gate-open bugs,
+# two-instance benches, the CANCEL runs of the patched copy (pair procedure,
+# reset sweep and the forbidden window) and the stage clock-gate check with
+# its gate-open bugs,
 # then synthesis to a stitched global placement, equivalence, the early
 # sign-off on the placed DEF, and the floorplan and scan targets, for the
 # 1.0 layout and again for the 1.2 GHz grade with its lock and design checks
@@ -153,6 +155,7 @@ CI_STEPS = \
   "$(MAKE) --no-print-directory eco-src && signoff run signoff/rmsc_eco.toml --only lock,design,bench -j $(FLOW_THREADS) --out build/signoff/ci_eco" \
   "$(MAKE) --no-print-directory reset-check" \
   "$(MAKE) --no-print-directory bench-pair" \
+  "$(MAKE) --no-print-directory bench-pair-cancel bench-cancel-sweep bench-cancel-hazard" \
   "$(MAKE) --no-print-directory gate-check" \
   "$(MAKE) --no-print-directory gate-check-bugs" \
   "$(MAKE) --no-print-directory ci-flow" \
@@ -421,6 +424,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory stage-slack STAGE=7_eco" \
   "$(MAKE) --no-print-directory reset-check BENCH_RTL='$(ECO_RTL)'" \
   "$(MAKE) --no-print-directory gate-check GATE_RTL=$(ECO_SRC)/rtl" \
+  "$(MAKE) --no-print-directory bench-pair-cancel bench-cancel-sweep bench-cancel-hazard" \
   "$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/7_eco.v" \
   "$(MAKE) --no-print-directory vt-share VT_SHARE_DEF=build/flow/7_eco.def" \
   "$(MAKE) --no-print-directory utilization UTILIZATION_FINAL_DEF=build/flow/7_eco.def" \

@@ -216,9 +216,10 @@ CANCEL with the pixel-reset flag seen at the       REFUSED; the commit survives 
 decoding edge or any of the three after it
 CANCEL settling within 44 ns after ``rst_pix_n``   The reset may go unseen, and the rule is judged on the old FRAME.
 falls                                              With TARGET 0 or 129 to 255 the commit may be applied at frame 0
-                                                   although the CANCEL is OK, and COMMIT_PENDING may read 1 for up
-                                                   to two ring cycles after the settling edge. Firmware must not
-                                                   assert ``rst_pix_n`` while a CANCEL is in flight
+                                                   although the CANCEL is OK (LATE set for TARGET 129 to 255), and
+                                                   COMMIT_PENDING may read 1 for up to two ring cycles after the
+                                                   settling edge. Firmware must not assert ``rst_pix_n`` while a
+                                                   CANCEL is in flight
 Ring reset with a CANCEL in flight                 The packet is lost; the request drops with the ring reset anyway
 Staging write or COMMIT in the packet right after  Carried out: the request is already low at its decoding edge,
 an OK CANCEL                                       and the pixel domain has seen it low before any staging register

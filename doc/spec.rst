@@ -432,15 +432,20 @@ short reset can start at the fifth ``clk_pix`` edge after ``rst_pix_n`` falls
 (4 to 5 pixel periods), so the 47-cycle interval does not hold across it. The
 pixel-reset flag is set at the third edge and is seen at the settling edge
 when the pin falls more than ``2 Tr + 4 Tp`` (44 ns at 1.0625 GHz) before it,
-and the CANCEL is then REFUSED. A fall within those 44 ns can go unseen, and
-the CANCEL is judged on the old FRAME. If TARGET is 0 or lies between 129 and
+and the CANCEL is then REFUSED. A fall less than ``2 Tr + 2 Tp`` (42 ns)
+before the settling edge is never seen, and the CANCEL is judged on the old
+FRAME. Between the two bounds either outcome can occur, depending on where
+the third ``clk_pix`` edge falls against the ring edges. If TARGET is 0 or lies between 129 and
 255, frame 0 after the reset is due and can apply the commit before the
 withdrawal arrives, while the CANCEL is answered OK. Frame 1 cannot, because
 the reset has returned WIDTH to 4,096 pixels and frame 1 starts over 4,000
 cycles after frame 0. The acknowledge of such an apply then reaches the ring
 node after the settling edge, so COMMIT_PENDING may read 1, and a staging
 write or COMMIT may be REFUSED, for up to two ring cycles after it. STATUS
-has been cleared by the reset, so nothing records the apply. Firmware must
+has been cleared by the reset, so with TARGET 0 nothing records the apply.
+With TARGET 129 to 255, frame 0 starts after the target and applies the
+commit late, so STATUS.LATE is set, as for any commit whose target frame has
+started. Firmware must
 therefore not assert ``rst_pix_n`` while a CANCEL may be in flight, and after
 a pixel reset it waits for NODE_STATUS.PIXEL_RESET to read 0 before it sends
 one.
@@ -1211,7 +1216,8 @@ CANCEL window, ``2 Tr + 6 Tp``                     45.6 ns, 48.5 ``Tp``  45.0 ns
 Shortest interval between starts, 47 cycles        44.2 ns               39.2 ns
 Ring period limit, ``44 Tp``                       41.4 ns               36.7 ns
 Ring clock of 20 ns                                21.3 ``Tp``           24.0 ``Tp``
-Unseen fall of ``rst_pix_n``, ``2 Tr + 4 Tp``      43.8 ns (44 ns)       43.3 ns
+Reset fall always seen, ``2 Tr + 4 Tp``            43.8 ns (44 ns)       43.3 ns
+Reset fall never seen, under ``2 Tr + 2 Tp``       41.9 ns (42 ns)       41.7 ns
 Pixel-reset flag after release, 64 cycles          60.2 ns, 3.0 ``Tr``   53.3 ns, 2.7 ``Tr``
 =================================================  ====================  ====================
 
