@@ -54,6 +54,19 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Step lists
+# Each step runs even when one before it failed, and the last line counts
+# them; the list fails if any step failed.
+define run_steps
+passed=0; failed=0; \
+	for step in $(1); do \
+	  echo "== $$step"; \
+	  if eval "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
 # Synthesis
 synth: $(SYNTH_DIR)/rmsc.v
 
@@ -163,13 +176,7 @@ CI_STEPS = \
   "$(MAKE) --no-print-directory ci-flow GRADE=1200"
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if eval "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: $$step"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(call run_steps,$(CI_STEPS))
 
 ci-flow: $(FLOW_DIR)/3_2_stitch.odb
 	$(MAKE) --no-print-directory equiv
@@ -442,13 +449,7 @@ SIGNOFF_STEPS = \
 
 .PHONY: signoff signoff-1.0 grade-1200
 signoff: build/flow/6_final.gds build/flow/7_eco.gds build/eco/src/applied grade-1200
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  if eval "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: $$step"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(call run_steps,$(SIGNOFF_STEPS))
 
 grade-1200:
 	$(GRADE_1200) final
@@ -471,13 +472,7 @@ SIGNOFF_1_0_STEPS = \
   "$(MAKE) --no-print-directory clone-list"
 
 signoff-1.0: build/flow/6_final.gds
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_1_0_STEPS); do \
-	  echo "== $$step"; \
-	  if eval "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== failed: $$step"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(call run_steps,$(SIGNOFF_1_0_STEPS))
 
 # Released databases
 # The digests were taken by make release-digests from a clean build of

@@ -262,11 +262,14 @@ the ECO's own sign-off configuration.
 Release 1.2
 -----------
 
-The figures below come from the grade's trial layout, built from commit
-``4fa71b5`` with ``make final GRADE=1200``. They are timed by the router's
-extraction where a project script is named, and by sign-off's own where
-sign-off is named (its slack, clocks, electrical, sdc, power, ir and frozen
-checks on that layout). The fixes are not yet in the plan or the flow.
+The failing cases below come from the grade's trial layout, built from
+commit ``4fa71b5`` with ``make final GRADE=1200``. They are timed by the
+router's extraction where a project script is named, and by sign-off's own
+where sign-off is named (its slack, clocks, electrical, sdc, power, ir and
+frozen checks on that layout). Every fix is now in the flow or the
+documents, and the runs that cover them are those of the release 1.2 run
+(run record *1.2 GHz grade*). R24 and R25 were found while the plan was
+written.
 
 .. list-table::
    :header-rows: 1
@@ -289,10 +292,11 @@ checks on that layout). The fixes are not yet in the plan or the flow.
        other, and sign-off's frozen check fails on pins (74 changes) and pin
        order (55).
      - high
-     - In the 1.2 GHz grade the pin stage puts every pin on its layer and
-       place in release 1.1's final DEF with ``place_pin``, reading them from
-       that DEF, and ``place_pins`` runs for the 1.0625 GHz grade only. The
-       grade's placement then follows those pins.
+     - In the 1.2 GHz grade the pin stage copies every pin of release 1.0's
+       pin stage (``build/flow/2_3_pins.def``, which the ECO of release 1.1
+       keeps), with its shape, layer and status, and ``place_pins`` runs for
+       the 1.0625 GHz grade only. The grade's placement then follows those
+       pins.
      - Sign-off's frozen check on the grade
        (``signoff run signoff/rmsc_1200.toml --only frozen``)
    * - R19
@@ -303,12 +307,14 @@ checks on that layout). The fixes are not yet in the plan or the flow.
        check cannot run, so the grade's drop is never judged. The power seen
        at 0.941 ns was 50.5 mW.
      - medium
-     - The grade's sign-off configuration sets ``[power] workload =
-       "test=workload +period_ns=0.833"``. The bench takes the first period
-       it is given, so the one that sign-off appends is ignored. With this
-       setting both checks passed on the trial layout at 55.6 mW. On the
-       patched bench, ``run:protocol`` (the CANCEL race sweep) and
-       ``run:pixel_reset_ring`` also passed at 0.833 ns in the simulator. At
+     - The grade's sign-off configuration names a design list of its own
+       (``eco/design_1200.json``), which differs from release 1.1's only in
+       the ``clk_pix`` period, 0.833 ns, so that every bench run, the gate
+       runs and the workload run at the grade's clock, the CANCEL race sweep
+       included. A ``[power] workload`` with ``+period_ns=0.833`` passed
+       both checks on the trial layout at 55.6 mW, but would have left the
+       other runs at 941 ps. On the patched bench, ``run:protocol`` and
+       ``run:pixel_reset_ring`` passed at 0.833 ns in the simulator. At
        TARGET 2 ahead, 35 cancels were carried out and 41 refused, and no
        cancelled commit was applied.
      - Sign-off's power and ir checks on the grade's configuration
@@ -350,14 +356,15 @@ checks on that layout). The fixes are not yet in the plan or the flow.
        flip-flops (31.0 ps of hold at FF in ``make hold-buffers``).
      - low
      - Synthesis and the layout's repairs bar SLVT flip-flops and clock
-       gates in the 1.2 GHz grade (``DFF*_SL``, ``SDF*_SL`` and ``ICG*_SL``
-       on both dont-use lists), and the SRAM lead is derived again from the
-       fastest flip-flop left, about 26 ps for LVT rather than 45 ps. If
-       setup then fails, the rule leaves the specification, and hold rests
-       on repair and sign-off alone.
-     - To be run: ``grep -cE ' (DFF|SDF|ICG)[A-Za-z0-9]*_ASAP7_75t_SL '
-       build/grade_1200/flow/6_final.def``, which must print 0, then
-       ``make hold-buffers GRADE=1200`` and sign-off's slack check
+       gates in the 1.2 GHz grade (``DFF*_SL`` and ``ICG*_SL`` in synthesis,
+       ``SDF*_SL`` and ``ICG*_SL`` in repair). LVT flip-flops stay allowed,
+       as in release 1.0, so the SRAM lead of 40 ps is not relied on alone:
+       hold at the SRAM inputs rests on hold repair, which the grade runs
+       to 20 ps with 40 ps of setup kept, and on sign-off.
+     - ``grep -cE ' (DFF|SDF|ICG)[A-Za-z0-9]*_ASAP7_75t_SL '
+       build/grade_1200/flow/6_final.def`` printed 0 on the layout of the
+       release 1.2 run, then ``make hold-buffers GRADE=1200`` and
+       sign-off's slack check in the same run
    * - R22
      - ``make check-clocks`` holds the port registers to 47.0 ps from the
        mean in both grades (``flow/clock_report.tcl``), so in the 1.2 GHz
@@ -366,7 +373,8 @@ checks on that layout). The fixes are not yet in the plan or the flow.
        farthest is 8.0 ps at SS and 4.9 ps at FF.
      - low
      - The script takes the window as 5% of the grade's period from
-       ``flow/settings.tcl``, 47.05 ps or 41.65 ps.
+       ``flow/settings.tcl``, 47.05 ps or 41.65 ps (it prints 47.0 and
+       41.7).
      - ``make check-clocks GRADE=1200``, whose port line must show the
        grade's limit (41.7 ps) rather than 47.0, and sign-off's clocks check
    * - R23
@@ -381,3 +389,33 @@ checks on that layout). The fixes are not yet in the plan or the flow.
        about 112 ps at SS stand in front of ``s_axis_tdata[4]``.
      - Sign-off's slack check on the grade (setup +63.7 ps at SS and hold
        +2.4 ps at FF in both modes)
+   * - R24
+     - The CANCEL margin rests on a ring period below 44 pixel periods,
+       41.4 ns at 941 ps but 36.7 ns at 833 ps. A bring-up ring clock of
+       40 ns, allowed at 1.0625 GHz, gives a window ``2 Tr + 6 Tp`` of
+       85.0 ns (102 pixel periods) at 1.2 GHz. Three starts of frame 47
+       cycles apart (0, 39.2 and 78.3 ns) then fit in one window, and a
+       CANCEL settling OK on FRAME with TARGET two ahead can still see the
+       commit applied.
+     - low
+     - The specification states the limit for each grade (*Clocks* and
+       *Speed grades*): the ring period must stay below 36.7 ns at 1.2 GHz.
+       The product's 20 ns ring clock is 24.0 pixel periods and passes.
+     - ``run:protocol`` (the race sweep) at the grade's clock, in sign-off's
+       bench check of the grade's configuration
+   * - R25
+     - The plan fixes long paths in RTL until placed timing is within 5% of
+       the period, 41.7 ps at 833 ps. Release 1.0's placement timed at
+       833 ps (``make grade-plan``) misses by 79.1 ps in blend s6 (9.5%),
+       and blend s3 (53.8 ps) and interpolator s5 (46.4 ps) are also past
+       the bound, while the RTL is frozen.
+     - low
+     - The grade substitutes synthesis for 833 ps with SLVT cells for the
+       RTL change. Every stage is limited by logic depth and none by wire
+       or fanout, which is what a faster cell mends. The grade's own
+       synthesis placed at -53.4 ps before any timing repair, at one
+       register and its clone alone (the next endpoint had +11.1 ps), and
+       the grade's routed layout keeps every stage positive.
+     - ``make stage-slack GRADE=1200`` and sign-off's slack check on the
+       grade
+

@@ -24,7 +24,7 @@ puts [format "routed before repair: setup WNS %.1f ps at slow, hold WNS %.1f ps 
 # 1.0625 GHz, because extraction after detailed routing has read up to 11 ps
 # less hold slack at the fast corner than the global routes. The 1.2 GHz
 # grade's first layout kept only 2.4 ps at sign-off with 15 ps here, so it
-# takes 25 ps, and its hold repair must leave 40 ps of setup slack: without
+# takes 20 ps, and its hold repair must leave 40 ps of setup slack: without
 # that bound it put delay buffers on shared launch nets and took setup from
 # +47.4 to +15.4 ps.
 global_route -start_incremental

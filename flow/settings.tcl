@@ -20,7 +20,7 @@ switch -- $grade {
     set pixel_period 833
     set vt_flavors {LVT RVT SLVT}
     set pin_reference build/flow/2_3_pins.def
-    set hold_repair {-hold_margin 25 -setup_margin 40}
+    set hold_repair {-hold_margin 20 -setup_margin 40}
   }
   default { error "unknown speed grade '$grade', not 1062 or 1200" }
 }
