@@ -17,6 +17,24 @@ rmsc,setup_slack_ns,0.067152
 rmsc,synth_cells,20491
 rmsc,timed_endpoints,20077
 rmsc,wire_length_um,172736
+rmsc_1200,bench_latency_cycles,28
+rmsc_1200,bench_line_cycles,4112
+rmsc_1200,bench_row_pixels,4096
+rmsc_1200,bench_vblank_lines,5
+rmsc_1200,cell_area_um2,3508.88
+rmsc_1200,core_area_um2,56464.4
+rmsc_1200,die_area_um2,57504.6
+rmsc_1200,excepted_endpoints,1248
+rmsc_1200,exceptions,8
+rmsc_1200,frame_time_us,20979.6
+rmsc_1200,hold_slack_ns,0.013064
+rmsc_1200,max_delays_ns,10.833
+rmsc_1200,period_ns,0.833
+rmsc_1200,power_mw,55.5556
+rmsc_1200,setup_slack_ns,0.054062
+rmsc_1200,synth_cells,20677
+rmsc_1200,timed_endpoints,20032
+rmsc_1200,wire_length_um,170203
 rmsc_eco,bench_latency_cycles,28
 rmsc_eco,bench_line_cycles,4112
 rmsc_eco,bench_row_pixels,4096
