@@ -39,6 +39,14 @@ ECO stage, CANCEL cones only, 8281253               ECO route        +56.7     0
 ECO stage with the scan_en delay, ab0aa42           ECO route        +56.7     0         +9.7     0           0        30,491      eco
 Whole run of the ECO, bc6e6f0 sources, recorded     sign-off         +67.2     0         +8.2     0           0        30,491      eco
 Release 1.1 run, commit 0636ff2, release bars       sign-off         +67.2     0         +8.2     0           0        30,491      signoff_release_1_1
+1.2 GHz plan, 1.0 placement at 833 ps               detailed place   -79.1     not read  not run  not routed  not run  not read    grade_1200
+1.2 GHz trial 1, synthesis at 833 ps with SLVT      GDS              +56.4     0         +4.2     0           0        not read    grade_1200
+Trial 1, whole sign-off run                         sign-off         +63.7     0         +2.4     0           0        not read    grade_1200
+1.2 GHz trial 2, SLVT in repair only                GDS              +64.5     0         +6.9     0           0        not read    grade_1200
+1.2 GHz trials 3 to 5, pins, flip-flops, budget     GDS              +51.7     0         +10.0    0           0        not read    grade_1200
+1.2 GHz trial 6, hold to 25 ps                      GDS              +19.5     0         +17.6    0           0        not read    grade_1200
+1.2 GHz trial 7, hold repair keeps setup            GDS              +52.1     0         +18.1    0           0        not read    grade_1200
+1.2 GHz trial 8, hold to 20 ps, recorded            sign-off         +54.1     0         +13.1    0           0        30,605      grade_1200
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI
