@@ -47,6 +47,8 @@ Trial 1, whole sign-off run                         sign-off         +63.7     0
 1.2 GHz trial 6, hold to 25 ps                      GDS              +19.5     0         +17.6    0           0        not read    grade_1200
 1.2 GHz trial 7, hold repair keeps setup            GDS              +52.1     0         +18.1    0           0        not read    grade_1200
 1.2 GHz trial 8, hold to 20 ps, recorded            sign-off         +54.1     0         +13.1    0           0        30,605      grade_1200
+Release 1.2 run, 7d29780, 1.0625 GHz grade          sign-off         +67.2     0         +8.2     0           0        30,491      signoff_release_1_2
+Release 1.2 run, 7d29780, 1.2 GHz grade             sign-off         +54.1     0         +13.1    0           0        30,605      signoff_release_1_2
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI

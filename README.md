@@ -7,247 +7,194 @@ latency of four line times plus 28 cycles, and is hardened as one flat
 ASAP7 block (`rmsc`) with eight 2048 x 39 SRAMs. The sensor's logic die
 carries two instances, each on a 4,096-column segment of every row.
 
-![Routed layout](doc/images/routed.png)
+![Routed layout of the 1.2 GHz grade](doc/images/routed_1200.png)
 
-The picture shows the routed block of release 1.1 (`make final-picture`
-draws it from the ECO's DEF): the eight SRAMs stand flush with the north
-edge in facing pairs, raw row buffer west and chroma row buffer east, and the
-logic sits in the band below them and in the middle gap between the banks.
+The picture shows the routed 1.2 GHz grade (`make final-picture GRADE=1200`
+draws it): the eight SRAMs stand flush with the north edge in facing pairs,
+raw row buffer west and chroma row buffer east, and the logic sits in the
+band below them and in the middle gap between the banks. The 1.0625 GHz
+grade has the same floorplan and pins (`doc/images/routed.png`).
 
-**Status: release 1.1, signed off at the block level.** Release 1.1 is the
-release 1.0 layout with a functional ECO on its routed database. The ECO's
-sign-off configuration (`signoff/rmsc_eco.toml`) ended in SIGNOFF PASS with
-the release bars, and its project checks passed, in the whole run of commit
-`0636ff2` (run record *Release 1.1 run*). The 1.0 layout, timed again
-under the new shift-mode constraints, passes every check but one listed
-item, the hold of `scan_en` in shift mode (-14.1 ps at FF), which the ECO
-mends. The release bars allow no open item, so the 1.0 configuration's run
-in the same `make signoff` ended in SIGNOFF FAIL on it alone.
+**Status: release 1.2, both speed grades signed off at the block level.** The
+1.0625 GHz grade (release 1.1's ECO database) and the 1.2 GHz grade each
+ended in SIGNOFF PASS with the release bars in one `make signoff` of commit
+`7d29780` on a clean clone, and every project step of that run passed (run
+record *Release 1.2 run*). Release 1.0's own configuration still ends in
+SIGNOFF FAIL on its one listed miss, which the ECO mends (below).
 
-## Release 1.1
+## Release 1.2: two speed grades
 
-Release 1.1 is commit `0636ff2`. Later commits change documents, and one
-make variable (the cone proof's list of libraries, which now takes the same
-files from the equivalence check's list). It makes four changes to release
-1.0:
+Release 1.2 is one function, release 1.1's RTL with CANCEL, in two speed
+grades that a die can take without a change to its floorplan. They share
+the outline, the SRAMs and their places, and every pin and its order.
 
-- **CANCEL (0x08).** A new write-only ring register withdraws a commit with
-  AT_FRAME that is still waiting for its frame, provided that the target is
-  2 to 128 frames ahead of FRAME (*Errai-RMSC interface*, register CANCEL,
-  and *Errai-RMSC specification*, *Commit cancel*). The RTL and test
-  changes are patches in `eco/`, which `make eco-src` applies to a copy of
-  the frozen sources in `build/eco/src`.
-- **The ECO.** `make eco` synthesizes the patched copy with the released
-  script and runs `flow/eco.tcl` on the routed 1.0 database. It copies the
-  fan-in cones of the six ring-node registers that the patch changes into
-  the database, sweeps eight dead gates, places only the new cells with
-  every other cell locked, routes incrementally and writes stage `7_eco`
-  (run record *Release 1.1 ECO on the routed database*).
-- **Scan enable timed in shift mode.** The shift constraints time `scan_en`
-  as an input on the shift budget. The 1.0 layout misses hold there by
-  14.1 ps at FF (run record *Scan enable in shift mode*), and the ECO adds
-  two buffers after the port buffer of `scan_en`.
-- **Views from sign-off's parasitics.** `make views` writes the Liberty
-  models, one for each mode and corner, and the SPEF from the parasitics of
-  the sign-off run of the same database (run record *Views on sign-off's
-  parasitics*).
+| Grade | Pixel clock | Layout | Sign-off configuration |
+|---|---|---|---|
+| 1.0625 GHz | 941 ps | release 1.0's layout with the ECO of release 1.1 (`build/flow/7_eco`) | `signoff/rmsc_eco.toml` |
+| 1.2 GHz | 833 ps | laid out afresh by the same flow (`build/grade_1200/flow/6_final`) | `signoff/rmsc_1200.toml` |
 
-What stayed byte for byte: the locked sources rebuild the 1.0 database.
-In the clean run of `0636ff2` the synthesized netlist, the final DEF and the
-final netlist equal those of the release 1.0 run, and the GDS differs only
-in the dates of its records. The ECO keeps the ports, pins and their order, the outline,
-the clock tree and the place of every cell of 1.0 that it does not sweep
-(sign-off's frozen check).
-It adds 80 cells (78 for CANCEL, 2 on `scan_en`), removes 8, resizes and
-moves none, and reroutes 191 nets.
+One flow serves both. `GRADE=1200` on make's command line selects the
+1.2 GHz grade for every step, and the stage scripts read it in
+`flow/settings.tcl`. The grade synthesizes the patched RTL for 833 ps with
+SLVT cells beside LVT and RVT, keeps flip-flops and clock gates out of
+SLVT, copies every pin of the 1.0625 GHz layout, holds SLVT to 28% of the
+logic cells after setup repair, and repairs hold to 20 ps at global route
+without giving up 40 ps of setup slack (*Errai-RMSC specification*, *Speed
+grades*, and run record *1.2 GHz grade*). The released databases still
+rebuild byte for byte: `make rebuild-check` compares the synthesized
+netlist, final DEF and final netlist of release 1.0 and of release 1.1 with
+digests taken from a clean build of release 1.1 (`runs/release_digests.sha256`,
+written by `make release-digests`).
 
-![Area changed by the ECO](doc/images/eco_area.png)
+In the release 1.2 run, the 1.2 GHz grade's stage-slack table at SS
+(`make stage-slack GRADE=1200`, extracted wires) reads, in part:
 
-The cells that the ECO added are green and the nets they drive yellow
-(`make eco-picture`). Most of them sit in the ring node's area in the
-southwest of the logic band, and the two `scan_en` buffers sit beside its
-port buffer further east.
+```
+Stage                Kind       Endpoints   Slack ps
+estimator s2         arithmetic        88       76.6
+interpolator s1      arithmetic       475       70.1
+interpolator s5      arithmetic       144       75.9
+blend s1             arithmetic        68       52.0
+blend s5             arithmetic        23      160.7
+chroma SRAM out      datapath         152      517.5
+Arithmetic spread 108.7 ps (blend s1 52.0 ps to blend s5 160.7 ps), limit 150.0 ps
+PASS
+```
 
-The test command (`make ci`, through `.ci/run` on a clean clone with an
-empty HOME) passed in 14 min 24 s on the sources of this release.
-
-Not run or not judged:
-
-- Timing through the SRAMs rests on their typical-only view, derated by 10%,
-  so those figures are estimates.
-- The kit has no antenna rules and no LVS deck. LVS traced the GDS to the
-  cells' pins and extracted no device.
-- DRC ran on the windows that the check draws, not on the whole die.
-- The SRAM cells are empty in the GDS, and the die's merge must fill them.
-- The rtl check proves most compare points and leaves the rest to 64
-  random runs of 20,000 cycles. How many it leaves depends on the speed of
-  the machine, because its second proof pass has two minutes. The release
-  1.0 run and two reruns on its database left 95 of 12,066, and a clean run
-  of `38a62cc` on another machine left 319 (run record *Release run*,
-  section *Open compare points of the rtl check*). The runs of release 1.1
-  give their own counts in run record *Release 1.1 run*.
-- CI's proof of the cloned netlist against the global placement starts from
-  all registers at zero and runs on open tools, since the equivalence check
-  found no start for the clones (run record *Equivalence of the stitched
-  netlist*).
-- The clock-gate check runs on the RTL only. Mutant 30 of the draw changes
-  no output, as a formal proof shows, so no test can catch it
-  (run record *First mutant run*, section *Draw of commit 8f830f5*).
-- The pair procedure for CANCEL on both instances is not covered by a run,
-  and the pixel-reset hazard of CANCEL is stated as a firmware rule, not
-  closed in the design (*Errai-RMSC design review*, R12 and R14).
-
-The views are rebuilt with `make views` (GDS, LEF, Liberty of each mode at
-SS and FF, SPEF at each corner, the netlist, SDC for the functional and the
-scan shift mode, the stage-slack table and the clone list, in
-`build/views/`) and read back with `make views-check`, of release 1.1 unless
-`VIEWS_DATABASE` and `VIEWS_SIGNOFF` name the 1.0 pair. The integration
-notes (*Errai-RMSC integration notes*) give what a die needs from them and
-what changed for it.
-
-## Release 1.0
-
-Release 1.0 is commit `ab36313`, tagged `v1.0`. Its whole run with the
-release bars ended in SIGNOFF PASS with nothing open (run record *Release
-run*). Its RTL, model, testbenches, design list, synthesis script,
-functional and common constraints and the layout stages through `6_final`
-are locked, so `make` rebuilds its database exactly.
-
-## RTL freeze
-
-The RTL is frozen at commit `6222450`, with the fixed pipeline delay
-L = 28 cycles (output pixel (x, r) leaves 28 cycles after input pixel
-(x, r + 4)). A later change to the RTL needs a reason from a report, a
-review or a failing test, named in its commit message.
+| Figure | 1.2 GHz grade | Run |
+|---|---|---|
+| SLVT share | 5,793 of 23,887 logic cells, 24.3% (limit 32%); no flip-flop or clock gate in SLVT | vt-share |
+| Hold buffers | 1,634 in the design, 36 of them in front of SRAM inputs, at most 3 on one input, worst SRAM input hold +24.3 ps at FF | hold-buffers |
+| Power, TT, workload at 833 ps | 55.6 mW (36.7 mW SRAM, 3.5 mW clock, 1.1 mW leakage) | sign-off power |
+| Static IR drop | 2.23% on VDD (15.6 mV), 2.22% on VSS (15.5 mV) | sign-off ir |
 
 ## Targets and results
 
-The release 1.1 column comes from the whole run of commit `0636ff2`
-(`make signoff`, the ECO's configuration and the project's steps on stage
-`7_eco`), and the release 1.0 column from the release run of commit
-`ab36313`, whose shift constraints still held `scan_en`. "sign-off" marks
-the sign-off command's checks, and the other names are the project's own
-steps of `make signoff`. Timing through the SRAMs rests on their
-typical-only view (derated by 10%), so those figures are estimates.
+The 1.2 GHz column comes from the release 1.2 run of commit `7d29780`
+(`make signoff SIGNOFF_OPTIONS=--release`, run record *Release 1.2 run*),
+the release 1.1 column from the release 1.1 run of commit `0636ff2` (the
+same layout and figures are rebuilt byte for byte and passed again in the
+release 1.2 run), and the release 1.0 column from the release run of commit
+`ab36313`. "sign-off" marks the sign-off command's checks, and the other
+names are the project's own steps of `make signoff`. Timing through the
+SRAMs rests on their typical-only view (derated by 10%), so those figures
+are estimates.
 
-| Target | Specification | Release 1.1, `0636ff2` | Release 1.0, `ab36313` | Run |
-|---|---|---|---|---|
-| Pixel clock setup at SS, 0.63 V, 100 C | 941 ps, slack >= 0 | +67.2 ps (func), +303.8 ps (shift) | +67.2 ps (func), +327.7 ps (shift) | sign-off |
-| Hold at FF | slack >= 0 | +8.3 ps (func), +8.2 ps (shift, `scan_en` timed) | +8.3 ps (both modes) | sign-off |
-| Ring clock | 20 ns | met in both modes | met in both modes | sign-off |
-| Input delay, west edge | 380 ps | met (from the mean clock arrival) | met | sign-off |
-| Output delay, east edge | 470 ps | met (from the mean clock arrival) | met | sign-off |
-| Insertion delay at SS | <= 350 ps | 290.4 ps over 3,635 sinks, SRAM pins included | 290.4 ps | check-clocks |
-| Skew at SS | <= 80 ps | 66.3 ps over the same sinks | 66.3 ps | check-clocks |
-| Port registers from the mean arrival | <= 47 ps | 6.1 ps at SS, 2.1 ps at FF | 6.1 ps, 2.1 ps | check-clocks |
-| Outline | 1.3:1, 53% at the first floorplan | die 273.402 x 210.330 um (1.300:1), 53.02% | the same | utilization (1.0 also check-floorplan) |
-| Die area (locked at RTL freeze) | <= 57,600 um2 | 57,504.6 um2 | 57,504.6 um2 | sign-off goals |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 signals, supply pins on M9 | the same | sign-off routing |
-| DRC | no class beyond a stock block's | none beyond a stock block's | none beyond a stock block's | sign-off |
-| Static IR drop | <= 3% per rail | 1.90% on VDD, 2.26% on VSS, at 49.4 mW (TT, workload) | 1.90%, 2.26%, at 49.4 mW | sign-off |
-| SLVT share | <= 32% of cells | 0% (LVT and RVT only) | 0% | vt-share |
-| Size | about 22,600 placed cells (corrected plan, below) | 20,410 cells at synthesis of the patched RTL, 22,713 placed | 20,491 and 22,641 | sign-off size, vt-share |
-| Setup slack by pipeline stage at SS | every datapath stage positive, arithmetic stages within 150 ps | worst +56.7 ps, spread 141.9 ps | the same | stage-slack |
-| Clone list | each clone with its source and fanout | 24 registers, 170 clones | the same | clone-list |
-| Latency | 4 lines + L, L <= 32, frozen at 28 | L = 28 on every pixel, in every netlist (below) | the same | sign-off bench, gatesim and goals |
-| Frame time, two instances at 30 fps | <= 33,333 us | 23,704 us | 23,704 us | sign-off goals |
-| Full-width rows in the workload | >= 4,096 pixels | 4,096 | 4,096 | sign-off goals |
-| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches, patched bench | 100%, 99.4% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20, drawn on the patched RTL; the survivors are 1.0's | 27 of 30, 18 of 20 | sign-off |
-| ECO: start cells moved | none | 0 | | sign-off frozen and goals |
-| ECO: cells added | at most twice the 153 gates of the changed cones at synthesis | 80 (8 removed, 0 resized) | | sign-off frozen and goals |
-| ECO: nets rerouted | counted | 191 | | sign-off frozen and goals |
+| Target | Specification | 1.2 GHz grade, `7d29780` | Release 1.1, `0636ff2` | Release 1.0, `ab36313` | Run |
+|---|---|---|---|---|---|
+| Pixel clock setup at SS, 0.63 V, 100 C | 833 ps (1.2 GHz grade) or 941 ps, slack >= 0 | +54.1 ps (func), +219.2 ps (shift) at 833 ps | +67.2 ps (func), +303.8 ps (shift) at 941 ps | +67.2 ps (func), +327.7 ps (shift) | sign-off |
+| Hold at FF | slack >= 0 | +13.1 ps (both modes) | +8.3 ps (func), +8.2 ps (shift) | +8.3 ps (both modes) | sign-off |
+| Ring clock | 20 ns | met in both modes | met in both modes | met in both modes | sign-off |
+| Input delay, west edge | 380 ps | met (from the mean clock arrival) | met | met | sign-off |
+| Output delay, east edge | 470 ps | met (from the mean clock arrival) | met | met | sign-off |
+| Insertion delay at SS | <= 350 ps | 295.5 ps over 3,626 sinks, SRAM pins included | 290.4 ps over 3,635 sinks | 290.4 ps | check-clocks |
+| Skew at SS | <= 80 ps | 65.4 ps over the same sinks | 66.3 ps | 66.3 ps | check-clocks |
+| Port registers from the mean arrival | <= 5% of the period (41.7 ps or 47 ps) | 8.4 ps at SS, 1.8 ps at FF | 6.1 ps at SS, 2.1 ps at FF | 6.1 ps, 2.1 ps | check-clocks |
+| Outline | 1.3:1, 53% at the first floorplan | die 273.402 x 210.330 um (1.300:1), 53.04% | die 273.402 x 210.330 um, 53.02% | the same | utilization, check-floorplan |
+| Drop-in | release 1.1's ports, pins, pin order and outline | kept | | | sign-off frozen |
+| Die area (locked at RTL freeze) | <= 57,600 um2 | 57,504.6 um2 | 57,504.6 um2 | 57,504.6 um2 | sign-off goals |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 signals, supply pins on M9 | the same | the same | sign-off routing |
+| DRC | no class beyond a stock block's | none beyond a stock block's | the same | the same | sign-off |
+| Static IR drop | <= 3% per rail | 2.23% on VDD, 2.22% on VSS, at 55.6 mW (TT, workload at 833 ps) | 1.90%, 2.26%, at 49.4 mW | 1.90%, 2.26%, at 49.4 mW | sign-off |
+| SLVT share | <= 32% of cells | 24.3% of logic cells | 0% (LVT and RVT only) | 0% | vt-share |
+| Size | about 22,600 placed cells | 20,677 cells at synthesis, 23,887 placed | 20,410 and 22,713 | 20,491 and 22,641 | sign-off size, vt-share |
+| Setup slack by pipeline stage at SS | every datapath stage positive, arithmetic stages within 150 ps | worst +52.0 ps, spread 108.7 ps | worst +56.7 ps, spread 141.9 ps | the same | stage-slack |
+| Clone list | each clone with its source and fanout | 22 registers, 161 clones | 24 registers, 170 clones | the same | clone-list |
+| Latency | 4 lines + L, L <= 32, frozen at 28 | L = 28 on every pixel, in every netlist | the same | the same | sign-off bench, gatesim and goals |
+| Frame time, two instances at 30 fps | <= 33,333 us | 20,980 us | 23,704 us | 23,704 us | sign-off goals |
+| Full-width rows in the workload | >= 4,096 pixels | 4,096 | 4,096 | 4,096 | sign-off goals |
+| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | 100%, 99.4% | 100%, 99.4% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off |
+| ECO: start cells moved, cells added, nets rerouted | none, at most 306, counted | | 0, 80, 191 | | sign-off frozen and goals |
 
-Timed again under the shift constraints of release 1.1, the 1.0 layout
-misses hold in shift mode by 14.1 ps at FF (8.0 ps at SS), from `scan_en` to
-six scan-enable pins. That item stands in `signoff/pending` for the 1.0
-configuration only, and every other check of the 1.0 run passed (run record
+The latency is checked on every output pixel by the testbench, which
+sign-off runs on the RTL and, from three random starts and from all ones,
+on the synthesized and the final netlist of each configuration; each log
+of the workload gives `FIGURE latency_cycles 28` and `BENCH PASS`, and the
+locked goal on `bench_latency_cycles` (28 exactly) passed.
+
+## Releases 1.1 and 1.0
+
+Release 1.1 (commit `0636ff2`) is the release 1.0 layout with a functional
+ECO on its routed database: the CANCEL register (0x08), two buffers that
+mend the hold of `scan_en` in shift mode, and views from sign-off's
+parasitics (run records *Release 1.1 ECO on the routed database* and
+*Release 1.1 run*). Release 1.0 is commit `ab36313`, tagged `v1.0`. Its RTL,
+model, testbenches, design list and the release 1.1 patches and design list
+are locked.
+
+Release 1.0's own configuration, `signoff/rmsc.toml`, runs with its project
+checks in `make signoff-1.0`. Timed under the shift constraints of release
+1.1, the frozen 1.0 layout misses hold in shift mode by 14.1 ps at FF, from
+`scan_en` to six scan-enable pins. That item stands in `signoff/pending`
+for the 1.0 configuration only, and the ECO mends it, so with the release
+bars `make signoff-1.0` ends in SIGNOFF FAIL on that item alone (run record
 *Release 1.1 run*).
 
-### Size
+The RTL is frozen at commit `6222450`, with the fixed pipeline delay
+L = 28 cycles (output pixel (x, r) leaves 28 cycles after input pixel
+(x, r + 4)). The requirements estimated about 50,000 cells. The
+specification (*Errai-RMSC specification*, Planned size) replaces that
+estimate with a plan derived from the measured counts: about 22,600 placed
+cells at `NUM_DIRECTIONS` = 6, the largest setting the architects accept
+(run record *Cell counts by NUM_DIRECTIONS*). No unit was cut or padded.
 
-The requirements estimated about 50,000 cells. That was an estimate made
-before any synthesis, and the specification (*Errai-RMSC specification*,
-Planned size) replaces it with a plan derived from the measured counts. The
-complete function at the largest direction count the architects accept
-(`NUM_DIRECTIONS` = 6) synthesizes to 20,491 cells and places at 22,641, and
-two to six directions gave 12,492 to 20,197 cells at the first synthesis
-(run record *Cell counts by NUM_DIRECTIONS*). No unit was cut or padded to move the count.
+## Not run or not judged
 
-| Figure | Cells |
-|---|---|
-| Requirements' estimate | about 50,000 |
-| Corrected plan (specification, at six directions) | about 22,600 placed |
-| Sign-off's size setting (twice the plan) | 45,000 |
-| Measured, run of `ab36313` | 20,491 cells at synthesis, 22,641 placed (taps, fill and SRAMs aside) |
-| Measured, release 1.1 run of `0636ff2` | 20,410 cells at synthesis of the patched RTL, 22,713 placed in the ECO |
-
-### Latency in every netlist
-
-The testbench measures the delay of every output pixel against its input
-and fails unless it is four line times plus exactly 28 cycles. Sign-off runs
-the testbench on the RTL and, from three random starts and from all ones, on
-the synthesized and the final netlist. In the run of `ab36313` the workload's
-log gave, for each:
-
-| Netlist | Log of the run (`build/signoff/rmsc/`) | Report line |
-|---|---|---|
-| RTL | `bench/run.test=workload.log` | `FIGURE latency_cycles 28`, `BENCH PASS` |
-| Synthesized | `gatesim/synth/run.test=workload.{seed1,seed2,seed3,ones}.log` | `FIGURE latency_cycles 28`, `BENCH PASS` in each |
-| Final | `gatesim/final/run.test=workload.{seed1,seed2,seed3,ones}.log` | `FIGURE latency_cycles 28`, `BENCH PASS` in each |
-
-The locked goal on `bench_latency_cycles` (28 exactly) passed in the same run.
-In the release 1.1 run of `0636ff2`, the same logs of the ECO's configuration
-(`build/signoff/rmsc_eco/`) gave the same lines for the patched RTL, the
-patched synthesis and the ECO's final netlist, and the goal passed there too.
+- Timing through the SRAMs rests on their typical-only view, derated by 10%,
+  and so do power and IR drop, so those figures are estimates.
+- The kit has no antenna rules and no LVS deck. LVS traced the GDS to the
+  cells' pins and extracted no device. DRC ran on the windows that the
+  check draws, not on the whole die. The SRAM cells are empty in the GDS.
+- The rtl check proves most compare points and leaves the rest to random
+  runs, and how many it leaves depends on the machine's speed (run record
+  *Release run*, section *Open compare points of the rtl check*).
+- CI's proof of the cloned netlist against the global placement starts from
+  all registers at zero and runs on open tools (run record *Equivalence of
+  the stitched netlist*).
+- The clock-gate check runs on the RTL only. Mutant 30 of the draw changes
+  no output, as a formal proof shows (run record *First mutant run*).
+- The pixel-reset hazard of CANCEL is a firmware rule, not closed in the
+  design (*Errai-RMSC design review*, R12).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rmsc.sv` is the top (release 1.0, locked) |
-| `eco/` | Release 1.1's patches to the RTL, model and testbench, and the patched design list |
+| `eco/` | Release 1.1's patches to the RTL, model and testbench, the later test patches, and the patched design lists (`design.json`, and `design_1200.json` with the 1.2 GHz clock) |
 | `model/`, `tb/` | Reference model, the self-checking testbench and the project's own benches (reset, two instances, clock gates, scan shift) |
 | `doc/` | Specification, interface, design review, integration notes |
-| `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | Layout stages (OpenROAD commands) and their settings, the ECO stage (`eco.tcl`) among them |
-| `tools/` | Everything that names a particular tool: synthesis script, make include, versions |
-| `scripts/` | The project's own checks (floorplan and scan, scan chains, per-stage slack, Vt share, utilization, SRAM hold, the clone list, the views' read-back) and the placement picture coloured by unit |
-| `signoff/` | Sign-off configuration, the locked limits and the open items |
-| `runs/` | The table of runs and a record of each run that decided something |
+| `constraints/` | SDC for the functional and scan shift modes; the pixel period comes from `PIXEL_PERIOD` |
+| `flow/` | Layout stages (OpenROAD commands) and their settings by grade, the ECO stage (`eco.tcl`) among them |
+| `tools/` | Everything that names a particular tool: synthesis script, make include, versions (`tools/README.rst`) |
+| `scripts/` | The project's own checks (floorplan and scan, scan chains, per-stage slack, Vt share, utilization, SRAM hold, the clone list, the views' read-back) |
+| `signoff/` | Sign-off configurations, the locked limits and the open items |
+| `runs/` | The table of runs, a record of each run that decided something, and the release digests |
 
 ## Building and testing
 
 The build needs the installed ASAP7 kit and flow scripts (`$FLOW_HOME`), the
 tools listed in `tools/README.rst`, OpenROAD for pictures and checks, and
 the sign-off command `signoff`. `build/` is the only output folder.
+Every layout target below takes `GRADE=1200` for the 1.2 GHz grade.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the same lock, design and bench checks of the ECO's configuration on the patched copy, the four-state reset check, the two-instance bench, the clock-gate check and its gate-open bugs, then synthesis to a stitched global placement, the equivalence checks, the early sign-off and the floorplan check |
-| `make reset-check` | The four-state simulation in which no output may be unknown after reset |
-| `make bench` | Every testbench run in the simulator |
-| `make bench-pair` | Two instances on one ring switching configuration at one start of frame |
-| `make gate-check` | Each stage clock gate passes edges only inside its rows' enable windows and during reset |
-| `make gate-check-bugs` | The gate check on copies of the RTL with a gate held open (`tests/cases/gate_open_*.patch`), each of which must fail |
-| `make equiv` | The equivalence check of the RTL against the global placement |
-| `make equiv-clones` | The proof of the cloned, stitched netlist against the global placement (`make equiv-clones-bugs` runs it on damaged copies, each of which must fail) |
-| `make synth` | Synthesis |
-| `make place` | Layout through detailed placement |
-| `make report picture` | Placed timing and the placed layout picture |
-| `make final-picture` | The routed layout picture of release 1.1 (`doc/images/routed.png`; `PICTURE_STAGE=6_final` draws 1.0) |
-| `make final` | Clock tree, routing, the final DEF and the GDS of release 1.0 |
-| `make eco-src` | The frozen RTL, model and testbenches copied to `build/eco/src` with the patches in `eco/` applied |
-| `make eco-synth` | Synthesis of the patched copy with the released script |
-| `make eco` | The ECO stage on the routed 1.0 database: stage `7_eco` (database, DEF, netlist and GDS) in `build/flow/` |
-| `make eco-picture` | The ECO's area with the new cells marked (`doc/images/eco_area.png`) |
-| `make views` | Hand-off views of release 1.1 in `build/views/`: GDS, LEF, Liberty of each mode and SPEF at SS and FF from sign-off's parasitics, SDC of both modes, netlist, the stage-slack table and the clone list |
-| `make views-check` | Reads each view back in a session of its own and compares the port arcs with the database on sign-off's parasitics |
-| `make scan-shift vt-share utilization hold-buffers clone-list` | The project's checks of the final layout: scan shift through every chain, Vt share, utilization, hold into the SRAMs, the clone list |
-| `make check-clocks` | Insertion delay, skew and port-register arrival at SS and FF |
-| `make stage-slack` | Worst setup slack of each pipeline stage of the routed design at SS |
-| `make signoff` | The 1.0 layout to GDS and the ECO on it, then for each the sign-off command and the project's own checks (`SIGNOFF_OPTIONS=--release` applies the release bars, and `SIGNOFF_OPTIONS=--record` in a run of its own records the figures) |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the same lock, design and bench checks of the ECO's configuration on the patched copy, the four-state reset check, the two-instance benches, the clock-gate check and its gate-open bugs, synthesis to a stitched global placement with the equivalence checks, the early sign-off and the floorplan check, then the 1.2 GHz grade's lock and design checks and the same flow steps for the grade |
+| `make signoff` | Release 1.2: the rebuild check, then for each grade the sign-off command and the project's own checks. It exits 0 only when both configurations end in SIGNOFF PASS and every step passes (`SIGNOFF_OPTIONS=--release` applies the release bars, `SIGNOFF_OPTIONS=--record` in a run of its own records the figures) |
+| `make signoff-1.0` | Release 1.0's configuration on the frozen 1.0 layout with its project checks (ends in SIGNOFF FAIL with the release bars, on the listed shift-hold miss) |
+| `make rebuild-check` | The released databases against `runs/release_digests.sha256` |
+| `make grade-plan` | Release 1.0's placement timed at 833 ps, stage by stage, with what limits each worst path |
+| `make synth`, `make place`, `make final` | Synthesis, layout through detailed placement, and routing to the final DEF and GDS |
+| `make eco-src`, `make eco-synth`, `make eco` | The patched copy of the frozen sources, its synthesis, and the ECO stage `7_eco` on the routed 1.0 database |
+| `make views`, `make views-check` | Hand-off views (GDS, LEF, Liberty of each mode at SS and FF, SPEF, SDC of both modes, netlist, stage-slack table, clone list) and their read-back; with `GRADE=1200` the grade's, whose LEF is also held to release 1.1's footprint and pins |
+| `make check-clocks`, `make stage-slack`, `make timing` | Insertion, skew and port-register arrival; worst setup slack of each pipeline stage at SS; setup and hold |
+| `make scan-shift vt-share utilization hold-buffers clone-list` | Scan shift through every chain, Vt share, utilization, hold into the SRAMs, the clone list |
+| `make bench`, `make bench-pair`, `make reset-check`, `make gate-check` | Testbench runs, two instances on one ring, the four-state reset check, the clock-gate check |
+| `make bench-pair-cancel`, `make bench-cancel-sweep`, `make bench-cancel-hazard` | CANCEL on the patched copy: the pair procedure on two instances, the pixel reset's fall swept across the edge of the unseen window, and one run inside the window that the firmware rule forbids |
+| `make final-picture` | The routed picture (release 1.1, or the grade with `GRADE=1200`) |
 
-Sign-off is `signoff run signoff/rmsc_eco.toml` for release 1.1 and
-`signoff run signoff/rmsc.toml` for the 1.0 layout; only `SIGNOFF PASS`
-signs a configuration off.
+Sign-off is `signoff run signoff/rmsc_eco.toml` for the 1.0625 GHz grade and
+`signoff run signoff/rmsc_1200.toml` for the 1.2 GHz grade; only
+`SIGNOFF PASS` signs a configuration off.
