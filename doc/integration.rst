@@ -157,21 +157,28 @@ Sign-off holds every M9 strap at the supply along its whole length and
 judges static drop at the power of the testbench's sustained workload at TT
 (0.7 V), with each SRAM counted at 1.2 mW. The specification allows 3% per
 rail. The drops of the die's grid and the block's grid add, so the budget is
-shared between the two levels, and the die keeps what the block leaves. The
-ECO's sign-off run gave the same drops as release 1.0:
+shared between the two levels, and the die keeps what the block leaves. A
+die may take either speed grade, so on each rail it keeps what the grade
+with the larger drop leaves. Release 1.1's drops are those of the ECO's
+sign-off run, the same as release 1.0's, and the 1.2 GHz grade's come from
+its sign-off in the release 1.2 run (commit ``7d29780``), which gave
+release 1.1's figures again. Every figure in the table is an estimate,
+since it rests on the SRAM's typical view:
 
-============================================  ================  ================
-Rail                                          VDD               VSS
-============================================  ================  ================
-Block's own static drop                       1.90% (13.3 mV)   2.26% (15.8 mV)
-Left for the die, from bumps to the straps    1.10% (7.7 mV)    0.74% (5.2 mV)
-============================================  ================  ================
+=================================================  ================  ================
+Rail                                               VDD               VSS
+=================================================  ================  ================
+Block's own static drop, 1.0625 GHz (release 1.1)  1.90% (13.3 mV)   2.26% (15.8 mV)
+Block's own static drop, 1.2 GHz                   2.23% (15.6 mV)   2.22% (15.5 mV)
+Left for the die, from bumps to the straps         0.77% (5.4 mV)    0.74% (5.2 mV)
+=================================================  ================  ================
 
 Note that the drop along the straps themselves counts to the die's share,
-since sign-off takes them as ideal. The block draws 49.4 mW in that
-workload (the ECO's sign-off run, TT), 33.7 mW of it in the SRAMs. The
-SRAM's power is only what its typical view and the 1.2 mW allowance state,
-so the power and both drops are estimates.
+since sign-off takes them as ideal. In that workload at TT the 1.0625 GHz
+grade draws 49.4 mW (the ECO's sign-off run), 33.7 mW of it in the SRAMs,
+and the 1.2 GHz grade draws 55.6 mW at 833 ps, 36.7 mW of it in the SRAMs
+(release 1.2 run). The SRAM's power is only what its typical view and the
+1.2 mW allowance state, so the power figures are estimates too.
 
 Clocks
 ------
@@ -444,22 +451,26 @@ die leaves the following alone:
 The 1.2 GHz grade
 -----------------
 
-A second speed grade runs ``clk_pix`` at 1.2 GHz (833 ps). It has the
-function of release 1.1, CANCEL included, and is laid out afresh from the
-patched RTL by the same flow with ``GRADE=1200``, whose repairs may also take
-SLVT cells. It is meant to take the place of the 1.0625 GHz grade on the die
-without a change to the die's floorplan, so it must keep release 1.1's
-outline, ports, pins and pin order. Its layout is still being tuned, and
-the figures below are those of today's flow.
+Release 1.2 adds a second speed grade, which runs ``clk_pix`` at 1.2 GHz
+(833 ps). It has the function of release 1.1, CANCEL included, and is laid
+out afresh from the patched RTL by the same flow with ``GRADE=1200``, whose
+repairs may also take SLVT cells. It takes the place of the 1.0625 GHz
+grade on the die without a change to the die's floorplan. Its pin stage
+copies every pin of the 1.0625 GHz layout, so the outline, ports, pins and
+pin order are release 1.1's, and sign-off's frozen check of the grade holds
+them.
 
-They come from one set of runs on the sources of commit ``5889a09`` with
-four threads. Both layouts were built (``make eco`` and ``make final
-GRADE=1200``), sign-off's timing group ran on each (``signoff run ...
---only timing``), and then ``make views`` and ``make views-check`` ran with
-and without ``GRADE=1200``. The release 1.1 figures of these runs equal the
-ones quoted in the sections above, and the release's power is that of the
-ECO's whole sign-off run. No other sign-off check has run on the grade, so
-it is not signed off.
+The figures come from the release 1.2 run, ``make signoff
+SIGNOFF_OPTIONS=--release`` on commit ``7d29780`` with eight threads. It
+built both layouts from the sources, ran the sign-off command on each
+grade's configuration and the project's own checks on each layout, and all
+21 steps passed. The grade's sign-off ended in SIGNOFF PASS, with 30 checks
+passed and four not applicable (antenna, rebuilt, levels and faults).
+``make views`` and ``make views-check`` then ran in the same checkout with
+and without ``GRADE=1200``, on four threads, and read both databases and
+the parasitics that the run's sign-off extracted from them. Release 1.1's
+worst slack, power, drop and view figures in that run equal the ones quoted
+in the sections above.
 
 =============================  ================================  ==================================
 Item                           1.0625 GHz (release 1.1)          1.2 GHz
@@ -467,14 +478,27 @@ Item                           1.0625 GHz (release 1.1)          1.2 GHz
 ``clk_pix`` period             941 ps                            833 ps
 Database                       ``build/flow/7_eco``              ``build/grade_1200/flow/6_final``
 Views                          ``build/views/``                  ``build/grade_1200/views/``
-Cell flavours                  LVT and RVT                       LVT, RVT and SLVT (24.9% of the
+Cell flavours                  LVT and RVT                       LVT, RVT and SLVT (24.3% of the
                                                                  logic cells)
-Register clones                24 registers, 170 clones          26 registers, 165 clones
-Worst setup at SS, sign-off    +67.2 ps (func), +303.8 (shift)   +63.7 ps (func), +258.6 (shift)
-Worst hold at FF, sign-off     +8.3 ps (func), +8.2 (shift)      +2.4 ps in both modes
-Power, TT workload             49.4 mW (the ECO's whole          not measured
-                               sign-off run)
+Placed cells                   22,713                            23,887
+Register clones                24 registers, 170 clones          22 registers, 161 clones
+Hold buffers                   677                               1,634
+Worst setup at SS, sign-off    +67.2 ps (func), +303.8 (shift)   +54.1 ps (func), +219.2 (shift)
+Worst hold at FF, sign-off     +8.3 ps (func), +8.2 (shift)      +13.1 ps in both modes
+Stage slack at SS              +56.7 ps (estimator s2), spread   +52.0 ps (blend s1), spread
+                               141.9 ps                          108.7 ps
+``clk_pix`` tree at SS         290.4 ps insertion, 66.3 ps skew  295.5 ps insertion, 65.4 ps skew
+Power, TT workload             49.4 mW (1.0 mW leakage)          55.6 mW (1.1 mW leakage)
+Static drop, VDD and VSS       1.90% and 2.26%                   2.23% and 2.22%
 =============================  ================================  ==================================
+
+The SLVT cells are 5,793 of the grade's 23,887 logic cells, under the
+specification's 32%. They cost hold at FF, where the grade needs 1,634
+hold buffers against 677, 36 of them in front of SRAM inputs (worst SRAM
+input hold +24.3 ps). The workload power rises 12.5% for a clock 13%
+faster. The project's clock check holds the grade's ``clk_pix`` port
+registers to 41.7 ps from their mean arrival (5% of 833 ps), and the
+farthest lies 8.4 ps off at SS.
 
 The views keep their file names in both grades, and the Liberty libraries
 keep theirs too (``rmsc_func_slow`` and so on, each with the one cell
@@ -484,13 +508,26 @@ reads it needs the kit's SLVT libraries beside the LVT and RVT ones. The
 grade's abstract also obstructs the SLVT implant layers, which is the only
 difference in its obstructions.
 
-The grade's abstract does not yet keep release 1.1's pins. ``make
-views-check GRADE=1200`` finds the same size and the same 85 pins with the
-same direction, use and layer, and the supply straps and ``clk_pix`` in
-place, but 74 of the 83 signal pins lie elsewhere on their edges, up to
-131.9 um from release 1.1's place (``clk_ring`` is at x = 134.976 um on the
-south edge, against 99.936 um). A die can't take this layout in place of
-release 1.1 until its pins follow release 1.1's.
+The grade's abstract is a drop-in for release 1.1's. ``make views-check
+GRADE=1200`` found the same size, 273.402 x 210.33 um, and the same 85 pins
+with the same direction and use, and all 108 pin shapes on release 1.1's
+layers at release 1.1's places. The two LEF files differ only in the two
+SLVT obstructions.
+
+The scan chains are stitched by location in each layout, so the grade's
+chains differ from release 1.1's and the tester needs the grade's own
+patterns. The grade has nine clones fewer, so its chains hold 3,858 scan
+flip-flops. The project's scan shift check in the release 1.2 run traced
+the chains of the grade's routed netlist and shifted a pattern through each
+with no mismatch and no unknown bit:
+
+========  ==========  ============  ============
+Chain     Clock       Flip-flops    Output
+========  ==========  ============  ============
+0 to 5    clk_pix     517 each      inverted
+6         clk_pix     516           not inverted
+7         clk_ring    240           not inverted
+========  ==========  ============  ============
 
 The clocks as the views and sign-off see them:
 
@@ -498,21 +535,21 @@ The clocks as the views and sign-off see them:
 Figure (ps, fF)                             clk_pix SS   clk_pix FF   clk_ring SS  clk_ring FF
 ==========================================  ===========  ===========  ===========  ===========
 Mean arrival, sign-off, 1.0625 GHz          272.4        171.4        81.5         46.3
-Mean arrival, sign-off, 1.2 GHz             271.2        173.2        115.2        69.6
+Mean arrival, sign-off, 1.2 GHz             268.4        169.4        80.6         46.0
 Mean arrival, views, 1.0625 GHz             257.6        164.7        63.5         38.7
-Mean arrival, views, 1.2 GHz                256.5        166.4        106.7        65.7
+Mean arrival, views, 1.2 GHz                253.7        162.6        64.1         39.0
 Least period of the model, 1.0625 GHz       873.9        487.0        1,594.3      791.9
-Least period of the model, 1.2 GHz          769.4        445.3        1,753.1      868.8
+Least period of the model, 1.2 GHz          778.9        444.6        1,737.1      861.9
 Clock pin capacitance, 1.0625 GHz           2.49         2.87         3.02         3.25
-Clock pin capacitance, 1.2 GHz              2.49         2.87         1.31         1.54
+Clock pin capacitance, 1.2 GHz              2.49         2.87         2.74         2.97
 ==========================================  ===========  ===========  ===========  ===========
 
-``clk_pix`` reaches the registers within 2 ps of release 1.1 in both
-grades, so the die's pixel-side balance holds for either. ``clk_ring``
-arrives 43.2 ps later at SS in the grade, and the die's ring-side registers
-should be clocked at the grade's own figure. The model's least period of
-``clk_pix`` at SS leaves 63.6 ps of the 833 ps period, against 63.7 ps of
-setup slack at sign-off.
+``clk_pix`` reaches the grade's registers 2.0 to 4.0 ps earlier than
+release 1.1's, and ``clk_ring`` within 1 ps of them. A die balanced for
+release 1.1 is therefore within 4 ps of the grade's balance, but a die timed
+on the grade should still be balanced to the grade's own figures. The
+model's least period of ``clk_pix`` at SS leaves 54.1 ps of the 833 ps
+period, the same as the setup slack at sign-off.
 
 The functional model's port arcs as written, worst bit of each bus, with
 ``scan_en`` from the shift model:
@@ -520,41 +557,45 @@ The functional model's port arcs as written, worst bit of each bus, with
 =====================  ===============  ==========  ==========  ==========  ==========
 Port                   Arc              SS, 941     SS, 833     FF, 941     FF, 833
 =====================  ===============  ==========  ==========  ==========  ==========
-``s_axis_tdata``       setup            -68.6       -46.7       -72.0       -62.0
-\                      hold             186.2       165.7       135.0       128.0
-``s_axis_tvalid``      setup            -85.0       -126.4      -77.6       -93.2
-\                      hold             170.6       206.7       125.6       137.7
-``m_axis_tdata``       latest output    466.9       435.4       264.3       250.9
-\                      earliest output  419.6       387.0       245.3       233.4
-``m_axis_tvalid``      latest output    450.6       425.3       258.2       250.0
-\                      earliest output  425.3       398.5       249.3       240.4
-``ring_in_data``       setup            57.0        62.6        21.7        14.4
-\                      hold             -5.6        35.1        10.7        32.5
-``ring_in_valid``      setup            59.9        50.8        24.4        10.0
-\                      hold             -9.5        21.7        7.5         26.4
-``ring_out_data``      latest output    220.9       389.3       111.3       191.6
-\                      earliest output  199.7       325.2       103.7       169.3
-``ring_out_valid``     latest output    220.1       359.5       111.0       180.5
-\                      earliest output  204.5       333.3       105.3       172.8
-``scan_in[6:0]``       setup            -79.5       -86.5       -76.2       -73.2
-\                      hold             201.0       207.9       137.7       145.6
-``scan_in[7]``         setup            44.2        -15.9       13.5        -10.9
-\                      hold             10.2        66.9        15.8        41.7
-``scan_out[6:0]``      latest output    444.5       451.1       258.2       258.6
-\                      earliest output  353.9       359.6       212.3       220.2
-``scan_out[7]``        latest output    242.2       343.6       121.3       177.9
-\                      earliest output  232.7       327.3       116.9       170.9
-``scan_en``            setup, clk_pix   1,741.9     1,654.8     769.5       777.0
-\                      hold, clk_pix    192.0       190.0       137.2       137.2
-\                      setup, clk_ring  1,013.8     809.2       478.2       374.5
-\                      hold, clk_ring   -457.5      -251.6      -223.3      -110.0
+``s_axis_tdata``       setup            -68.6       -64.8       -72.0       -69.3
+\                      hold             186.2       183.6       135.0       132.5
+``s_axis_tvalid``      setup            -85.0       -81.0       -77.6       -76.2
+\                      hold             170.6       166.2       125.6       124.5
+``m_axis_tdata``       latest output    466.9       434.9       264.3       254.0
+\                      earliest output  419.6       386.6       245.3       234.8
+``m_axis_tvalid``      latest output    450.6       403.5       258.2       241.8
+\                      earliest output  425.3       385.7       249.3       233.5
+``ring_in_data``       setup            57.0        69.3        21.7        26.6
+\                      hold             -5.6        -17.0       10.7        4.8
+``ring_in_valid``      setup            59.9        71.1        24.4        28.7
+\                      hold             -9.5        -19.6       7.5         3.2
+``ring_out_data``      latest output    220.9       221.5       111.3       111.2
+\                      earliest output  199.7       200.6       103.7       104.0
+``ring_out_valid``     latest output    220.1       220.7       111.0       111.1
+\                      earliest output  204.5       205.3       105.3       105.5
+``scan_in[6:0]``       setup            -79.5       -64.0       -76.2       -70.0
+\                      hold             201.0       188.9       137.7       131.4
+``scan_in[7]``         setup            44.2        74.9        13.5        27.6
+\                      hold             10.2        -18.8       15.8        3.0
+``scan_out[6:0]``      latest output    444.5       424.7       258.2       247.7
+\                      earliest output  353.9       375.8       212.3       224.2
+``scan_out[7]``        latest output    242.2       253.9       121.3       127.1
+\                      earliest output  232.7       243.7       116.9       122.1
+``scan_en``            setup, clk_pix   1,741.9     1,011.3     769.5       441.2
+\                      hold, clk_pix    192.0       154.5       137.2       118.5
+\                      setup, clk_ring  1,013.8     659.6       478.2       322.9
+\                      hold, clk_ring   -457.5      -183.9      -223.3      -88.8
 =====================  ===============  ==========  ==========  ==========  ==========
 
 In both grades every arc agreed with its routed database within 2 ps (66
-arcs in the functional mode, 68 in shift mode). Note that the die must hold
-``s_axis_tvalid`` 36.1 ps longer after the ``clk_pix`` edge at SS than for
-release 1.1, and that the ring outputs switch up to 168.4 ps later, which
-the 9 ns ring budget covers. The pixel outputs switch up to 32.6 ps earlier.
+arcs in the functional mode, 68 in shift mode). Compared bit for bit with
+release 1.1, no input of the functional model must be held more than 4.5 ps
+longer (``s_axis_tlast`` at SS), and the ring outputs switch within 5.1 ps
+of release 1.1's. The hold arc of ``scan_en`` on ``clk_ring`` rises by
+273.6 ps at SS but stays negative. The pixel outputs switch earlier, their
+earliest output by up to 50.8 ps at SS and 19.1 ps at FF
+(``m_axis_tdata[6]``), so a die that takes the grade must check hold at the
+registers that capture them on the grade's own model.
 
 Reading the views back
 ----------------------
