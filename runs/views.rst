@@ -160,6 +160,60 @@ check, which also holds the pin order, and placement, routing, DRC, LVS,
 power and drop. The views were not timed at a die. The grade's layout is
 still being tuned, so these figures will be taken again.
 
+Release 1.2 run
+---------------
+
+After the release 1.2 run (``make signoff SIGNOFF_OPTIONS=--release`` on
+commit ``7d29780``, SIGNOFF PASS for both configurations), we ran ``make
+views`` and ``make views-check`` in the same checkout on four threads, first
+for release 1.1 and then with ``GRADE=1200``. They read the run's two
+databases and the SPEF files of its two sign-off runs, and make rebuilt no
+stage. The grade's pair ran only after the release run had ended, because
+``make views`` rewrites the stage-slack table and the clone list in
+``build/grade_1200/flow/reports``, which the run's own steps also write.
+
+==========================  ===========  ===========
+Figure                      Release 1.1  1.2 GHz
+==========================  ===========  ===========
+``make views``              25 s         32 s
+``make views-check``        15 s         16 s
+Read-back steps passed      17 of 17     22 of 22
+==========================  ===========  ===========
+
+Release 1.1's views came out as on commit ``5889a09``. Apart from the dates
+in the GDS and SPEF headers every view is byte for byte the same, except
+that the stage-slack table now also lists the parts of each stage's worst
+path. The grade's abstract now passes against release 1.1's, since the pin
+stage copies release 1.1's pins:
+
+.. code-block:: text
+
+   PASS  size 273.402 x 210.33 um against 273.402 x 210.33 um
+   PASS  pin names, 85 against 85
+   PASS  pin direction of 85 pins
+   PASS  pin use of 85 pins
+   PASS  pin shapes and layers, 108 shapes of 85 pins
+
+The two LEF files differ only in the grade's obstructions of the SLVT
+implant layers. The other read-back steps of the grade passed too, with 66
+and 68 port arcs within 2 ps and 833 ps in both SDC views.
+
+=======================================  ==========================  ==========================
+Figure (grade)                           Commit ``5889a09``          Release 1.2 run
+=======================================  ==========================  ==========================
+Sign-off setup at SS (func)              +63.7 ps                    +54.1 ps
+Sign-off hold at FF                      +2.4 ps                     +13.1 ps
+Least ``clk_pix`` period of the model    769.4 ps                    778.9 ps
+Mean ``clk_pix`` arrival, views, SS      256.5 ps                    253.7 ps
+Mean ``clk_ring`` arrival, views, SS     106.7 ps                    64.1 ps
+Stage slack, worst and spread            +56.4 ps, 96.0 ps           +52.0 ps, 108.7 ps
+Register clones                          26 registers, 165 clones    22 registers, 161 clones
+Read-back steps failed                   1 of 22 (pin shapes)        0 of 22
+=======================================  ==========================  ==========================
+
+The damaged copy was not read again, and the views were still not timed at
+a die.
+
 Not done
 --------
 
