@@ -69,3 +69,10 @@ bench added, passed through ``.ci/run`` on a clean clone with an empty HOME in
 11 min 52 s (4 passed, 0 failed), on commit ``e4f57a5`` in 9 min 48 s, and on commit ``1114959`` in 9 min 47 s. The test command on
 commit ``ab36313``, with the clock-gate check, its gate-open bugs and the
 proof of the cloned netlist added, passed in 9 min 26 s.
+
+The test command of release 1.2, with the 1.2 GHz grade's lock and design
+checks, its flow to the stitched placement with the equivalence checks, the
+early sign-off and the floorplan check, and the three CANCEL runs added,
+passed through ``.ci/run`` on a clean clone of commit ``70f9b29`` with an
+empty HOME in 20 min 54 s (10 passed, 0 failed), while a view run of four
+threads shared the machine.

@@ -203,6 +203,10 @@ Every layout target below takes `GRADE=1200` for the 1.2 GHz grade.
 | `make bench-pair-cancel`, `make bench-cancel-sweep`, `make bench-cancel-hazard` | CANCEL on the patched copy: the pair procedure on two instances, the pixel reset's fall swept across the edge of the unseen window, and one run inside the window that the firmware rule forbids |
 | `make final-picture` | The routed picture (release 1.1, or the grade with `GRADE=1200`) |
 
+The test command (`make ci`, through `.ci/run` on a clean clone with an
+empty HOME) passed all ten steps on commit `70f9b29` in 20 min 54 s, on
+eight threads beside another job of four.
+
 Sign-off is `signoff run signoff/rmsc_eco.toml` for the 1.0625 GHz grade and
 `signoff run signoff/rmsc_1200.toml` for the 1.2 GHz grade; only
 `SIGNOFF PASS` signs a configuration off.
