@@ -84,7 +84,7 @@ load_ff = 5
 # two instances carry 30 frames per second of 6,120 rows at 1.2 GHz
 [[goal]]
 figure = "frame_time_us"
-value = "bench_line_cycles * (6120 + bench_vblank_lines) / 1200.5"
+value = "bench_line_cycles * (6120 + bench_vblank_lines) * 0.833 / 1000"
 max = 33333
 
 # the workload must stream full segment rows, or the frame time above means nothing
