@@ -547,7 +547,7 @@ hold-buffers: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffers.tcl
 # The frozen RTL, model and testbenches are copied into build/eco/src and the
 # patches in eco/ are applied there in name order, so the released sources
 # stay as they are and make still rebuilds the 1.0 database from them.
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = eco/10_cancel_rtl.patch eco/20_cancel_tests.patch eco/30_cancel_pair_tests.patch
 ECO_BASE = $(RTL) $(sort $(wildcard model/*.sv tb/*.sv tb/*.tcl tb/models/*.sv)) design.json
 
 .PHONY: eco-src
@@ -556,15 +556,19 @@ eco-src: $(ECO_SRC)/applied
 build/eco/src.key: $(ECO_BASE) $(ECO_PATCHES) FORCE
 	$(call write_key)
 
+define apply_patches
+	@for patch in $(2); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -s -d $(1) --no-backup-if-mismatch -r - < $$patch || exit 1; \
+	done
+	touch $(1)/applied
+endef
+
 $(ECO_SRC)/applied: build/eco/src.key
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl model tb design.json $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch -r - < $$patch || exit 1; \
-	done
-	touch $@
+	$(call apply_patches,$(ECO_SRC),$(ECO_PATCHES))
 
 # Release 1.1 ECO on the routed database
 # The patched copy is synthesized with the released script, and the ECO
@@ -619,3 +623,40 @@ build/eco/reports/eco_area.png: build/flow/7_eco.odb flow/eco_picture.tcl
 	PICTURE_DEF=build/flow/7_eco.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init flow/eco_picture.tcl > build/eco/picture.log 2>&1 \
 	  || { tail -n 20 build/eco/picture.log; exit 1; }
+
+# Release 1.3 sources
+# Release 1.3 adds the REVISION register by the patches after those of
+# release 1.1 and 1.2, in a copy of its own, so that build/eco/src and the
+# released databases stay as they were. The rehearsal of a metal-only ECO
+# applies its own patches from rehearsal/ on top, in a third copy.
+SPARE_SRC = build/spare/src
+SPARE_PATCHES = $(sort $(wildcard eco/*.patch))
+SPARE_RTL = $(addprefix $(SPARE_SRC)/,$(RTL) rtl/rmsc_revision_bit.sv)
+METAL_SRC = build/metal/src
+METAL_PATCHES = $(sort $(wildcard rehearsal/*.patch))
+METAL_RTL = $(addprefix $(METAL_SRC)/,$(RTL) rtl/rmsc_revision_bit.sv)
+
+.PHONY: spare-src metal-src
+spare-src: $(SPARE_SRC)/applied
+metal-src: $(METAL_SRC)/applied
+
+build/spare/src.key: $(ECO_BASE) $(SPARE_PATCHES) FORCE
+	$(call write_key)
+
+$(SPARE_SRC)/applied: build/spare/src.key
+	rm -rf $(SPARE_SRC)
+	mkdir -p $(SPARE_SRC)
+	cp -r rtl model tb design.json $(SPARE_SRC)/
+	$(call apply_patches,$(SPARE_SRC),$(SPARE_PATCHES))
+
+build/metal/src.key: $(ECO_BASE) $(SPARE_PATCHES) $(METAL_PATCHES) FORCE
+	$(call write_key)
+
+$(METAL_SRC)/applied: build/metal/src.key
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r rtl model tb design.json $(METAL_SRC)/
+	$(call apply_patches,$(METAL_SRC),$(SPARE_PATCHES) $(METAL_PATCHES))
+
+$(SPARE_RTL): $(SPARE_SRC)/applied ;
+$(METAL_RTL): $(METAL_SRC)/applied ;
