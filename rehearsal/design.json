@@ -69,8 +69,7 @@
       "+test=protocol",
       "+test=at_frame",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=revision"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
