@@ -1,5 +1,6 @@
 """Registers whose next state differs between two synthesized netlists, and their cones."""
 import argparse
+import fnmatch
 import gzip
 import os
 import random
@@ -322,13 +323,14 @@ def write_miter(path, old, new, functions, pairs):
         blif.write("\n".join(lines) + "\n.end\n")
 
 
-def proved_equal(old, new, functions, pairs, abc):
+def proved_equal(old, new, functions, pairs, abc, conflicts=None):
     """The pairs that ABC proves equal, by SAT sweeping of the miter."""
+    sweep = "fraig" if conflicts is None else f"fraig -C {conflicts}"
     with tempfile.TemporaryDirectory() as folder:
         miter = os.path.join(folder, "miter.blif")
         swept = os.path.join(folder, "swept.blif")
         write_miter(miter, old, new, functions, pairs)
-        subprocess.run([abc, "-c", f"read_blif {miter}; strash; fraig; write_blif {swept}"],
+        subprocess.run([abc, "-c", f"read_blif {miter}; strash; {sweep}; write_blif {swept}"],
                        check=True, stdout=subprocess.DEVNULL)
         with open(swept) as blif:
             text = blif.read().replace("\\\n", " ")
@@ -351,6 +353,9 @@ def main():
     parser.add_argument("--lib", action="append", required=True, help="cell Liberty, once a file")
     parser.add_argument("--abc", required=True, help="ABC executable")
     parser.add_argument("--out", required=True, help="cone list for the ECO script")
+    parser.add_argument("--conflicts", type=int, help="conflict limit of each SAT call (ABC's default if not given)")
+    parser.add_argument("--force", action="append", default=[],
+                        help="cells of the new netlist (glob) whose fan-out is always built from the new netlist")
     arguments = parser.parse_args()
 
     directions = read_pin_directions(arguments.lef)
@@ -405,15 +410,44 @@ def main():
     for net, value in new_values.items():
         if new.leaf(net) is None and value in old_by_value:
             candidate_pairs.append((old_by_value[value], net))
-    proved = set(proved_equal(old, new, functions, endpoint_pairs + candidate_pairs, arguments.abc))
+    proved = set(proved_equal(old, new, functions, endpoint_pairs + candidate_pairs, arguments.abc,
+                              arguments.conflicts))
 
-    changed = [key for key, pair in zip(sorted(new_endpoints), endpoint_pairs) if pair not in proved]
+    # Forced cells
+    # Their fan-out up to the registers counts as changed and is never taken
+    # from the old netlist, even where it is proved equal, so that the cells
+    # themselves reach the database.
+    forced_cells = [name for name in new.cells
+                    if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.force)]
+    if arguments.force and not forced_cells:
+        sys.exit(f"no cell of the new netlist matches {arguments.force}")
+    loads = {}
+    for name in new.cells:
+        for _, net in new.inputs[name]:
+            loads.setdefault(net, []).append(name)
+    forced_nets = set()
+    stack = [net for name in forced_cells for pin, net in new.cells[name][1].items()
+             if new.direction(new.cells[name][0], pin) == "OUTPUT"]
+    while stack:
+        net = stack.pop()
+        if net in forced_nets:
+            continue
+        forced_nets.add(net)
+        for name in loads.get(net, []):
+            if new.is_boundary(name):
+                continue
+            stack.extend(output for pin, output in new.cells[name][1].items()
+                         if new.direction(new.cells[name][0], pin) == "OUTPUT")
+
+    changed = [key for key, pair in zip(sorted(new_endpoints), endpoint_pairs)
+               if pair not in proved or pair[1] in forced_nets]
     unhandled = [key for key in changed if not (FLIP_FLOP.match(new.cells.get(key[0], ("",))[0]) and key[1] == "D")]
     if unhandled:
         sys.exit(f"{len(unhandled)} changed cones end elsewhere than at a flip-flop's D, among them {unhandled[:5]}")
     if not changed:
         sys.exit("no register's next state differs")
-    existing = {new_net: old_net for old_net, new_net in candidate_pairs if (old_net, new_net) in proved}
+    existing = {new_net: old_net for old_net, new_net in candidate_pairs
+                if (old_net, new_net) in proved and new_net not in forced_nets}
 
     # Cones, from the changed D pins back to registers, macros and ports
     gates = []
@@ -456,6 +490,8 @@ def main():
 
     print(f"cells: {len(old.cells)} in the old netlist, {len(new.cells)} in the new ({len(new.cells) - len(old.cells):+d})")
     print(f"endpoints: {len(endpoint_pairs)}, {len(endpoint_pairs) - len(changed)} proved unchanged")
+    if forced_cells:
+        print(f"forced cells: {len(forced_cells)}, reaching {sum(1 for key in changed if new_endpoints[key] in forced_nets)} endpoints")
     print(f"changed registers: {len(changed)}")
     for name, _ in changed:
         print(f"  {name}")
