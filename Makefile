@@ -595,7 +595,7 @@ ECO_LEFS = $(foreach vt,L R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KI
 
 eco: build/flow/7_eco.gds
 
-build/flow/7_eco.key: build/flow/6_final.key build/eco/synth/rmsc.key flow/eco.tcl scripts/eco_cones.py flow/corners.tcl $(FLOW_COMMON) FORCE
+build/flow/7_eco.key: build/flow/6_final.key build/eco/synth/rmsc.key flow/eco.tcl flow/eco_patch.tcl scripts/eco_cones.py flow/corners.tcl $(FLOW_COMMON) FORCE
 	$(call write_key)
 
 build/flow/7_eco.odb: build/flow/7_eco.key | build/flow/6_final.odb build/eco/synth/rmsc.v
@@ -660,3 +660,56 @@ $(METAL_SRC)/applied: build/metal/src.key
 
 $(SPARE_RTL): $(SPARE_SRC)/applied ;
 $(METAL_RTL): $(METAL_SRC)/applied ;
+
+# Release 1.3 on each grade's released database
+# The REVISION RTL is synthesized for the grade, the read-data cones that
+# reach a REVISION tie cell are copied into the released routed database,
+# and the spare clusters go in beside them, with an incremental route.
+ifeq ($(GRADE),)
+RELEASE_STAGE = 7_eco
+RELEASE_SYNTH = build/eco/synth/rmsc.v
+else
+RELEASE_STAGE = 6_final
+RELEASE_SYNTH = $(SYNTH_DIR)/rmsc.v
+endif
+SPARE_DIR = $(GRADE_BUILD)/spare
+GRADE_LEFS = $(foreach vt,L R $(if $(GRADE),SL),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF)/fakeram7_2048x39.lef
+GRADE_LIBS = $(filter-out %fakeram7_2048x39.lib,$(EQUIV_LIBS))
+# ABC's default conflict limit left a datapath register of the interpolator
+# unproved against the REVISION netlist, which would copy its whole cone.
+# The 1.0625 GHz grade's database holds release 1.0's gates and nets with
+# release 1.1's ECO on top, so no synthesized netlist has its names, and
+# every cone gate is built new; only registers, SRAMs and ports are found
+# by name. The 1.2 GHz grade does the same, to keep one procedure.
+SPARE_CONE_OPTIONS = --conflicts 100000 --no-reuse --force 'u_ring_node.g_revision*'
+
+.PHONY: spare-synth spare
+spare-synth: $(SPARE_DIR)/synth/rmsc.v
+spare: $(FLOW_DIR)/8_spare.gds
+
+$(SPARE_DIR)/synth/rmsc.key: $(SPARE_RTL) $(FLOW_SDC) tools/synth.tcl FORCE
+	$(call write_key,NUM_DIRECTIONS=$(NUM_DIRECTIONS)$(if $(GRADE), GRADE=$(GRADE)))
+
+$(SPARE_DIR)/synth/rmsc.v: $(SPARE_DIR)/synth/rmsc.key | $(SPARE_SRC)/applied
+	$(SYNTHESIS) $(SPARE_DIR)/synth "$(NUM_DIRECTIONS)" $(FLOW_THREADS) $(SPARE_RTL) > $(SPARE_DIR)/synth/synth.log 2>&1 \
+	  || { tail -n 20 $(SPARE_DIR)/synth/synth.log; exit 1; }
+
+$(FLOW_DIR)/8_spare.key: $(FLOW_DIR)/$(RELEASE_STAGE).key $(SPARE_DIR)/synth/rmsc.key flow/spare.tcl flow/eco_patch.tcl \
+  flow/spare_plan.csv scripts/eco_cones.py flow/corners.tcl $(FLOW_COMMON) FORCE
+	$(call write_key,$(SPARE_CONE_OPTIONS))
+
+$(FLOW_DIR)/8_spare.odb: $(FLOW_DIR)/8_spare.key | $(FLOW_DIR)/$(RELEASE_STAGE).odb $(SPARE_DIR)/synth/rmsc.v
+	$(PYTHON_EXE) scripts/eco_cones.py --old $(RELEASE_SYNTH) --new $(SPARE_DIR)/synth/rmsc.v $(SPARE_CONE_OPTIONS) \
+	  $(addprefix --lef ,$(GRADE_LEFS)) $(addprefix --lib ,$(GRADE_LIBS)) --abc $(ABC) --out $(SPARE_DIR)/cones.txt \
+	  > $(SPARE_DIR)/cones.log 2>&1 || { tail -n 20 $(SPARE_DIR)/cones.log; exit 1; }
+	cat $(SPARE_DIR)/cones.log
+	SPARE_CONES=$(SPARE_DIR)/cones.txt FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT) flow/spare.tcl > $(SPARE_DIR)/8_spare.log 2>&1 \
+	  || { tail -n 20 $(SPARE_DIR)/8_spare.log; exit 1; }
+	cat $(SPARE_DIR)/reports/8_spare_summary.txt
+
+$(FLOW_DIR)/8_spare_gds.key: $(FLOW_DIR)/8_spare.key flow/write_gds.py FORCE
+	$(call write_key)
+
+$(FLOW_DIR)/8_spare.gds: $(FLOW_DIR)/8_spare_gds.key | $(FLOW_DIR)/8_spare.odb
+	$(PYTHON_EXE) flow/write_gds.py $(FLOW_DIR)/8_spare.def $@ > $(SPARE_DIR)/8_spare_gds.log 2>&1 \
+	  || { tail -n 20 $(SPARE_DIR)/8_spare_gds.log; exit 1; }

@@ -354,6 +354,9 @@ def main():
     parser.add_argument("--abc", required=True, help="ABC executable")
     parser.add_argument("--out", required=True, help="cone list for the ECO script")
     parser.add_argument("--conflicts", type=int, help="conflict limit of each SAT call (ABC's default if not given)")
+    parser.add_argument("--no-reuse", action="store_true",
+                        help="build every cone gate from the new netlist, for an old netlist whose gate and net "
+                             "names are not those of the database")
     parser.add_argument("--force", action="append", default=[],
                         help="cells of the new netlist (glob) whose fan-out is always built from the new netlist")
     arguments = parser.parse_args()
@@ -404,7 +407,7 @@ def main():
     endpoint_pairs = [(old_endpoints[key], new_endpoints[key]) for key in sorted(new_endpoints)]
     old_by_value = {}
     for net, value in old_values.items():
-        if old.leaf(net) is None:
+        if old.leaf(net) is None and not arguments.no_reuse:
             old_by_value.setdefault(value, net)
     candidate_pairs = []
     for net, value in new_values.items():

@@ -31,7 +31,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 978
 
 [[goal]]
 figure = "nets_rerouted"
