@@ -1177,7 +1177,7 @@ and orientations, the pins in their order and the power grid, so a die
 takes either grade, and its sign-off holds ports, pins, pin order and
 outline to release 1.1's final layout. The SRAMs would move only for a
 reason that a run shows, and none has. The grade's own synthesis must fill
-the core to 53.0% within 0.5, which allows 2,548 to the core to 53.0% within 0.5, which allows 2,548 to 3,113 um2 of cells
+the core to 53.0% within 0.5, which allows 2,548 to 3,113 um2 of cells
 (2,840.4 um2 in the 1.0625 GHz grade).
 
 Port budgets
