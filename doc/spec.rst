@@ -1260,6 +1260,314 @@ their segments side by side, so 30 frames per second need 33,333 us from
 each, which lines of up to 6,533 cycles would still meet. The goal's
 1,200.5 MHz is 1 / 833 ps (1,200.48 MHz) rounded, 0.3 us off the frame.
 
+ECO readiness
+-------------
+
+From release 1.3 both grades carry spare cells and a REVISION register, so
+that a fix found after the base layers are made needs new metal masks only.
+Release 1.3 adds both to each grade's released routed database as an
+all-layer ECO (configurations ``signoff/rmsc_spare.toml`` and
+``signoff/rmsc_1200_spare.toml``). A later fix then uses the spares where
+they stand, and only wires and vias change. Release 1.3 also rehearses such a
+metal-only ECO in each grade (``signoff/rmsc_metal.toml`` and
+``signoff/rmsc_1200_metal.toml``).
+
+Spare clusters
+^^^^^^^^^^^^^^
+
+Spares come in clusters of 15 cells, every cluster with the same mix:
+
+===================  =====  ==================================================
+Cell                 Count  Serves
+===================  =====  ==================================================
+INVx2                2      Polarity, and the true output of a spare SDFH
+BUFx2                2      Hold delay and long wires
+NAND2x1, NOR2x1      1, 1   Two-input logic
+AND2x2, OR2x2        1, 1   Two-input logic
+AOI22x1, OAI22x1     1, 1   Two-level AND-OR and OR-AND logic
+XOR2x1               1      Adders, compares and parity
+SDFHx1               2      New state
+TIELOx1              1      Ties every input of the cluster's spares
+TIEHIx1              1      A constant 1 for an ECO, output open
+===================  =====  ==================================================
+
+The mix follows the one change that the block has had after layout, release
+1.1's CANCEL ECO. It added 80 cells (``eco_*`` in the DEF of ``7_eco``), 78
+for CANCEL and two BUFx2 for ``scan_en``. We rewrote each of them in spare
+types. An AND or OR of n inputs is a tree of n - 1 two-input gates, and so is
+an AND-OR or OR-AND cell of n inputs. An XNOR is an XOR and an inverter. A
+full adder (FAx1, both outputs used) is two XOR, an AOI22 for the inverted
+carry and an inverter for the sum:
+
+================================================  =====  =====================================
+CANCEL ECO cells                                  Cells  Spare gates
+================================================  =====  =====================================
+INVx1                                             21     21 INV
+AND2x2, OR2x2, NOR2x1                             7      7 two-input
+AND3x1 to AND5x1, OR3x1 to OR5x1                  17     48 two-input
+AO21x1 to AO332x1, OA21x2 to OA33x2               22     89 two-input
+XOR2x2, XNOR2x2                                   4      4 XOR, 2 INV
+FAx1                                              7      14 XOR, 6 AOI22, 7 INV
+BUFx2 for ``scan_en``                             2      2 BUF
+Total                                             80     144 two-input, 6 AOI22, 18 XOR,
+                                                         30 INV, 2 BUF
+================================================  =====  =====================================
+
+Of the 198 logic gates, 73% are two-input AND and OR types, 15% inverters
+and 9% XOR. A cluster's nine logic gates, buffers aside, split 6, 2 and 1
+(67%, 22% and 11%), which follows CANCEL with a little more room for
+polarity and adders. An AOI22 or OAI22 with an inverter can also stand in
+for three two-input gates of an AND-OR cell. CANCEL needed no flip-flop, but
+a fix that adds state does, and two in a cluster give a two-stage
+synchronizer or two bits of state at one place.
+
+The 28 clusters hold 112 two-input gates, 56 AOI22 and OAI22, 28 XOR, 56
+inverters, 56 buffers and 56 flip-flops. A change of CANCEL's size would
+just about fit in them, with every two-input gate, 11 AOI22 or OAI22 in
+place of the other 32, and 18 of the 28 XOR. It would draw on clusters all
+over the die, with wires as long as the die is wide, which only the 20 ns
+ring clock could carry. Near one place the set carries far less. In
+release 1.1, 1 to 8 cluster centres lie within 60 um of a logic cell (6 for
+the median cell), and 6 within 60 um of the middle of CANCEL's cells (which
+span x = 84 to 121 um and y = 2 to 19 um). Six clusters make about a third
+of CANCEL in two-input gates and XOR, so a metal-only fix of up to about 25
+cells of CANCEL's kinds, or a few registers with their gates, fits at one
+place. A larger change is an
+all-layer ECO, as release 1.1 was.
+
+Places
+^^^^^^
+
+The logic fills the band under the SRAMs (y = 0 to 42.624 um, the whole
+273.402 um width), the middle gap between the banks (x = 122.40 to
+151.00 um, above the band) and the four 20 um channels between the SRAMs of
+a pair. The SRAMs stand from y = 42.624 to 209.224 um. Each cluster is
+centred on a point of a grid laid over its region:
+
+==============  ========  ==========================================  ==========================
+Region          Clusters  Centre                                      Pitch (um)
+==============  ========  ==========================================  ==========================
+Band            16        x = (i + 1/2) x 273.402 / 8, i = 0 to 7     34.18 x 21.31
+                          y = (j + 1/2) x 42.624 / 2, j = 0 and 1
+Middle gap      4         x = 136.70, the middle of the gap           41.65
+                          y = 42.624 + (k + 1/2) x 166.6 / 4,
+                          k = 0 to 3
+Each channel    2         x = the channel's centre line               83.3
+                          y = 42.624 + 166.6 / 4 and
+                          42.624 + 3 x 166.6 / 4
+==============  ========  ==========================================  ==========================
+
+The band's first cluster is therefore centred at (17.09, 10.66) um, and
+the channels' clusters at a quarter and three quarters of the SRAM height.
+The ECO stage places each cluster's cells on free sites nearest its centre.
+In both released databases the fill and decap cells within 2 um of every
+centre, each way, cover at least twice a cluster's 1.9 um2 (7.0 um of row),
+and within 3 um at one centre of the 1.2 GHz grade, so a cluster lands
+within about 3 um of its centre.
+
+The 28 clusters hold 420 cells, 1.85% of release 1.1's 22,713 placed cells
+and 1.76% of the 1.2 GHz grade's 23,887 (taps, fill and SRAMs aside), or
+about 1.8% in either grade. The count follows from the places. The band
+holds 72% of the logic cells in release 1.1 and 78% in the 1.2 GHz grade,
+so it gets the finest grid. The channels hold only 149 logic cells in
+release 1.1 and 280 in the 1.2 GHz grade (hold buffers at SRAM inputs and
+the clock spurs), but they are 166.6 um tall and need two clusters each for
+the reach below.
+
+Reach
+^^^^^
+
+From the centre of every placed logic cell (fill, decap, taps, SRAMs and
+spares aside) to the centre of the nearest spare of each kind, the
+Manhattan distance must be 60 um or less. The worst point of each region
+lies half a pitch from its cluster centres each way:
+
+.. code-block:: text
+
+   band        34.18 / 2 + 21.31 / 2                  27.7 um
+   middle gap  28.60 / 2 + 41.65 / 2                  35.1 um
+   channel     20.0 / 2 + 166.6 / 4                   51.7 um
+   a cluster's cells, up to 3 um each way             + 6 um
+   worst                                              57.7 um, bound 60 um
+
+A channel cell level with the middle of its channel, or at its north end,
+is the worst case. The placed logic cells of the released databases come
+within these figures, measured to the nearest grid centre:
+
+==============  =======================  =======================
+Region          Release 1.1 (um)         1.2 GHz grade (um)
+==============  =======================  =======================
+Band            27.6                     27.5
+Middle gap      33.5                     33.9
+Channels        49.3                     49.9
+==============  =======================  =======================
+
+The bound holds while every spare is free. Once a fix has used a kind in a
+cluster, the next spare of that kind is in a neighbouring cluster, one pitch
+further.
+
+A 60 um signal wire, at the flow's 32.3 ohm and 0.173 fF per um, has
+1.9 kohm and 10.4 fF. At SS that adds about 20 to 27 ps to a x2
+driver (INVx2, BUFx2, AND2x2, OR2x2), about 35 to 55 ps to a x1 driver
+(NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1, SDFHx1) and about 10 ps of
+wire delay, so 30 to 65 ps in all, or 3 to 8% of the period. These figures
+are estimates from the library's SS tables and are not from a timed path.
+A fix on a path with less slack than that must take the nearest cluster
+and its x2 cells.
+
+Spare thresholds
+^^^^^^^^^^^^^^^^
+
+A spare may land on any path, and a fix usually goes on one that is short of
+slack, so the spare gates take each grade's fastest logic flavour:
+
+=======================  ==========  ==========
+Spares                   1.0625 GHz  1.2 GHz
+=======================  ==========  ==========
+11 gates a cluster       LVT         SLVT
+SDFHx1                   LVT         LVT
+TIELOx1, TIEHIx1         RVT         RVT
+=======================  ==========  ==========
+
+The flip-flops stay LVT in both grades, because no flip-flop of this design
+takes SLVT (*Speed grades*, *Threshold voltages*). The tie cells have no
+timing, and RVT leaks least. The SLVT share counts the spares as logic
+cells. The grade had 5,793 SLVT cells of 23,887 in release 1.2 (24.3%), and
+release 1.3 adds 28 x 11 = 308 SLVT gates among 436 new cells and the
+REVISION cone, so the share becomes (5,793 + 308) / (23,887 + 436) = 25.1%.
+Each SLVT gate of the cone adds 0.003%. That stays under the flow's 28%
+budget and the specification's 32%.
+
+Ties and protection
+^^^^^^^^^^^^^^^^^^^
+
+Every input of a cluster's spares ties to the cluster's TIELO, and every
+output stays open. The TIELO then drives 30 pins, about 26 fF at SS with a
+few micrometres of wire, within the cell's limit of 46 fF. The spare
+flip-flops have CLK, D, SI and SE tied low and QN open. They take no clock
+power and are no sinks, so the clock tree keeps its cells, sinks and skew,
+and it stays frozen. They are in no scan chain, and the scan check must
+count them apart (56 in each grade).
+
+The spares and their tie cells carry ``dont_touch``. The ECO stage places
+them after the flow's repair and routing, taking out the fill where they go,
+and it neither resizes nor removes any cell. The router sees only the tie
+nets. A later metal-only stage does no repair on a spare except where it
+uses one, and it leaves the fill alone.
+
+A fix that uses a spare flip-flop connects its CLK to the nearest leaf net
+of the ``clk_pix`` tree, which gains one sink. The leaf's other sinks are
+then a little later, by about 1 ps for a 10 um branch and about 15 ps for
+a 60 um one (estimates), against 13.7 ps left in the 80 ps skew budget in
+release 1.1 and 14.6 ps in the 1.2 GHz grade. The leaf nets run through
+every part of the band, so the branch is normally short, and the clock
+check judges it. SE and SI stay tied low, so the flip-flop stays out of
+the chains, and the tester loses its coverage until the next base-layer
+revision.
+
+REVISION register
+^^^^^^^^^^^^^^^^^
+
+REVISION (address 0x09) is read-only. [7:4] BASE counts base-layer
+revisions and [3:0] METAL the metal-only revisions on that base. The other
+bits read 0, and the register map is in *Errai-RMSC interface*. A read
+returns:
+
+=============================  ==========  ==============================
+Release                        Result      Data
+=============================  ==========  ==============================
+Release 1.1 and 1.2            BAD_ACCESS  Bytes 2 and 3 pass unchanged
+Release 1.3, both grades       OK          0x0010 (BASE 1, METAL 0)
+Metal-only rehearsal           OK          0x0011 (BASE 1, METAL 1)
+=============================  ==========  ==============================
+
+Before release 1.3 the ring node could read only the curve and the
+addresses up to FRAME (0x07), so 0x09 was no register.
+
+Each bit k comes from its own pair of tie cells,
+``u_ring_node.g_revision[k].u_bit.u_high`` (TIEHIx1) and ``.u_low``
+(TIELOx1), placed side by side. The bit's net leaves one of the two, and
+the other's output stays open. A metal-only change of a bit moves its net
+to the other cell of its pair, so any value can be set with metal alone.
+
+Neither synthesis nor repair may fold the constant into the read logic. The
+tie cells are kit cells instantiated in the RTL, which synthesis keeps as
+instances and does not see through. In our synthesis of release 1.3's
+sources (commit ``661edc7``, both grades) each bit's tie cell drives one
+gate of the read multiplexer (AO221x1, AO32x1, AO332x1 or NAND2x1), and bit
+4 alone takes its TIEHI. Synthesis drops the unloaded partner of each pair,
+so the release 1.3 ECO stage adds it beside its twin. That stage runs no
+repair and gives the tie cells and their nets ``dont_touch``.
+
+Building release 1.3
+^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3's sources are release 1.2's with the REVISION patch applied in
+a copy of their own, so the released copies and databases stay as built.
+The ECO stage starts from each grade's released routed database, ``7_eco``
+for the 1.0625 GHz grade and the 1.2 GHz grade's ``6_final``. It copies
+REVISION's changed cone into the database as release 1.1's stage copied
+CANCEL's, adds the eight tie partners and the 28 clusters, and routes the
+touched nets again. It moves and removes no start cell, and the released
+databases still rebuild byte for byte. Sign-off's frozen check holds the
+ports, pins, pin order, outline, clock tree and placement to the start
+database, with these goals:
+
+===============  ===========================  ==================================================
+Figure           Bound                        Made up of
+===============  ===========================  ==================================================
+``cells_moved``  0                            No start cell moves
+``cells_added``  420 + 16 + 2 x c             The spares, both tie cells of the eight pairs and
+                                              the REVISION cone of c gates, tie cells aside
+===============  ===========================  ==================================================
+
+c is taken from the stage's cone list once it has run. The cone is counted
+twice, as for release 1.1, because the stage takes nets proved equal from
+the database and rebuilds the rest, so the cells it adds may differ from c.
+
+Metal-only ECO
+^^^^^^^^^^^^^^
+
+A metal-only ECO is a stage on a grade's routed release 1.3 database:
+
+1. The changed cone is synthesized to the spare types only.
+2. Each gate takes the nearest free spare of its type.
+3. The spare's tie connections are cut and the cone's nets connected. A
+   flip-flop's CLK goes to the nearest ``clk_pix`` leaf net.
+4. Only the touched nets are routed again, by an incremental global route
+   and a detailed route. Fill and every cell stay where they are.
+
+A change of REVISION moves each changed bit's net from one tie cell of its
+pair to the other. Sign-off checks the result with the frozen check's
+``base_layers`` (the same cells in the same places, fill included) against
+the database that the stage started from, and with no cell added or moved.
+
+Rehearsal
+^^^^^^^^^
+
+Release 1.3 rehearses a metal-only ECO in each grade with a change kept
+outside the released function, in patches of its own. METAL becomes 1
+(REVISION reads 0x0011), and ``m_axis_tdata[10]`` carries a frame parity.
+The parity is a register with a synchronous reset that the first pixel of
+each frame toggles, which takes one spare SDFHx1, an XOR2x1, an AND2x2 for
+the reset and an INVx2. The SDFH has only QN, so the inverter gives the
+parity to the port and back to the XOR. ``m_axis_tdata[10]`` leaves through
+its own port buffer at the east edge, whose input is now tied low with the
+other five unused bits, and the change moves that input to the spare
+inverter.
+
+The change is a fair test of the spares. It needs a flip-flop hooked onto
+the pixel clock tree, so the leaf, the skew and hold at FF of a new sink are
+judged. It uses gates of three types. Its output is a port with the 470 ps
+budget, which leaves 335 ps inside the block at 833 ps, the tightest
+budget of the block. In the 1.2 GHz grade's recorded sign-off run (sources
+of commit ``3528893``) the pixel outputs kept 151.3 to 183.9 ps of it at
+SS. A missed clock hook-up or a slow spare therefore shows. The output
+registers stand at x = 213 to 232 um, within 16 um of the band cluster at
+x = 222 um, so the parity's wire to the pin is about 50 um long, like the
+released bits'. The rehearsal thus tests the hook-up and the port timing,
+but not the far end of the reach bound.
+
 Scan
 ----
 
