@@ -543,6 +543,28 @@ hold-buffers: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffers.tcl
 	  [ $$status -eq 0 ] && grep -q '^HOLD BUFFERS PASS' $$report || exit 1; \
 	done
 
+# Hold buffers by endpoint class at the fast corner, with the slack that
+# each endpoint would have without them and the clock skew of its path. The
+# check fails on a buffer in no class and on a missing report section.
+# HOLD_CLASS_DAMAGE names a case that edits the database in memory first.
+.PHONY: hold-buffer-classes
+HOLD_CLASS_DAMAGE ?=
+HOLD_CLASS_NAME = hold_buffer_classes_$(STAGE)$(if $(HOLD_CLASS_DAMAGE),_damaged)
+HOLD_CLASS_SECTIONS = classes "buffers by class" "scan-path buffers by unit" "bare slack by class" \
+  "cause by class" "worst endpoints without buffers"
+
+hold-buffer-classes: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffer_classes.tcl $(HOLD_CLASS_DAMAGE)
+	@report=$(FLOW_DIR)/reports/$(HOLD_CLASS_NAME).txt; \
+	rm -f $$report; \
+	HOLD_CLASS_STAGE=$(STAGE) HOLD_CLASS_REPORT=$$report HOLD_CLASS_DAMAGE=$(HOLD_CLASS_DAMAGE) \
+	  timeout $(CHECK_TIMEOUT_S) $(LAYOUT) scripts/hold_buffer_classes.tcl > $(FLOW_DIR)/$(HOLD_CLASS_NAME).log 2>&1; \
+	status=$$?; \
+	cat $$report 2>/dev/null || tail -n 20 $(FLOW_DIR)/$(HOLD_CLASS_NAME).log; \
+	for section in $(HOLD_CLASS_SECTIONS); do \
+	  grep -qx "== $$section" $$report 2>/dev/null || { echo "section missing: $$section"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && grep -qx 'HOLD BUFFER CLASSES PASS' $$report
+
 # Release 1.1 ECO sources
 # The frozen RTL, model and testbenches are copied into build/eco/src and the
 # patches in eco/ are applied there in name order, so the released sources
