@@ -300,9 +300,19 @@ $(VIEWS_BUILD)/rmsc.gds: $(VIEWS_BUILD)/views.key
 	done
 	cp $(VIEWS_PARASITICS)/SS.spef $(@D)/rmsc_slow.spef
 	cp $(VIEWS_PARASITICS)/FF.spef $(@D)/rmsc_fast.spef
-	$(MAKE) --no-print-directory stage-slack STAGE=$(notdir $(VIEWS_DATABASE)) > /dev/null
-	$(MAKE) --no-print-directory clone-list CLONE_LIST_DEF=$(VIEWS_DATABASE).def > /dev/null
-	cp $(FLOW_DIR)/reports/stage_slack.txt $(FLOW_DIR)/reports/clone_list.csv $(@D)/
+	@# The stage-slack table reads the database through a link in a work
+	@# folder of the views, which takes the extraction that the script writes
+	@# beside its database, so the stage's own folders are left as they are.
+	rm -rf $(@D)/stage_slack
+	mkdir -p $(@D)/stage_slack/flow
+	ln -s $(abspath $(VIEWS_DATABASE)).odb $(@D)/stage_slack/flow/$(notdir $(VIEWS_DATABASE)).odb
+	FLOW_GRADE_BUILD=$(@D)/stage_slack STAGE_SLACK_STAGE=$(notdir $(VIEWS_DATABASE)) STAGE_SLACK_REPORT=$(@D)/stage_slack.txt \
+	  $(LAYOUT) scripts/stage_slack.tcl > $(@D)/stage_slack.log 2>&1 \
+	  || { tail -n 20 $(@D)/stage_slack.log; exit 1; }
+	rm -rf $(@D)/stage_slack
+	cp $(FLOW_DIR)/reports/clone_list.csv $(@D)/
+	timeout 300 $(PYTHON_EXE) scripts/clone_list.py --list $(@D)/clone_list.csv --def $(VIEWS_DATABASE).def > $(@D)/clone_list.log 2>&1 \
+	  || { tail -n 5 $(@D)/clone_list.log; exit 1; }
 	cp $(VIEWS_DATABASE).gds $@
 
 # Read-back of the views, each in a session of its own: the timing model of
