@@ -300,9 +300,19 @@ $(VIEWS_BUILD)/rmsc.gds: $(VIEWS_BUILD)/views.key
 	done
 	cp $(VIEWS_PARASITICS)/SS.spef $(@D)/rmsc_slow.spef
 	cp $(VIEWS_PARASITICS)/FF.spef $(@D)/rmsc_fast.spef
-	$(MAKE) --no-print-directory stage-slack STAGE=$(notdir $(VIEWS_DATABASE)) > /dev/null
-	$(MAKE) --no-print-directory clone-list CLONE_LIST_DEF=$(VIEWS_DATABASE).def > /dev/null
-	cp $(FLOW_DIR)/reports/stage_slack.txt $(FLOW_DIR)/reports/clone_list.csv $(@D)/
+	@# The stage-slack table reads the database through a link in a work
+	@# folder of the views, which takes the extraction that the script writes
+	@# beside its database, so the stage's own folders are left as they are.
+	rm -rf $(@D)/stage_slack
+	mkdir -p $(@D)/stage_slack/flow
+	ln -s $(abspath $(VIEWS_DATABASE)).odb $(@D)/stage_slack/flow/$(notdir $(VIEWS_DATABASE)).odb
+	FLOW_GRADE_BUILD=$(@D)/stage_slack STAGE_SLACK_STAGE=$(notdir $(VIEWS_DATABASE)) STAGE_SLACK_REPORT=$(@D)/stage_slack.txt \
+	  $(LAYOUT) scripts/stage_slack.tcl > $(@D)/stage_slack.log 2>&1 \
+	  || { tail -n 20 $(@D)/stage_slack.log; exit 1; }
+	rm -rf $(@D)/stage_slack
+	cp $(FLOW_DIR)/reports/clone_list.csv $(@D)/
+	timeout 300 $(PYTHON_EXE) scripts/clone_list.py --list $(@D)/clone_list.csv --def $(VIEWS_DATABASE).def > $(@D)/clone_list.log 2>&1 \
+	  || { tail -n 5 $(@D)/clone_list.log; exit 1; }
 	cp $(VIEWS_DATABASE).gds $@
 
 # Read-back of the views, each in a session of its own: the timing model of
@@ -542,6 +552,28 @@ hold-buffers: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffers.tcl
 	  cat $$report 2>/dev/null || tail -n 20 $(FLOW_DIR)/hold_buffers_$(STAGE)_$$mode.log; \
 	  [ $$status -eq 0 ] && grep -q '^HOLD BUFFERS PASS' $$report || exit 1; \
 	done
+
+# Hold buffers by endpoint class at the fast corner, with the slack that
+# each endpoint would have without them and the clock skew of its path. The
+# check fails on a buffer in no class and on a missing report section.
+# HOLD_CLASS_DAMAGE names a case that edits the database in memory first.
+.PHONY: hold-buffer-classes
+HOLD_CLASS_DAMAGE ?=
+HOLD_CLASS_NAME = hold_buffer_classes_$(STAGE)$(if $(HOLD_CLASS_DAMAGE),_damaged)
+HOLD_CLASS_SECTIONS = classes "buffers by class" "scan-path buffers by unit" "bare slack by class" \
+  "cause by class" "worst endpoints without buffers"
+
+hold-buffer-classes: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffer_classes.tcl $(HOLD_CLASS_DAMAGE)
+	@report=$(FLOW_DIR)/reports/$(HOLD_CLASS_NAME).txt; \
+	rm -f $$report; \
+	HOLD_CLASS_STAGE=$(STAGE) HOLD_CLASS_REPORT=$$report HOLD_CLASS_DAMAGE=$(HOLD_CLASS_DAMAGE) \
+	  timeout $(CHECK_TIMEOUT_S) $(LAYOUT) scripts/hold_buffer_classes.tcl > $(FLOW_DIR)/$(HOLD_CLASS_NAME).log 2>&1; \
+	status=$$?; \
+	cat $$report 2>/dev/null || tail -n 20 $(FLOW_DIR)/$(HOLD_CLASS_NAME).log; \
+	for section in $(HOLD_CLASS_SECTIONS); do \
+	  grep -qx "== $$section" $$report 2>/dev/null || { echo "section missing: $$section"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && grep -qx 'HOLD BUFFER CLASSES PASS' $$report
 
 # Release 1.1 ECO sources
 # The frozen RTL, model and testbenches are copied into build/eco/src and the
