@@ -1287,8 +1287,8 @@ AND2x2, OR2x2        1, 1   Two-input logic
 AOI22x1, OAI22x1     1, 1   Two-level AND-OR and OR-AND logic
 XOR2x1               1      Adders, compares and parity
 SDFHx1               2      New state
-TIELOx1              1      Ties every input of the cluster's spares
-TIEHIx1              1      A constant 1 for an ECO, output open
+TIELOx1              1      Ties the inverters, buffers and flip-flops
+TIEHIx1              1      Ties the gates, and a constant 1 for an ECO
 ===================  =====  ==================================================
 
 The mix follows the one change that the block has had after layout, release
@@ -1441,10 +1441,11 @@ budget and the specification's 32%.
 Ties and protection
 ^^^^^^^^^^^^^^^^^^^
 
-Every input of a cluster's spares ties to the cluster's TIELO, and every
-output stays open. The TIELO then drives 30 pins, about 26 fF at SS with a
-few micrometres of wire, within the cell's limit of 46 fF. The spare
-flip-flops have CLK, D, SI and SE tied low and QN open. They take no clock
+Every input of a cluster's spares ties to one of the cluster's tie cells,
+and every output stays open. The TIELO takes the inverters, buffers and
+flip-flops (12 pins) and the TIEHI the two-input gates, AOI22, OAI22 and
+XOR2 (18 pins), so neither comes near the tie cell's limit of 46 fF. The
+spare flip-flops have CLK, D, SI and SE tied low and QN open. They take no clock
 power and are no sinks, so the clock tree keeps its cells, sinks and skew,
 and it stays frozen. They are in no scan chain, and the scan check must
 count them apart (56 in each grade).
@@ -1506,10 +1507,15 @@ Release 1.3's sources are release 1.2's with the REVISION patch applied in
 a copy of their own, so the released copies and databases stay as built.
 The ECO stage starts from each grade's released routed database, ``7_eco``
 for the 1.0625 GHz grade and the 1.2 GHz grade's ``6_final``. It copies
-REVISION's changed cone into the database as release 1.1's stage copied
-CANCEL's, adds the eight tie partners and the 28 clusters, and routes the
-touched nets again. It moves and removes no start cell, and the released
-databases still rebuild byte for byte. Sign-off's frozen check holds the
+the cones of the read registers that reach a REVISION tie cell into the
+database, adds the eight tie partners and the 28 clusters, and routes the
+touched nets again. Every cone gate is built new from the REVISION netlist,
+because the 1.0625 GHz grade's database carries release 1.0's gate and net
+names with release 1.1's ECO on top, which no synthesized netlist shares.
+Only registers, SRAMs and ports are found by name. The gates that fed the
+old next states stay in place, unloaded, since no start cell may go. The
+stage moves and removes no start cell, and the released databases still
+rebuild byte for byte. Sign-off's frozen check holds the
 ports, pins, pin order, outline, clock tree and placement to the start
 database, with these goals:
 
@@ -1517,13 +1523,13 @@ database, with these goals:
 Figure           Bound                        Made up of
 ===============  ===========================  ==================================================
 ``cells_moved``  0                            No start cell moves
-``cells_added``  420 + 16 + 2 x c             The spares, both tie cells of the eight pairs and
-                                              the REVISION cone of c gates, tie cells aside
+``cells_added``  428 + 2 x c                  The spares, the eight tie partners and the
+                                              REVISION cone of c gates, its tie cells included
 ===============  ===========================  ==================================================
 
-c is taken from the stage's cone list once it has run. The cone is counted
-twice, as for release 1.1, because the stage takes nets proved equal from
-the database and rebuilds the rest, so the cells it adds may differ from c.
+c is the number of gates in the stage's cone list. The cone is counted
+twice, as for release 1.1, to leave room for an inverter at a register leaf
+that the database has only in the other polarity.
 
 Metal-only ECO
 ^^^^^^^^^^^^^^
