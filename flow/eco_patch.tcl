@@ -71,6 +71,20 @@ proc output_net {iterm} {
   return $net
 }
 
+# With port_leaf_after_buffer set, a port leaf is taken after the port's
+# own input buffer, so that new gates do not load the port directly.
+set port_leaf_after_buffer 0
+proc port_buffer_output {net} {
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "port net [$net getName] does not drive one buffer alone"
+  }
+  foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  error "the buffer of port net [$net getName] has no output net"
+}
+
 # SDFH has QN alone and a plain flip-flop of the netlist may have Q, so a
 # leaf whose pin the database lacks takes its complement through an inverter.
 proc leaf_net {leaf} {
@@ -79,6 +93,7 @@ proc leaf_net {leaf} {
     set bterm [$block findBTerm [lindex $leaf 1]]
     if {$bterm eq "NULL"} { error "no port [lindex $leaf 1]" }
     set net [$bterm getNet]
+    if {$::port_leaf_after_buffer} { set net [port_buffer_output $net] }
     lappend touched_nets $net
     return $net
   }

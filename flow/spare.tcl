@@ -48,6 +48,7 @@ global_route -start_incremental
 # lose their wires.
 read_cone_list $::env(SPARE_CONES)
 set keep_name_pattern {u_ring_node.g_revision*}
+set port_leaf_after_buffer 1
 reconnect_registers
 foreach net $old_data_nets { lappend touched_nets $net }
 note "cone nets taken from the database: $reused_count"

@@ -22,16 +22,19 @@ name = "fakeram7_2048x39"
 [frozen]
 start = "build/flow/7_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.3 adds the spare clusters and the REVISION register to the routed database of release 1.1 as an all-layer ECO, which moves and removes no start cell; the spare flip-flops' clocks are tied low, so the clock tree keeps its cells, places and sinks"
+reason = "release 1.3 adds the spare clusters and the REVISION register to the routed database of release 1.1 as an all-layer ECO, which moves and removes no start cell; the spare flip-flops' clocks are tied low, so the clock tree keeps its cells, places and sinks; the check counts the 56 spare flip-flops under except as added sinks all the same"
+except = ["spare_c*_flip_flop_*"]
 
 # ECO targets on the frozen figures
 [[goal]]
 figure = "cells_moved"
 max = 0
 
+# The REVISION cone holds 271 gates in the stage's cone list, so the ECO may
+# add the 420 spares, the eight tie partners and twice the cone.
 [[goal]]
 figure = "cells_added"
-max = 978
+max = 970
 
 [[goal]]
 figure = "nets_rerouted"
