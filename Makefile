@@ -531,6 +531,47 @@ utilization: $(UTILIZATION_FLOORPLAN_DEF) $(UTILIZATION_FINAL_DEF) scripts/utili
 	cat $(FLOW_DIR)/reports/utilization.txt 2>/dev/null || tail -n 20 $(FLOW_DIR)/utilization.log; \
 	test $$status -eq 0 && grep -q '^UTILIZATION PASS' $(FLOW_DIR)/reports/utilization.txt
 
+# Spare cells and REVISION pairs of release 1.3
+# Each reads the spare stage's DEF of the grade and the stage's spare list,
+# prints its figures and ends on a PASS or FAIL line. SPARE_USED names a file
+# of the spares that a metal-only change has taken, one instance a line:
+# they may be wired, but keep their master and place. The rehearsal passes
+# REVISION_BITS=0x11.
+.PHONY: spare-check spare-reach revision-pairs
+
+SPARE_CHECK_DEF ?= $(FLOW_DIR)/8_spare.def
+SPARE_CHECK_LIST ?= $(GRADE_BUILD)/spare/reports/spare_list.csv
+SPARE_USED ?=
+SPARE_REACH_UM ?= 60
+REVISION_BITS ?= 0x10
+SPARE_PLAN = flow/spare_plan.csv
+SPARE_CHECK_DIR = $(GRADE_BUILD)/spare/checks
+SPARE_CHECK_LEFS = $(foreach vt,SL L R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF)/fakeram7_2048x39.lef
+SPARE_CHECK_COMMON = scripts/def_layout.py $(SPARE_PLAN)
+# Spare gates are LVT in the 1.0625 GHz grade and SLVT in the 1.2 GHz grade.
+SPARE_GATE_VT = $(if $(GRADE),SL,L)
+
+# A check passes on exit 0 with its PASS line last
+define spare_check_run
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) $(2) > $(SPARE_CHECK_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	cat $(SPARE_CHECK_DIR)/$(1).log; \
+	test $$status -eq 0 && tail -n 1 $(SPARE_CHECK_DIR)/$(1).log | grep -q '^$(3) PASS'
+endef
+
+spare-check: $(SPARE_CHECK_DEF) $(SPARE_CHECK_LIST) $(SPARE_USED) scripts/spare_check.py $(SPARE_CHECK_COMMON)
+	$(call spare_check_run,spare_check,scripts/spare_check.py --def $(SPARE_CHECK_DEF) --list $(SPARE_CHECK_LIST) \
+	  --plan $(SPARE_PLAN) --gate-vt $(SPARE_GATE_VT) $(if $(SPARE_USED),--used $(SPARE_USED)) $(SPARE_CHECK_LEFS),SPARE CHECK)
+
+spare-reach: $(SPARE_CHECK_DEF) scripts/spare_reach.py $(SPARE_CHECK_COMMON)
+	$(call spare_check_run,spare_reach,scripts/spare_reach.py --def $(SPARE_CHECK_DEF) --plan $(SPARE_PLAN) \
+	  --limit-um $(SPARE_REACH_UM) $(SPARE_CHECK_LEFS),SPARE REACH)
+
+revision-pairs: $(SPARE_CHECK_DEF) scripts/revision_pairs.py scripts/def_layout.py
+	$(call spare_check_run,revision_pairs,scripts/revision_pairs.py --def $(SPARE_CHECK_DEF) --bits $(REVISION_BITS) \
+	  $(SPARE_CHECK_LEFS),REVISION PAIRS)
+
 # Hold buffers in front of the SRAM inputs, in both modes at the fast corner
 hold-buffers: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffers.tcl
 	@for mode in func shift; do \
