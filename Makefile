@@ -537,7 +537,7 @@ utilization: $(UTILIZATION_FLOORPLAN_DEF) $(UTILIZATION_FINAL_DEF) scripts/utili
 # of the spares that a metal-only change has taken, one instance a line:
 # they may be wired, but keep their master and place. The rehearsal passes
 # REVISION_BITS=0x11.
-.PHONY: spare-check spare-reach revision-pairs
+.PHONY: spare-check spare-reach revision-pairs spare-check-bugs
 
 SPARE_CHECK_DEF ?= $(FLOW_DIR)/8_spare.def
 SPARE_CHECK_LIST ?= $(GRADE_BUILD)/spare/reports/spare_list.csv
@@ -571,6 +571,32 @@ spare-reach: $(SPARE_CHECK_DEF) scripts/spare_reach.py $(SPARE_CHECK_COMMON)
 revision-pairs: $(SPARE_CHECK_DEF) scripts/revision_pairs.py scripts/def_layout.py
 	$(call spare_check_run,revision_pairs,scripts/revision_pairs.py --def $(SPARE_CHECK_DEF) --bits $(REVISION_BITS) \
 	  $(SPARE_CHECK_LEFS),REVISION PAIRS)
+
+# Each damage case is applied to a copy of the DEF and the list, and must
+# fail its check with the error that the case names.
+SPARE_DAMAGE = tests/cases/spare_damage.py
+SPARE_BUGS_DIR = $(GRADE_BUILD)/spare/bugs
+
+spare-check-bugs: $(SPARE_CHECK_DEF) $(SPARE_CHECK_LIST) $(SPARE_DAMAGE)
+	@mkdir -p $(SPARE_BUGS_DIR)
+	@$(PYTHON_EXE) $(SPARE_DAMAGE) --cases --out $(SPARE_BUGS_DIR) > $(SPARE_BUGS_DIR)/cases.txt || exit 1; \
+	cases=$$(grep -c . $(SPARE_BUGS_DIR)/cases.txt); missed=0; \
+	test $$cases -gt 0 || { echo "no damage cases"; exit 1; }; \
+	while read -r name target options; do \
+	  rm -f $(SPARE_BUGS_DIR)/damaged.def $(SPARE_BUGS_DIR)/damaged.csv $(SPARE_BUGS_DIR)/used.txt; \
+	  if ! $(PYTHON_EXE) $(SPARE_DAMAGE) --case $$name --def $(SPARE_CHECK_DEF) --list $(SPARE_CHECK_LIST) \
+	      --out $(SPARE_BUGS_DIR) < /dev/null; then \
+	    echo "damage case $$name: not applied"; missed=$$((missed + 1)); \
+	  elif $(MAKE) --no-print-directory $$target SPARE_CHECK_DEF=$(SPARE_BUGS_DIR)/damaged.def \
+	      SPARE_CHECK_LIST=$(SPARE_BUGS_DIR)/damaged.csv SPARE_CHECK_DIR=$(SPARE_BUGS_DIR)/checks $$options \
+	      < /dev/null > $(SPARE_BUGS_DIR)/$$name.log 2>&1; then \
+	    echo "damage case $$name: missed, $$target passed"; missed=$$((missed + 1)); \
+	  elif ! $(PYTHON_EXE) $(SPARE_DAMAGE) --case $$name --expect $(SPARE_BUGS_DIR)/$$name.log --out $(SPARE_BUGS_DIR); then \
+	    missed=$$((missed + 1)); \
+	  fi; \
+	done < $(SPARE_BUGS_DIR)/cases.txt; \
+	echo "$$missed of $$cases damage cases missed"; \
+	test $$missed -eq 0
 
 # Hold buffers in front of the SRAM inputs, in both modes at the fast corner
 hold-buffers: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffers.tcl
