@@ -300,9 +300,19 @@ $(VIEWS_BUILD)/rmsc.gds: $(VIEWS_BUILD)/views.key
 	done
 	cp $(VIEWS_PARASITICS)/SS.spef $(@D)/rmsc_slow.spef
 	cp $(VIEWS_PARASITICS)/FF.spef $(@D)/rmsc_fast.spef
-	$(MAKE) --no-print-directory stage-slack STAGE=$(notdir $(VIEWS_DATABASE)) > /dev/null
-	$(MAKE) --no-print-directory clone-list CLONE_LIST_DEF=$(VIEWS_DATABASE).def > /dev/null
-	cp $(FLOW_DIR)/reports/stage_slack.txt $(FLOW_DIR)/reports/clone_list.csv $(@D)/
+	@# The stage-slack table reads the database through a link in a work
+	@# folder of the views, which takes the extraction that the script writes
+	@# beside its database, so the stage's own folders are left as they are.
+	rm -rf $(@D)/stage_slack
+	mkdir -p $(@D)/stage_slack/flow
+	ln -s $(abspath $(VIEWS_DATABASE)).odb $(@D)/stage_slack/flow/$(notdir $(VIEWS_DATABASE)).odb
+	FLOW_GRADE_BUILD=$(@D)/stage_slack STAGE_SLACK_STAGE=$(notdir $(VIEWS_DATABASE)) STAGE_SLACK_REPORT=$(@D)/stage_slack.txt \
+	  $(LAYOUT) scripts/stage_slack.tcl > $(@D)/stage_slack.log 2>&1 \
+	  || { tail -n 20 $(@D)/stage_slack.log; exit 1; }
+	rm -rf $(@D)/stage_slack
+	cp $(FLOW_DIR)/reports/clone_list.csv $(@D)/
+	timeout 300 $(PYTHON_EXE) scripts/clone_list.py --list $(@D)/clone_list.csv --def $(VIEWS_DATABASE).def > $(@D)/clone_list.log 2>&1 \
+	  || { tail -n 5 $(@D)/clone_list.log; exit 1; }
 	cp $(VIEWS_DATABASE).gds $@
 
 # Read-back of the views, each in a session of its own: the timing model of
@@ -610,6 +620,28 @@ hold-buffers: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffers.tcl
 	  [ $$status -eq 0 ] && grep -q '^HOLD BUFFERS PASS' $$report || exit 1; \
 	done
 
+# Hold buffers by endpoint class at the fast corner, with the slack that
+# each endpoint would have without them and the clock skew of its path. The
+# check fails on a buffer in no class and on a missing report section.
+# HOLD_CLASS_DAMAGE names a case that edits the database in memory first.
+.PHONY: hold-buffer-classes
+HOLD_CLASS_DAMAGE ?=
+HOLD_CLASS_NAME = hold_buffer_classes_$(STAGE)$(if $(HOLD_CLASS_DAMAGE),_damaged)
+HOLD_CLASS_SECTIONS = classes "buffers by class" "scan-path buffers by unit" "bare slack by class" \
+  "cause by class" "worst endpoints without buffers"
+
+hold-buffer-classes: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffer_classes.tcl $(HOLD_CLASS_DAMAGE)
+	@report=$(FLOW_DIR)/reports/$(HOLD_CLASS_NAME).txt; \
+	rm -f $$report; \
+	HOLD_CLASS_STAGE=$(STAGE) HOLD_CLASS_REPORT=$$report HOLD_CLASS_DAMAGE=$(HOLD_CLASS_DAMAGE) \
+	  timeout $(CHECK_TIMEOUT_S) $(LAYOUT) scripts/hold_buffer_classes.tcl > $(FLOW_DIR)/$(HOLD_CLASS_NAME).log 2>&1; \
+	status=$$?; \
+	cat $$report 2>/dev/null || tail -n 20 $(FLOW_DIR)/$(HOLD_CLASS_NAME).log; \
+	for section in $(HOLD_CLASS_SECTIONS); do \
+	  grep -qx "== $$section" $$report 2>/dev/null || { echo "section missing: $$section"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && grep -qx 'HOLD BUFFER CLASSES PASS' $$report
+
 # Release 1.1 ECO sources
 # The frozen RTL, model and testbenches are copied into build/eco/src and the
 # patches in eco/ are applied there in name order, so the released sources
@@ -662,7 +694,7 @@ ECO_LEFS = $(foreach vt,L R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KI
 
 eco: build/flow/7_eco.gds
 
-build/flow/7_eco.key: build/flow/6_final.key build/eco/synth/rmsc.key flow/eco.tcl scripts/eco_cones.py flow/corners.tcl $(FLOW_COMMON) FORCE
+build/flow/7_eco.key: build/flow/6_final.key build/eco/synth/rmsc.key flow/eco.tcl flow/eco_patch.tcl scripts/eco_cones.py flow/corners.tcl $(FLOW_COMMON) FORCE
 	$(call write_key)
 
 build/flow/7_eco.odb: build/flow/7_eco.key | build/flow/6_final.odb build/eco/synth/rmsc.v
@@ -727,3 +759,56 @@ $(METAL_SRC)/applied: build/metal/src.key
 
 $(SPARE_RTL): $(SPARE_SRC)/applied ;
 $(METAL_RTL): $(METAL_SRC)/applied ;
+
+# Release 1.3 on each grade's released database
+# The REVISION RTL is synthesized for the grade, the read-data cones that
+# reach a REVISION tie cell are copied into the released routed database,
+# and the spare clusters go in beside them, with an incremental route.
+ifeq ($(GRADE),)
+RELEASE_STAGE = 7_eco
+RELEASE_SYNTH = build/eco/synth/rmsc.v
+else
+RELEASE_STAGE = 6_final
+RELEASE_SYNTH = $(SYNTH_DIR)/rmsc.v
+endif
+SPARE_DIR = $(GRADE_BUILD)/spare
+GRADE_LEFS = $(foreach vt,L R $(if $(GRADE),SL),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF)/fakeram7_2048x39.lef
+GRADE_LIBS = $(filter-out %fakeram7_2048x39.lib,$(EQUIV_LIBS))
+# ABC's default conflict limit left a datapath register of the interpolator
+# unproved against the REVISION netlist, which would copy its whole cone.
+# The 1.0625 GHz grade's database holds release 1.0's gates and nets with
+# release 1.1's ECO on top, so no synthesized netlist has its names, and
+# every cone gate is built new; only registers, SRAMs and ports are found
+# by name. The 1.2 GHz grade does the same, to keep one procedure.
+SPARE_CONE_OPTIONS = --conflicts 100000 --no-reuse --force 'u_ring_node.g_revision*'
+
+.PHONY: spare-synth spare
+spare-synth: $(SPARE_DIR)/synth/rmsc.v
+spare: $(FLOW_DIR)/8_spare.gds
+
+$(SPARE_DIR)/synth/rmsc.key: $(SPARE_RTL) $(FLOW_SDC) tools/synth.tcl FORCE
+	$(call write_key,NUM_DIRECTIONS=$(NUM_DIRECTIONS)$(if $(GRADE), GRADE=$(GRADE)))
+
+$(SPARE_DIR)/synth/rmsc.v: $(SPARE_DIR)/synth/rmsc.key | $(SPARE_SRC)/applied
+	$(SYNTHESIS) $(SPARE_DIR)/synth "$(NUM_DIRECTIONS)" $(FLOW_THREADS) $(SPARE_RTL) > $(SPARE_DIR)/synth/synth.log 2>&1 \
+	  || { tail -n 20 $(SPARE_DIR)/synth/synth.log; exit 1; }
+
+$(FLOW_DIR)/8_spare.key: $(FLOW_DIR)/$(RELEASE_STAGE).key $(SPARE_DIR)/synth/rmsc.key flow/spare.tcl flow/eco_patch.tcl \
+  flow/spare_plan.csv scripts/eco_cones.py flow/corners.tcl $(FLOW_COMMON) FORCE
+	$(call write_key,$(SPARE_CONE_OPTIONS))
+
+$(FLOW_DIR)/8_spare.odb: $(FLOW_DIR)/8_spare.key | $(FLOW_DIR)/$(RELEASE_STAGE).odb $(SPARE_DIR)/synth/rmsc.v
+	$(PYTHON_EXE) scripts/eco_cones.py --old $(RELEASE_SYNTH) --new $(SPARE_DIR)/synth/rmsc.v $(SPARE_CONE_OPTIONS) \
+	  $(addprefix --lef ,$(GRADE_LEFS)) $(addprefix --lib ,$(GRADE_LIBS)) --abc $(ABC) --out $(SPARE_DIR)/cones.txt \
+	  > $(SPARE_DIR)/cones.log 2>&1 || { tail -n 20 $(SPARE_DIR)/cones.log; exit 1; }
+	cat $(SPARE_DIR)/cones.log
+	SPARE_CONES=$(SPARE_DIR)/cones.txt FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT) flow/spare.tcl > $(SPARE_DIR)/8_spare.log 2>&1 \
+	  || { tail -n 20 $(SPARE_DIR)/8_spare.log; exit 1; }
+	cat $(SPARE_DIR)/reports/8_spare_summary.txt
+
+$(FLOW_DIR)/8_spare_gds.key: $(FLOW_DIR)/8_spare.key flow/write_gds.py FORCE
+	$(call write_key)
+
+$(FLOW_DIR)/8_spare.gds: $(FLOW_DIR)/8_spare_gds.key | $(FLOW_DIR)/8_spare.odb
+	$(PYTHON_EXE) flow/write_gds.py $(FLOW_DIR)/8_spare.def $@ > $(SPARE_DIR)/8_spare_gds.log 2>&1 \
+	  || { tail -n 20 $(SPARE_DIR)/8_spare_gds.log; exit 1; }
