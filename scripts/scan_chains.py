@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Scan chains of a netlist, traced from each scan_out back to its scan_in
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -243,6 +244,7 @@ def main():
     parser.add_argument("--sdc", required=True, help="shift mode constraints")
     parser.add_argument("--plusargs", required=True, help="file of plusargs for the testbench")
     parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--unchained", help="scan flip-flops (glob) that stay out of the chains, such as spares")
     parser.add_argument("models", nargs="+", help="simulation models of every cell")
     arguments = parser.parse_args()
 
@@ -313,9 +315,17 @@ def main():
         lines.append(f"+chain{chain}_length={len(flops)}")
         lines.append(f"+chain{chain}_inverted={inversions % 2}")
 
-    scan_flops = sum(1 for cell, _ in instances.values() if scan_master.match(cell))
-    print(f"{len(chained)} of {scan_flops} scan flip-flops in the chains")
-    if len(chained) != scan_flops:
+    scan_names = {name.lstrip("\\") for name, (cell, _) in instances.items() if scan_master.match(cell)}
+    unchained = {name for name in scan_names
+                 if arguments.unchained and fnmatch.fnmatchcase(name, arguments.unchained)}
+    chained = {name.lstrip("\\") for name in chained}
+    print(f"{len(chained)} of {len(scan_names) - len(unchained)} scan flip-flops in the chains")
+    if arguments.unchained:
+        print(f"{len(unchained)} flip-flops kept out of the chains ({arguments.unchained}), "
+              f"{len(unchained & chained)} of them found in a chain")
+        if not unchained or unchained & chained:
+            failures += 1
+    if chained != scan_names - unchained:
         failures += 1
 
     with open(arguments.plusargs, "w") as handle:
