@@ -173,6 +173,8 @@ SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
 SCAN_STITCH_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
 SCAN_DIR ?= $(SIM_DIR)/scan_shift
 SCAN_TIMEOUT_S ?= 900
+# Flip-flops outside the chains, such as spares (a glob)
+SCAN_UNCHAINED ?=
 KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_RVT_MODELS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_MODELS)/asap7sc7p5t_$(group)_RVT_*.v))
 SCAN_SHIFT_FILES = scripts/scan_chains.py tb/rmsc_scan_shift.sv tb/models/fakeram7_2048x39.sv constraints/rmsc_shift.sdc
@@ -193,7 +195,7 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_STITCH_REPORT) $(SCAN_SHIFT_FILES)
 	@echo "== chains of $(SCAN_NETLIST)"
 	@timeout $(SCAN_TIMEOUT_S) $(PYTHON_EXE) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --stitch-report $(SCAN_STITCH_REPORT) \
 	  --sdc constraints/rmsc_shift.sdc --plusargs $(SCAN_DIR)/chains.f $(SCAN_DIR)/models/*.v tb/models/fakeram7_2048x39.sv \
-	  | tee $(SCAN_DIR)/chains.log; traced=$${PIPESTATUS[0]}; \
+	  $(if $(SCAN_UNCHAINED),--unchained '$(SCAN_UNCHAINED)') | tee $(SCAN_DIR)/chains.log; traced=$${PIPESTATUS[0]}; \
 	echo "== shift simulation"; \
 	timeout $(SCAN_TIMEOUT_S) poppy sim -f $(SCAN_DIR)/files.f -f $(SCAN_DIR)/chains.f --top rmsc_scan_shift \
 	  --timescale 1ns/1ps -nospecify --seed $(SIM_SEED) --threads $(SIM_THREADS) > $(SCAN_DIR)/run.log 2>&1; simulated=$$?; \
