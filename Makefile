@@ -812,3 +812,16 @@ $(FLOW_DIR)/8_spare_gds.key: $(FLOW_DIR)/8_spare.key flow/write_gds.py FORCE
 $(FLOW_DIR)/8_spare.gds: $(FLOW_DIR)/8_spare_gds.key | $(FLOW_DIR)/8_spare.odb
 	$(PYTHON_EXE) flow/write_gds.py $(FLOW_DIR)/8_spare.def $@ > $(SPARE_DIR)/8_spare_gds.log 2>&1 \
 	  || { tail -n 20 $(SPARE_DIR)/8_spare_gds.log; exit 1; }
+
+# Rehearsal of a metal-only ECO on release 1.3
+METAL_DIR = $(GRADE_BUILD)/metal
+
+.PHONY: metal-synth
+metal-synth: $(METAL_DIR)/synth/rmsc.v
+
+$(METAL_DIR)/synth/rmsc.key: $(METAL_RTL) $(FLOW_SDC) tools/synth.tcl FORCE
+	$(call write_key,NUM_DIRECTIONS=$(NUM_DIRECTIONS)$(if $(GRADE), GRADE=$(GRADE)))
+
+$(METAL_DIR)/synth/rmsc.v: $(METAL_DIR)/synth/rmsc.key | $(METAL_SRC)/applied
+	$(SYNTHESIS) $(METAL_DIR)/synth "$(NUM_DIRECTIONS)" $(FLOW_THREADS) $(METAL_RTL) > $(METAL_DIR)/synth/synth.log 2>&1 \
+	  || { tail -n 20 $(METAL_DIR)/synth/synth.log; exit 1; }

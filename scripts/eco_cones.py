@@ -58,6 +58,11 @@ def tokens(text):
 
 
 class Netlist:
+    # Tie cells of this glob stand for their pair (the instance one level
+    # up), whichever of the two drives, so a change of the tie cell alone
+    # changes no cone.
+    pair_ties = None
+
     def __init__(self, path, directions):
         self.ports = {}
         self.cells = {}
@@ -193,6 +198,9 @@ class Netlist:
             return ("port", source[1])
         if self.is_boundary(source[1]):
             return ("pin", source[1], source[2])
+        if self.pair_ties and fnmatch.fnmatchcase(source[1], self.pair_ties) \
+                and self.cells[source[1]][0].startswith("TIE"):
+            return ("pair", source[1].rsplit(".", 1)[0])
         return None
 
     def endpoints(self):
@@ -339,6 +347,48 @@ def proved_equal(old, new, functions, pairs, abc, conflicts=None):
     return [pair for index, pair in enumerate(pairs) if f"pair{index}" in constant]
 
 
+def write_cone_verilog(path, netlist, functions, gates, changed, endpoints):
+    """The cone gates as a module of assigns, its ports named after the nets, for synthesis to the spare cells."""
+    names = {}
+
+    def name(net):
+        if net not in names:
+            names[net] = "n_" + re.sub(r"[^A-Za-z0-9_]", "_", net)
+        return names[net]
+
+    inputs = set()
+    outputs = [endpoints[key] for key in changed]
+    lines = []
+    for gate in sorted(gates):
+        master, pins = netlist.cells[gate]
+        for pin, net in sorted(pins.items()):
+            if netlist.direction(master, pin) != "OUTPUT":
+                if netlist.leaf(pin and net) is not None:
+                    inputs.add(net)
+                continue
+            terms = []
+            for term in functions[master][pin]:
+                literals = [("" if positive else "~") + name(pins[literal]) for literal, positive in term]
+                terms.append("(" + (" & ".join(literals) if literals else "1'b1") + ")")
+            lines.append(f"  assign {name(net)} = {' | '.join(terms) if terms else chr(49) + chr(39) + 'b0'};")
+    for net in outputs:
+        if netlist.leaf(net) is not None:
+            inputs.add(net)
+            lines.append(f"  assign out_{name(net)} = {name(net)};")
+    ports = [f"  input {name(net)}" for net in sorted(inputs)]
+    ports += [f"  output {'out_' if netlist.leaf(net) is not None else ''}{name(net)}" for net in outputs]
+    wires = sorted({name(net) for gate in gates for pin, net in netlist.cells[gate][1].items()
+                    if netlist.direction(netlist.cells[gate][0], pin) == "OUTPUT" and net not in outputs})
+    with open(path, "w") as handle:
+        handle.write("module cone (\n" + ",\n".join(ports) + "\n);\n")
+        for wire in wires:
+            handle.write(f"  wire {wire};\n")
+        handle.write("\n".join(lines) + "\nendmodule\n")
+    with open(path + ".nets", "w") as handle:
+        for net, port in sorted(names.items()):
+            handle.write(f"{port} {net}\n")
+
+
 def tcl_word(text):
     if re.search(r"[\s{}\\]", text):
         raise ValueError(f"name {text!r} cannot be written as a Tcl word")
@@ -357,11 +407,16 @@ def main():
     parser.add_argument("--no-reuse", action="store_true",
                         help="build every cone gate from the new netlist, for an old netlist whose gate and net "
                              "names are not those of the database")
+    parser.add_argument("--pair-ties", help="tie cells (glob) that stand for their pair, see Netlist.pair_ties")
+    parser.add_argument("--new-registers", action="store_true",
+                        help="accept flip-flops that only the new netlist has; their cones are listed as newreg")
+    parser.add_argument("--cone-verilog", help="write the new gates of the cones as one Verilog module of assigns")
     parser.add_argument("--force", action="append", default=[],
                         help="cells of the new netlist (glob) whose fan-out is always built from the new netlist")
     arguments = parser.parse_args()
 
     directions = read_pin_directions(arguments.lef)
+    Netlist.pair_ties = arguments.pair_ties
     functions = read_functions(arguments.lib)
     old = Netlist(arguments.old, directions)
     new = Netlist(arguments.new, directions)
@@ -375,11 +430,15 @@ def main():
     # Registers and ports pair by name
     old_boundary = {name for name in old.cells if old.is_boundary(name)}
     new_boundary = {name for name in new.cells if new.is_boundary(name)}
-    if old_boundary != new_boundary:
+    added_registers = sorted(new_boundary - old_boundary) if arguments.new_registers else []
+    if old_boundary != new_boundary - set(added_registers):
         only_old = sorted(old_boundary - new_boundary)
         only_new = sorted(new_boundary - old_boundary)
         sys.exit(f"registers differ by name: {len(only_old)} only in the old netlist {only_old[:3]}, "
                  f"{len(only_new)} only in the new {only_new[:3]}")
+    for name in added_registers:
+        if not FLIP_FLOP.match(new.cells[name][0]):
+            sys.exit(f"{name} is new in the new netlist and is no flip-flop")
     if old.ports != new.ports:
         sys.exit("the ports differ")
 
@@ -404,7 +463,9 @@ def main():
     # equal.
     old_endpoints = old.endpoints()
     new_endpoints = new.endpoints()
-    endpoint_pairs = [(old_endpoints[key], new_endpoints[key]) for key in sorted(new_endpoints)]
+    added_keys = [key for key in sorted(new_endpoints) if key[0] in added_registers]
+    new_endpoints_shared = {key: net for key, net in new_endpoints.items() if key[0] not in added_registers}
+    endpoint_pairs = [(old_endpoints[key], new_endpoints[key]) for key in sorted(new_endpoints_shared)]
     old_by_value = {}
     for net, value in old_values.items():
         if old.leaf(net) is None and not arguments.no_reuse:
@@ -442,9 +503,11 @@ def main():
             stack.extend(output for pin, output in new.cells[name][1].items()
                          if new.direction(new.cells[name][0], pin) == "OUTPUT")
 
-    changed = [key for key, pair in zip(sorted(new_endpoints), endpoint_pairs)
+    changed = [key for key, pair in zip(sorted(new_endpoints_shared), endpoint_pairs)
                if pair not in proved or pair[1] in forced_nets]
-    unhandled = [key for key in changed if not (FLIP_FLOP.match(new.cells.get(key[0], ("",))[0]) and key[1] == "D")]
+    changed += [key for key in added_keys if key[1] == "D"]
+    unhandled = [key for key in changed if not (FLIP_FLOP.match(new.cells.get(key[0], ("",))[0]) and key[1] == "D")
+                 and not (arguments.new_registers and key[0] == "port")]
     if unhandled:
         sys.exit(f"{len(unhandled)} changed cones end elsewhere than at a flip-flop's D, among them {unhandled[:5]}")
     if not changed:
@@ -478,8 +541,19 @@ def main():
 
     nets = {net for name in gates for net in new.cells[name][1].values()}
     with open(arguments.out, "w") as out:
-        for name, _ in changed:
-            out.write(f"register {tcl_word(name)} {tcl_word(new.cells[name][1]['D'])}\n")
+        for name, pin in changed:
+            if name == "port":
+                out.write(f"output {tcl_word(pin)} {tcl_word(new_endpoints[(name, pin)])}\n")
+            elif name in added_registers:
+                master, pins = new.cells[name]
+                connections = " ".join(f"{tcl_word(pin)} {tcl_word(net)}" for pin, net in sorted(pins.items()))
+                out.write(f"newreg {tcl_word(name)} {master} {{{connections}}}\n")
+            else:
+                out.write(f"register {tcl_word(name)} {tcl_word(new.cells[name][1]['D'])}\n")
+        if arguments.pair_ties:
+            for name in sorted(new.cells):
+                if fnmatch.fnmatchcase(name, arguments.pair_ties) and new.cells[name][0].startswith("TIE"):
+                    out.write(f"tie {tcl_word(name)}\n")
         for name in sorted(gates):
             master, pins = new.cells[name]
             connections = " ".join(f"{tcl_word(pin)} {tcl_word(net)}" for pin, net in sorted(pins.items()))
@@ -490,6 +564,9 @@ def main():
                 out.write(f"leaf {tcl_word(net)} " + " ".join(tcl_word(word) for word in leaf) + "\n")
             elif net in existing:
                 out.write(f"existing {tcl_word(net)} {tcl_word(existing[net])}\n")
+
+    if arguments.cone_verilog:
+        write_cone_verilog(arguments.cone_verilog, new, functions, gates, changed, new_endpoints)
 
     print(f"cells: {len(old.cells)} in the old netlist, {len(new.cells)} in the new ({len(new.cells) - len(old.cells):+d})")
     print(f"endpoints: {len(endpoint_pairs)}, {len(endpoint_pairs) - len(changed)} proved unchanged")
