@@ -1,6 +1,7 @@
 # Synthesis, layout and equivalence commands (gatesyn, laypnr, eqcheck)
 
 SYNTHESIS = gatesyn tools/synth.tcl
+SPARE_SYNTHESIS = gatesyn tools/spare_synth.tcl
 LAYOUT = laypnr -exit
 
 # Open tools behind the project's own proofs (the ECO's cone list and the
