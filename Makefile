@@ -825,3 +825,41 @@ $(METAL_DIR)/synth/rmsc.key: $(METAL_RTL) $(FLOW_SDC) tools/synth.tcl FORCE
 $(METAL_DIR)/synth/rmsc.v: $(METAL_DIR)/synth/rmsc.key | $(METAL_SRC)/applied
 	$(SYNTHESIS) $(METAL_DIR)/synth "$(NUM_DIRECTIONS)" $(FLOW_THREADS) $(METAL_RTL) > $(METAL_DIR)/synth/synth.log 2>&1 \
 	  || { tail -n 20 $(METAL_DIR)/synth/synth.log; exit 1; }
+
+# The REVISION netlist is the old one, and the rehearsal's the new. Every
+# new gate of the cone is synthesized again from the spare cells of the
+# grade alone, then given the nearest free spare of its master, and only
+# the touched nets are routed again.
+METAL_SPARE_VT = $(if $(GRADE),SL,L)
+METAL_SPARE_CELLS = $(foreach cell,INVx2 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI22x1 OAI22x1 XOR2x1,$(cell)_ASAP7_75t_$(METAL_SPARE_VT)) \
+  TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
+METAL_CONE_OPTIONS = --conflicts 100000 --no-reuse --pair-ties 'u_ring_node.g_revision*' --new-registers
+
+.PHONY: metal
+metal: $(FLOW_DIR)/9_metal.gds
+
+$(FLOW_DIR)/9_metal.key: $(FLOW_DIR)/8_spare.key $(METAL_DIR)/synth/rmsc.key flow/metal.tcl flow/eco_patch.tcl \
+  scripts/eco_cones.py scripts/spare_cone.py tools/spare_synth.tcl flow/corners.tcl $(FLOW_COMMON) FORCE
+	$(call write_key,$(METAL_CONE_OPTIONS) $(METAL_SPARE_CELLS))
+
+$(FLOW_DIR)/9_metal.odb: $(FLOW_DIR)/9_metal.key | $(FLOW_DIR)/8_spare.odb $(METAL_DIR)/synth/rmsc.v
+	$(PYTHON_EXE) scripts/eco_cones.py --old $(SPARE_DIR)/synth/rmsc.v --new $(METAL_DIR)/synth/rmsc.v $(METAL_CONE_OPTIONS) \
+	  $(addprefix --lef ,$(GRADE_LEFS)) $(addprefix --lib ,$(GRADE_LIBS)) --abc $(ABC) --out $(METAL_DIR)/cones.txt \
+	  --cone-verilog $(METAL_DIR)/cone.v --clock-peers $(METAL_DIR)/clock_peers.txt \
+	  > $(METAL_DIR)/cones.log 2>&1 || { tail -n 20 $(METAL_DIR)/cones.log; exit 1; }
+	cat $(METAL_DIR)/cones.log
+	$(SPARE_SYNTHESIS) $(METAL_DIR)/cone_spare.v $(METAL_DIR)/cone.v $(or $(GRADE),1062) $(METAL_SPARE_CELLS) \
+	  > $(METAL_DIR)/cone_spare.log 2>&1 || { tail -n 20 $(METAL_DIR)/cone_spare.log; exit 1; }
+	$(PYTHON_EXE) scripts/spare_cone.py --cones $(METAL_DIR)/cones.txt --nets $(METAL_DIR)/cone.v.nets \
+	  --mapped $(METAL_DIR)/cone_spare.v $(addprefix --lef ,$(GRADE_LEFS)) --spare-cells $(METAL_SPARE_CELLS) \
+	  --out $(METAL_DIR)/spare_cones.txt
+	METAL_CONES=$(METAL_DIR)/spare_cones.txt METAL_CLOCK_PEERS=$(METAL_DIR)/clock_peers.txt FLOW_THREADS=$(FLOW_THREADS) \
+	  $(LAYOUT) flow/metal.tcl > $(METAL_DIR)/9_metal.log 2>&1 || { tail -n 20 $(METAL_DIR)/9_metal.log; exit 1; }
+	cat $(METAL_DIR)/reports/9_metal_summary.txt
+
+$(FLOW_DIR)/9_metal_gds.key: $(FLOW_DIR)/9_metal.key flow/write_gds.py FORCE
+	$(call write_key)
+
+$(FLOW_DIR)/9_metal.gds: $(FLOW_DIR)/9_metal_gds.key | $(FLOW_DIR)/9_metal.odb
+	$(PYTHON_EXE) flow/write_gds.py $(FLOW_DIR)/9_metal.def $@ > $(METAL_DIR)/9_metal_gds.log 2>&1 \
+	  || { tail -n 20 $(METAL_DIR)/9_metal_gds.log; exit 1; }

@@ -7,11 +7,14 @@ proc note {line} {
 
 # Cone list
 proc read_cone_list {path} {
-  global registers gates leaves existing driver_of db
+  global registers gates leaves existing driver_of db outputs new_registers ties
   set registers {}
   set gates {}
   set leaves {}
   set existing {}
+  set outputs {}
+  set new_registers {}
+  set ties {}
   set cone_file [open $path]
   while {[gets $cone_file line] >= 0} {
     switch -- [lindex $line 0] {
@@ -23,11 +26,19 @@ proc read_cone_list {path} {
       }
       leaf { dict set leaves [lindex $line 1] [lrange $line 2 end] }
       existing { dict set existing [lindex $line 1] [lindex $line 2] }
+      output { dict set outputs [lindex $line 1] [lindex $line 2] }
+      newreg {
+        lassign $line -> name master pins
+        dict set new_registers $name [list $master $pins]
+      }
+      tie { lappend ties [lindex $line 1] }
       default { error "cone list: cannot read '$line'" }
     }
   }
   close $cone_file
-  if {![dict size $registers]} { error "cone list names no register" }
+  if {![dict size $registers] && ![dict size $outputs] && ![dict size $new_registers]} {
+    error "cone list names no register or port"
+  }
 
   # Driver of each gate output in the new netlist
   set driver_of {}
@@ -75,11 +86,14 @@ proc output_net {iterm} {
 # own input buffer, so that new gates do not load the port directly.
 set port_leaf_after_buffer 0
 proc port_buffer_output {net} {
-  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
     error "port net [$net getName] does not drive one buffer alone"
   }
-  foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+  foreach iterm [[lindex $loads 0] getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getNet] }
   }
   error "the buffer of port net [$net getName] has no output net"
@@ -98,8 +112,7 @@ proc leaf_net {leaf} {
     return $net
   }
   lassign $leaf -> name pin
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "no instance $name in the database" }
+  set inst [leaf_instance $name]
   set iterm [$inst findITerm $pin]
   if {$iterm ne "NULL"} {
     set net [output_net $iterm]
@@ -119,6 +132,20 @@ proc leaf_net {leaf} {
   lappend new_cells $inverter
   lappend new_nets $net
   return $net
+}
+
+# The instance of a leaf, and a new gate, by default found and built by name
+proc leaf_instance {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} { error "no instance $name in the database" }
+  return $inst
+}
+
+proc make_gate {gate master} {
+  set inst [odb::dbInst_create $::block $master [gate_name $gate]]
+  if {$inst eq "NULL"} { error "cannot create [gate_name $gate]" }
+  lappend ::new_cells $inst
+  return $inst
 }
 
 # The database keeps bus brackets escaped in instance names.
@@ -158,11 +185,8 @@ proc cone_net {net} {
     if {$built} {
       set inst [dict get $gate_of $gate]
     } else {
-      set master [$db findMaster [dict get $gates $gate master]]
-      set inst [odb::dbInst_create $block $master [gate_name $gate]]
-      if {$inst eq "NULL"} { error "cannot create [gate_name $gate]" }
+      set inst [make_gate $gate [$db findMaster [dict get $gates $gate master]]]
       dict set gate_of $gate $inst
-      lappend new_cells $inst
     }
     set db_net [odb::dbNet_create $block "eco_net_[clean_name $net]"]
     [$inst findITerm $output_pin] connect $db_net

@@ -363,7 +363,7 @@ def write_cone_verilog(path, netlist, functions, gates, changed, endpoints):
         master, pins = netlist.cells[gate]
         for pin, net in sorted(pins.items()):
             if netlist.direction(master, pin) != "OUTPUT":
-                if netlist.leaf(pin and net) is not None:
+                if netlist.leaf(net) is not None:
                     inputs.add(net)
                 continue
             terms = []
@@ -411,6 +411,7 @@ def main():
     parser.add_argument("--new-registers", action="store_true",
                         help="accept flip-flops that only the new netlist has; their cones are listed as newreg")
     parser.add_argument("--cone-verilog", help="write the new gates of the cones as one Verilog module of assigns")
+    parser.add_argument("--clock-peers", help="write the flip-flops that share each new register's clock net")
     parser.add_argument("--force", action="append", default=[],
                         help="cells of the new netlist (glob) whose fan-out is always built from the new netlist")
     arguments = parser.parse_args()
@@ -567,6 +568,14 @@ def main():
 
     if arguments.cone_verilog:
         write_cone_verilog(arguments.cone_verilog, new, functions, gates, changed, new_endpoints)
+    if arguments.clock_peers:
+        with open(arguments.clock_peers, "w") as handle:
+            for name in added_registers:
+                clock = new.cells[name][1].get("CLK")
+                for other in sorted(new_boundary):
+                    if other != name and FLIP_FLOP.match(new.cells[other][0]) \
+                            and new.cells[other][1].get("CLK") == clock:
+                        handle.write(f"{other}\n")
 
     print(f"cells: {len(old.cells)} in the old netlist, {len(new.cells)} in the new ({len(new.cells) - len(old.cells):+d})")
     print(f"endpoints: {len(endpoint_pairs)}, {len(endpoint_pairs) - len(changed)} proved unchanged")
