@@ -161,7 +161,9 @@ cell-counts:
 # its gate-open bugs,
 # then synthesis to a stitched global placement, equivalence, the early
 # sign-off on the placed DEF, and the floorplan and scan targets, for the
-# 1.0 layout and again for the 1.2 GHz grade with its lock and design checks
+# 1.0 layout and again for the 1.2 GHz grade with its lock and design checks,
+# then the lock, design and bench of release 1.3 and the lock and design of
+# its other configurations
 # Each step runs even when one before it failed, and the last line counts them
 CI_STEPS = \
   "signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out build/signoff/ci" \
@@ -173,7 +175,11 @@ CI_STEPS = \
   "$(MAKE) --no-print-directory gate-check-bugs" \
   "$(MAKE) --no-print-directory ci-flow" \
   "signoff run signoff/rmsc_1200.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200" \
-  "$(MAKE) --no-print-directory ci-flow GRADE=1200"
+  "$(MAKE) --no-print-directory ci-flow GRADE=1200" \
+  "$(MAKE) --no-print-directory spare-src && signoff run signoff/rmsc_spare.toml --only lock,design,bench -j $(FLOW_THREADS) --out build/signoff/ci_spare" \
+  "signoff run signoff/rmsc_1200_spare.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_spare" \
+  "$(MAKE) --no-print-directory metal-src && signoff run signoff/rmsc_metal.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_metal" \
+  "signoff run signoff/rmsc_1200_metal.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_metal"
 
 ci:
 	@$(call run_steps,$(CI_STEPS))
@@ -261,20 +267,21 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final_gds.key | $(FLOW_DIR)/6_final.odb
 # parasitics at each corner, the constraints of both modes, the stage-slack
 # table and the clone list. The timing views are written from the parasitics
 # that a sign-off run extracted from the same database. They are those of
-# release 1.1, the ECO, by default, and with GRADE=1200 those of the 1.2 GHz
-# grade's final stage in its own build folder. VIEWS_DATABASE and
-# VIEWS_SIGNOFF name another pair, such as build/flow/6_final with
-# build/signoff/rmsc.
+# release 1.3 (the spare stage) by default, of the 1.0625 GHz grade, or with
+# GRADE=1200 of the 1.2 GHz grade in its own build folder, and they then
+# include the spare list. VIEWS_DATABASE and VIEWS_SIGNOFF name another
+# pair, such as build/flow/7_eco with build/signoff/rmsc_eco.
 .PHONY: views
 ifeq ($(GRADE),)
-VIEWS_DATABASE ?= build/flow/7_eco
-VIEWS_SIGNOFF ?= build/signoff/rmsc_eco
+VIEWS_DATABASE ?= build/flow/8_spare
+VIEWS_SIGNOFF ?= build/signoff/rmsc_spare
 VIEWS_BUILD ?= build/views
 else
-VIEWS_DATABASE ?= $(FLOW_DIR)/6_final
-VIEWS_SIGNOFF ?= build/signoff/rmsc_$(GRADE)
+VIEWS_DATABASE ?= $(FLOW_DIR)/8_spare
+VIEWS_SIGNOFF ?= build/signoff/rmsc_$(GRADE)_spare
 VIEWS_BUILD ?= $(GRADE_BUILD)/views
 endif
+VIEWS_SPARE_LIST = $(if $(filter %/8_spare,$(VIEWS_DATABASE)),$(SPARE_DIR)/reports/spare_list.csv)
 VIEWS_PARASITICS = $(VIEWS_SIGNOFF)/parasitics
 VIEWS_ENV = VIEW_DATABASE=$(VIEWS_DATABASE) VIEW_SIGNOFF=$(VIEWS_SIGNOFF) VIEW_DIR=$(VIEWS_BUILD) FLOW_THREADS=$(FLOW_THREADS)
 
@@ -313,6 +320,7 @@ $(VIEWS_BUILD)/rmsc.gds: $(VIEWS_BUILD)/views.key
 	cp $(FLOW_DIR)/reports/clone_list.csv $(@D)/
 	timeout 300 $(PYTHON_EXE) scripts/clone_list.py --list $(@D)/clone_list.csv --def $(VIEWS_DATABASE).def > $(@D)/clone_list.log 2>&1 \
 	  || { tail -n 5 $(@D)/clone_list.log; exit 1; }
+	$(if $(VIEWS_SPARE_LIST),cp $(VIEWS_SPARE_LIST) $(@D)/spare_list.csv)
 	cp $(VIEWS_DATABASE).gds $@
 
 # Read-back of the views, each in a session of its own: the timing model of
@@ -326,7 +334,8 @@ $(VIEWS_BUILD)/rmsc.gds: $(VIEWS_BUILD)/views.key
 VIEWS_DIR ?= $(VIEWS_BUILD)
 VIEWS_LEF_RELEASE ?= $(if $(GRADE),build/views/rmsc.lef)
 VIEWS_FILES = rmsc.gds rmsc.lef rmsc.v rmsc_func_slow.lib rmsc_func_fast.lib rmsc_shift_slow.lib rmsc_shift_fast.lib \
-  rmsc_slow.spef rmsc_fast.spef rmsc_func.sdc rmsc_shift.sdc stage_slack.txt clone_list.csv
+  rmsc_slow.spef rmsc_fast.spef rmsc_func.sdc rmsc_shift.sdc stage_slack.txt clone_list.csv \
+  $(if $(VIEWS_SPARE_LIST),spare_list.csv)
 VIEWS_SESSIONS = $(foreach check,layout abstract netlist,$(foreach corner,slow fast,$(foreach mode,func shift,$(check):$(corner):$(mode))))
 
 views-check: $(VIEWS_DIR)/rmsc.gds $(VIEWS_DATABASE).odb scripts/views_check.tcl tests/cases/rmsc_empty_top.v \
@@ -423,18 +432,47 @@ CLONE_LIST_DEF ?= $(FLOW_DIR)/6_final.def
 clone-list: $(CLONE_LIST_DEF) scripts/clone_list.py
 	timeout 300 $(PYTHON_EXE) scripts/clone_list.py --list $(FLOW_DIR)/reports/clone_list.csv --def $(CLONE_LIST_DEF)
 
-# Whole sign-off of the current release, 1.2, from the sources: the check
-# that the released databases still rebuild, then each grade with the
-# sign-off command and the project's own checks. The 1.0625 GHz grade is the
-# ECO of release 1.1 on the 1.0 layout, and the 1.2 GHz grade its own layout
-# (GRADE=1200). Each step runs even when one before it failed, and make
-# exits 0 only when every step passed.
+# Whole sign-off of the current release, 1.3, from the sources: the check
+# that the released databases still rebuild, then each grade's release 1.3
+# layout (the spare and REVISION stage on its released database) with the
+# sign-off command and the project's own checks. Each step runs even when
+# one before it failed, and make exits 0 only when every step passed.
 # The block is flat, so there is no join of partition timing to check.
 # SIGNOFF_OPTIONS=--release applies the release bars, and --record, in a run
 # of its own, writes the run's figures to runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
 GRADE_1200 = $(MAKE) --no-print-directory GRADE=1200
+SPARE_FLOPS = spare_c*_flip_flop_*
+SPARE_STEPS = \
+  "$(1) check-clocks STAGE=8_spare" \
+  "$(1) stage-slack STAGE=8_spare" \
+  "$(1) scan-shift SCAN_NETLIST=$(2)/flow/8_spare.v SCAN_UNCHAINED='$(SPARE_FLOPS)'" \
+  "$(1) vt-share VT_SHARE_DEF=$(2)/flow/8_spare.def" \
+  "$(1) utilization UTILIZATION_FINAL_DEF=$(2)/flow/8_spare.def" \
+  "$(1) hold-buffers STAGE=8_spare" \
+  "$(1) clone-list CLONE_LIST_DEF=$(2)/flow/8_spare.def" \
+  "$(1) spare-check" \
+  "$(1) spare-reach" \
+  "$(1) revision-pairs"
 SIGNOFF_STEPS = \
+  "$(MAKE) --no-print-directory rebuild-check" \
+  "signoff run signoff/rmsc_spare.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
+  $(call SPARE_STEPS,$(MAKE) --no-print-directory,build) \
+  "signoff run signoff/rmsc_1200_spare.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
+  $(call SPARE_STEPS,$(GRADE_1200),build/grade_1200) \
+  "$(GRADE_1200) check-floorplan"
+
+.PHONY: signoff signoff-1.2 signoff-1.0 grade-1200 rehearsal
+signoff: build/flow/8_spare.gds $(SPARE_SRC)/applied
+	$(GRADE_1200) spare
+	@$(call run_steps,$(SIGNOFF_STEPS))
+
+grade-1200:
+	$(GRADE_1200) final
+
+# Release 1.2: the 1.0625 GHz grade as release 1.1's ECO on the 1.0 layout,
+# and the 1.2 GHz grade's own layout
+SIGNOFF_1_2_STEPS = \
   "$(MAKE) --no-print-directory rebuild-check" \
   "signoff run signoff/rmsc_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
   "$(MAKE) --no-print-directory check-clocks STAGE=7_eco" \
@@ -457,12 +495,28 @@ SIGNOFF_STEPS = \
   "$(GRADE_1200) hold-buffers" \
   "$(GRADE_1200) clone-list"
 
-.PHONY: signoff signoff-1.0 grade-1200
-signoff: build/flow/6_final.gds build/flow/7_eco.gds build/eco/src/applied grade-1200
-	@$(call run_steps,$(SIGNOFF_STEPS))
+signoff-1.2: build/flow/6_final.gds build/flow/7_eco.gds build/eco/src/applied grade-1200
+	@$(call run_steps,$(SIGNOFF_1_2_STEPS))
 
-grade-1200:
-	$(GRADE_1200) final
+# Rehearsal of a metal-only ECO on each grade's release 1.3 layout, with
+# sign-off and the spare checks, in which the spares that the change used
+# may connect and REVISION reads 0x11
+METAL_STEPS = \
+  "$(1) check-clocks STAGE=9_metal" \
+  "$(1) stage-slack STAGE=9_metal" \
+  "$(1) scan-shift SCAN_NETLIST=$(2)/flow/9_metal.v SCAN_UNCHAINED='$(SPARE_FLOPS)'" \
+  "$(1) vt-share VT_SHARE_DEF=$(2)/flow/9_metal.def" \
+  "$(1) spare-check SPARE_CHECK_DEF=$(2)/flow/9_metal.def SPARE_USED=$(2)/metal/reports/used_spares.txt" \
+  "$(1) revision-pairs SPARE_CHECK_DEF=$(2)/flow/9_metal.def REVISION_BITS=0x11"
+REHEARSAL_STEPS = \
+  "signoff run signoff/rmsc_metal.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
+  $(call METAL_STEPS,$(MAKE) --no-print-directory,build) \
+  "signoff run signoff/rmsc_1200_metal.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
+  $(call METAL_STEPS,$(GRADE_1200),build/grade_1200)
+
+rehearsal: build/flow/9_metal.gds $(METAL_SRC)/applied
+	$(GRADE_1200) metal
+	@$(call run_steps,$(REHEARSAL_STEPS))
 
 # Release 1.0's own configuration, on the frozen 1.0 layout. Timed under the
 # shift constraints of release 1.1 it misses the hold of scan_en, which is
@@ -486,21 +540,27 @@ signoff-1.0: build/flow/6_final.gds
 
 # Released databases
 # The digests were taken by make release-digests from a clean build of
-# release 1.1 (commit 0636ff2), and rebuild-check holds today's build of the
-# 1.0625 GHz grade to them, file for file. The stage scripts serve both
-# grades, so this is what shows that the default grade is untouched.
+# release 1.2 (commit 7d29780), and rebuild-check holds today's build of
+# both grades to them, file for file: release 1.0 and release 1.1's ECO in
+# the 1.0625 GHz grade, and the 1.2 GHz grade. The stage scripts serve both
+# grades and every release, so this is what shows that the released
+# databases, on which release 1.3 stands, are untouched.
 RELEASE_FILES = build/synth/rmsc.v build/flow/6_final.def build/flow/6_final.v \
-  build/eco/synth/rmsc.v build/flow/7_eco.def build/flow/7_eco.v
+  build/eco/synth/rmsc.v build/flow/7_eco.def build/flow/7_eco.v \
+  build/grade_1200/synth/rmsc.v build/grade_1200/flow/6_final.def build/grade_1200/flow/6_final.v
 RELEASE_DIGESTS = runs/release_digests.sha256
 REBUILD_FOLDER ?= .
 # The DEF and the netlist come with the stage's database, which has the rule.
-RELEASE_STAGES = build/synth/rmsc.v build/flow/6_final.odb build/eco/synth/rmsc.v build/flow/7_eco.odb
+RELEASE_STAGES = build/synth/rmsc.v build/flow/6_final.odb build/eco/synth/rmsc.v build/flow/7_eco.odb release-grade-1200
 
-.PHONY: release-digests rebuild-check
+.PHONY: release-digests rebuild-check release-grade-1200
+release-grade-1200:
+	$(GRADE_1200) build/grade_1200/synth/rmsc.v build/grade_1200/flow/6_final.odb
+
 # REBUILD_FOLDER names the checkout whose build/ the digests are taken from
 # or compared with.
 release-digests: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_STAGES))
-	{ echo "# Written by make release-digests from a clean build of release 1.1 (commit 0636ff2), 8 threads"; \
+	{ echo "# Written by make release-digests from a clean build of release 1.2 (commit 7d29780), 4 threads"; \
 	  cd $(REBUILD_FOLDER) && sha256sum $(RELEASE_FILES); } > $(RELEASE_DIGESTS).new
 	mv $(RELEASE_DIGESTS).new $(RELEASE_DIGESTS)
 
