@@ -250,3 +250,57 @@ gate-check-bugs: $(GATE_BUGS) tb/rmsc_gate_check.sv
 	done; \
 	echo "$$missed gate-open bugs missed"; \
 	test $$missed -eq 0
+
+# REVISION bugs: each of the eight REVISION bits flipped in turn, in its
+# constant in a copy of the release 1.3 sources (make spare-src), must end
+# the ring run on a failed read of register 09. The unchanged copy must pass
+# that run first. REVISION_BUGS_BENCH swaps in another testbench.
+REVISION_SRC = build/spare/src
+REVISION_BUGS_DIR = $(SIM_DIR)/revision_bugs
+REVISION_BUGS_BENCH ?= $(REVISION_SRC)/tb/rmsc_tb.sv
+REVISION_BUGS_TIMEOUT_S ?= 300
+
+ifeq ($(SIM),verilator)
+REVISION_BUGS_BUILD = verilator --binary --timing --top-module rmsc_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique -j $(SIM_THREADS) --Mdir $$work/verilator -o rmsc_tb -f $$work/files.f
+REVISION_BUGS_RUN = $$work/verilator/rmsc_tb +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED)
+else
+REVISION_BUGS_BUILD = true
+REVISION_BUGS_RUN = poppy sim -f $$work/files.f --top rmsc_tb --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(SIM_THREADS)
+endif
+
+.PHONY: bench-revision-bugs
+bench-revision-bugs: $(REVISION_SRC)/applied $(REVISION_BUGS_BENCH)
+	@rm -rf $(REVISION_BUGS_DIR)
+	@caught=0; \
+	for bit in none 0 1 2 3 4 5 6 7; do \
+	  work=$(REVISION_BUGS_DIR)/bit_$$bit; \
+	  mkdir -p $$work; \
+	  cp -r $(REVISION_SRC)/rtl $(REVISION_SRC)/model $(REVISION_SRC)/tb $$work/ || exit 1; \
+	  cp $(REVISION_BUGS_BENCH) $$work/tb/rmsc_tb.sv || exit 1; \
+	  if [ $$bit != none ]; then \
+	    if [ $$bit -ge 4 ]; then field=BASE; flip=$$((1 << (bit - 4))); else field=METAL; flip=$$((1 << bit)); fi; \
+	    sed -i "s/\(REVISION_$$field = 4'h[0-9A-Fa-f]\);/\1 ^ 4'd$$flip;/" $$work/rtl/rmsc_ring_node.sv; \
+	    grep -q "REVISION_$$field = 4'h[0-9A-Fa-f] ^ 4'd$$flip;" $$work/rtl/rmsc_ring_node.sv \
+	      || { echo "bit $$bit: no REVISION_$$field constant to flip in $$work/rtl/rmsc_ring_node.sv"; exit 1; }; \
+	  fi; \
+	  printf '%s\n' $$(realpath $$work/rtl/rmsc_pkg.sv $$(ls $$work/rtl/*.sv | grep -v '/rmsc_pkg\.sv$$') \
+	    $$work/model/rmsc_model.sv $$work/tb/models/*.sv $$work/tb/rmsc_tb.sv) > $$work/files.f; \
+	  $(REVISION_BUGS_BUILD) > $$work/build.log 2>&1 || { echo "bit $$bit: build failed"; tail -n 20 $$work/build.log; exit 1; }; \
+	  timeout $(REVISION_BUGS_TIMEOUT_S) $(REVISION_BUGS_RUN) +test=ring +period_ns=$(SIM_PERIOD_NS) > $$work/ring.log 2>&1; \
+	  status=$$?; \
+	  if [ $$bit = none ]; then \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$work/ring.log && ! grep -q 'BENCH FAIL' $$work/ring.log; then \
+	      echo "unchanged: ring run passes"; \
+	    else \
+	      echo "unchanged: ring run fails (exit $$status)"; grep -m 5 'BENCH FAIL' $$work/ring.log || tail -n 5 $$work/ring.log; exit 1; \
+	    fi; \
+	  elif grep -q '^BENCH FAIL at .*read register 09:' $$work/ring.log; then \
+	    echo "bit $$bit ($$field ^ $$flip): caught, $$(grep -m 1 '^BENCH FAIL at .*read register 09:' $$work/ring.log)"; \
+	    caught=$$((caught + 1)); \
+	  else \
+	    echo "bit $$bit ($$field ^ $$flip): missed (exit $$status)"; grep -m 3 'BENCH' $$work/ring.log || tail -n 5 $$work/ring.log; \
+	  fi; \
+	done; \
+	echo "$$caught of 8 REVISION bugs caught"; \
+	test $$caught -eq 8
