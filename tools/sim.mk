@@ -7,7 +7,8 @@ SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 0.941
 
 BENCH_RTL ?= rtl/rmsc_pkg.sv $(filter-out rtl/rmsc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-BENCH_FILES = $(BENCH_RTL) model/rmsc_model.sv $(sort $(wildcard tb/models/*.sv)) tb/rmsc_tb.sv
+SIM_MODELS ?= $(sort $(wildcard tb/models/*.sv))
+BENCH_FILES = $(BENCH_RTL) model/rmsc_model.sv $(SIM_MODELS) tb/rmsc_tb.sv
 BENCH_RUNS = workload edges reset_pixel reset_ring blanking_reset ring commit pixel_reset_ring protocol at_frame \
   random1 random2
 
@@ -52,7 +53,7 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BUILD)
 
 # Two instances on one ring. PAIR_PLUSARGS=+at_frame_low makes both commits
 # use AT_FRAME low, which must show the pair splitting.
-PAIR_FILES = $(BENCH_RTL) model/rmsc_model.sv $(sort $(wildcard tb/models/*.sv)) tb/rmsc_pair_tb.sv
+PAIR_FILES = $(BENCH_RTL) model/rmsc_model.sv $(SIM_MODELS) tb/rmsc_pair_tb.sv
 PAIR_PLUSARGS ?=
 PAIR_BINARY = $(SIM_DIR)/verilator_pair/rmsc_pair_tb
 
@@ -88,11 +89,11 @@ bench-pair: $(PAIR_BUILD)
 # bench-cancel-sweep sweeps the fall of rst_pix_n across the edge of the time
 # in which a CANCEL may miss the pixel reset, and bench-cancel-hazard lets it
 # fall inside that time
-CANCEL_SRC = build/eco/src
-CANCEL_DIR = $(SIM_DIR)/cancel
+CANCEL_SRC ?= build/eco/src
+CANCEL_DIR ?= $(SIM_DIR)/cancel
 CANCEL_TIMEOUT_S ?= 300
-CANCEL_COMMON = $(addprefix $(CANCEL_SRC)/,rtl/rmsc_pkg.sv $(filter-out rtl/rmsc_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-  model/rmsc_model.sv $(sort $(wildcard tb/models/*.sv)))
+CANCEL_COMMON = $(CANCEL_SRC)/rtl/rmsc_pkg.sv $(filter-out $(CANCEL_SRC)/rtl/rmsc_pkg.sv,$(sort $(wildcard $(CANCEL_SRC)/rtl/*.sv))) \
+  $(CANCEL_SRC)/model/rmsc_model.sv $(sort $(wildcard $(CANCEL_SRC)/tb/models/*.sv))
 CANCEL_BENCH_FILES = $(CANCEL_COMMON) $(CANCEL_SRC)/tb/rmsc_tb.sv
 CANCEL_PAIR_FILES = $(CANCEL_COMMON) $(CANCEL_SRC)/tb/rmsc_pair_tb.sv
 CANCEL_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -152,7 +153,7 @@ bench-pair-cancel: $(CANCEL_PAIR_BUILD)
 	test $$status -eq 0 && grep -q '^pair cancel recovery:' $$log && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log
 
 # Four-state reset check: no output unknown once the resets have acted
-RESET_CHECK_FILES = $(BENCH_RTL) $(sort $(wildcard tb/models/*.sv)) tb/rmsc_reset_check.sv
+RESET_CHECK_FILES = $(BENCH_RTL) $(SIM_MODELS) tb/rmsc_reset_check.sv
 
 .PHONY: reset-check
 reset-check: $(RESET_CHECK_FILES)
@@ -207,7 +208,7 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_STITCH_REPORT) $(SCAN_SHIFT_FILES)
 GATE_RTL ?= rtl
 GATE_CHECK_DIR ?= $(SIM_DIR)/gate_check
 GATE_CHECK_FILES = $(GATE_RTL)/rmsc_pkg.sv $(filter-out $(GATE_RTL)/rmsc_pkg.sv,$(sort $(wildcard $(GATE_RTL)/*.sv))) \
-  $(sort $(wildcard tb/models/*.sv)) tb/rmsc_gate_check.sv
+  $(SIM_MODELS) tb/rmsc_gate_check.sv
 
 ifeq ($(SIM),verilator)
 GATE_CHECK_RUN = verilator --binary --timing --top-module rmsc_gate_check --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
