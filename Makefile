@@ -454,8 +454,13 @@ SPARE_STEPS = \
   "$(1) spare-check" \
   "$(1) spare-reach" \
   "$(1) revision-pairs"
+SPARE_MODELS = $(addprefix $(SPARE_SRC)/,$(sort $(wildcard tb/models/*.sv)) tb/models/TIEHIx1_ASAP7_75t_R.sv tb/models/TIELOx1_ASAP7_75t_R.sv)
 SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory rebuild-check" \
+  "$(MAKE) --no-print-directory reset-check BENCH_RTL='$(SPARE_RTL)' SIM_MODELS='$(SPARE_MODELS)'" \
+  "$(MAKE) --no-print-directory gate-check GATE_RTL=$(SPARE_SRC)/rtl SIM_MODELS='$(SPARE_MODELS)'" \
+  "$(MAKE) --no-print-directory bench-pair-cancel bench-cancel-sweep bench-cancel-hazard CANCEL_SRC=$(SPARE_SRC) CANCEL_DIR=build/sim/cancel_spare" \
+  "$(MAKE) --no-print-directory bench-revision-bugs" \
   "signoff run signoff/rmsc_spare.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
   $(call SPARE_STEPS,$(MAKE) --no-print-directory,build) \
   "signoff run signoff/rmsc_1200_spare.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
