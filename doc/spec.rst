@@ -1266,11 +1266,11 @@ ECO readiness
 From release 1.3 both grades carry spare cells and a REVISION register, so
 that a fix found after the base layers are made needs new metal masks only.
 Release 1.3 adds both to each grade's released routed database as an
-all-layer ECO (configurations ``signoff/rmsc_spare.toml`` and
-``signoff/rmsc_1200_spare.toml``). A later fix then uses the spares where
-they stand, and only wires and vias change. Release 1.3 also rehearses such a
-metal-only ECO in each grade (``signoff/rmsc_metal.toml`` and
-``signoff/rmsc_1200_metal.toml``).
+all-layer ECO (stage ``8_spare``, sign-off configurations ``rmsc_spare``
+and ``rmsc_1200_spare``). A later fix then uses the spares where they stand,
+and only wires and vias change. Release 1.3 also rehearses such a
+metal-only ECO in each grade (stage ``9_metal``, configurations
+``rmsc_metal`` and ``rmsc_1200_metal``).
 
 Spare clusters
 ^^^^^^^^^^^^^^
@@ -1329,11 +1329,11 @@ over the die, with wires as long as the die is wide, which only the 20 ns
 ring clock could carry. Near one place the set carries far less. In
 release 1.1, 1 to 8 cluster centres lie within 60 um of a logic cell (6 for
 the median cell), and 6 within 60 um of the middle of CANCEL's cells (which
-span x = 84 to 121 um and y = 2 to 19 um). Six clusters make about a third
-of CANCEL in two-input gates and XOR, so a metal-only fix of up to about 25
-cells of CANCEL's kinds, or a few registers with their gates, fits at one
-place. A larger change is an
-all-layer ECO, as release 1.1 was.
+span x = 84 to 121 um and y = 2 to 19 um). Those six clusters hold 12
+inverters, 24 two-input gates, 12 AOI22 or OAI22 and 6 XOR, which covers
+about a quarter of CANCEL. A metal-only fix of about 20 cells of CANCEL's
+kinds, or a few registers with their gates, therefore fits at one place. A
+larger change is an all-layer ECO, as release 1.1 was.
 
 Places
 ^^^^^^
@@ -1406,14 +1406,27 @@ The bound holds while every spare is free. Once a fix has used a kind in a
 cluster, the next spare of that kind is in a neighbouring cluster, one pitch
 further.
 
-A 60 um signal wire, at the flow's 32.3 ohm and 0.173 fF per um, has
-1.9 kohm and 10.4 fF. At SS that adds about 20 to 27 ps to a x2
-driver (INVx2, BUFx2, AND2x2, OR2x2), about 35 to 55 ps to a x1 driver
-(NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1, SDFHx1) and about 10 ps of
-wire delay, so 30 to 65 ps in all, or 3 to 8% of the period. These figures
-are estimates from the library's SS tables and are not from a timed path.
-A fix on a path with less slack than that must take the nearest cluster
-and its x2 cells.
+A spare gate put between a driver and its load costs two wires, one from
+the driver to the spare and one from the spare to the load, as well as the
+spare's own delay and the driver's extra load. With the spare d away from
+both, at the flow's 32.3 ohm and 0.173 fF per um, the added delay at SS is:
+
+===========================  ==================  ==================
+Distance d                   1.0625 GHz, LVT     1.2 GHz, SLVT
+===========================  ==================  ==================
+27.7 um (band, worst point)  about 70 to 100 ps  59 to 85 ps
+60 um (the bound)            151 to 200 ps       127 to 171 ps
+===========================  ==================  ==================
+
+The ranges span the spare types. They are estimates from the library's SS
+tables (NLDM) and not from a timed path. Even at the band's worst point the
+cost exceeds the 1.2 GHz grade's worst setup slack, 52.0 ps at SS in the
+spare stage's timing of its released layout. A metal fix on an arithmetic
+stage of that grade therefore needs slack of this order on the path that it
+joins. Release 1.3 keeps the pitch as it is. The rehearsal's paths through
+its spares kept 196.8 ps of setup at 1.0625 GHz and 104.1 ps at 1.2 GHz
+(stage report ``9_metal_summary``, runs of commit ``2a23cf9``), but they are
+a control path and not an arithmetic stage.
 
 Spare thresholds
 ^^^^^^^^^^^^^^^^
@@ -1447,24 +1460,42 @@ flip-flops (12 pins) and the TIEHI the two-input gates, AOI22, OAI22 and
 XOR2 (18 pins), so neither comes near the tie cell's limit of 46 fF. The
 spare flip-flops have CLK, D, SI and SE tied low and QN open. They take no clock
 power and are no sinks, so the clock tree keeps its cells, sinks and skew,
-and it stays frozen. They are in no scan chain, and the scan check must
-count them apart (56 in each grade).
+and it stays frozen.
 
-The spares and their tie cells carry ``dont_touch``. The ECO stage places
-them after the flow's repair and routing, taking out the fill where they go,
-and it neither resizes nor removes any cell. The router sees only the tie
-nets. A later metal-only stage does no repair on a spare except where it
-uses one, and it leaves the fill alone.
+The spares and their tie cells carry ``dont_touch``. The release 1.3 stage
+places them after the flow's repair and routing. It takes out the fill and
+decap within 6 um of every new cell, places the new cells with every start
+cell locked, puts back each fill cell that no new cell overlaps and fills
+the gaps. It moves, resizes and removes no logic cell. Sign-off's frozen
+placement and its ``cells_added`` figure are taken to count logic cells
+only, as in release 1.1's run, whose ``cells_added`` read 80, the ECO's own
+cells, with the fill redone the same way. For release 1.3 this reading is
+still to be confirmed by the sign-off run of ``rmsc_spare``.
 
-A fix that uses a spare flip-flop connects its CLK to the nearest leaf net
-of the ``clk_pix`` tree, which gains one sink. The leaf's other sinks are
-then a little later, by about 1 ps for a 10 um branch and about 15 ps for
-a 60 um one (estimates), against 13.7 ps left in the 80 ps skew budget in
-release 1.1 and 14.6 ps in the 1.2 GHz grade. The leaf nets run through
-every part of the band, so the branch is normally short, and the clock
-check judges it. SE and SI stay tied low, so the flip-flop stays out of
-the chains, and the tester loses its coverage until the next base-layer
-revision.
+The router draws again every net that gained or lost a pin, and it may move
+the wires of neighbouring nets as well. Sign-off's ``nets_rerouted`` figure
+records the total in every spare and metal-only run.
+
+A fix that uses a spare flip-flop clocks it from the clock net of the
+nearest register that shares the new register's clock net in the new
+netlist. The spare thus lands on a leaf of the same clock and the same
+stage clock gate, and never on an SRAM's clock spur. This holds for
+``clk_ring`` as for ``clk_pix``. The nearest leaf alone would not do,
+because most leaves sit below a stage clock gate and the channel clusters
+lie beside the SRAM spurs. The leaf's other sinks are then a little later,
+by about 1 ps for a 10 um branch and about 15 ps for a 60 um one
+(estimates), against 13.7 ps left in the 80 ps skew budget in release 1.1
+and 14.6 ps in the 1.2 GHz grade. In the rehearsal's runs (commit
+``2a23cf9``) the register that gave the clock stood 8.4 um (1.0625 GHz) and
+9.2 um (1.2 GHz) from the used spare, and the clock check on ``9_metal``
+judges the result.
+
+SE and SI stay tied low, so a used spare flip-flop stays out of the chains
+and the tester loses its coverage until the next base-layer revision.
+Stitching it in by metal is possible, but it changes the length of a chain,
+which the test patterns carry. The scan shift check on the release 1.3 and
+metal-only netlists counts every spare flip-flop apart by name (56 in each
+grade), used or not.
 
 REVISION register
 ^^^^^^^^^^^^^^^^^
@@ -1497,27 +1528,37 @@ instances and does not see through. In our synthesis of release 1.3's
 sources (commit ``661edc7``, both grades) each bit's tie cell drives one
 gate of the read multiplexer (AO221x1, AO32x1, AO332x1 or NAND2x1), and bit
 4 alone takes its TIEHI. Synthesis drops the unloaded partner of each pair,
-so the release 1.3 ECO stage adds it beside its twin. That stage runs no
-repair and gives the tie cells and their nets ``dont_touch``.
+so the release 1.3 ECO stage adds it beside its twin and gives both
+``dont_touch``.
 
 Building release 1.3
 ^^^^^^^^^^^^^^^^^^^^
 
 Release 1.3's sources are release 1.2's with the REVISION patch applied in
 a copy of their own, so the released copies and databases stay as built.
-The ECO stage starts from each grade's released routed database, ``7_eco``
-for the 1.0625 GHz grade and the 1.2 GHz grade's ``6_final``. It copies
-the cones of the read registers that reach a REVISION tie cell into the
-database, adds the eight tie partners and the 28 clusters, and routes the
-touched nets again. Every cone gate is built new from the REVISION netlist,
-because the 1.0625 GHz grade's database carries release 1.0's gate and net
-names with release 1.1's ECO on top, which no synthesized netlist shares.
-Only registers, SRAMs and ports are found by name. The gates that fed the
-old next states stay in place, unloaded, since no start cell may go. The
-stage moves and removes no start cell, and the released databases still
-rebuild byte for byte. Sign-off's frozen check holds the
-ports, pins, pin order, outline, clock tree and placement to the start
-database, with these goals:
+The ECO stage (``make spare``) starts from each grade's released routed
+database, ``7_eco`` for the 1.0625 GHz grade and the 1.2 GHz grade's
+``6_final``. It copies the cones of the read registers that reach a
+REVISION tie cell (``byte_data[32]`` to ``[39]`` and ``settle_result[1]`` of
+the ring node) into the database, adds the eight tie partners and the 28
+clusters, and routes the touched nets again. Every cone gate is built new
+from the REVISION netlist, because the 1.0625 GHz grade's database carries
+release 1.0's gate and net names with release 1.1's ECO on top, which no
+synthesized netlist shares. Only registers, SRAMs and ports are found by
+name.
+
+The gates that fed the old next states stay in place, unloaded, since no
+start cell may move or go. In the 1.0625 GHz grade they are 105 cells, and
+the layout's unloaded cells rise from 338 in ``7_eco`` to 443 in
+``8_spare``. The released databases still rebuild byte for byte.
+
+The stage repairs hold on the REVISION cone and nowhere else. A changed
+register whose data arrives within the grade's hold margin at the fast
+corner, on placed estimates, gets a BUFx2 in front of its D pin. The margin
+is the flow's own, 15 ps at 1.0625 GHz and 20 ps at 1.2 GHz.
+
+Sign-off's frozen check holds the ports, pins, pin order, outline, clock
+tree and placement to the start database, with these goals:
 
 ===============  ===========================  ==================================================
 Figure           Bound                        Made up of
@@ -1527,24 +1568,37 @@ Figure           Bound                        Made up of
                                               REVISION cone of c gates, its tie cells included
 ===============  ===========================  ==================================================
 
-c is the number of gates in the stage's cone list. The cone is counted
-twice, as for release 1.1, to leave room for an inverter at a register leaf
-that the database has only in the other polarity.
+c is the number of gates in the stage's cone list, 271 at 1.0625 GHz and
+267 at 1.2 GHz, so each configuration bounds ``cells_added`` at 970 and 962.
+The cone is counted twice, as for release 1.1, to leave room for an inverter
+at a register leaf that the database has only in the other polarity, and
+for hold buffers. The stage's runs of commit ``2a23cf9`` added 693 and 689
+cells.
 
 Metal-only ECO
 ^^^^^^^^^^^^^^
 
-A metal-only ECO is a stage on a grade's routed release 1.3 database:
+A metal-only ECO is a stage on a grade's routed release 1.3 database
+(``make metal``):
 
-1. The changed cone is synthesized to the spare types only.
-2. Each gate takes the nearest free spare of its type.
-3. The spare's tie connections are cut and the cone's nets connected. A
-   flip-flop's CLK goes to the nearest ``clk_pix`` leaf net.
-4. Only the touched nets are routed again, by an incremental global route
-   and a detailed route. Fill and every cell stay where they are.
+1. The changed cone is synthesized to the grade's spare types alone.
+2. Each gate takes the nearest free spare of its master from the mean place
+   of the cells that it connects to. A spare is free while its outputs are
+   open.
+3. The spare's inputs leave the cluster's tie nets and the cone's nets are
+   connected. A new register takes a spare flip-flop, clocked as in *Ties
+   and protection*, with SE and SI still tied low. A changed output port
+   keeps its own buffer, whose input moves to the cone.
+4. Each changed REVISION bit moves its loads from one tie cell of its pair
+   to the other.
+5. Only the touched nets are routed again, by an incremental global route
+   and a detailed route.
 
-A change of REVISION moves each changed bit's net from one tie cell of its
-pair to the other. Sign-off checks the result with the frozen check's
+The stage adds, resizes and moves no cell, runs no repair and leaves the
+fill alone, and it stops when the change needs a cell that no free spare
+provides. Its report (``9_metal_summary``) lists each spare taken with its
+distance, the clock net chosen and the worst setup and hold through the
+used spares. Sign-off checks the result with the frozen check's
 ``base_layers`` (the same cells in the same places, fill included) against
 the database that the stage started from, and with no cell added or moved.
 
@@ -1555,17 +1609,19 @@ Release 1.3 rehearses a metal-only ECO in each grade with a change kept
 outside the released function, in patches of its own. METAL becomes 1
 (REVISION reads 0x0011), and ``m_axis_tdata[10]`` carries a frame parity.
 The parity is a register with a synchronous reset that the first pixel of
-each frame toggles, which takes one spare SDFHx1, an XOR2x1, an AND2x2 for
-the reset and an INVx2. The SDFH has only QN, so the inverter gives the
-parity to the port and back to the XOR. ``m_axis_tdata[10]`` leaves through
-its own port buffer at the east edge, whose input is now tied low with the
-other five unused bits, and the change moves that input to the spare
-inverter.
+each frame toggles. Bit 10 is the parity ANDed with TVALID, so TDATA stays
+zero between beats as the interface requires. The rehearsal's own model and
+testbench check bit 10 on valid beats and read REVISION as 0x0011. In the
+runs of commit ``2a23cf9`` the change took nine spares in each grade, the
+SDFHx1 and eight gates (NAND2, NOR2, OR2 and XOR2, with an AND2 as well at
+1.2 GHz). ``m_axis_tdata[10]`` leaves through its own port buffer at the
+east edge, whose input is tied low with the other five unused bits in
+release 1.3, and the change moves that input to the cone.
 
 The change is a fair test of the spares. It needs a flip-flop hooked onto
 the pixel clock tree, so the leaf, the skew and hold at FF of a new sink are
-judged. It uses gates of three types. Its output is a port with the 470 ps
-budget, which leaves 335 ps inside the block at 833 ps, the tightest
+judged. It uses gates of four or five types. Its output is a port with the
+470 ps budget, which leaves 335 ps inside the block at 833 ps, the tightest
 budget of the block. In the 1.2 GHz grade's recorded sign-off run (sources
 of commit ``3528893``) the pixel outputs kept 151.3 to 183.9 ps of it at
 SS. A missed clock hook-up or a slow spare therefore shows. The output
