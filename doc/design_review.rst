@@ -9,7 +9,8 @@ column names the bench run or project script that covers it. A run named
 ``run:NAME`` is a run of the top-level testbench (``+test=NAME``).
 The plan of the 1.2 GHz grade (*Errai-RMSC specification*, *Speed grades*)
 was later reviewed the same way, by a reviewer who had no part in it, and
-its findings are under *Release 1.2*.
+its findings are under *Release 1.2*. The spare cells and REVISION register
+of release 1.3 were reviewed likewise, under *Release 1.3*.
 
 Every item is covered on commit ``ab36313`` by its whole sign-off run with the
 release bars (``make signoff``, run record *Release run*). In
@@ -423,3 +424,157 @@ written.
      - ``make stage-slack GRADE=1200`` and sign-off's slack check on the
        grade
 
+Release 1.3
+-----------
+
+A reviewer with no part in the plan read the specification's section *ECO
+readiness* against the requirements, after the release 1.3 stage and the
+metal-only rehearsal had first run in both grades. The failing cases below
+hold on the section as it was then written and on those first runs. Every
+fix is stated in the specification. The sign-off runs of release 1.3
+(``make signoff``) and of the rehearsal (``make rehearsal``) named in the
+last column had not been made when this table was written, so no result is
+given for them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - The rehearsal's parity register drives ``m_axis_tdata[10]``
+       directly. It is not gated by TVALID and holds its value between
+       frames, so after the first pixel of frame 0 bit 10 stays 1 through
+       every idle cycle. The testbench expects zero TDATA while TVALID is
+       low and fails, and the interface's idle rule is broken.
+     - high
+     - The rehearsal drives bit 10 as the parity ANDed with TVALID
+       (``rehearsal/10_frame_parity_rtl.patch``). The rehearsal's own model
+       and testbench patch (``rehearsal/20_frame_parity_tests.patch``)
+       checks bit 10 on valid beats and reads REVISION as 0x0011.
+     - Sign-off of ``rmsc_metal`` and ``rmsc_1200_metal``, bench and
+       gatesim
+   * - R27
+     - The 1.2 GHz grade's spare configuration bounded ``cells_added`` at 0,
+       so every run of its stage fails the goals. The 1.0625 GHz grade's
+       bound of 978 matched no cone list, since 428 + 2c = 978 needs
+       c = 275 where the stage's list has 271 gates.
+     - high
+     - Each configuration states 428 + 2c with its own cone list's c, 271
+       gates (bound 970) at 1.0625 GHz and 267 (bound 962) at 1.2 GHz. The
+       stage's first runs added 693 and 689 cells.
+     - Sign-off of ``rmsc_spare`` and ``rmsc_1200_spare``, frozen and goals
+   * - R28
+     - The reach bound's delay cost counted one wire. A gate put between a
+       driver and its load needs two, from the driver to the spare and from
+       the spare to the load, and the driver takes the extra load. At 60 um
+       that costs about 151 to 200 ps in LVT and 127 to 171 ps in SLVT at
+       SS. At the band's 27.7 um it is still 59 to 85 ps in SLVT, more than
+       the 1.2 GHz grade's worst slack of 52.0 ps. All are NLDM estimates.
+     - medium
+     - The specification states the cost as driver to spare to load, with
+       a table of cost against distance for both grades marked as
+       estimates, and says that a metal fix on an arithmetic stage of the
+       1.2 GHz grade needs slack of that order. The pitch is not changed in
+       release 1.3.
+     - The rehearsal's paths through the spares (stage report
+       ``9_metal_summary``). First runs, commit ``2a23cf9``: +196.8 ps of
+       setup at 1.0625 GHz and +104.1 ps at 1.2 GHz, on a control path and
+       not an arithmetic stage
+   * - R29
+     - The rule "nearest ``clk_pix`` leaf net" lands on gated leaves. Of
+       the leaves, 111 of 142 at 1.0625 GHz and 130 of 164 at 1.2 GHz sit
+       below a stage clock gate, and for 18 and 20 of the 28 clusters the
+       nearest leaf is gated. For the channel clusters c17 and c27 it is an
+       SRAM clock spur, and the rule gives nothing for ``clk_ring``.
+     - medium
+     - The metal-only stage clocks a spare flip-flop from the clock net of
+       the nearest register that shares the new register's clock net in
+       the new netlist, so it lands on a leaf of the same clock and gating
+       and never on an SRAM spur. In the first runs that register stood
+       8.4 um and 9.2 um from the used spare.
+     - The stage report ``9_metal_summary`` and ``make check-clocks
+       STAGE=9_metal`` in each grade (``make rehearsal``)
+   * - R30
+     - A fix that adds state loses full scan. The rehearsal's flip-flop
+       works with SE and SI tied low and is in no chain, while a count of
+       spares by name still reads 56.
+     - medium
+     - None in release 1.3. The specification says that a used spare
+       flip-flop stays out of the chains and the tester loses its coverage
+       until the next base-layer revision. Stitching by metal is possible
+       but changes chain lengths, which the test patterns carry. The scan
+       shift check on ``9_metal`` counts every spare flip-flop apart.
+     - ``make scan-shift`` on the ``9_metal`` netlist of each grade
+       (``make rehearsal``)
+   * - R31
+     - No test read REVISION. The testbench only wrote 0x09 and expected
+       BAD_ACCESS, so a wrong BASE or METAL would pass.
+     - medium
+     - The ring run reads 0x09 and checks all 16 bits
+       (``eco/41_revision_tests.patch``), and the rehearsal's tests expect
+       0x0011. ``make bench-revision-bugs`` flips each of the eight bits
+       and needs all eight mutants caught.
+     - Bench of ``rmsc_spare`` and ``rmsc_1200_spare``, and ``make
+       bench-revision-bugs``
+   * - R32
+     - The register map of *Errai-RMSC interface* had no REVISION row.
+     - medium
+     - The interface gets the 0x09 row and the outcome of a read and a
+       write there.
+     - The bench check of R31
+   * - R33
+     - The all-layer ECO leaves 105 unloaded start cells in the 1.0625 GHz
+       grade, the old next-state gates of ``byte_data[32]`` to ``[39]`` and
+       ``settle_result[1]``. Unloaded cells rise from 338 in ``7_eco`` to
+       443 in ``8_spare``.
+     - medium
+     - None. The release may move or remove no start cell, so they stay,
+       unloaded, and are to be listed with their count in the stage report.
+       The cones are built whole because the 1.0625 GHz grade's database
+       carries release 1.0's gate and net names with release 1.1's ECO on
+       top, which no synthesized netlist shares. A first run that took
+       nets proved equal by name joined unrelated nets and missed setup by
+       305 ps on paths from ``clk_pix`` to ``clk_ring``.
+     - The frozen check of ``rmsc_spare`` and ``rmsc_1200_spare``
+       (placement, no start cell moved or removed)
+   * - R34
+     - In ``8_spare`` 492 fill and decap instances of the start database
+       are gone, 167 changed type and 429 are new, where the plan said the
+       stage takes out fill only where a spare goes.
+     - low
+     - The specification says that the stage takes out fill and decap near
+       the new cells, puts back what no new cell overlaps and fills the
+       gaps, and that sign-off's frozen placement and ``cells_added`` count
+       logic cells only. That reading is still to be confirmed on the
+       sign-off run of ``rmsc_spare``.
+     - Sign-off of ``rmsc_spare``, frozen and goals
+   * - R35
+     - In ``8_spare`` the router changed the wires of 26 nets outside the
+       change, where the plan said that it sees only the tie nets.
+     - low
+     - The specification says that the router may move neighbouring wires,
+       and sign-off's ``nets_rerouted`` figure records it.
+     - ``nets_rerouted`` of each spare and metal-only sign-off run
+   * - R36
+     - The plan put about 25 cells of CANCEL at one place. The six clusters
+       near CANCEL hold 12 inverters, 24 two-input gates, 12 AOI22 or OAI22
+       and 6 XOR, which carry about 20 cells (25.6%) of it.
+     - low
+     - The figure is corrected in the specification.
+     - None needed (a figure)
+   * - R37
+     - The plan said that the release 1.3 stage runs no repair, but the
+       1.2 GHz grade's stage put a hold buffer on the REVISION cone. The
+       plan also allowed repair on a used spare in a metal-only change,
+       which ``base_layers`` forbids.
+     - low
+     - The specification says that the release 1.3 stage repairs hold on
+       the REVISION cone only (``repair_new_hold``, to the grade's hold
+       margin), and that the metal-only stage adds, resizes and moves no
+       cell at all.
+     - Frozen ``base_layers`` in ``rmsc_metal`` and ``rmsc_1200_metal``
