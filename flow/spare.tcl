@@ -51,6 +51,36 @@ set keep_name_pattern {u_ring_node.g_revision*}
 set port_leaf_after_buffer 1
 reconnect_registers
 foreach net $old_data_nets { lappend touched_nets $net }
+
+# Start cells left unloaded, back from the old next states
+proc unloaded_drivers {net} {
+  global unloaded
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $unloaded [[$iterm getInst] getName]]} return
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $unloaded [$inst getName]] || [[$inst getMaster] isSequential]} continue
+    set loaded 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && $output ne $iterm} {
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal]} { set loaded 1 }
+        }
+      }
+    }
+    if {$loaded} continue
+    dict set unloaded [$inst getName] [[$inst getMaster] getName]
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { unloaded_drivers [$input getNet] }
+    }
+  }
+}
+set unloaded {}
+foreach net $old_data_nets { unloaded_drivers $net }
+note "start cells left unloaded: [dict size $unloaded]"
+dict for {name master} $unloaded { note "  unloaded [plain_name $name] ($master)" }
 note "cone nets taken from the database: $reused_count"
 note "REVISION cells added: [llength $new_cells]"
 first_places $new_cells
