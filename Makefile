@@ -928,3 +928,22 @@ $(FLOW_DIR)/9_metal_gds.key: $(FLOW_DIR)/9_metal.key flow/write_gds.py FORCE
 $(FLOW_DIR)/9_metal.gds: $(FLOW_DIR)/9_metal_gds.key | $(FLOW_DIR)/9_metal.odb
 	$(PYTHON_EXE) flow/write_gds.py $(FLOW_DIR)/9_metal.def $@ > $(METAL_DIR)/9_metal_gds.log 2>&1 \
 	  || { tail -n 20 $(METAL_DIR)/9_metal_gds.log; exit 1; }
+
+# Pictures of release 1.3 with the spare clusters marked, and of the
+# rehearsal with the spares that it took (doc/images/spare.png,
+# spare_1200.png, metal.png, metal_1200.png)
+.PHONY: spare-picture metal-picture
+spare-picture: $(FLOW_DIR)/reports/spare.png
+metal-picture: $(FLOW_DIR)/reports/metal.png
+
+$(FLOW_DIR)/reports/spare.png: $(FLOW_DIR)/8_spare.odb flow/spare_picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(FLOW_DIR)/8_spare.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init flow/spare_picture.tcl > $(SPARE_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(SPARE_DIR)/picture.log; exit 1; }
+
+$(FLOW_DIR)/reports/metal.png: $(FLOW_DIR)/9_metal.odb flow/spare_picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(FLOW_DIR)/9_metal.def PICTURE_PNG=$@ PICTURE_USED=$(METAL_DIR)/reports/used_spares.txt QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init flow/spare_picture.tcl > $(METAL_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(METAL_DIR)/picture.log; exit 1; }
