@@ -512,7 +512,8 @@ METAL_STEPS = \
   "$(1) scan-shift SCAN_NETLIST=$(2)/flow/9_metal.v SCAN_UNCHAINED='$(SPARE_FLOPS)'" \
   "$(1) vt-share VT_SHARE_DEF=$(2)/flow/9_metal.def" \
   "$(1) spare-check SPARE_CHECK_DEF=$(2)/flow/9_metal.def SPARE_USED=$(2)/metal/reports/used_spares.txt" \
-  "$(1) revision-pairs SPARE_CHECK_DEF=$(2)/flow/9_metal.def REVISION_BITS=0x11"
+  "$(1) revision-pairs SPARE_CHECK_DEF=$(2)/flow/9_metal.def REVISION_BITS=0x11" \
+  "$(1) layer-changes"
 REHEARSAL_STEPS = \
   "signoff run signoff/rmsc_metal.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
   $(call METAL_STEPS,$(MAKE) --no-print-directory,build) \
@@ -947,3 +948,11 @@ $(FLOW_DIR)/reports/metal.png: $(FLOW_DIR)/9_metal.odb flow/spare_picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/9_metal.def PICTURE_PNG=$@ PICTURE_USED=$(METAL_DIR)/reports/used_spares.txt QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init flow/spare_picture.tcl > $(METAL_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(METAL_DIR)/picture.log; exit 1; }
+
+# Wires and vias by layer that the metal-only change drew or took away, and
+# a FAIL if any cell was added, removed, moved or changed
+.PHONY: layer-changes
+layer-changes: $(FLOW_DIR)/8_spare.def $(FLOW_DIR)/9_metal.def scripts/layer_changes.py
+	@mkdir -p $(METAL_DIR)/reports
+	@timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/layer_changes.py --before $(FLOW_DIR)/8_spare.def --after $(FLOW_DIR)/9_metal.def \
+	  > $(METAL_DIR)/reports/layer_changes.txt; status=$$?; cat $(METAL_DIR)/reports/layer_changes.txt; exit $$status
