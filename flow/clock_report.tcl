@@ -28,8 +28,14 @@ set late {}
 set middle {}
 set register_late {}
 set macros {}
+# Spare flip-flops have their clock tied off until a change uses one.
+set spare_flops 0
 foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
   set clocks [get_property $pin clocks]
+  if {![llength $clocks] && [string match spare_c* [get_full_name $pin]]} {
+    incr spare_flops
+    continue
+  }
   if {[llength $clocks] != 1} { error "[get_full_name $pin] has [llength $clocks] clocks" }
   set clock [get_name $clocks]
   set rise_late [get_property $pin arrival_max_rise]
@@ -67,6 +73,7 @@ proc say {text} {
   puts $text
   puts $report $text
 }
+if {$spare_flops} { say "spare flip-flops with their clock tied off, left out: $spare_flops" }
 set failures 0
 proc judge {ok text} {
   global failures

@@ -47,7 +47,8 @@ lappend stages \
   output                datapath {^u_output\.} \
   configuration         control  {^u_config_sync\.} \
   {ring node}           control  {^u_ring_node\.} \
-  {reset synchronizers} control  {^u_(pixel|ring)_reset\.}
+  {reset synchronizers} control  {^u_(pixel|ring)_reset\.} \
+  {spare flip-flops}    spare    {^spare_c}
 
 # Endpoints by stage
 # The scan pins of the flip-flops carry no function here, and a data pin
@@ -129,7 +130,8 @@ set arithmetic {}
 foreach {name kind pattern} $stages {
   if {![dict exists $ends $name]} {
     lappend rows [list $name $kind 0 "" "" ""]
-    lappend failures "$name has no timed endpoint"
+    # Spare flip-flops have their clock tied off until a change uses one.
+    if {$kind ne "spare"} { lappend failures "$name has no timed endpoint" }
     continue
   }
   set worst [lindex [lsort -real -index 0 [dict get $ends $name]] 0]
