@@ -84,6 +84,58 @@ dict for {name master} $unloaded { note "  unloaded [plain_name $name] ($master)
 note "cone nets taken from the database: $reused_count"
 note "REVISION cells added: [llength $new_cells]"
 first_places $new_cells
+
+# Leaf buffers
+# The new cones hang on the registers and port buffers of the released
+# layout. A net whose slowest load slews over 200 ps on the placement
+# estimate after the patch gets a buffer beside its driver for the new
+# loads alone, so that its released loads keep their slew. Without it one
+# settle-address register of the 1.2 GHz grade reached 322 ps at SS in
+# sign-off (308 ps on the estimate), over the 320 ps limit; the next net
+# reads 162 ps.
+estimate_parasitics -placement
+set leaf_slew_limit 200.0
+set leaf_loads {}
+foreach cell $new_cells {
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || [lsearch -exact $new_cells $driver] >= 0} continue
+    dict lappend leaf_loads [$net getName] "[plain_name [$cell getName]]/[[$iterm getMTerm] getName]"
+  }
+}
+set slow_nets {}
+dict for {net_name pins} $leaf_loads {
+  set slew 0.0
+  foreach pin [get_pins -of_objects [get_nets [string map {[ \\[ ] \\]} [plain_name $net_name]]] -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  note [format "leaf net %s: %d new loads, slowest load %.1f ps" [plain_name $net_name] [llength $pins] $slew]
+  if {$slew > $leaf_slew_limit} { dict set slow_nets $net_name $pins }
+}
+set buffer_index 0
+set leaf_buffers {}
+dict for {net_name pins} $slow_nets {
+  set net [$block findNet $net_name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  incr buffer_index
+  set buffer [insert_buffer -load_pins [get_pins [lmap pin $pins { string map {[ \\[ ] \\]} $pin }]] \
+    -buffer_cell BUFx2_ASAP7_75t_R -buffer_name eco_leaf_$buffer_index -net_name eco_leaf_net_$buffer_index]
+  set buffer [$block findInst [get_full_name $buffer]]
+  lassign [center $driver] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend leaf_buffers $buffer
+  lappend new_nets [[$buffer findITerm Y] getNet]
+}
+set new_cells [concat $new_cells $leaf_buffers]
+note "leaf buffers: [llength $leaf_buffers]"
+
 estimate_parasitics -placement
 repair_new_hold $reconnected [dict get $hold_repair -hold_margin]
 
