@@ -35,6 +35,24 @@ rmsc_1200,setup_slack_ns,0.054062
 rmsc_1200,synth_cells,20677
 rmsc_1200,timed_endpoints,20032
 rmsc_1200,wire_length_um,170203
+rmsc_1200_spare,bench_latency_cycles,28
+rmsc_1200_spare,bench_line_cycles,4112
+rmsc_1200_spare,bench_row_pixels,4096
+rmsc_1200_spare,bench_vblank_lines,5
+rmsc_1200_spare,cell_area_um2,3588.18
+rmsc_1200_spare,core_area_um2,56464.4
+rmsc_1200_spare,die_area_um2,57504.6
+rmsc_1200_spare,excepted_endpoints,1248
+rmsc_1200_spare,exceptions,8
+rmsc_1200_spare,frame_time_us,20979.9
+rmsc_1200_spare,hold_slack_ns,0.013072
+rmsc_1200_spare,max_delays_ns,10.833
+rmsc_1200_spare,period_ns,0.833
+rmsc_1200_spare,power_mw,55.5599
+rmsc_1200_spare,setup_slack_ns,0.054049
+rmsc_1200_spare,synth_cells,20594
+rmsc_1200_spare,timed_endpoints,20032
+rmsc_1200_spare,wire_length_um,171815
 rmsc_eco,bench_latency_cycles,28
 rmsc_eco,bench_line_cycles,4112
 rmsc_eco,bench_row_pixels,4096
@@ -53,3 +71,21 @@ rmsc_eco,setup_slack_ns,0.067152
 rmsc_eco,synth_cells,20410
 rmsc_eco,timed_endpoints,20077
 rmsc_eco,wire_length_um,173009
+rmsc_spare,bench_latency_cycles,28
+rmsc_spare,bench_line_cycles,4112
+rmsc_spare,bench_row_pixels,4096
+rmsc_spare,bench_vblank_lines,5
+rmsc_spare,cell_area_um2,3474.44
+rmsc_spare,core_area_um2,56464.4
+rmsc_spare,die_area_um2,57504.6
+rmsc_spare,excepted_endpoints,1248
+rmsc_spare,exceptions,8
+rmsc_spare,frame_time_us,23704.5
+rmsc_spare,hold_slack_ns,0.008139
+rmsc_spare,max_delays_ns,10.941
+rmsc_spare,period_ns,0.941
+rmsc_spare,power_mw,49.3955
+rmsc_spare,setup_slack_ns,0.067152
+rmsc_spare,synth_cells,21445
+rmsc_spare,timed_endpoints,20077
+rmsc_spare,wire_length_um,174838
