@@ -347,10 +347,28 @@ switch -- $session {
     puts "pixel period in the constraints: [lsort -unique [lmap bound $bounds {format %.1f $bound}]] ps"
 
     set unread {s_axis_tdata[10] s_axis_tdata[11] s_axis_tdata[12] s_axis_tdata[13] s_axis_tdata[14] s_axis_tdata[15]}
+    # Spare flip-flops have their clock tied off, so their clock pins are
+    # the only unclocked ones allowed.
     with_output_to_variable gaps {check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks -clock_gating}
-    if {[string trim $gaps] ne ""} {
-      puts $gaps
-      lappend problems "check_setup: [lindex [split [string trim $gaps] \n] 0]"
+    set kept {}
+    set spare_clocks 0
+    set section ""
+    foreach line [split $gaps \n] {
+      if {[string trim $line] eq ""} continue
+      if {![regexp {^\s} $line]} {
+        set section $line
+        if {![regexp {unclocked register} $line]} { lappend kept $line }
+      } elseif {[regexp {unclocked register} $section] && [regexp {^\s+spare_c\S*_flip_flop_\d+/CLK$} $line]} {
+        incr spare_clocks
+      } else {
+        if {[regexp {unclocked register} $section] && $section ni $kept} { lappend kept $section }
+        lappend kept $line
+      }
+    }
+    puts "spare flip-flop clock pins left unclocked: $spare_clocks"
+    if {[llength $kept]} {
+      puts [join $kept \n]
+      lappend problems "check_setup: [lindex $kept 0]"
     }
     with_output_to_variable gaps {check_setup -verbose -unconstrained_endpoints}
     foreach line [split $gaps \n] {
