@@ -49,6 +49,10 @@ Trial 1, whole sign-off run                         sign-off         +63.7     0
 1.2 GHz trial 8, hold to 20 ps, recorded            sign-off         +54.1     0         +13.1    0           0        30,605      grade_1200
 Release 1.2 run, 7d29780, 1.0625 GHz grade          sign-off         +67.2     0         +8.2     0           0        30,491      signoff_release_1_2
 Release 1.2 run, 7d29780, 1.2 GHz grade             sign-off         +54.1     0         +13.1    0           0        30,605      signoff_release_1_2
+Release 1.3 stage, 1.0625 GHz, ed096ac              ECO route        +56.6     0         +9.7     not read    0        not read    release_1_3
+Release 1.3 stage, 1.2 GHz, ed096ac                 ECO route        +52.0     0         +10.9    not read    0        not read    release_1_3
+Metal-only rehearsal, 1.0625 GHz, ed096ac           metal route      +56.4     0         +9.7     not read    0        not read    release_1_3
+Metal-only rehearsal, 1.2 GHz, ed096ac              metal route      +51.9     0         +10.9    not read    0        not read    release_1_3
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI

@@ -1,0 +1,323 @@
+Release 1.3 stage and metal-only rehearsal
+==========================================
+
+Release 1.3 gives both speed grades what a metal-only fix needs: 28
+clusters of 15 spare cells and the REVISION register at ring address 0x09,
+whose eight bits each come from their own pair of tie cells (*Errai-RMSC
+specification*, *ECO readiness*). Both go in as an all-layer ECO, stage
+``8_spare``, on each grade's released routed database, ``7_eco`` for the
+1.0625 GHz grade and the 1.2 GHz grade's ``6_final``. No start cell may
+move or go, so the released databases keep rebuilding byte for byte. The
+same release then rehearses a metal-only ECO in each grade (stage
+``9_metal``) with a change kept in ``rehearsal/``, in which METAL becomes 1
+and ``m_axis_tdata[10]`` carries a frame parity.
+
+The final runs are ``make spare`` and ``make spare GRADE=1200`` with the
+stage of commit ``ed096ac`` (the tip's ``flow/spare.tcl``), then ``make
+metal`` and ``make metal GRADE=1200`` on the databases that they wrote. The
+metal stage is that of commit ``2a23cf9``, which ``ed096ac`` carries
+unchanged. Every figure below without another run named comes from these
+four runs and their reports (``8_spare_summary``, ``9_metal_summary``, the
+cone logs, the path reports and ``used_spares.txt``).
+
+Which registers change
+----------------------
+
+The stage synthesizes release 1.3's sources (release 1.2's with the
+REVISION patch) and proves the result against the synthesized netlist of
+the grade's release with ``scripts/eco_cones.py``, as release 1.1's ECO did
+(run record *Release 1.1 ECO on the routed database*). An output that the
+proof leaves open counts as changed, so an unfinished proof only makes the
+patch larger. It did so here. At ABC's default conflict limit the first cone list held
+three changed registers, and one of them was an interpolator datapath
+register, ``u_interpolator.g_direction[0].s1_color_second[12]``, that
+SAT sweeping had simply not finished. Copying its cone would have rebuilt
+arithmetic far from the ring node for nothing. With a limit of 100,000
+conflicts it was proved unchanged, and only the ring node's read registers
+were left.
+
+Those were two, ``byte_data[36]`` and ``settle_result[1]``. Synthesis
+keeps each bit's tie cell as an instance, but it drops the unloaded partner,
+and the prover sees the tie cells as constants. Bits 0 to 3 and 5 to 7 read
+0 through a TIELO, and the same bits of the read data were 0 before too, so
+they were proved unchanged. Only bit 4 (BASE = 1) and the result of a read
+at 0x09 differed. A metal-only change, however, must be able to move any
+bit, so every bit's read register needs a cone that ends at its own tie
+cell. The stage therefore forces the fan-out of the REVISION tie cells to be
+copied (``--force 'u_ring_node.g_revision*'``), and all eight read-data
+registers come in:
+
+.. code-block:: text
+
+   cells: 20418 in the old netlist, 21453 in the new (+1035)
+   endpoints: 7873, 7864 proved unchanged
+   forced cells: 8, reaching 8 endpoints
+   changed registers: 9
+   cone gates: 271
+   cone nets proved equal to an old net: 0
+
+The nine registers are ``u_ring_node.byte_data[32]`` to ``[39]`` and
+``u_ring_node.settle_result[1]`` in both grades. The cone list has 271
+gate lines at 1.0625 GHz and 267 at 1.2 GHz. A full adder is listed once
+for each output, so the cones hold 265 and 261 cells, the eight tie cells
+included.
+
+Building the cones
+------------------
+
+Release 1.1's ECO took each net that the proof paired with an old net from
+the database by name, and the first run of this stage did the same. The
+1.0625 GHz grade's database, however, carries release 1.0's gate and net
+names with release 1.1's ECO on top, while the old netlist of the proof is
+release 1.1's own synthesis, so the same name pointed at an unrelated net.
+Setup then missed by 305.3 ps at SS on paths from ``clk_pix`` registers,
+among them a clone of ``u_raw_window.s4_phase_x[0]``, into
+``u_ring_node.settle_result[1]``, under the 941 ps bound that the
+constraints put on the crossing. The stage now builds every cone gate new
+(``--no-reuse``) and finds only registers, SRAMs and ports by name. Setup
+then stayed at +56.6 ps.
+
+The old next-state gates of the nine registers stay in place, unloaded,
+because no start cell may be removed. The summary lists them, 105 at
+1.0625 GHz and 93 at 1.2 GHz.
+
+The cone's port leaves were first taken at the port nets themselves, ahead
+of the ports' input buffers. Sign-off's port-buffer check then failed on
+``ring_node_id[0]`` to ``[3]``, whose pins now had a second load beside
+their buffer. The stage takes a port leaf after the port's input buffer, as
+the worst new setup path shows:
+
+.. code-block:: text
+
+   Startpoint: ring_node_id[0] (input port clocked by clk_ring)
+   Endpoint: u_ring_node.settle_result[1]$_DFFE_PP_
+     37.3 9130.2 ^ input1502/Y (BUFx2_ASAP7_75t_R)
+     61.5 9191.8 v eco_23704/Y (XNOR2x2_ASAP7_75t_R)
+          10671.0   slack (MET)
+
+Tie pairs and spares
+--------------------
+
+Each bit's partner tie cell starts beside its twin, but legalization moved
+the two apart, and the pair check found them not side by side. Next to
+the tie cell there was often no room either, since its neighbours are
+logic. The stage now moves each pair to the nearest place in its row, or in
+the rows nearby, where only fill stands over the width of both cells, and
+the fill closes the gaps again.
+
+The spares' flip-flops have their clock tied low and are no sinks, but
+sign-off's frozen clock tree counted the 56 of them as added sinks and
+failed. Both spare configurations list ``spare_c*_flip_flop_*`` under the
+frozen check's ``except`` with that reason.
+
+Slew on a settle-address register
+---------------------------------
+
+A sign-off run of ``rmsc_1200_spare`` before the last change failed
+slew at SS on 35 pins of net ``_00053_``, the QN of
+``u_ring_node.byte_data[42]``, a settle-address register that the new cones
+load 20 times. The worst pin reached 322.4 ps against the 320 ps limit.
+The stage now estimates each start net that feeds a new cone after
+placement, and when the slowest load on it exceeds 200 ps, it puts a BUFx2
+beside the driver for the new loads alone. The released loads keep their
+slew. The same net is the only one over the bound in both grades, and the
+next is far below it:
+
+==============================================  ============  ============
+Placement estimate                              1.0625 GHz    1.2 GHz
+==============================================  ============  ============
+``_00053_``, new loads                          19            20
+``_00053_``, slowest load (ps)                  206.1         308.5
+Next slowest net (``_00054_``, 8 new loads)     164.9         162.1
+Leaf buffers put in                             1             1
+==============================================  ============  ============
+
+With the buffer, sign-off's electrical check on the rebuilt 1.2 GHz
+database passed 13 of 13 items (the run that commit ``ed096ac`` reports).
+
+Stage results
+-------------
+
+The hold repair of the stage looks at the nine changed registers alone. On
+the placed estimates their hold was 33.2 ps at least at 1.0625 GHz and
+32.7 ps at 1.2 GHz, above the flow's margins of 15 and 20 ps, so no hold
+buffer went in.
+
+==========================================  ======================  ======================
+Figure                                      1.0625 GHz              1.2 GHz
+==========================================  ======================  ======================
+Start database                              ``7_eco``               ``6_final``
+Changed registers                           9                       9
+Cone gate lines, the bound's c              271                     267
+REVISION cells, tie cells included          265                     261
+Tie partners                                8                       8
+Spare cells                                 420                     420
+Leaf buffers                                1                       1
+Hold buffers                                0                       0
+New cells placed                            694                     690
+Start cells left unloaded                   105                     93
+Fill and decap taken out, put back          15,549, 14,884          15,794, 15,164
+Nets rerouted, stage count                  518                     514
+Router violations                           0                       0
+Setup WNS at SS, before and after (ps)      +56.7, +56.6            +52.0, +52.0
+Hold WNS at FF, before and after (ps)       +9.7, +9.7              +11.2, +10.9
+==========================================  ======================  ======================
+
+The router had 125 violations after its first pass at 1.0625 GHz and 155
+at 1.2 GHz, and none at the end. The changed registers are on the 20 ns
+ring clock, so their setup is large.
+Their slacks after routing, from the stage's own extraction:
+
+======================================  ======================  ======================
+REVISION register                       1.0625 GHz (ps)         1.2 GHz (ps)
+======================================  ======================  ======================
+``byte_data[32..39]``, setup at SS      +18,295.0 to +18,333.0  +18,363.0 to +18,412.2
+``byte_data[32..39]``, hold at FF       +42.9 to +69.3          +41.5 to +71.1
+``settle_result[1]``, setup at SS       +10,671.0               +10,678.5
+``settle_result[1]``, hold at FF        +34.9                   +32.6
+======================================  ======================  ======================
+
+The 694 and 690 new cells stay inside each configuration's bound of
+428 + 2c (970 and 962).
+
+The metal-only rehearsal
+------------------------
+
+The rehearsal's netlist is synthesized from release 1.3's sources with the
+patches of ``rehearsal/`` and proved against the REVISION netlist. Two
+endpoints change, the new register ``u_output.s1_parity`` and the port
+``m_axis_tdata[10]``, with a cone of 10 gates at 1.0625 GHz and 11 at
+1.2 GHz. The cone is synthesized again from the grade's spare types alone
+(``cone_spare.v``), and each gate takes the nearest free spare of its
+master from the mean place of the cells that it connects to.
+
+The first metal-only run stopped at the first connection it tried, because
+the database does not change the pins of a ``dont_touch`` instance, and
+every spare and tie cell carries it. The stage lifts ``dont_touch`` from the
+cells that the change uses and sets it again once they are connected.
+
+The rehearsal's parity was first driven straight to bit 10, so after the
+first pixel of a frame the bit stayed 1 through every idle cycle, which
+breaks the interface's rule that TDATA is zero while TVALID is low. The
+rehearsal RTL now drives bit 10 as the parity ANDed with valid, which is the
+last NOR2 of each cone (``s1_parity`` and ``s1_valid`` both enter from their
+QN side).
+
+==========================================  ======================================  ======================================
+Figure                                      1.0625 GHz                              1.2 GHz
+==========================================  ======================================  ======================================
+Spare gates by master                       NAND2x1 2, NOR2x1 4, OR2x2 1,           AND2x2 1, NAND2x1 1, OR2x2 2,
+                                            XOR2x1 1 (LVT)                          NOR2x1 3, XOR2x1 1 (SLVT)
+Spare flip-flop                             ``spare_c13_flip_flop_1``               ``spare_c13_flip_flop_0``
+Spares used                                 9, in clusters c11 to c14               9, in clusters c12 to c14
+Gate distance from its wanted place (um)    2.5 to 30.9                             4.3 to 31.1
+Flip-flop distance from its wanted place    5.5 um                                  0.6 um
+Clock net of the new register               ``clknet_leaf_9_clock_tree_net``,       ``clknet_leaf_3_clock_tree_net``,
+                                            of ``u_input.first_delay[18]``,         of ``u_input.first_delay[19]``,
+                                            8.4 um away                             9.2 um away
+REVISION                                    bit 0 from its TIELO to its TIEHI       bit 0 from its TIELO to its TIEHI
+Port buffer of ``m_axis_tdata[10]``         ``_39344_``, input moved to the cone    ``_39675_``, input moved to the cone
+Cells added, cells moved                    0, 0                                    0, 0
+Nets rerouted, stage count                  26                                      25
+Router violations, first pass and end       1, 0                                    1, 0
+Setup WNS at SS, before and after (ps)      +56.6, +56.4                            +52.0, +51.9
+Hold WNS at FF, before and after (ps)       +9.7, +9.7                              +10.9, +10.9
+Through the spares, setup at SS (ps)        +194.4                                  +104.1
+Through the spares, hold at FF (ps)         +56.3                                   +28.0
+==========================================  ======================================  ======================================
+
+Clusters c11 to c14 form the upper row of the band grid, centred at
+y = 32 um and x = 119 to 221 um, beside the output registers. The worst
+setup path through the spares at 1.0625 GHz runs from ``u_output.s1_valid``
+through ``spare_c14_nor2_0`` and the port buffer to the pin, against the
+470 ps output budget. At 1.2 GHz it starts at the spare flip-flop itself:
+
+.. code-block:: text
+
+   Startpoint: spare_c13_flip_flop_0
+   Endpoint: m_axis_tdata[10] (output port clocked by clk_pix)
+     95.3  385.1 ^ spare_c13_flip_flop_0/QN (SDFHx1_ASAP7_75t_L)
+     47.0  432.2 v spare_c14_nor2_0/Y (NOR2x1_ASAP7_75t_SL)
+     60.6  492.7 v _39675_/Y (BUFx2_ASAP7_75t_L)
+          104.1   slack (MET)
+
+The parity register's own D path, through six spare gates, keeps
++306.7 ps at 1.0625 GHz and +439.7 ps at 1.2 GHz. The worst hold in both
+grades runs from the pixel reset synchronizer through ``spare_c12_nor2_0``
+to the spare flip-flop.
+
+``make layer-changes`` compares the DEF of ``8_spare`` with that of
+``9_metal``. At 1.2 GHz, on the final databases:
+
+.. code-block:: text
+
+   cells: 128467 before, 128467 after, 0 added, 0 removed, 0 moved or changed
+   nets whose wires or vias changed: 25
+   LAYER CHANGES PASS
+
+=====  =================  =================
+Layer  1.0625 GHz         1.2 GHz
+       added, removed     added, removed
+=====  =================  =================
+M1     69, 60             45, 38
+M2     244, 192           135, 115
+M3     202, 97            142, 75
+M4     157, 53            117, 31
+M5     141, 38            96, 6
+M6     55, 17             45, 0
+M7     11, 4              10, 0
+V12    69, 60             45, 38
+V23    116, 83            62, 47
+V34    79, 24             60, 22
+V45    65, 19             47, 11
+V56    41, 10             28, 0
+V67    21, 7              20, 0
+=====  =================  =================
+
+The 1.0625 GHz column is from the run of commit ``4bd0cda``, before the
+leaf buffer went into ``8_spare`` (29 nets changed, no cell added, removed,
+moved or changed, PASS). It was not made again on the final databases.
+Even this small change draws on every signal layer from M1 to M7, so a fix
+of its size needs new masks for all seven metals and the six via layers
+between them.
+
+A stale GDS
+-----------
+
+A first whole sign-off run of ``rmsc_spare`` failed LVS. ``make metal``
+needs the database of ``8_spare`` and had rebuilt it, but not its GDS, so
+sign-off compared a GDS older than the DEF. This was no fault of the
+design. In the final build each grade's ``8_spare`` GDS was written after
+its DEF.
+
+Sign-off
+--------
+
+Whole sign-off runs of both spare configurations with ``--record``
+(``signoff run signoff/rmsc_spare.toml -j 7 --record`` and the same for
+``rmsc_1200_spare``) were under way on commit ``ed096ac`` when this record
+was written, and their figures are not given here. The rehearsal's
+configurations (``rmsc_metal`` and ``rmsc_1200_metal``) and the project
+steps of ``make signoff`` and ``make rehearsal`` have not been run on the
+final databases.
+
+Not run or not checked
+----------------------
+
+- The spare, reach and REVISION pair checks passed in both grades on the
+  databases before the leaf buffer: 420 spares in 28 clusters as planned,
+  every logic cell within 50.4 um of a spare of each kind against 60 um,
+  and eight abutting pairs that read 0x11 on ``9_metal``. They were not run
+  again on the final databases.
+- The rehearsal was judged at stage level only. Its testbench passed
+  sign-off's lock, design and bench checks on the RTL (3 of 3, commit
+  ``843fcea``), but its gate-level runs, clock check and scan shift check
+  belong to ``make rehearsal``, which has not run.
+- The used spare flip-flop is in no scan chain, so the tester loses that
+  register's coverage.
+- The rehearsal's cone fits in four neighbouring clusters. A change that
+  needs more of a kind than nearby clusters hold takes farther spares, with
+  the longer wires that the specification's cost table gives.
+- The metal-only stage adds no cell and runs no repair. A path through the
+  spares that misses timing is only reported, and it can be mended only by
+  other spares or a base-layer change.
