@@ -649,3 +649,204 @@ GHz grade*).
 The check does not judge the GDS beyond its identity with the ECO
 layout's, which sign-off's DRC and LVS read, and it does not time the views
 at the die. The timing models have no power data.
+
+Release 1.3
+-----------
+
+Release 1.3 prepares both speed grades for a fix that changes metal masks
+only. It adds 28 clusters of spare cells and a read-only REVISION register
+at ring address 0x09, as an all-layer ECO on each grade's released routed
+database (stage ``8_spare``): release 1.1's ``7_eco`` for the 1.0625 GHz
+grade and the 1.2 GHz grade's ``6_final``. The function is release 1.2's
+with REVISION added. No start cell moves or goes, and the ports, pins, pin
+order, outline and clock tree stay as released, which sign-off's frozen
+check holds. A die that takes release 1.1 or the 1.2 GHz grade therefore
+takes release 1.3 of the same grade without a change to its floorplan. The design is described in *Errai-RMSC
+specification*, *ECO readiness*, and the runs in the run record *Release
+1.3 stage and metal-only rehearsal*.
+
+In the stage runs of commit ``ed096ac`` the layouts gained 694 cells at
+1.0625 GHz and 690 at 1.2 GHz, and the routed timing moved very little:
+
+=========================================  ======================  ======================
+Stage figure (ps)                          1.0625 GHz              1.2 GHz
+=========================================  ======================  ======================
+Setup WNS at SS, released and release 1.3  +56.7, +56.6            +52.0, +52.0
+Hold WNS at FF, released and release 1.3   +9.7, +9.7              +11.2, +10.9
+REVISION read registers, worst hold at FF  +34.9                   +32.6
+=========================================  ======================  ======================
+
+These are the stage's own figures from its own extraction. The sign-off
+runs of the two release 1.3 configurations (``rmsc_spare`` and
+``rmsc_1200_spare``) had not finished when this part was written, so the
+port, power and drop figures in the sections above are still those of
+releases 1.1 and 1.2.
+
+REVISION
+^^^^^^^^
+
+REVISION tells firmware which masks a block was made with. Bits [7:4]
+(BASE) count base-layer revisions and bits [3:0] (METAL) the metal-only
+revisions on that base. The other bits read 0, and the register map is in
+*Errai-RMSC interface*. A read of 0x09 gives:
+
+==================================  ==========  ======================================
+Block                               Result      Data
+==================================  ==========  ======================================
+Release 1.1 or 1.2, either grade    BAD_ACCESS  Bytes 2 and 3 pass unchanged
+Release 1.3, either grade           OK          0x0010 (BASE 1, METAL 0)
+==================================  ==========  ======================================
+
+The rehearsal described below reads 0x0011, but it is not a release and no
+block carries it. ID still reads 0x524D, so firmware tells a release 1.3
+block from an older one by the result of a read at 0x09. REVISION is the
+same in both grades. A write to REVISION is
+BAD_ACCESS. A read is never refused, so it also works while a commit is
+pending and while the pixel domain is in reset.
+
+Each bit comes from its own pair of tie cells placed side by side,
+``u_ring_node.g_revision[k].u_bit.u_high`` (TIEHIx1) and ``.u_low``
+(TIELOx1). The bit's wire leaves one of the two. A metal-only fix that
+raises METAL moves the wire of each changed bit to the other cell of its
+pair, so any value can be set without a new cell.
+
+Spare cells
+^^^^^^^^^^^
+
+Every cluster holds the same 15 cells:
+
+=====================================  ======  ==========  =======
+Cell                                   Count   1.0625 GHz  1.2 GHz
+=====================================  ======  ==========  =======
+INVx2, BUFx2                           2 each  LVT         SLVT
+NAND2x1, NOR2x1, AND2x2, OR2x2         1 each  LVT         SLVT
+AOI22x1, OAI22x1, XOR2x1               1 each  LVT         SLVT
+SDFHx1                                 2       LVT         LVT
+TIELOx1, TIEHIx1                       1 each  RVT         RVT
+=====================================  ======  ==========  =======
+
+The clusters are spread over the logic so that every placed logic cell has
+a spare of each kind within 60 um (Manhattan, centre to centre):
+
+==============================  ==========  ====================================================
+Region                          Clusters    Centres (um)
+==============================  ==========  ====================================================
+Band under the SRAMs, lower     c00 to c07  y = 11, x = 18 to 255 at a 34.2 um pitch
+Band under the SRAMs, upper     c08 to c15  y = 32, the same x
+Channels of the raw bank        c16 to c19  x = 31 and 92, y = 84 and 167
+Middle gap                      c20 to c23  x = 136.5, y = 63 to 188 at a 41.7 um pitch
+Channels of the chroma bank     c24 to c27  x = 181 and 242, y = 84 and 167
+==============================  ==========  ====================================================
+
+Every input of a spare is tied to its cluster's TIELO or TIEHI and every
+output is open. The spare flip-flops have their clock, data, scan input and
+scan enable tied low, so they take no clock power, are no sinks of the
+clock tree and are in no scan chain. The chains and their lengths are
+unchanged from the grade's released layout. Spares and REVISION tie cells carry
+``dont_touch``, and the die's tools must leave them alone like every other
+cell of the block.
+
+``make views`` on release 1.3 writes the list of spares beside the other
+views, as ``spare_list.csv``, with one row for each of the 420 spares:
+
+========  ==============================================  ======================
+Column    Contents                                        Example
+========  ==============================================  ======================
+instance  Instance name in the DEF and netlist            ``spare_c00_inverter_0``
+master    Cell                                            ``INVx2_ASAP7_75t_L``
+kind      inverter, buffer, nand2, nor2, and2, or2,       ``inverter``
+          aoi22, oai22, xor2, flip_flop, tie_low or
+          tie_high
+cluster   c00 to c27                                      ``c00``
+x_um      Lower left corner in the block, um              ``18.144``
+y_um                                                      ``11.610``
+========  ==============================================  ======================
+
+The views of release 1.3 wait for the sign-off runs of its configurations,
+whose parasitics they take, and have not been written yet.
+
+A metal-only fix
+^^^^^^^^^^^^^^^^
+
+Once the base layers are made, a fix that fits in the spares near the logic
+it changes can be made in metal and vias alone. It is run in the same way in
+either grade:
+
+1. The change is written as patches to release 1.3's RTL, model and
+   testbench, with METAL raised by one, and kept in a folder of its own with
+   a design list for each grade, as ``rehearsal/`` is.
+2. ``make metal``, and ``make metal GRADE=1200`` for the 1.2 GHz grade,
+   synthesizes the patched copy and proves it against release 1.3's
+   synthesis to find the changed registers and ports. The changed cone is
+   synthesized again from the grade's spare types alone, and each gate
+   takes the nearest free spare of its master. A new register takes a spare
+   flip-flop, clocked from the clock net of the nearest register that shares
+   its clock in the new netlist, so that it sits on a leaf of the same clock
+   and the same clock gate. A changed output keeps its port buffer, whose
+   input moves to the cone. Each changed REVISION bit moves from one tie
+   cell of its pair to the other. Only the touched nets are routed again,
+   and the stage fails if it would add a cell.
+3. The stage report (``9_metal_summary``) lists each spare taken with its
+   distance from where the gate wanted to be, the clock net chosen, and the
+   worst setup and hold through the used spares. Its list of used spares
+   (``used_spares.txt``) goes to the checks.
+4. Sign-off runs on a configuration like ``signoff/rmsc_metal.toml``, whose
+   frozen check keeps ``base_layers``, ports, pins, pin order and outline
+   against ``8_spare`` and whose goals allow no cell added or moved.
+   ``make rehearsal`` runs it for both grades with the project's checks,
+   among them ``spare-check`` with the used list, ``revision-pairs`` with
+   the new value and ``layer-changes``, which lists the wires and vias
+   drawn or taken away on each layer and fails on any cell change.
+5. The masks to remake are the metal and via layers that ``layer-changes``
+   lists.
+
+The stage stops when the change needs a master that no free spare provides,
+when a new register shares its clock with no placed register, or when the
+router leaves a violation. It runs no
+repair, because a metal-only change cannot add or resize a cell, so a path
+through the spares that misses timing can be mended only by other spares or
+by a base-layer revision. The stage starts from ``8_spare``, so a second
+metal revision on top of a first is not yet covered by the flow.
+
+Rehearsal
+^^^^^^^^^
+
+Release 1.3 rehearses such a fix in both grades. The change raises METAL
+to 1 and puts a frame parity on ``m_axis_tdata[10]``, a register that the
+first pixel of each frame toggles, ANDed with TVALID so that idle TDATA
+stays zero. It needs a new flip-flop on the pixel clock tree, gates of four
+or five kinds and an output with the 470 ps budget. In the stage runs on
+the databases of commit ``ed096ac`` it passed in both grades:
+
+=========================================  ======================  ======================
+Rehearsal figure                           1.0625 GHz              1.2 GHz
+=========================================  ======================  ======================
+Spares used                                8 gates and 1 SDFHx1    8 gates and 1 SDFHx1
+Clusters used                              c11 to c14              c12 to c14
+Farthest gate from its wanted place        30.9 um                 31.1 um
+Clock source register for the new one      8.4 um away             9.2 um away
+REVISION bits moved                        1 (bit 0)               1 (bit 0)
+Cells added, cells moved                   0, 0                    0, 0
+Setup through the spares at SS             +194.4 ps               +104.1 ps
+Hold through the spares at FF              +56.3 ps                +28.0 ps
+Whole block setup WNS at SS, after         +56.4 ps                +51.9 ps
+Whole block hold WNS at FF, after          +9.7 ps                 +10.9 ps
+Nets with changed wires or vias            29                      25
+Layers changed                             M1 to M7, V12 to V67    M1 to M7, V12 to V67
+=========================================  ======================  ======================
+
+The 1.0625 GHz layer figures are from the run of commit ``4bd0cda``, one
+build before the final stage. The sign-off of the rehearsal's
+configurations and the rest of ``make rehearsal`` have not run on these
+databases.
+
+The rehearsal has limits that a real fix shares. The used spare flip-flop
+stays out of the scan chains, so the tester loses that register's coverage
+until the next base-layer revision. The change fitted in four neighbouring
+clusters. A change that needs more of one kind than the clusters nearby
+hold takes farther spares. Each spare gate put between a driver and its
+load costs two wires and its own delay, about 127 to 200 ps at SS at the
+60 um reach bound in the specification's estimates (*Errai-RMSC
+specification*, *ECO readiness*). A fix on an arithmetic stage needs slack
+of that order on the path that it joins, which the 1.2 GHz grade's worst
+stage, with 52.0 ps, does not have.
