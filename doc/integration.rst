@@ -661,26 +661,41 @@ grade and the 1.2 GHz grade's ``6_final``. The function is release 1.2's
 with REVISION added. No start cell moves or goes, and the ports, pins, pin
 order, outline and clock tree stay as released, which sign-off's frozen
 check holds. A die that takes release 1.1 or the 1.2 GHz grade therefore
-takes release 1.3 of the same grade without a change to its floorplan. The design is described in *Errai-RMSC
-specification*, *ECO readiness*, and the runs in the run record *Release
-1.3 stage and metal-only rehearsal*.
+takes release 1.3 of the same grade without a change to its floorplan. The
+design is described in *Errai-RMSC specification*, *ECO readiness*, and the
+runs in the run record *Release 1.3 stage and metal-only rehearsal*.
 
-In the stage runs of commit ``ed096ac`` the layouts gained 694 cells at
-1.0625 GHz and 690 at 1.2 GHz, and the routed timing moved very little:
+The figures of release 1.3 come from the whole sign-off runs of its two
+configurations, ``rmsc_spare`` and ``rmsc_1200_spare``, with ``--record``
+on the stage databases of commit ``ed096ac``. Both ended in SIGNOFF PASS,
+with 29 checks passed and five not applicable (antenna, rebuilt, levels,
+faults and record). For the die the block is the released one with about
+690 cells more:
 
 =========================================  ======================  ======================
-Stage figure (ps)                          1.0625 GHz              1.2 GHz
+Figure                                     1.0625 GHz              1.2 GHz
 =========================================  ======================  ======================
-Setup WNS at SS, released and release 1.3  +56.7, +56.6            +52.0, +52.0
-Hold WNS at FF, released and release 1.3   +9.7, +9.7              +11.2, +10.9
-REVISION read registers, worst hold at FF  +34.9                   +32.6
+Start cells moved, removed or resized      0                       0
+Cells added (frozen check)                 686                     682
+Placed cells                               23,407                  24,577
+Nets rerouted (frozen check)               550                     568
+Worst setup at SS, func and shift (ps)     +67.2, +281.1           +54.0, +204.3
+Worst hold at FF, func and shift (ps)      +8.2, +8.1              +13.1, +13.1
+``m_axis_*`` output setup at SS (ps)       +228.5                  +150.7
+``clk_pix`` mean arrival at SS (ps)        272.4                   268.4
+Power, TT workload (mW)                    49.4                    55.6
+Static IR drop, VDD and VSS                1.90%, 2.26%            2.23%, 2.22%
 =========================================  ======================  ======================
 
-These are the stage's own figures from its own extraction. The sign-off
-runs of the two release 1.3 configurations (``rmsc_spare`` and
-``rmsc_1200_spare``) had not finished when this part was written, so the
-port, power and drop figures in the sections above are still those of
-releases 1.1 and 1.2.
+The clock arrival, power and drop are those of releases 1.1 and 1.2, so
+the clock and supply tables above hold for release 1.3 as well. The worst
+shift setup is 22.7 ps and 14.9 ps lower than released, on the internal
+path from ``u_ring_node.commit_target[2]`` that the REVISION read logic now
+also loads, and it stays far above zero. The views of release 1.3 and the
+project's own checks of ``make signoff`` (clock tree, scan shift, stage
+slack) have not yet been run on these databases, so the figures of the
+timing model, the scan chains and the clock tree in the sections before
+this one are still the released ones.
 
 REVISION
 ^^^^^^^^
@@ -700,9 +715,9 @@ Release 1.3, either grade           OK          0x0010 (BASE 1, METAL 0)
 The rehearsal described below reads 0x0011, but it is not a release and no
 block carries it. ID still reads 0x524D, so firmware tells a release 1.3
 block from an older one by the result of a read at 0x09. REVISION is the
-same in both grades. A write to REVISION is
-BAD_ACCESS. A read is never refused, so it also works while a commit is
-pending and while the pixel domain is in reset.
+same in both grades. A write to REVISION is BAD_ACCESS. A read is never
+refused, so it also works while a commit is pending and while the pixel
+domain is in reset.
 
 Each bit comes from its own pair of tie cells placed side by side,
 ``u_ring_node.g_revision[k].u_bit.u_high`` (TIEHIx1) and ``.u_low``
@@ -742,9 +757,9 @@ Every input of a spare is tied to its cluster's TIELO or TIEHI and every
 output is open. The spare flip-flops have their clock, data, scan input and
 scan enable tied low, so they take no clock power, are no sinks of the
 clock tree and are in no scan chain. The chains and their lengths are
-unchanged from the grade's released layout. Spares and REVISION tie cells carry
-``dont_touch``, and the die's tools must leave them alone like every other
-cell of the block.
+unchanged from the grade's released layout. Spares and REVISION tie cells
+carry ``dont_touch``, and the die's tools must leave them alone like every
+other cell of the block.
 
 ``make views`` on release 1.3 writes the list of spares beside the other
 views, as ``spare_list.csv``, with one row for each of the 420 spares:
@@ -762,8 +777,9 @@ x_um      Lower left corner in the block, um              ``18.144``
 y_um                                                      ``11.610``
 ========  ==============================================  ======================
 
-The views of release 1.3 wait for the sign-off runs of its configurations,
-whose parasitics they take, and have not been written yet.
+The example is the first row of the 1.0625 GHz grade's list from the stage
+run of commit ``ed096ac``. The views of release 1.3 take their parasitics
+from the sign-off runs above and had not been written when this part was.
 
 A metal-only fix
 ^^^^^^^^^^^^^^^^
@@ -802,10 +818,9 @@ either grade:
 
 The stage stops when the change needs a master that no free spare provides,
 when a new register shares its clock with no placed register, or when the
-router leaves a violation. It runs no
-repair, because a metal-only change cannot add or resize a cell, so a path
-through the spares that misses timing can be mended only by other spares or
-by a base-layer revision. The stage starts from ``8_spare``, so a second
+router leaves a violation. It runs no repair, because a metal-only change
+cannot add or resize a cell, so a path through the spares that misses
+timing can be mended only by other spares or by a base-layer revision. The stage starts from ``8_spare``, so a second
 metal revision on top of a first is not yet covered by the flow.
 
 Rehearsal
@@ -824,13 +839,13 @@ Rehearsal figure                           1.0625 GHz              1.2 GHz
 Spares used                                8 gates and 1 SDFHx1    8 gates and 1 SDFHx1
 Clusters used                              c11 to c14              c12 to c14
 Farthest gate from its wanted place        30.9 um                 31.1 um
-Clock source register for the new one      8.4 um away             9.2 um away
+Register whose clock net it takes          8.4 um away             9.2 um away
 REVISION bits moved                        1 (bit 0)               1 (bit 0)
 Cells added, cells moved                   0, 0                    0, 0
 Setup through the spares at SS             +194.4 ps               +104.1 ps
 Hold through the spares at FF              +56.3 ps                +28.0 ps
-Whole block setup WNS at SS, after         +56.4 ps                +51.9 ps
-Whole block hold WNS at FF, after          +9.7 ps                 +10.9 ps
+Block setup WNS at SS, stage               +56.4 ps                +51.9 ps
+Block hold WNS at FF, stage                +9.7 ps                 +10.9 ps
 Nets with changed wires or vias            29                      25
 Layers changed                             M1 to M7, V12 to V67    M1 to M7, V12 to V67
 =========================================  ======================  ======================

@@ -132,8 +132,9 @@ Next slowest net (``_00054_``, 8 new loads)     164.9         162.1
 Leaf buffers put in                             1             1
 ==============================================  ============  ============
 
-With the buffer, sign-off's electrical check on the rebuilt 1.2 GHz
-database passed 13 of 13 items (the run that commit ``ed096ac`` reports).
+With the buffer, the electrical check of the recorded sign-off runs below
+passed 13 of 13 items in both grades. The worst slew at SS was 213.3 ps at
+1.0625 GHz and 227.0 ps at 1.2 GHz, on pins away from the change.
 
 Stage results
 -------------
@@ -288,18 +289,69 @@ A first whole sign-off run of ``rmsc_spare`` failed LVS. ``make metal``
 needs the database of ``8_spare`` and had rebuilt it, but not its GDS, so
 sign-off compared a GDS older than the DEF. This was no fault of the
 design. In the final build each grade's ``8_spare`` GDS was written after
-its DEF.
+its DEF, and LVS passed 7 of 7 items in both recorded runs.
 
 Sign-off
 --------
 
-Whole sign-off runs of both spare configurations with ``--record``
-(``signoff run signoff/rmsc_spare.toml -j 7 --record`` and the same for
-``rmsc_1200_spare``) were under way on commit ``ed096ac`` when this record
-was written, and their figures are not given here. The rehearsal's
-configurations (``rmsc_metal`` and ``rmsc_1200_metal``) and the project
-steps of ``make signoff`` and ``make rehearsal`` have not been run on the
-final databases.
+We ran the whole sign-off of both spare configurations with ``--record`` on
+the final databases of commit ``ed096ac`` (``signoff run
+signoff/rmsc_spare.toml -j 7 --record``, and the same for
+``rmsc_1200_spare``). Both passed:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 100 s
+           note: clock_tree: frozen.except allows 56 changes
+   PASS  goals        7 of 7 items passed, 0 s
+           note: nets_rerouted = 550, with no bound
+   SIGNOFF PASS rmsc_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rmsc_1200_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Each run wrote 18 figures to ``runs/signoff.csv``. The released columns
+below are those of release 1.1's recorded ECO run and of the release 1.2
+run (run records *Release 1.1 ECO on the routed database* and *Release 1.2
+run*):
+
+=======================================  ===========  ===========  ===========  ===========
+Figure                                   1.0625 GHz   1.0625 GHz   1.2 GHz      1.2 GHz
+                                         release 1.1  release 1.3  release 1.2  release 1.3
+=======================================  ===========  ===========  ===========  ===========
+Setup at SS, func (ps)                   +67.2        +67.2        +54.1        +54.0
+Setup at SS, shift (ps)                  +303.8       +281.1       +219.2       +204.3
+Hold at FF, func (ps)                    +8.3         +8.2         +13.1        +13.1
+Hold at FF, shift (ps)                   +8.2         +8.1         +13.1        +13.1
+Static IR drop, VDD and VSS (%)          1.90, 2.26   1.90, 2.26   2.23, 2.22   2.23, 2.22
+Power, TT workload (mW)                  49.4         49.4         55.6         55.6
+Leakage (mW)                             1.0          1.0          1.1          1.1
+Placed cells                             22,713       23,407       23,887       24,577
+Area, cells and SRAMs (um2)              30,491       30,570       30,605       30,684
+Cells added, frozen check                             686                       682
+Cells removed, resized, moved                         0, 0, 0                   0, 0, 0
+Nets rerouted, frozen check                           550                       568
+=======================================  ===========  ===========  ===========  ===========
+
+The frozen placement found no change although the stage took out and put
+back fill all over the die, so the check and its ``cells_added`` count
+logic cells only. Sign-off counts eight cells fewer than the stage placed
+(694 and 690), while the placed cells rose by exactly 694 and 690. The
+eight are likely the unloaded tie partners, which connect to no net, but we
+did not confirm which cells the count leaves out. Both counts stay within
+the bounds of 970 and 962. The router redrew 32 and 54 nets beyond the
+stage's own count.
+
+The worst shift setup fell by 22.7 ps at 1.0625 GHz and 14.9 ps at
+1.2 GHz, on the same paths as in the released layouts, from
+``u_ring_node.commit_target[2]`` into the active configuration registers of
+``u_config_sync``. The crossing is bounded to one pixel period in both
+modes. The REVISION cone hangs one more gate on the QN net of
+``commit_target[2]`` (``_03182_``), as release 1.1's CANCEL compare did.
+The other slacks moved by about 0.1 ps at most, and power and drop read as
+before.
+
+The rehearsal's configurations (``rmsc_metal`` and ``rmsc_1200_metal``)
+and the project steps of ``make signoff`` and ``make rehearsal`` had not
+been run on the final databases when this record was written.
 
 Not run or not checked
 ----------------------
