@@ -294,7 +294,7 @@ its DEF, and LVS passed 7 of 7 items in both recorded runs.
 Sign-off
 --------
 
-We ran the whole sign-off of both spare configurations with ``--record`` on
+The whole sign-off of both spare configurations ran with ``--record`` on
 the final databases of commit ``ed096ac`` (``signoff run
 signoff/rmsc_spare.toml -j 7 --record``, and the same for
 ``rmsc_1200_spare``). Both passed:
@@ -341,9 +341,10 @@ the bounds of 970 and 962. The router redrew 32 and 54 nets beyond the
 stage's own count.
 
 The worst shift setup fell by 22.7 ps at 1.0625 GHz and 14.9 ps at
-1.2 GHz, on the same paths as in the released layouts, from
-``u_ring_node.commit_target[2]`` into the active configuration registers of
-``u_config_sync``. The crossing is bounded to one pixel period in both
+1.2 GHz. In both grades it runs from ``u_ring_node.commit_target[2]`` into
+the active configuration registers of ``u_config_sync`` (``curve[59]`` and
+``height_quads[7]``), and release 1.1's worst shift path started there
+too. The crossing is bounded to one pixel period in both
 modes. The REVISION cone hangs one more gate on the QN net of
 ``commit_target[2]`` (``_03182_``), as release 1.1's CANCEL compare did.
 The other slacks moved by about 0.1 ps at most, and power and drop read as
