@@ -5,7 +5,12 @@ Errai-RMSC integration notes
 instances sit on the die, each taking a 4,096-column segment of every row.
 This page gives what the die's integrators need beyond the interface
 document (*Errai-RMSC interface*) to place, supply, clock and time the
-routed block of release 1.1.
+routed block. The current release is 1.3, which adds spare cells and the
+REVISION register to both speed grades of release 1.2 without moving a cell
+(part *Release 1.3* below). Its views and timing match release 1.2's where
+that part does not say otherwise, and the parts below that tell release 1.1
+and the 1.2 GHz grade still hold for the layouts that release 1.3 starts
+from.
 
 Release 1.1 is the routed layout of release 1.0 (commit ``ab36313``) with a
 functional ECO made on its database, written as stage ``7_eco`` of the

@@ -7,20 +7,66 @@ latency of four line times plus 28 cycles, and is hardened as one flat
 ASAP7 block (`rmsc`) with eight 2048 x 39 SRAMs. The sensor's logic die
 carries two instances, each on a 4,096-column segment of every row.
 
-![Routed layout of the 1.2 GHz grade](doc/images/routed_1200.png)
+![Release 1.3 of the 1.2 GHz grade with the spare clusters marked](doc/images/spare_1200.png)
 
-The picture shows the routed 1.2 GHz grade (`make final-picture GRADE=1200`
-draws it): the eight SRAMs stand flush with the north edge in facing pairs,
-raw row buffer west and chroma row buffer east, and the logic sits in the
-band below them and in the middle gap between the banks. The 1.0625 GHz
-grade has the same floorplan and pins (`doc/images/routed.png`).
+The picture shows release 1.3 of the 1.2 GHz grade (`make spare-picture
+GRADE=1200` draws it, `doc/images/spare.png` is the 1.0625 GHz grade): the
+eight SRAMs stand flush with the north edge in facing pairs, raw row buffer
+west and chroma row buffer east, and the logic sits in the band below them
+and in the middle gap between the banks. The green dots are the 28 spare
+clusters, on an 8 by 2 grid in the band, four in the middle gap and two in
+each channel between SRAM pairs, and the yellow cells near the ring node are
+REVISION's tie pairs. Fill and wiring are left out.
 
-**Status: release 1.2, both speed grades signed off at the block level.** The
-1.0625 GHz grade (release 1.1's ECO database) and the 1.2 GHz grade each
-ended in SIGNOFF PASS with the release bars in one `make signoff` of commit
-`7d29780` on a clean clone, and every project step of that run passed (run
-record *Release 1.2 run*). Release 1.0's own configuration still ends in
-SIGNOFF FAIL on its one listed miss, which the ECO mends (below).
+**Status: release 1.3, both speed grades signed off at the block level.**
+RELEASE_STATUS_PLACEHOLDER
+
+## Release 1.3: spare cells and REVISION
+
+Release 1.3 makes both grades ready for a fix in metal alone. Each gets 28
+clusters of 15 spare cells (two inverters, two buffers, a NAND2, NOR2,
+AND2, OR2, AOI22, OAI22 and XOR2, two scan flip-flops, and a tie-low and
+tie-high cell that tie their inputs), 420 in all or 1.8% of the placed
+cells, and the REVISION register at ring address 0x09. REVISION reads
+0x0010 (BASE 1, METAL 0) in both grades, and each of its eight low bits
+comes from its own pair of tie cells, so that a change in metal can set any
+value. Releases 1.1 and 1.2 answer a read of 0x09 with BAD_ACCESS. The plan
+is the specification's section *ECO readiness*, and the review of it is the
+release 1.3 part of *Errai-RMSC design review*.
+
+Both grades take release 1.3 as an all-layer ECO on their released routed
+databases, so that no start cell moves or goes and the released databases
+still rebuild byte for byte (`make rebuild-check`, now over both grades).
+
+| Grade | Start | Release 1.3 layout | Sign-off configuration |
+|---|---|---|---|
+| 1.0625 GHz | release 1.1's ECO (`build/flow/7_eco`) | `build/flow/8_spare` | `signoff/rmsc_spare.toml` |
+| 1.2 GHz | release 1.2's grade (`build/grade_1200/flow/6_final`) | `build/grade_1200/flow/8_spare` | `signoff/rmsc_1200_spare.toml` |
+
+The stage (`make spare`, with `GRADE=1200` for the 1.2 GHz grade) builds
+REVISION's read cones from the synthesized release 1.3 netlist with each
+bit's tie cell under its RTL name and the other cell of the pair beside it,
+places the clusters with tied inputs and `dont_touch`, and routes the
+touched nets again. The project's own checks hold the spares to the plan:
+count by kind and cluster, master and place against the spare list, inputs
+tied and outputs open, none in a scan chain (`spare-check`), every logic
+cell within 60 um of a spare of each kind (`spare-reach`, worst 50.1 um and
+50.4 um), and the eight pairs side by side setting 0x10
+(`revision-pairs`); `make spare-check-bugs` shows each failing on 19
+damaged layouts. The views of each grade carry the spare list.
+
+The rehearsal of a metal-only ECO (`make rehearsal`) sets METAL to 1 and
+puts a frame parity on `m_axis_tdata[10]`, a change kept in `rehearsal/`
+outside the released function. Its stage (`make metal`) synthesizes the
+changed cone to the spare cells alone, gives each gate the nearest free
+spare of its kind, clocks the new flip-flop from the leaf of its nearest
+same-clock register, moves REVISION's bit 0 to its other tie cell and
+routes only the touched nets. In both grades it took nine spares (one
+flip-flop and gates of four or five kinds), added and moved no cell and
+changed only wires and vias on M1 to M7, with the paths through the spares
+at +194.4 ps setup and +56.3 ps hold in the 1.0625 GHz grade and +104.1 ps
+and +28.0 ps in the 1.2 GHz grade (run record *Release 1.3 stage and
+metal-only rehearsal*). REHEARSAL_STATUS_PLACEHOLDER
 
 ## Release 1.2: two speed grades
 
@@ -42,9 +88,9 @@ logic cells after setup repair, and repairs hold to 20 ps at global route
 without giving up 40 ps of setup slack (*Errai-RMSC specification*, *Speed
 grades*, and run record *1.2 GHz grade*). The released databases still
 rebuild byte for byte: `make rebuild-check` compares the synthesized
-netlist, final DEF and final netlist of release 1.0 and of release 1.1 with
-digests taken from a clean build of release 1.1 (`runs/release_digests.sha256`,
-written by `make release-digests`).
+netlist, final DEF and final netlist of release 1.0, of release 1.1 and of
+the 1.2 GHz grade with digests taken from a clean build of release 1.2
+(`runs/release_digests.sha256`, written by `make release-digests`).
 
 Each grade has its own hand-off views. On the release run's databases and
 parasitics, `make views-check` passed its 17 steps for the 1.0625 GHz grade
@@ -78,42 +124,45 @@ PASS
 
 ## Targets and results
 
-The 1.2 GHz column comes from the release 1.2 run of commit `7d29780`
-(`make signoff SIGNOFF_OPTIONS=--release`, run record *Release 1.2 run*),
-the release 1.1 column from the release 1.1 run of commit `0636ff2` (the
-same layout and figures are rebuilt byte for byte and passed again in the
-release 1.2 run), and the release 1.0 column from the release run of commit
-`ab36313`. "sign-off" marks the sign-off command's checks, and the other
-names are the project's own steps of `make signoff`. Timing through the
-SRAMs rests on their typical-only view (derated by 10%), so those figures
-are estimates.
+The release 1.3 columns come from the release 1.3 run of commit
+RELEASE_COMMIT_PLACEHOLDER (`make signoff SIGNOFF_OPTIONS=--release`, run record *Release 1.3
+run*), the 1.2 GHz grade's release 1.2 column from the release 1.2 run of
+commit `7d29780`, and the release 1.1 column from the release 1.1 run of
+commit `0636ff2` (the layouts of releases 1.1 and 1.2 rebuild byte for byte
+and were passed again in the release 1.2 run). Release 1.0's figures equal
+release 1.1's but for shift mode (run record *Release run*). "sign-off"
+marks the sign-off command's checks, and the other names are the project's
+own steps of `make signoff`. Timing through the SRAMs rests on their
+typical-only view (derated by 10%), so those figures are estimates.
 
-| Target | Specification | 1.2 GHz grade, `7d29780` | Release 1.1, `0636ff2` | Release 1.0, `ab36313` | Run |
-|---|---|---|---|---|---|
-| Pixel clock setup at SS, 0.63 V, 100 C | 833 ps (1.2 GHz grade) or 941 ps, slack >= 0 | +54.1 ps (func), +219.2 ps (shift) at 833 ps | +67.2 ps (func), +303.8 ps (shift) at 941 ps | +67.2 ps (func), +327.7 ps (shift) | sign-off |
-| Hold at FF | slack >= 0 | +13.1 ps (both modes) | +8.3 ps (func), +8.2 ps (shift) | +8.3 ps (both modes) | sign-off |
-| Ring clock | 20 ns | met in both modes | met in both modes | met in both modes | sign-off |
-| Input delay, west edge | 380 ps | met (from the mean clock arrival) | met | met | sign-off |
-| Output delay, east edge | 470 ps | met (from the mean clock arrival) | met | met | sign-off |
-| Insertion delay at SS | <= 350 ps | 295.5 ps over 3,626 sinks, SRAM pins included | 290.4 ps over 3,635 sinks | 290.4 ps | check-clocks |
-| Skew at SS | <= 80 ps | 65.4 ps over the same sinks | 66.3 ps | 66.3 ps | check-clocks |
-| Port registers from the mean arrival | <= 5% of the period (41.7 ps or 47 ps) | 8.4 ps at SS, 1.8 ps at FF | 6.1 ps at SS, 2.1 ps at FF | 6.1 ps, 2.1 ps | check-clocks |
-| Outline | 1.3:1, 53% at the first floorplan | die 273.402 x 210.330 um (1.300:1), 53.04% | die 273.402 x 210.330 um, 53.02% | the same | utilization, check-floorplan |
-| Drop-in | release 1.1's ports, pins, pin order and outline | kept | | | sign-off frozen |
-| Die area (locked at RTL freeze) | <= 57,600 um2 | 57,504.6 um2 | 57,504.6 um2 | 57,504.6 um2 | sign-off goals |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 signals, supply pins on M9 | the same | the same | sign-off routing |
-| DRC | no class beyond a stock block's | none beyond a stock block's | the same | the same | sign-off |
-| Static IR drop | <= 3% per rail | 2.23% on VDD, 2.22% on VSS, at 55.6 mW (TT, workload at 833 ps) | 1.90%, 2.26%, at 49.4 mW | 1.90%, 2.26%, at 49.4 mW | sign-off |
-| SLVT share | <= 32% of cells | 24.3% of logic cells | 0% (LVT and RVT only) | 0% | vt-share |
-| Size | about 22,600 placed cells | 20,677 cells at synthesis, 23,887 placed | 20,410 and 22,713 | 20,491 and 22,641 | sign-off size, vt-share |
-| Setup slack by pipeline stage at SS | every datapath stage positive, arithmetic stages within 150 ps | worst +52.0 ps, spread 108.7 ps | worst +56.7 ps, spread 141.9 ps | the same | stage-slack |
-| Clone list | each clone with its source and fanout | 22 registers, 161 clones | 24 registers, 170 clones | the same | clone-list |
-| Latency | 4 lines + L, L <= 32, frozen at 28 | L = 28 on every pixel, in every netlist | the same | the same | sign-off bench, gatesim and goals |
-| Frame time, two instances at 30 fps | <= 33,333 us | 20,980 us | 23,704 us | 23,704 us | sign-off goals |
-| Full-width rows in the workload | >= 4,096 pixels | 4,096 | 4,096 | 4,096 | sign-off goals |
-| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | 100%, 99.4% | 100%, 99.4% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off |
-| ECO: start cells moved, cells added, nets rerouted | none, at most 306, counted | | 0, 80, 191 | | sign-off frozen and goals |
+| Target | Specification | Release 1.3, 1.0625 GHz | Release 1.3, 1.2 GHz | Release 1.2, 1.2 GHz grade, `7d29780` | Release 1.1, `0636ff2` | Run |
+|---|---|---|---|---|---|---|
+| Pixel clock setup at SS, 0.63 V, 100 C | 833 ps (1.2 GHz grade) or 941 ps, slack >= 0 | +67.2 ps (func), +281.1 ps (shift) at 941 ps | +54.0 ps (func), +204.3 ps (shift) at 833 ps | +54.1 ps (func), +219.2 ps (shift) at 833 ps | +67.2 ps (func), +303.8 ps (shift) at 941 ps | sign-off |
+| Hold at FF | slack >= 0 | +8.2 ps (func), +8.1 ps (shift) | +13.1 ps (both modes) | +13.1 ps (both modes) | +8.3 ps (func), +8.2 ps (shift) | sign-off |
+| Ring clock | 20 ns | met in both modes | met in both modes | met in both modes | met in both modes | sign-off |
+| Input delay, west edge | 380 ps | met | met | met (from the mean clock arrival) | met | sign-off |
+| Output delay, east edge | 470 ps | met | met | met (from the mean clock arrival) | met | sign-off |
+| Insertion delay at SS | <= 350 ps | 290.4 ps over 3,635 sinks | 295.5 ps over 3,626 sinks | 295.5 ps over 3,626 sinks, SRAM pins included | 290.4 ps over 3,635 sinks | check-clocks |
+| Skew at SS | <= 80 ps | 66.3 ps | 65.3 ps | 65.4 ps over the same sinks | 66.3 ps | check-clocks |
+| Port registers from the mean arrival | <= 5% of the period (41.7 ps or 47 ps) | 6.1 ps at SS, 2.1 ps at FF | 8.4 ps at SS, 1.8 ps at FF | 8.4 ps at SS, 1.8 ps at FF | 6.1 ps at SS, 2.1 ps at FF | check-clocks |
+| Outline | 1.3:1, 53% at the first floorplan | die 273.402 x 210.330 um, 53.02% | die 273.402 x 210.330 um, 53.04% | die 273.402 x 210.330 um (1.300:1), 53.04% | die 273.402 x 210.330 um, 53.02% | utilization, check-floorplan |
+| Drop-in | release 1.1's ports, pins, pin order and outline | kept (ports, pins, pin order, outline, placement, clock tree) | kept (the same keeps, against release 1.2) | kept |  | sign-off frozen |
+| Die area (locked at RTL freeze) | <= 57,600 um2 | 57,504.6 um2 | 57,504.6 um2 | 57,504.6 um2 | 57,504.6 um2 | sign-off goals |
+| Signal layers | M1 to M7, M8 and M9 for power | the same | the same | M2 to M7 signals, supply pins on M9 | the same | sign-off routing |
+| DRC | no class beyond a stock block's | none beyond a stock block's | none beyond a stock block's | none beyond a stock block's | the same | sign-off |
+| Static IR drop | <= 3% per rail | 2.26% worst rail, at 49.4 mW | 2.23% worst rail, at 55.6 mW | 2.23% on VDD, 2.22% on VSS, at 55.6 mW (TT, workload at 833 ps) | 1.90%, 2.26%, at 49.4 mW | sign-off |
+| SLVT share | <= 32% of cells | 0% | 24.8% of logic cells, spares counted | 24.3% of logic cells | 0% (LVT and RVT only) | vt-share |
+| Size | about 22,600 placed cells | 21,445 cells at synthesis, 23,407 placed | 20,594 and 24,577 | 20,677 cells at synthesis, 23,887 placed | 20,410 and 22,713 | sign-off size, vt-share |
+| Setup slack by pipeline stage at SS | every datapath stage positive, arithmetic stages within 150 ps | worst +56.6 ps, spread 142.1 ps | worst +52.0 ps, spread 108.7 ps | worst +52.0 ps, spread 108.7 ps | worst +56.7 ps, spread 141.9 ps | stage-slack |
+| Clone list | each clone with its source and fanout | 24 registers, 170 clones | 22 registers, 161 clones | 22 registers, 161 clones | 24 registers, 170 clones | clone-list |
+| Latency | 4 lines + L, L <= 32, frozen at 28 | L = 28 on every pixel, in every netlist | the same | L = 28 on every pixel, in every netlist | the same | sign-off bench, gatesim and goals |
+| Frame time, two instances at 30 fps | <= 33,333 us | 23,704 us | 20,980 us | 20,980 us | 23,704 us | sign-off goals |
+| Full-width rows in the workload | >= 4,096 pixels | 4,096 | 4,096 | 4,096 | 4,096 | sign-off goals |
+| Coverage | 90% of lines and branches | passed (3 of 3) | passed (3 of 3) | 100% of lines, 99.4% of branches | 100%, 99.4% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%) | 27 of 30 (90%) | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off |
+| ECO: start cells moved, cells added, nets rerouted | none, at most 306 (1.1); none, at most 428 + 2 x cone (1.3: 970 and 962), counted | 0, 686, 550 | 0, 682, 568 | | 0, 80, 191 | sign-off frozen and goals |
+| Spare cells | 1.5 to 2% of the logic cells, plan of 28 clusters of 15 | 420 in 28 clusters, reach 50.1 um (at most 60) | 420 in 28 clusters, reach 50.4 um | | | spare-check, spare-reach |
+| REVISION (0x09) | 0x0010, eight tie pairs side by side | 0x10 from the pairs, 0x0010 read in the bench, 8 of 8 one-bit mutants caught | the same | BAD_ACCESS | BAD_ACCESS | revision-pairs, sign-off bench, bench-revision-bugs |
 
 The latency is checked on every output pixel by the testbench, which
 sign-off runs on the RTL and, from three random starts and from all ones,
@@ -189,24 +238,30 @@ Every layout target below takes `GRADE=1200` for the 1.2 GHz grade.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the same lock, design and bench checks of the ECO's configuration on the patched copy, the four-state reset check, the two-instance benches, the clock-gate check and its gate-open bugs, synthesis to a stitched global placement with the equivalence checks, the early sign-off and the floorplan check, then the 1.2 GHz grade's lock and design checks and the same flow steps for the grade |
-| `make signoff` | Release 1.2: the rebuild check, then for each grade the sign-off command and the project's own checks. It exits 0 only when both configurations end in SIGNOFF PASS and every step passes (`SIGNOFF_OPTIONS=--release` applies the release bars, `SIGNOFF_OPTIONS=--record` in a run of its own records the figures) |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the same lock, design and bench checks of the ECO's configuration on the patched copy, the four-state reset check, the two-instance benches, the CANCEL runs, the clock-gate check and its gate-open bugs, synthesis to a stitched global placement with the equivalence checks, the early sign-off and the floorplan check, then the 1.2 GHz grade's lock and design checks and the same flow steps for the grade, then release 1.3's lock, design and bench and the lock and design of its other three configurations |
+| `make signoff` | Release 1.3: the rebuild check, the reset, clock-gate, CANCEL and REVISION-mutant runs on release 1.3's sources, then for each grade's release 1.3 layout the sign-off command and the project's own checks. It exits 0 only when both configurations end in SIGNOFF PASS and every step passes (`SIGNOFF_OPTIONS=--release` applies the release bars, `SIGNOFF_OPTIONS=--record` in a run of its own records the figures) |
+| `make signoff-1.2` | Release 1.2's two configurations (`rmsc_eco`, `rmsc_1200`) with their project checks |
+| `make rehearsal` | The metal-only rehearsal in both grades: stage `9_metal`, sign-off of `rmsc_metal` and `rmsc_1200_metal`, the spare checks with the spares it used, REVISION at 0x11 and the layers that changed |
+| `make spare`, `make metal` | The release 1.3 stage `8_spare` on the grade's released database, and the rehearsal's metal-only stage `9_metal` on it |
+| `make spare-check spare-reach revision-pairs spare-check-bugs` | The spares against the plan and the spare list, their reach, REVISION's tie pairs, and 19 damaged layouts that each must fail |
+| `make bench-revision-bugs`, `make layer-changes`, `make hold-buffer-classes` | The eight one-bit REVISION mutants, the wires and vias by layer that the rehearsal changed, the hold buffers by endpoint class |
+| `make spare-picture`, `make metal-picture` | Release 1.3 with the spare clusters marked, and the rehearsal with the spares it took |
 | `make signoff-1.0` | Release 1.0's configuration on the frozen 1.0 layout with its project checks (ends in SIGNOFF FAIL with the release bars, on the listed shift-hold miss) |
 | `make rebuild-check` | The released databases against `runs/release_digests.sha256` |
 | `make grade-plan` | Release 1.0's placement timed at 833 ps, stage by stage, with what limits each worst path |
 | `make synth`, `make place`, `make final` | Synthesis, layout through detailed placement, and routing to the final DEF and GDS |
 | `make eco-src`, `make eco-synth`, `make eco` | The patched copy of the frozen sources, its synthesis, and the ECO stage `7_eco` on the routed 1.0 database |
-| `make views`, `make views-check` | Hand-off views (GDS, LEF, Liberty of each mode at SS and FF, SPEF, SDC of both modes, netlist, stage-slack table, clone list) and their read-back; with `GRADE=1200` the grade's, whose LEF is also held to release 1.1's footprint and pins |
+| `make views`, `make views-check` | Hand-off views of release 1.3 (GDS, LEF, Liberty of each mode at SS and FF, SPEF, SDC of both modes, netlist, stage-slack table, clone list, spare list) and their read-back; with `GRADE=1200` the grade's, whose LEF is also held to the 1.0625 GHz grade's footprint and pins |
 | `make check-clocks`, `make stage-slack`, `make timing` | Insertion, skew and port-register arrival; worst setup slack of each pipeline stage at SS; setup and hold |
 | `make scan-shift vt-share utilization hold-buffers clone-list` | Scan shift through every chain, Vt share, utilization, hold into the SRAMs, the clone list |
 | `make bench`, `make bench-pair`, `make reset-check`, `make gate-check` | Testbench runs, two instances on one ring, the four-state reset check, the clock-gate check |
 | `make bench-pair-cancel`, `make bench-cancel-sweep`, `make bench-cancel-hazard` | CANCEL on the patched copy: the pair procedure on two instances, the pixel reset's fall swept across the edge of the unseen window, and one run inside the window that the firmware rule forbids |
 | `make final-picture` | The routed picture (release 1.1, or the grade with `GRADE=1200`) |
 
-The test command (`make ci`, through `.ci/run` on a clean clone with an
-empty HOME) passed all ten steps on commit `70f9b29` in 20 min 54 s, on
-eight threads beside another job of four.
+CI_STATUS_PLACEHOLDER
 
-Sign-off is `signoff run signoff/rmsc_eco.toml` for the 1.0625 GHz grade and
-`signoff run signoff/rmsc_1200.toml` for the 1.2 GHz grade; only
+Sign-off is `signoff run signoff/rmsc_spare.toml` for release 1.3 of the
+1.0625 GHz grade and `signoff run signoff/rmsc_1200_spare.toml` for the
+1.2 GHz grade (release 1.2's are `rmsc_eco.toml` and `rmsc_1200.toml`, the
+rehearsal's `rmsc_metal.toml` and `rmsc_1200_metal.toml`); only
 `SIGNOFF PASS` signs a configuration off.
