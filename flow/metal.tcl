@@ -28,9 +28,9 @@ global_route -start_incremental
 
 # REVISION
 # Each bit whose tie cell differs from the one that drives it now has every
-# load moved to the other cell of its pair. The tie cells and spares carry
-# dont_touch, which the change lifts from the cells it uses and then sets
-# again.
+# load moved to the other cell of its pair, whose net then has none. The
+# tie cells and spares carry dont_touch, which the change lifts from the
+# cells it uses and then sets again.
 set released {}
 proc release {inst} {
   if {[$inst isDoNotTouch]} {
@@ -56,7 +56,6 @@ foreach name $ties {
     $iterm disconnect
     $iterm connect $new_net
   }
-  [$partner findITerm $partner_pin] disconnect
   lappend touched_nets $old_net $new_net
   incr moved_bits
   note "REVISION: [plain_name [$partner getName]] to [plain_name [$cell getName]]"

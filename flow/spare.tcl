@@ -139,8 +139,10 @@ note "leaf buffers: [llength $leaf_buffers]"
 estimate_parasitics -placement
 repair_new_hold $reconnected [dict get $hold_repair -hold_margin]
 
-# Each bit's tie cell gets the other kind beside it, unloaded, so that a
-# metal-only change can move the bit.
+# Each bit's tie cell gets the other kind beside it, on a net of its own
+# with no load, so that a metal-only change can move the bit. Sign-off's
+# cell count leaves out a cell with nothing connected, and would then count
+# a moved bit as a cell added and one removed.
 set tie_pairs {}
 foreach cell $new_cells {
   set name [$cell getName]
@@ -148,6 +150,7 @@ foreach cell $new_cells {
   set other [dict get {high low low high} $kind]
   set master [$db findMaster [dict get {high TIEHIx1 low TIELOx1} $other]_ASAP7_75t_$spare_tie_vt]
   set partner [odb::dbInst_create $block $master $stem$other]
+  [$partner findITerm [dict get {high H low L} $other]] connect [odb::dbNet_create $block "eco_net_[clean_name $stem$other]"]
   lassign [$cell getLocation] x y
   $partner setLocation [expr {$x + [[$cell getMaster] getWidth]}] $y
   $partner setPlacementStatus PLACED

@@ -71,6 +71,24 @@ rmsc_eco,setup_slack_ns,0.067152
 rmsc_eco,synth_cells,20410
 rmsc_eco,timed_endpoints,20077
 rmsc_eco,wire_length_um,173009
+rmsc_metal,bench_latency_cycles,28
+rmsc_metal,bench_line_cycles,4112
+rmsc_metal,bench_row_pixels,4096
+rmsc_metal,bench_vblank_lines,5
+rmsc_metal,cell_area_um2,3474.44
+rmsc_metal,core_area_um2,56464.4
+rmsc_metal,die_area_um2,57504.6
+rmsc_metal,excepted_endpoints,1248
+rmsc_metal,exceptions,8
+rmsc_metal,frame_time_us,23704.5
+rmsc_metal,hold_slack_ns,0.008335
+rmsc_metal,max_delays_ns,10.941
+rmsc_metal,period_ns,0.941
+rmsc_metal,power_mw,49.3988
+rmsc_metal,setup_slack_ns,0.067183
+rmsc_metal,synth_cells,20567
+rmsc_metal,timed_endpoints,20081
+rmsc_metal,wire_length_um,175319
 rmsc_spare,bench_latency_cycles,28
 rmsc_spare,bench_line_cycles,4112
 rmsc_spare,bench_row_pixels,4096
