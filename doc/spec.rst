@@ -1572,8 +1572,13 @@ c is the number of gates in the stage's cone list, 271 at 1.0625 GHz and
 267 at 1.2 GHz, so each configuration bounds ``cells_added`` at 970 and 962.
 The cone is counted twice, as for release 1.1, to leave room for an inverter
 at a register leaf that the database has only in the other polarity, and
-for hold buffers. The stage's runs of commit ``2a23cf9`` added 693 and 689
-cells.
+for hold and leaf buffers. A start net whose slowest load would slew over
+200 ps on the placement estimate after the patch gets a buffer for the new
+loads alone, which happened once in each grade. The stage adds 694 cells at
+1.0625 GHz and 690 at 1.2 GHz (run record *Release 1.3 stage and metal-only
+rehearsal*). Each unused tie cell of a pair drives a net of its own with no
+load, so that sign-off counts it as a cell and a moved bit changes no
+count.
 
 Metal-only ECO
 ^^^^^^^^^^^^^^
