@@ -21,6 +21,13 @@ FLOW_THREADS ?= 8
 GRADE ?=
 ECO_SRC = build/eco/src
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+# Release 1.3's sources and the rehearsal's, each in a patched copy
+SPARE_SRC = build/spare/src
+SPARE_PATCHES = $(sort $(wildcard eco/*.patch))
+SPARE_RTL = $(addprefix $(SPARE_SRC)/,$(RTL) rtl/rmsc_revision_bit.sv)
+METAL_SRC = build/metal/src
+METAL_PATCHES = $(sort $(wildcard rehearsal/*.patch))
+METAL_RTL = $(addprefix $(METAL_SRC)/,$(RTL) rtl/rmsc_revision_bit.sv)
 ifeq ($(GRADE),)
 GRADE_BUILD ?= build
 SYNTH_RTL = $(RTL)
@@ -794,12 +801,6 @@ build/eco/reports/eco_area.png: build/flow/7_eco.odb flow/eco_picture.tcl
 # release 1.1 and 1.2, in a copy of its own, so that build/eco/src and the
 # released databases stay as they were. The rehearsal of a metal-only ECO
 # applies its own patches from rehearsal/ on top, in a third copy.
-SPARE_SRC = build/spare/src
-SPARE_PATCHES = $(sort $(wildcard eco/*.patch))
-SPARE_RTL = $(addprefix $(SPARE_SRC)/,$(RTL) rtl/rmsc_revision_bit.sv)
-METAL_SRC = build/metal/src
-METAL_PATCHES = $(sort $(wildcard rehearsal/*.patch))
-METAL_RTL = $(addprefix $(METAL_SRC)/,$(RTL) rtl/rmsc_revision_bit.sv)
 
 .PHONY: spare-src metal-src
 spare-src: $(SPARE_SRC)/applied
