@@ -150,7 +150,7 @@ foreach cell $new_cells {
   set other [dict get {high low low high} $kind]
   set master [$db findMaster [dict get {high TIEHIx1 low TIELOx1} $other]_ASAP7_75t_$spare_tie_vt]
   set partner [odb::dbInst_create $block $master $stem$other]
-  [$partner findITerm [dict get {high H low L} $other]] connect [odb::dbNet_create $block "eco_net_[clean_name $stem$other]"]
+  [$partner findITerm [dict get {high H low L} $other]] connect [odb::dbNet_create $block "eco_net_[clean_name [plain_name $stem$other]]"]
   lassign [$cell getLocation] x y
   $partner setLocation [expr {$x + [[$cell getMaster] getWidth]}] $y
   $partner setPlacementStatus PLACED
