@@ -47,7 +47,7 @@ foreach name $ties {
   set pin [dict get {high H low L} $kind]
   set partner_pin [dict get {high L low H} $kind]
   set old_net [[$partner findITerm $partner_pin] getNet]
-  if {$old_net eq "NULL"} continue
+  if {$old_net eq "NULL" || [llength [$old_net getITerms]] < 2} continue
   release $cell
   release $partner
   set new_net [output_net [$cell findITerm $pin]]
