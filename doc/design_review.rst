@@ -466,7 +466,7 @@ given for them yet.
      - high
      - Each configuration states 428 + 2c with its own cone list's c, 271
        gates (bound 970) at 1.0625 GHz and 267 (bound 962) at 1.2 GHz. The
-       stage's first runs added 693 and 689 cells.
+       stage runs of commit ``739cb90`` add 694 and 690 cells.
      - Sign-off of ``rmsc_spare`` and ``rmsc_1200_spare``, frozen and goals
    * - R28
      - The reach bound's delay cost counted one wire. A gate put between a
@@ -482,7 +482,7 @@ given for them yet.
        1.2 GHz grade needs slack of that order. The pitch is not changed in
        release 1.3.
      - The rehearsal's paths through the spares (stage report
-       ``9_metal_summary``). First runs, commit ``2a23cf9``: +196.8 ps of
+       ``9_metal_summary``). Stage runs of commit ``739cb90``: +193.8 ps of
        setup at 1.0625 GHz and +104.1 ps at 1.2 GHz, on a control path and
        not an arithmetic stage
    * - R29
@@ -495,8 +495,8 @@ given for them yet.
      - The metal-only stage clocks a spare flip-flop from the clock net of
        the nearest register that shares the new register's clock net in
        the new netlist, so it lands on a leaf of the same clock and gating
-       and never on an SRAM spur. In the first runs that register stood
-       8.4 um and 9.2 um from the used spare.
+       and never on an SRAM spur. In the stage runs of commit ``739cb90``
+       that register stood 8.4 um and 9.2 um from the used spare.
      - The stage report ``9_metal_summary`` and ``make check-clocks
        STAGE=9_metal`` in each grade (``make rehearsal``)
    * - R30

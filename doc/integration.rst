@@ -672,7 +672,8 @@ runs in the run record *Release 1.3 stage and metal-only rehearsal*.
 
 The figures of release 1.3 come from the whole sign-off runs of its two
 configurations, ``rmsc_spare`` and ``rmsc_1200_spare``, with ``--record``
-on the stage databases of commit ``ed096ac``. Both ended in SIGNOFF PASS,
+on the stage databases of commit ``ed096ac`` (recorded in commit
+``c11285b``). Both ended in SIGNOFF PASS,
 with 29 checks passed and five not applicable (antenna, rebuilt, levels,
 faults and record). For the die the block is the released one with about
 690 cells more:
@@ -783,7 +784,7 @@ y_um                                                      ``11.610``
 ========  ==============================================  ======================
 
 The example is the first row of the 1.0625 GHz grade's list from the stage
-run of commit ``ed096ac``. The views of release 1.3 take their parasitics
+run of commit ``739cb90``. The views of release 1.3 take their parasitics
 from the sign-off runs above and had not been written when this part was.
 
 A metal-only fix
@@ -835,8 +836,8 @@ Release 1.3 rehearses such a fix in both grades. The change raises METAL
 to 1 and puts a frame parity on ``m_axis_tdata[10]``, a register that the
 first pixel of each frame toggles, ANDed with TVALID so that idle TDATA
 stays zero. It needs a new flip-flop on the pixel clock tree, gates of four
-or five kinds and an output with the 470 ps budget. In the stage runs on
-the databases of commit ``ed096ac`` it passed in both grades:
+or five kinds and an output with the 470 ps budget. In the stage runs of
+commit ``739cb90`` it passed in both grades:
 
 =========================================  ======================  ======================
 Rehearsal figure                           1.0625 GHz              1.2 GHz
@@ -845,20 +846,18 @@ Spares used                                8 gates and 1 SDFHx1    8 gates and 1
 Clusters used                              c11 to c14              c12 to c14
 Farthest gate from its wanted place        30.9 um                 31.1 um
 Register whose clock net it takes          8.4 um away             9.2 um away
-REVISION bits moved                        1 (bit 0)               1 (bit 0)
+REVISION bits changed                      1 (bit 0)               1 (bit 0)
 Cells added, cells moved                   0, 0                    0, 0
-Setup through the spares at SS             +194.4 ps               +104.1 ps
-Hold through the spares at FF              +56.3 ps                +28.0 ps
-Block setup WNS at SS, stage               +56.4 ps                +51.9 ps
+Setup through the spares at SS             +193.8 ps               +104.1 ps
+Hold through the spares at FF              +55.9 ps                +26.6 ps
+Block setup WNS at SS, stage               +56.5 ps                +51.9 ps
 Block hold WNS at FF, stage                +9.7 ps                 +10.9 ps
-Nets with changed wires or vias            29                      25
+Nets with changed wires or vias            29                      28
 Layers changed                             M1 to M7, V12 to V67    M1 to M7, V12 to V67
 =========================================  ======================  ======================
 
-The 1.0625 GHz layer figures are from the run of commit ``4bd0cda``, one
-build before the final stage. The sign-off of the rehearsal's
-configurations and the rest of ``make rehearsal`` have not run on these
-databases.
+The sign-off of the rehearsal's configurations and the rest of ``make
+rehearsal`` had not run on these databases when this part was written.
 
 The rehearsal has limits that a real fix shares. The used spare flip-flop
 stays out of the scan chains, so the tester loses that register's coverage

@@ -1424,8 +1424,9 @@ cost exceeds the 1.2 GHz grade's worst setup slack, 52.0 ps at SS in the
 spare stage's timing of its released layout. A metal fix on an arithmetic
 stage of that grade therefore needs slack of this order on the path that it
 joins. Release 1.3 keeps the pitch as it is. The rehearsal's paths through
-its spares kept 196.8 ps of setup at 1.0625 GHz and 104.1 ps at 1.2 GHz
-(stage report ``9_metal_summary``, runs of commit ``2a23cf9``), but they are
+its spares kept 193.8 ps of setup at 1.0625 GHz and 104.1 ps at 1.2 GHz
+(stage report ``9_metal_summary``, the stage runs of commit ``739cb90``),
+but they are
 a control path and not an arithmetic stage.
 
 Spare thresholds
@@ -1469,8 +1470,8 @@ cell locked, puts back each fill cell that no new cell overlaps and fills
 the gaps. It moves, resizes and removes no logic cell. Sign-off's frozen
 placement and its ``cells_added`` figure are taken to count logic cells
 only, as in release 1.1's run, whose ``cells_added`` read 80, the ECO's own
-cells, with the fill redone the same way. For release 1.3 this reading is
-still to be confirmed by the sign-off run of ``rmsc_spare``.
+cells, with the fill redone the same way. The recorded sign-off runs of
+release 1.3 (commit ``c11285b``) confirm this reading.
 
 The router draws again every net that gained or lost a pin, and it may move
 the wires of neighbouring nets as well. Sign-off's ``nets_rerouted`` figure
@@ -1485,8 +1486,8 @@ because most leaves sit below a stage clock gate and the channel clusters
 lie beside the SRAM spurs. The leaf's other sinks are then a little later,
 by about 1 ps for a 10 um branch and about 15 ps for a 60 um one
 (estimates), against 13.7 ps left in the 80 ps skew budget in release 1.1
-and 14.6 ps in the 1.2 GHz grade. In the rehearsal's runs (commit
-``2a23cf9``) the register that gave the clock stood 8.4 um (1.0625 GHz) and
+and 14.6 ps in the 1.2 GHz grade. In the rehearsal's stage runs of commit
+``739cb90`` the register that gave the clock stood 8.4 um (1.0625 GHz) and
 9.2 um (1.2 GHz) from the used spare, and the clock check on ``9_metal``
 judges the result.
 
@@ -1575,10 +1576,10 @@ at a register leaf that the database has only in the other polarity, and
 for hold and leaf buffers. A start net whose slowest load would slew over
 200 ps on the placement estimate after the patch gets a buffer for the new
 loads alone, which happened once in each grade. The stage adds 694 cells at
-1.0625 GHz and 690 at 1.2 GHz (run record *Release 1.3 stage and metal-only
-rehearsal*). Each unused tie cell of a pair drives a net of its own with no
-load, so that sign-off counts it as a cell and a moved bit changes no
-count.
+1.0625 GHz and 690 at 1.2 GHz in the stage runs of commit ``739cb90`` (run
+record *Release 1.3 stage and metal-only rehearsal*). Each unused tie cell
+of a pair drives a net of its own with no load, so that sign-off counts it
+as a cell and a moved bit changes no count.
 
 Metal-only ECO
 ^^^^^^^^^^^^^^
@@ -1617,8 +1618,8 @@ The parity is a register with a synchronous reset that the first pixel of
 each frame toggles. Bit 10 is the parity ANDed with TVALID, so TDATA stays
 zero between beats as the interface requires. The rehearsal's own model and
 testbench check bit 10 on valid beats and read REVISION as 0x0011. In the
-runs of commit ``2a23cf9`` the change took nine spares in each grade, the
-SDFHx1 and eight gates (NAND2, NOR2, OR2 and XOR2, with an AND2 as well at
+stage runs of commit ``739cb90`` the change took nine spares in each grade,
+the SDFHx1 and eight gates (NAND2, NOR2, OR2 and XOR2, with an AND2 as well at
 1.2 GHz). ``m_axis_tdata[10]`` leaves through its own port buffer at the
 east edge, whose input is tied low with the other five unused bits in
 release 1.3, and the change moves that input to the cone.

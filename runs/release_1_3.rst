@@ -12,13 +12,13 @@ same release then rehearses a metal-only ECO in each grade (stage
 ``9_metal``) with a change kept in ``rehearsal/``, in which METAL becomes 1
 and ``m_axis_tdata[10]`` carries a frame parity.
 
-The final runs are ``make spare`` and ``make spare GRADE=1200`` with the
-stage of commit ``ed096ac`` (the tip's ``flow/spare.tcl``), then ``make
-metal`` and ``make metal GRADE=1200`` on the databases that they wrote. The
-metal stage is that of commit ``2a23cf9``, which ``ed096ac`` carries
-unchanged. Every figure below without another run named comes from these
-four runs and their reports (``8_spare_summary``, ``9_metal_summary``, the
-cone logs, the path reports and ``used_spares.txt``).
+The final runs are the stage runs of commit ``739cb90``: ``make spare``
+and ``make spare GRADE=1200``, then ``make metal`` and ``make metal
+GRADE=1200`` on the databases that they wrote. The release 1.3 run of that
+commit rebuilds them from a clean clone. Every figure below without another
+run named comes from these four runs and their reports (``8_spare_summary``,
+``9_metal_summary``, the cone logs, the path reports, ``used_spares.txt``
+and ``layer_changes.txt``).
 
 Which registers change
 ----------------------
@@ -219,12 +219,12 @@ Clock net of the new register               ``clknet_leaf_9_clock_tree_net``,   
 REVISION                                    bit 0 from its TIELO to its TIEHI       bit 0 from its TIELO to its TIEHI
 Port buffer of ``m_axis_tdata[10]``         ``_39344_``, input moved to the cone    ``_39675_``, input moved to the cone
 Cells added, cells moved                    0, 0                                    0, 0
-Nets rerouted, stage count                  26                                      25
-Router violations, first pass and end       1, 0                                    1, 0
-Setup WNS at SS, before and after (ps)      +56.6, +56.4                            +52.0, +51.9
+Nets rerouted, stage count                  40                                      39
+Router violations, first pass and end       2, 0                                    1, 0
+Setup WNS at SS, before and after (ps)      +56.6, +56.5                            +52.0, +51.9
 Hold WNS at FF, before and after (ps)       +9.7, +9.7                              +10.9, +10.9
-Through the spares, setup at SS (ps)        +194.4                                  +104.1
-Through the spares, hold at FF (ps)         +56.3                                   +28.0
+Through the spares, setup at SS (ps)        +193.8                                  +104.1
+Through the spares, hold at FF (ps)         +55.9                                   +26.6
 ==========================================  ======================================  ======================================
 
 Clusters c11 to c14 form the upper row of the band grid, centred at
@@ -242,45 +242,51 @@ through ``spare_c14_nor2_0`` and the port buffer to the pin, against the
      60.6  492.7 v _39675_/Y (BUFx2_ASAP7_75t_L)
           104.1   slack (MET)
 
-The parity register's own D path, through six spare gates, keeps
-+306.7 ps at 1.0625 GHz and +439.7 ps at 1.2 GHz. The worst hold in both
-grades runs from the pixel reset synchronizer through ``spare_c12_nor2_0``
-to the spare flip-flop.
+The parity register's own D path keeps +309.5 ps at 1.0625 GHz, through
+seven spare gates, and +438.8 ps at 1.2 GHz, through six. The worst hold
+in both grades runs from the pixel reset synchronizer through
+``spare_c12_nor2_0`` to the spare flip-flop.
+
+Since every tie partner now has a net of its own, the stage walks all
+eight REVISION pairs, and its summary reads ``REVISION bits moved: 8``.
+Only bit 0 has loads to move. The other seven bits keep their driver, but
+both nets of each pair go to the router, which is why the stage counts 40
+and 39 rerouted nets. The router redrew three of those nets without a
+change of pins (bits 4, 6 and 7 at 1.0625 GHz, bits 5, 6 and 7 at
+1.2 GHz), and the layer comparison below counts them.
 
 ``make layer-changes`` compares the DEF of ``8_spare`` with that of
-``9_metal``. At 1.2 GHz, on the final databases:
+``9_metal``. At 1.2 GHz:
 
 .. code-block:: text
 
    cells: 128467 before, 128467 after, 0 added, 0 removed, 0 moved or changed
-   nets whose wires or vias changed: 25
+   nets whose wires or vias changed: 28
    LAYER CHANGES PASS
 
 =====  =================  =================
 Layer  1.0625 GHz         1.2 GHz
        added, removed     added, removed
 =====  =================  =================
-M1     69, 60             45, 38
-M2     244, 192           135, 115
-M3     202, 97            142, 75
-M4     157, 53            117, 31
-M5     141, 38            96, 6
-M6     55, 17             45, 0
-M7     11, 4              10, 0
-V12    69, 60             45, 38
-V23    116, 83            62, 47
-V34    79, 24             60, 22
-V45    65, 19             47, 11
-V56    41, 10             28, 0
-V67    21, 7              20, 0
+M1     63, 55             49, 42
+M2     230, 184           150, 127
+M3     211, 107           154, 85
+M4     184, 62            127, 34
+M5     152, 45            95, 6
+M6     45, 19             41, 0
+M7     8, 5               9, 0
+V12    63, 55             49, 42
+V23    111, 79            69, 52
+V34    84, 31             64, 26
+V45    80, 23             52, 12
+V56    42, 11             26, 0
+V67    14, 8              18, 0
 =====  =================  =================
 
-The 1.0625 GHz column is from the run of commit ``4bd0cda``, before the
-leaf buffer went into ``8_spare`` (29 nets changed, no cell added, removed,
-moved or changed, PASS). It was not made again on the final databases.
-Even this small change draws on every signal layer from M1 to M7, so a fix
-of its size needs new masks for all seven metals and the six via layers
-between them.
+The 1.0625 GHz grade changed 29 nets, also with no cell added, removed,
+moved or changed (PASS). Even this small change draws on every signal
+layer from M1 to M7, so a fix of its size needs new masks for all seven
+metals and the six via layers between them.
 
 A stale GDS
 -----------
@@ -288,14 +294,17 @@ A stale GDS
 A first whole sign-off run of ``rmsc_spare`` failed LVS. ``make metal``
 needs the database of ``8_spare`` and had rebuilt it, but not its GDS, so
 sign-off compared a GDS older than the DEF. This was no fault of the
-design. In the final build each grade's ``8_spare`` GDS was written after
-its DEF, and LVS passed 7 of 7 items in both recorded runs.
+design. In the build of commit ``ed096ac`` each grade's ``8_spare`` GDS
+was written after its DEF, and LVS passed 7 of 7 items in both recorded
+runs. The stage runs of commit ``739cb90`` wrote each GDS about 20 s after
+its DEF.
 
 Sign-off
 --------
 
 The whole sign-off of both spare configurations ran with ``--record`` on
-the final databases of commit ``ed096ac`` (``signoff run
+the stage databases of commit ``ed096ac``, and commit ``c11285b`` holds the
+record (``signoff run
 signoff/rmsc_spare.toml -j 7 --record``, and the same for
 ``rmsc_1200_spare``). Both passed:
 
@@ -335,8 +344,8 @@ The frozen placement found no change although the stage took out and put
 back fill all over the die, so the check and its ``cells_added`` count
 logic cells only. Sign-off counts eight cells fewer than the stage placed
 (694 and 690), while the placed cells rose by exactly 694 and 690. The
-eight are likely the unloaded tie partners, which connect to no net, but we
-did not confirm which cells the count leaves out. Both counts stay within
+eight are the unloaded tie partners, which then connected to no net (see
+*Unused tie cells and the cell count* below). Both counts stay within
 the bounds of 970 and 962. The router redrew 32 and 54 nets beyond the
 stage's own count.
 
@@ -350,22 +359,53 @@ modes. The REVISION cone hangs one more gate on the QN net of
 The other slacks moved by about 0.1 ps at most, and power and drop read as
 before.
 
-The rehearsal's configurations (``rmsc_metal`` and ``rmsc_1200_metal``)
-and the project steps of ``make signoff`` and ``make rehearsal`` had not
-been run on the final databases when this record was written.
+The sign-off runs of the rehearsal's configurations (``rmsc_metal`` and
+``rmsc_1200_metal``) found the two faults below. The sign-off figures of
+the release 1.3 run of commit ``739cb90`` are not in this record.
+
+Unused tie cells and the cell count
+-----------------------------------
+
+Sign-off's ``cells_added`` counts no cell that has nothing connected. At
+release 1.3 the unused tie cell of each pair had no net, so the spare runs
+counted eight cells fewer than the stage placed. The rehearsal moved
+REVISION bit 0 to its TIEHI and took the pin off its TIELO, so the TIEHI
+came into the count and the TIELO left it. The goals then failed on
+``cells_added`` 1 against a bound of 0, although ``base_layers`` found no
+change.
+
+The stage now gives each unused tie cell a net of its own with no load, so
+both cells of a pair always count. The metal-only stage moves the loads of
+a bit and leaves the old tie cell on its net, and ``cells_added`` of the
+rehearsal reads 0.
+
+Tie partner net names
+---------------------
+
+The first name of that net kept the backslashes of the instance's escaped
+brackets (``eco_net_u_ring_node_g_revision\_0\__u_bit_u_high``). The
+extracted SPEF could not carry it, and sign-off's power, IR drop and timing
+of the 1.2 GHz rehearsal stopped on a SPEF syntax error. The name now drops
+them (``eco_net_u_ring_node_g_revision_0__u_bit_u_high``).
 
 Not run or not checked
 ----------------------
 
-- The spare, reach and REVISION pair checks passed in both grades on the
-  databases before the leaf buffer: 420 spares in 28 clusters as planned,
-  every logic cell within 50.4 um of a spare of each kind against 60 um,
-  and eight abutting pairs that read 0x11 on ``9_metal``. They were not run
-  again on the final databases.
-- The rehearsal was judged at stage level only. Its testbench passed
-  sign-off's lock, design and bench checks on the RTL (3 of 3, commit
-  ``843fcea``), but its gate-level runs, clock check and scan shift check
-  belong to ``make rehearsal``, which has not run.
+- ``make spare-check``, ``spare-reach`` and ``revision-pairs`` passed on
+  the final ``8_spare`` DEFs of both grades, run on the stage outputs of
+  commit ``31143aa``, whose ``8_spare`` differs from that of ``739cb90``
+  only in the names of the tie partners' nets. They found 420 spares in 28
+  clusters as planned, every logic cell within 50.4 um of a spare of each
+  kind against 60 um, and eight abutting pairs that read 0x10. The release
+  run of commit ``739cb90`` runs them again. The pairs of ``9_metal``
+  (0x11) are checked by ``make rehearsal``.
+- The stage summary of ``9_metal`` counts all eight REVISION bits as moved,
+  where one bit changes. The count is that of the pairs that the stage
+  walked.
+- The rehearsal's testbench passed sign-off's lock, design and bench
+  checks on the RTL (3 of 3, commit ``843fcea``). Its gate-level runs,
+  clock check and scan shift check belong to ``make rehearsal``, which had
+  not run when this record was written.
 - The used spare flip-flop is in no scan chain, so the tester loses that
   register's coverage.
 - The rehearsal's cone fits in four neighbouring clusters. A change that

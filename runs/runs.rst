@@ -55,6 +55,10 @@ Metal-only rehearsal, 1.0625 GHz, ed096ac           metal route      +56.4     0
 Metal-only rehearsal, 1.2 GHz, ed096ac              metal route      +51.9     0         +10.9    not read    0        not read    release_1_3
 Whole run of rmsc_spare, ed096ac, recorded          sign-off         +67.2     0         +8.1     not read    0        30,570      release_1_3
 Whole run of rmsc_1200_spare, ed096ac, recorded     sign-off         +54.0     0         +13.1    not read    0        30,684      release_1_3
+Release 1.3 stage, 1.0625 GHz, 739cb90              ECO route        +56.6     0         +9.7     not read    0        not read    release_1_3
+Release 1.3 stage, 1.2 GHz, 739cb90                 ECO route        +52.0     0         +10.9    not read    0        not read    release_1_3
+Metal-only rehearsal, 1.0625 GHz, 739cb90           metal route      +56.5     0         +9.7     not read    0        not read    release_1_3
+Metal-only rehearsal, 1.2 GHz, 739cb90              metal route      +51.9     0         +10.9    not read    0        not read    release_1_3
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI
