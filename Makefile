@@ -161,20 +161,21 @@ cell-counts:
 	  echo "NUM_DIRECTIONS=$$directions $$(grep -h '^cells\|^registers\|^area' $(SYNTH_DIR)/directions_$$directions/results.txt | tr '\n' ' ')"; \
 	done
 
-# CI: the sign-off's source checks with coverage, the same checks but
-# coverage and mutants on the ECO's patched copy, the reset check, the
+# CI: the sign-off's source checks with coverage, the lock and design checks
+# of the ECO's patched copy, the reset check, the
 # two-instance benches, the CANCEL runs of the patched copy (pair procedure,
 # reset sweep and the forbidden window) and the stage clock-gate check with
 # its gate-open bugs,
 # then synthesis to a stitched global placement, equivalence, the early
 # sign-off on the placed DEF, and the floorplan and scan targets, for the
 # 1.0 layout and again for the 1.2 GHz grade with its lock and design checks,
-# then the lock, design and bench of release 1.3 and the lock and design of
-# its other configurations
+# then the lock, design and bench of release 1.3, whose patched copy holds
+# release 1.1's CANCEL too, and the lock and design of its other
+# configurations
 # Each step runs even when one before it failed, and the last line counts them
 CI_STEPS = \
   "signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out build/signoff/ci" \
-  "$(MAKE) --no-print-directory eco-src && signoff run signoff/rmsc_eco.toml --only lock,design,bench -j $(FLOW_THREADS) --out build/signoff/ci_eco" \
+  "$(MAKE) --no-print-directory eco-src && signoff run signoff/rmsc_eco.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_eco" \
   "$(MAKE) --no-print-directory reset-check" \
   "$(MAKE) --no-print-directory bench-pair" \
   "$(MAKE) --no-print-directory bench-pair-cancel bench-cancel-sweep bench-cancel-hazard" \
