@@ -213,19 +213,29 @@ cells at `NUM_DIRECTIONS` = 6, the largest setting the architects accept
   no output, as a formal proof shows (run record *First mutant run*).
 - The pixel-reset hazard of CANCEL is a firmware rule, not closed in the
   design (*Errai-RMSC design review*, R12).
+- Release 1.3 leaves the old next-state gates of the nine REVISION read
+  registers in place, unloaded (105 cells at 1.0625 GHz, 93 at 1.2 GHz),
+  since no start cell may go.
+- A spare flip-flop that a metal-only change uses stays out of the scan
+  chains (SE and SI tied low), so the tester loses its coverage. The
+  rehearsal's parity register is such a flip-flop.
+- The delay that a fix at the reach bound costs (driver to spare to load)
+  is an estimate from the library tables, not a timed path
+  (*Errai-RMSC specification*, *ECO readiness*).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rmsc.sv` is the top (release 1.0, locked) |
-| `eco/` | Release 1.1's patches to the RTL, model and testbench, the later test patches, and the patched design lists (`design.json`, and `design_1200.json` with the 1.2 GHz clock) |
+| `eco/` | Release 1.1's patches to the RTL, model and testbench, the later test patches, release 1.3's REVISION patches, and the patched design lists of each configuration |
+| `rehearsal/` | The metal-only rehearsal's RTL and test patches and its design lists, outside the released function |
 | `model/`, `tb/` | Reference model, the self-checking testbench and the project's own benches (reset, two instances, clock gates, scan shift) |
 | `doc/` | Specification, interface, design review, integration notes |
 | `constraints/` | SDC for the functional and scan shift modes; the pixel period comes from `PIXEL_PERIOD` |
-| `flow/` | Layout stages (OpenROAD commands) and their settings by grade, the ECO stage (`eco.tcl`) among them |
+| `flow/` | Layout stages (OpenROAD commands) and their settings by grade, the ECO stages (`eco.tcl`, `spare.tcl`, `metal.tcl`, sharing `eco_patch.tcl`) and the spare plan (`spare_plan.csv`) among them |
 | `tools/` | Everything that names a particular tool: synthesis script, make include, versions (`tools/README.rst`) |
-| `scripts/` | The project's own checks (floorplan and scan, scan chains, per-stage slack, Vt share, utilization, SRAM hold, the clone list, the views' read-back) |
+| `scripts/` | The project's own checks (floorplan and scan, scan chains, per-stage slack, Vt share, utilization, SRAM hold, the clone list, the views' read-back, spares, reach, REVISION pairs, layer changes) and the ECO cone finder |
 | `signoff/` | Sign-off configurations, the locked limits and the open items |
 | `runs/` | The table of runs, a record of each run that decided something, and the release digests |
 
