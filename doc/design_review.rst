@@ -482,7 +482,7 @@ given for them yet.
        1.2 GHz grade needs slack of that order. The pitch is not changed in
        release 1.3.
      - The rehearsal's paths through the spares (stage report
-       ``9_metal_summary``). Stage runs of commit ``739cb90``: +193.8 ps of
+       ``9_metal_summary``). Rehearsal run of commit ``0e7cac7``: +194.4 ps of
        setup at 1.0625 GHz and +104.1 ps at 1.2 GHz, on a control path and
        not an arithmetic stage
    * - R29
@@ -495,7 +495,7 @@ given for them yet.
      - The metal-only stage clocks a spare flip-flop from the clock net of
        the nearest register that shares the new register's clock net in
        the new netlist, so it lands on a leaf of the same clock and gating
-       and never on an SRAM spur. In the stage runs of commit ``739cb90``
+       and never on an SRAM spur. In the rehearsal run of commit ``0e7cac7``
        that register stood 8.4 um and 9.2 um from the used spare.
      - The stage report ``9_metal_summary`` and ``make check-clocks
        STAGE=9_metal`` in each grade (``make rehearsal``)

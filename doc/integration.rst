@@ -836,8 +836,9 @@ Release 1.3 rehearses such a fix in both grades. The change raises METAL
 to 1 and puts a frame parity on ``m_axis_tdata[10]``, a register that the
 first pixel of each frame toggles, ANDed with TVALID so that idle TDATA
 stays zero. It needs a new flip-flop on the pixel clock tree, gates of four
-or five kinds and an output with the 470 ps budget. In the stage runs of
-commit ``739cb90`` it passed in both grades:
+or five kinds and an output with the 470 ps budget. In the rehearsal run of
+commit ``0e7cac7`` (``make rehearsal`` on a clean clone) it passed in both
+grades:
 
 =========================================  ======================  ======================
 Rehearsal figure                           1.0625 GHz              1.2 GHz
@@ -848,8 +849,8 @@ Farthest gate from its wanted place        30.9 um                 31.1 um
 Register whose clock net it takes          8.4 um away             9.2 um away
 REVISION bits changed                      1 (bit 0)               1 (bit 0)
 Cells added, cells moved                   0, 0                    0, 0
-Setup through the spares at SS             +193.8 ps               +104.1 ps
-Hold through the spares at FF              +55.9 ps                +26.6 ps
+Setup through the spares at SS             +194.4 ps               +104.1 ps
+Hold through the spares at FF              +56.3 ps                +28.0 ps
 Block setup WNS at SS, stage               +56.5 ps                +51.9 ps
 Block hold WNS at FF, stage                +9.7 ps                 +10.9 ps
 Nets with changed wires or vias            29                      28

@@ -1424,8 +1424,8 @@ cost exceeds the 1.2 GHz grade's worst setup slack, 52.0 ps at SS in the
 spare stage's timing of its released layout. A metal fix on an arithmetic
 stage of that grade therefore needs slack of this order on the path that it
 joins. Release 1.3 keeps the pitch as it is. The rehearsal's paths through
-its spares kept 193.8 ps of setup at 1.0625 GHz and 104.1 ps at 1.2 GHz
-(stage report ``9_metal_summary``, the stage runs of commit ``739cb90``),
+its spares kept 194.4 ps of setup at 1.0625 GHz and 104.1 ps at 1.2 GHz
+(stage report ``9_metal_summary``, the rehearsal run of commit ``0e7cac7``),
 but they are
 a control path and not an arithmetic stage.
 
@@ -1486,8 +1486,8 @@ because most leaves sit below a stage clock gate and the channel clusters
 lie beside the SRAM spurs. The leaf's other sinks are then a little later,
 by about 1 ps for a 10 um branch and about 15 ps for a 60 um one
 (estimates), against 13.7 ps left in the 80 ps skew budget in release 1.1
-and 14.6 ps in the 1.2 GHz grade. In the rehearsal's stage runs of commit
-``739cb90`` the register that gave the clock stood 8.4 um (1.0625 GHz) and
+and 14.6 ps in the 1.2 GHz grade. In the rehearsal run of commit
+``0e7cac7`` the register that gave the clock stood 8.4 um (1.0625 GHz) and
 9.2 um (1.2 GHz) from the used spare, and the clock check on ``9_metal``
 judges the result.
 
@@ -1618,7 +1618,7 @@ The parity is a register with a synchronous reset that the first pixel of
 each frame toggles. Bit 10 is the parity ANDed with TVALID, so TDATA stays
 zero between beats as the interface requires. The rehearsal's own model and
 testbench check bit 10 on valid beats and read REVISION as 0x0011. In the
-stage runs of commit ``739cb90`` the change took nine spares in each grade,
+rehearsal run of commit ``0e7cac7`` the change took nine spares in each grade,
 the SDFHx1 and eight gates (NAND2, NOR2, OR2 and XOR2, with an AND2 as well at
 1.2 GHz). ``m_axis_tdata[10]`` leaves through its own port buffer at the
 east edge, whose input is tied low with the other five unused bits in

@@ -219,12 +219,12 @@ Clock net of the new register               ``clknet_leaf_9_clock_tree_net``,   
 REVISION                                    bit 0 from its TIELO to its TIEHI       bit 0 from its TIELO to its TIEHI
 Port buffer of ``m_axis_tdata[10]``         ``_39344_``, input moved to the cone    ``_39675_``, input moved to the cone
 Cells added, cells moved                    0, 0                                    0, 0
-Nets rerouted, stage count                  40                                      39
-Router violations, first pass and end       2, 0                                    1, 0
-Setup WNS at SS, before and after (ps)      +56.6, +56.5                            +52.0, +51.9
+Nets rerouted, stage count                  26                                      25
+Router violations, first pass and end       1, 0                                    1, 0
+Setup WNS at SS, before and after (ps)      +56.6, +56.4                            +52.0, +51.9
 Hold WNS at FF, before and after (ps)       +9.7, +9.7                              +10.9, +10.9
-Through the spares, setup at SS (ps)        +193.8                                  +104.1
-Through the spares, hold at FF (ps)         +55.9                                   +26.6
+Through the spares, setup at SS (ps)        +194.4                                  +104.1
+Through the spares, hold at FF (ps)         +56.3                                   +28.0
 ==========================================  ======================================  ======================================
 
 Clusters c11 to c14 form the upper row of the band grid, centred at
@@ -247,13 +247,12 @@ seven spare gates, and +438.8 ps at 1.2 GHz, through six. The worst hold
 in both grades runs from the pixel reset synchronizer through
 ``spare_c12_nor2_0`` to the spare flip-flop.
 
-Since every tie partner now has a net of its own, the stage walks all
-eight REVISION pairs, and its summary reads ``REVISION bits moved: 8``.
-Only bit 0 has loads to move. The other seven bits keep their driver, but
-both nets of each pair go to the router, which is why the stage counts 40
-and 39 rerouted nets. The router redrew three of those nets without a
-change of pins (bits 4, 6 and 7 at 1.0625 GHz, bits 5, 6 and 7 at
-1.2 GHz), and the layer comparison below counts them.
+Once every tie partner had a net of its own, the stage first walked all
+eight REVISION pairs, reported eight bits moved and sent all sixteen tie
+nets to the router, although only bit 0 had loads to move (40 and 39
+rerouted nets, three bits redrawn without a change of pins). It now leaves
+a bit alone when its wanted tie cell already drives it, and moves one bit
+in each grade.
 
 ``make layer-changes`` compares the DEF of ``8_spare`` with that of
 ``9_metal``. At 1.2 GHz:
@@ -261,29 +260,29 @@ change of pins (bits 4, 6 and 7 at 1.0625 GHz, bits 5, 6 and 7 at
 .. code-block:: text
 
    cells: 128467 before, 128467 after, 0 added, 0 removed, 0 moved or changed
-   nets whose wires or vias changed: 28
+   nets whose wires or vias changed: 25
    LAYER CHANGES PASS
 
 =====  =================  =================
 Layer  1.0625 GHz         1.2 GHz
        added, removed     added, removed
 =====  =================  =================
-M1     63, 55             49, 42
-M2     230, 184           150, 127
-M3     211, 107           154, 85
-M4     184, 62            127, 34
-M5     152, 45            95, 6
-M6     45, 19             41, 0
-M7     8, 5               9, 0
-V12    63, 55             49, 42
-V23    111, 79            69, 52
-V34    84, 31             64, 26
-V45    80, 23             52, 12
-V56    42, 11             26, 0
-V67    14, 8              18, 0
+M1     67, 58             45, 38
+M2     236, 188           135, 115
+M3     208, 104           142, 75
+M4     150, 51            117, 31
+M5     140, 38            96, 6
+M6     50, 17             45, 0
+M7     9, 4               10, 0
+V12    67, 58             45, 38
+V23    113, 81            62, 47
+V34    82, 28             60, 22
+V45    60, 18             47, 11
+V56    41, 10             28, 0
+V67    17, 7              20, 0
 =====  =================  =================
 
-The 1.0625 GHz grade changed 29 nets, also with no cell added, removed,
+The 1.0625 GHz grade changed 26 nets, also with no cell added, removed,
 moved or changed (PASS). Even this small change draws on every signal
 layer from M1 to M7, so a fix of its size needs new masks for all seven
 metals and the six via layers between them.
