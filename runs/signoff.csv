@@ -35,6 +35,24 @@ rmsc_1200,setup_slack_ns,0.054062
 rmsc_1200,synth_cells,20677
 rmsc_1200,timed_endpoints,20032
 rmsc_1200,wire_length_um,170203
+rmsc_1200_metal,bench_latency_cycles,28
+rmsc_1200_metal,bench_line_cycles,4112
+rmsc_1200_metal,bench_row_pixels,4096
+rmsc_1200_metal,bench_vblank_lines,5
+rmsc_1200_metal,cell_area_um2,3588.18
+rmsc_1200_metal,core_area_um2,56464.4
+rmsc_1200_metal,die_area_um2,57504.6
+rmsc_1200_metal,excepted_endpoints,1248
+rmsc_1200_metal,exceptions,8
+rmsc_1200_metal,frame_time_us,20979.9
+rmsc_1200_metal,hold_slack_ns,0.013081
+rmsc_1200_metal,max_delays_ns,10.833
+rmsc_1200_metal,period_ns,0.833
+rmsc_1200_metal,power_mw,55.5626
+rmsc_1200_metal,setup_slack_ns,0.054123
+rmsc_1200_metal,synth_cells,20541
+rmsc_1200_metal,timed_endpoints,20036
+rmsc_1200_metal,wire_length_um,172290
 rmsc_1200_spare,bench_latency_cycles,28
 rmsc_1200_spare,bench_line_cycles,4112
 rmsc_1200_spare,bench_row_pixels,4096
