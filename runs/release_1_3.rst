@@ -358,9 +358,31 @@ modes. The REVISION cone hangs one more gate on the QN net of
 The other slacks moved by about 0.1 ps at most, and power and drop read as
 before.
 
-The sign-off runs of the rehearsal's configurations (``rmsc_metal`` and
-``rmsc_1200_metal``) found the two faults below. The sign-off figures of
-the release 1.3 run of commit ``739cb90`` are not in this record.
+The first sign-off runs of the rehearsal's configurations (``rmsc_metal``
+and ``rmsc_1200_metal``) found the two faults below. Once they were mended,
+``make rehearsal SIGNOFF_OPTIONS=--record`` on a clean clone of commit
+``0e7cac7`` (six threads, 1 h 28 min 48 s) passed all 16 of its steps:
+
+=========================================  ===================  ===================
+Figure (rehearsal run, ``0e7cac7``)        ``rmsc_metal``       ``rmsc_1200_metal``
+=========================================  ===================  ===================
+Verdict                                    SIGNOFF PASS, 29     SIGNOFF PASS, 29
+Frozen base layers, ports, pins, outline   0 changes            0 changes
+Cells added, removed, moved                0, 0, 0              0, 0, 0
+Nets rerouted                              26                   25
+Setup at SS, func and shift (ps)           +67.2, +281.1        +54.1, +204.3
+Hold at FF, func and shift (ps)            +8.4, +8.3           +13.1, +13.1
+Static IR drop                             2.26%                2.23%
+Port registers at FF, farthest             6.1 ps of 47.1       9.2 ps of 41.7
+                                                                (the spare flip-flop)
+Scan chains                                3,867 flip-flops,    3,858 flip-flops,
+                                           56 spares apart      56 spares apart
+REVISION pairs                             0x11                 0x11
+=========================================  ===================  ===================
+
+The spare flip-flop of the 1.2 GHz grade is now a port register, and its
+clock arrives 9.2 ps from the mean of the port registers at FF, inside the
+41.7 ps window.
 
 Unused tie cells and the cell count
 -----------------------------------
@@ -398,13 +420,9 @@ Not run or not checked
   kind against 60 um, and eight abutting pairs that read 0x10. The release
   run of commit ``739cb90`` runs them again. The pairs of ``9_metal``
   (0x11) are checked by ``make rehearsal``.
-- The stage summary of ``9_metal`` counts all eight REVISION bits as moved,
-  where one bit changes. The count is that of the pairs that the stage
-  walked.
-- The rehearsal's testbench passed sign-off's lock, design and bench
-  checks on the RTL (3 of 3, commit ``843fcea``). Its gate-level runs,
-  clock check and scan shift check belong to ``make rehearsal``, which had
-  not run when this record was written.
+- The rehearsal's testbench, gate-level runs, clock check and scan shift
+  check passed in the rehearsal run above. The pair testbench was not run
+  on the rehearsal's sources, and it does not know the parity bit.
 - The used spare flip-flop is in no scan chain, so the tester loses that
   register's coverage.
 - The rehearsal's cone fits in four neighbouring clusters. A change that
