@@ -373,8 +373,9 @@ Nets rerouted                              26                   25
 Setup at SS, func and shift (ps)           +67.2, +281.1        +54.1, +204.3
 Hold at FF, func and shift (ps)            +8.4, +8.3           +13.1, +13.1
 Static IR drop                             2.26%                2.23%
-Port registers at FF, farthest             6.1 ps of 47.1       9.2 ps of 41.7
-                                                                (the spare flip-flop)
+Port registers, farthest at SS and FF      6.1, 2.1 ps of 47.1  8.4, 9.2 ps of 41.7
+                                                                (FF: the spare
+                                                                flip-flop)
 Scan chains                                3,867 flip-flops,    3,858 flip-flops,
                                            56 spares apart      56 spares apart
 REVISION pairs                             0x11                 0x11
