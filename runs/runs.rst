@@ -59,6 +59,10 @@ Release 1.3 stage, 1.0625 GHz, 739cb90              ECO route        +56.6     0
 Release 1.3 stage, 1.2 GHz, 739cb90                 ECO route        +52.0     0         +10.9    not read    0        not read    release_1_3
 Metal-only rehearsal, 1.0625 GHz, 739cb90           metal route      +56.5     0         +9.7     not read    0        not read    release_1_3
 Metal-only rehearsal, 1.2 GHz, 739cb90              metal route      +51.9     0         +10.9    not read    0        not read    release_1_3
+Release 1.3 run, b5b30d9, 1.0625 GHz grade          sign-off         +67.2     0         +8.1     0           0        30,570      signoff_release_1_3
+Release 1.3 run, b5b30d9, 1.2 GHz grade             sign-off         +54.0     0         +13.1    0           0        30,684      signoff_release_1_3
+Rehearsal run, 0e7cac7, 1.0625 GHz grade            sign-off         +67.2     0         +8.3     0           0        30,570      release_1_3
+Rehearsal run, 0e7cac7, 1.2 GHz grade               sign-off         +54.1     0         +13.1    0           0        30,684      release_1_3
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI

@@ -19,7 +19,12 @@ each channel between SRAM pairs, and the yellow cells near the ring node are
 REVISION's tie pairs. Fill and wiring are left out.
 
 **Status: release 1.3, both speed grades signed off at the block level.**
-RELEASE_STATUS_PLACEHOLDER
+Release 1.3 of the 1.0625 GHz grade and of the 1.2 GHz grade each ended in
+SIGNOFF PASS with the release bars in one `make signoff` of commit
+`b5b30d9` on a clean clone, and all 28 steps of that run passed (run record
+*Release 1.3 run*). The metal-only rehearsal ended in SIGNOFF PASS in both
+grades too. Release 1.0's own configuration still ends in SIGNOFF FAIL on
+its one listed miss, which release 1.1's ECO mends (below).
 
 ## Release 1.3: spare cells and REVISION
 
@@ -66,7 +71,9 @@ flip-flop and gates of four or five kinds), added and moved no cell and
 changed only wires and vias on M1 to M7, with the paths through the spares
 at +194.4 ps setup and +56.3 ps hold in the 1.0625 GHz grade and +104.1 ps
 and +28.0 ps in the 1.2 GHz grade (run record *Release 1.3 stage and
-metal-only rehearsal*). REHEARSAL_STATUS_PLACEHOLDER
+metal-only rehearsal*). `make rehearsal` on a clean clone of commit
+`0e7cac7` passed its 16 steps, and sign-off's frozen check found the base
+layers of both grades unchanged.
 
 ## Release 1.2: two speed grades
 
@@ -125,7 +132,7 @@ PASS
 ## Targets and results
 
 The release 1.3 columns come from the release 1.3 run of commit
-RELEASE_COMMIT_PLACEHOLDER (`make signoff SIGNOFF_OPTIONS=--release`, run record *Release 1.3
+`b5b30d9` (`make signoff SIGNOFF_OPTIONS=--release`, run record *Release 1.3
 run*), the 1.2 GHz grade's release 1.2 column from the release 1.2 run of
 commit `7d29780`, and the release 1.1 column from the release 1.1 run of
 commit `0636ff2` (the layouts of releases 1.1 and 1.2 rebuild byte for byte
@@ -160,7 +167,7 @@ typical-only view (derated by 10%), so those figures are estimates.
 | Full-width rows in the workload | >= 4,096 pixels | 4,096 | 4,096 | 4,096 | 4,096 | sign-off goals |
 | Coverage | 90% of lines and branches | passed (3 of 3) | passed (3 of 3) | 100% of lines, 99.4% of branches | 100%, 99.4% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%) | 27 of 30 (90%) | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off |
-| ECO: start cells moved, cells added, nets rerouted | none, at most 306 (1.1); none, at most 428 + 2 x cone (1.3: 970 and 962), counted | 0, 686, 550 | 0, 682, 568 | | 0, 80, 191 | sign-off frozen and goals |
+| ECO: start cells moved, cells added, nets rerouted | none, at most 306 (1.1); none, at most 428 + 2 x cone (1.3: 970 and 962), counted | 0, 694, 550 | 0, 690, 568 | | 0, 80, 191 | sign-off frozen and goals |
 | Spare cells | 1.5 to 2% of the logic cells, plan of 28 clusters of 15 | 420 in 28 clusters, reach 50.1 um (at most 60) | 420 in 28 clusters, reach 50.4 um | | | spare-check, spare-reach |
 | REVISION (0x09) | 0x0010, eight tie pairs side by side | 0x10 from the pairs, 0x0010 read in the bench, 8 of 8 one-bit mutants caught | the same | BAD_ACCESS | BAD_ACCESS | revision-pairs, sign-off bench, bench-revision-bugs |
 
@@ -268,7 +275,9 @@ Every layout target below takes `GRADE=1200` for the 1.2 GHz grade.
 | `make bench-pair-cancel`, `make bench-cancel-sweep`, `make bench-cancel-hazard` | CANCEL on the patched copy: the pair procedure on two instances, the pixel reset's fall swept across the edge of the unseen window, and one run inside the window that the firmware rule forbids |
 | `make final-picture` | The routed picture (release 1.1, or the grade with `GRADE=1200`) |
 
-CI_STATUS_PLACEHOLDER
+The test command (`make ci`, through `.ci/run` on a clean clone with an
+empty HOME) passed all 14 steps on commit `fa64c01` in 19 min 26 s, on
+eight threads beside another job of eight.
 
 Sign-off is `signoff run signoff/rmsc_spare.toml` for release 1.3 of the
 1.0625 GHz grade and `signoff run signoff/rmsc_1200_spare.toml` for the
