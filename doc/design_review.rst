@@ -466,7 +466,7 @@ given for them yet.
      - high
      - Each configuration states 428 + 2c with its own cone list's c, 271
        gates (bound 970) at 1.0625 GHz and 267 (bound 962) at 1.2 GHz. The
-       stage runs of commit ``739cb90`` add 694 and 690 cells.
+       release 1.3 run of commit ``b5b30d9`` adds 694 and 690 cells.
      - Sign-off of ``rmsc_spare`` and ``rmsc_1200_spare``, frozen and goals
    * - R28
      - The reach bound's delay cost counted one wire. A gate put between a

@@ -670,19 +670,19 @@ takes release 1.3 of the same grade without a change to its floorplan. The
 design is described in *Errai-RMSC specification*, *ECO readiness*, and the
 runs in the run record *Release 1.3 stage and metal-only rehearsal*.
 
-The figures of release 1.3 come from the whole sign-off runs of its two
-configurations, ``rmsc_spare`` and ``rmsc_1200_spare``, with ``--record``
-on the stage databases of commit ``ed096ac`` (recorded in commit
-``c11285b``). Both ended in SIGNOFF PASS,
-with 29 checks passed and five not applicable (antenna, rebuilt, levels,
-faults and record). For the die the block is the released one with about
+The figures of release 1.3 come from the release 1.3 run of commit
+``b5b30d9`` (``make signoff SIGNOFF_OPTIONS=--release`` on a clean clone,
+run record *Release 1.3 run*). Both configurations, ``rmsc_spare`` and
+``rmsc_1200_spare``, ended in SIGNOFF PASS with the release bars, with 30
+checks passed and four not applicable (antenna, rebuilt, levels and
+faults). For the die the block is the released one with about
 690 cells more:
 
 =========================================  ======================  ======================
 Figure                                     1.0625 GHz              1.2 GHz
 =========================================  ======================  ======================
 Start cells moved, removed or resized      0                       0
-Cells added (frozen check)                 686                     682
+Cells added (frozen check)                 694                     690
 Placed cells                               23,407                  24,577
 Nets rerouted (frozen check)               550                     568
 Worst setup at SS, func and shift (ps)     +67.2, +281.1           +54.0, +204.3
@@ -783,9 +783,9 @@ x_um      Lower left corner in the block, um              ``18.144``
 y_um                                                      ``11.610``
 ========  ==============================================  ======================
 
-The example is the first row of the 1.0625 GHz grade's list from the stage
-run of commit ``739cb90``. The views of release 1.3 take their parasitics
-from the sign-off runs above and had not been written when this part was.
+The example is the first row of the 1.0625 GHz grade's list from the
+release 1.3 run of commit ``b5b30d9``. The views of release 1.3 take their
+parasitics from the sign-off runs of that release run.
 
 A metal-only fix
 ^^^^^^^^^^^^^^^^

@@ -1470,8 +1470,8 @@ cell locked, puts back each fill cell that no new cell overlaps and fills
 the gaps. It moves, resizes and removes no logic cell. Sign-off's frozen
 placement and its ``cells_added`` figure are taken to count logic cells
 only, as in release 1.1's run, whose ``cells_added`` read 80, the ECO's own
-cells, with the fill redone the same way. The recorded sign-off runs of
-release 1.3 (commit ``c11285b``) confirm this reading.
+cells, with the fill redone the same way. The release 1.3 run (commit
+``b5b30d9``) confirms this reading.
 
 The router draws again every net that gained or lost a pin, and it may move
 the wires of neighbouring nets as well. Sign-off's ``nets_rerouted`` figure
@@ -1576,7 +1576,7 @@ at a register leaf that the database has only in the other polarity, and
 for hold and leaf buffers. A start net whose slowest load would slew over
 200 ps on the placement estimate after the patch gets a buffer for the new
 loads alone, which happened once in each grade. The stage adds 694 cells at
-1.0625 GHz and 690 at 1.2 GHz in the stage runs of commit ``739cb90`` (run
+1.0625 GHz and 690 at 1.2 GHz in the release 1.3 run of commit ``b5b30d9`` (run
 record *Release 1.3 stage and metal-only rehearsal*). Each unused tie cell
 of a pair drives a net of its own with no load, so that sign-off counts it
 as a cell and a moved bit changes no count.

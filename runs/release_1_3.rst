@@ -12,10 +12,12 @@ same release then rehearses a metal-only ECO in each grade (stage
 ``9_metal``) with a change kept in ``rehearsal/``, in which METAL becomes 1
 and ``m_axis_tdata[10]`` carries a frame parity.
 
-The final runs are the stage runs of commit ``739cb90``: ``make spare``
-and ``make spare GRADE=1200``, then ``make metal`` and ``make metal
-GRADE=1200`` on the databases that they wrote. The release 1.3 run of that
-commit rebuilds them from a clean clone. Every figure below without another
+The final runs are ``make spare`` and ``make spare GRADE=1200`` of the
+release 1.3 run (commit ``b5b30d9``, run record *Release 1.3 run*), and
+``make metal`` and ``make metal GRADE=1200`` of the rehearsal run (commit
+``0e7cac7``), each on a clean clone. The spare stage has been the same
+since commit ``739cb90``, and the rebuilt databases equal those of the
+working build. Every figure below without another
 run named comes from these four runs and their reports (``8_spare_summary``,
 ``9_metal_summary``, the cone logs, the path reports, ``used_spares.txt``
 and ``layer_changes.txt``).
@@ -301,11 +303,10 @@ its DEF.
 Sign-off
 --------
 
-The whole sign-off of both spare configurations ran with ``--record`` on
-the stage databases of commit ``ed096ac``, and commit ``c11285b`` holds the
-record (``signoff run
-signoff/rmsc_spare.toml -j 7 --record``, and the same for
-``rmsc_1200_spare``). Both passed:
+The whole sign-off of both spare configurations first ran with
+``--record`` on the stage databases of commit ``ed096ac``, and commit
+``c11285b`` holds the record (``signoff run signoff/rmsc_spare.toml -j 7
+--record``, and the same for ``rmsc_1200_spare``). Both passed:
 
 .. code-block:: text
 
@@ -316,7 +317,10 @@ signoff/rmsc_spare.toml -j 7 --record``, and the same for
    SIGNOFF PASS rmsc_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS rmsc_1200_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Each run wrote 18 figures to ``runs/signoff.csv``. The released columns
+Each run wrote 18 figures to ``runs/signoff.csv``. The release 1.3 run of
+commit ``b5b30d9`` then passed both configurations with the release bars
+and the same figures, apart from the cell count below (run record
+*Release 1.3 run*). The released columns
 below are those of release 1.1's recorded ECO run and of the release 1.2
 run (run records *Release 1.1 ECO on the routed database* and *Release 1.2
 run*):
@@ -334,18 +338,19 @@ Power, TT workload (mW)                  49.4         49.4         55.6         
 Leakage (mW)                             1.0          1.0          1.1          1.1
 Placed cells                             22,713       23,407       23,887       24,577
 Area, cells and SRAMs (um2)              30,491       30,570       30,605       30,684
-Cells added, frozen check                             686                       682
+Cells added, frozen check                             694                       690
 Cells removed, resized, moved                         0, 0, 0                   0, 0, 0
 Nets rerouted, frozen check                           550                       568
 =======================================  ===========  ===========  ===========  ===========
 
 The frozen placement found no change although the stage took out and put
 back fill all over the die, so the check and its ``cells_added`` count
-logic cells only. Sign-off counts eight cells fewer than the stage placed
-(694 and 690), while the placed cells rose by exactly 694 and 690. The
-eight are the unloaded tie partners, which then connected to no net (see
-*Unused tie cells and the cell count* below). Both counts stay within
-the bounds of 970 and 962. The router redrew 32 and 54 nets beyond the
+logic cells only. The recorded runs counted eight cells fewer than the
+stage placed (686 and 682 of 694 and 690). The eight were the unloaded tie
+partners, which then connected to no net (see *Unused tie cells and the
+cell count* below). In the release run, with a net on each partner, the
+count equals the cells placed. Both stay within the bounds of 970 and
+962. The router redrew 32 and 54 nets beyond the
 stage's own count.
 
 The worst shift setup fell by 22.7 ps at 1.0625 GHz and 14.9 ps at
@@ -414,13 +419,10 @@ Not run or not checked
 ----------------------
 
 - ``make spare-check``, ``spare-reach`` and ``revision-pairs`` passed on
-  the final ``8_spare`` DEFs of both grades, run on the stage outputs of
-  commit ``31143aa``, whose ``8_spare`` differs from that of ``739cb90``
-  only in the names of the tie partners' nets. They found 420 spares in 28
-  clusters as planned, every logic cell within 50.4 um of a spare of each
-  kind against 60 um, and eight abutting pairs that read 0x10. The release
-  run of commit ``739cb90`` runs them again. The pairs of ``9_metal``
-  (0x11) are checked by ``make rehearsal``.
+  the final ``8_spare`` DEFs of both grades in the release 1.3 run: 420
+  spares in 28 clusters as planned, every logic cell within 50.4 um of a
+  spare of each kind against 60 um, and eight abutting pairs that read
+  0x10. ``make rehearsal`` found the pairs of ``9_metal`` at 0x11.
 - The rehearsal's testbench, gate-level runs, clock check and scan shift
   check passed in the rehearsal run above. The pair testbench was not run
   on the rehearsal's sources, and it does not know the parity bit.
