@@ -99,11 +99,14 @@ netlist, final DEF and final netlist of release 1.0, of release 1.1 and of
 the 1.2 GHz grade with digests taken from a clean build of release 1.2
 (`runs/release_digests.sha256`, written by `make release-digests`).
 
-Each grade has its own hand-off views. On the release run's databases and
-parasitics, `make views-check` passed its 17 steps for the 1.0625 GHz grade
-and `make views-check GRADE=1200` its 22 for the 1.2 GHz grade, among them
-a LEF equal to release 1.1's in size, pins and pin shapes (run record
-*Views on sign-off's parasitics*). The integration notes (*Errai-RMSC
+Each grade has its own hand-off views. In release 1.2, on that release
+run's databases and parasitics, `make views-check` passed its 17 steps for
+the 1.0625 GHz grade and `make views-check GRADE=1200` its 22 for the
+1.2 GHz grade, among them a LEF equal to release 1.1's in size, pins and
+pin shapes (run record *Views on sign-off's parasitics*). The views of
+release 1.3, with the spare list, passed the same 17 and 22 steps on the
+release 1.3 run's databases and parasitics (`make views views-check`, with
+and without `GRADE=1200`, in the clone of that run). The integration notes (*Errai-RMSC
 integration notes*, *The 1.2 GHz grade*) give what differs for a die
 between the grades.
 
