@@ -23,12 +23,24 @@ ECO_SRC = build/eco/src
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
 # Release 1.3's sources and the rehearsal's, each in a patched copy
 SPARE_SRC = build/spare/src
-SPARE_PATCHES = $(sort $(wildcard eco/*.patch))
+SPARE_PATCHES = $(sort $(wildcard eco/[1-4][0-9]_*.patch))
 SPARE_RTL = $(addprefix $(SPARE_SRC)/,$(RTL) rtl/rmsc_revision_bit.sv)
 METAL_SRC = build/metal/src
 METAL_PATCHES = $(sort $(wildcard rehearsal/*.patch))
 METAL_RTL = $(addprefix $(METAL_SRC)/,$(RTL) rtl/rmsc_revision_bit.sv)
-ifeq ($(GRADE),)
+# Release 1.4, the 1.2 GHz grade's second base layer (BASE=2)
+BASE2_SRC = build/base2/src
+BASE2_PATCHES = $(SPARE_PATCHES) $(sort $(wildcard eco/5[0-9]_*.patch))
+BASE2_RTL = $(addprefix $(BASE2_SRC)/,$(RTL) rtl/rmsc_revision_bit.sv)
+BASE ?=
+ifneq ($(BASE),)
+ifneq ($(GRADE)/$(BASE),1200/2)
+$(error unknown base layer GRADE=$(GRADE) BASE=$(BASE), only GRADE=1200 BASE=2)
+endif
+GRADE_BUILD ?= build/base2
+SYNTH_RTL = $(BASE2_RTL)
+SIGNOFF_CONFIG = signoff/rmsc_1200_base2.toml
+else ifeq ($(GRADE),)
 GRADE_BUILD ?= build
 SYNTH_RTL = $(RTL)
 SIGNOFF_CONFIG = signoff/rmsc.toml
@@ -42,6 +54,7 @@ endif
 SYNTH_DIR = $(GRADE_BUILD)/synth
 FLOW_DIR = $(GRADE_BUILD)/flow
 export FLOW_GRADE = $(GRADE)
+export FLOW_BASE = $(BASE)
 export FLOW_GRADE_BUILD = $(GRADE_BUILD)
 
 include tools/flow.mk
@@ -78,7 +91,7 @@ endef
 synth: $(SYNTH_DIR)/rmsc.v
 
 $(SYNTH_DIR)/rmsc.key: $(SYNTH_RTL) $(FLOW_SDC) tools/synth.tcl FORCE
-	$(call write_key,NUM_DIRECTIONS=$(NUM_DIRECTIONS)$(if $(GRADE), GRADE=$(GRADE)))
+	$(call write_key,NUM_DIRECTIONS=$(NUM_DIRECTIONS)$(if $(GRADE), GRADE=$(GRADE))$(if $(BASE), BASE=$(BASE)))
 
 $(SYNTH_DIR)/rmsc.v: $(SYNTH_DIR)/rmsc.key
 	$(SYNTHESIS) $(SYNTH_DIR) "$(NUM_DIRECTIONS)" $(FLOW_THREADS) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -826,6 +839,20 @@ $(METAL_SRC)/applied: build/metal/src.key
 	$(call apply_patches,$(METAL_SRC),$(SPARE_PATCHES) $(METAL_PATCHES))
 
 $(SPARE_RTL): $(SPARE_SRC)/applied ;
+$(BASE2_RTL): $(BASE2_SRC)/applied ;
+
+# Release 1.4 sources, release 1.3's with the base 2 patches on top
+.PHONY: base2-src
+base2-src: $(BASE2_SRC)/applied
+
+build/base2/src.key: $(ECO_BASE) $(BASE2_PATCHES) FORCE
+	$(call write_key)
+
+$(BASE2_SRC)/applied: build/base2/src.key
+	rm -rf $(BASE2_SRC)
+	mkdir -p $(BASE2_SRC)
+	cp -r rtl model tb design.json $(BASE2_SRC)/
+	$(call apply_patches,$(BASE2_SRC),$(BASE2_PATCHES))
 $(METAL_RTL): $(METAL_SRC)/applied ;
 
 # Release 1.3 on each grade's released database

@@ -24,6 +24,20 @@ switch -- $grade {
   }
   default { error "unknown speed grade '$grade', not 1062 or 1200" }
 }
+
+# Base layer
+# Release 1.4 lays the 1.2 GHz grade out again as its second base layer, in
+# build/base2, with the recovery settings below. Base 1 is the released
+# layout and keeps every setting as it was.
+set base 1
+if {[info exists ::env(FLOW_BASE)] && $::env(FLOW_BASE) ne ""} { set base $::env(FLOW_BASE) }
+switch -- $grade/$base {
+  1062/1 - 1200/1 {}
+  1200/2 {
+    set grade_build build/base2
+  }
+  default { error "unknown base layer $base of speed grade $grade" }
+}
 if {[info exists ::env(FLOW_GRADE_BUILD)] && $::env(FLOW_GRADE_BUILD) ne ""} { set grade_build $::env(FLOW_GRADE_BUILD) }
 set ::env(PIXEL_PERIOD) $pixel_period
 
