@@ -121,10 +121,26 @@ $(eval $(call layout_stage,2_3_pins,pins,2_2_macros))
 $(eval $(call layout_stage,2_4_taps,taps,2_3_pins))
 $(eval $(call layout_stage,2_5_grid,power_grid,2_4_taps))
 $(eval $(call layout_stage,2_6_scan,scan_swap,2_5_grid))
-$(eval $(call layout_stage,3_1_global,global_place,2_6_scan))
+
+# A new base layer places its spare clusters ahead of global placement, and
+# its REVISION pairs after placement.
+ifeq ($(BASE),)
+GLOBAL_INPUT = 2_6_scan
+CTS_INPUT = 3_3_place
+else
+GLOBAL_INPUT = 2_7_spare
+CTS_INPUT = 3_4_pairs
+$(eval $(call layout_stage,2_7_spare,spare_clusters,2_6_scan))
+$(eval $(call layout_stage,3_4_pairs,revision_pairs,3_3_place))
+$(FLOW_DIR)/2_7_spare.key: flow/free_place.tcl flow/spare_plan.csv flow/spare_sites_base2.csv
+$(FLOW_DIR)/3_4_pairs.key: flow/free_place.tcl
+endif
+
+$(eval $(call layout_stage,3_1_global,global_place,$(GLOBAL_INPUT)))
 $(eval $(call layout_stage,3_1_clone,clone_registers,3_1_global))
 $(eval $(call layout_stage,3_2_stitch,scan_stitch,3_1_clone))
 $(eval $(call layout_stage,3_3_place,detail_place,3_2_stitch))
+
 
 # The 1.2 GHz grade copies its pins from the 1.0625 GHz grade's layout.
 ifneq ($(GRADE),)
@@ -266,7 +282,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).key | $(FLOW_DIR)/$(3).odb
 	  || { tail -n 20 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
 
-$(eval $(call corner_stage,4_1_cts,cts,3_3_place))
+$(eval $(call corner_stage,4_1_cts,cts,$(CTS_INPUT)))
 $(eval $(call corner_stage,5_1_grt,global_route,4_1_cts))
 $(eval $(call corner_stage,5_2_route,detailed_route,5_1_grt))
 $(eval $(call corner_stage,6_final,finish,5_2_route))

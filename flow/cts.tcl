@@ -1,7 +1,7 @@
 # Clock trees, SRAM clock spurs, and repair against the built trees
 source flow/settings.tcl
 source flow/corners.tcl
-load_stage_corners 3_3_place
+load_stage_corners $placed_stage
 
 set block [ord::get_db_block]
 
@@ -27,7 +27,8 @@ proc clock_arrival {pin} {
 proc register_mean {} {
   set arrivals {}
   foreach pin [get_pins -hierarchical */CLK -filter "is_register_clock==1"] {
-    if {[get_name [get_property $pin clocks]] ne "clk_pix"} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_pix"} continue
     lappend arrivals [clock_arrival $pin]
   }
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}

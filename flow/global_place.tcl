@@ -1,7 +1,7 @@
 # Global placement
 source flow/settings.tcl
 source flow/load.tcl
-load_stage 2_6_scan
+load_stage $floorplan_stage
 
 global_placement -timing_driven -density $place_density
 

@@ -66,7 +66,8 @@ if {"SLVT" in $vt_flavors} {
   puts [format "SLVT after power recovery: %d of %d logic cells (%.1f%%)" [llength $cells] $count [expr {100.0 * [llength $cells] / $count}]]
   set excess [expr {[llength $cells] - int(floor($slvt_budget * $count / 100.0))}]
   if {$excess > 0} {
-    set ranked [lsort -real -decreasing -index 1 [lmap inst $cells { list $inst [output_slack $inst] }]]
+    set movable [lmap inst $cells { if {[$inst isDoNotTouch]} continue; set inst }]
+    set ranked [lsort -real -decreasing -index 1 [lmap inst $movable { list $inst [output_slack $inst] }]]
     foreach entry [lrange $ranked 0 [expr {$excess - 1}]] {
       set inst [lindex $entry 0]
       set lvt [string map {_ASAP7_75t_SL _ASAP7_75t_L} [[$inst getMaster] getName]]
@@ -77,6 +78,41 @@ if {"SLVT" in $vt_flavors} {
   lassign [slvt_cells] count cells
   puts [format "SLVT within the budget: %d of %d logic cells (%.1f%%), setup WNS %.1f ps at slow" \
     [llength $cells] $count [expr {100.0 * [llength $cells] / $count}] [worst_slack -max -corner slow]]
+}
+
+# Flip-flop sizes
+# Setup repair sizes flip-flops up, and a larger flip-flop draws more clock
+# power in every cycle. Where a grade asks for it, each one above x1 goes
+# back to x1 of its flavour if every path from it keeps the setup margin
+# and a step more.
+if {[info exists flop_recovery_margin]} {
+  set recovered 0
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] || ![regexp {^SDFHx([2-9])_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> drive vt]} continue
+    set master [$inst getMaster]
+    $inst swapMaster [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$vt]
+    if {[output_slack $inst] < $flop_recovery_margin} {
+      $inst swapMaster $master
+      incr kept
+    } else {
+      incr recovered
+    }
+  }
+  repair_design
+  puts [format "flip-flops back to x1: %d, kept larger: %d, setup WNS %.1f ps at slow" $recovered $kept [worst_slack -max -corner slow]]
+}
+
+# Hold by endpoint class
+# A grade may give classes of hold endpoint margins of their own. Every
+# endpoint is repaired to the smallest margin first, then that class is set
+# aside and the rest go on to the next, up to the grade's own margin for
+# everything left.
+if {[info exists hold_class_margins]} {
+  foreach {pins margin} $hold_class_margins {
+    repair_timing -hold {*}[dict replace $hold_repair -hold_margin $margin]
+    set_false_path -hold -to [get_pins -hierarchical $pins]
+  }
 }
 repair_timing -hold {*}$hold_repair
 detailed_placement

@@ -37,7 +37,7 @@ set domain_of {}
 dict set domain_of clk_pix {}
 dict set domain_of clk_ring {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
   set root [clock_root [$inst findITerm CLK]]
   if {![dict exists $domain_of $root]} { error "[$inst getName] is clocked from '$root', not from a clock port" }
   dict lappend domain_of $root $inst

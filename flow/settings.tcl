@@ -30,11 +30,18 @@ switch -- $grade {
 # build/base2, with the recovery settings below. Base 1 is the released
 # layout and keeps every setting as it was.
 set base 1
+set floorplan_stage 2_6_scan
+set placed_stage 3_3_place
 if {[info exists ::env(FLOW_BASE)] && $::env(FLOW_BASE) ne ""} { set base $::env(FLOW_BASE) }
 switch -- $grade/$base {
   1062/1 - 1200/1 {}
   1200/2 {
     set grade_build build/base2
+    set spare_sites flow/spare_sites_base2.csv
+    set floorplan_stage 2_7_spare
+    set placed_stage 3_4_pairs
+    set hold_class_margins {*/SI 10}
+    set flop_recovery_margin 45.0
   }
   default { error "unknown base layer $base of speed grade $grade" }
 }

@@ -1,0 +1,102 @@
+# Spare clusters of a new base layer, ahead of global placement
+source flow/settings.tcl
+source flow/load.tcl
+load_stage 2_6_scan
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set spare_reports $grade_build/spare/reports
+file mkdir $spare_reports
+set summary [open $spare_reports/2_7_spare_summary.txt w]
+proc note {line} {
+  puts $line
+  puts $::summary $line
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+source flow/free_place.tcl
+
+# Flavours as in release 1.3 of the grade
+set spare_gate_vt SL
+set spare_flop_vt L
+
+# Spare plan and sites
+set plan {}
+set plan_file [open flow/spare_plan.csv]
+gets $plan_file
+while {[gets $plan_file line] >= 0} {
+  lassign [split $line ,] kind cell count tie
+  switch -- $kind {
+    flip_flop { set vt $spare_flop_vt }
+    tie_low - tie_high { set vt R }
+    default { set vt $spare_gate_vt }
+  }
+  set master [$db findMaster ${cell}_ASAP7_75t_$vt]
+  if {$master eq "NULL"} { error "no master ${cell}_ASAP7_75t_$vt" }
+  lappend plan [list $kind $master $count $tie]
+}
+close $plan_file
+
+set sites {}
+set site_file [open $spare_sites]
+while {[gets $site_file line] >= 0} {
+  if {[string match #* $line] || [string match cluster,* $line] || $line eq ""} continue
+  lassign [split $line ,] cluster x y region
+  lappend sites [list $cluster [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] $region]
+}
+close $site_file
+note "spare clusters: [llength $sites] from $spare_sites"
+
+# Spare clusters
+# Each cell of a cluster takes the nearest free room to its site, in the
+# plan's order, so a cluster grows outwards from the site. Inputs go to the
+# cluster's own tie cells and outputs stay open. Spares are fixed and
+# dont_touch, so that no later step moves, sizes or removes them.
+set spares {}
+foreach site $sites {
+  lassign $site cluster x y region
+  set cluster_cells {}
+  foreach entry $plan {
+    lassign $entry kind master count tie
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [odb::dbInst_create $block $master spare_${cluster}_${kind}_$index]
+      lassign [free_place [expr {$x - [$master getWidth] / 2}] [expr {$y - $row_height / 2}] [$master getWidth] {}] left bottom orient
+      $inst setOrient $orient
+      $inst setLocation $left $bottom
+      $inst setPlacementStatus FIRM
+      lappend cluster_cells [list $inst $kind $tie]
+      lappend spares [list $inst $kind $cluster]
+    }
+  }
+  foreach kind {tie_low tie_high} pin {L H} {
+    set tie_inst [lindex [lsearch -inline -index 1 $cluster_cells $kind] 0]
+    set net [odb::dbNet_create $block spare_${cluster}_$kind]
+    [$tie_inst findITerm $pin] connect $net
+    set tie_net([string range $kind 4 end]) $net
+  }
+  foreach entry $cluster_cells {
+    lassign $entry inst kind tie
+    if {$tie eq ""} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $tie_net($tie) }
+    }
+  }
+  foreach entry $cluster_cells { [lindex $entry 0] setDoNotTouch 1 }
+  foreach tie {low high} { $tie_net($tie) setDoNotTouch 1 }
+}
+note "spare cells: [llength $spares]"
+
+# Spare list
+set list_file [open $spare_reports/spare_list.csv w]
+puts $list_file "instance,master,kind,cluster,x_um,y_um"
+foreach entry $spares {
+  lassign $entry inst kind cluster
+  lassign [$inst getLocation] x y
+  puts $list_file [format "%s,%s,%s,%s,%.3f,%.3f" [$inst getName] [[$inst getMaster] getName] $kind $cluster \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+close $list_file
+close $summary
+
+write_db $results/2_7_spare.odb
+write_def $results/2_7_spare.def
