@@ -155,6 +155,15 @@ proc hold_terms {endpoint_name} {
   list $slack [expr {$capture - $launch}] [expr {$arrival - $launch}] $buffer_delay [get_full_name $start]
 }
 
+# Class of each buffer, one a line, for the power breakdown
+set buffer_list [file rootname $report_file].csv
+set list_file [open $buffer_list w]
+puts $list_file "instance,class,endpoint"
+foreach name [lsort -dictionary [dict keys $buffer_class]] {
+  puts $list_file "$name,[dict get $buffer_class $name],[dict get $buffer_endpoint $name]"
+}
+close $list_file
+
 set buffered {}
 set untimed {}
 foreach endpoint_name [dict keys $endpoint_buffers] {
