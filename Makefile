@@ -717,7 +717,7 @@ HOLD_CLASS_NAME = hold_buffer_classes_$(STAGE)$(if $(HOLD_CLASS_DAMAGE),_damaged
 HOLD_CLASS_SECTIONS = classes "buffers by class" "scan-path buffers by unit" "bare slack by class" \
   "cause by class" "worst endpoints without buffers"
 
-hold-buffer-classes: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffer_classes.tcl $(HOLD_CLASS_DAMAGE)
+hold-buffer-classes: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffer_classes.tcl scripts/hold_classes.tcl $(HOLD_CLASS_DAMAGE)
 	@report=$(FLOW_DIR)/reports/$(HOLD_CLASS_NAME).txt; \
 	rm -f $$report; \
 	HOLD_CLASS_STAGE=$(STAGE) HOLD_CLASS_REPORT=$$report HOLD_CLASS_DAMAGE=$(HOLD_CLASS_DAMAGE) \
@@ -728,6 +728,110 @@ hold-buffer-classes: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffer_classes.tcl $(
 	  grep -qx "== $$section" $$report 2>/dev/null || { echo "section missing: $$section"; status=1; }; \
 	done; \
 	[ $$status -eq 0 ] && grep -qx 'HOLD BUFFER CLASSES PASS' $$report
+
+# Power and area recovery of the 1.2 GHz grade
+# Each reads a sign-off run's folder and the database or DEF that it signed
+# off, release 1.3's spare stage by default, so that base 2 can be measured
+# the same way: RECOVERY_SIGNOFF names the run, RECOVERY_STAGE the stage.
+# The hold buffer list comes from hold-buffer-classes on the same stage.
+.PHONY: power-breakdown power-breakdown-bugs recovery-levers hold-margins hold-margins-bugs
+
+RECOVERY_STAGE ?= 8_spare
+RECOVERY_SIGNOFF ?= build/signoff/rmsc_$(GRADE)_spare
+RECOVERY_DEF ?= $(FLOW_DIR)/$(RECOVERY_STAGE).def
+RECOVERY_HOLD_LIST ?= $(FLOW_DIR)/reports/hold_buffer_classes_$(RECOVERY_STAGE).csv
+RECOVERY_DIR ?= $(GRADE_BUILD)/recovery
+RECOVERY_LEFS = $(foreach vt,SL L R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF)/fakeram7_2048x39.lef
+
+# A run passes on exit 0 with its PASS line last
+define recovery_run
+	@mkdir -p $(RECOVERY_DIR)
+	@timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) $(2) > $(RECOVERY_DIR)/$(1).txt 2>&1; \
+	status=$$?; \
+	cat $(RECOVERY_DIR)/$(1).txt; \
+	test $$status -eq 0 && tail -n 1 $(RECOVERY_DIR)/$(1).txt | grep -q '^$(3) PASS'
+endef
+
+power-breakdown: $(RECOVERY_DEF) scripts/power_breakdown.py scripts/def_layout.py
+	$(call recovery_run,power_breakdown,scripts/power_breakdown.py --power $(RECOVERY_SIGNOFF)/power/instances.tsv \
+	  --def $(RECOVERY_DEF) --hold-classes $(RECOVERY_HOLD_LIST) $(RECOVERY_LEFS),POWER BREAKDOWN)
+
+# Each case must fail: a hold buffer list that leaves buffers in no class,
+# and a power list that is not there
+POWER_BUGS = \
+  "--hold-classes tests/cases/power_hold_classes_short.csv --power $(RECOVERY_SIGNOFF)/power/instances.tsv" \
+  "--hold-classes $(RECOVERY_HOLD_LIST) --power $(RECOVERY_DIR)/no_such_power.tsv"
+
+power-breakdown-bugs: $(RECOVERY_DEF) scripts/power_breakdown.py tests/cases/power_hold_classes_short.csv
+	@mkdir -p $(RECOVERY_DIR)/bugs
+	@missed=0; number=0; \
+	for case in $(POWER_BUGS); do \
+	  number=$$((number + 1)); \
+	  if timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/power_breakdown.py $$case --def $(RECOVERY_DEF) $(RECOVERY_LEFS) \
+	      > $(RECOVERY_DIR)/bugs/power_$$number.txt 2>&1; then \
+	    echo "power case $$number: missed"; missed=$$((missed + 1)); \
+	  else echo "power case $$number: caught, $$(tail -n 1 $(RECOVERY_DIR)/bugs/power_$$number.txt)"; fi; \
+	done; \
+	echo "$$missed of $$number power cases missed"; \
+	test $$missed -eq 0
+
+# Setup slack at SS at every cell's outputs, then the levers priced from it
+recovery-levers: $(RECOVERY_DEF) scripts/recovery_slack.tcl scripts/recovery_levers.py scripts/power_breakdown.py
+	@mkdir -p $(RECOVERY_DIR)
+	RECOVERY_DATABASE=$(basename $(RECOVERY_DEF)).odb RECOVERY_SIGNOFF=$(RECOVERY_SIGNOFF) RECOVERY_SLACK=$(RECOVERY_DIR)/slack.tsv \
+	  timeout $(CHECK_TIMEOUT_S) $(LAYOUT) scripts/recovery_slack.tcl > $(RECOVERY_DIR)/slack.log 2>&1 \
+	  || { tail -n 20 $(RECOVERY_DIR)/slack.log; exit 1; }
+	$(call recovery_run,levers,scripts/recovery_levers.py --power $(RECOVERY_SIGNOFF)/power/instances.tsv \
+	  --def $(RECOVERY_DEF) --slack $(RECOVERY_DIR)/slack.tsv $(RECOVERY_LEFS),RECOVERY LEVERS)
+
+# Hold slack at the fast corner in the router's view of the database after
+# global routing (HOLD_MARGIN_ROUTED) against sign-off's view of the signed
+# database in both modes, by endpoint class. The report fails on an unparsed
+# endpoint list and on a missing section.
+HOLD_MARGIN_ROUTED ?= $(FLOW_DIR)/5_1_grt.odb
+HOLD_MARGIN_FINAL ?= $(basename $(RECOVERY_DEF)).odb
+HOLD_MARGIN_DIR ?= $(GRADE_BUILD)/hold_margins
+HOLD_MARGIN_SECTIONS = views "cross-check with sign-off" "func: router less sign-off by class" \
+  "shift: router less sign-off by class" "margins by class" "scan endpoints below each margin" "scan hops by clock skew"
+HOLD_MARGIN_ENV = HOLD_MARGIN_ROUTED=$(HOLD_MARGIN_ROUTED) HOLD_MARGIN_FINAL=$(HOLD_MARGIN_FINAL) \
+  HOLD_MARGIN_SIGNOFF=$(RECOVERY_SIGNOFF) HOLD_MARGIN_DIR=$(HOLD_MARGIN_DIR)
+
+define hold_margin_report
+	@report=$(1)/hold_margins.txt; \
+	rm -f $$report; \
+	HOLD_MARGIN_VIEW=report $(HOLD_MARGIN_ENV) HOLD_MARGIN_DIR=$(1) timeout $(CHECK_TIMEOUT_S) tclsh scripts/hold_margins.tcl \
+	  > $(1)/report.log 2>&1; \
+	status=$$?; \
+	cat $$report 2>/dev/null || tail -n 5 $(1)/report.log; \
+	for section in $(HOLD_MARGIN_SECTIONS); do \
+	  grep -qx "== $$section" $$report 2>/dev/null || { echo "section missing: $$section"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && grep -qx 'HOLD MARGINS PASS' $$report
+endef
+
+hold-margins: $(HOLD_MARGIN_ROUTED) $(HOLD_MARGIN_FINAL) scripts/hold_margins.tcl scripts/hold_classes.tcl
+	@mkdir -p $(HOLD_MARGIN_DIR)
+	@for view in router func shift; do \
+	  HOLD_MARGIN_VIEW=$$view $(HOLD_MARGIN_ENV) timeout $(CHECK_TIMEOUT_S) $(LAYOUT) scripts/hold_margins.tcl \
+	    > $(HOLD_MARGIN_DIR)/$$view.log 2>&1 || { tail -n 20 $(HOLD_MARGIN_DIR)/$$view.log; exit 1; }; \
+	done
+	$(call hold_margin_report,$(HOLD_MARGIN_DIR))
+
+# The report of a copy whose router list holds a line cut short must fail.
+hold-margins-bugs: scripts/hold_margins.tcl tests/cases/hold_margins_router_cut.tsv
+	@rm -rf $(HOLD_MARGIN_DIR)/bugs
+	@mkdir -p $(HOLD_MARGIN_DIR)/bugs
+	cp $(HOLD_MARGIN_DIR)/func.tsv $(HOLD_MARGIN_DIR)/shift.tsv $(HOLD_MARGIN_DIR)/bugs/
+	cp tests/cases/hold_margins_router_cut.tsv $(HOLD_MARGIN_DIR)/bugs/router.tsv
+	@if $(MAKE) --no-print-directory hold-margins-report HOLD_MARGIN_REPORT_DIR=$(HOLD_MARGIN_DIR)/bugs \
+	    > $(HOLD_MARGIN_DIR)/bugs/make.log 2>&1; then \
+	  echo "cut router list: missed"; exit 1; \
+	else echo "cut router list: caught, $$(grep -m 1 -h 'unparsed\|missing' $(HOLD_MARGIN_DIR)/bugs/report.log $(HOLD_MARGIN_DIR)/bugs/make.log)"; fi
+
+.PHONY: hold-margins-report
+HOLD_MARGIN_REPORT_DIR ?= $(HOLD_MARGIN_DIR)
+hold-margins-report:
+	$(call hold_margin_report,$(HOLD_MARGIN_REPORT_DIR))
 
 # Release 1.1 ECO sources
 # The frozen RTL, model and testbenches are copied into build/eco/src and the
