@@ -1636,6 +1636,263 @@ x = 222 um, so the parity's wire to the pin is about 50 um long, like the
 released bits'. The rehearsal thus tests the hook-up and the port timing,
 but not the far end of the reach bound.
 
+Power and area recovery
+-----------------------
+
+Release 1.4 lays the 1.2 GHz grade out again as its second base layer (base
+2). It keeps release 1.3's function, outline, pins and SRAM places, and it
+must reach at most 55.0 mW at TT on the sign-off workload, at most
+3,540 um2 of standard cells, and a worst setup slack at SS of at least
+40 ps. Release 1.3 stands at 55.56 mW, 3,588 um2 and +54 ps, so about
+0.6 mW and 48 um2 must go while 14 ps of setup slack is spent at most.
+
+Every figure in this section comes from release 1.3's sign-off run of
+commit ``b5b30d9`` (``make signoff SIGNOFF_OPTIONS=--release`` on a clean
+clone), read with the grade's spare-stage database (``8_spare``) by
+``make power-breakdown``, ``make recovery-levers`` and ``make hold-margins``
+(``GRADE=1200``) as of commit ``82dc3f7``. Each target takes the sign-off
+folder and the stage as parameters (``RECOVERY_SIGNOFF``, ``RECOVERY_STAGE``
+or ``RECOVERY_DEF``), so base 2 will be measured the same way.
+
+Where the power and area go
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off lists each instance's internal, switching and leakage power at TT.
+The list adds up to 45.96 mW, and sign-off's total puts the SRAMs' stated
+power of 1.2 mW each on top. So 9.6 mW of the 55.56 mW is a fixed figure
+that no layout changes, and another 27.10 mW is the SRAMs' own listed power.
+``scripts/power_breakdown.py`` puts each instance of the DEF into exactly
+one group and fails on an instance that fits none, on a buffer missing from
+the hold buffer list and on a missing input. The list of buffers per class
+comes from ``make hold-buffer-classes`` on the same stage. In
+``make power-breakdown-bugs`` a list of two buffers left 1,632 buffers in no
+group and a missing power list stopped the script, and both runs failed.
+The groups' sums agree with sign-off's own split (clock 3.49 mW, sequential 8.19 mW,
+combinational 7.18 mW with the hold buffers and spares).
+
+==============================  ======  ==========  ========  ======
+Group                           Cells   Area (um2)  mW        Share
+==============================  ======  ==========  ========  ======
+SRAMs, listed power             8                   27.10     48.8%
+SRAMs, stated power             8                   9.60      17.3%
+Flip-flops                      3,858   1,434.6     8.19      14.7%
+Combinational logic             18,409  1,917.8     6.74      12.1%
+Clock tree                      240     56.9        3.50      6.3%
+Hold buffers                    1,634   125.1       0.43      0.8%
+Spares                          420     53.1        0.004     0.0%
+REVISION ties                   16      0.7         0.000     0.0%
+Standard cells                  24,577  3,588.2     18.86     33.9%
+Total                                               55.56
+==============================  ======  ==========  ========  ======
+
+The flip-flops take 7.04 of their 8.19 mW as internal power, most of it at
+the clock pin, which toggles in every cycle whatever the data does. The
+ring node and the configuration sync show no dynamic power because the
+workload leaves the ring idle. Leakage is 1.09 mW, of which the SRAMs take
+1.03 mW, the 6,101 SLVT cells 0.053 mW, the 5,462 LVT cells 0.007 mW and
+the 13,014 RVT cells 0.002 mW.
+
+==============================  ======  ==========  ========
+Flip-flops                      Cells   Area (um2)  mW
+==============================  ======  ==========  ========
+x1 RVT                          2,328   848.6       4.24
+x1 LVT                          303     110.4       0.66
+x2 RVT                          522     197.9       1.23
+x2 LVT                          462     175.1       1.25
+x3 RVT and LVT                  124     48.8        0.27
+x4 RVT and LVT                  119     53.8        0.53
+==============================  ======  ==========  ========
+
+Most combinational gates carry synthesis names with no unit in them. Each
+takes the unit of the named cells (registers, SRAMs) that its outputs reach
+first, which settles 18,051 gates, or else of those that drive it (93).
+Gates that reach only ports, such as the constant TDATA bits, count as
+ports.
+
+==============================  ======  ==========  ========
+Combinational logic             Cells   Area (um2)  mW
+==============================  ======  ==========  ========
+Interpolator                    7,868   865.5       3.24
+Direction estimator             5,266   589.9       1.66
+Raw window                      935     75.4        0.66
+Alias detector and blend        1,234   134.9       0.48
+Chroma row buffer               404     24.9        0.30
+Chroma window                   492     45.0        0.19
+Raw row buffer                  335     18.4        0.16
+Input                           566     46.9        0.04
+Ring node, configuration sync   1,219   111.0       0.00
+Output, ports, gates, resets    90      5.6         0.02
+==============================  ======  ==========  ========
+
+The clock tree is traced from both clock ports through buffers, inverters
+and clock gates to the register and SRAM clock pins. A tree cell whose
+sinks are all SRAM clock pins belongs to the SRAM clock line.
+
+==============================  ======  ==========  ========
+Clock tree and hold buffers     Cells   Area (um2)  mW
+==============================  ======  ==========  ========
+Clock buffers                   200     47.1        3.01
+SRAM clock line and spurs       34      7.7         0.46
+Clock gates                     6       2.1         0.02
+Hold, scan path                 1,423   107.7       0.350
+Hold, SRAM input                129     10.7        0.066
+Hold, datapath                  33      2.4         0.012
+Hold, port register             26      2.0         0.006
+Hold, ring and reset            23      2.3         0.000
+==============================  ======  ==========  ========
+
+Hold margin by path class
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The flow repairs hold to 20 ps at FF on the router's estimate, one margin
+for every endpoint. ``scripts/hold_margins.tcl`` measures what each class
+of endpoint really needs. The router's view is release 1.3's database after
+global routing and repair (``5_1_grt``), routed again with the flow's
+settings and timed on the global routes with the functional constraints and
+``scan_en`` free, as repair saw it. Sign-off's view is the spare-stage
+database with sign-off's FF extraction and fast libraries, in each mode's
+constraints, with ``scan_en`` held at 0 in the functional mode. This view
+agrees with sign-off's own endpoint list to within 1 ps at every endpoint
+below 30 ps (3,296 in the functional mode, 3,307 in shift). Far above the
+margin the two pick other worst paths, up to 15.7 ps apart, which no margin
+depends on.
+
+For each endpoint the difference d is the router's slack less sign-off's.
+An endpoint repaired to a margin m keeps m - d at sign-off, so a class
+needs a margin of its largest d. Only endpoints with less than 40 ps in the
+router's view are counted. The classes are those of the hold buffer report.
+Note that sign-off times the scan inputs (SI) in both modes, because the
+scan flip-flop's hold check at SI does not depend on ``scan_en``, and both
+modes gave the same d on every class. The shift mode adds the 3,624
+``scan_en`` pins, which the router's view leaves untimed. The report fails
+on an unparsed endpoint list and on a missing section, and
+``make hold-margins-bugs`` saw it fail on a router list with a line cut
+short.
+
+===============================  =========  ========  ========  ========
+Class                            Endpoints  Median d  95% of d  Needed
+===============================  =========  ========  ========  ========
+Scan path                        3,776      0.3 ps    2.3 ps    17.4 ps
+Scan path, hops from a register  3,768                2.3 ps    12.3 ps
+SRAM input                       51         -0.8 ps   4.8 ps    6.0 ps
+Window shift                     176        0.3 ps    1.8 ps    3.5 ps
+Port register                    23         3.9 ps    15.2 ps   16.5 ps
+Ring and reset                   82         -0.2 ps   1.0 ps    4.5 ps
+Datapath                         946        0.2 ps    2.4 ps    4.9 ps
+===============================  =========  ========  ========  ========
+
+Every class but the paths from ports needs far less than the present 20 ps.
+The large differences all start at a port (``s_axis`` into the input port
+registers and ``scan_in`` into the first scan stage). Their cause was not
+analysed.
+
+The scan inputs hold 1,423 of the 1,634 hold buffers. Their bare slack (the
+router's slack less the hold buffers' own delay, as the hold buffer report
+takes it) gives the number of scan endpoints that each margin would buffer.
+77 scan endpoints miss hold without buffers at any margin.
+
+======  =========
+Margin  Endpoints
+======  =========
+5 ps    177
+8 ps    308
+10 ps   400
+12 ps   513
+15 ps   793
+20 ps   1,358
+======  =========
+
+A scan hop needs 12.3 ps at most and the eight scan inputs fed by ports
+17.4 ps, so for the hops 15 ps is the smallest of these margins that
+covers every hop. Today's 1,423 buffers serve 1,334 endpoints (1.07 per
+endpoint), and 20 ps puts 1,358 scan endpoints below the margin. At 15 ps
+565 endpoints fewer are below it, which at 1.07 buffers each and the class's
+0.0757 um2 and 0.246 uW a buffer gives 603 buffers, 45.6 um2 and 0.148 mW.
+At 12 ps it would be 901 buffers, 68.2 um2 and 0.222 mW, with one hop left
+0.3 ps short. The eight inputs fed by ports keep 20 ps in either case.
+
+Other levers
+^^^^^^^^^^^^
+
+The setup slack at SS comes from ``make recovery-levers``, which times the
+database on sign-off's SS extraction (worst slack +54.0 ps, as sign-off)
+and takes each cell's worst slack over its outputs. A cell is a candidate
+when it keeps 55 ps, the goal of 40 ps and a step of 15 ps for the slower
+cell.
+
+Flip-flops above x1. Of the 1,227 flip-flops sized x2 to x4, 1,226 keep
+55 ps at their outputs, and 1,177 keep over 100 ps. The power of each drive
+is the mean of its flip-flops in the power list: an x2 LVT takes 2.71 uW
+against 2.19 uW for an x1 LVT, an x2 RVT 2.36 uW against 1.82 uW, and an x4
+4.35 to 4.61 uW. These means also carry the activity of the stages where
+each drive sits, so the gain is an estimate.
+
+Smaller drives for logic. 1,645 gates have a smaller drive of the same cell
+and threshold that the flow may use, smaller in area, and keep 55 ps. The
+gain takes internal power and leakage to scale with the cell's width and
+leaves the switching power with the load. The largest groups are INVx2 SLVT
+(496) and XOR2x2 RVT (221).
+
+SLVT to LVT. The 5,793 SLVT logic cells leak 0.049 mW in all, and 5,782 of
+them keep 55 ps. An LVT twin leaks 0.097 times as much (median over the 43
+pairs that the design holds at least five of each), so the swap saves
+0.044 mW. It matters for the SLVT share rather than for power.
+
+Unloaded gates. Release 1.3's ECO left 93 gates of the old REVISION
+next-state logic without a load (``_23049_`` to ``_23179_``, mostly
+OA332x1 and OA22x2). They take 11.9 um2 and no power that the list shows.
+A new base layer need not keep them.
+
+Clock tree. The tree holds 201 BUFx12, 15 BUFx16f, the two BUFx24 of the
+trunk and a few smaller buffers, in seven levels below the ports. 166
+BUFx12 are leaves, driving only sinks, with 1.08 mW of internal and 1.36 mW
+of switching power. Taking the internal power to scale with width, leaves
+of BUFx8 would save 0.270 mW and 9.7 um2, BUFx6f 0.405 mW and 14.5 um2,
+and BUFx4f 0.540 mW and 19.4 um2. One level fewer saves at most that level's
+internal power, 0.234 mW for the 33 buffers of level 6.
+
+Scan order and skew. Of the 3,850 scan hops timed in shift at FF, 1,900
+have the capture clock later than the launch clock, by 0.2 ps (median),
+4.1 ps (95%) and 11.5 ps at most. Only 75 are later by more than 5 ps and 5
+by more than 10 ps. A chain order that follows the skew can therefore save
+about the buffers of those 75 hops at most (5.7 um2, 0.018 mW). The
+hops need buffers because their data path is short, not because of skew.
+
+=========================================  ===========  =======  ==========
+Lever                                      Cells        mW       Area (um2)
+=========================================  ===========  =======  ==========
+Scan hops repaired to 15 ps                603 buffers  0.148    45.6
+Flip-flops above x1 to x1                  1,226        0.855    28.3
+Logic one drive smaller                    1,645        0.073    29.0
+Leaf clock buffers BUFx12 to BUFx8         166          0.270    9.7
+Unloaded gates left out                    93           0.000    11.9
+SLVT logic to LVT                          5,782        0.044    0
+Sum                                                     1.390    124.5
+=========================================  ===========  =======  ==========
+
+The sum would take the grade to about 54.2 mW and 3,464 um2, against goals
+of 55.0 mW and 3,540 um2. The gains do not simply add, because a smaller
+cell changes its neighbours' loads and the hold repair.
+
+What was not measured
+^^^^^^^^^^^^^^^^^^^^^
+
+No lever was tried in a layout, so every gain is an estimate from release
+1.3's figures. The delay of a smaller flip-flop, gate or leaf buffer was not
+timed, and the 15 ps step was not checked against each cell's load. Slew and
+skew of a tree with smaller leaves were not measured. The router's view
+routes the repaired database again rather than keeping the routes that
+repair saw (its worst hold is 18.6 ps where repair aimed at 20 ps).
+Counts at candidate margins were taken for the scan inputs only, and the
+cause of the large difference on paths from ports was not analysed. Power
+is sign-off's at TT on its one workload.
+
+Spares and REVISION
+^^^^^^^^^^^^^^^^^^^
+
+The base 2 plan for spares and the REVISION register follows *ECO
+readiness*.
+
 Scan
 ----
 
