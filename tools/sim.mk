@@ -257,9 +257,16 @@ gate-check-bugs: $(GATE_BUGS) tb/rmsc_gate_check.sv
 # REVISION bugs: each of the eight REVISION bits flipped in turn, in its
 # constant in a copy of the release 1.3 sources (make spare-src), must end
 # the ring run on a failed read of register 09. The unchanged copy must pass
-# that run first. REVISION_BUGS_BENCH swaps in another testbench.
+# that run first. REVISION_BUGS_BENCH swaps in another testbench. With
+# BASE=2 the bits of base 2's value (0x20) are flipped in a copy of its
+# sources (make base2-src) instead.
+ifeq ($(BASE),)
 REVISION_SRC = build/spare/src
 REVISION_BUGS_DIR = $(SIM_DIR)/revision_bugs
+else
+REVISION_SRC = $(BASE2_SRC)
+REVISION_BUGS_DIR = $(SIM_DIR)/revision_bugs_base2
+endif
 REVISION_BUGS_BENCH ?= $(REVISION_SRC)/tb/rmsc_tb.sv
 REVISION_BUGS_TIMEOUT_S ?= 300
 
