@@ -245,6 +245,28 @@ equiv-clones-bugs: $(EQUIV_CLONES_CASES)
 	echo "$$missed of $$cases damaged netlists missed"; \
 	test $$missed -eq 0
 
+# Each damaged gate of base 2 must end its proof against release 1.3 in a
+# difference, not in a missing answer
+BASE2_EQUIV_CASES = tests/cases/equiv_base2_damage.txt
+
+.PHONY: base2-equiv-bugs
+base2-equiv-bugs: $(BASE2_EQUIV_CASES)
+	@cases=0; missed=0; \
+	while read -r instance old new; do \
+	  case "$$instance" in ''|'#'*) continue;; esac; \
+	  cases=$$((cases + 1)); \
+	  $(MAKE) --no-print-directory base2-equiv BASE2_EQUIV_DAMAGE="$$instance $$old $$new" \
+	    BASE2_EQUIV_DIR=$(BASE2_EQUIV_DIR)_damage_$$cases > $(BASE2_EQUIV_DIR)_damage_$$cases.log 2>&1; \
+	  if grep -q '^BASE2 EQUIV FAIL: not equivalent' $(BASE2_EQUIV_DIR)_damage_$$cases.log; then \
+	    echo "damage case $$cases ($$instance $$old to $$new): caught"; \
+	  else \
+	    echo "damage case $$cases ($$instance $$old to $$new): missed"; missed=$$((missed + 1)); \
+	  fi; \
+	  grep '^damaged:\|^BASE2 EQUIV' $(BASE2_EQUIV_DIR)_damage_$$cases.log; \
+	done < $(BASE2_EQUIV_CASES); \
+	echo "$$missed of $$cases damaged netlists missed"; \
+	test $$cases -gt 0 && test $$missed -eq 0
+
 early: $(FLOW_DIR)/3_2_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_2_stitch.def
 
