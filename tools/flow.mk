@@ -14,13 +14,14 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr -version 2>&1; eqcheck -
 ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # The 1.2 GHz grade takes SLVT cells too.
 EQUIV_VTS = LVT RVT $(if $(filter 1200,$(GRADE)),SLVT)
-EQUIV_LIBS = $(foreach vt,$(EQUIV_VTS),\
+kit_libs = $(foreach vt,$(1),\
   $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(ASAP7_LIB)/fakeram7_2048x39.lib
+EQUIV_LIBS = $(call kit_libs,$(EQUIV_VTS))
 
 # Equivalence of the stitched netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it
@@ -78,6 +79,67 @@ equiv: $(FLOW_DIR)/$(EQUIV_STAGE).odb $(SYNTH_DIR)/rmsc.v
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1 \
 	  || { tail -n 5 run.log; echo "equivalence: not proved (see $(EQUIV_DIR))"; exit 1; }
 	tail -n 2 $(EQUIV_DIR)/run.log
+
+# Base 2 against release 1.3 of the 1.2 GHz grade
+# Both final netlists are cut by scripts/equiv_cut.py: each REVISION bit's
+# tie net becomes an input of both (revision_tie_0 to 7), spares and scan
+# outputs go, and register clones are folded onto their source. The
+# cut fails unless the ties give 0x10 and 0x20. BASE2_EQUIV_NETLIST can name
+# another netlist of base 2 while its layout is not done, and
+# BASE2_EQUIV_DAMAGE (instance, old master start, new one) damages one gate
+# of base 2 first. Only exit 0 with an EQUIVALENT report passes; a difference
+# (exit 1), no answer (exit 2), a refusal or the outer time-out fails.
+BASE2_EQUIV_GOLDEN = build/grade_1200/flow/8_spare.v
+BASE2_EQUIV_NETLIST ?= build/base2/flow/6_final.v
+BASE2_EQUIV_DIR ?= $(shell realpath -m build/base2)/equiv
+BASE2_EQUIV_DAMAGE ?=
+BASE2_EQUIV_BUDGET_S ?= 900
+BASE2_EQUIV_LIBS = $(call kit_libs,LVT RVT SLVT)
+BASE2_EQUIV_CUT = $(PYTHON_EXE) scripts/equiv_cut.py --remove-output scan_out
+
+.PHONY: base2-equiv
+base2-equiv: scripts/equiv_cut.py
+	@for netlist in $(BASE2_EQUIV_GOLDEN) $(BASE2_EQUIV_NETLIST); do \
+	  test -f $$netlist || { echo "BASE2 EQUIV FAIL: no netlist $$netlist"; exit 1; }; \
+	done
+	@rm -rf $(BASE2_EQUIV_DIR)
+	@mkdir -p $(BASE2_EQUIV_DIR)/in
+	@$(BASE2_EQUIV_CUT) --netlist $(BASE2_EQUIV_GOLDEN) --revision 0x10 --out $(BASE2_EQUIV_DIR)/in/golden.v \
+	  > $(BASE2_EQUIV_DIR)/cut_golden.log 2>&1; status=$$?; grep -v '^ *\(bit\|[0-9]\) ' $(BASE2_EQUIV_DIR)/cut_golden.log; \
+	  test $$status -eq 0 || { echo "BASE2 EQUIV FAIL: the golden was not cut"; exit 1; }
+	@$(BASE2_EQUIV_CUT) --netlist $(BASE2_EQUIV_NETLIST) --revision 0x20 --out $(BASE2_EQUIV_DIR)/in/revised.v \
+	  $(if $(BASE2_EQUIV_DAMAGE),--swap $(BASE2_EQUIV_DAMAGE)) \
+	  > $(BASE2_EQUIV_DIR)/cut_revised.log 2>&1; status=$$?; grep -v '^ *\(bit\|[0-9]\) ' $(BASE2_EQUIV_DIR)/cut_revised.log; \
+	  test $$status -eq 0 || { echo "BASE2 EQUIV FAIL: base 2 was not cut"; exit 1; }
+	@printf '%s\n' \
+	  "input_paths: ['in/golden.v', 'in/revised.v']" \
+	  "verilog_design1_top: 'rmsc'" \
+	  "verilog_design2_top: 'rmsc'" \
+	  "liberty_files: $(call quote_list,$(BASE2_EQUIV_LIBS))" \
+	  "mode: reset" \
+	  "reset: {rst_pix_n: 0, rst_ring_n: 0}" \
+	  "reset_cycles: 4" \
+	  "clock: ['clk_pix', 'clk_ring']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "threads: $(FLOW_THREADS)" \
+	  "budget_wall_s: $(BASE2_EQUIV_BUDGET_S)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(BASE2_EQUIV_DIR)/job.yaml
+	@cd $(BASE2_EQUIV_DIR) && start=$$(date +%s); \
+	timeout $$(($(BASE2_EQUIV_BUDGET_S) + 300)) eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	seconds=$$(($$(date +%s) - start)); \
+	grep -m 1 -o 'Verdict: .*' run.log | cut -c 1-400; \
+	points=$$(grep -o '"compare_points_compared":[0-9]*' report.json 2>/dev/null | cut -d: -f2); \
+	if [ $$status -eq 0 ] && grep -q '"verdict":"EQUIVALENT"' report.json; then \
+	  echo "BASE2 EQUIV PASS: equivalent, $$points compare points, $$seconds s"; \
+	elif [ $$status -eq 1 ]; then \
+	  grep -m 3 -o 'Found difference for .*\|points that differ.*' run.log | cut -c 1-300; \
+	  echo "BASE2 EQUIV FAIL: not equivalent, $$seconds s (see $(BASE2_EQUIV_DIR))"; exit 1; \
+	else \
+	  tail -n 3 run.log | cut -c 1-300; \
+	  echo "BASE2 EQUIV FAIL: no proof (exit $$status), $$seconds s (see $(BASE2_EQUIV_DIR))"; exit 1; \
+	fi
 
 # Clock tree options that OpenROAD's tree builder does not take. Without a
 # bound on skew, laypnr's tree builder spends skew on timing. The tree gets
