@@ -81,7 +81,12 @@ the nets of bits 0 and 5
 
 The damaged gate drives D of
 ``u_interpolator.g_direction[1].s1_green_first[2]``, and the check reports
-the first difference at ``wd_in[37]`` of the first chroma SRAM.
+the first difference at ``wd_in[37]`` of the first chroma SRAM. With a 1 s
+budget the passing pair ended without an answer (exit 2) and the target
+failed as well. The cut's own checks were each seen to fail once on a
+damaged copy: base 2 cut with 0x10 expected, the D pin of one clone of
+``u_raw_window.s4_phase_x[0]`` moved to another net, and an output of a
+spare AND2 put on a logic net.
 
 Repair splits two REVISION bits
 -------------------------------
