@@ -246,11 +246,15 @@ equiv-clones-bugs: $(EQUIV_CLONES_CASES)
 	test $$missed -eq 0
 
 # Each damaged gate of base 2 must end its proof against release 1.3 in a
-# difference, not in a missing answer
+# difference, not in a missing answer. The undamaged netlist must pass first,
+# or a difference says nothing about the damage.
 BASE2_EQUIV_CASES = tests/cases/equiv_base2_damage.txt
 
 .PHONY: base2-equiv-bugs
 base2-equiv-bugs: $(BASE2_EQUIV_CASES)
+	@$(MAKE) --no-print-directory base2-equiv > $(BASE2_EQUIV_DIR)_undamaged.log 2>&1; \
+	grep '^BASE2 EQUIV' $(BASE2_EQUIV_DIR)_undamaged.log || tail -n 5 $(BASE2_EQUIV_DIR)_undamaged.log; \
+	grep -q '^BASE2 EQUIV PASS' $(BASE2_EQUIV_DIR)_undamaged.log || { echo "undamaged netlist not proved, no case run"; exit 1; }
 	@cases=0; missed=0; \
 	while read -r instance old new; do \
 	  case "$$instance" in ''|'#'*) continue;; esac; \
