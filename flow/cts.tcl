@@ -83,7 +83,8 @@ detailed_placement
 set tree_options {}
 if {[info exists ::env(CLOCK_TREE_OPTIONS)]} { set tree_options $::env(CLOCK_TREE_OPTIONS) }
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -apply_ndr root_only {*}$tree_options
+if {![info exists tree_buffers]} { set tree_buffers $clock_buffer }
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $tree_buffers -apply_ndr root_only {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -80,38 +80,87 @@ if {"SLVT" in $vt_flavors} {
     [llength $cells] $count [expr {100.0 * [llength $cells] / $count}] [worst_slack -max -corner slow]]
 }
 
-# Flip-flop sizes
-# Setup repair sizes flip-flops up, and a larger flip-flop draws more clock
-# power in every cycle. Where a grade asks for it, each one above x1 goes
-# back to x1 of its flavour if every path from it keeps the setup margin
-# and a step more.
+# Flip-flop recovery
+# Setup repair sizes flip-flops up and swaps them to a faster flavour, and
+# either draws more clock power in every cycle. Where a grade asks for it,
+# each flip-flop takes the first of x1 RVT, x1 in its own flavour and its
+# own master under which every path into and out of it keeps the setup
+# margin and a step more.
+proc data_slack {inst} {
+  set slack 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} continue
+    set pin_slack [get_property [get_pins "[string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]/[[$iterm getMTerm] getName]"] slack_max]
+    if {$pin_slack ne "" && $pin_slack < $slack} { set slack $pin_slack }
+  }
+  return $slack
+}
 if {[info exists flop_recovery_margin]} {
-  set recovered 0
-  set kept 0
+  set recovered {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isDoNotTouch] || ![regexp {^SDFHx([2-9])_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> drive vt]} continue
+    if {[$inst isDoNotTouch] || ![regexp {^SDFHx([0-9])_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> drive vt]} continue
     set master [$inst getMaster]
-    $inst swapMaster [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$vt]
-    if {[output_slack $inst] < $flop_recovery_margin} {
+    foreach candidate [list SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_$vt] {
+      if {$candidate eq [$master getName]} break
+      $inst swapMaster [[ord::get_db] findMaster $candidate]
+      if {[data_slack $inst] >= $flop_recovery_margin} {
+        dict incr recovered "[$master getName] to $candidate"
+        break
+      }
       $inst swapMaster $master
-      incr kept
-    } else {
-      incr recovered
     }
   }
   repair_design
-  puts [format "flip-flops back to x1: %d, kept larger: %d, setup WNS %.1f ps at slow" $recovered $kept [worst_slack -max -corner slow]]
+  dict for {change count} $recovered { puts "flip-flops $change: $count" }
+  puts [format "after flip-flop recovery: setup WNS %.1f ps at slow" [worst_slack -max -corner slow]]
 }
 
 # Hold by endpoint class
 # A grade may give classes of hold endpoint margins of their own. Every
 # endpoint is repaired to the smallest margin first, then that class is set
 # aside and the rest go on to the next, up to the grade's own margin for
-# everything left.
+# everything left. Internal data endpoints are the flip-flops' data pins
+# and the SRAM inputs, less the port registers; scan hops are scan inputs
+# driven by a flip-flop, so the chains' first inputs stay with the ports.
+proc hold_class_pins {class} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$inst isDoNotTouch]} continue
+    switch -- $class {
+      internal {
+        if {[string match SDF* $master]} {
+          if {![regexp {^u_(input\.s0_|output\.)} $name]} { lappend pins [$inst findITerm D] }
+        } elseif {$master eq $::sram_master} {
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} { lappend pins $iterm }
+          }
+        }
+      }
+      scan_hop {
+        if {![string match SDF* $master]} continue
+        set net [[$inst findITerm SI] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend pins [$inst findITerm SI]
+          }
+        }
+      }
+      default { error "unknown hold class '$class'" }
+    }
+  }
+  lmap iterm $pins { get_pins [string map {[ \\[ ] \\]} "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"] }
+}
 if {[info exists hold_class_margins]} {
-  foreach {pins margin} $hold_class_margins {
+  set class_pins {}
+  foreach {class margin} $hold_class_margins { dict set class_pins $class [hold_class_pins $class] }
+  foreach {class margin} $hold_class_margins {
     repair_timing -hold {*}[dict replace $hold_repair -hold_margin $margin]
-    set_false_path -hold -to [get_pins -hierarchical $pins]
+    puts "hold class $class: [llength [dict get $class_pins $class]] endpoints repaired to $margin ps, then set aside"
+    set_false_path -hold -to [dict get $class_pins $class]
   }
 }
 repair_timing -hold {*}$hold_repair

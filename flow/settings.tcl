@@ -40,8 +40,9 @@ switch -- $grade/$base {
     set spare_sites flow/spare_sites_base2.csv
     set floorplan_stage 2_7_spare
     set placed_stage 3_4_pairs
-    set hold_class_margins {*/SI 10}
+    set hold_class_margins {internal 8 scan_hop 15}
     set flop_recovery_margin 45.0
+    set tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
   }
   default { error "unknown base layer $base of speed grade $grade" }
 }

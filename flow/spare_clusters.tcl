@@ -20,6 +20,22 @@ source flow/free_place.tcl
 set spare_gate_vt SL
 set spare_flop_vt L
 
+# REVISION ties
+# Synthesis ties two pins of one gate to the same bit in places, and repair
+# would then give one of them a tie cell of its own, which a metal-only
+# change of that bit would miss. The eight ties and their nets are kept as
+# synthesis left them.
+set revision_ties 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_ring_node\.g_revision\\\[[0-9]\\\]\.u_bit\.u_(high|low)$} [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
+  }
+  $inst setDoNotTouch 1
+  incr revision_ties
+}
+if {$revision_ties != 8} { error "found $revision_ties REVISION tie cells, not 8" }
+
 # Spare plan and sites
 set plan {}
 set plan_file [open flow/spare_plan.csv]
