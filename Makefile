@@ -710,17 +710,20 @@ hold-buffers: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffers.tcl
 # Hold buffers by endpoint class at the fast corner, with the slack that
 # each endpoint would have without them and the clock skew of its path. The
 # check fails on a buffer in no class and on a missing report section.
-# HOLD_CLASS_DAMAGE names a case that edits the database in memory first.
+# HOLD_CLASS_MODE=shift times the shift constraints in place of the flow's
+# functional view, into a report of its own. HOLD_CLASS_DAMAGE names a case
+# that edits the database in memory first.
 .PHONY: hold-buffer-classes
+HOLD_CLASS_MODE ?= func
 HOLD_CLASS_DAMAGE ?=
-HOLD_CLASS_NAME = hold_buffer_classes_$(STAGE)$(if $(HOLD_CLASS_DAMAGE),_damaged)
-HOLD_CLASS_SECTIONS = classes "buffers by class" "scan-path buffers by unit" "bare slack by class" \
+HOLD_CLASS_NAME = hold_buffer_classes_$(STAGE)$(if $(filter-out func,$(HOLD_CLASS_MODE)),_$(HOLD_CLASS_MODE))$(if $(HOLD_CLASS_DAMAGE),_damaged)
+HOLD_CLASS_SECTIONS = mode classes "buffers by class" "scan-path buffers by unit" "bare slack by class" \
   "cause by class" "worst endpoints without buffers"
 
 hold-buffer-classes: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffer_classes.tcl $(HOLD_CLASS_DAMAGE)
 	@report=$(FLOW_DIR)/reports/$(HOLD_CLASS_NAME).txt; \
 	rm -f $$report; \
-	HOLD_CLASS_STAGE=$(STAGE) HOLD_CLASS_REPORT=$$report HOLD_CLASS_DAMAGE=$(HOLD_CLASS_DAMAGE) \
+	HOLD_CLASS_STAGE=$(STAGE) HOLD_CLASS_MODE=$(HOLD_CLASS_MODE) HOLD_CLASS_REPORT=$$report HOLD_CLASS_DAMAGE=$(HOLD_CLASS_DAMAGE) \
 	  timeout $(CHECK_TIMEOUT_S) $(LAYOUT) scripts/hold_buffer_classes.tcl > $(FLOW_DIR)/$(HOLD_CLASS_NAME).log 2>&1; \
 	status=$$?; \
 	cat $$report 2>/dev/null || tail -n 20 $(FLOW_DIR)/$(HOLD_CLASS_NAME).log; \

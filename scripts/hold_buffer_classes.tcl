@@ -5,8 +5,21 @@ set stage $::env(HOLD_CLASS_STAGE)
 set report_file $::env(HOLD_CLASS_REPORT)
 set thread_count 4
 
-# The flow's own view: functional constraints with scan_en left free, so the
-# scan paths are timed as repair saw them.
+# Mode
+# The functional view is the flow's own, with scan_en left free, so the scan
+# paths are timed as repair saw them. The shift view reads the shift
+# constraints at the grade's pixel period, under which sign-off judges the
+# scan hops.
+set mode func
+if {[info exists ::env(HOLD_CLASS_MODE)] && $::env(HOLD_CLASS_MODE) ne ""} { set mode $::env(HOLD_CLASS_MODE) }
+switch -- $mode {
+  func { set view "func constraints with scan_en free" }
+  shift {
+    set func_sdc constraints/rmsc_shift.sdc
+    set view "shift constraints, PIXEL_PERIOD $::env(PIXEL_PERIOD)"
+  }
+  default { error "unknown mode '$mode', not func or shift" }
+}
 set ::clock_tree_built 1
 load_stage_corners $stage fast
 set block [ord::get_db_block]
@@ -73,6 +86,21 @@ file delete $spef
 if {[info exists ::env(HOLD_CLASS_DAMAGE)] && $::env(HOLD_CLASS_DAMAGE) ne ""} {
   source $::env(HOLD_CLASS_DAMAGE)
 }
+
+# Mode figures, with the buffers in place
+# The clock periods show which constraints are in force, and scan_en is
+# timed in shift mode only, since the functional view leaves it false.
+proc worst_hold {args} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -group_path_count 1 {*}$args] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
+  }
+  if {$worst eq ""} { return "not timed" }
+  format "%.1f ps at %s" [get_property $worst slack] [get_full_name [get_property $worst endpoint]]
+}
+set clock_periods [lmap clock [all_clocks] { format "%s %.0f ps" [get_full_name $clock] [get_property $clock period] }]
+set worst_hold_all [worst_hold]
+set worst_hold_scan_enable [worst_hold -from [get_ports scan_en]]
 
 # Hold buffers
 # Repair names every buffer that it inserts for hold hold<N>.
@@ -253,9 +281,15 @@ proc class_endpoints {class} {
   return $names
 }
 
-say "$stage, grade $grade, fast corner, func constraints with scan_en free, extracted wires"
+say "$stage, grade $grade, fast corner, $view, extracted wires"
 say "hold buffers: [llength $hold_buffers] of $logic_cells logic cells ([share [llength $hold_buffers] $logic_cells]), repair margin $repair_margin ps"
 say "scan flip-flops: $scan_flops"
+say ""
+say "== mode"
+say "mode: $mode"
+say "clocks: [join $clock_periods {, }]"
+say "worst hold slack: $worst_hold_all"
+say "worst hold slack from scan_en: $worst_hold_scan_enable"
 say ""
 say "== classes"
 foreach {class pin_pattern pattern} $classes {
