@@ -633,14 +633,18 @@ utilization: $(UTILIZATION_FLOORPLAN_DEF) $(UTILIZATION_FINAL_DEF) scripts/utili
 # prints its figures and ends on a PASS or FAIL line. SPARE_USED names a file
 # of the spares that a metal-only change has taken, one instance a line:
 # they may be wired, but keep their master and place. The rehearsal passes
-# REVISION_BITS=0x11.
+# REVISION_BITS=0x11. Base 2 places its clusters in its own final stage at
+# the sites of SPARE_SITES, and spare-check then also holds every spare to
+# within SPARE_SITE_RADIUS_UM of its cluster's site.
 .PHONY: spare-check spare-reach revision-pairs spare-check-bugs
 
-SPARE_CHECK_DEF ?= $(FLOW_DIR)/8_spare.def
+SPARE_CHECK_DEF ?= $(FLOW_DIR)/$(if $(BASE),6_final,8_spare).def
 SPARE_CHECK_LIST ?= $(GRADE_BUILD)/spare/reports/spare_list.csv
 SPARE_USED ?=
 SPARE_REACH_UM ?= 60
-REVISION_BITS ?= 0x10
+REVISION_BITS ?= $(if $(BASE),0x20,0x10)
+SPARE_SITES ?= $(if $(BASE),flow/spare_sites_base2.csv)
+SPARE_SITE_RADIUS_UM ?= 10
 SPARE_PLAN = flow/spare_plan.csv
 SPARE_CHECK_DIR = $(GRADE_BUILD)/spare/checks
 SPARE_CHECK_LEFS = $(foreach vt,SL L R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF)/fakeram7_2048x39.lef
@@ -657,9 +661,10 @@ define spare_check_run
 	test $$status -eq 0 && tail -n 1 $(SPARE_CHECK_DIR)/$(1).log | grep -q '^$(3) PASS'
 endef
 
-spare-check: $(SPARE_CHECK_DEF) $(SPARE_CHECK_LIST) $(SPARE_USED) scripts/spare_check.py $(SPARE_CHECK_COMMON)
+spare-check: $(SPARE_CHECK_DEF) $(SPARE_CHECK_LIST) $(SPARE_USED) $(SPARE_SITES) scripts/spare_check.py $(SPARE_CHECK_COMMON)
 	$(call spare_check_run,spare_check,scripts/spare_check.py --def $(SPARE_CHECK_DEF) --list $(SPARE_CHECK_LIST) \
-	  --plan $(SPARE_PLAN) --gate-vt $(SPARE_GATE_VT) $(if $(SPARE_USED),--used $(SPARE_USED)) $(SPARE_CHECK_LEFS),SPARE CHECK)
+	  --plan $(SPARE_PLAN) --gate-vt $(SPARE_GATE_VT) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	  $(if $(SPARE_SITES),--sites $(SPARE_SITES) --site-radius-um $(SPARE_SITE_RADIUS_UM)) $(SPARE_CHECK_LEFS),SPARE CHECK)
 
 spare-reach: $(SPARE_CHECK_DEF) scripts/spare_reach.py $(SPARE_CHECK_COMMON)
 	$(call spare_check_run,spare_reach,scripts/spare_reach.py --def $(SPARE_CHECK_DEF) --plan $(SPARE_PLAN) \

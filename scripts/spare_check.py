@@ -30,6 +30,22 @@ def read_spare_list(path):
     return rows
 
 
+def read_sites(path):
+    sites = {}
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        if next(reader, None) != ["cluster", "x_um", "y_um", "region"]:
+            raise ReadError(f"{path}: header is not cluster,x_um,y_um,region")
+        for number, row in enumerate(reader, start=2):
+            if len(row) != 4 or row[0] in sites:
+                raise ReadError(f"{path}:{number}: unparsed or repeated row {row}")
+            try:
+                sites[row[0]] = (float(row[1]), float(row[2]), row[3])
+            except ValueError:
+                raise ReadError(f"{path}:{number}: unparsed place in {row}")
+    return sites
+
+
 def read_used(path):
     used = set()
     if path:
@@ -47,6 +63,8 @@ def main():
     parser.add_argument("--list", dest="list_path", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--used", help="spares taken by a metal-only change, one instance a line")
+    parser.add_argument("--sites", help="cluster sites: cluster,x_um,y_um,region")
+    parser.add_argument("--site-radius-um", type=float, default=10.0)
     parser.add_argument("--clusters", type=int, default=28)
     parser.add_argument("--gate-vt", default="L")
     parser.add_argument("--flop-vt", default="L")
@@ -111,6 +129,31 @@ def main():
         errors.append(f"{name} is in the layout but not in the list")
     for name in sorted(used - set(listed)):
         errors.append(f"{name} is listed as used but is no spare of the list")
+
+    # Cluster sites
+    # Every spare centre, used or not, stays within the radius of its
+    # cluster's site, Manhattan, as the reach check measures.
+    if arguments.sites:
+        sites = read_sites(arguments.sites)
+        if sorted(sites) != clusters:
+            errors.append(f"{arguments.sites} lists clusters {' '.join(sorted(sites))}, not c00 to c{len(clusters) - 1:02d}")
+        farthest = {}
+        for name, (cluster, _, _) in sorted(spares.items()):
+            component = layout.components[name]
+            if cluster not in sites or component.status not in ("PLACED", "FIXED"):
+                continue
+            x, y = layout.centre(component)
+            site_x, site_y, _ = sites[cluster]
+            distance = abs(x - site_x) + abs(y - site_y)
+            farthest[cluster] = max(farthest.get(cluster, 0.0), distance)
+            if distance > arguments.site_radius_um:
+                errors.append(f"{name} is {distance:.1f} um from the site of {cluster} at ({site_x:.1f}, {site_y:.1f}), "
+                              f"over {arguments.site_radius_um:g} um")
+        regions = collections.Counter(region for _, _, region in sites.values())
+        print(f"cluster sites: {len(sites)} from {arguments.sites} ({', '.join(f'{count} {region}' for region, count in sorted(regions.items()))}), "
+              f"farthest spare {max(farthest.values(), default=0.0):.1f} um from its site, radius {arguments.site_radius_um:g} um")
+    else:
+        print("cluster sites: no site file given, places held to the list only")
 
     # Tie nets
     for cluster in clusters:

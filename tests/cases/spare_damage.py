@@ -18,6 +18,7 @@ CASES = {
     "used_spare_moved": ("spare-check", "SPARE_USED={out}/used.txt", "spare_c09_and2_0 is placed at"),
     "list_row_missing": ("spare-check", "", "spare_c26_or2_0 is in the layout but not in the list"),
     "reach_west_xor2": ("spare-reach", "", "from the nearest xor2, over"),
+    "site_moved": ("spare-check", "SPARE_SITES={out}/sites.csv", "from the site of c12"),
     "reach_kind_missing": ("spare-reach", "", "no spare of kind oai22"),
     "revision_split": ("revision-pairs", "", "bit 3: the pair does not abut"),
     "revision_rows": ("revision-pairs", "", "bit 6: the pair is not in one row"),
@@ -162,6 +163,16 @@ def partner(layout, name):
     return other, pin
 
 
+def cluster_middles(rows):
+    """Mean place of each cluster's spares in the list, from the cells' corners"""
+    places = {}
+    for row in rows[1:]:
+        fields = row.strip().split(",")
+        places.setdefault(fields[3], []).append((float(fields[4]), float(fields[5])))
+    return {cluster: (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
+            for cluster, spots in places.items()}
+
+
 def damage(case, layout, rows, out):
     if case == "spare_removed":
         layout.remove("spare_c05_nand2_0")
@@ -193,9 +204,20 @@ def damage(case, layout, rows, out):
     elif case == "list_row_missing":
         rows[:] = [row for row in rows if not row.startswith("spare_c26_or2_0,")]
     elif case == "reach_west_xor2":
-        # The two western columns of band clusters
-        for cluster in ("c00", "c01", "c08", "c09"):
-            layout.remove(f"spare_{cluster}_xor2_0")
+        # Every cluster west of two thirds of the way from the westernmost
+        # cluster to the easternmost, so the case holds for any site plan
+        middles = cluster_middles(rows)
+        xs = [x for x, _ in middles.values()]
+        bound = min(xs) + 2 * (max(xs) - min(xs)) / 3
+        for cluster, (x, _) in sorted(middles.items()):
+            if x < bound:
+                layout.remove(f"spare_{cluster}_xor2_0")
+    elif case == "site_moved":
+        # Sites at the clusters' middles, but c12's 25 um east of its own
+        with open(f"{out}/sites.csv", "w") as handle:
+            handle.write("cluster,x_um,y_um,region\n")
+            for cluster, (x, y) in sorted(cluster_middles(rows).items()):
+                handle.write(f"{cluster},{x + (25.0 if cluster == 'c12' else 0.0):.3f},{y:.3f},any\n")
     elif case == "reach_kind_missing":
         for cluster in range(28):
             layout.remove(f"spare_c{cluster:02d}_oai22_0")
