@@ -724,6 +724,41 @@ spare-sites: $(SPARE_SITES_DEF) scripts/spare_sites.py $(SPARE_CHECK_COMMON)
 	cat $$report; \
 	test $$status -eq 0 && tail -n 1 $$report | grep -q '^SPARE SITES PASS'
 
+# SRAM places of base 2 against release 1.3 of the 1.2 GHz grade: names,
+# places and orientations must all be equal
+.PHONY: sram-places sram-places-bugs
+SRAM_PLACES_DEF ?= build/base2/flow/6_final.def
+SRAM_PLACES_REFERENCE ?= build/grade_1200/flow/8_spare.def
+SRAM_PLACES_DIR ?= build/base2/checks
+SRAM_DAMAGE = tests/cases/sram_damage.py
+
+sram-places: $(SRAM_PLACES_DEF) $(SRAM_PLACES_REFERENCE) scripts/sram_places.py scripts/def_layout.py
+	@mkdir -p $(SRAM_PLACES_DIR)
+	@timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/sram_places.py --def $(SRAM_PLACES_DEF) --reference $(SRAM_PLACES_REFERENCE) \
+	  $(SPARE_CHECK_LEFS) > $(SRAM_PLACES_DIR)/sram_places.log 2>&1; \
+	status=$$?; \
+	cat $(SRAM_PLACES_DIR)/sram_places.log; \
+	test $$status -eq 0 && tail -n 1 $(SRAM_PLACES_DIR)/sram_places.log | grep -q '^SRAM PLACES PASS'
+
+# Each damage case writes a copy of the DEF, which must fail with its error
+sram-places-bugs: $(SRAM_PLACES_DEF) $(SRAM_DAMAGE)
+	@mkdir -p $(SRAM_PLACES_DIR)/bugs
+	@cases=$$($(PYTHON_EXE) $(SRAM_DAMAGE) --cases) || exit 1; \
+	missed=0; \
+	for name in $$cases; do \
+	  rm -f $(SRAM_PLACES_DIR)/bugs/damaged.def; \
+	  if ! $(PYTHON_EXE) $(SRAM_DAMAGE) --case $$name --def $(SRAM_PLACES_DEF) --out $(SRAM_PLACES_DIR)/bugs/damaged.def; then \
+	    echo "damage case $$name: not applied"; missed=$$((missed + 1)); \
+	  elif $(MAKE) --no-print-directory sram-places SRAM_PLACES_DEF=$(SRAM_PLACES_DIR)/bugs/damaged.def \
+	      SRAM_PLACES_DIR=$(SRAM_PLACES_DIR)/bugs/checks > $(SRAM_PLACES_DIR)/bugs/$$name.log 2>&1; then \
+	    echo "damage case $$name: missed, sram-places passed"; missed=$$((missed + 1)); \
+	  elif ! $(PYTHON_EXE) $(SRAM_DAMAGE) --case $$name --expect $(SRAM_PLACES_DIR)/bugs/$$name.log; then \
+	    missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "$$missed of $$(echo $$cases | wc -w) damage cases missed"; \
+	test $$missed -eq 0
+
 # Hold buffers in front of the SRAM inputs, in both modes at the fast corner
 hold-buffers: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffers.tcl
 	@for mode in func shift; do \
