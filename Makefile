@@ -703,22 +703,26 @@ spare-check-bugs: $(SPARE_CHECK_DEF) $(SPARE_CHECK_LIST) $(SPARE_DAMAGE)
 # Spare cluster sites of base 2 by logic density
 # The committed site file is written from release 1.3's spare stage of the
 # 1.2 GHz grade. SPARE_SITES_DEF names another placed layout, such as base
-# 2's own placement, and SPARE_SITES_OUT another file. The report also
+# 2's own placement, and SPARE_SITES_OUT another file. SPARE_SITES_MEASURE
+# names a site file to measure on that layout in place of new sites. The
+# report also
 # counts the spares within reach of release 1.1's CANCEL: the registers
 # whose next state it changed, as its ECO's cone list names them, and the
 # gates of their cones.
 .PHONY: spare-sites
 SPARE_SITES_DEF ?= build/grade_1200/flow/8_spare.def
 SPARE_SITES_OUT ?= flow/spare_sites_base2.csv
+SPARE_SITES_MEASURE ?=
 SPARE_SITES_DIR = build/spare_sites
 CANCEL_REGISTERS = u_ring_node.commit_request u_ring_node.ring_out_data[2] u_ring_node.ring_out_data[3] \
   u_ring_node.settle_pixel u_ring_node.settle_result[0] u_ring_node.settle_result[1]
 
 spare-sites: $(SPARE_SITES_DEF) scripts/spare_sites.py $(SPARE_CHECK_COMMON)
 	@mkdir -p $(SPARE_SITES_DIR)
-	@report=$(SPARE_SITES_DIR)/$(notdir $(basename $(SPARE_SITES_OUT))).txt; \
+	@report=$(SPARE_SITES_DIR)/$(if $(SPARE_SITES_MEASURE),measured_$(notdir $(basename $(SPARE_SITES_DEF))),$(notdir $(basename $(SPARE_SITES_OUT)))).txt; \
 	timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/spare_sites.py --def $(SPARE_SITES_DEF) --plan $(SPARE_PLAN) \
-	  --out $(SPARE_SITES_OUT) --reach-um $(SPARE_REACH_UM) --margin-um $(SPARE_SITE_RADIUS_UM) \
+	  $(if $(SPARE_SITES_MEASURE),--sites $(SPARE_SITES_MEASURE),--out $(SPARE_SITES_OUT)) \
+	  --reach-um $(SPARE_REACH_UM) --margin-um $(SPARE_SITE_RADIUS_UM) \
 	  $(foreach register,$(CANCEL_REGISTERS),--focus '$(register)') $(SPARE_CHECK_LEFS) > $$report 2>&1; \
 	status=$$?; \
 	cat $$report; \
