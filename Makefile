@@ -675,14 +675,18 @@ utilization: $(UTILIZATION_FLOORPLAN_DEF) $(UTILIZATION_FINAL_DEF) scripts/utili
 # prints its figures and ends on a PASS or FAIL line. SPARE_USED names a file
 # of the spares that a metal-only change has taken, one instance a line:
 # they may be wired, but keep their master and place. The rehearsal passes
-# REVISION_BITS=0x11.
+# REVISION_BITS=0x11. Base 2 places its clusters in its own final stage at
+# the sites of SPARE_SITES, and spare-check then also holds every spare to
+# within SPARE_SITE_RADIUS_UM of its cluster's site.
 .PHONY: spare-check spare-reach revision-pairs spare-check-bugs
 
-SPARE_CHECK_DEF ?= $(FLOW_DIR)/8_spare.def
+SPARE_CHECK_DEF ?= $(FLOW_DIR)/$(if $(BASE),6_final,8_spare).def
 SPARE_CHECK_LIST ?= $(GRADE_BUILD)/spare/reports/spare_list.csv
 SPARE_USED ?=
 SPARE_REACH_UM ?= 60
-REVISION_BITS ?= 0x10
+REVISION_BITS ?= $(if $(BASE),0x20,0x10)
+SPARE_SITES ?= $(if $(BASE),flow/spare_sites_base2.csv)
+SPARE_SITE_RADIUS_UM ?= 10
 SPARE_PLAN = flow/spare_plan.csv
 SPARE_CHECK_DIR = $(GRADE_BUILD)/spare/checks
 SPARE_CHECK_LEFS = $(foreach vt,SL L R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF)/fakeram7_2048x39.lef
@@ -699,9 +703,10 @@ define spare_check_run
 	test $$status -eq 0 && tail -n 1 $(SPARE_CHECK_DIR)/$(1).log | grep -q '^$(3) PASS'
 endef
 
-spare-check: $(SPARE_CHECK_DEF) $(SPARE_CHECK_LIST) $(SPARE_USED) scripts/spare_check.py $(SPARE_CHECK_COMMON)
+spare-check: $(SPARE_CHECK_DEF) $(SPARE_CHECK_LIST) $(SPARE_USED) $(SPARE_SITES) scripts/spare_check.py $(SPARE_CHECK_COMMON)
 	$(call spare_check_run,spare_check,scripts/spare_check.py --def $(SPARE_CHECK_DEF) --list $(SPARE_CHECK_LIST) \
-	  --plan $(SPARE_PLAN) --gate-vt $(SPARE_GATE_VT) $(if $(SPARE_USED),--used $(SPARE_USED)) $(SPARE_CHECK_LEFS),SPARE CHECK)
+	  --plan $(SPARE_PLAN) --gate-vt $(SPARE_GATE_VT) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	  $(if $(SPARE_SITES),--sites $(SPARE_SITES) --site-radius-um $(SPARE_SITE_RADIUS_UM)) $(SPARE_CHECK_LEFS),SPARE CHECK)
 
 spare-reach: $(SPARE_CHECK_DEF) scripts/spare_reach.py $(SPARE_CHECK_COMMON)
 	$(call spare_check_run,spare_reach,scripts/spare_reach.py --def $(SPARE_CHECK_DEF) --plan $(SPARE_PLAN) \
@@ -737,6 +742,69 @@ spare-check-bugs: $(SPARE_CHECK_DEF) $(SPARE_CHECK_LIST) $(SPARE_DAMAGE)
 	echo "$$missed of $$cases damage cases missed"; \
 	test $$missed -eq 0
 
+# Spare cluster sites of base 2 by logic density
+# The committed site file is written from release 1.3's spare stage of the
+# 1.2 GHz grade. SPARE_SITES_DEF names another placed layout, such as base
+# 2's own placement, and SPARE_SITES_OUT another file. SPARE_SITES_MEASURE
+# names a site file to measure on that layout in place of new sites. The
+# report also
+# counts the spares within reach of release 1.1's CANCEL: the registers
+# whose next state it changed, as its ECO's cone list names them, and the
+# gates of their cones.
+.PHONY: spare-sites
+SPARE_SITES_DEF ?= build/grade_1200/flow/8_spare.def
+SPARE_SITES_OUT ?= flow/spare_sites_base2.csv
+SPARE_SITES_MEASURE ?=
+SPARE_SITES_DIR = build/spare_sites
+CANCEL_REGISTERS = u_ring_node.commit_request u_ring_node.ring_out_data[2] u_ring_node.ring_out_data[3] \
+  u_ring_node.settle_pixel u_ring_node.settle_result[0] u_ring_node.settle_result[1]
+
+spare-sites: $(SPARE_SITES_DEF) scripts/spare_sites.py $(SPARE_CHECK_COMMON)
+	@mkdir -p $(SPARE_SITES_DIR)
+	@report=$(SPARE_SITES_DIR)/$(if $(SPARE_SITES_MEASURE),measured_$(notdir $(basename $(SPARE_SITES_DEF))),$(notdir $(basename $(SPARE_SITES_OUT)))).txt; \
+	timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/spare_sites.py --def $(SPARE_SITES_DEF) --plan $(SPARE_PLAN) \
+	  $(if $(SPARE_SITES_MEASURE),--sites $(SPARE_SITES_MEASURE),--out $(SPARE_SITES_OUT)) \
+	  --reach-um $(SPARE_REACH_UM) --margin-um $(SPARE_SITE_RADIUS_UM) \
+	  $(foreach register,$(CANCEL_REGISTERS),--focus '$(register)') $(SPARE_CHECK_LEFS) > $$report 2>&1; \
+	status=$$?; \
+	cat $$report; \
+	test $$status -eq 0 && tail -n 1 $$report | grep -q '^SPARE SITES PASS'
+
+# SRAM places of base 2 against release 1.3 of the 1.2 GHz grade: names,
+# places and orientations must all be equal
+.PHONY: sram-places sram-places-bugs
+SRAM_PLACES_DEF ?= build/base2/flow/6_final.def
+SRAM_PLACES_REFERENCE ?= build/grade_1200/flow/8_spare.def
+SRAM_PLACES_DIR ?= build/base2/checks
+SRAM_DAMAGE = tests/cases/sram_damage.py
+
+sram-places: $(SRAM_PLACES_DEF) $(SRAM_PLACES_REFERENCE) scripts/sram_places.py scripts/def_layout.py
+	@mkdir -p $(SRAM_PLACES_DIR)
+	@timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/sram_places.py --def $(SRAM_PLACES_DEF) --reference $(SRAM_PLACES_REFERENCE) \
+	  $(SPARE_CHECK_LEFS) > $(SRAM_PLACES_DIR)/sram_places.log 2>&1; \
+	status=$$?; \
+	cat $(SRAM_PLACES_DIR)/sram_places.log; \
+	test $$status -eq 0 && tail -n 1 $(SRAM_PLACES_DIR)/sram_places.log | grep -q '^SRAM PLACES PASS'
+
+# Each damage case writes a copy of the DEF, which must fail with its error
+sram-places-bugs: $(SRAM_PLACES_DEF) $(SRAM_DAMAGE)
+	@mkdir -p $(SRAM_PLACES_DIR)/bugs
+	@cases=$$($(PYTHON_EXE) $(SRAM_DAMAGE) --cases) || exit 1; \
+	missed=0; \
+	for name in $$cases; do \
+	  rm -f $(SRAM_PLACES_DIR)/bugs/damaged.def; \
+	  if ! $(PYTHON_EXE) $(SRAM_DAMAGE) --case $$name --def $(SRAM_PLACES_DEF) --out $(SRAM_PLACES_DIR)/bugs/damaged.def; then \
+	    echo "damage case $$name: not applied"; missed=$$((missed + 1)); \
+	  elif $(MAKE) --no-print-directory sram-places SRAM_PLACES_DEF=$(SRAM_PLACES_DIR)/bugs/damaged.def \
+	      SRAM_PLACES_DIR=$(SRAM_PLACES_DIR)/bugs/checks > $(SRAM_PLACES_DIR)/bugs/$$name.log 2>&1; then \
+	    echo "damage case $$name: missed, sram-places passed"; missed=$$((missed + 1)); \
+	  elif ! $(PYTHON_EXE) $(SRAM_DAMAGE) --case $$name --expect $(SRAM_PLACES_DIR)/bugs/$$name.log; then \
+	    missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "$$missed of $$(echo $$cases | wc -w) damage cases missed"; \
+	test $$missed -eq 0
+
 # Hold buffers in front of the SRAM inputs, in both modes at the fast corner
 hold-buffers: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffers.tcl
 	@for mode in func shift; do \
@@ -752,17 +820,20 @@ hold-buffers: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffers.tcl
 # Hold buffers by endpoint class at the fast corner, with the slack that
 # each endpoint would have without them and the clock skew of its path. The
 # check fails on a buffer in no class and on a missing report section.
-# HOLD_CLASS_DAMAGE names a case that edits the database in memory first.
+# HOLD_CLASS_MODE=shift times the shift constraints in place of the flow's
+# functional view, into a report of its own. HOLD_CLASS_DAMAGE names a case
+# that edits the database in memory first.
 .PHONY: hold-buffer-classes
+HOLD_CLASS_MODE ?= func
 HOLD_CLASS_DAMAGE ?=
-HOLD_CLASS_NAME = hold_buffer_classes_$(STAGE)$(if $(HOLD_CLASS_DAMAGE),_damaged)
-HOLD_CLASS_SECTIONS = classes "buffers by class" "scan-path buffers by unit" "bare slack by class" \
+HOLD_CLASS_NAME = hold_buffer_classes_$(STAGE)$(if $(filter-out func,$(HOLD_CLASS_MODE)),_$(HOLD_CLASS_MODE))$(if $(HOLD_CLASS_DAMAGE),_damaged)
+HOLD_CLASS_SECTIONS = mode classes "buffers by class" "scan-path buffers by unit" "bare slack by class" \
   "cause by class" "worst endpoints without buffers"
 
 hold-buffer-classes: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffer_classes.tcl scripts/hold_classes.tcl $(HOLD_CLASS_DAMAGE)
 	@report=$(FLOW_DIR)/reports/$(HOLD_CLASS_NAME).txt; \
 	rm -f $$report; \
-	HOLD_CLASS_STAGE=$(STAGE) HOLD_CLASS_REPORT=$$report HOLD_CLASS_DAMAGE=$(HOLD_CLASS_DAMAGE) \
+	HOLD_CLASS_STAGE=$(STAGE) HOLD_CLASS_MODE=$(HOLD_CLASS_MODE) HOLD_CLASS_REPORT=$$report HOLD_CLASS_DAMAGE=$(HOLD_CLASS_DAMAGE) \
 	  timeout $(CHECK_TIMEOUT_S) $(LAYOUT) scripts/hold_buffer_classes.tcl > $(FLOW_DIR)/$(HOLD_CLASS_NAME).log 2>&1; \
 	status=$$?; \
 	cat $$report 2>/dev/null || tail -n 20 $(FLOW_DIR)/$(HOLD_CLASS_NAME).log; \
