@@ -1890,8 +1890,78 @@ is sign-off's at TT on its one workload.
 Spares and REVISION
 ^^^^^^^^^^^^^^^^^^^
 
-The base 2 plan for spares and the REVISION register follows *ECO
-readiness*.
+Base 2 keeps release 1.3's spare mix and count (28 clusters of 15 cells,
+420 in all) and the 60 um reach bound. A new base layer need not place the
+clusters on the uniform grid, so they follow the logic. The sites in
+``flow/spare_sites_base2.csv`` come from ``scripts/spare_sites.py``
+(``make spare-sites``), an area-weighted k-medians over the placed logic
+cells of release 1.3's grade with Manhattan distance, under the rule that
+every logic cell keeps a site within 50 um. The other 10 um of the bound
+are left for the spread of a cluster around its site and for base 2's own
+placement. This puts 15 clusters in the band, 6 in the middle gap and 7 in
+the channels (2, 1, 2 and 2 from the west).
+
+Measured on release 1.3's placed logic (commit ``47f72f8``), with each
+spare at its site:
+
+==============================================  ===================  =============
+Figure                                          Release 1.3 grid     Density sites
+==============================================  ===================  =============
+Median distance to a spare of each kind         13.3 to 14.1 um      9.3 um
+95th percentile                                 23.7 to 24.5 um      15.7 um
+Largest                                         49.3 to 50.4 um      49.9 um
+Clusters within 60 um of the median cell        6                    9
+Spares within 60 um of CANCEL's middle          10 inverters,        12 inverters,
+                                                10 buffers,          12 buffers,
+                                                11 flip-flops,       12 flip-flops,
+                                                5 of each gate       6 of each gate
+==============================================  ===================  =============
+
+CANCEL's cells are the fan-in cones of the six registers that release 1.1's
+ECO changed (``commit_request``, ``ring_out_data[2]`` and ``[3]``,
+``settle_pixel`` and ``settle_result[0]`` and ``[1]``), traced back to
+registers, ports, SRAMs and tie cells, and their middle is the median of
+their centres at (91.3, 10.9) um. The gain there is small, because the ring
+node sits at the western edge of the dense logic.
+
+The clusters go in ahead of global placement, fixed and dont_touch at their
+sites, so that the placer works around them and later repairs neither move
+nor size them. Their flip-flops are clocked from the cluster's TIELO and
+stay out of the scan chains.
+
+REVISION reads 0x0020 in base 2 (BASE 2, METAL 0) and 0x0010 in the
+1.0625 GHz grade. The bits come from the RTL's tie cells, which synthesis
+keeps as instances. Synthesis ties two pins of one gate to the same bit in
+two places (bits 0 and 5), and the placement stage's design repair then gave
+one pin of each a tie cell of its own, which a metal-only change of that bit
+would miss. The eight ties and their nets are therefore dont_touch from the
+start. After placement each bit's other tie cell is placed beside it on a
+net of its own with no load, as in release 1.3.
+
+Plan for base 2
+^^^^^^^^^^^^^^^
+
+Base 2 is laid out by the grade's flow in ``build/base2``
+(``make ... GRADE=1200 BASE=2``) from release 1.3's sources with BASE set to
+2. The levers go in where the measurements above put them:
+
+- Hold by class after global routing. Every endpoint is repaired to 8 ps
+  first, which covers the internal classes (SRAM inputs, window shift,
+  ring and reset, datapath, 6.0 ps at most) with 2 ps to spare. Their
+  endpoints are then set aside, the scan hops from a register go on to
+  15 ps (12.3 ps needed), and what is left, the paths from ports, keeps
+  the grade's 20 ps (17.4 ps needed).
+- Flip-flop recovery after setup repair and the SLVT budget. Each
+  flip-flop takes the first of x1 RVT, x1 in its own flavour and its own
+  master under which every path into and out of it keeps 45 ps, the goal
+  and a step of 5 ps. This takes the drive and the faster flavours that
+  setup repair spent where they are not needed.
+- Clock tree buffers. The tree builder may take BUFx8 as well as BUFx12.
+- Power recovery and the SLVT budget stay as in the grade's flow.
+- The unloaded gates of release 1.3's ECO are not part of base 2, whose
+  REVISION logic comes from synthesis.
+- The scan chain order is left as it is, since the skew explains at most
+  75 buffers.
 
 Scan
 ----
