@@ -216,7 +216,8 @@ CI_STEPS = \
   "$(MAKE) --no-print-directory spare-src && signoff run signoff/rmsc_spare.toml --only lock,design,bench -j $(FLOW_THREADS) --out build/signoff/ci_spare" \
   "signoff run signoff/rmsc_1200_spare.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_spare" \
   "$(MAKE) --no-print-directory metal-src && signoff run signoff/rmsc_metal.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_metal" \
-  "signoff run signoff/rmsc_1200_metal.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_metal"
+  "signoff run signoff/rmsc_1200_metal.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_metal" \
+  "$(MAKE) --no-print-directory base2-src && signoff run signoff/rmsc_1200_base2.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_base2"
 
 ci:
 	@$(call run_steps,$(CI_STEPS))
@@ -335,7 +336,11 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final_gds.key | $(FLOW_DIR)/6_final.odb
 # include the spare list. VIEWS_DATABASE and VIEWS_SIGNOFF name another
 # pair, such as build/flow/7_eco with build/signoff/rmsc_eco.
 .PHONY: views
-ifeq ($(GRADE),)
+ifneq ($(BASE),)
+VIEWS_DATABASE ?= $(FLOW_DIR)/6_final
+VIEWS_SIGNOFF ?= build/signoff/rmsc_1200_base2
+VIEWS_BUILD ?= $(GRADE_BUILD)/views
+else ifeq ($(GRADE),)
 VIEWS_DATABASE ?= build/flow/8_spare
 VIEWS_SIGNOFF ?= build/signoff/rmsc_spare
 VIEWS_BUILD ?= build/views
@@ -344,7 +349,7 @@ VIEWS_DATABASE ?= $(FLOW_DIR)/8_spare
 VIEWS_SIGNOFF ?= build/signoff/rmsc_$(GRADE)_spare
 VIEWS_BUILD ?= $(GRADE_BUILD)/views
 endif
-VIEWS_SPARE_LIST = $(if $(filter %/8_spare,$(VIEWS_DATABASE)),$(SPARE_DIR)/reports/spare_list.csv)
+VIEWS_SPARE_LIST = $(if $(or $(BASE),$(filter %/8_spare,$(VIEWS_DATABASE))),$(GRADE_BUILD)/spare/reports/spare_list.csv)
 VIEWS_PARASITICS = $(VIEWS_SIGNOFF)/parasitics
 VIEWS_ENV = VIEW_DATABASE=$(VIEWS_DATABASE) VIEW_SIGNOFF=$(VIEWS_SIGNOFF) VIEW_DIR=$(VIEWS_BUILD) FLOW_THREADS=$(FLOW_THREADS)
 
@@ -495,11 +500,13 @@ CLONE_LIST_DEF ?= $(FLOW_DIR)/6_final.def
 clone-list: $(CLONE_LIST_DEF) scripts/clone_list.py
 	timeout 300 $(PYTHON_EXE) scripts/clone_list.py --list $(FLOW_DIR)/reports/clone_list.csv --def $(CLONE_LIST_DEF)
 
-# Whole sign-off of the current release, 1.3, from the sources: the check
-# that the released databases still rebuild, then each grade's release 1.3
-# layout (the spare and REVISION stage on its released database) with the
-# sign-off command and the project's own checks. Each step runs even when
-# one before it failed, and make exits 0 only when every step passed.
+# Whole sign-off of the current release, 1.4, from the sources: the check
+# that the released databases still rebuild, release 1.3 of the 1.0625 GHz
+# grade (the spare and REVISION stage on its released database) and base 2
+# of the 1.2 GHz grade, each with the sign-off command and the project's own
+# checks. Each step runs even when one before it failed, and make exits 0
+# only when every step passed. Release 1.3 of both grades is signed off by
+# make signoff-1.3.
 # The block is flat, so there is no join of partition timing to check.
 # SIGNOFF_OPTIONS=--release applies the release bars, and --record, in a run
 # of its own, writes the run's figures to runs/signoff.csv.
@@ -518,7 +525,7 @@ SPARE_STEPS = \
   "$(1) spare-reach" \
   "$(1) revision-pairs"
 SPARE_MODELS = $(addprefix $(SPARE_SRC)/,$(sort $(wildcard tb/models/*.sv)) tb/models/TIEHIx1_ASAP7_75t_R.sv tb/models/TIELOx1_ASAP7_75t_R.sv)
-SIGNOFF_STEPS = \
+SIGNOFF_1_3_STEPS = \
   "$(MAKE) --no-print-directory rebuild-check" \
   "$(MAKE) --no-print-directory reset-check BENCH_RTL='$(SPARE_RTL)' SIM_MODELS='$(SPARE_MODELS)'" \
   "$(MAKE) --no-print-directory gate-check GATE_RTL=$(SPARE_SRC)/rtl SIM_MODELS='$(SPARE_MODELS)'" \
@@ -530,10 +537,46 @@ SIGNOFF_STEPS = \
   $(call SPARE_STEPS,$(GRADE_1200),build/grade_1200) \
   "$(GRADE_1200) check-floorplan"
 
-.PHONY: signoff signoff-1.2 signoff-1.0 grade-1200 rehearsal
+BASE2 = $(MAKE) --no-print-directory GRADE=1200 BASE=2
+BASE2_STEPS = \
+  "$(BASE2) bench-revision-bugs" \
+  "$(BASE2) base2-equiv" \
+  "signoff run signoff/rmsc_1200_base2.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
+  "$(BASE2) check-clocks" \
+  "$(BASE2) stage-slack" \
+  "$(BASE2) scan-shift SCAN_UNCHAINED='$(SPARE_FLOPS)'" \
+  "$(BASE2) vt-share" \
+  "$(BASE2) utilization" \
+  "$(BASE2) hold-buffers" \
+  "$(BASE2) hold-buffer-classes" \
+  "$(BASE2) hold-buffer-classes HOLD_CLASS_MODE=shift" \
+  "$(BASE2) power-breakdown" \
+  "$(BASE2) clone-list" \
+  "$(BASE2) spare-check" \
+  "$(BASE2) spare-reach" \
+  "$(BASE2) revision-pairs" \
+  "$(BASE2) sram-places" \
+  "$(BASE2) check-floorplan"
+SIGNOFF_STEPS = \
+  "$(MAKE) --no-print-directory rebuild-check" \
+  "$(MAKE) --no-print-directory reset-check BENCH_RTL='$(SPARE_RTL)' SIM_MODELS='$(SPARE_MODELS)'" \
+  "$(MAKE) --no-print-directory gate-check GATE_RTL=$(SPARE_SRC)/rtl SIM_MODELS='$(SPARE_MODELS)'" \
+  "$(MAKE) --no-print-directory bench-pair-cancel bench-cancel-sweep bench-cancel-hazard CANCEL_SRC=$(SPARE_SRC) CANCEL_DIR=build/sim/cancel_spare" \
+  "$(MAKE) --no-print-directory bench-revision-bugs" \
+  "signoff run signoff/rmsc_spare.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
+  $(call SPARE_STEPS,$(MAKE) --no-print-directory,build) \
+  $(BASE2_STEPS)
+
+.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.0 grade-1200 rehearsal
 signoff: build/flow/8_spare.gds $(SPARE_SRC)/applied
 	$(GRADE_1200) spare
+	$(BASE2) final
 	@$(call run_steps,$(SIGNOFF_STEPS))
+
+# Release 1.3: the spare and REVISION stage on each grade's released database
+signoff-1.3: build/flow/8_spare.gds $(SPARE_SRC)/applied
+	$(GRADE_1200) spare
+	@$(call run_steps,$(SIGNOFF_1_3_STEPS))
 
 grade-1200:
 	$(GRADE_1200) final
@@ -618,13 +661,20 @@ RELEASE_FILES = build/synth/rmsc.v build/flow/6_final.def build/flow/6_final.v \
   build/eco/synth/rmsc.v build/flow/7_eco.def build/flow/7_eco.v \
   build/grade_1200/synth/rmsc.v build/grade_1200/flow/6_final.def build/grade_1200/flow/6_final.v
 RELEASE_DIGESTS = runs/release_digests.sha256
+# Release 1.3's REVISION netlists and spare stages of both grades, on which
+# the rehearsal stands and against which base 2 is held, from the clean
+# build that release 1.3's release run made
+RELEASE_1_3_FILES = build/spare/synth/rmsc.v build/flow/8_spare.def build/flow/8_spare.v \
+  build/grade_1200/spare/synth/rmsc.v build/grade_1200/flow/8_spare.def build/grade_1200/flow/8_spare.v
+RELEASE_1_3_DIGESTS = runs/release_1_3_digests.sha256
 REBUILD_FOLDER ?= .
 # The DEF and the netlist come with the stage's database, which has the rule.
-RELEASE_STAGES = build/synth/rmsc.v build/flow/6_final.odb build/eco/synth/rmsc.v build/flow/7_eco.odb release-grade-1200
+RELEASE_STAGES = build/synth/rmsc.v build/flow/6_final.odb build/eco/synth/rmsc.v build/flow/7_eco.odb \
+  build/flow/8_spare.odb release-grade-1200
 
-.PHONY: release-digests rebuild-check release-grade-1200
+.PHONY: release-digests release-1.3-digests rebuild-check release-grade-1200
 release-grade-1200:
-	$(GRADE_1200) build/grade_1200/synth/rmsc.v build/grade_1200/flow/6_final.odb
+	$(GRADE_1200) build/grade_1200/synth/rmsc.v build/grade_1200/flow/6_final.odb build/grade_1200/flow/8_spare.odb
 
 # REBUILD_FOLDER names the checkout whose build/ the digests are taken from
 # or compared with.
@@ -633,16 +683,23 @@ release-digests: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_STAGES))
 	  cd $(REBUILD_FOLDER) && sha256sum $(RELEASE_FILES); } > $(RELEASE_DIGESTS).new
 	mv $(RELEASE_DIGESTS).new $(RELEASE_DIGESTS)
 
-rebuild-check: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_STAGES)) $(RELEASE_DIGESTS)
+release-1.3-digests: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_STAGES))
+	{ echo "# Written by make release-1.3-digests from the clean build of release 1.3's release run (commit b5b30d9), 8 threads"; \
+	  cd $(REBUILD_FOLDER) && sha256sum $(RELEASE_1_3_FILES); } > $(RELEASE_1_3_DIGESTS).new
+	mv $(RELEASE_1_3_DIGESTS).new $(RELEASE_1_3_DIGESTS)
+
+rebuild-check: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_STAGES)) $(RELEASE_DIGESTS) $(RELEASE_1_3_DIGESTS)
 	@test $$(grep -vc '^#' $(RELEASE_DIGESTS)) -eq $(words $(RELEASE_FILES)) \
 	  || { echo "REBUILD CHECK FAIL: $(RELEASE_DIGESTS) does not list the $(words $(RELEASE_FILES)) files"; exit 1; }
+	@test $$(grep -vc '^#' $(RELEASE_1_3_DIGESTS)) -eq $(words $(RELEASE_1_3_FILES)) \
+	  || { echo "REBUILD CHECK FAIL: $(RELEASE_1_3_DIGESTS) does not list the $(words $(RELEASE_1_3_FILES)) files"; exit 1; }
 	@failed=0; \
 	while read -r digest file; do \
 	  case "$$digest" in '#'*|'') continue;; esac; \
 	  built=$$(sha256sum < $(REBUILD_FOLDER)/$$file 2>/dev/null | cut -d ' ' -f 1); \
 	  if [ "$$built" = "$$digest" ]; then echo "equal    $$file"; \
 	  else echo "DIFFERS  $$file"; failed=$$((failed + 1)); fi; \
-	done < $(RELEASE_DIGESTS); \
+	done < <(cat $(RELEASE_DIGESTS) $(RELEASE_1_3_DIGESTS)); \
 	if [ $$failed -eq 0 ]; then echo "REBUILD CHECK PASS"; else echo "REBUILD CHECK FAIL: $$failed files differ"; exit 1; fi
 
 # Threshold mix, utilization and hold into the SRAMs
@@ -849,8 +906,8 @@ hold-buffer-classes: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffer_classes.tcl sc
 # The hold buffer list comes from hold-buffer-classes on the same stage.
 .PHONY: power-breakdown power-breakdown-bugs recovery-levers hold-margins hold-margins-bugs
 
-RECOVERY_STAGE ?= 8_spare
-RECOVERY_SIGNOFF ?= build/signoff/rmsc_$(GRADE)_spare
+RECOVERY_STAGE ?= $(if $(BASE),6_final,8_spare)
+RECOVERY_SIGNOFF ?= $(if $(BASE),build/signoff/rmsc_1200_base2,build/signoff/rmsc_$(GRADE)_spare)
 RECOVERY_DEF ?= $(FLOW_DIR)/$(RECOVERY_STAGE).def
 RECOVERY_HOLD_LIST ?= $(FLOW_DIR)/reports/hold_buffer_classes_$(RECOVERY_STAGE).csv
 RECOVERY_DIR ?= $(GRADE_BUILD)/recovery
@@ -1105,9 +1162,14 @@ $(SPARE_DIR)/synth/rmsc.v: $(SPARE_DIR)/synth/rmsc.key | $(SPARE_SRC)/applied
 	$(SYNTHESIS) $(SPARE_DIR)/synth "$(NUM_DIRECTIONS)" $(FLOW_THREADS) $(SPARE_RTL) > $(SPARE_DIR)/synth/synth.log 2>&1 \
 	  || { tail -n 20 $(SPARE_DIR)/synth/synth.log; exit 1; }
 
+ifeq ($(BASE),)
 $(FLOW_DIR)/8_spare.key: $(FLOW_DIR)/$(RELEASE_STAGE).key $(SPARE_DIR)/synth/rmsc.key flow/spare.tcl flow/eco_patch.tcl \
   flow/spare_plan.csv scripts/eco_cones.py flow/corners.tcl $(FLOW_COMMON) FORCE
 	$(call write_key,$(SPARE_CONE_OPTIONS))
+else
+$(FLOW_DIR)/8_spare.key:
+	@echo "a new base layer places its spares and REVISION in its own stages and takes no release 1.3 ECO"; exit 1
+endif
 
 $(FLOW_DIR)/8_spare.odb: $(FLOW_DIR)/8_spare.key | $(FLOW_DIR)/$(RELEASE_STAGE).odb $(SPARE_DIR)/synth/rmsc.v
 	$(PYTHON_EXE) scripts/eco_cones.py --old $(RELEASE_SYNTH) --new $(SPARE_DIR)/synth/rmsc.v $(SPARE_CONE_OPTIONS) \
@@ -1150,9 +1212,14 @@ METAL_CONE_OPTIONS = --conflicts 100000 --no-reuse --pair-ties 'u_ring_node.g_re
 .PHONY: metal
 metal: $(FLOW_DIR)/9_metal.gds
 
+ifeq ($(BASE),)
 $(FLOW_DIR)/9_metal.key: $(FLOW_DIR)/8_spare.key $(METAL_DIR)/synth/rmsc.key flow/metal.tcl flow/eco_patch.tcl \
   scripts/eco_cones.py scripts/spare_cone.py tools/spare_synth.tcl flow/corners.tcl $(FLOW_COMMON) FORCE
 	$(call write_key,$(METAL_CONE_OPTIONS) $(METAL_SPARE_CELLS))
+else
+$(FLOW_DIR)/9_metal.key:
+	@echo "the rehearsal of a metal-only change stands on release 1.3, not on a new base layer"; exit 1
+endif
 
 $(FLOW_DIR)/9_metal.odb: $(FLOW_DIR)/9_metal.key | $(FLOW_DIR)/8_spare.odb $(METAL_DIR)/synth/rmsc.v
 	$(PYTHON_EXE) scripts/eco_cones.py --old $(SPARE_DIR)/synth/rmsc.v --new $(METAL_DIR)/synth/rmsc.v $(METAL_CONE_OPTIONS) \

@@ -24,9 +24,15 @@ if {[info exists clock_tree_built] && $clock_tree_built} {
 # the functional paths. The flow sets flow_scan_en_free to leave the pin free,
 # because repair gives no buffer tree to a pin under case analysis and the
 # scan paths need hold repair; the pin's own paths are then false, as it never
-# changes in this mode.
+# changes in this mode. A flow that also sets flow_scan_en_hold keeps the
+# pin's hold paths, so that the scan-enable pins get hold repair for shift
+# mode, where sign-off times them.
 if {[info exists flow_scan_en_free] && $flow_scan_en_free} {
-  set_false_path -from [get_ports scan_en]
+  if {[info exists flow_scan_en_hold] && $flow_scan_en_hold} {
+    set_false_path -setup -from [get_ports scan_en]
+  } else {
+    set_false_path -from [get_ports scan_en]
+  }
 } else {
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -116,6 +116,42 @@ if {[info exists flop_recovery_margin]} {
   puts [format "after flip-flop recovery: setup WNS %.1f ps at slow" [worst_slack -max -corner slow]]
 }
 
+# Threshold recovery
+# A faster flavour draws more internal power in every transition, not only
+# more leakage. Where a grade asks for it, each logic cell off the clock
+# nets goes from SLVT to LVT, and then from LVT to RVT, where every path
+# through it keeps the same margin as the flip-flops.
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+if {[info exists vt_recovery_margin]} {
+  foreach {from to} {SL L L R} {
+    set swapped 0
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[$inst isDoNotTouch] || [$master isSequential] || [$master isBlock]} continue
+      if {![regexp "^(.*)_ASAP7_75t_$from\$" [$master getName] -> cell] || [string match TAP* $cell]} continue
+      if {[on_clock_net $inst]} continue
+      set twin [[ord::get_db] findMaster ${cell}_ASAP7_75t_$to]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      if {[data_slack $inst] >= $vt_recovery_margin} {
+        incr swapped
+      } else {
+        $inst swapMaster $master
+        incr kept
+      }
+    }
+    puts [format "threshold recovery %s to %s: %d cells swapped, %d kept, setup WNS %.1f ps at slow" \
+      $from $to $swapped $kept [worst_slack -max -corner slow]]
+  }
+}
+
 # Hold by endpoint class
 # A grade may give classes of hold endpoint margins of their own. Every
 # endpoint is repaired to the smallest margin first, then that class is set
@@ -159,8 +195,14 @@ if {[info exists hold_class_margins]} {
   foreach {class margin} $hold_class_margins { dict set class_pins $class [hold_class_pins $class] }
   foreach {class margin} $hold_class_margins {
     repair_timing -hold {*}[dict replace $hold_repair -hold_margin $margin]
-    puts "hold class $class: [llength [dict get $class_pins $class]] endpoints repaired to $margin ps, then set aside"
-    set_false_path -hold -to [dict get $class_pins $class]
+    set pins [dict get $class_pins $class]
+    set worst 1e9
+    foreach pin $pins {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+    puts [format "hold class %s: %d endpoints repaired to %d ps, worst %.1f ps at fast, then set aside" $class [llength $pins] $margin $worst]
+    set_false_path -hold -to $pins
   }
 }
 repair_timing -hold {*}$hold_repair
