@@ -88,6 +88,29 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $tree_buffers -apply_ndr 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leaf buffers
+# A grade may size the tree's leaves down, the buffers that drive only
+# register clock pins, which saves internal power in every cycle. All of
+# them change together, so the skew moves little.
+if {[info exists leaf_buffer]} {
+  set leaves 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_buffer} continue
+    set output [[$inst findITerm Y] getNet]
+    set leaf 1
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} { set leaf 0 }
+    }
+    if {!$leaf} continue
+    $inst swapMaster [[ord::get_db] findMaster $leaf_buffer]
+    incr leaves
+  }
+  estimate_parasitics -placement
+  puts "leaf buffers to $leaf_buffer: $leaves"
+  report_clock_skew
+}
+
 # SRAM clock line
 # The line leaves the clock port beside the register tree's root, so it adds
 # no load to that tree. It runs north to the top of the band and then east

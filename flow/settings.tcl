@@ -43,7 +43,7 @@ switch -- $grade/$base {
     set hold_class_margins {internal 8 scan_hop 15}
     set flop_recovery_margin 45.0
     set vt_recovery_margin 45.0
-    set tree_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+    set leaf_buffer BUFx8_ASAP7_75t_L
     set flow_scan_en_hold 1
   }
   default { error "unknown base layer $base of speed grade $grade" }
