@@ -292,7 +292,7 @@ early: $(FLOW_DIR)/3_2_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_2_stitch.def
 
 check-floorplan: $(FLOW_DIR)/3_2_stitch.odb scripts/check_floorplan.tcl
-	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/2_1_floorplan.def CHECK_DEF=$(FLOW_DIR)/3_2_stitch.def \
+	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/2_1_floorplan.def CHECK_DEF=$(FLOW_DIR)/3_2_stitch.def $(if $(BASE),CHECK_SPARES='spare_c*') \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
 FORCE:

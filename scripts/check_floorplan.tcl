@@ -80,7 +80,14 @@ verdict [expr {[[[lindex $macros 0] getBBox] xMin] == [$core xMin] && [[[lindex 
 
 # Keep-outs: a placement blockage closes each channel, which holds no logic
 # but taps, the tie cells of the SRAMs' unused inputs and the buffers and
-# inverters that repair may put there
+# inverters that repair may put there. A new base layer's spare clusters
+# (CHECK_SPARES, a name pattern) may stand in a channel by plan, and are
+# counted apart.
+set spare_pattern ""
+if {[info exists ::env(CHECK_SPARES)]} { set spare_pattern $::env(CHECK_SPARES) }
+proc is_spare {inst} {
+  expr {$::spare_pattern ne "" && [string match $::spare_pattern [$inst getName]]}
+}
 foreach channel $channels {
   lassign $channel x_min y_min x_max y_max
   set covered 0
@@ -92,15 +99,18 @@ foreach channel $channels {
   }
   verdict $covered "placement blockage over the channel at x = [format %.2f [um $x_min]] um"
   set intruders 0
+  set spares 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     if {[regexp {^(TAPCELL|TIE|BUF|INV)} [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} { incr intruders }
+    if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+      if {[is_spare $inst]} { incr spares } else { incr intruders }
+    }
   }
-  verdict [expr {$intruders == 0}] "$intruders logic cells in the channel at x = [format %.2f [um $x_min]] um"
+  verdict [expr {$intruders == 0}] "$intruders logic cells in the channel at x = [format %.2f [um $x_min]] um[expr {$spares ? ", $spares spares beside them by plan" : ""}]"
 }
 
 # Pins: pixel in west and pixel out east, both in the logic band; ring,
@@ -199,11 +209,18 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Spare flip-flops stay out of the chains: a chain that reaches one fails as
+# reaching a cell that is no chained scan flip-flop.
 set scan_flops {}
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} { dict set scan_flops [$inst getName] 0 }
+  if {[string match SDF* $master] && [is_spare $inst]} {
+    incr spare_flops
+  } elseif {[string match SDF* $master]} {
+    dict set scan_flops [$inst getName] 0
+  }
   if {[regexp {^(DFF|DHL|DLL)} $master]} { incr plain_flops }
 }
 verdict [expr {$plain_flops == 0}] "$plain_flops flip-flops or latches without scan"
@@ -254,6 +271,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set unchained [llength [lmap {name seen} $scan_flops { if {$seen} continue; set name }]]
 verdict [expr {$unchained == 0}] "$unchained scan flip-flops in no chain"
+if {$spare_pattern ne ""} { puts "note $spare_flops spare flip-flops ($spare_pattern) are in no chain by plan" }
 
 puts "[expr {$failures ? "FAILED" : "PASSED"}]: $failures failed"
 if {$failures} { exit 1 }
