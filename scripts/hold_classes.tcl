@@ -9,6 +9,7 @@
 set classes {
   {scan path}       {^SI$}           {.}
   {scan path}       {}               {^scan_out\[}
+  {scan enable}     {^SE$}           {.}
   {SRAM input}      {.}              {\.u_sram\.u_macro$}
   {window shift}    {^D$}            {^u_(raw|chroma)_window\.u_window\.s[0-9]+_(window|pixel)\[}
   {port register}   {^D$}            {^u_(input\.s0_|output\.)}
