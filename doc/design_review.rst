@@ -578,3 +578,100 @@ given for them yet.
        margin), and that the metal-only stage adds, resizes and moves no
        cell at all.
      - Frozen ``base_layers`` in ``rmsc_metal`` and ``rmsc_1200_metal``
+
+Release 1.4
+-----------
+
+A reviewer with no part in the plan read the specification's section
+*Power and area recovery*, with the base 2 stages, settings, configuration,
+patches and make targets, against the requirements. The trials named below
+are those of the run record *Base 2 of the 1.2 GHz grade*. The release run
+(``make signoff SIGNOFF_OPTIONS=--release``) named in the last column had
+not been made when this table was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R38
+     - The flow's constraints made every path from ``scan_en`` false, so
+       no hold repair saw the 3,624 scan-enable pins, which sign-off times
+       in shift mode. In trial 3 the worst shift hold at FF was +5.7 ps
+       from ``scan_en`` to ``u_raw_buffer.u_row_buffer.s3_word[74]``, and
+       in trial 9 +4.4 ps. Release 1.0 missed the same hold by 14.1 ps.
+     - high
+     - In base 2 the flow sets ``flow_scan_en_hold``, so that only the
+       setup paths from ``scan_en`` are false in the flow and the pins get
+       hold repair with the ports' 20 ps. The hold classes gain a class for
+       the scan-enable pins. In trial 10 no ``scan_en`` path was among the
+       worst shift hold paths at FF.
+     - Sign-off of ``rmsc_1200_base2`` (slack, shift at FF), and
+       ``hold-buffer-classes`` in both modes
+   * - R39
+     - Base 2 was in neither ``make signoff`` nor CI, so none of its
+       project checks ran on the release.
+     - high
+     - ``make signoff`` runs ``rmsc_1200_base2`` with the base 2 steps
+       (mutants of BASE, equivalence, clocks, stage slack, scan, Vt share,
+       utilization, hold buffers, hold classes in both modes, power
+       breakdown, clone list, spare checks, REVISION pairs, SRAM places,
+       floorplan check) and CI runs its lock and design checks. The base 2
+       patches stay in the project's own ``eco/``, since the locked
+       function is release 1.3's.
+     - ``make signoff``, ``make ci``
+   * - R40
+     - With ``BASE=2`` the views took ``8_spare`` and release 1.3's
+       sign-off folder, and ``make GRADE=1200 BASE=2 views`` would have
+       run release 1.3's all-layer ECO on base 2. Nothing compared base 2's
+       abstract or clock latency with release 1.3's.
+     - medium
+     - Views, recovery figures and spare checks of ``BASE=2`` read
+       ``6_final`` and ``rmsc_1200_base2``, release 1.3's ECO and
+       rehearsal stages refuse a new base layer, and ``views-check``
+       compares base 2's LEF with release 1.3's. The integration notes give
+       the change in clock latency.
+     - ``make GRADE=1200 BASE=2 views views-check``
+   * - R41
+     - The class margins come from release 1.3's layout at FF, with a
+       router view routed again (its worst hold 18.6 ps against the
+       20 ps aimed at), and leave 2.0 ps (internal) and 2.7 ps (scan hops)
+       above the largest difference measured. Base 2 has another
+       placement and smaller clock leaves. The log's worst hold after
+       repair left out the classes set aside.
+     - medium
+     - The flow prints each class's worst hold before it is set aside,
+       and ``make hold-margins`` is run on base 2's own routed database and
+       sign-off run, in both modes.
+     - ``make GRADE=1200 BASE=2 hold-margins`` on the release run, and
+       sign-off's hold at SS, TT and FF
+   * - R42
+     - The flip-flop recovery reads the slack at the flip-flop's own pins
+       only, and design repair runs after it. Trials 5 and 7 ended at
+       41.0 ps and 40.7 ps of setup on the router's estimate, under the
+       45 ps that each swap kept.
+     - medium
+     - The specification says what the check reads. Sign-off holds the
+       result to the locked goal of 40 ps, which every trial met with
+       4.8 ps or more to spare (trials 3 to 13 at sign-off: 44.8 to
+       61.5 ps).
+     - Sign-off goal ``setup_slack_ns`` of ``rmsc_1200_base2``
+   * - R43
+     - The sites keep every logic cell within 50 um on release 1.3's
+       placement, but a cluster may spread 10 um around its site, so a
+       new placement can reach past 60 um.
+     - low
+     - ``spare-reach`` measures base 2's own final layout against 60 um.
+       Trial 8 read 57.6 um at worst.
+     - ``make GRADE=1200 BASE=2 spare-reach``
+   * - R44
+     - The specification's sum of expected gains (1.390 mW, 124.5 um2)
+       counted levers that the plan did not use.
+     - low
+     - The specification gives the measured gain of each lever that base 2
+       uses, from the trials, beside the estimate.
+     - None needed (a figure)
