@@ -1945,23 +1945,43 @@ Base 2 is laid out by the grade's flow in ``build/base2``
 (``make ... GRADE=1200 BASE=2``) from release 1.3's sources with BASE set to
 2. The levers go in where the measurements above put them:
 
-- Hold by class after global routing. Every endpoint is repaired to 8 ps
-  first, which covers the internal classes (SRAM inputs, window shift,
-  ring and reset, datapath, 6.0 ps at most) with 2 ps to spare. Their
-  endpoints are then set aside, the scan hops from a register go on to
-  15 ps (12.3 ps needed), and what is left, the paths from ports, keeps
-  the grade's 20 ps (17.4 ps needed).
+- Hold by class after global routing. The classes are taken before any
+  repair. Every endpoint is repaired to 8 ps first, which covers the
+  internal classes (SRAM inputs, window shift, ring and reset, datapath,
+  6.0 ps at most) with 2 ps to spare. Their endpoints are then set aside,
+  the scan hops from a register go on to 15 ps (12.3 ps needed), and what
+  is left keeps the grade's 20 ps: the paths from ports (17.4 ps needed)
+  and the scan-enable pins.
+- Scan-enable hold. The flow used to make every path from ``scan_en``
+  false, so the 3,624 scan-enable pins were never repaired for hold, which
+  sign-off times in shift mode. In base 2 only the setup paths from
+  ``scan_en`` are false in the flow (``flow_scan_en_hold``).
 - Flip-flop recovery after setup repair and the SLVT budget. Each
   flip-flop takes the first of x1 RVT, x1 in its own flavour and its own
-  master under which every path into and out of it keeps 45 ps, the goal
-  and a step of 5 ps. This takes the drive and the faster flavours that
-  setup repair spent where they are not needed.
-- Clock tree buffers. The tree builder may take BUFx8 as well as BUFx12.
+  master under which the setup slack at each of its own data pins (D, SI,
+  SE and QN) stays at 45 ps or more, the goal and a step of 5 ps. The
+  check reads the flip-flop's own pins only, and design repair runs after
+  it, so the router's worst setup may end under 45 ps. Sign-off holds the
+  result to the goal of 40 ps.
+- Threshold recovery. A faster flavour draws more internal power in every
+  transition as well as more leakage. Each logic cell off the clock nets
+  then goes from SLVT to LVT, and from LVT to RVT, where the setup slack
+  at its own pins stays at 45 ps.
+- Clock leaves. The tree is built with BUFx12 as before, and its leaves,
+  the buffers that drive only register clock pins, then go to BUFx8. All
+  leaves change together, so the skew moves little. A tree builder given
+  smaller buffers built more of them and drew more power.
 - Power recovery and the SLVT budget stay as in the grade's flow.
 - The unloaded gates of release 1.3's ECO are not part of base 2, whose
   REVISION logic comes from synthesis.
 - The scan chain order is left as it is, since the skew explains at most
   75 buffers.
+
+The run record *Base 2 of the 1.2 GHz grade* gives each trial and what each
+lever gained. Of the estimated 1.390 mW and 124.5 um2 above, the levers
+that base 2 uses account for 1.273 mW and 95.5 um2, and the trial that
+became the release (trial 13) measured 1.43 mW and 116.6 um2 in all,
+54.13 mW and 3,471.6 um2, with +49.2 ps of setup at SS.
 
 Scan
 ----
