@@ -1245,14 +1245,17 @@ $(FLOW_DIR)/9_metal.gds: $(FLOW_DIR)/9_metal_gds.key | $(FLOW_DIR)/9_metal.odb
 
 # Pictures of release 1.3 with the spare clusters marked, and of the
 # rehearsal with the spares that it took (doc/images/spare.png,
-# spare_1200.png, metal.png, metal_1200.png)
+# spare_1200.png, metal.png, metal_1200.png), and of base 2 with BASE=2
+# (doc/images/base2_1200.png)
 .PHONY: spare-picture metal-picture
 spare-picture: $(FLOW_DIR)/reports/spare.png
 metal-picture: $(FLOW_DIR)/reports/metal.png
 
-$(FLOW_DIR)/reports/spare.png: $(FLOW_DIR)/8_spare.odb flow/spare_picture.tcl
-	mkdir -p $(@D)
-	PICTURE_DEF=$(FLOW_DIR)/8_spare.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+SPARE_PICTURE_STAGE = $(if $(BASE),6_final,8_spare)
+
+$(FLOW_DIR)/reports/spare.png: $(FLOW_DIR)/$(SPARE_PICTURE_STAGE).odb flow/spare_picture.tcl
+	mkdir -p $(@D) $(SPARE_DIR)
+	PICTURE_DEF=$(FLOW_DIR)/$(SPARE_PICTURE_STAGE).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init flow/spare_picture.tcl > $(SPARE_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(SPARE_DIR)/picture.log; exit 1; }
 

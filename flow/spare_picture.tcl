@@ -1,4 +1,4 @@
-# Picture of a release 1.3 layout with the spare clusters marked
+# Picture of a layout with the spare clusters marked
 source flow/settings.tcl
 
 read_lef $tech_lef
