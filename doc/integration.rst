@@ -870,3 +870,61 @@ load costs two wires and its own delay, about 127 to 200 ps at SS at the
 specification*, *ECO readiness*). A fix on an arithmetic stage needs slack
 of that order on the path that it joins, which the 1.2 GHz grade's worst
 stage, with 52.0 ps, does not have.
+
+Release 1.4
+-----------
+
+Release 1.4 is the second base layer of the 1.2 GHz grade (base 2). It has
+release 1.3's function and REVISION reads 0x0020 (BASE 2, METAL 0). The
+grade is laid out again by its flow, with the power and area recovery
+described in *Errai-RMSC specification*, *Power and area recovery*, and the
+trials in the run record *Base 2 of the 1.2 GHz grade*. The 1.0625 GHz
+grade stays at release 1.3. A die takes base 2 in place of release 1.3 of
+the grade without a change to its floorplan: sign-off's frozen check holds
+the ports, pins, pin order and outline to release 1.3's routed grade, the
+project's ``sram-places`` holds the eight SRAMs to their places and
+orientations, and ``views-check`` holds the LEF to release 1.3's size, pins
+and pin shapes.
+
+The figures below come from base 2's final layout of commit ``ad94058``,
+which the release run rebuilt byte for byte, timed by sign-off's trial run
+of that layout (run record *Base 2 of the 1.2 GHz grade*, trial 13):
+
+=========================================  ======================  ======================
+Figure                                     Release 1.3, 1.2 GHz    Release 1.4 (base 2)
+=========================================  ======================  ======================
+REVISION at 0x09                           0x0010                  0x0020
+Placed cells                               24,577                  23,431
+Standard-cell area (um2)                   3,588.2                 3,471.6
+Power, TT workload (mW)                    55.56                   54.13
+Clock tree power (mW)                      3.49                    2.81
+Worst setup at SS, func and shift (ps)     +54.0, +204.3           +49.2, +93.2
+Worst hold at FF, func and shift (ps)      +13.1, +13.1            +9.4, +9.4
+``clk_pix`` mean arrival at SS (ps)        268.4                   280.6
+``clk_ring`` mean arrival at SS (ps)       80.9                    84.5
+Clock skew, port registers' skew (ps)      21.7, 12.0              21.2, 11.5
+Static IR drop, worst of VDD and VSS       2.23%                   2.31%
+Spare clusters                             28, uniform grid        28, by logic density
+=========================================  ======================  ======================
+
+What a die sees as different:
+
+- REVISION. Firmware tells base 2 from release 1.3 of the grade by a read
+  of 0x09. ID and every other register are unchanged.
+- Clock latency. The pixel clock reaches the registers 12.2 ps later and
+  the ring clock 3.6 ps later at SS. Port budgets count from the mean
+  arrival at the port registers, so the block's own port timing is held
+  as before, but a die that balances its clock to the block's insertion
+  delay takes it from base 2's Liberty views rather than release 1.3's.
+- Timing views. The Liberty arcs of every port change with the new
+  layout. A die must use base 2's views.
+- Power and drop. The block draws 1.43 mW less on the workload, and the
+  drop stays under the 3% limit.
+- Spares. The 28 clusters stand where the logic is dense, in the band,
+  the middle gap and the channels, and ``spare_list.csv`` lists their
+  places. A metal-only fix on base 2 takes its spares from that list, not
+  from release 1.3's. The mix, the tie scheme and the 60 um reach bound
+  are unchanged.
+- Scan. The eight chains keep their ports, and their lengths follow the
+  new placement (519 or 518 flip-flops on each ``clk_pix`` chain and 240
+  on the ``clk_ring`` chain). The spare flip-flops are in no chain.

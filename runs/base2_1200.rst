@@ -36,7 +36,7 @@ Trial  Change                                           Area     Hold   SLVT   R
 7      REVISION ties dont_touch (all stages again)      3,477.3  615    27.4%  40.7
 8      Sites by logic density                           3,476.1  684    27.5%  44.9    55.019    +54.1   +6.7
 9      BUFx6f added to the list                         3,463.0  760    16.1%  41.7    54.659    +54.5   +4.4
-10     Scan-enable hold repaired                        3,461.0  783    16.6%  41.4            +50.4   +8.1
+10     Scan-enable hold repaired                        3,461.0  783    16.6%  41.4              +50.4   +8.1
 11     SLVT to LVT and LVT to RVT at 45 ps              3,459.9  769    8.2%   41.6    54.450    +44.8   +9.1
 12     BUFx8 alone in the list                          3,478.4  696    9.6%   43.3
 13     BUFx12 tree, leaves to BUFx8 after it            3,471.6  628    9.9%   42.0    54.132    +49.2   +9.4

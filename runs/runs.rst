@@ -63,6 +63,16 @@ Release 1.3 run, b5b30d9, 1.0625 GHz grade          sign-off         +67.2     0
 Release 1.3 run, b5b30d9, 1.2 GHz grade             sign-off         +54.0     0         +13.1    0           0        30,684      signoff_release_1_3
 Rehearsal run, 0e7cac7, 1.0625 GHz grade            sign-off         +67.2     0         +8.3     0           0        30,570      release_1_3
 Rehearsal run, 0e7cac7, 1.2 GHz grade               sign-off         +54.1     0         +13.1    0           0        30,684      release_1_3
+Base 2 trial 0, release 1.3 settings, no spares     sign-off, part   +74.0     0         +12.6    not read    unread   30,566      base2_1200
+Base 2 trial 3, flip-flops to x1, scan at 10 ps     sign-off, part   +61.5     0         +5.7     not read    unread   30,545      base2_1200
+Base 2 trial 5, hold classes, x1 RVT first          sign-off, part   +55.1     0         +5.7     not read    unread   30,545      base2_1200
+Base 2 trial 6, BUFx8 and BUFx12 in the tree        sign-off, part   +51.5     0         +4.3     not read    unread   30,526      base2_1200
+Base 2 trial 8, ties kept, sites by density         sign-off, part   +54.1     0         +6.7     not read    unread   30,572      base2_1200
+Base 2 trial 9, BUFx6f in the tree                  sign-off, part   +54.5     0         +4.4     not read    unread   30,559      base2_1200
+Base 2 trial 10, scan-enable hold repaired          sign-off, part   +50.4     0         +8.1     not read    unread   30,557      base2_1200
+Base 2 trial 11, threshold recovery                 sign-off, part   +44.8     0         +9.1     not read    unread   30,556      base2_1200
+Base 2 trial 13, clock leaves to BUFx8              sign-off, part   +49.2     0         +9.4     not read    unread   30,567      base2_1200
+Whole run of base 2, trial 13 (ad94058 layout)      sign-off         +49.2     0         +9.4     0           0        30,567      base2_1200
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI
