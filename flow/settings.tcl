@@ -40,7 +40,8 @@ switch -- $grade/$base {
     set spare_sites flow/spare_sites_base2.csv
     set floorplan_stage 2_7_spare
     set placed_stage 3_4_pairs
-    set hold_class_margins {internal 8 scan_hop 15}
+    set hold_class_margins {internal 10 scan_hop 15}
+    set hold_repair {-hold_margin 22 -setup_margin 40}
     set flop_recovery_margin 45.0
     set vt_recovery_margin 45.0
     set leaf_buffer BUFx8_ASAP7_75t_L
