@@ -40,6 +40,7 @@ Trial  Change                                           Area     Hold   SLVT   R
 11     SLVT to LVT and LVT to RVT at 45 ps              3,459.9  769    8.2%   41.6    54.450    +44.8   +9.1
 12     BUFx8 alone in the list                          3,478.4  696    9.6%   43.3
 13     BUFx12 tree, leaves to BUFx8 after it            3,471.6  628    9.9%   42.0    54.132    +49.2   +9.4
+14     Hold margins 10, 15 and 22 ps                    3,474.2  654    9.9%   42.0    54.143    +49.4   +9.8
 =====  ===============================================  =======  =====  =====  ======  ========  ======  ======
 
 Trial 0 shows that a fresh layout of the same netlist already lands near
@@ -65,6 +66,38 @@ takes its 129 leaves, the buffers that drive only register clock pins, to
 BUFx8. The skew stays within the bound (sign-off's clock check passed), and
 the clock tree draws 2.81 mW against release 1.3's 3.50 mW.
 
+Hold margins on base 2
+----------------------
+
+The class margins came from release 1.3's layout. ``make hold-margins`` on
+trial 13 (its own global routes against sign-off's FF extraction of the
+same layout, both modes) gave these largest differences between the
+router's hold slack and sign-off's:
+
+===============================  ==========  ============  ==========  ==========  ==========
+Class                            Trial 13    Release 1.3   Trial 13    Trial 14    Trial 14
+                                 margin      needed        needed      margin      needed
+===============================  ==========  ============  ==========  ==========  ==========
+Scan hops from a register        15 ps       12.3 ps       9.5 ps      15 ps       10.6 ps
+Scan inputs fed by ports         20 ps       17.4 ps       19.2 ps     22 ps       19.0 ps
+Scan-enable pins                 20 ps       not timed     7.0 ps      22 ps       13.6 ps
+SRAM input                       8 ps        6.0 ps        8.2 ps      10 ps       8.7 ps
+Window shift                     8 ps        3.5 ps        6.2 ps      10 ps       7.0 ps
+Port register                    20 ps       16.5 ps       16.4 ps     22 ps       17.2 ps
+Ring and reset                   8 ps        4.5 ps        2.2 ps      10 ps       2.6 ps
+Datapath                         8 ps        4.9 ps        5.1 ps      10 ps       6.7 ps
+===============================  ==========  ============  ==========  ==========  ==========
+
+The SRAM inputs needed 0.2 ps more than their margin, and the scan inputs
+fed by ports came within 0.8 ps of theirs. Sign-off still read +9.4 ps,
+since no SRAM input ended at the margin, but the next layout could. Trial
+14 therefore repairs the internal classes to 10 ps and what is left after
+the scan hops to 22 ps. It added 26 hold buffers and changed nothing ahead
+of hold repair, and it became the release. Measured again on trial 14
+(``make hold-margins`` with trial 14's sign-off extraction), every class
+needs less than its margin, the SRAM inputs by 1.3 ps and the scan-enable
+pins, the least, by 8.4 ps.
+
 The scan-enable pins were not repaired for hold in trials 0 to 9, because
 the flow made every path from ``scan_en`` false. Sign-off read +5.7 ps
 (trial 3) and +4.4 ps (trial 9) from ``scan_en`` in shift mode at FF.
@@ -73,29 +106,29 @@ From trial 10 only the setup paths are false in the flow.
 Where the power went
 --------------------
 
-``make power-breakdown`` on trial 13 against release 1.3's release run:
+``make power-breakdown`` on trial 14 against release 1.3's release run:
 
 ==========================  =========  ========  =========  =========
-Group                       1.3 (mW)   Trial 13  1.3 (um2)  Trial 13
+Group                       1.3 (mW)   Trial 14  1.3 (um2)  Trial 14
 ==========================  =========  ========  =========  =========
 SRAMs, listed and stated    36.70      36.70
 Flip-flops                  8.19       7.83      1,434.6    1,410.9
 Combinational logic         6.74       6.63      1,917.8    1,917.9
-Clock tree                  3.50       2.81      56.9       39.5
-Hold buffers                0.43       0.16      125.1      49.4
+Clock tree                  3.50       2.82      56.9       39.5
+Hold buffers                0.43       0.17      125.1      52.1
 Spares and REVISION ties    0.004      0.004     53.8       53.8
-Total                       55.56      54.13     3,588.2    3,471.6
+Total                       55.56      54.14     3,588.2    3,474.2
 ==========================  =========  ========  =========  =========
 
 What each lever gained, against release 1.3 and the estimate of the
 specification:
 
 ==================================  =============  ==================
-Lever                               Estimate       Trial 13
+Lever                               Estimate       Trial 14
 ==================================  =============  ==================
-Hold by class                       0.148 mW       0.27 mW, 75.7 um2
+Hold by class                       0.148 mW       0.26 mW, 73.0 um2
 Flip-flops to x1 and RVT            0.855 mW       0.36 mW, 23.7 um2
-Clock leaves BUFx8                  0.270 mW       0.69 mW (tree)
+Clock leaves BUFx8                  0.270 mW       0.68 mW (tree)
 Threshold recovery                  0.044 mW       about 0.2 mW
 ==================================  =============  ==================
 
@@ -112,5 +145,5 @@ What was not checked
 Only one seed of each setting was run, and the scatter between runs
 (0.8 mW between trials 6 and 8) is larger than some of the gains. The
 trials' sign-off runs left out every check but power, slack, clocks and
-electrical. The hold margins were measured on release 1.3 and not yet on
-base 2's own database.
+electrical. The hold margins rest on FF in both modes, and SS and TT,
+where hold is easier, were not measured by class.
