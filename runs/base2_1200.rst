@@ -95,8 +95,8 @@ since no SRAM input ended at the margin, but the next layout could. Trial
 the scan hops to 22 ps. It added 26 hold buffers and changed nothing ahead
 of hold repair, and it became the release. Measured again on trial 14
 (``make hold-margins`` with trial 14's sign-off extraction), every class
-needs less than its margin, the SRAM inputs by 1.3 ps and the scan-enable
-pins, the least, by 8.4 ps.
+needs less than its margin, and the SRAM inputs come closest, 1.3 ps under
+theirs.
 
 The scan-enable pins were not repaired for hold in trials 0 to 9, because
 the flow made every path from ``scan_en`` false. Sign-off read +5.7 ps
