@@ -1946,12 +1946,17 @@ Base 2 is laid out by the grade's flow in ``build/base2``
 2. The levers go in where the measurements above put them:
 
 - Hold by class after global routing. The classes are taken before any
-  repair. Every endpoint is repaired to 8 ps first, which covers the
-  internal classes (SRAM inputs, window shift, ring and reset, datapath,
-  6.0 ps at most) with 2 ps to spare. Their endpoints are then set aside,
-  the scan hops from a register go on to 15 ps (12.3 ps needed), and what
-  is left keeps the grade's 20 ps: the paths from ports (17.4 ps needed)
-  and the scan-enable pins.
+  repair. Every endpoint is repaired to 10 ps first, which covers the
+  internal classes (SRAM inputs, window shift, ring and reset, datapath).
+  Their endpoints are then set aside, the scan hops from a register go on
+  to 15 ps, and what is left gets 22 ps: the paths from ports and the
+  scan-enable pins. Measured on release 1.3 the internal classes needed
+  6.0 ps at most, the hops 12.3 ps and the paths from ports 17.4 ps, and
+  the first base 2 layout had 8 ps and 20 ps here. Measured again on that
+  layout (run record *Base 2 of the 1.2 GHz grade*) the SRAM inputs needed
+  8.2 ps and the scan inputs fed by ports 19.2 ps, so the margins were
+  raised to 10 ps and 22 ps. On the release layout every class needs less
+  than its margin, the SRAM inputs coming closest at 8.7 ps.
 - Scan-enable hold. The flow used to make every path from ``scan_en``
   false, so the 3,624 scan-enable pins were never repaired for hold, which
   sign-off times in shift mode. In base 2 only the setup paths from
@@ -1980,8 +1985,8 @@ Base 2 is laid out by the grade's flow in ``build/base2``
 The run record *Base 2 of the 1.2 GHz grade* gives each trial and what each
 lever gained. Of the estimated 1.390 mW and 124.5 um2 above, the levers
 that base 2 uses account for 1.273 mW and 95.5 um2, and the trial that
-became the release (trial 13) measured 1.43 mW and 116.6 um2 in all,
-54.13 mW and 3,471.6 um2, with +49.2 ps of setup at SS.
+became the release (trial 14) measured 1.42 mW and 114.0 um2 in all,
+54.14 mW and 3,474.2 um2, with +49.4 ps of setup at SS.
 
 Scan
 ----
