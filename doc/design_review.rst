@@ -646,7 +646,10 @@ not been made when this table was written.
      - medium
      - The flow prints each class's worst hold before it is set aside,
        and ``make hold-margins`` is run on base 2's own routed database and
-       sign-off run, in both modes.
+       sign-off run, in both modes. On trial 13 the SRAM inputs needed
+       8.2 ps and the scan inputs fed by ports 19.2 ps, so base 2 repairs
+       the internal classes to 10 ps and the rest to 22 ps (trial 14, the
+       release), where the closest class needs 8.7 ps of its 10 ps.
      - ``make GRADE=1200 BASE=2 hold-margins`` on the release run, and
        sign-off's hold at SS, TT and FF
    * - R42
