@@ -35,6 +35,24 @@ rmsc_1200,setup_slack_ns,0.054062
 rmsc_1200,synth_cells,20677
 rmsc_1200,timed_endpoints,20032
 rmsc_1200,wire_length_um,170203
+rmsc_1200_base2,bench_latency_cycles,28
+rmsc_1200_base2,bench_line_cycles,4112
+rmsc_1200_base2,bench_row_pixels,4096
+rmsc_1200_base2,bench_vblank_lines,5
+rmsc_1200_base2,cell_area_um2,3474.18
+rmsc_1200_base2,core_area_um2,56464.4
+rmsc_1200_base2,die_area_um2,57504.6
+rmsc_1200_base2,excepted_endpoints,1248
+rmsc_1200_base2,exceptions,8
+rmsc_1200_base2,frame_time_us,20979.9
+rmsc_1200_base2,hold_slack_ns,0.00982
+rmsc_1200_base2,max_delays_ns,10.833
+rmsc_1200_base2,period_ns,0.833
+rmsc_1200_base2,power_mw,54.143
+rmsc_1200_base2,setup_slack_ns,0.0494
+rmsc_1200_base2,synth_cells,20813
+rmsc_1200_base2,timed_endpoints,20087
+rmsc_1200_base2,wire_length_um,175992
 rmsc_1200_metal,bench_latency_cycles,28
 rmsc_1200_metal,bench_line_cycles,4112
 rmsc_1200_metal,bench_row_pixels,4096
