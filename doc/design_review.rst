@@ -587,7 +587,8 @@ A reviewer with no part in the plan read the specification's section
 patches and make targets, against the requirements. The trials named below
 are those of the run record *Base 2 of the 1.2 GHz grade*. The release run
 (``make signoff SIGNOFF_OPTIONS=--release``) named in the last column had
-not been made when this table was written.
+not been made when this table was written. It was made later on commit
+``49d30f2`` and passed every covering step (run record *Release 1.4 run*).
 
 .. list-table::
    :header-rows: 1

@@ -886,23 +886,26 @@ project's ``sram-places`` holds the eight SRAMs to their places and
 orientations, and ``views-check`` holds the LEF to release 1.3's size, pins
 and pin shapes.
 
-The figures below come from base 2's final layout of commit ``ad94058``,
-which the release run rebuilt byte for byte, timed by sign-off's trial run
-of that layout (run record *Base 2 of the 1.2 GHz grade*, trial 13):
+The figures below come from the sign-off run that recorded base 2's
+figures (``signoff run signoff/rmsc_1200_base2.toml --record``, SIGNOFF
+PASS with 29 checks, on the layout of commit ``129d724``, trial 14 of the
+run record *Base 2 of the 1.2 GHz grade*), which the release 1.4 run of
+commit ``49d30f2`` built again byte for byte and signed off with the
+release bars (run record *Release 1.4 run*):
 
 =========================================  ======================  ======================
 Figure                                     Release 1.3, 1.2 GHz    Release 1.4 (base 2)
 =========================================  ======================  ======================
 REVISION at 0x09                           0x0010                  0x0020
-Placed cells                               24,577                  23,431
-Standard-cell area (um2)                   3,588.2                 3,471.6
-Power, TT workload (mW)                    55.56                   54.13
-Clock tree power (mW)                      3.49                    2.81
-Worst setup at SS, func and shift (ps)     +54.0, +204.3           +49.2, +93.2
-Worst hold at FF, func and shift (ps)      +13.1, +13.1            +9.4, +9.4
-``clk_pix`` mean arrival at SS (ps)        268.4                   280.6
+Placed cells                               24,577                  23,457
+Standard-cell area (um2)                   3,588.2                 3,474.2
+Power, TT workload (mW)                    55.56                   54.14
+Clock tree power (mW)                      3.49                    2.82
+Worst setup at SS, func and shift (ps)     +54.0, +204.3           +49.4, +93.0
+Worst hold at FF, func and shift (ps)      +13.1, +13.1            +9.8, +9.8
+``clk_pix`` mean arrival at SS (ps)        268.4                   281.9
 ``clk_ring`` mean arrival at SS (ps)       80.9                    84.5
-Clock skew, port registers' skew (ps)      21.7, 12.0              21.2, 11.5
+Clock skew, port registers' skew (ps)      21.7, 12.0              22.5, 12.9
 Static IR drop, worst of VDD and VSS       2.23%                   2.31%
 Spare clusters                             28, uniform grid        28, by logic density
 =========================================  ======================  ======================
@@ -911,15 +914,19 @@ What a die sees as different:
 
 - REVISION. Firmware tells base 2 from release 1.3 of the grade by a read
   of 0x09. ID and every other register are unchanged.
-- Clock latency. The pixel clock reaches the registers 12.2 ps later and
+- Clock latency. The pixel clock reaches the registers 13.5 ps later and
   the ring clock 3.6 ps later at SS. Port budgets count from the mean
   arrival at the port registers, so the block's own port timing is held
   as before, but a die that balances its clock to the block's insertion
   delay takes it from base 2's Liberty views rather than release 1.3's.
 - Timing views. The Liberty arcs of every port change with the new
   layout. A die must use base 2's views.
-- Power and drop. The block draws 1.43 mW less on the workload, and the
+- Power and drop. The block draws 1.42 mW less on the workload, and the
   drop stays under the 3% limit.
+- Views. ``make GRADE=1200 BASE=2 views views-check`` passed its 22 steps
+  on the recorded run's parasitics, and ``scripts/lef_dropin.py`` found
+  base 2's LEF equal to release 1.3's of the grade in size, 85 pins and
+  108 pin shapes.
 - Spares. The 28 clusters stand where the logic is dense, in the band,
   the middle gap and the channels, and ``spare_list.csv`` lists their
   places. A metal-only fix on base 2 takes its spares from that list, not

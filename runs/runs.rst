@@ -73,6 +73,10 @@ Base 2 trial 10, scan-enable hold repaired          sign-off, part   +50.4     0
 Base 2 trial 11, threshold recovery                 sign-off, part   +44.8     0         +9.1     not read    unread   30,556      base2_1200
 Base 2 trial 13, clock leaves to BUFx8              sign-off, part   +49.2     0         +9.4     not read    unread   30,567      base2_1200
 Whole run of base 2, trial 13 (ad94058 layout)      sign-off         +49.2     0         +9.4     0           0        30,567      base2_1200
+Base 2 trial 14, hold margins 10, 15 and 22 ps      sign-off, part   +49.4     0         +9.8     not read    unread   30,570      base2_1200
+Whole run of base 2, 129d724 layout, recorded       sign-off         +49.4     0         +9.8     0           0        30,570      base2_1200
+Release 1.4 run, 49d30f2, 1.0625 GHz grade          sign-off         +67.2     0         +8.1     0           0        30,570      signoff_release_1_4
+Release 1.4 run, 49d30f2, 1.2 GHz grade base 2      sign-off         +49.4     0         +9.8     0           0        30,570      signoff_release_1_4
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI
@@ -87,6 +91,11 @@ commit ``5fed7b4`` with an empty HOME, passed in 7 min 30 s: sign-off's lock,
 design, bench and mutant checks (mutants open on survivor 31, as listed),
 the four-state reset check, and the flow to the stitched placement with the
 equivalence check, the early sign-off and the floorplan check.
+
+The test command of release 1.4, with base 2's lock and design checks
+added, passed through ``.ci/run`` on a clean clone of commit ``49d30f2``
+with an empty HOME in 20 min 10 s (15 passed, 0 failed), beside the release
+run on eight threads.
 
 On commit ``5703542`` the test command, with coverage and the two-instance
 bench added, passed through ``.ci/run`` on a clean clone with an empty HOME in

@@ -7,24 +7,74 @@ latency of four line times plus 28 cycles, and is hardened as one flat
 ASAP7 block (`rmsc`) with eight 2048 x 39 SRAMs. The sensor's logic die
 carries two instances, each on a 4,096-column segment of every row.
 
-![Release 1.3 of the 1.2 GHz grade with the spare clusters marked](doc/images/spare_1200.png)
+![Base 2 of the 1.2 GHz grade with the spare clusters marked](doc/images/base2_1200.png)
 
-The picture shows release 1.3 of the 1.2 GHz grade (`make spare-picture
-GRADE=1200` draws it, `doc/images/spare.png` is the 1.0625 GHz grade): the
-eight SRAMs stand flush with the north edge in facing pairs, raw row buffer
-west and chroma row buffer east, and the logic sits in the band below them
-and in the middle gap between the banks. The green dots are the 28 spare
-clusters, on an 8 by 2 grid in the band, four in the middle gap and two in
-each channel between SRAM pairs, and the yellow cells near the ring node are
-REVISION's tie pairs. Fill and wiring are left out.
+The picture shows release 1.4, base 2 of the 1.2 GHz grade (`make
+spare-picture GRADE=1200 BASE=2` draws it; `doc/images/spare_1200.png` and
+`doc/images/spare.png` are release 1.3 of each grade): the eight SRAMs stand
+flush with the north edge in facing pairs, raw row buffer west and chroma
+row buffer east, and the logic sits in the band below them and in the
+middle gap between the banks. The green dots are the 28 spare clusters,
+placed by the logic's density, 15 in the band, 6 in the middle gap and 7
+in the channels between SRAM pairs, and the yellow cells near the ring
+node are REVISION's tie pairs. Fill and wiring are left out.
 
-**Status: release 1.3, both speed grades signed off at the block level.**
-Release 1.3 of the 1.0625 GHz grade and of the 1.2 GHz grade each ended in
-SIGNOFF PASS with the release bars in one `make signoff` of commit
-`b5b30d9` on a clean clone, and all 28 steps of that run passed (run record
-*Release 1.3 run*). The metal-only rehearsal ended in SIGNOFF PASS in both
-grades too. Release 1.0's own configuration still ends in SIGNOFF FAIL on
-its one listed miss, which release 1.1's ECO mends (below).
+**Status: release 1.4, both speed grades signed off at the block level.**
+Release 1.3 of the 1.0625 GHz grade and base 2 of the 1.2 GHz grade each
+ended in SIGNOFF PASS with the release bars in one `make signoff` of commit
+`49d30f2` on a clean clone, and all 34 steps of that run passed (run record
+*Release 1.4 run*). Release 1.3 of the 1.2 GHz grade stays signed off by
+its own run (`make signoff-1.3`), and the metal-only rehearsal by its own.
+Release 1.0's own configuration still ends in SIGNOFF FAIL on its one
+listed miss, which release 1.1's ECO mends (below).
+
+## Release 1.4: base 2 of the 1.2 GHz grade
+
+Release 1.4 lays the 1.2 GHz grade out again as its second base layer, to
+recover power and area. The function is release 1.3's, and REVISION reads
+0x0020 (BASE 2, METAL 0) in this grade. The 1.0625 GHz grade stays at
+release 1.3 and still reads 0x0010. The plan, with the measurements of
+release 1.3 that it rests on, is the specification's section *Power and
+area recovery*, its review is the release 1.4 part of *Errai-RMSC design
+review*, and the trials are in the run record *Base 2 of the 1.2 GHz grade*.
+
+| Figure | Goal | Release 1.3, 1.2 GHz | Release 1.4, base 2 | Lever that moved it |
+|---|---|---|---|---|
+| Power, TT, workload at 833 ps | <= 55.0 mW | 55.56 mW | 54.14 mW | all below |
+| Flip-flops | | 8.19 mW, 1,434.6 um2 | 7.83 mW, 1,410.9 um2 | flip-flops to x1 RVT where their pins keep 45 ps |
+| Combinational logic | | 6.74 mW, 1,917.8 um2 | 6.63 mW, 1,917.9 um2 | threshold recovery (SLVT to LVT to RVT at 45 ps) |
+| Clock tree | | 3.50 mW, 56.9 um2 | 2.82 mW, 39.5 um2 | 129 leaves to BUFx8 after the BUFx12 tree |
+| Hold buffers | | 1,634, 0.43 mW, 125.1 um2 | 654, 0.17 mW, 52.1 um2 | hold margins by class (10, 15 and 22 ps) |
+| Hold buffers at scan inputs | | 1,423 | 513 | scan hops at 15 ps |
+| Leakage | | 1.09 mW (1.03 mW SRAMs) | 1.06 mW (1.03 mW SRAMs) | threshold recovery |
+| Standard-cell area | <= 3,540 um2 | 3,588.2 um2 | 3,474.2 um2 | |
+| SLVT share | <= 32% | 24.8% | 9.9% | threshold recovery |
+| Setup at SS, func and shift | >= +40 ps (func) | +54.0 ps, +204.3 ps | +49.4 ps, +93.0 ps | spent by the recovery |
+| Hold at FF, func and shift | >= 0 | +13.1 ps, +13.1 ps | +9.8 ps, +9.8 ps | |
+| Insertion and skew at SS (check-clocks) | <= 350 ps, <= 80 ps | 295.5 ps, 65.3 ps | 310.4 ps, 65.0 ps | |
+| Stage-slack spread | < 150 ps | 108.7 ps (worst stage +52.0 ps) | 53.4 ps (worst stage +36.2 ps) | |
+
+The power figures come from sign-off's power check and `make
+power-breakdown`. Of the specification's estimated 1.39 mW, the hold
+classes gave 0.26 mW, the flip-flops 0.36 mW, the clock leaves 0.68 mW and
+the rest came from the threshold recovery and the new placement. The run
+record gives each trial, including the scatter of about 0.8 mW from one
+layout to the next that the threshold recovery took away.
+
+The flow builds base 2 with `make GRADE=1200 BASE=2 final`, in
+`build/base2`, from release 1.3's sources with the base 2 patches
+(`eco/50_base2_rtl.patch`, `eco/51_base2_tests.patch`). The spare clusters
+go in ahead of global placement at sites that follow the logic
+(`flow/spare_sites_base2.csv`, from `make spare-sites`), fixed and
+`dont_touch`, and each REVISION bit's other tie cell goes beside it after
+placement. Base 2 keeps release 1.3's ports, pins, pin order and outline
+(sign-off's frozen check against release 1.3's routed grade) and its SRAM
+places (`make sram-places`), and its final netlist is proved equal to
+release 1.3's with `scan_en` low and REVISION's eight bits as free inputs
+(`make base2-equiv`, run record *Equivalence of base 2 with release 1.3*). The release 1.3
+databases of both grades still rebuild byte for byte (`make rebuild-check`,
+now over 15 files). What a die sees as different is in *Errai-RMSC
+integration notes*, release 1.4.
 
 ## Release 1.3: spare cells and REVISION
 
@@ -134,9 +184,10 @@ PASS
 
 ## Targets and results
 
-The release 1.3 columns come from the release 1.3 run of commit
-`b5b30d9` (`make signoff SIGNOFF_OPTIONS=--release`, run record *Release 1.3
-run*), the 1.2 GHz grade's release 1.2 column from the release 1.2 run of
+The release 1.4 column comes from the release 1.4 run of commit
+`49d30f2` (`make signoff SIGNOFF_OPTIONS=--release`, run record *Release 1.4
+run*), the release 1.3 columns from the release 1.3 run of commit
+`b5b30d9` (run record *Release 1.3 run*), the 1.2 GHz grade's release 1.2 column from the release 1.2 run of
 commit `7d29780`, and the release 1.1 column from the release 1.1 run of
 commit `0636ff2` (the layouts of releases 1.1 and 1.2 rebuild byte for byte
 and were passed again in the release 1.2 run). Release 1.0's figures equal
@@ -145,34 +196,34 @@ marks the sign-off command's checks, and the other names are the project's
 own steps of `make signoff`. Timing through the SRAMs rests on their
 typical-only view (derated by 10%), so those figures are estimates.
 
-| Target | Specification | Release 1.3, 1.0625 GHz | Release 1.3, 1.2 GHz | Release 1.2, 1.2 GHz grade, `7d29780` | Release 1.1, `0636ff2` | Run |
-|---|---|---|---|---|---|---|
-| Pixel clock setup at SS, 0.63 V, 100 C | 833 ps (1.2 GHz grade) or 941 ps, slack >= 0 | +67.2 ps (func), +281.1 ps (shift) at 941 ps | +54.0 ps (func), +204.3 ps (shift) at 833 ps | +54.1 ps (func), +219.2 ps (shift) at 833 ps | +67.2 ps (func), +303.8 ps (shift) at 941 ps | sign-off |
-| Hold at FF | slack >= 0 | +8.2 ps (func), +8.1 ps (shift) | +13.1 ps (both modes) | +13.1 ps (both modes) | +8.3 ps (func), +8.2 ps (shift) | sign-off |
-| Ring clock | 20 ns | met in both modes | met in both modes | met in both modes | met in both modes | sign-off |
-| Input delay, west edge | 380 ps | met | met | met (from the mean clock arrival) | met | sign-off |
-| Output delay, east edge | 470 ps | met | met | met (from the mean clock arrival) | met | sign-off |
-| Insertion delay at SS | <= 350 ps | 290.4 ps over 3,635 sinks | 295.5 ps over 3,626 sinks | 295.5 ps over 3,626 sinks, SRAM pins included | 290.4 ps over 3,635 sinks | check-clocks |
-| Skew at SS | <= 80 ps | 66.3 ps | 65.3 ps | 65.4 ps over the same sinks | 66.3 ps | check-clocks |
-| Port registers from the mean arrival | <= 5% of the period (41.7 ps or 47 ps) | 6.1 ps at SS, 2.1 ps at FF | 8.4 ps at SS, 1.8 ps at FF | 8.4 ps at SS, 1.8 ps at FF | 6.1 ps at SS, 2.1 ps at FF | check-clocks |
-| Outline | 1.3:1, 53% at the first floorplan | die 273.402 x 210.330 um, 53.02% | die 273.402 x 210.330 um, 53.04% | die 273.402 x 210.330 um (1.300:1), 53.04% | die 273.402 x 210.330 um, 53.02% | utilization, check-floorplan |
-| Drop-in | release 1.1's ports, pins, pin order and outline | kept (ports, pins, pin order, outline, placement, clock tree) | kept (the same keeps, against release 1.2) | kept |  | sign-off frozen |
-| Die area (locked at RTL freeze) | <= 57,600 um2 | 57,504.6 um2 | 57,504.6 um2 | 57,504.6 um2 | 57,504.6 um2 | sign-off goals |
-| Signal layers | M1 to M7, M8 and M9 for power | the same | the same | M2 to M7 signals, supply pins on M9 | the same | sign-off routing |
-| DRC | no class beyond a stock block's | none beyond a stock block's | none beyond a stock block's | none beyond a stock block's | the same | sign-off |
-| Static IR drop | <= 3% per rail | 2.26% worst rail, at 49.4 mW | 2.23% worst rail, at 55.6 mW | 2.23% on VDD, 2.22% on VSS, at 55.6 mW (TT, workload at 833 ps) | 1.90%, 2.26%, at 49.4 mW | sign-off |
-| SLVT share | <= 32% of cells | 0% | 24.8% of logic cells, spares counted | 24.3% of logic cells | 0% (LVT and RVT only) | vt-share |
-| Size | about 22,600 placed cells | 21,445 cells at synthesis, 23,407 placed | 20,594 and 24,577 | 20,677 cells at synthesis, 23,887 placed | 20,410 and 22,713 | sign-off size, vt-share |
-| Setup slack by pipeline stage at SS | every datapath stage positive, arithmetic stages within 150 ps | worst +56.6 ps, spread 142.1 ps | worst +52.0 ps, spread 108.7 ps | worst +52.0 ps, spread 108.7 ps | worst +56.7 ps, spread 141.9 ps | stage-slack |
-| Clone list | each clone with its source and fanout | 24 registers, 170 clones | 22 registers, 161 clones | 22 registers, 161 clones | 24 registers, 170 clones | clone-list |
-| Latency | 4 lines + L, L <= 32, frozen at 28 | L = 28 on every pixel, in every netlist | the same | L = 28 on every pixel, in every netlist | the same | sign-off bench, gatesim and goals |
-| Frame time, two instances at 30 fps | <= 33,333 us | 23,704 us | 20,980 us | 20,980 us | 23,704 us | sign-off goals |
-| Full-width rows in the workload | >= 4,096 pixels | 4,096 | 4,096 | 4,096 | 4,096 | sign-off goals |
-| Coverage | 90% of lines and branches | passed (3 of 3) | passed (3 of 3) | 100% of lines, 99.4% of branches | 100%, 99.4% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%) | 27 of 30 (90%) | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off |
-| ECO: start cells moved, cells added, nets rerouted | none, at most 306 (1.1); none, at most 428 + 2 x cone (1.3: 970 and 962), counted | 0, 694, 550 | 0, 690, 568 | | 0, 80, 191 | sign-off frozen and goals |
-| Spare cells | 1.5 to 2% of the logic cells, plan of 28 clusters of 15 | 420 in 28 clusters, reach 50.1 um (at most 60) | 420 in 28 clusters, reach 50.4 um | | | spare-check, spare-reach |
-| REVISION (0x09) | 0x0010, eight tie pairs side by side | 0x10 from the pairs, 0x0010 read in the bench, 8 of 8 one-bit mutants caught | the same | BAD_ACCESS | BAD_ACCESS | revision-pairs, sign-off bench, bench-revision-bugs |
+| Target | Specification | Release 1.3, 1.0625 GHz | Release 1.4, 1.2 GHz (base 2) | Release 1.3, 1.2 GHz | Release 1.2, 1.2 GHz grade, `7d29780` | Release 1.1, `0636ff2` | Run |
+|---|---|---|---|---|---|---|---|
+| Pixel clock setup at SS, 0.63 V, 100 C | 833 ps (1.2 GHz grade) or 941 ps, slack >= 0 | +67.2 ps (func), +281.1 ps (shift) at 941 ps | +49.4 ps (func), +93.0 ps (shift) at 833 ps | +54.0 ps (func), +204.3 ps (shift) at 833 ps | +54.1 ps (func), +219.2 ps (shift) at 833 ps | +67.2 ps (func), +303.8 ps (shift) at 941 ps | sign-off |
+| Hold at FF | slack >= 0 | +8.2 ps (func), +8.1 ps (shift) | +9.8 ps (both modes) | +13.1 ps (both modes) | +13.1 ps (both modes) | +8.3 ps (func), +8.2 ps (shift) | sign-off |
+| Ring clock | 20 ns | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | sign-off |
+| Input delay, west edge | 380 ps | met | met | met | met (from the mean clock arrival) | met | sign-off |
+| Output delay, east edge | 470 ps | met | met | met | met (from the mean clock arrival) | met | sign-off |
+| Insertion delay at SS | <= 350 ps | 290.4 ps over 3,635 sinks | 310.4 ps over 3,637 sinks | 295.5 ps over 3,626 sinks | 295.5 ps over 3,626 sinks, SRAM pins included | 290.4 ps over 3,635 sinks | check-clocks |
+| Skew at SS | <= 80 ps | 66.3 ps | 65.0 ps | 65.3 ps | 65.4 ps over the same sinks | 66.3 ps | check-clocks |
+| Port registers from the mean arrival | <= 5% of the period (41.7 ps or 47 ps) | 6.1 ps at SS, 2.1 ps at FF | 8.1 ps at SS, 3.3 ps at FF | 8.4 ps at SS, 1.8 ps at FF | 8.4 ps at SS, 1.8 ps at FF | 6.1 ps at SS, 2.1 ps at FF | check-clocks |
+| Outline | 1.3:1, 53% at the first floorplan | die 273.402 x 210.330 um, 53.02% | die 273.402 x 210.330 um, 53.05% | die 273.402 x 210.330 um, 53.04% | die 273.402 x 210.330 um (1.300:1), 53.04% | die 273.402 x 210.330 um, 53.02% | utilization, check-floorplan |
+| Drop-in | release 1.1's ports, pins, pin order and outline | kept (ports, pins, pin order, outline, placement, clock tree) | kept against release 1.3 (ports, pins, pin order, outline), SRAM places kept, LEF equal in size, pins and pin shapes | kept (the same keeps, against release 1.2) | kept |  | sign-off frozen |
+| Die area (locked at RTL freeze) | <= 57,600 um2 | 57,504.6 um2 | 57,504.6 um2 | 57,504.6 um2 | 57,504.6 um2 | 57,504.6 um2 | sign-off goals |
+| Signal layers | M1 to M7, M8 and M9 for power | the same | the same | the same | M2 to M7 signals, supply pins on M9 | the same | sign-off routing |
+| DRC | no class beyond a stock block's | none beyond a stock block's | none beyond a stock block's | none beyond a stock block's | none beyond a stock block's | the same | sign-off |
+| Static IR drop | <= 3% per rail | 2.26% worst rail, at 49.4 mW | 2.31% worst rail, at 54.1 mW | 2.23% worst rail, at 55.6 mW | 2.23% on VDD, 2.22% on VSS, at 55.6 mW (TT, workload at 833 ps) | 1.90%, 2.26%, at 49.4 mW | sign-off |
+| SLVT share | <= 32% of cells | 0% | 9.9% of logic cells, spares counted | 24.8% of logic cells, spares counted | 24.3% of logic cells | 0% (LVT and RVT only) | vt-share |
+| Size | about 22,600 placed cells | 21,445 cells at synthesis, 23,407 placed | 20,813 and 23,457 | 20,594 and 24,577 | 20,677 cells at synthesis, 23,887 placed | 20,410 and 22,713 | sign-off size, vt-share |
+| Setup slack by pipeline stage at SS | every datapath stage positive, arithmetic stages within 150 ps | worst +56.6 ps, spread 142.1 ps | worst +36.2 ps, spread 53.4 ps | worst +52.0 ps, spread 108.7 ps | worst +52.0 ps, spread 108.7 ps | worst +56.7 ps, spread 141.9 ps | stage-slack |
+| Clone list | each clone with its source and fanout | 24 registers, 170 clones | 29 registers, 172 clones | 22 registers, 161 clones | 22 registers, 161 clones | 24 registers, 170 clones | clone-list |
+| Latency | 4 lines + L, L <= 32, frozen at 28 | L = 28 on every pixel, in every netlist | the same | the same | L = 28 on every pixel, in every netlist | the same | sign-off bench, gatesim and goals |
+| Frame time, two instances at 30 fps | <= 33,333 us | 23,704 us | 20,980 us | 20,980 us | 20,980 us | 23,704 us | sign-off goals |
+| Full-width rows in the workload | >= 4,096 pixels | 4,096 | 4,096 | 4,096 | 4,096 | 4,096 | sign-off goals |
+| Coverage | 90% of lines and branches | passed (3 of 3) | 100% of lines, 99.4% of branches | passed (3 of 3) | 100% of lines, 99.4% of branches | 100%, 99.4% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%) | 27 of 30, 18 of 20 | 27 of 30 (90%) | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off |
+| ECO: start cells moved, cells added, nets rerouted | none, at most 306 (1.1); none, at most 428 + 2 x cone (1.3: 970 and 962), counted | 0, 694, 550 | laid out anew | 0, 690, 568 | | 0, 80, 191 | sign-off frozen and goals |
+| Spare cells | 1.5 to 2% of the logic cells, plan of 28 clusters of 15 | 420 in 28 clusters, reach 50.1 um (at most 60) | 420 in 28 clusters by logic density, reach 58.6 um | 420 in 28 clusters, reach 50.4 um | | | spare-check, spare-reach |
+| REVISION (0x09) | 0x0010, eight tie pairs side by side | 0x10 from the pairs, 0x0010 read in the bench, 8 of 8 one-bit mutants caught | 0x0020 from the pairs, read in the bench, 8 of 8 one-bit mutants caught | the same | BAD_ACCESS | BAD_ACCESS | revision-pairs, sign-off bench, bench-revision-bugs |
 
 The latency is checked on every output pixel by the testbench, which
 sign-off runs on the RTL and, from three random starts and from all ones,
@@ -232,18 +283,35 @@ cells at `NUM_DIRECTIONS` = 6, the largest setting the architects accept
 - The delay that a fix at the reach bound costs (driver to spare to load)
   is an estimate from the library tables, not a timed path
   (*Errai-RMSC specification*, *ECO readiness*).
+- Base 2's recovery was judged on one layout of each setting. Two layouts
+  that differed only in the REVISION ties and the spare sites read 54.20
+  and 55.02 mW before the threshold recovery went in (run record *Base 2 of
+  the 1.2 GHz grade*), so a gain below about 0.5 mW is not resolved.
+- The flip-flop and threshold recovery steps read the setup slack at the
+  swapped cell's own pins only. Sign-off's setup goal (+40 ps) holds the
+  result, and the release layout keeps +49.4 ps.
+- Base 2's hold margins by class rest on the router's and sign-off's hold
+  at FF in both modes, measured on the release layout, where the SRAM
+  inputs come within 1.3 ps of their margin. SS and TT were not measured
+  by class.
+- Base 2's equivalence proof folds each register clone onto its source
+  after a structural check, and holds REVISION's eight bits as free inputs
+  (run record *Equivalence of base 2 with release 1.3*).
+- Release 1.3 of the 1.2 GHz grade was not signed off again in this
+  release (`make signoff-1.3`), and neither were releases 1.2 and 1.0
+  (`make signoff-1.2`, `make signoff-1.0`).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rmsc.sv` is the top (release 1.0, locked) |
-| `eco/` | Release 1.1's patches to the RTL, model and testbench, the later test patches, release 1.3's REVISION patches, and the patched design lists of each configuration |
+| `eco/` | Release 1.1's patches to the RTL, model and testbench, the later test patches, release 1.3's REVISION patches, base 2's BASE patches, and the patched design lists of each configuration |
 | `rehearsal/` | The metal-only rehearsal's RTL and test patches and its design lists, outside the released function |
 | `model/`, `tb/` | Reference model, the self-checking testbench and the project's own benches (reset, two instances, clock gates, scan shift) |
 | `doc/` | Specification, interface, design review, integration notes |
 | `constraints/` | SDC for the functional and scan shift modes; the pixel period comes from `PIXEL_PERIOD` |
-| `flow/` | Layout stages (OpenROAD commands) and their settings by grade, the ECO stages (`eco.tcl`, `spare.tcl`, `metal.tcl`, sharing `eco_patch.tcl`) and the spare plan (`spare_plan.csv`) among them |
+| `flow/` | Layout stages (OpenROAD commands) and their settings by grade and base layer, the ECO stages (`eco.tcl`, `spare.tcl`, `metal.tcl`, sharing `eco_patch.tcl`), base 2's spare and REVISION stages (`spare_clusters.tcl`, `revision_pairs.tcl`), the spare plan (`spare_plan.csv`) and base 2's sites (`spare_sites_base2.csv`) among them |
 | `tools/` | Everything that names a particular tool: synthesis script, make include, versions (`tools/README.rst`) |
 | `scripts/` | The project's own checks (floorplan and scan, scan chains, per-stage slack, Vt share, utilization, SRAM hold, the clone list, the views' read-back, spares, reach, REVISION pairs, layer changes) and the ECO cone finder |
 | `signoff/` | Sign-off configurations, the locked limits and the open items |
@@ -258,8 +326,9 @@ Every layout target below takes `GRADE=1200` for the 1.2 GHz grade.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the same lock, design and bench checks of the ECO's configuration on the patched copy, the four-state reset check, the two-instance benches, the CANCEL runs, the clock-gate check and its gate-open bugs, synthesis to a stitched global placement with the equivalence checks, the early sign-off and the floorplan check, then the 1.2 GHz grade's lock and design checks and the same flow steps for the grade, then release 1.3's lock, design and bench and the lock and design of its other three configurations |
-| `make signoff` | Release 1.3: the rebuild check, the reset, clock-gate, CANCEL and REVISION-mutant runs on release 1.3's sources, then for each grade's release 1.3 layout the sign-off command and the project's own checks. It exits 0 only when both configurations end in SIGNOFF PASS and every step passes (`SIGNOFF_OPTIONS=--release` applies the release bars, `SIGNOFF_OPTIONS=--record` in a run of its own records the figures) |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the same lock, design and bench checks of the ECO's configuration on the patched copy, the four-state reset check, the two-instance benches, the CANCEL runs, the clock-gate check and its gate-open bugs, synthesis to a stitched global placement with the equivalence checks, the early sign-off and the floorplan check, then the 1.2 GHz grade's lock and design checks and the same flow steps for the grade, then release 1.3's lock, design and bench and the lock and design of its other three configurations, then base 2's lock and design |
+| `make signoff` | Release 1.4: the rebuild check, the reset, clock-gate, CANCEL and REVISION-mutant runs on release 1.3's sources, the sign-off command and the project's own checks on release 1.3 of the 1.0625 GHz grade, then base 2 of the 1.2 GHz grade with its REVISION mutants, its equivalence proof against release 1.3, the sign-off command and its project checks. It exits 0 only when both configurations end in SIGNOFF PASS and every step passes (`SIGNOFF_OPTIONS=--release` applies the release bars, `SIGNOFF_OPTIONS=--record` in a run of its own records the figures) |
+| `make signoff-1.3` | Release 1.3 of both grades with their project checks |
 | `make signoff-1.2` | Release 1.2's two configurations (`rmsc_eco`, `rmsc_1200`) with their project checks |
 | `make rehearsal` | The metal-only rehearsal in both grades: stage `9_metal`, sign-off of `rmsc_metal` and `rmsc_1200_metal`, the spare checks with the spares it used, REVISION at 0x11 and the layers that changed |
 | `make spare`, `make metal` | The release 1.3 stage `8_spare` on the grade's released database, and the rehearsal's metal-only stage `9_metal` on it |
@@ -267,7 +336,10 @@ Every layout target below takes `GRADE=1200` for the 1.2 GHz grade.
 | `make bench-revision-bugs`, `make layer-changes`, `make hold-buffer-classes` | The eight one-bit REVISION mutants, the wires and vias by layer that the rehearsal changed, the hold buffers by endpoint class |
 | `make spare-picture`, `make metal-picture` | Release 1.3 with the spare clusters marked, and the rehearsal with the spares it took |
 | `make signoff-1.0` | Release 1.0's configuration on the frozen 1.0 layout with its project checks (ends in SIGNOFF FAIL with the release bars, on the listed shift-hold miss) |
-| `make rebuild-check` | The released databases against `runs/release_digests.sha256` |
+| `make rebuild-check` | The released databases against `runs/release_digests.sha256` (releases 1.0 to 1.2) and `runs/release_1_3_digests.sha256` (release 1.3's REVISION netlists and spare stages) |
+| `make GRADE=1200 BASE=2 final` | Base 2 of the 1.2 GHz grade in `build/base2`, with its spare and REVISION stages and the recovery steps |
+| `make power-breakdown`, `make recovery-levers`, `make hold-margins` | Power and area by group from a sign-off run, the recovery levers priced on a layout, and the hold margin that each endpoint class needs (`RECOVERY_SIGNOFF`, `RECOVERY_STAGE`; with `BASE=2` base 2's) |
+| `make base2-equiv`, `make sram-places`, `make spare-sites` | Base 2's final netlist against release 1.3's, the SRAM places against release 1.3's, and the spare sites from a placed layout |
 | `make grade-plan` | Release 1.0's placement timed at 833 ps, stage by stage, with what limits each worst path |
 | `make synth`, `make place`, `make final` | Synthesis, layout through detailed placement, and routing to the final DEF and GDS |
 | `make eco-src`, `make eco-synth`, `make eco` | The patched copy of the frozen sources, its synthesis, and the ECO stage `7_eco` on the routed 1.0 database |
@@ -279,11 +351,12 @@ Every layout target below takes `GRADE=1200` for the 1.2 GHz grade.
 | `make final-picture` | The routed picture (release 1.1, or the grade with `GRADE=1200`) |
 
 The test command (`make ci`, through `.ci/run` on a clean clone with an
-empty HOME) passed all 14 steps on commit `fa64c01` in 19 min 26 s, on
-eight threads beside another job of eight.
+empty HOME) passed all 15 steps on commit `49d30f2` in 20 min 10 s, on
+eight threads beside the release run's eight.
 
 Sign-off is `signoff run signoff/rmsc_spare.toml` for release 1.3 of the
-1.0625 GHz grade and `signoff run signoff/rmsc_1200_spare.toml` for the
-1.2 GHz grade (release 1.2's are `rmsc_eco.toml` and `rmsc_1200.toml`, the
-rehearsal's `rmsc_metal.toml` and `rmsc_1200_metal.toml`); only
-`SIGNOFF PASS` signs a configuration off.
+1.0625 GHz grade and `signoff run signoff/rmsc_1200_base2.toml` for base 2
+of the 1.2 GHz grade (release 1.3's 1.2 GHz grade is `rmsc_1200_spare.toml`,
+release 1.2's are `rmsc_eco.toml` and `rmsc_1200.toml`, the rehearsal's
+`rmsc_metal.toml` and `rmsc_1200_metal.toml`); only `SIGNOFF PASS` signs a
+configuration off.
