@@ -33,13 +33,32 @@ BASE2_SRC = build/base2/src
 BASE2_PATCHES = $(SPARE_PATCHES) $(sort $(wildcard eco/5[0-9]_*.patch))
 BASE2_RTL = $(addprefix $(BASE2_SRC)/,$(RTL) rtl/rmsc_revision_bit.sv)
 BASE ?=
-ifneq ($(BASE),)
+# Release 1.5, the tall-outline derivative of release 1.3 at 1.0625 GHz
+# (OUTLINE=tall), laid out afresh in build/tall
+TALL_SRC = build/tall/src
+TALL_PATCHES = $(SPARE_PATCHES) $(sort $(wildcard eco/6[0-9]_*.patch))
+TALL_RTL = $(addprefix $(TALL_SRC)/,$(RTL) rtl/rmsc_revision_bit.sv)
+OUTLINE ?=
+# A fresh layout (base 2 or the derivative) places its own spares and
+# REVISION pairs and ends at 6_final.
+FRESH = $(or $(BASE),$(OUTLINE))
+SPARE_SITES ?= $(if $(OUTLINE),flow/spare_sites_tall.csv,$(if $(BASE),flow/spare_sites_base2.csv))
+ifneq ($(OUTLINE),)
+ifneq ($(OUTLINE)/$(GRADE)/$(BASE),tall//)
+$(error unknown outline OUTLINE=$(OUTLINE) GRADE=$(GRADE) BASE=$(BASE), only OUTLINE=tall alone)
+endif
+GRADE_BUILD ?= build/tall
+SYNTH_RTL = $(TALL_RTL)
+SIGNOFF_CONFIG = signoff/rmsc_tall.toml
+FRESH_SIGNOFF = build/signoff/rmsc_tall
+else ifneq ($(BASE),)
 ifneq ($(GRADE)/$(BASE),1200/2)
 $(error unknown base layer GRADE=$(GRADE) BASE=$(BASE), only GRADE=1200 BASE=2)
 endif
 GRADE_BUILD ?= build/base2
 SYNTH_RTL = $(BASE2_RTL)
 SIGNOFF_CONFIG = signoff/rmsc_1200_base2.toml
+FRESH_SIGNOFF = build/signoff/rmsc_1200_base2
 else ifeq ($(GRADE),)
 GRADE_BUILD ?= build
 SYNTH_RTL = $(RTL)
@@ -55,6 +74,7 @@ SYNTH_DIR = $(GRADE_BUILD)/synth
 FLOW_DIR = $(GRADE_BUILD)/flow
 export FLOW_GRADE = $(GRADE)
 export FLOW_BASE = $(BASE)
+export FLOW_OUTLINE = $(OUTLINE)
 export FLOW_GRADE_BUILD = $(GRADE_BUILD)
 
 include tools/flow.mk
@@ -91,7 +111,7 @@ endef
 synth: $(SYNTH_DIR)/rmsc.v
 
 $(SYNTH_DIR)/rmsc.key: $(SYNTH_RTL) $(FLOW_SDC) tools/synth.tcl FORCE
-	$(call write_key,NUM_DIRECTIONS=$(NUM_DIRECTIONS)$(if $(GRADE), GRADE=$(GRADE))$(if $(BASE), BASE=$(BASE)))
+	$(call write_key,NUM_DIRECTIONS=$(NUM_DIRECTIONS)$(if $(GRADE), GRADE=$(GRADE))$(if $(BASE), BASE=$(BASE))$(if $(OUTLINE), OUTLINE=$(OUTLINE)))
 
 $(SYNTH_DIR)/rmsc.v: $(SYNTH_DIR)/rmsc.key
 	$(SYNTHESIS) $(SYNTH_DIR) "$(NUM_DIRECTIONS)" $(FLOW_THREADS) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -124,7 +144,7 @@ $(eval $(call layout_stage,2_6_scan,scan_swap,2_5_grid))
 
 # A new base layer places its spare clusters ahead of global placement, and
 # its REVISION pairs after placement.
-ifeq ($(BASE),)
+ifeq ($(FRESH),)
 GLOBAL_INPUT = 2_6_scan
 CTS_INPUT = 3_3_place
 else
@@ -132,7 +152,7 @@ GLOBAL_INPUT = 2_7_spare
 CTS_INPUT = 3_4_pairs
 $(eval $(call layout_stage,2_7_spare,spare_clusters,2_6_scan))
 $(eval $(call layout_stage,3_4_pairs,revision_pairs,3_3_place))
-$(FLOW_DIR)/2_7_spare.key: flow/free_place.tcl flow/spare_plan.csv flow/spare_sites_base2.csv
+$(FLOW_DIR)/2_7_spare.key: flow/free_place.tcl flow/spare_plan.csv $(SPARE_SITES)
 $(FLOW_DIR)/3_4_pairs.key: flow/free_place.tcl
 endif
 
@@ -292,7 +312,7 @@ early: $(FLOW_DIR)/3_2_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_2_stitch.def
 
 check-floorplan: $(FLOW_DIR)/3_2_stitch.odb scripts/check_floorplan.tcl
-	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/2_1_floorplan.def CHECK_DEF=$(FLOW_DIR)/3_2_stitch.def $(if $(BASE),CHECK_SPARES='spare_c*') \
+	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/2_1_floorplan.def CHECK_DEF=$(FLOW_DIR)/3_2_stitch.def $(if $(FRESH),CHECK_SPARES='spare_c*') \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
 FORCE:
@@ -336,9 +356,9 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final_gds.key | $(FLOW_DIR)/6_final.odb
 # include the spare list. VIEWS_DATABASE and VIEWS_SIGNOFF name another
 # pair, such as build/flow/7_eco with build/signoff/rmsc_eco.
 .PHONY: views
-ifneq ($(BASE),)
+ifneq ($(FRESH),)
 VIEWS_DATABASE ?= $(FLOW_DIR)/6_final
-VIEWS_SIGNOFF ?= build/signoff/rmsc_1200_base2
+VIEWS_SIGNOFF ?= $(FRESH_SIGNOFF)
 VIEWS_BUILD ?= $(GRADE_BUILD)/views
 else ifeq ($(GRADE),)
 VIEWS_DATABASE ?= build/flow/8_spare
@@ -349,7 +369,7 @@ VIEWS_DATABASE ?= $(FLOW_DIR)/8_spare
 VIEWS_SIGNOFF ?= build/signoff/rmsc_$(GRADE)_spare
 VIEWS_BUILD ?= $(GRADE_BUILD)/views
 endif
-VIEWS_SPARE_LIST = $(if $(or $(BASE),$(filter %/8_spare,$(VIEWS_DATABASE))),$(GRADE_BUILD)/spare/reports/spare_list.csv)
+VIEWS_SPARE_LIST = $(if $(or $(FRESH),$(filter %/8_spare,$(VIEWS_DATABASE))),$(GRADE_BUILD)/spare/reports/spare_list.csv)
 VIEWS_PARASITICS = $(VIEWS_SIGNOFF)/parasitics
 VIEWS_ENV = VIEW_DATABASE=$(VIEWS_DATABASE) VIEW_SIGNOFF=$(VIEWS_SIGNOFF) VIEW_DIR=$(VIEWS_BUILD) FLOW_THREADS=$(FLOW_THREADS)
 
@@ -737,12 +757,11 @@ utilization: $(UTILIZATION_FLOORPLAN_DEF) $(UTILIZATION_FINAL_DEF) scripts/utili
 # within SPARE_SITE_RADIUS_UM of its cluster's site.
 .PHONY: spare-check spare-reach revision-pairs spare-check-bugs
 
-SPARE_CHECK_DEF ?= $(FLOW_DIR)/$(if $(BASE),6_final,8_spare).def
+SPARE_CHECK_DEF ?= $(FLOW_DIR)/$(if $(FRESH),6_final,8_spare).def
 SPARE_CHECK_LIST ?= $(GRADE_BUILD)/spare/reports/spare_list.csv
 SPARE_USED ?=
 SPARE_REACH_UM ?= 60
-REVISION_BITS ?= $(if $(BASE),0x20,0x10)
-SPARE_SITES ?= $(if $(BASE),flow/spare_sites_base2.csv)
+REVISION_BITS ?= $(if $(OUTLINE),0x10,$(if $(BASE),0x20,0x10))
 SPARE_SITE_RADIUS_UM ?= 10
 SPARE_PLAN = flow/spare_plan.csv
 SPARE_CHECK_DIR = $(GRADE_BUILD)/spare/checks
@@ -906,8 +925,8 @@ hold-buffer-classes: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffer_classes.tcl sc
 # The hold buffer list comes from hold-buffer-classes on the same stage.
 .PHONY: power-breakdown power-breakdown-bugs recovery-levers hold-margins hold-margins-bugs
 
-RECOVERY_STAGE ?= $(if $(BASE),6_final,8_spare)
-RECOVERY_SIGNOFF ?= $(if $(BASE),build/signoff/rmsc_1200_base2,build/signoff/rmsc_$(GRADE)_spare)
+RECOVERY_STAGE ?= $(if $(FRESH),6_final,8_spare)
+RECOVERY_SIGNOFF ?= $(if $(FRESH),$(FRESH_SIGNOFF),build/signoff/rmsc_$(GRADE)_spare)
 RECOVERY_DEF ?= $(FLOW_DIR)/$(RECOVERY_STAGE).def
 RECOVERY_HOLD_LIST ?= $(FLOW_DIR)/reports/hold_buffer_classes_$(RECOVERY_STAGE).csv
 RECOVERY_DIR ?= $(GRADE_BUILD)/recovery
@@ -1127,6 +1146,20 @@ $(BASE2_SRC)/applied: build/base2/src.key
 	mkdir -p $(BASE2_SRC)
 	cp -r rtl model tb design.json $(BASE2_SRC)/
 	$(call apply_patches,$(BASE2_SRC),$(BASE2_PATCHES))
+
+# Release 1.5 sources, release 1.3's with the derivative's patches on top
+.PHONY: tall-src
+tall-src: $(TALL_SRC)/applied
+$(TALL_RTL): $(TALL_SRC)/applied ;
+
+build/tall/src.key: $(ECO_BASE) $(TALL_PATCHES) FORCE
+	$(call write_key)
+
+$(TALL_SRC)/applied: build/tall/src.key
+	rm -rf $(TALL_SRC)
+	mkdir -p $(TALL_SRC)
+	cp -r rtl model tb design.json $(TALL_SRC)/
+	$(call apply_patches,$(TALL_SRC),$(TALL_PATCHES))
 $(METAL_RTL): $(METAL_SRC)/applied ;
 
 # Release 1.3 on each grade's released database
@@ -1162,7 +1195,7 @@ $(SPARE_DIR)/synth/rmsc.v: $(SPARE_DIR)/synth/rmsc.key | $(SPARE_SRC)/applied
 	$(SYNTHESIS) $(SPARE_DIR)/synth "$(NUM_DIRECTIONS)" $(FLOW_THREADS) $(SPARE_RTL) > $(SPARE_DIR)/synth/synth.log 2>&1 \
 	  || { tail -n 20 $(SPARE_DIR)/synth/synth.log; exit 1; }
 
-ifeq ($(BASE),)
+ifeq ($(FRESH),)
 $(FLOW_DIR)/8_spare.key: $(FLOW_DIR)/$(RELEASE_STAGE).key $(SPARE_DIR)/synth/rmsc.key flow/spare.tcl flow/eco_patch.tcl \
   flow/spare_plan.csv scripts/eco_cones.py flow/corners.tcl $(FLOW_COMMON) FORCE
 	$(call write_key,$(SPARE_CONE_OPTIONS))
@@ -1212,7 +1245,7 @@ METAL_CONE_OPTIONS = --conflicts 100000 --no-reuse --pair-ties 'u_ring_node.g_re
 .PHONY: metal
 metal: $(FLOW_DIR)/9_metal.gds
 
-ifeq ($(BASE),)
+ifeq ($(FRESH),)
 $(FLOW_DIR)/9_metal.key: $(FLOW_DIR)/8_spare.key $(METAL_DIR)/synth/rmsc.key flow/metal.tcl flow/eco_patch.tcl \
   scripts/eco_cones.py scripts/spare_cone.py tools/spare_synth.tcl flow/corners.tcl $(FLOW_COMMON) FORCE
 	$(call write_key,$(METAL_CONE_OPTIONS) $(METAL_SPARE_CELLS))
@@ -1251,7 +1284,7 @@ $(FLOW_DIR)/9_metal.gds: $(FLOW_DIR)/9_metal_gds.key | $(FLOW_DIR)/9_metal.odb
 spare-picture: $(FLOW_DIR)/reports/spare.png
 metal-picture: $(FLOW_DIR)/reports/metal.png
 
-SPARE_PICTURE_STAGE = $(if $(BASE),6_final,8_spare)
+SPARE_PICTURE_STAGE = $(if $(FRESH),6_final,8_spare)
 
 $(FLOW_DIR)/reports/spare.png: $(FLOW_DIR)/$(SPARE_PICTURE_STAGE).odb flow/spare_picture.tcl
 	mkdir -p $(@D) $(SPARE_DIR)
