@@ -75,6 +75,10 @@ FLOW_DIR = $(GRADE_BUILD)/flow
 export FLOW_GRADE = $(GRADE)
 export FLOW_BASE = $(BASE)
 export FLOW_OUTLINE = $(OUTLINE)
+# TALL_FLOORPLAN=gap lays the tall outline out with the trial floorplan that
+# keeps a middle gap between the banks.
+TALL_FLOORPLAN ?=
+export FLOW_TALL_FLOORPLAN = $(TALL_FLOORPLAN)
 export FLOW_GRADE_BUILD = $(GRADE_BUILD)
 
 include tools/flow.mk
@@ -121,7 +125,7 @@ $(SYNTH_DIR)/rmsc.v: $(SYNTH_DIR)/rmsc.key
 FLOW_COMMON = flow/settings.tcl flow/load.tcl $(FLOW_SDC)
 
 $(FLOW_DIR)/2_1_floorplan.key: $(SYNTH_DIR)/rmsc.key flow/floorplan.tcl $(FLOW_COMMON) FORCE
-	$(call write_key)
+	$(call write_key,$(FLOOR_TRIAL)$(if $(TALL_FLOORPLAN), TALL_FLOORPLAN=$(TALL_FLOORPLAN)))
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.key | $(SYNTH_DIR)/rmsc.v
 	$(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/2_1_floorplan.log 2>&1 \
@@ -144,7 +148,11 @@ $(eval $(call layout_stage,2_6_scan,scan_swap,2_5_grid))
 
 # A new base layer places its spare clusters ahead of global placement, and
 # its REVISION pairs after placement.
-ifeq ($(FRESH),)
+# FLOOR_TRIAL=1 places a fresh layout without them, for judging a floorplan
+# before its spare sites exist.
+FLOOR_TRIAL ?=
+export FLOW_FLOOR_TRIAL = $(FLOOR_TRIAL)
+ifeq ($(if $(FLOOR_TRIAL),,$(FRESH)),)
 GLOBAL_INPUT = 2_6_scan
 CTS_INPUT = 3_3_place
 else
@@ -162,12 +170,13 @@ $(eval $(call layout_stage,3_2_stitch,scan_stitch,3_1_clone))
 $(eval $(call layout_stage,3_3_place,detail_place,3_2_stitch))
 
 
-# The 1.2 GHz grade copies its pins from the 1.0625 GHz grade's layout.
-ifneq ($(GRADE),)
+# The 1.2 GHz grade and the tall outline copy their pins from the 1.0625 GHz
+# grade's layout.
+ifneq ($(GRADE)$(OUTLINE),)
 $(FLOW_DIR)/2_3_pins.key: build/flow/2_3_pins.def
 
 build/flow/2_3_pins.def:
-	$(MAKE) --no-print-directory GRADE= build/flow/2_3_pins.odb
+	$(MAKE) --no-print-directory GRADE= BASE= OUTLINE= build/flow/2_3_pins.odb
 endif
 
 floorplan: $(FLOW_DIR)/2_6_scan.odb

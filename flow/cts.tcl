@@ -60,7 +60,7 @@ set core [$block getCoreArea]
 set trunk_root_x [expr {[$port_box xMax] + [ord::microns_to_dbu 4.0]}]
 set trunk_root_y [expr {[$core yMin] + [ord::microns_to_dbu 1.0]}]
 set trunk_end_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set trunk_end_y [expr {[$core yMin] + [ord::microns_to_dbu 20.0]}]
+set trunk_end_y [expr {[$core yMin] + [ord::microns_to_dbu $clock_trunk_end_height]}]
 set clock_buffer BUFx12_ASAP7_75t_L
 set trunk_buffer BUFx24_ASAP7_75t_L
 
@@ -114,7 +114,7 @@ if {[info exists leaf_buffer]} {
 # SRAM clock line
 # The line leaves the clock port beside the register tree's root, so it adds
 # no load to that tree. It runs north to the top of the band and then east
-# under the SRAMs, with a buffer at least every 130 um. It ends
+# under the SRAMs, with a buffer at least every line pitch. It ends
 # a channel width short of the last mouth, so that both spurs of a channel
 # take the same line net.
 set line_x [expr {[$port_box xMax] + [ord::microns_to_dbu 1.0]}]
@@ -127,7 +127,7 @@ set mouths [lmap iterm $sram_clock_pins {
   expr {([$box xMin] + [$box xMax]) / 2 + $step * [ord::microns_to_dbu 2.0]}
 }]
 set line_east [expr {[tcl::mathfunc::max {*}$mouths] - [ord::microns_to_dbu $channel_width]}]
-set pitch [ord::microns_to_dbu 130.0]
+set pitch [ord::microns_to_dbu $sram_line_pitch]
 
 set line_points [list [list $line_x $line_bottom]]
 set vertical_count [expr {int(ceil(double($line_y - $line_bottom) / $pitch))}]
@@ -176,13 +176,18 @@ foreach iterm $sram_clock_pins mouth_x $mouths {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set bottom [[$inst getBBox] yMin]
   set count [expr {int(ceil(double($pin_y - $bottom) / [ord::microns_to_dbu $spur_buffer_pitch])) + 1}]
+  if {[info exists spur_at_foot]} { set count 1 }
 
   set net [add_clock_net ${name}_clock]
   $iterm connect $net
   set buffers {}
   for {set index $count} {$index > 0} {incr index -1} {
     set input [expr {$index > 1 ? [add_clock_net ${name}_clock_spur${index}_net] : [line_net_at $mouth_x]}]
-    set y [expr {$bottom + ($index - 1) * ($pin_y - $bottom) / ($count - 1)}]
+    if {$count > 1} {
+      set y [expr {$bottom + ($index - 1) * ($pin_y - $bottom) / ($count - 1)}]
+    } else {
+      set y [expr {$bottom - [ord::microns_to_dbu 2.0]}]
+    }
     lappend buffers [add_buffer ${name}_clock_spur$index $clock_buffer $mouth_x $y $input $net]
     set net $input
   }

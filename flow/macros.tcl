@@ -31,11 +31,15 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 set macro_y [expr {floor(($core_top - $sram_height) / 0.048) * 0.048}]
 set bank_width [expr {4 * $sram_width + 2 * $channel_width}]
 set middle_gap [expr {$core_right - $core_left - 2 * $bank_width}]
-if {$middle_gap < 14.0} {
-  error "the gap between the banks is [format %.2f $middle_gap] um, and rows under 14 um get no taps"
+if {$middle_gap < $middle_gap_min - 0.005} {
+  error "the gap between the banks is [format %.2f $middle_gap] um, under the plan's [format %.2f $middle_gap_min] um"
 }
 
-set banks [list $core_left [lsort -dictionary $raw_macros] [expr {$core_right - $bank_width}] [lsort -dictionary $chroma_macros]]
+# Banks with no gap between them abut, since a sliver between their backs
+# would break the macros' own spacing on M1 to M4.
+set chroma_x [expr {$core_right - $bank_width}]
+if {$middle_gap < 1.0} { set chroma_x [expr {$core_left + $bank_width}] }
+set banks [list $core_left [lsort -dictionary $raw_macros] $chroma_x [lsort -dictionary $chroma_macros]]
 foreach {bank_x names} $banks {
   set x $bank_x
   foreach {left right} $names {
@@ -49,7 +53,8 @@ foreach {bank_x names} $banks {
 # Channels
 # A soft blockage keeps placement out of each channel but lets repair in, so
 # the channel keeps its tracks for the SRAM pins and its rows for the hold
-# buffers of the SRAM inputs.
+# buffers of the SRAM inputs. A channel too narrow for tapped rows loses its
+# rows when the taps go in, and then holds no cells at all.
 foreach {bank_x names} $banks {
   foreach pair {0 1} {
     set left [expr {$bank_x + $pair * (2 * $sram_width + $channel_width) + $sram_width}]

@@ -16,13 +16,19 @@ set half_width [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 2}]
 # Drop-in pins
 # The 1.2 GHz grade takes every pin of the 1.0625 GHz grade's layout exactly,
 # shape, layer and status, so that a die can take either grade without a
-# change to its floorplan.
+# change to its floorplan. The tall outline takes release 1.3's pins too,
+# each on its own edge: south and west pins keep their places from the
+# southwest corner, and east pins move with the east edge and keep their
+# height, so every edge keeps its order.
+if {[info exists pin_order_reference]} { set pin_reference $pin_order_reference }
 if {$pin_reference ne ""} {
   set reference [open $pin_reference]
   set text [read $reference]
   close $reference
   if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> reference_units]} { error "$pin_reference has no units" }
   if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> pin_text]} { error "$pin_reference has no pins" }
+  if {![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> reference_right reference_top]} { error "$pin_reference has no die area" }
+  set die_right [[$block getDieArea] xMax]
   set copied 0
   foreach entry [lrange [split [string map [list "\n    - " "\x01"] "\n$pin_text"] "\x01"] 1 end] {
     if {![regexp {^(\S+) } $entry -> name]
@@ -33,6 +39,8 @@ if {$pin_reference ne ""} {
     set bterm [$block findBTerm [string map {\\ {}} $name]]
     if {$bterm eq "NULL"} { error "$pin_reference places $name, which rmsc does not have" }
     set scale [expr {double([$block getDbUnitsPerMicron]) / $reference_units}]
+    if {$x + $x2 == $reference_right} { set x [expr {$x + round($die_right / $scale) - $reference_right}] }
+    if {$y + $y2 == $reference_top && $y + $y1 > 0} { error "$name sits on the north edge of $pin_reference, which has no pins" }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
       [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}] \

@@ -49,6 +49,27 @@ switch -- $grade/$base {
   }
   default { error "unknown base layer $base of speed grade $grade" }
 }
+# Outline
+# Release 1.5 lays release 1.3 of the 1.0625 GHz grade out again in a tall
+# outline, in build/tall, as a new base layer with its own spares.
+set outline wide
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) ne ""} { set outline $::env(FLOW_OUTLINE) }
+switch -- $grade/$base/$outline {
+  1062/1/wide - 1200/1/wide - 1200/2/wide {}
+  1062/1/tall {
+    set grade_build build/tall
+    set spare_sites flow/spare_sites_tall.csv
+    set floorplan_stage 2_7_spare
+    set placed_stage 3_4_pairs
+    set pin_order_reference build/flow/2_3_pins.def
+    set flow_scan_en_hold 1
+  }
+  default { error "unknown outline $outline of speed grade $grade, base $base" }
+}
+if {[info exists ::env(FLOW_FLOOR_TRIAL)] && $::env(FLOW_FLOOR_TRIAL) ne ""} {
+  set floorplan_stage 2_6_scan
+  set placed_stage 3_3_place
+}
 if {[info exists ::env(FLOW_GRADE_BUILD)] && $::env(FLOW_GRADE_BUILD) ne ""} { set grade_build $::env(FLOW_GRADE_BUILD) }
 set ::env(PIXEL_PERIOD) $pixel_period
 
@@ -105,6 +126,41 @@ set sram_master fakeram7_2048x39
 set sram_width 20.33
 set sram_height 166.6
 set channel_width 20.0
+set middle_gap_min 14.0
+
+# The tall outline turns the wide one on its side: the same core area at
+# 1:1.3 is 3,855 sites by 1,005 rows, 208.170 x 271.350 um (56,487 um2,
+# 53.0% filled by the same 29,936.2 um2), and the die is 210.330 x
+# 273.510 um (57,527 um2, 1:1.3004). The eight SRAMs take 162.64 um of the
+# 208.170 um, which leaves four channels of 11.38 um and no middle gap.
+# Each row piece in a channel is tapped by its two end caps, so the channels
+# hold the SRAM clock spurs and the hold buffers of the SRAM inputs, as in
+# the wide outline. The trial floorplans row and gap cut the channels' rows.
+set tall_floorplan tapped
+if {[info exists ::env(FLOW_TALL_FLOORPLAN)] && $::env(FLOW_TALL_FLOORPLAN) ne ""} { set tall_floorplan $::env(FLOW_TALL_FLOORPLAN) }
+if {$outline eq "tall"} {
+  set core_width 208.170
+  set core_height 271.350
+  switch -- $tall_floorplan {
+    row {
+      set channel_width 11.38
+      set middle_gap_min 0.0
+    }
+    gap {
+      set channel_width 7.80
+      set middle_gap_min 14.0
+    }
+    tapped {
+      set channel_width 11.38
+      set middle_gap_min 0.0
+    }
+    default { error "unknown tall floorplan '$tall_floorplan', not row, gap or tapped" }
+  }
+  if {$tall_floorplan ne "tapped"} {
+    set row_min_width 11.0
+    set spur_at_foot 1
+  }
+}
 
 # Pins
 set pin_layer_horizontal M4
@@ -122,6 +178,18 @@ set logic_strap_pitch 10.8
 set sram_strap_pitch 4.32
 set top_strap_width 1.6
 set top_strap_pitch 21.6
+
+# Clock tree
+# The trunk ends in the middle of the band's width, this far above the core's
+# south edge. The SRAM clock line has a buffer at least every line pitch. The
+# tall outline's line climbs 104 um before it turns east, so it takes twice
+# as many buffers to keep the chroma bank's SRAMs ahead of the registers.
+set clock_trunk_end_height 20.0
+set sram_line_pitch 130.0
+if {$outline eq "tall"} {
+  set clock_trunk_end_height 52.0
+  set sram_line_pitch 65.0
+}
 
 # Routing
 set signal_layers M2-M7
