@@ -237,7 +237,8 @@ CI_STEPS = \
   "signoff run signoff/rmsc_1200_spare.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_spare" \
   "$(MAKE) --no-print-directory metal-src && signoff run signoff/rmsc_metal.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_metal" \
   "signoff run signoff/rmsc_1200_metal.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_metal" \
-  "$(MAKE) --no-print-directory base2-src && signoff run signoff/rmsc_1200_base2.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_base2"
+  "$(MAKE) --no-print-directory base2-src && signoff run signoff/rmsc_1200_base2.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_base2" \
+  "$(MAKE) --no-print-directory tall-src && signoff run signoff/rmsc_tall.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_tall"
 
 ci:
 	@$(call run_steps,$(CI_STEPS))
