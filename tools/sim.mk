@@ -257,10 +257,17 @@ gate-check-bugs: $(GATE_BUGS) tb/rmsc_gate_check.sv
 # REVISION bugs: each of the eight REVISION bits flipped in turn, in its
 # constant in a copy of the release 1.3 sources (make spare-src), must end
 # the ring run on a failed read of register 09. The unchanged copy must pass
-# that run first. REVISION_BUGS_BENCH swaps in another testbench. With
-# BASE=2 the bits of base 2's value (0x20) are flipped in a copy of its
-# sources (make base2-src) instead.
-ifeq ($(BASE),)
+# that run first. REVISION_BUGS_BENCH swaps in another testbench, and
+# REVISION_BUGS_BENCH_PATCH patches the copy of it. With BASE=2 the bits of
+# base 2's value (0x20) are flipped in a copy of its sources (make base2-src)
+# instead, and with OUTLINE=tall the twelve bits of the derivative's value
+# (0x110), PART's four included, in a copy of its sources (make tall-src).
+REVISION_BUGS_BITS = 0 1 2 3 4 5 6 7
+ifneq ($(OUTLINE),)
+REVISION_SRC = $(TALL_SRC)
+REVISION_BUGS_DIR = $(SIM_DIR)/revision_bugs_tall
+REVISION_BUGS_BITS += 8 9 10 11
+else ifeq ($(BASE),)
 REVISION_SRC = build/spare/src
 REVISION_BUGS_DIR = $(SIM_DIR)/revision_bugs
 else
@@ -268,6 +275,7 @@ REVISION_SRC = $(BASE2_SRC)
 REVISION_BUGS_DIR = $(SIM_DIR)/revision_bugs_base2
 endif
 REVISION_BUGS_BENCH ?= $(REVISION_SRC)/tb/rmsc_tb.sv
+REVISION_BUGS_BENCH_PATCH ?=
 REVISION_BUGS_TIMEOUT_S ?= 300
 
 ifeq ($(SIM),verilator)
@@ -280,16 +288,20 @@ REVISION_BUGS_RUN = poppy sim -f $$work/files.f --top rmsc_tb --timescale 1ns/1p
 endif
 
 .PHONY: bench-revision-bugs
-bench-revision-bugs: $(REVISION_SRC)/applied $(REVISION_BUGS_BENCH)
+bench-revision-bugs: $(REVISION_SRC)/applied $(REVISION_BUGS_BENCH) $(REVISION_BUGS_BENCH_PATCH)
 	@rm -rf $(REVISION_BUGS_DIR)
 	@caught=0; \
-	for bit in none 0 1 2 3 4 5 6 7; do \
+	for bit in none $(REVISION_BUGS_BITS); do \
 	  work=$(REVISION_BUGS_DIR)/bit_$$bit; \
 	  mkdir -p $$work; \
 	  cp -r $(REVISION_SRC)/rtl $(REVISION_SRC)/model $(REVISION_SRC)/tb $$work/ || exit 1; \
 	  cp $(REVISION_BUGS_BENCH) $$work/tb/rmsc_tb.sv || exit 1; \
+	  $(if $(REVISION_BUGS_BENCH_PATCH),patch -s -p1 -d $$work < $(REVISION_BUGS_BENCH_PATCH) \
+	    || { echo "$(REVISION_BUGS_BENCH_PATCH) does not apply"; exit 1; };) \
 	  if [ $$bit != none ]; then \
-	    if [ $$bit -ge 4 ]; then field=BASE; flip=$$((1 << (bit - 4))); else field=METAL; flip=$$((1 << bit)); fi; \
+	    if [ $$bit -ge 8 ]; then field=PART; flip=$$((1 << (bit - 8))); \
+	    elif [ $$bit -ge 4 ]; then field=BASE; flip=$$((1 << (bit - 4))); \
+	    else field=METAL; flip=$$((1 << bit)); fi; \
 	    sed -i "s/\(REVISION_$$field = 4'h[0-9A-Fa-f]\);/\1 ^ 4'd$$flip;/" $$work/rtl/rmsc_ring_node.sv; \
 	    grep -q "REVISION_$$field = 4'h[0-9A-Fa-f] ^ 4'd$$flip;" $$work/rtl/rmsc_ring_node.sv \
 	      || { echo "bit $$bit: no REVISION_$$field constant to flip in $$work/rtl/rmsc_ring_node.sv"; exit 1; }; \
@@ -312,5 +324,21 @@ bench-revision-bugs: $(REVISION_SRC)/applied $(REVISION_BUGS_BENCH)
 	    echo "bit $$bit ($$field ^ $$flip): missed (exit $$status)"; grep -m 3 'BENCH' $$work/ring.log || tail -n 5 $$work/ring.log; \
 	  fi; \
 	done; \
-	echo "$$caught of 8 REVISION bugs caught"; \
-	test $$caught -eq 8
+	echo "$$caught of $(words $(REVISION_BUGS_BITS)) REVISION bugs caught"; \
+	test $$caught -eq $(words $(REVISION_BUGS_BITS))
+
+# A testbench blind to bit 9 of the derivative's REVISION (PART bit 1) must
+# leave that mutant alone and fail bench-revision-bugs
+REVISION_BLIND_PATCH = tests/cases/revision_bench_blind_bit9.patch
+REVISION_BLIND_DIR = $(SIM_DIR)/revision_bugs_blind
+
+.PHONY: bench-revision-blind
+bench-revision-blind: $(REVISION_BLIND_PATCH)
+	@mkdir -p $(REVISION_BLIND_DIR)
+	@$(MAKE) --no-print-directory OUTLINE=tall bench-revision-bugs REVISION_BUGS_BENCH_PATCH=$(REVISION_BLIND_PATCH) \
+	  REVISION_BUGS_DIR=$(REVISION_BLIND_DIR)/run > $(REVISION_BLIND_DIR)/make.log 2>&1; status=$$?; \
+	grep -E '^(unchanged|bit [0-9]+ .*(caught|missed)|[0-9]+ of [0-9]+ REVISION)' $(REVISION_BLIND_DIR)/make.log; \
+	echo "bench-revision-bugs with the blind testbench: exit $$status"; \
+	test $$status -ne 0 && grep -q '^unchanged: ring run passes' $(REVISION_BLIND_DIR)/make.log \
+	  && grep -q '^bit 9 (PART ^ 2): missed' $(REVISION_BLIND_DIR)/make.log \
+	  && grep -q '^11 of 12 REVISION bugs caught' $(REVISION_BLIND_DIR)/make.log
