@@ -124,7 +124,7 @@ Address    Name          Access  Reset   Domain       Bits
 0x06       BLEND         RW      0x0031  staging      [0] ENABLE, [6:4] SHIFT
 0x07       FRAME         R       0       clk_pix      [7:0] number that the next start of frame will carry
 0x08       CANCEL        W       \-      clk_ring     A write withdraws a pending AT_FRAME commit. Data is ignored
-0x09       REVISION      R       0x0010  constant     [7:4] BASE, [3:0] METAL. From release 1.3
+0x09       REVISION      R       below   constant     [11:8] PART, [7:4] BASE, [3:0] METAL. From release 1.3
 0x10-0x1F  CURVE[0-15]   RW      table   staging      [4:0] weight, 0 to 16
 =========  ============  ======  ======  ===========  ==============================================================
 
@@ -158,20 +158,34 @@ registers, TARGET and AT_FRAME keep their values. Otherwise the CANCEL is
 REFUSED and changes nothing. The pixel reset hazard and the procedure for a
 pair of instances are in the same section.
 
-REVISION says which masks a block was made with. BASE counts the revisions
-of the base layers and METAL the metal-only revisions on top of that base.
-Release 1.3 has BASE 1 and METAL 0 in both speed grades. Each of the
-eight bits comes from its own pair of tie cells, a tie-high and a tie-low
-placed side by side, and the bit's wire goes to one of them. A metal-only
-change can therefore set any value by moving wires alone. A write to
-REVISION is BAD_ACCESS, as for every read-only register. A read is never
-refused, so it is carried out while a commit is pending and while the pixel
-domain is in reset.
+REVISION says which part a block is and which masks it was made with. PART
+names the outline, 0 for the wide outline and 1 for the tall-outline
+derivative. BASE counts the revisions of the base layers and METAL the
+metal-only revisions on top of that base. Each of the eight BASE and METAL
+bits comes from its own pair of tie cells, a tie-high and a tie-low placed
+side by side, and the bit's wire goes to one of them. A metal-only change
+can therefore set any BASE and METAL value by moving wires alone. PART is a
+constant of the RTL, because the outline changes only with new base layers.
+A read returns:
+
+====================================  =======  ====  ====  =====  ======
+Part                                  Release  PART  BASE  METAL  Read
+====================================  =======  ====  ====  =====  ======
+1.0625 GHz grade                      1.3      0     1     0      0x0010
+1.2 GHz grade                         1.3      0     1     0      0x0010
+1.2 GHz grade, second base layer      1.4      0     2     0      0x0020
+Tall-outline derivative (1.0625 GHz)  1.5      1     1     0      0x0110
+====================================  =======  ====  ====  =====  ======
+
+A write to REVISION is BAD_ACCESS, as for every read-only register. A read
+is never refused, so it is carried out while a commit is pending and while
+the pixel domain is in reset.
 
 Releases 1.1 and 1.2 have no register at 0x09, in either speed grade. A read
 of 0x09 there returns BAD_ACCESS with bytes 2 and 3 unchanged, like a read of
-any unmapped address, where release 1.3 returns OK with the revision.
-Firmware can use this read to tell the releases apart.
+any unmapped address, where release 1.3 and later return OK with the
+revision. Firmware can use this read to tell the releases and the parts
+apart.
 
 Outcomes where requests meet
 ----------------------------
