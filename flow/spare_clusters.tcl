@@ -16,8 +16,9 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 source flow/free_place.tcl
 
-# Flavours as in release 1.3 of the grade
-set spare_gate_vt SL
+# Flavours as in release 1.3 of the grade: SLVT gates where the grade takes
+# SLVT, LVT gates at 1.0625 GHz
+set spare_gate_vt [expr {"SLVT" in $vt_flavors ? "SL" : "L"}]
 set spare_flop_vt L
 
 # REVISION ties
