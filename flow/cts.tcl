@@ -127,6 +127,7 @@ set mouths [lmap iterm $sram_clock_pins {
   expr {([$box xMin] + [$box xMax]) / 2 + $step * [ord::microns_to_dbu 2.0]}
 }]
 set line_east [expr {[tcl::mathfunc::max {*}$mouths] - [ord::microns_to_dbu $channel_width]}]
+if {[info exists sram_line_through]} { set line_east [expr {[tcl::mathfunc::max {*}$mouths] + [ord::microns_to_dbu 1.0]}] }
 set pitch [ord::microns_to_dbu $sram_line_pitch]
 
 set line_points [list [list $line_x $line_bottom]]
@@ -150,6 +151,7 @@ foreach point $line_points {
   set output [add_clock_net sram_clock_line$index]
   add_buffer sram_clock_line_buffer$index [expr {$index ? $line_buffer : $line_entry_buffer}] {*}$point $net $output
   lappend line_nets [list [lindex $point 0] [lindex $point 1] $output]
+  if {[info exists sram_line_ndr]} { assign_ndr -ndr clock_trunk -net [$output getName] }
   set net $output
   incr index
 }
@@ -192,6 +194,16 @@ foreach iterm $sram_clock_pins mouth_x $mouths {
     set net $input
   }
   lappend spurs [list $iterm $buffers $mouth_x $bottom]
+}
+
+# A line that runs past the last mouth ends in a buffer that drives nothing
+if {[info exists sram_line_through]} {
+  set last [$block findInst sram_clock_line_buffer[expr {[llength $line_nets] - 1}]]
+  set output [[$last findITerm Y] getNet]
+  if {[llength [$output getITerms]] == 1} {
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+  }
 }
 
 # Spur delays

@@ -182,13 +182,17 @@ set top_strap_pitch 21.6
 # Clock tree
 # The trunk ends in the middle of the band's width, this far above the core's
 # south edge. The SRAM clock line has a buffer at least every line pitch. The
-# tall outline's line climbs 104 um before it turns east, so it takes twice
-# as many buffers to keep the chroma bank's SRAMs ahead of the registers.
+# tall outline's line climbs 104 um before it turns east, and its buffers
+# rather than its wires set its delay, so it takes the trunk's wide rule and
+# runs past the last channel on one buffer, to keep the chroma bank's SRAMs
+# ahead of the registers.
 set clock_trunk_end_height 20.0
 set sram_line_pitch 130.0
 if {$outline eq "tall"} {
   set clock_trunk_end_height 52.0
-  set sram_line_pitch 65.0
+  set sram_line_pitch 210.0
+  set sram_line_ndr 1
+  set sram_line_through 1
 }
 
 # Routing
