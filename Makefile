@@ -75,8 +75,8 @@ FLOW_DIR = $(GRADE_BUILD)/flow
 export FLOW_GRADE = $(GRADE)
 export FLOW_BASE = $(BASE)
 export FLOW_OUTLINE = $(OUTLINE)
-# TALL_FLOORPLAN=gap lays the tall outline out with the trial floorplan that
-# keeps a middle gap between the banks.
+# TALL_FLOORPLAN names one of the tall outline's trial floorplans (row,
+# row_cut or gap_cut), for the run record of its floorplan.
 TALL_FLOORPLAN ?=
 export FLOW_TALL_FLOORPLAN = $(TALL_FLOORPLAN)
 export FLOW_GRADE_BUILD = $(GRADE_BUILD)

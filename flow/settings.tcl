@@ -132,31 +132,31 @@ set middle_gap_min 14.0
 # 1:1.3 is 3,855 sites by 1,005 rows, 208.170 x 271.350 um (56,487 um2,
 # 53.0% filled by the same 29,936.2 um2), and the die is 210.330 x
 # 273.510 um (57,527 um2, 1:1.3004). The eight SRAMs take 162.64 um of the
-# 208.170 um, which leaves four channels of 11.38 um and no middle gap.
-# Each row piece in a channel is tapped by its two end caps, so the channels
-# hold the SRAM clock spurs and the hold buffers of the SRAM inputs, as in
-# the wide outline. The trial floorplans row and gap cut the channels' rows.
-set tall_floorplan tapped
-if {[info exists ::env(FLOW_TALL_FLOORPLAN)] && $::env(FLOW_TALL_FLOORPLAN) ne ""} { set tall_floorplan $::env(FLOW_TALL_FLOORPLAN) }
+# 208.170 um and stand in one row of facing pairs, with 7.80 um channels and
+# a 14.33 um middle gap between the banks, which is part of the logic region. Each row piece in a channel is tapped by its two end caps,
+# so the channels hold the SRAM clock spurs and the hold buffers of the SRAM
+# inputs, as in the wide outline. The trial floorplans row (11.38 um
+# channels, no gap) and row_cut and gap_cut (channels without rows) are kept
+# for the run record of the floorplan.
+set tall_floorplan gap
+if {[info exists ::env(FLOW_TALL_FLOORPLAN)] && $::env(FLOW_TALL_FLOORPLAN) ne ""} {
+  set tall_floorplan $::env(FLOW_TALL_FLOORPLAN)
+}
 if {$outline eq "tall"} {
   set core_width 208.170
   set core_height 271.350
   switch -- $tall_floorplan {
-    row {
+    row - row_cut {
       set channel_width 11.38
       set middle_gap_min 0.0
     }
-    gap {
+    gap - gap_cut {
       set channel_width 7.80
       set middle_gap_min 14.0
     }
-    tapped {
-      set channel_width 11.38
-      set middle_gap_min 0.0
-    }
-    default { error "unknown tall floorplan '$tall_floorplan', not row, gap or tapped" }
+    default { error "unknown tall floorplan '$tall_floorplan', not row, gap, row_cut or gap_cut" }
   }
-  if {$tall_floorplan ne "tapped"} {
+  if {[string match *_cut $tall_floorplan]} {
     set row_min_width 11.0
     set spur_at_foot 1
   }
