@@ -141,6 +141,10 @@ base2-equiv: scripts/equiv_cut.py
 	  echo "BASE2 EQUIV FAIL: no proof (exit $$status), $$seconds s (see $(BASE2_EQUIV_DIR))"; exit 1; \
 	fi
 
+# Timer settings that a figure read against sign-off's needs, such as the
+# stage-slack table on a sign-off run's parasitics (STAGE_SLACK_SIGNOFF)
+export TIMER_SIGNOFF_SETTINGS = tools/signoff_timer.tcl
+
 # Clock tree options that OpenROAD's tree builder does not take. Without a
 # bound on skew, laypnr's tree builder spends skew on timing. The tree gets
 # 40 ps of the 80 ps budget, and the rest is left to routing and the SRAM
