@@ -371,6 +371,12 @@ VIEWS_BUILD ?= $(GRADE_BUILD)/views
 endif
 VIEWS_SPARE_LIST = $(if $(or $(FRESH),$(filter %/8_spare,$(VIEWS_DATABASE))),$(GRADE_BUILD)/spare/reports/spare_list.csv)
 VIEWS_PARASITICS = $(VIEWS_SIGNOFF)/parasitics
+# The released views keep the stage-slack table on the flow's own
+# extraction, so that they rebuild as they were handed off. The derivative's
+# table reads the sign-off run's parasitics, as its timing views do, and its
+# worst stage is then sign-off's worst setup (run record *Stage-slack table
+# against sign-off*).
+VIEWS_STAGE_SLACK_SIGNOFF ?= $(if $(OUTLINE),$(VIEWS_SIGNOFF))
 VIEWS_ENV = VIEW_DATABASE=$(VIEWS_DATABASE) VIEW_SIGNOFF=$(VIEWS_SIGNOFF) VIEW_DIR=$(VIEWS_BUILD) FLOW_THREADS=$(FLOW_THREADS)
 
 views: $(VIEWS_BUILD)/rmsc.gds
@@ -378,7 +384,7 @@ views: $(VIEWS_BUILD)/rmsc.gds
 $(VIEWS_BUILD)/views.key: $(VIEWS_DATABASE).odb $(VIEWS_DATABASE).def $(VIEWS_DATABASE).gds \
   $(VIEWS_PARASITICS)/SS.spef $(VIEWS_PARASITICS)/FF.spef \
   flow/views.tcl flow/corners.tcl flow/settings.tcl $(SDC) scripts/stage_slack.tcl FORCE
-	$(call write_key,$(VIEWS_DATABASE) $(VIEWS_SIGNOFF)$(if $(GRADE), GRADE=$(GRADE)))
+	$(call write_key,$(VIEWS_DATABASE) $(VIEWS_SIGNOFF)$(if $(GRADE), GRADE=$(GRADE))$(if $(VIEWS_STAGE_SLACK_SIGNOFF), STAGE_SLACK_SIGNOFF=$(VIEWS_STAGE_SLACK_SIGNOFF)))
 
 $(VIEWS_BUILD)/rmsc.gds: $(VIEWS_BUILD)/views.key
 	mkdir -p $(@D)
@@ -400,8 +406,10 @@ $(VIEWS_BUILD)/rmsc.gds: $(VIEWS_BUILD)/views.key
 	@# beside its database, so the stage's own folders are left as they are.
 	rm -rf $(@D)/stage_slack
 	mkdir -p $(@D)/stage_slack/flow
+	$(if $(VIEWS_STAGE_SLACK_SIGNOFF),$(call stage_slack_same_layout,$(VIEWS_STAGE_SLACK_SIGNOFF),$(VIEWS_DATABASE).def))
 	ln -s $(abspath $(VIEWS_DATABASE)).odb $(@D)/stage_slack/flow/$(notdir $(VIEWS_DATABASE)).odb
 	FLOW_GRADE_BUILD=$(@D)/stage_slack STAGE_SLACK_STAGE=$(notdir $(VIEWS_DATABASE)) STAGE_SLACK_REPORT=$(@D)/stage_slack.txt \
+	  STAGE_SLACK_SIGNOFF=$(VIEWS_STAGE_SLACK_SIGNOFF) \
 	  $(LAYOUT) scripts/stage_slack.tcl > $(@D)/stage_slack.log 2>&1 \
 	  || { tail -n 20 $(@D)/stage_slack.log; exit 1; }
 	rm -rf $(@D)/stage_slack
@@ -490,15 +498,44 @@ timing: $(FLOW_DIR)/$(STAGE).odb flow/report_timing.tcl
 	cat $(FLOW_DIR)/reports/$(STAGE)_timing.txt
 
 # Worst setup slack of each pipeline stage at the slow corner
-# (STAGE_SPREAD_LIMIT tightens the limit on the arithmetic stages' spread)
-.PHONY: stage-slack
+# (STAGE_SPREAD_LIMIT tightens the limit on the arithmetic stages' spread).
+# STAGE_SLACK_SIGNOFF names a sign-off run of the same stage, whose
+# parasitics the table then times in place of the flow's own extraction, as
+# sign-off times them, so that the worst stage reads sign-off's worst setup.
+.PHONY: stage-slack stage-slack-bugs
+STAGE_SLACK_SIGNOFF ?=
 
-stage-slack: $(FLOW_DIR)/$(STAGE).odb scripts/stage_slack.tcl
+# A run of another layout still gives a table (release 1.3's run of the
+# 1.2 GHz grade on base 2 read -1,040 ps at interpolator s6), so the run's
+# layout must be the stage's DEF byte for byte.
+define stage_slack_same_layout
+	@cmp -s $(1)/layout/final.def $(2) \
+	  || { echo "STAGE SLACK FAIL: the sign-off run in $(1) did not time $(2)"; exit 1; }
+endef
+
+stage-slack: $(FLOW_DIR)/$(STAGE).odb scripts/stage_slack.tcl $(if $(STAGE_SLACK_SIGNOFF),$(STAGE_SLACK_SIGNOFF)/parasitics/SS.spef)
+	$(if $(STAGE_SLACK_SIGNOFF),$(call stage_slack_same_layout,$(STAGE_SLACK_SIGNOFF),$(FLOW_DIR)/$(STAGE).def))
 	@rm -f $(FLOW_DIR)/reports/stage_slack.txt
-	@STAGE_SLACK_STAGE=$(STAGE) $(LAYOUT) scripts/stage_slack.tcl > $(FLOW_DIR)/stage_slack_$(STAGE).log 2>&1; \
+	@STAGE_SLACK_STAGE=$(STAGE) STAGE_SLACK_SIGNOFF=$(STAGE_SLACK_SIGNOFF) $(LAYOUT) scripts/stage_slack.tcl > $(FLOW_DIR)/stage_slack_$(STAGE).log 2>&1; \
 	  status=$$?; \
 	  cat $(FLOW_DIR)/reports/stage_slack.txt 2>/dev/null || tail -n 20 $(FLOW_DIR)/stage_slack_$(STAGE).log; \
 	  exit $$status
+
+# The table must refuse a sign-off run whose layout has one SRAM moved by a
+# site (the SRAM place check's damage case), with the run's own parasitics.
+STAGE_SLACK_BUGS_DIR = $(GRADE_BUILD)/stage_slack_bugs
+
+stage-slack-bugs: $(FLOW_DIR)/$(STAGE).def tests/cases/sram_damage.py
+	@test -n "$(STAGE_SLACK_SIGNOFF)" || { echo "stage-slack-bugs: STAGE_SLACK_SIGNOFF names no sign-off run"; exit 1; }
+	@rm -rf $(STAGE_SLACK_BUGS_DIR)
+	@mkdir -p $(STAGE_SLACK_BUGS_DIR)/run/layout
+	@ln -s $(abspath $(STAGE_SLACK_SIGNOFF))/parasitics $(abspath $(STAGE_SLACK_SIGNOFF))/liberty $(STAGE_SLACK_BUGS_DIR)/run/
+	@$(PYTHON_EXE) tests/cases/sram_damage.py --case sram_moved --def $(FLOW_DIR)/$(STAGE).def --out $(STAGE_SLACK_BUGS_DIR)/run/layout/final.def
+	@if $(MAKE) --no-print-directory stage-slack STAGE_SLACK_SIGNOFF=$(STAGE_SLACK_BUGS_DIR)/run > $(STAGE_SLACK_BUGS_DIR)/make.log 2>&1; then \
+	  echo "moved SRAM: missed, the table came out"; exit 1; \
+	elif grep -q 'did not time' $(STAGE_SLACK_BUGS_DIR)/make.log; then \
+	  echo "moved SRAM: caught, $$(grep -m 1 -o 'STAGE SLACK FAIL.*' $(STAGE_SLACK_BUGS_DIR)/make.log)"; \
+	else echo "moved SRAM: failed for another reason"; tail -n 5 $(STAGE_SLACK_BUGS_DIR)/make.log; exit 1; fi
 
 # Plan of the 1.2 GHz grade: release 1.0's placement, whose pixel domain
 # release 1.1 leaves as it is, timed at the grade's period with its
@@ -577,6 +614,7 @@ BASE2_STEPS = \
   "$(BASE2) revision-pairs" \
   "$(BASE2) sram-places" \
   "$(BASE2) check-floorplan"
+
 SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory rebuild-check" \
   "$(MAKE) --no-print-directory reset-check BENCH_RTL='$(SPARE_RTL)' SIM_MODELS='$(SPARE_MODELS)'" \

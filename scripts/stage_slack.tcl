@@ -7,8 +7,36 @@ set stage $::env(STAGE_SLACK_STAGE)
 # that only functional paths are timed.
 unset flow_scan_en_free
 set ::clock_tree_built [expr {[string compare $stage 4_1_cts] >= 0}]
-load_stage_corners $stage slow
-set wires [stage_parasitics $results/${stage}_slow.spef]
+
+# Parasitics
+# The flow's own extraction by default. STAGE_SLACK_SIGNOFF names a sign-off
+# run of this database, and the table then reads that run's SS extraction and
+# Liberty copies in sign-off's order: the SPEF goes ahead of the constraints,
+# so that the port budgets take the same reference registers, and again after
+# them, so that the port loads reach the wires. With the timer set as
+# sign-off's (TIMER_SIGNOFF_SETTINGS), the worst stage reads sign-off's worst
+# setup.
+set signoff ""
+if {[info exists ::env(STAGE_SLACK_SIGNOFF)]} { set signoff $::env(STAGE_SLACK_SIGNOFF) }
+if {$signoff eq ""} {
+  load_stage_corners $stage slow
+  set wires [stage_parasitics $results/${stage}_slow.spef]
+} else {
+  set spef $signoff/parasitics/SS.spef
+  if {![file exists $spef]} { error "no sign-off parasitics at $spef" }
+  set_thread_count $thread_count
+  define_corners slow
+  foreach lib $slow_libs {
+    if {[file exists $signoff/liberty$lib]} { set lib $signoff/liberty$lib }
+    read_liberty -corner slow $lib
+  }
+  read_db $results/$stage.odb
+  read_spef $spef
+  read_sdc $func_sdc
+  read_spef $spef
+  source $::env(TIMER_SIGNOFF_SETTINGS)
+  set wires "sign-off's extracted"
+}
 
 # Limits (ps)
 # The environment may tighten the spread limit, to see the check fail, but
@@ -175,6 +203,7 @@ if {[info exists ::env(STAGE_SLACK_REPORT)]} { set report_file $::env(STAGE_SLAC
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
 puts $report "Setup slack by stage, $stage at the slow corner, $wires wires, functional mode"
+if {$signoff ne ""} { puts $report "Parasitics and Liberty of the sign-off run in $signoff" }
 puts $report ""
 puts $report [format "%-20s %-10s %9s %10s  %s" Stage Kind Endpoints "Slack ps" "Worst path"]
 foreach row $rows {
