@@ -607,6 +607,7 @@ BASE2_STEPS = \
   "$(BASE2) hold-buffers" \
   "$(BASE2) hold-buffer-classes" \
   "$(BASE2) hold-buffer-classes HOLD_CLASS_MODE=shift" \
+  "$(BASE2) hold-margins" \
   "$(BASE2) power-breakdown" \
   "$(BASE2) clone-list" \
   "$(BASE2) spare-check" \
@@ -614,6 +615,11 @@ BASE2_STEPS = \
   "$(BASE2) revision-pairs" \
   "$(BASE2) sram-places" \
   "$(BASE2) check-floorplan"
+
+# Project steps of the tall-outline derivative. Each reads the derivative's
+# sign-off run (build/signoff/rmsc_tall), so the list goes after that run.
+TALL_STEPS = \
+  "$(MAKE) --no-print-directory OUTLINE=tall hold-margins"
 
 SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory rebuild-check" \
