@@ -679,3 +679,41 @@ not been made when this table was written. It was made later on commit
      - The specification gives the measured gain of each lever that base 2
        uses, from the trials, beside the estimate.
      - None needed (a figure)
+
+Release 1.5
+-----------
+
+Release 1.5 adds the tall-outline derivative (*Errai-RMSC specification*,
+*Tall-outline derivative*). The finding below was raised on the figures of
+release 1.4 and is settled ahead of the derivative's hand-off, whose views
+carry the fixed table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R45
+     - The stage-slack table and sign-off disagree. On base 2 the table's
+       worst stage reads +36.2 ps (interpolator s5) and sign-off's worst
+       setup +49.4 ps (blend s1), and on release 1.3 of the 1.2 GHz grade
+       +52.0 against +54.0 ps. The table times the flow's own extraction,
+       which gives the median net 15% more wire capacitance, and the
+       router's timer adds a delay for gate inputs that switch together,
+       10.4 ps on one AO21 of base 2's worst path. Sign-off has neither, so
+       the hand-off table names another worst path than the timing views.
+     - medium
+     - The hand-off table gives sign-off's figure. ``STAGE_SLACK_SIGNOFF``
+       has the table time a sign-off run's own parasitics and Liberty
+       copies as sign-off does, with the joint term off, and refuses a run
+       of another layout. The worst stage then reads sign-off's worst setup
+       within 0.1 ps on base 2 and on release 1.3 of both grades. The
+       released views keep their table, and the derivative's views take
+       its sign-off run.
+     - ``make stage-slack STAGE_SLACK_SIGNOFF=RUN`` and ``make
+       stage-slack-bugs`` (run record *Stage-slack table against
+       sign-off*)

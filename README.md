@@ -344,7 +344,7 @@ Every layout target below takes `GRADE=1200` for the 1.2 GHz grade.
 | `make synth`, `make place`, `make final` | Synthesis, layout through detailed placement, and routing to the final DEF and GDS |
 | `make eco-src`, `make eco-synth`, `make eco` | The patched copy of the frozen sources, its synthesis, and the ECO stage `7_eco` on the routed 1.0 database |
 | `make views`, `make views-check` | Hand-off views of release 1.3 (GDS, LEF, Liberty of each mode at SS and FF, SPEF, SDC of both modes, netlist, stage-slack table, clone list, spare list) and their read-back; with `GRADE=1200` the grade's, whose LEF is also held to the 1.0625 GHz grade's footprint and pins |
-| `make check-clocks`, `make stage-slack`, `make timing` | Insertion, skew and port-register arrival; worst setup slack of each pipeline stage at SS; setup and hold |
+| `make check-clocks`, `make stage-slack`, `make timing` | Insertion, skew and port-register arrival; worst setup slack of each pipeline stage at SS, on the flow's own extraction or, with `STAGE_SLACK_SIGNOFF` naming a sign-off run of the same layout, on that run's as sign-off times it (run record *Stage-slack table against sign-off*); setup and hold |
 | `make scan-shift vt-share utilization hold-buffers clone-list` | Scan shift through every chain, Vt share, utilization, hold into the SRAMs, the clone list |
 | `make bench`, `make bench-pair`, `make reset-check`, `make gate-check` | Testbench runs, two instances on one ring, the four-state reset check, the clock-gate check |
 | `make bench-pair-cancel`, `make bench-cancel-sweep`, `make bench-cancel-hazard` | CANCEL on the patched copy: the pair procedure on two instances, the pixel reset's fall swept across the edge of the unseen window, and one run inside the window that the firmware rule forbids |
