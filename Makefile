@@ -546,7 +546,7 @@ stage-slack-bugs: $(FLOW_DIR)/$(STAGE).def tests/cases/sram_damage.py
 grade-plan: build/flow/3_3_place.odb scripts/stage_slack.tcl
 	@mkdir -p build/grade_plan
 	@rm -f build/grade_plan/stage_slack.txt
-	@FLOW_GRADE=1200 FLOW_GRADE_BUILD=build STAGE_SLACK_STAGE=3_3_place STAGE_SLACK_REPORT=build/grade_plan/stage_slack.txt \
+	@FLOW_GRADE=1200 FLOW_GRADE_BUILD=build STAGE_SLACK_STAGE=3_3_place STAGE_SLACK_REPORT=build/grade_plan/stage_slack.txt STAGE_SLACK_SIGNOFF= \
 	  $(LAYOUT) scripts/stage_slack.tcl > build/grade_plan/stage_slack.log 2>&1; \
 	cat build/grade_plan/stage_slack.txt 2>/dev/null || { tail -n 20 build/grade_plan/stage_slack.log; exit 1; }
 
