@@ -1988,6 +1988,198 @@ that base 2 uses account for 1.273 mW and 95.5 um2, and the trial that
 became the release (trial 14) measured 1.42 mW and 114.0 um2 in all,
 54.14 mW and 3,474.2 um2, with +49.4 ps of setup at SS.
 
+Tall-outline derivative
+-----------------------
+
+Release 1.5 adds a derivative, ``rmsc_tall``, for a die slot 1.3 times as
+tall as it is wide. It has release 1.3's function at 1.0625 GHz (the fixed
+latency of 28 cycles included), the same eight SRAMs, clocks, modes and
+ports, and each port on the same edge in the same order along it. The
+outline, the pin positions, the SRAM places, the power grid, the clock tree
+and the placement are new. Every physical target of the specification holds
+at 941 ps, and two more are locked: a die of at most 57,600 um2 and at most
+50.0 mW at TT on the workload (release 1.3 of the grade draws 49.4 mW).
+The one flow lays it out in ``build/tall`` (``make ... OUTLINE=tall``), from
+release 1.3's sources with the derivative's patches on top.
+
+Outline
+^^^^^^^
+
+The derivative keeps the wide outline's core area and margins and turns
+them on their side, so it fills the core as the wide part does:
+
+.. code-block:: text
+
+   cells and SRAMs   2,840.4 + 27,095.8 = 29,936.2 um2 (frozen RTL, as in Outline)
+   core width        3,855 sites of 0.054 um = 208.170 um, die 210.330 um
+   core height       1,005 rows of 0.270 um = 271.350 um, die 273.510 um
+   ratio             273.510 / 210.330 = 1.3004
+   die               57,527 um2 (at most 57,600)
+   utilization       29,936.2 / 56,487 = 53.0%
+
+The width is the wide core's height, a whole number of sites, and the height
+is the smallest whole number of rows that keeps the die at 1.3 times its
+width or more (1.3 x 210.330 - 2.16 = 271.269 um). One row less would give
+1:1.2991.
+
+SRAM places and channels
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The core is 208.170 um wide and the SRAMs take 8 x 20.33 = 162.64 um of
+it, so the wide part's two banks with 20 um channels and a 28.6 um middle
+gap no longer fit. All eight stand in one row flush with the north edge,
+raw bank west and chroma bank east, each bank two facing pairs (MY, then
+R0) as in *SRAM banks*. Of the 45.53 um left over, each of the four
+channels takes 7.80 um and the middle gap between the banks the remaining
+14.33 um. Each bank is 4 x 20.33 + 2 x 7.80 = 96.92 um wide, and the outer
+macros are flush with the core's west and east edges.
+
+==================  ===========  ==========  ============================
+SRAM (``g_sram``)   Orientation  x (um)      Pin edge faces
+==================  ===========  ==========  ============================
+raw 0               MY           1.080       channel at 21.41 to 29.21
+raw 1               R0           29.210      channel at 21.41 to 29.21
+raw 2               MY           49.540      channel at 69.87 to 77.67
+raw 3               R0           77.670      channel at 69.87 to 77.67
+chroma 0            MY           112.330     channel at 132.66 to 140.46
+chroma 1            R0           140.460     channel at 132.66 to 140.46
+chroma 2            MY           160.790     channel at 181.12 to 188.92
+chroma 3            R0           188.920     channel at 181.12 to 188.92
+==================  ===========  ==========  ============================
+
+All eight stand at y = 105.792 um, on the M4 pitch, 38 nm below the core's
+north edge. The band below them is 208.2 x 104.7 um, 384 rows clear of
+the macros' 1 um halo, and the middle gap (x = 98.00 to 112.33 um) runs
+from the band to the north edge between the pinless backs of raw SRAM 3
+and chroma SRAM 0. The gap is part of the logic region.
+
+A channel's width comes from the 2 x 92 = 184 signal pins that its pair
+shows it. The pins are reached on M4 straight out of each macro's edge, 37
+tracks apart, and a net that runs down the channel to the band turns onto a
+vertical layer. A 7.80 um channel offers 216 M3 tracks (36 nm), 162 M5
+tracks (48 nm) and 121 M7 tracks (64 nm), and at most one pair of the core
+grid's M5 straps (0.24 um, five tracks) crosses it. With a quarter of each
+layer held back for the detailed router, M3 and M5 alone hold
+(216 + 157) x 0.75 = 280 nets against 184. The SRAM blocks only M1 to M4,
+so the router may also take nets over the banks on M5 to M7. The floorplan
+check holds each channel to 7.5 um or more and the middle gap to 14 um or
+more.
+
+The channels keep their rows. A row piece in a channel is 5.80 um long
+between the 1 um halos, and tap insertion puts a tap cell at each end of
+every piece as its end cap, so every cell in a channel is within 5.8 um of
+a tap. The channels hold what they held in the wide part: the SRAM clock
+spurs, the tie cells of unused SRAM inputs and the hold buffers of the SRAM
+inputs, which the soft blockage over each channel lets in while it keeps
+placement out.
+
+We chose this floorplan over the architecture's plan of four 11.38 um
+channels with no gap after laying both out, and the two with their channel
+rows cut, through placement and routing (run record *Floorplan of the tall
+outline*). With the gap the global route was 4.6% shorter (200.0 against
+209.7 mm), the worst SRAM address path kept 599 ps of setup slack against
+404 ps, and both routed without a violation. As in the wide part, the gap
+takes part of the logic that sits between the two row buffers, so less of
+the west-to-east flow has to pass through the band. With the channels' rows
+cut, nothing can stand beside an SRAM clock pin 165 um up its channel. Each
+spur is then one buffer at the mouth driving 165 um of wire into the pin's
+25 fF, which the flow's estimate put at 165 ps and extraction at 60 ps, so
+the spurs could not be tuned on placement estimates. After routing the raw
+bank's SRAMs were clocked about 100 ps ahead of the registers, over the
+80 ps skew cap.
+
+Pins
+^^^^
+
+Every signal pin keeps release 1.3's layer, shape and edge, and the pins of
+each edge keep their order. The south and west pins keep their places,
+measured from the southwest corner, and the east pins move with the east
+edge and keep their height:
+
+================  ======================================  =====  ===================
+Edge              Ports                                   Layer  Position (um)
+================  ======================================  =====  ===================
+West              ``s_axis_*`` (19)                       M4     y = 2.0 to 40.6
+East              ``m_axis_*`` (19)                       M4     y = 28.9 to 39.8, x = 210.330
+South             ``clk_pix``                             M5     x = 1.98
+South             ``ring_*`` (24), ``clk_ring``,          M5     x = 4.0 to 136.6
+                  ``rst_*``, ``scan_*`` (17)
+North             none
+================  ======================================  =====  ===================
+
+The pixel pins stay in the band, which now reaches 104.7 um up the west and
+east edges, and the south pins now reach 136.6 um of the south edge's
+210.3 um. A die that takes the derivative finds the same pins in the same
+order from the southwest corner, and the pixel-out pins at the same height
+on the east edge.
+
+Power grid
+^^^^^^^^^^
+
+The grid is the one in *Power grid*, laid over the new core: the same
+layers, widths and pitches, with the M9 straps running north-south over the
+taller core. There are 10 ``VDD`` and 10 ``VSS`` straps on M9, 1.6 um wide
+and 271.4 um long, against 12 and 13 of 208.2 um in the wide part. The
+block draws about the same 71 mA, 7.1 mA for each ``VDD`` strap. With the
+supply ideal along the M9 straps, the drop is taken from them down to the
+rails. It depends on the strap pitch and the local current density, which
+do not change, so we expect about the wide part's 13 to 16 mV (1.9 to 2.3%),
+with the SRAMs' bars the same and the logic spread over a taller band.
+
+Clock plan
+^^^^^^^^^^
+
+``clk_pix`` still enters at the southwest corner. The trunk runs to a buffer
+in the middle of the band's width and half its height, at x = 105.2 um
+and y = 53.1 um, about 150 um from the port as in the wide part, and the tree
+builder balances the registers from there. The farthest register then sits
+about 157 um from the trunk's end, as in the wide part, so we expect about
+the same insertion at the registers, 285 to 295 ps at SS.
+
+The SRAM clock line has a new shape. It climbs 104 um from the port to 2 um
+below the SRAMs and then runs east under all four channels on one buffer,
+with the trunk's wide rule. In the wide part the line climbed 41 um and took
+two BUFx16f buffers eastwards, and in a trial of the tall outline with a
+buffer every 65 um the chroma bank's spurs arrived 12 to 40 ps after the
+mean register: the line's delay is in its buffers more than in its wires.
+Each spur climbs its channel as before, three buffers to the clock pin at
+164.7 um. The farthest SRAM clock pin, chroma 3's, is about 6 + 104 + 183
++ 165 = 458 um of wire from the port. At the clock tree stage the spurs are
+tuned to about 40 ps ahead of the mean register, so we expect them at 235
+to 250 ps at SS and the skew over all sinks at 60 to 70 ps, under the
+80 ps cap, with the insertion cap of 350 ps unchanged.
+
+The port registers hang on balanced leaves of the tree as in the wide part,
+and must arrive within 47 ps of the mean register at SS and FF.
+
+Spare sites
+^^^^^^^^^^^
+
+The spares follow *ECO readiness* with the same mix, count and reach bound.
+The derivative places its 28 clusters by its own logic density, as base 2
+does, ahead of global placement. ``make OUTLINE=tall spare-sites`` measured
+the density on the routed layout of the floorplan trial that became the
+plan (run record *Floorplan of the tall outline*) and wrote the sites to
+``flow/spare_sites_tall.csv``: 19 in the band, 4 in the middle gap and 5
+in the channels (2, 1, 0 and 2 from the west). Every logic cell of that
+layout was then within 50.0 um of a site, the design reach, and the median
+distance to the nearest spare of each kind was 9.3 um.
+
+REVISION
+^^^^^^^^
+
+REVISION (0x09) gains PART in [11:8], which names the outline. The
+derivative reads 0x0110 (PART 1, BASE 1, METAL 0). The wide-outline parts
+keep PART 0 without a change to their RTL or patches, so release 1.3 of
+both grades still reads 0x0010 and base 2 reads 0x0020. PART is a plain
+constant in the ring node's read multiplexer rather than four more tie
+pairs. The outline is drawn in every base layer, so no metal-only change
+can turn a die of one outline into the other, and pairs for PART would add
+eight tie cells that no ECO could use. BASE and METAL keep their eight
+pairs as in *ECO readiness*, so the layout stages, the pair check (0x10
+from the pairs) and a later metal-only ECO treat the derivative like the
+wide parts.
+
 Scan
 ----
 
