@@ -567,13 +567,14 @@ CLONE_LIST_DEF ?= $(FLOW_DIR)/6_final.def
 clone-list: $(CLONE_LIST_DEF) scripts/clone_list.py
 	timeout 300 $(PYTHON_EXE) scripts/clone_list.py --list $(FLOW_DIR)/reports/clone_list.csv --def $(CLONE_LIST_DEF)
 
-# Whole sign-off of the current release, 1.4, from the sources: the check
+# Whole sign-off of the current release, 1.5, from the sources: the check
 # that the released databases still rebuild, release 1.3 of the 1.0625 GHz
-# grade (the spare and REVISION stage on its released database) and base 2
-# of the 1.2 GHz grade, each with the sign-off command and the project's own
-# checks. Each step runs even when one before it failed, and make exits 0
-# only when every step passed. Release 1.3 of both grades is signed off by
-# make signoff-1.3.
+# grade (the spare and REVISION stage on its released database), base 2 of
+# the 1.2 GHz grade and the tall-outline derivative, each with the sign-off
+# command and the project's own checks. Each step runs even when one before
+# it failed, and make exits 0 only when every step passed. Release 1.4 is
+# signed off by make signoff-1.4, and release 1.3 of both grades by make
+# signoff-1.3.
 # The block is flat, so there is no join of partition timing to check.
 # SIGNOFF_OPTIONS=--release applies the release bars, and --record, in a run
 # of its own, writes the run's figures to runs/signoff.csv.
@@ -626,10 +627,27 @@ BASE2_STEPS = \
   "$(BASE2) sram-places" \
   "$(BASE2) check-floorplan"
 
-# Project steps of the tall-outline derivative. Each reads the derivative's
-# sign-off run (build/signoff/rmsc_tall), so the list goes after that run.
+# Release 1.5's derivative, with the sign-off command and the project's own
+# checks. The checks after the sign-off run read that run
+# (build/signoff/rmsc_tall).
+TALL = $(MAKE) --no-print-directory OUTLINE=tall
 TALL_STEPS = \
-  "$(MAKE) --no-print-directory OUTLINE=tall hold-margins"
+  "$(TALL) bench-revision-bugs" \
+  "$(TALL) tall-equiv" \
+  "signoff run signoff/rmsc_tall.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
+  "$(TALL) hold-margins" \
+  $(TALL_CHECK_STEPS)
+
+# Release 1.4 as it was signed off
+SIGNOFF_1_4_STEPS = \
+  "$(MAKE) --no-print-directory rebuild-check" \
+  "$(MAKE) --no-print-directory reset-check BENCH_RTL='$(SPARE_RTL)' SIM_MODELS='$(SPARE_MODELS)'" \
+  "$(MAKE) --no-print-directory gate-check GATE_RTL=$(SPARE_SRC)/rtl SIM_MODELS='$(SPARE_MODELS)'" \
+  "$(MAKE) --no-print-directory bench-pair-cancel bench-cancel-sweep bench-cancel-hazard CANCEL_SRC=$(SPARE_SRC) CANCEL_DIR=build/sim/cancel_spare" \
+  "$(MAKE) --no-print-directory bench-revision-bugs" \
+  "signoff run signoff/rmsc_spare.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
+  $(call SPARE_STEPS,$(MAKE) --no-print-directory,build) \
+  $(filter-out "$(BASE2) hold-margins",$(BASE2_STEPS))
 
 SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory rebuild-check" \
@@ -639,13 +657,22 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory bench-revision-bugs" \
   "signoff run signoff/rmsc_spare.toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
   $(call SPARE_STEPS,$(MAKE) --no-print-directory,build) \
-  $(BASE2_STEPS)
+  $(BASE2_STEPS) \
+  $(TALL_STEPS)
 
-.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.0 grade-1200 rehearsal
+.PHONY: signoff signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.0 grade-1200 rehearsal
 signoff: build/flow/8_spare.gds $(SPARE_SRC)/applied
 	$(GRADE_1200) spare
 	$(BASE2) final
+	$(TALL) final
 	@$(call run_steps,$(SIGNOFF_STEPS))
+
+# Release 1.4: release 1.3 of the 1.0625 GHz grade and base 2 of the 1.2 GHz
+# grade
+signoff-1.4: build/flow/8_spare.gds $(SPARE_SRC)/applied
+	$(GRADE_1200) spare
+	$(BASE2) final
+	@$(call run_steps,$(SIGNOFF_1_4_STEPS))
 
 # Release 1.3: the spare and REVISION stage on each grade's released database
 signoff-1.3: build/flow/8_spare.gds $(SPARE_SRC)/applied
