@@ -891,6 +891,47 @@ sram-places-bugs: $(SRAM_PLACES_DEF) $(SRAM_DAMAGE)
 	echo "$$missed of $$(echo $$cases | wc -w) damage cases missed"; \
 	test $$missed -eq 0
 
+# Pins of the tall outline against release 1.3 of the 1.0625 GHz grade:
+# every signal pin on its reference edge, and the pins of each edge in the
+# reference's order along it
+.PHONY: pin-order pin-order-bugs
+PIN_ORDER_DEF ?= $(FLOW_DIR)/6_final.def
+PIN_ORDER_REFERENCE ?= build/flow/8_spare.def
+PIN_ORDER_DIR ?= $(GRADE_BUILD)/checks
+PIN_DAMAGE = tests/cases/pin_damage.py
+
+pin-order: $(PIN_ORDER_DEF) $(PIN_ORDER_REFERENCE) scripts/pin_order.py scripts/def_layout.py
+	@mkdir -p $(PIN_ORDER_DIR)
+	@timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/pin_order.py --def $(PIN_ORDER_DEF) --reference $(PIN_ORDER_REFERENCE) \
+	  > $(PIN_ORDER_DIR)/pin_order.log 2>&1; \
+	status=$$?; \
+	cat $(PIN_ORDER_DIR)/pin_order.log; \
+	test $$status -eq 0 && tail -n 1 $(PIN_ORDER_DIR)/pin_order.log | grep -q '^PIN ORDER PASS'
+
+# The undamaged DEF must pass first. Each damage case writes a copy of the
+# DEF, which must fail with its error.
+pin-order-bugs: $(PIN_ORDER_DEF) $(PIN_ORDER_REFERENCE) $(PIN_DAMAGE)
+	@mkdir -p $(PIN_ORDER_DIR)/pin_bugs
+	@$(MAKE) --no-print-directory pin-order PIN_ORDER_DIR=$(PIN_ORDER_DIR)/pin_bugs/undamaged \
+	  > $(PIN_ORDER_DIR)/pin_bugs/undamaged.log 2>&1 \
+	  && echo "undamaged DEF: passed" \
+	  || { tail -n 5 $(PIN_ORDER_DIR)/pin_bugs/undamaged.log; echo "undamaged DEF failed, no case run"; exit 1; }
+	@cases=$$($(PYTHON_EXE) $(PIN_DAMAGE) --cases) || exit 1; \
+	missed=0; \
+	for name in $$cases; do \
+	  rm -f $(PIN_ORDER_DIR)/pin_bugs/damaged.def; \
+	  if ! $(PYTHON_EXE) $(PIN_DAMAGE) --case $$name --def $(PIN_ORDER_DEF) --out $(PIN_ORDER_DIR)/pin_bugs/damaged.def; then \
+	    echo "damage case $$name: not applied"; missed=$$((missed + 1)); \
+	  elif $(MAKE) --no-print-directory pin-order PIN_ORDER_DEF=$(PIN_ORDER_DIR)/pin_bugs/damaged.def \
+	      PIN_ORDER_DIR=$(PIN_ORDER_DIR)/pin_bugs/checks > $(PIN_ORDER_DIR)/pin_bugs/$$name.log 2>&1; then \
+	    echo "damage case $$name: missed, pin-order passed"; missed=$$((missed + 1)); \
+	  elif ! $(PYTHON_EXE) $(PIN_DAMAGE) --case $$name --expect $(PIN_ORDER_DIR)/pin_bugs/$$name.log; then \
+	    missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "$$missed of $$(echo $$cases | wc -w) damage cases missed"; \
+	test $$missed -eq 0
+
 # Hold buffers in front of the SRAM inputs, in both modes at the fast corner
 hold-buffers: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffers.tcl
 	@for mode in func shift; do \
