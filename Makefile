@@ -177,6 +177,9 @@ $(FLOW_DIR)/2_3_pins.key: build/flow/2_3_pins.def
 
 build/flow/2_3_pins.def:
 	$(MAKE) --no-print-directory GRADE= BASE= OUTLINE= build/flow/2_3_pins.odb
+
+build/flow/2_1_floorplan.def:
+	$(MAKE) --no-print-directory GRADE= BASE= OUTLINE= build/flow/2_1_floorplan.odb
 endif
 
 floorplan: $(FLOW_DIR)/2_6_scan.odb
@@ -321,9 +324,49 @@ base2-equiv-bugs: $(BASE2_EQUIV_CASES)
 early: $(FLOW_DIR)/3_2_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_2_stitch.def
 
+# FLOORPLAN_CHECK_FIRST names another first floorplan, FLOORPLAN_CHECK_PLACED
+# another placed design.
+FLOORPLAN_CHECK_FIRST ?= $(FLOW_DIR)/2_1_floorplan.def
+FLOORPLAN_CHECK_PLACED ?= $(FLOW_DIR)/3_2_stitch.def
+
 check-floorplan: $(FLOW_DIR)/3_2_stitch.odb scripts/check_floorplan.tcl
-	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/2_1_floorplan.def CHECK_DEF=$(FLOW_DIR)/3_2_stitch.def $(if $(FRESH),CHECK_SPARES='spare_c*') \
+	CHECK_FLOORPLAN_DEF=$(FLOORPLAN_CHECK_FIRST) CHECK_DEF=$(FLOORPLAN_CHECK_PLACED) $(if $(FRESH),CHECK_SPARES='spare_c*') \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Floorplan cases of the tall outline: release 1.3's wide floorplan, a die
+# stretched past the area bound, and a channel narrowed by one SRAM's move.
+# The undamaged layout must pass first, and each case must fail with its
+# own FAIL line.
+.PHONY: check-floorplan-bugs
+FLOORPLAN_DAMAGE = tests/cases/floorplan_damage.py
+FLOORPLAN_BUGS_DIR = $(GRADE_BUILD)/checks/floorplan_bugs
+
+check-floorplan-bugs: $(FLOW_DIR)/3_2_stitch.odb build/flow/2_1_floorplan.def $(FLOORPLAN_DAMAGE) scripts/check_floorplan.tcl
+	@test "$(OUTLINE)" = tall || { echo "the floorplan cases are of the tall outline: make OUTLINE=tall check-floorplan-bugs"; exit 1; }
+	@mkdir -p $(FLOORPLAN_BUGS_DIR)
+	@$(MAKE) --no-print-directory check-floorplan > $(FLOORPLAN_BUGS_DIR)/undamaged.log 2>&1 \
+	  && echo "undamaged layout: passed" \
+	  || { grep '^FAIL\|^FAILED' $(FLOORPLAN_BUGS_DIR)/undamaged.log || tail -n 5 $(FLOORPLAN_BUGS_DIR)/undamaged.log; \
+	       echo "undamaged layout failed, no case run"; exit 1; }
+	@cases=$$($(PYTHON_EXE) $(FLOORPLAN_DAMAGE) --cases) || exit 1; \
+	missed=0; count=0; \
+	while read -r name input; do \
+	  count=$$((count + 1)); \
+	  damaged=$(FLOORPLAN_BUGS_DIR)/$$name.def; \
+	  rm -f $$damaged; \
+	  if ! $(PYTHON_EXE) $(FLOORPLAN_DAMAGE) --case $$name --first $(FLOW_DIR)/2_1_floorplan.def \
+	      --placed $(FLOW_DIR)/3_2_stitch.def --release-first build/flow/2_1_floorplan.def --out $$damaged; then \
+	    echo "damage case $$name: not applied"; missed=$$((missed + 1)); \
+	  elif $(MAKE) --no-print-directory check-floorplan \
+	      $$(test $$input = first && echo FLOORPLAN_CHECK_FIRST || echo FLOORPLAN_CHECK_PLACED)=$$damaged \
+	      > $(FLOORPLAN_BUGS_DIR)/$$name.log 2>&1; then \
+	    echo "damage case $$name: missed, check-floorplan passed"; missed=$$((missed + 1)); \
+	  elif ! $(PYTHON_EXE) $(FLOORPLAN_DAMAGE) --case $$name --expect $(FLOORPLAN_BUGS_DIR)/$$name.log; then \
+	    missed=$$((missed + 1)); \
+	  fi; \
+	done <<< "$$cases"; \
+	echo "$$missed of $$count damage cases missed"; \
+	test $$count -gt 0 && test $$missed -eq 0
 
 FORCE:
 

@@ -17,6 +17,14 @@ proc um {dbu} { ord::dbu_to_microns $dbu }
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 
+# The tall outline turns the wide one on its side and keeps its die area as
+# a bound. Its channels must hold the 184 signal pins of each facing pair on
+# M3, M5 and M7, which takes 11.0 um.
+set tall [expr {$outline eq "tall"}]
+set die_area_max 57600.0
+set tall_channel_min 11.0
+set tall_edge_tolerance 0.05
+
 # Outline and starting utilization, from the first floorplan
 read_def $::env(CHECK_FLOORPLAN_DEF)
 set block [ord::get_db_block]
@@ -24,8 +32,15 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
-verdict [expr {abs($width / $height - 1.3) < 0.005}] \
-  "outline is [format %.3f $width] x [format %.3f $height] um, ratio [format %.3f [expr {$width / $height}]] (1.3)"
+if {$tall} {
+  verdict [expr {abs($height / $width - 1.3) < 0.005}] \
+    "outline is [format %.3f $width] x [format %.3f $height] um, height to width [format %.3f [expr {$height / $width}]] (1.3)"
+  verdict [expr {$width * $height <= $die_area_max}] \
+    "die area [format %.1f [expr {$width * $height}]] um2 (at most [format %.0f $die_area_max])"
+} else {
+  verdict [expr {abs($width / $height - 1.3) < 0.005}] \
+    "outline is [format %.3f $width] x [format %.3f $height] um, ratio [format %.3f [expr {$width / $height}]] (1.3)"
+}
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -44,7 +59,9 @@ set die_height [$die yMax]
 set core [$block getCoreArea]
 
 # SRAMs: four facing pairs flush with the north edge, raw bank west and
-# chroma bank east, each pair MY then R0 across a channel of 14 um or more
+# chroma bank east, each pair MY then R0 across a channel of 14 um or more.
+# In the tall outline the channels are narrower, the four SRAMs of each bank
+# stand in index order, and the pairs and banks abut.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} { lappend macros [list [[$inst getBBox] xMin] $inst] }
@@ -60,23 +77,50 @@ foreach inst $macros index {0 1 2 3 4 5 6 7} {
   set band_top [expr {min($band_top, [$box yMin])}]
   set bank [expr {$index < 4 ? "raw_buffer" : "chroma_buffer"}]
   set orient [expr {$index % 2 ? "R0" : "MY"}]
-  verdict [string match *${bank}* $name] "$name belongs to the bank at position $index ($bank)"
+  if {$tall} {
+    set slot "u_$bank.u_row_buffer.g_sram\[[expr {$index % 4}]\]"
+    verdict [expr {[string first $slot [string map {\\ {}} $name]] >= 0}] "$name stands at position $index ($slot)"
+  } else {
+    verdict [string match *${bank}* $name] "$name belongs to the bank at position $index ($bank)"
+  }
   verdict [expr {[$inst getOrient] eq $orient}] "$name is [$inst getOrient] ($orient)"
   verdict [expr {[$core yMax] - [$box yMax] < [ord::microns_to_dbu 0.048]}] \
     "$name is [format %.3f [um [expr {[$core yMax] - [$box yMax]}]]] um below the core's north edge (under one M4 pitch)"
+  if {$tall && $index > 0} {
+    set first_bottom [[[lindex $macros 0] getBBox] yMin]
+    verdict [expr {[$box yMin] == $first_bottom}] \
+      "$name starts at y = [format %.3f [um [$box yMin]]] um, in one row with the first SRAM at [format %.3f [um $first_bottom]] um"
+  }
   if {$previous_right ne ""} {
     set gap [um [expr {[$box xMin] - $previous_right}]]
     if {$index % 2} {
-      verdict [expr {$gap >= 14.0}] "channel of [format %.2f $gap] um before $name (14 um or more)"
+      if {$tall} {
+        verdict [expr {$gap >= $tall_channel_min}] \
+          "channel of [format %.2f $gap] um before $name ([format %.1f $tall_channel_min] um or more)"
+      } else {
+        verdict [expr {$gap >= 14.0}] "channel of [format %.2f $gap] um before $name (14 um or more)"
+      }
       lappend channels [list $previous_right [$box yMin] [$box xMin] [$box yMax]]
+    } elseif {$tall} {
+      set what [expr {$index == 4 ? "the banks abut" : "the pairs abut"}]
+      verdict [expr {$gap == 0.0}] "gap of [format %.2f $gap] um before $name (none, $what)"
     } else {
       verdict [expr {$gap == 0.0 || $gap >= 14.0}] "gap of [format %.2f $gap] um before $name (none, or 14 um or more)"
     }
   }
   set previous_right [$box xMax]
 }
-verdict [expr {[[[lindex $macros 0] getBBox] xMin] == [$core xMin] && [[[lindex $macros end] getBBox] xMax] == [$core xMax]}] \
-  "the outer SRAMs are flush with the core's west and east edges"
+if {$tall} {
+  # The channel width is rounded down to a hundredth of a micron, so the
+  # east end may stand a little inside the core edge.
+  set west_gap [um [expr {[[[lindex $macros 0] getBBox] xMin] - [$core xMin]}]]
+  set east_gap [um [expr {[$core xMax] - [[[lindex $macros end] getBBox] xMax]}]]
+  verdict [expr {$west_gap >= 0.0 && $west_gap <= $tall_edge_tolerance && $east_gap >= 0.0 && $east_gap <= $tall_edge_tolerance}] \
+    "the outer SRAMs are [format %.3f $west_gap] and [format %.3f $east_gap] um inside the core's west and east edges (at most $tall_edge_tolerance um)"
+} else {
+  verdict [expr {[[[lindex $macros 0] getBBox] xMin] == [$core xMin] && [[[lindex $macros end] getBBox] xMax] == [$core xMax]}] \
+    "the outer SRAMs are flush with the core's west and east edges"
+}
 
 # Keep-outs: a placement blockage closes each channel, which holds no logic
 # but taps, the tie cells of the SRAMs' unused inputs and the buffers and
@@ -115,7 +159,9 @@ foreach channel $channels {
 
 # Pins: pixel in west and pixel out east, both in the logic band; ring,
 # resets, scan and the ring clock on the west half of the south edge; the
-# pixel clock at the southwest corner; nothing on the north edge
+# pixel clock at the southwest corner; nothing on the north edge. The tall
+# outline keeps release 1.3's south pins at their distance from the corner,
+# which reaches past the west half of its narrower die.
 proc pin_box {bterm} {
   set pins [$bterm getBPins]
   if {![llength $pins]} { return "" }
@@ -139,7 +185,7 @@ foreach bterm [$block getBTerms] {
     s_axis_* { set ok [expr {$west && $in_band}] }
     m_axis_* { set ok [expr {$east && $in_band}] }
     clk_pix  { set ok [expr {($south && $x_max <= [ord::microns_to_dbu 5.0]) || ($west && $y_max <= [ord::microns_to_dbu 5.0])}] }
-    default  { set ok [expr {$south && $west_half}] }
+    default  { set ok [expr {$south && ($west_half || $tall)}] }
   }
   if {$north || !$ok} { lappend misplaced $name }
   if {[scan $layer M%d level] != 1 || $level > 7} { lappend misplaced "$name ($layer)" }
