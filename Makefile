@@ -900,24 +900,38 @@ spare-sites: $(SPARE_SITES_DEF) scripts/spare_sites.py $(SPARE_CHECK_COMMON)
 	test $$status -eq 0 && tail -n 1 $$report | grep -q '^SPARE SITES PASS'
 
 # SRAM places of base 2 against release 1.3 of the 1.2 GHz grade: names,
-# places and orientations must all be equal
+# places and orientations must all be equal. The tall outline has no earlier
+# layout, so its SRAMs are held to the specification's table of places
+# (SRAM_PLACES_TABLE, typed in from that table) and to the core's edges.
 .PHONY: sram-places sram-places-bugs
+ifneq ($(OUTLINE),)
+SRAM_PLACES_DEF ?= $(FLOW_DIR)/6_final.def
+SRAM_PLACES_TABLE ?= tests/cases/sram_places_tall.csv
+SRAM_PLACES_DIR ?= $(GRADE_BUILD)/checks
+else
 SRAM_PLACES_DEF ?= build/base2/flow/6_final.def
 SRAM_PLACES_REFERENCE ?= build/grade_1200/flow/8_spare.def
 SRAM_PLACES_DIR ?= build/base2/checks
+endif
 SRAM_DAMAGE = tests/cases/sram_damage.py
 
-sram-places: $(SRAM_PLACES_DEF) $(SRAM_PLACES_REFERENCE) scripts/sram_places.py scripts/def_layout.py
+sram-places: $(SRAM_PLACES_DEF) $(SRAM_PLACES_REFERENCE) $(SRAM_PLACES_TABLE) scripts/sram_places.py scripts/def_layout.py
 	@mkdir -p $(SRAM_PLACES_DIR)
-	@timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/sram_places.py --def $(SRAM_PLACES_DEF) --reference $(SRAM_PLACES_REFERENCE) \
+	@timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/sram_places.py --def $(SRAM_PLACES_DEF) \
+	  $(if $(SRAM_PLACES_TABLE),--table $(SRAM_PLACES_TABLE),--reference $(SRAM_PLACES_REFERENCE)) \
 	  $(SPARE_CHECK_LEFS) > $(SRAM_PLACES_DIR)/sram_places.log 2>&1; \
 	status=$$?; \
 	cat $(SRAM_PLACES_DIR)/sram_places.log; \
 	test $$status -eq 0 && tail -n 1 $(SRAM_PLACES_DIR)/sram_places.log | grep -q '^SRAM PLACES PASS'
 
-# Each damage case writes a copy of the DEF, which must fail with its error
+# The undamaged DEF must pass first. Each damage case writes a copy of the
+# DEF, which must fail with its error.
 sram-places-bugs: $(SRAM_PLACES_DEF) $(SRAM_DAMAGE)
 	@mkdir -p $(SRAM_PLACES_DIR)/bugs
+	@$(MAKE) --no-print-directory sram-places SRAM_PLACES_DIR=$(SRAM_PLACES_DIR)/bugs/undamaged \
+	  > $(SRAM_PLACES_DIR)/bugs/undamaged.log 2>&1 \
+	  && echo "undamaged DEF: passed" \
+	  || { tail -n 5 $(SRAM_PLACES_DIR)/bugs/undamaged.log; echo "undamaged DEF failed, no case run"; exit 1; }
 	@cases=$$($(PYTHON_EXE) $(SRAM_DAMAGE) --cases) || exit 1; \
 	missed=0; \
 	for name in $$cases; do \

@@ -230,6 +230,15 @@ class Layout:
         return found
 
 
+def core_box(layout):
+    """Core area in microns, from the rows: left, bottom, right, top"""
+    ys = sorted({row.y for row in layout.rows})
+    pitch = min(upper - lower for lower, upper in zip(ys, ys[1:])) if len(ys) > 1 else 0
+    left = min(row.x for row in layout.rows)
+    right = max(row.x + row.count * row.step for row in layout.rows)
+    return (layout.micron(left), layout.micron(ys[0]), layout.micron(right), layout.micron(ys[-1] + pitch))
+
+
 def read_plan(path):
     """Spare kinds in plan order: kind -> (cell, count, tie)"""
     plan = {}

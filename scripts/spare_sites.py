@@ -10,7 +10,7 @@ import sys
 
 import numpy
 
-from def_layout import Layout, ReadError, read_plan, spare_components
+from def_layout import Layout, ReadError, core_box, read_plan, spare_components
 
 SEQUENTIAL = re.compile(r"^(S?DF|DHL|DLL|ICG)")
 TIE = re.compile(r"^TIE(HI|LO)")
@@ -21,14 +21,6 @@ TIE = re.compile(r"^TIE(HI|LO)")
 # neighbouring SRAMs (or between an SRAM and the core edge) that is wider
 # than a micron runs from the band to the core top: the widest is the middle
 # gap, the others are channels numbered from the west.
-def core_box(layout):
-    ys = sorted({row.y for row in layout.rows})
-    pitch = min(upper - lower for lower, upper in zip(ys, ys[1:])) if len(ys) > 1 else 0
-    left = min(row.x for row in layout.rows)
-    right = max(row.x + row.count * row.step for row in layout.rows)
-    return (layout.micron(left), layout.micron(ys[0]), layout.micron(right), layout.micron(ys[-1] + pitch))
-
-
 def regions(layout):
     left, bottom, right, top = core_box(layout)
     srams = sorted(layout.box(component) for component in layout.components.values()
