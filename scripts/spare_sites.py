@@ -19,8 +19,14 @@ TIE = re.compile(r"^TIE(HI|LO)")
 # Regions
 # The band runs under the SRAMs over the whole core width. Every gap between
 # neighbouring SRAMs (or between an SRAM and the core edge) that is wider
-# than a micron runs from the band to the core top: the widest is the middle
-# gap, the others are channels numbered from the west.
+# than a micron runs from the band to the core top. The widest is the middle
+# gap when it is more than a micron wider than every other, and the rest are
+# channels numbered from the west. Where the widest gaps are equal, as in the
+# tall outline's four channels, all are channels, since rounding alone would
+# pick one of them.
+GAP_MIN_UM = 1.0
+
+
 def regions(layout):
     left, bottom, right, top = core_box(layout)
     srams = sorted(layout.box(component) for component in layout.components.values()
@@ -31,19 +37,19 @@ def regions(layout):
     gaps = []
     edges = [left] + [edge for box in srams for edge in (box[0], box[2])] + [right]
     for west, east in zip(edges[0::2], edges[1::2]):
-        if east - west > 1.0:
+        if east - west > GAP_MIN_UM:
             gaps.append((west, east))
     found = [("band", left, bottom, right, band_top)]
-    if gaps:
-        widest = max(gaps, key=lambda gap: gap[1] - gap[0])
-        channel = 0
-        for west, east in gaps:
-            if (west, east) == widest:
-                name = "middle_gap"
-            else:
-                channel += 1
-                name = f"channel_{channel}"
-            found.append((name, west, band_top, east, top))
+    widths = sorted((east - west for west, east in gaps), reverse=True)
+    middle = widths[0] if widths and (len(widths) == 1 or widths[0] - widths[1] > GAP_MIN_UM) else None
+    channel = 0
+    for west, east in gaps:
+        if east - west == middle:
+            name = "middle_gap"
+        else:
+            channel += 1
+            name = f"channel_{channel}"
+        found.append((name, west, band_top, east, top))
     return found
 
 
