@@ -630,6 +630,25 @@ BASE2_STEPS = \
   "$(BASE2) revision-pairs" \
   "$(BASE2) sram-places" \
   "$(BASE2) check-floorplan"
+# Project checks of the tall-outline derivative, release 1.5
+TALL = $(MAKE) --no-print-directory OUTLINE=tall
+TALL_CHECK_STEPS = \
+  "$(TALL) check-clocks" \
+  "$(TALL) stage-slack" \
+  "$(TALL) scan-shift SCAN_UNCHAINED='$(SPARE_FLOPS)'" \
+  "$(TALL) vt-share" \
+  "$(TALL) utilization" \
+  "$(TALL) hold-buffers" \
+  "$(TALL) hold-buffer-classes" \
+  "$(TALL) hold-buffer-classes HOLD_CLASS_MODE=shift" \
+  "$(TALL) power-breakdown" \
+  "$(TALL) clone-list" \
+  "$(TALL) spare-check" \
+  "$(TALL) spare-reach" \
+  "$(TALL) revision-pairs" \
+  "$(TALL) sram-places" \
+  "$(TALL) check-floorplan" \
+  "$(TALL) pin-order"
 SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory rebuild-check" \
   "$(MAKE) --no-print-directory reset-check BENCH_RTL='$(SPARE_RTL)' SIM_MODELS='$(SPARE_MODELS)'" \
