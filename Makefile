@@ -177,6 +177,9 @@ $(FLOW_DIR)/2_3_pins.key: build/flow/2_3_pins.def
 
 build/flow/2_3_pins.def:
 	$(MAKE) --no-print-directory GRADE= BASE= OUTLINE= build/flow/2_3_pins.odb
+
+build/flow/2_1_floorplan.def:
+	$(MAKE) --no-print-directory GRADE= BASE= OUTLINE= build/flow/2_1_floorplan.odb
 endif
 
 floorplan: $(FLOW_DIR)/2_6_scan.odb
@@ -321,9 +324,49 @@ base2-equiv-bugs: $(BASE2_EQUIV_CASES)
 early: $(FLOW_DIR)/3_2_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_2_stitch.def
 
+# FLOORPLAN_CHECK_FIRST names another first floorplan, FLOORPLAN_CHECK_PLACED
+# another placed design.
+FLOORPLAN_CHECK_FIRST ?= $(FLOW_DIR)/2_1_floorplan.def
+FLOORPLAN_CHECK_PLACED ?= $(FLOW_DIR)/3_2_stitch.def
+
 check-floorplan: $(FLOW_DIR)/3_2_stitch.odb scripts/check_floorplan.tcl
-	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/2_1_floorplan.def CHECK_DEF=$(FLOW_DIR)/3_2_stitch.def $(if $(FRESH),CHECK_SPARES='spare_c*') \
+	CHECK_FLOORPLAN_DEF=$(FLOORPLAN_CHECK_FIRST) CHECK_DEF=$(FLOORPLAN_CHECK_PLACED) $(if $(FRESH),CHECK_SPARES='spare_c*') \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Floorplan cases of the tall outline: release 1.3's wide floorplan, a die
+# stretched past the area bound, and a channel narrowed by one SRAM's move.
+# The undamaged layout must pass first, and each case must fail with its
+# own FAIL line.
+.PHONY: check-floorplan-bugs
+FLOORPLAN_DAMAGE = tests/cases/floorplan_damage.py
+FLOORPLAN_BUGS_DIR = $(GRADE_BUILD)/checks/floorplan_bugs
+
+check-floorplan-bugs: $(FLOW_DIR)/3_2_stitch.odb build/flow/2_1_floorplan.def $(FLOORPLAN_DAMAGE) scripts/check_floorplan.tcl
+	@test "$(OUTLINE)" = tall || { echo "the floorplan cases are of the tall outline: make OUTLINE=tall check-floorplan-bugs"; exit 1; }
+	@mkdir -p $(FLOORPLAN_BUGS_DIR)
+	@$(MAKE) --no-print-directory check-floorplan > $(FLOORPLAN_BUGS_DIR)/undamaged.log 2>&1 \
+	  && echo "undamaged layout: passed" \
+	  || { grep '^FAIL\|^FAILED' $(FLOORPLAN_BUGS_DIR)/undamaged.log || tail -n 5 $(FLOORPLAN_BUGS_DIR)/undamaged.log; \
+	       echo "undamaged layout failed, no case run"; exit 1; }
+	@cases=$$($(PYTHON_EXE) $(FLOORPLAN_DAMAGE) --cases) || exit 1; \
+	missed=0; count=0; \
+	while read -r name input; do \
+	  count=$$((count + 1)); \
+	  damaged=$(FLOORPLAN_BUGS_DIR)/$$name.def; \
+	  rm -f $$damaged; \
+	  if ! $(PYTHON_EXE) $(FLOORPLAN_DAMAGE) --case $$name --first $(FLOW_DIR)/2_1_floorplan.def \
+	      --placed $(FLOW_DIR)/3_2_stitch.def --release-first build/flow/2_1_floorplan.def --out $$damaged; then \
+	    echo "damage case $$name: not applied"; missed=$$((missed + 1)); \
+	  elif $(MAKE) --no-print-directory check-floorplan \
+	      $$(test $$input = first && echo FLOORPLAN_CHECK_FIRST || echo FLOORPLAN_CHECK_PLACED)=$$damaged \
+	      > $(FLOORPLAN_BUGS_DIR)/$$name.log 2>&1; then \
+	    echo "damage case $$name: missed, check-floorplan passed"; missed=$$((missed + 1)); \
+	  elif ! $(PYTHON_EXE) $(FLOORPLAN_DAMAGE) --case $$name --expect $(FLOORPLAN_BUGS_DIR)/$$name.log; then \
+	    missed=$$((missed + 1)); \
+	  fi; \
+	done <<< "$$cases"; \
+	echo "$$missed of $$count damage cases missed"; \
+	test $$count -gt 0 && test $$missed -eq 0
 
 FORCE:
 
@@ -626,11 +669,29 @@ BASE2_STEPS = \
   "$(BASE2) revision-pairs" \
   "$(BASE2) sram-places" \
   "$(BASE2) check-floorplan"
+# Project checks of the tall-outline derivative, release 1.5
+TALL = $(MAKE) --no-print-directory OUTLINE=tall
+TALL_CHECK_STEPS = \
+  "$(TALL) check-clocks" \
+  "$(TALL) stage-slack" \
+  "$(TALL) scan-shift SCAN_UNCHAINED='$(SPARE_FLOPS)'" \
+  "$(TALL) vt-share" \
+  "$(TALL) utilization" \
+  "$(TALL) hold-buffers" \
+  "$(TALL) hold-buffer-classes" \
+  "$(TALL) hold-buffer-classes HOLD_CLASS_MODE=shift" \
+  "$(TALL) power-breakdown" \
+  "$(TALL) clone-list" \
+  "$(TALL) spare-check" \
+  "$(TALL) spare-reach" \
+  "$(TALL) revision-pairs" \
+  "$(TALL) sram-places" \
+  "$(TALL) check-floorplan" \
+  "$(TALL) pin-order"
 
 # Release 1.5's derivative, with the sign-off command and the project's own
 # checks. The checks after the sign-off run read that run
 # (build/signoff/rmsc_tall).
-TALL = $(MAKE) --no-print-directory OUTLINE=tall
 TALL_STEPS = \
   "$(TALL) bench-revision-bugs" \
   "$(TALL) tall-equiv" \
@@ -928,24 +989,38 @@ spare-sites: $(SPARE_SITES_DEF) scripts/spare_sites.py $(SPARE_CHECK_COMMON)
 	test $$status -eq 0 && tail -n 1 $$report | grep -q '^SPARE SITES PASS'
 
 # SRAM places of base 2 against release 1.3 of the 1.2 GHz grade: names,
-# places and orientations must all be equal
+# places and orientations must all be equal. The tall outline has no earlier
+# layout, so its SRAMs are held to the specification's table of places
+# (SRAM_PLACES_TABLE, typed in from that table) and to the core's edges.
 .PHONY: sram-places sram-places-bugs
+ifneq ($(OUTLINE),)
+SRAM_PLACES_DEF ?= $(FLOW_DIR)/6_final.def
+SRAM_PLACES_TABLE ?= tests/cases/sram_places_tall.csv
+SRAM_PLACES_DIR ?= $(GRADE_BUILD)/checks
+else
 SRAM_PLACES_DEF ?= build/base2/flow/6_final.def
 SRAM_PLACES_REFERENCE ?= build/grade_1200/flow/8_spare.def
 SRAM_PLACES_DIR ?= build/base2/checks
+endif
 SRAM_DAMAGE = tests/cases/sram_damage.py
 
-sram-places: $(SRAM_PLACES_DEF) $(SRAM_PLACES_REFERENCE) scripts/sram_places.py scripts/def_layout.py
+sram-places: $(SRAM_PLACES_DEF) $(SRAM_PLACES_REFERENCE) $(SRAM_PLACES_TABLE) scripts/sram_places.py scripts/def_layout.py
 	@mkdir -p $(SRAM_PLACES_DIR)
-	@timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/sram_places.py --def $(SRAM_PLACES_DEF) --reference $(SRAM_PLACES_REFERENCE) \
+	@timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/sram_places.py --def $(SRAM_PLACES_DEF) \
+	  $(if $(SRAM_PLACES_TABLE),--table $(SRAM_PLACES_TABLE),--reference $(SRAM_PLACES_REFERENCE)) \
 	  $(SPARE_CHECK_LEFS) > $(SRAM_PLACES_DIR)/sram_places.log 2>&1; \
 	status=$$?; \
 	cat $(SRAM_PLACES_DIR)/sram_places.log; \
 	test $$status -eq 0 && tail -n 1 $(SRAM_PLACES_DIR)/sram_places.log | grep -q '^SRAM PLACES PASS'
 
-# Each damage case writes a copy of the DEF, which must fail with its error
+# The undamaged DEF must pass first. Each damage case writes a copy of the
+# DEF, which must fail with its error.
 sram-places-bugs: $(SRAM_PLACES_DEF) $(SRAM_DAMAGE)
 	@mkdir -p $(SRAM_PLACES_DIR)/bugs
+	@$(MAKE) --no-print-directory sram-places SRAM_PLACES_DIR=$(SRAM_PLACES_DIR)/bugs/undamaged \
+	  > $(SRAM_PLACES_DIR)/bugs/undamaged.log 2>&1 \
+	  && echo "undamaged DEF: passed" \
+	  || { tail -n 5 $(SRAM_PLACES_DIR)/bugs/undamaged.log; echo "undamaged DEF failed, no case run"; exit 1; }
 	@cases=$$($(PYTHON_EXE) $(SRAM_DAMAGE) --cases) || exit 1; \
 	missed=0; \
 	for name in $$cases; do \
@@ -956,6 +1031,47 @@ sram-places-bugs: $(SRAM_PLACES_DEF) $(SRAM_DAMAGE)
 	      SRAM_PLACES_DIR=$(SRAM_PLACES_DIR)/bugs/checks > $(SRAM_PLACES_DIR)/bugs/$$name.log 2>&1; then \
 	    echo "damage case $$name: missed, sram-places passed"; missed=$$((missed + 1)); \
 	  elif ! $(PYTHON_EXE) $(SRAM_DAMAGE) --case $$name --expect $(SRAM_PLACES_DIR)/bugs/$$name.log; then \
+	    missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "$$missed of $$(echo $$cases | wc -w) damage cases missed"; \
+	test $$missed -eq 0
+
+# Pins of the tall outline against release 1.3 of the 1.0625 GHz grade:
+# every signal pin on its reference edge, and the pins of each edge in the
+# reference's order along it
+.PHONY: pin-order pin-order-bugs
+PIN_ORDER_DEF ?= $(FLOW_DIR)/6_final.def
+PIN_ORDER_REFERENCE ?= build/flow/8_spare.def
+PIN_ORDER_DIR ?= $(GRADE_BUILD)/checks
+PIN_DAMAGE = tests/cases/pin_damage.py
+
+pin-order: $(PIN_ORDER_DEF) $(PIN_ORDER_REFERENCE) scripts/pin_order.py scripts/def_layout.py
+	@mkdir -p $(PIN_ORDER_DIR)
+	@timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/pin_order.py --def $(PIN_ORDER_DEF) --reference $(PIN_ORDER_REFERENCE) \
+	  > $(PIN_ORDER_DIR)/pin_order.log 2>&1; \
+	status=$$?; \
+	cat $(PIN_ORDER_DIR)/pin_order.log; \
+	test $$status -eq 0 && tail -n 1 $(PIN_ORDER_DIR)/pin_order.log | grep -q '^PIN ORDER PASS'
+
+# The undamaged DEF must pass first. Each damage case writes a copy of the
+# DEF, which must fail with its error.
+pin-order-bugs: $(PIN_ORDER_DEF) $(PIN_ORDER_REFERENCE) $(PIN_DAMAGE)
+	@mkdir -p $(PIN_ORDER_DIR)/pin_bugs
+	@$(MAKE) --no-print-directory pin-order PIN_ORDER_DIR=$(PIN_ORDER_DIR)/pin_bugs/undamaged \
+	  > $(PIN_ORDER_DIR)/pin_bugs/undamaged.log 2>&1 \
+	  && echo "undamaged DEF: passed" \
+	  || { tail -n 5 $(PIN_ORDER_DIR)/pin_bugs/undamaged.log; echo "undamaged DEF failed, no case run"; exit 1; }
+	@cases=$$($(PYTHON_EXE) $(PIN_DAMAGE) --cases) || exit 1; \
+	missed=0; \
+	for name in $$cases; do \
+	  rm -f $(PIN_ORDER_DIR)/pin_bugs/damaged.def; \
+	  if ! $(PYTHON_EXE) $(PIN_DAMAGE) --case $$name --def $(PIN_ORDER_DEF) --out $(PIN_ORDER_DIR)/pin_bugs/damaged.def; then \
+	    echo "damage case $$name: not applied"; missed=$$((missed + 1)); \
+	  elif $(MAKE) --no-print-directory pin-order PIN_ORDER_DEF=$(PIN_ORDER_DIR)/pin_bugs/damaged.def \
+	      PIN_ORDER_DIR=$(PIN_ORDER_DIR)/pin_bugs/checks > $(PIN_ORDER_DIR)/pin_bugs/$$name.log 2>&1; then \
+	    echo "damage case $$name: missed, pin-order passed"; missed=$$((missed + 1)); \
+	  elif ! $(PYTHON_EXE) $(PIN_DAMAGE) --case $$name --expect $(PIN_ORDER_DIR)/pin_bugs/$$name.log; then \
 	    missed=$$((missed + 1)); \
 	  fi; \
 	done; \
