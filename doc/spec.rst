@@ -2076,17 +2076,16 @@ placement out.
 We chose this floorplan over the architecture's plan of four 11.38 um
 channels with no gap after laying both out, and the two with their channel
 rows cut, through placement and routing (run record *Floorplan of the tall
-outline*). With the gap the global route was 4.6% shorter (200.0 against
-209.7 mm), the worst SRAM address path kept 599 ps of setup slack against
-404 ps, and both routed without a violation. As in the wide part, the gap
-takes part of the logic that sits between the two row buffers, so less of
-the west-to-east flow has to pass through the band. With the channels' rows
-cut, nothing can stand beside an SRAM clock pin 165 um up its channel. Each
-spur is then one buffer at the mouth driving 165 um of wire into the pin's
-25 fF, which the flow's estimate put at 165 ps and extraction at 60 ps, so
-the spurs could not be tuned on placement estimates. After routing the raw
-bank's SRAMs were clocked about 100 ps ahead of the registers, over the
-80 ps skew cap.
+outline*). With the gap the global route was 2.1% shorter (200.0 against
+204.3 mm) and the worst SRAM address path kept 599 ps of setup slack
+against 421 ps. Both routed without a violation. The gap's registers make
+the tree taller: the derivative's own layout has 295.9 ps of insertion at
+SS. With the channels' rows cut, nothing can stand beside an SRAM clock pin
+165 um up its channel. Each spur is then one buffer at the mouth driving
+165 um of wire into the pin's 25 fF, which the flow's estimate put at
+165 ps and extraction at 60 ps, so the spurs could not be tuned on
+placement estimates. After routing the raw bank's SRAMs were clocked 62 to
+88 ps ahead of the registers, and the skew broke the 80 ps cap.
 
 Pins
 ^^^^
