@@ -970,8 +970,11 @@ spare-check-bugs: $(SPARE_CHECK_DEF) $(SPARE_CHECK_LIST) $(SPARE_DAMAGE)
 # whose next state it changed, as its ECO's cone list names them, and the
 # gates of their cones.
 .PHONY: spare-sites
-SPARE_SITES_DEF ?= build/grade_1200/flow/8_spare.def
-SPARE_SITES_OUT ?= flow/spare_sites_base2.csv
+# The derivative's sites (OUTLINE=tall) came from its routed floorplan trial
+# without spares, make OUTLINE=tall FLOOR_TRIAL=1 GRADE_BUILD=build/tall_trial
+# final, as the flow stood at commit 70a3a3d.
+SPARE_SITES_DEF ?= $(if $(OUTLINE),build/tall_trial/flow/6_final.def,build/grade_1200/flow/8_spare.def)
+SPARE_SITES_OUT ?= $(if $(OUTLINE),flow/spare_sites_tall.csv,flow/spare_sites_base2.csv)
 SPARE_SITES_MEASURE ?=
 SPARE_SITES_DIR = build/spare_sites
 CANCEL_REGISTERS = u_ring_node.commit_request u_ring_node.ring_out_data[2] u_ring_node.ring_out_data[3] \
