@@ -686,7 +686,9 @@ Release 1.5
 Release 1.5 adds the tall-outline derivative (*Errai-RMSC specification*,
 *Tall-outline derivative*). The finding below was raised on the figures of
 release 1.4 and is settled ahead of the derivative's hand-off, whose views
-carry the fixed table.
+carry the fixed table. Rows R46 to R54 come from a review of the
+derivative's plan by a reviewer with no part in it, against the
+requirements.
 
 .. list-table::
    :header-rows: 1
@@ -717,3 +719,76 @@ carry the fixed table.
      - ``make stage-slack STAGE_SLACK_SIGNOFF=RUN`` and ``make
        stage-slack-bugs`` (run record *Stage-slack table against
        sign-off*)
+   * - R46
+     - Each 5.8 um row piece in a channel is crossed by a core M5 strap of
+       one net only (the pitch is 10.8 um), so the other net's rails in the
+       channel would float, and with them every tap, spur buffer, hold
+       buffer, tie cell and spare that stands there.
+     - high
+     - None needed in the layout: the generated grid carries a strap of the
+       other net through every channel as well, and every channel of the
+       final layout has M5-to-rail via columns of both nets. The
+       specification lists them.
+     - Sign-off's ``grid`` and ``ir`` checks of ``rmsc_tall``, and the
+       global placement's own grid check
+   * - R47
+     - The east port buffers sit up to 60 um from the nearest spare site,
+       so with a cluster's spread the 60 um reach bound could fail there.
+     - medium
+     - The sites were measured on the routed trial, port buffers included,
+       and ``spare-reach`` measures the final layout against 60 um.
+     - ``make OUTLINE=tall spare-reach``
+   * - R48
+     - The spurs are tuned on placement estimates that take the SRAM line
+       at M5's resistance, while the line has the trunk's double-width
+       rule, so after routing the chroma bank could move 40 ps further
+       ahead than the raw bank and break the skew cap.
+     - medium
+     - Measured after routing: every SRAM clock is 38.7 to 52.0 ps ahead of
+       the mean register and the skew is 62.4 ps over all sinks.
+     - ``make OUTLINE=tall check-clocks`` and sign-off's ``clocks`` check
+   * - R49
+     - The plan counted 10 ``VDD`` straps on M9, where the grid has 9
+       (7.8 mA each, not 7.1), and left out the die's share of the drop,
+       which grows with straps 1.3 times as long.
+     - medium
+     - The specification gives 9 and 10 straps and the currents, and the
+       integration notes ask the die's grid to land on the straps at least
+       as densely as for the wide part.
+     - Sign-off's ``ir`` check of ``rmsc_tall`` and ``views-check`` on the
+       derivative's LEF
+   * - R50
+     - The project's floorplan check held the wide outline only (ratio
+       1.3 wide, channels of 14 um, south pins in the west half) and would
+       fail the derivative's own floorplan, and neither ``make signoff``
+       nor the project steps covered the derivative.
+     - medium
+     - ``check-floorplan`` follows the outline (height 1.3 times the width,
+       die area, one row of SRAMs, channels of 7.5 um, a middle gap of
+       14 um), and ``make signoff`` runs the derivative's sign-off and
+       every project step.
+     - ``make OUTLINE=tall check-floorplan`` and ``check-floorplan-bugs``
+   * - R51
+     - The floorplan choice cited a run record that was not there.
+     - medium
+     - The run record *Floorplan of the tall outline* gives every trial.
+     - None needed (a record)
+   * - R52
+     - ``make OUTLINE=tall spare-sites`` read the 1.2 GHz grade's database
+       and wrote ``flow/spare_sites_base2.csv``, which would change base 2.
+     - medium
+     - The site defaults follow the outline.
+     - ``make rebuild-check`` (base 2's digests)
+   * - R53
+     - The insertion estimate took the farthest register 157 um from the
+       trunk's end, where the middle gap's registers reach about 219 um.
+     - low
+     - The specification scales from the gap's farthest register (300 to
+       315 ps). Measured: 300.6 ps at SS.
+     - ``make OUTLINE=tall check-clocks``
+   * - R54
+     - The interface said that a read of REVISION tells the parts apart,
+       but both grades of release 1.3 read 0x0010.
+     - low
+     - The interface says what the read tells and what it does not.
+     - None needed (a document)

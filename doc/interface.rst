@@ -184,8 +184,10 @@ the pixel domain is in reset.
 Releases 1.1 and 1.2 have no register at 0x09, in either speed grade. A read
 of 0x09 there returns BAD_ACCESS with bytes 2 and 3 unchanged, like a read of
 any unmapped address, where release 1.3 and later return OK with the
-revision. Firmware can use this read to tell the releases and the parts
-apart.
+revision. Firmware can use this read to tell the base layers and metal
+revisions apart, and PART tells the tall outline from the wide one. The
+two speed grades of release 1.3 both read 0x0010, so the read does not tell
+the grades apart.
 
 Outcomes where requests meet
 ----------------------------

@@ -2117,13 +2117,24 @@ Power grid
 
 The grid is the one in *Power grid*, laid over the new core: the same
 layers, widths and pitches, with the M9 straps running north-south over the
-taller core. There are 10 ``VDD`` and 10 ``VSS`` straps on M9, 1.6 um wide
+taller core. There are 9 ``VDD`` and 10 ``VSS`` straps on M9, 1.6 um wide
 and 271.4 um long, against 12 and 13 of 208.2 um in the wide part. The
-block draws about the same 71 mA, 7.1 mA for each ``VDD`` strap. With the
+block draws about the same 70 mA, 7.8 mA for each ``VDD`` strap. With the
 supply ideal along the M9 straps, the drop is taken from them down to the
 rails. It depends on the strap pitch and the local current density, which
 do not change, so we expect about the wide part's 13 to 16 mV (1.9 to 2.3%),
-with the SRAMs' bars the same and the logic spread over a taller band.
+with the SRAMs' bars the same and the logic spread over a taller band. The
+die's own drop comes on top: each ``VDD`` strap carries 1.3 times the
+wide part's current over a length 1.3 times as long, so the die's grid must
+land on the straps at least as densely, along their length, as it does for
+the wide part (*Errai-RMSC integration notes*, *Tall-outline derivative*).
+
+The core grid's 10.8 um pitch crosses each 5.8 um row piece of a channel
+with a strap of one net only, but the generated grid also carries a strap
+of the other net through every channel. In the derivative's final layout
+every channel has via columns from M5 to the rails of both nets (``VDD`` at x = 25.308, 73.280, 138.080 and 185.052 um, ``VSS``
+at 24.680, 73.740, 136.572 and 186.680 um). Sign-off's grid check holds
+every cell to both nets.
 
 Clock plan
 ^^^^^^^^^^
@@ -2131,9 +2142,12 @@ Clock plan
 ``clk_pix`` still enters at the southwest corner. The trunk runs to a buffer
 in the middle of the band's width and half its height, at x = 105.2 um
 and y = 53.1 um, about 150 um from the port as in the wide part, and the tree
-builder balances the registers from there. The farthest register then sits
-about 157 um from the trunk's end, as in the wide part, so we expect about
-the same insertion at the registers, 285 to 295 ps at SS.
+builder balances the registers from there. The farthest register in the
+band sits about 157 um from the trunk's end, as in the wide part, but the
+middle gap's registers reach 219 um (x = 105 um, y up to 272 um), against
+203 um in the wide part, whose latest register arrived at 290.4 ps. Scaled
+by that distance we expect about 300 to 315 ps at SS, under the 350 ps
+cap.
 
 The SRAM clock line has a new shape. It climbs 104 um from the port to 2 um
 below the SRAMs and then runs east under all four channels on one buffer,
