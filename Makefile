@@ -1029,12 +1029,6 @@ hold-margins-report:
 ECO_PATCHES = eco/10_cancel_rtl.patch eco/20_cancel_tests.patch eco/30_cancel_pair_tests.patch
 ECO_BASE = $(RTL) $(sort $(wildcard model/*.sv tb/*.sv tb/*.tcl tb/models/*.sv)) design.json
 
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/applied
-
-build/eco/src.key: $(ECO_BASE) $(ECO_PATCHES) FORCE
-	$(call write_key)
-
 define apply_patches
 	@for patch in $(2); do \
 	  echo "applying $$patch"; \
@@ -1043,11 +1037,27 @@ define apply_patches
 	touch $(1)/applied
 endef
 
-$(ECO_SRC)/applied: build/eco/src.key
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb design.json $(ECO_SRC)/
-	$(call apply_patches,$(ECO_SRC),$(ECO_PATCHES))
+# Patched copies
+# Arguments: the name of the NAME-src target, the copy's folder (its key sits
+# beside it), the patches in order and the RTL files taken from the copy.
+# The RTL comes from the copy and only its content keys the synthesis, so a
+# patch that changes tests alone leaves the netlist as built.
+define patched_sources
+.PHONY: $(1)-src
+$(1)-src: $(2)/applied
+$(4): $(2)/applied ;
+
+$(2).key: $$(ECO_BASE) $(3) FORCE
+	$$(call write_key)
+
+$(2)/applied: $(2).key
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r rtl model tb design.json $(2)/
+	$$(call apply_patches,$(2),$(3))
+endef
+
+$(eval $(call patched_sources,eco,$(ECO_SRC),$(ECO_PATCHES),$(ECO_RTL)))
 
 # Release 1.1 ECO on the routed database
 # The patched copy is synthesized with the released script, and the ECO
@@ -1055,10 +1065,6 @@ $(ECO_SRC)/applied: build/eco/src.key
 # database of release 1.0.
 .PHONY: eco-synth eco
 eco-synth: build/eco/synth/rmsc.v
-
-# The patched sources come from the copy, and only their content keys the
-# synthesis, so a patch that changes tests alone leaves the netlist as built.
-$(ECO_RTL): $(ECO_SRC)/applied ;
 
 build/eco/synth/rmsc.key: $(ECO_RTL) $(FLOW_SDC) tools/synth.tcl FORCE
 	$(call write_key,NUM_DIRECTIONS=$(NUM_DIRECTIONS))
@@ -1109,58 +1115,14 @@ build/eco/reports/eco_area.png: build/flow/7_eco.odb flow/eco_picture.tcl
 # released databases stay as they were. The rehearsal of a metal-only ECO
 # applies its own patches from rehearsal/ on top, in a third copy.
 
-.PHONY: spare-src metal-src
-spare-src: $(SPARE_SRC)/applied
-metal-src: $(METAL_SRC)/applied
-
-build/spare/src.key: $(ECO_BASE) $(SPARE_PATCHES) FORCE
-	$(call write_key)
-
-$(SPARE_SRC)/applied: build/spare/src.key
-	rm -rf $(SPARE_SRC)
-	mkdir -p $(SPARE_SRC)
-	cp -r rtl model tb design.json $(SPARE_SRC)/
-	$(call apply_patches,$(SPARE_SRC),$(SPARE_PATCHES))
-
-build/metal/src.key: $(ECO_BASE) $(SPARE_PATCHES) $(METAL_PATCHES) FORCE
-	$(call write_key)
-
-$(METAL_SRC)/applied: build/metal/src.key
-	rm -rf $(METAL_SRC)
-	mkdir -p $(METAL_SRC)
-	cp -r rtl model tb design.json $(METAL_SRC)/
-	$(call apply_patches,$(METAL_SRC),$(SPARE_PATCHES) $(METAL_PATCHES))
-
-$(SPARE_RTL): $(SPARE_SRC)/applied ;
-$(BASE2_RTL): $(BASE2_SRC)/applied ;
+$(eval $(call patched_sources,spare,$(SPARE_SRC),$(SPARE_PATCHES),$(SPARE_RTL)))
+$(eval $(call patched_sources,metal,$(METAL_SRC),$(SPARE_PATCHES) $(METAL_PATCHES),$(METAL_RTL)))
 
 # Release 1.4 sources, release 1.3's with the base 2 patches on top
-.PHONY: base2-src
-base2-src: $(BASE2_SRC)/applied
-
-build/base2/src.key: $(ECO_BASE) $(BASE2_PATCHES) FORCE
-	$(call write_key)
-
-$(BASE2_SRC)/applied: build/base2/src.key
-	rm -rf $(BASE2_SRC)
-	mkdir -p $(BASE2_SRC)
-	cp -r rtl model tb design.json $(BASE2_SRC)/
-	$(call apply_patches,$(BASE2_SRC),$(BASE2_PATCHES))
+$(eval $(call patched_sources,base2,$(BASE2_SRC),$(BASE2_PATCHES),$(BASE2_RTL)))
 
 # Release 1.5 sources, release 1.3's with the derivative's patches on top
-.PHONY: tall-src
-tall-src: $(TALL_SRC)/applied
-$(TALL_RTL): $(TALL_SRC)/applied ;
-
-build/tall/src.key: $(ECO_BASE) $(TALL_PATCHES) FORCE
-	$(call write_key)
-
-$(TALL_SRC)/applied: build/tall/src.key
-	rm -rf $(TALL_SRC)
-	mkdir -p $(TALL_SRC)
-	cp -r rtl model tb design.json $(TALL_SRC)/
-	$(call apply_patches,$(TALL_SRC),$(TALL_PATCHES))
-$(METAL_RTL): $(METAL_SRC)/applied ;
+$(eval $(call patched_sources,tall,$(TALL_SRC),$(TALL_PATCHES),$(TALL_RTL)))
 
 # Release 1.3 on each grade's released database
 # The REVISION RTL is synthesized for the grade, the read-data cones that
