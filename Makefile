@@ -152,8 +152,8 @@ GLOBAL_INPUT = 2_7_spare
 CTS_INPUT = 3_4_pairs
 $(eval $(call layout_stage,2_7_spare,spare_clusters,2_6_scan))
 $(eval $(call layout_stage,3_4_pairs,revision_pairs,3_3_place))
-$(FLOW_DIR)/2_7_spare.key: flow/free_place.tcl flow/spare_plan.csv $(SPARE_SITES)
-$(FLOW_DIR)/3_4_pairs.key: flow/free_place.tcl
+$(FLOW_DIR)/2_7_spare.key: flow/spare_common.tcl flow/free_place.tcl flow/spare_plan.csv $(SPARE_SITES)
+$(FLOW_DIR)/3_4_pairs.key: flow/spare_common.tcl flow/free_place.tcl
 endif
 
 $(eval $(call layout_stage,3_1_global,global_place,$(GLOBAL_INPUT)))
@@ -1159,7 +1159,7 @@ $(SPARE_DIR)/synth/rmsc.v: $(SPARE_DIR)/synth/rmsc.key | $(SPARE_SRC)/applied
 
 ifeq ($(FRESH),)
 $(FLOW_DIR)/8_spare.key: $(FLOW_DIR)/$(RELEASE_STAGE).key $(SPARE_DIR)/synth/rmsc.key flow/spare.tcl flow/eco_patch.tcl \
-  flow/spare_plan.csv scripts/eco_cones.py flow/corners.tcl $(FLOW_COMMON) FORCE
+  flow/spare_common.tcl flow/spare_plan.csv scripts/eco_cones.py flow/corners.tcl $(FLOW_COMMON) FORCE
 	$(call write_key,$(SPARE_CONE_OPTIONS))
 else
 $(FLOW_DIR)/8_spare.key:

@@ -1,20 +1,9 @@
 # REVISION tie pairs of a new base layer, after placement
 source flow/settings.tcl
 source flow/load.tcl
-load_stage 3_3_place
-
-set block [ord::get_db_block]
-set db [ord::get_db]
-set spare_reports $grade_build/spare/reports
-file mkdir $spare_reports
-set summary [open $spare_reports/3_4_pairs_summary.txt w]
-proc note {line} {
-  puts $line
-  puts $::summary $line
-}
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+source flow/spare_common.tcl
 source flow/free_place.tcl
+open_spare_stage 3_3_place 3_4_pairs
 
 # REVISION pairs
 # Synthesis keeps only the tie cell that each bit reads. The other kind goes

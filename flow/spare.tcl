@@ -32,6 +32,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set summary [open $spare_reports/8_spare_summary.txt w]
 source flow/eco_patch.tcl
+source flow/spare_common.tcl
 
 # Timing of the released layout
 stage_parasitics $spare_dir/${release_stage}_before.spef
@@ -161,21 +162,7 @@ foreach pair $tie_pairs { lappend new_cells [lindex $pair 1] }
 note "REVISION tie pairs: [llength $tie_pairs]"
 
 # Spare plan
-set plan {}
-set plan_file [open flow/spare_plan.csv]
-gets $plan_file
-while {[gets $plan_file line] >= 0} {
-  lassign [split $line ,] kind cell count tie
-  switch -- $kind {
-    flip_flop { set vt $spare_flop_vt }
-    tie_low - tie_high { set vt $spare_tie_vt }
-    default { set vt $spare_gate_vt }
-  }
-  set master [$db findMaster ${cell}_ASAP7_75t_$vt]
-  if {$master eq "NULL"} { error "no master ${cell}_ASAP7_75t_$vt" }
-  lappend plan [list $kind $master $count $tie]
-}
-close $plan_file
+set plan [read_spare_plan $spare_gate_vt $spare_flop_vt $spare_tie_vt]
 
 # Cluster sites
 # Sixteen sites on an 8 by 2 grid in the band under the SRAMs, four in a

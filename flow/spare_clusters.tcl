@@ -1,20 +1,9 @@
 # Spare clusters of a new base layer, ahead of global placement
 source flow/settings.tcl
 source flow/load.tcl
-load_stage 2_6_scan
-
-set block [ord::get_db_block]
-set db [ord::get_db]
-set spare_reports $grade_build/spare/reports
-file mkdir $spare_reports
-set summary [open $spare_reports/2_7_spare_summary.txt w]
-proc note {line} {
-  puts $line
-  puts $::summary $line
-}
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+source flow/spare_common.tcl
 source flow/free_place.tcl
+open_spare_stage 2_6_scan 2_7_spare
 
 # Flavours as in release 1.3 of the grade
 set spare_gate_vt SL
@@ -37,21 +26,7 @@ foreach inst [$block getInsts] {
 if {$revision_ties != 8} { error "found $revision_ties REVISION tie cells, not 8" }
 
 # Spare plan and sites
-set plan {}
-set plan_file [open flow/spare_plan.csv]
-gets $plan_file
-while {[gets $plan_file line] >= 0} {
-  lassign [split $line ,] kind cell count tie
-  switch -- $kind {
-    flip_flop { set vt $spare_flop_vt }
-    tie_low - tie_high { set vt R }
-    default { set vt $spare_gate_vt }
-  }
-  set master [$db findMaster ${cell}_ASAP7_75t_$vt]
-  if {$master eq "NULL"} { error "no master ${cell}_ASAP7_75t_$vt" }
-  lappend plan [list $kind $master $count $tie]
-}
-close $plan_file
+set plan [read_spare_plan $spare_gate_vt $spare_flop_vt R]
 
 set sites {}
 set site_file [open $spare_sites]

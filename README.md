@@ -311,7 +311,7 @@ cells at `NUM_DIRECTIONS` = 6, the largest setting the architects accept
 | `model/`, `tb/` | Reference model, the self-checking testbench and the project's own benches (reset, two instances, clock gates, scan shift) |
 | `doc/` | Specification, interface, design review, integration notes |
 | `constraints/` | SDC for the functional and scan shift modes; the pixel period comes from `PIXEL_PERIOD` |
-| `flow/` | Layout stages (OpenROAD commands) and their settings by grade and base layer, the ECO stages (`eco.tcl`, `spare.tcl`, `metal.tcl`, sharing `eco_patch.tcl`), base 2's spare and REVISION stages (`spare_clusters.tcl`, `revision_pairs.tcl`), the spare plan (`spare_plan.csv`) and base 2's sites (`spare_sites_base2.csv`) among them |
+| `flow/` | Layout stages (OpenROAD commands) and their settings by grade and base layer, the ECO stages (`eco.tcl`, `spare.tcl`, `metal.tcl`, sharing `eco_patch.tcl`), base 2's spare and REVISION stages (`spare_clusters.tcl`, `revision_pairs.tcl`, which share `spare_common.tcl` with `spare.tcl`), the spare plan (`spare_plan.csv`) and base 2's sites (`spare_sites_base2.csv`) among them |
 | `tools/` | Everything that names a particular tool: synthesis script, make include, versions (`tools/README.rst`) |
 | `scripts/` | The project's own checks (floorplan and scan, scan chains, per-stage slack, Vt share, utilization, SRAM hold, the clone list, the views' read-back, spares, reach, REVISION pairs, layer changes) and the ECO cone finder |
 | `signoff/` | Sign-off configurations, the locked limits and the open items |
