@@ -98,28 +98,12 @@ foreach step {1 2} {
 
 note "new cells to place: [llength $new_cells]"
 
-set fill_cells {}
-foreach vt {R L} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
-legalize_new_cells $new_cells $fill_cells
+legalize_new_cells $new_cells [fill_cell_list {R L}]
 
 reroute_nets [concat $touched_nets $new_nets] $eco_reports/7_eco_drc.rpt
 
 # Timing of the patched layout
-stage_parasitics $eco_dir/7_eco.spef
-note [format "after: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
-  [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
-set missed {}
-foreach name $reconnected {
-  set pin [get_pins "[string map {[ \\[ ] \\]} $name]/D"]
-  set setup [get_property $pin slack_max]
-  set hold [get_property $pin slack_min]
-  note [format "%s/D: setup slack %.1f ps at slow, hold slack %.1f ps at fast" $name $setup $hold]
-  if {$setup < 0 || $hold < 0} { lappend missed $name }
-}
+set missed [patched_timing $eco_dir/7_eco.spef]
 report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_cells eco_*] -filter "direction == output"] \
   -format full_clock_expanded -digits 1 > $eco_reports/7_eco_setup_paths.txt
 report_checks -path_delay min -corner fast -through [get_pins -of_objects [get_cells eco_*] -filter "direction == output"] \

@@ -361,6 +361,17 @@ proc legalize_new_cells {cells fill_cells} {
   check_placement -verbose
 }
 
+# Fill and decap masters, largest first, in each flavour given
+proc fill_cell_list {vts} {
+  set cells {}
+  foreach vt $vts {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend cells ${cell}_ASAP7_75t_$vt
+    }
+  }
+  return $cells
+}
+
 # Incremental route
 # Each net that gained or lost a pin loses its wires, so that the router
 # draws it again from new guides. The new nets have none yet.
@@ -375,4 +386,23 @@ proc reroute_nets {nets drc_report} {
   note "nets rerouted: [dict size $rerouted]"
   global_route -end_incremental
   detailed_route -output_drc $drc_report -verbose 1
+}
+
+# Timing of the patched layout
+# The worst slacks after extraction and the slack at each changed
+# register's D pin. The registers that miss setup or hold are returned.
+proc patched_timing {spef} {
+  global reconnected
+  stage_parasitics $spef
+  note [format "after: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+  set missed {}
+  foreach name $reconnected {
+    set pin [get_pins "[string map {[ \\[ ] \\]} $name]/D"]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    note [format "%s/D: setup slack %.1f ps at slow, hold slack %.1f ps at fast" $name $setup $hold]
+    if {$setup < 0 || $hold < 0} { lappend missed $name }
+  }
+  return $missed
 }

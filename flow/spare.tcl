@@ -248,12 +248,7 @@ note "spare cells: [llength $spares]"
 # Legal places
 set fill_vts {R L}
 if {"SLVT" in $vt_flavors} { lappend fill_vts SL }
-set fill_cells {}
-foreach vt $fill_vts {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
+set fill_cells [fill_cell_list $fill_vts]
 note "new cells to place: [llength $new_cells]"
 legalize_new_cells $new_cells $fill_cells
 
@@ -321,17 +316,7 @@ foreach pair $tie_pairs {
 reroute_nets [concat $touched_nets $new_nets] $spare_reports/8_spare_drc.rpt
 
 # Timing of the patched layout
-stage_parasitics $spare_dir/8_spare.spef
-note [format "after: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
-  [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
-set missed {}
-foreach name $reconnected {
-  set pin [get_pins "[string map {[ \\[ ] \\]} $name]/D"]
-  set setup [get_property $pin slack_max]
-  set hold [get_property $pin slack_min]
-  note [format "%s/D: setup slack %.1f ps at slow, hold slack %.1f ps at fast" $name $setup $hold]
-  if {$setup < 0 || $hold < 0} { lappend missed $name }
-}
+set missed [patched_timing $spare_dir/8_spare.spef]
 
 set data_pins [lmap name $reconnected { get_pins "[string map {[ \\[ ] \\]} $name]/D" }]
 report_checks -path_delay max -corner slow -to $data_pins -group_path_count 10 -format full_clock_expanded -digits 1 \
