@@ -1,7 +1,8 @@
-# Placed cells, rows and net connections of a DEF, with cell sizes and pins from the LEF
+# Placed cells, rows and net connections of a DEF, with cell sizes and pins from the LEF, and the layout checks' common parts
 import collections
 import csv
 import re
+import sys
 
 ROTATED = ("E", "W", "FE", "FW")
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP", "BLOCK")
@@ -9,6 +10,11 @@ PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP", "BLOCK")
 
 class ReadError(Exception):
     pass
+
+
+# A check that meets one of these fails with its message
+READ_ERRORS = (ReadError, OSError, ValueError, KeyError)
+SITE_COLUMNS = ["cluster", "x_um", "y_um", "region"]
 
 
 Master = collections.namedtuple("Master", "name cell_class width height pins")
@@ -230,17 +236,22 @@ class Layout:
         return found
 
 
+def csv_rows(path, header):
+    """Rows of a CSV file after its header, each with its line number"""
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        if next(reader, None) != header:
+            raise ReadError(f"{path}: header is not {','.join(header)}")
+        yield from enumerate(reader, start=2)
+
+
 def read_plan(path):
     """Spare kinds in plan order: kind -> (cell, count, tie)"""
     plan = {}
-    with open(path, newline="") as handle:
-        reader = csv.reader(handle)
-        if next(reader, None) != ["kind", "cell", "count", "tie"]:
-            raise ReadError(f"{path}: header is not kind,cell,count,tie")
-        for number, row in enumerate(reader, start=2):
-            if len(row) != 4 or not re.fullmatch(r"[1-9][0-9]*", row[2]) or row[3] not in ("low", "high", ""):
-                raise ReadError(f"{path}:{number}: unparsed row {row}")
-            plan[row[0]] = (row[1], int(row[2]), row[3])
+    for number, row in csv_rows(path, ["kind", "cell", "count", "tie"]):
+        if len(row) != 4 or not re.fullmatch(r"[1-9][0-9]*", row[2]) or row[3] not in ("low", "high", ""):
+            raise ReadError(f"{path}:{number}: unparsed row {row}")
+        plan[row[0]] = (row[1], int(row[2]), row[3])
     if not plan:
         raise ReadError(f"{path}: no spare kinds")
     return plan
@@ -271,3 +282,32 @@ def spare_components(layout, plan):
             raise ReadError(f"{layout.path}: cannot read spare name {name}")
         found[name] = (match.group(1), match.group(2), int(match.group(3)))
     return found
+
+
+def logic_components(layout, spares):
+    """Every cell but fill, decap, taps, macros and spares, in DEF order"""
+    for name, component in layout.components.items():
+        if name not in spares and not layout.is_physical(component):
+            yield name, component
+
+
+# Last lines of a check
+def verdict(check, errors, summary, most=None):
+    """Print the errors (the first `most` of them) and the PASS or FAIL line, and return the exit status"""
+    shown = errors if most is None else errors[:most]
+    for error in shown:
+        print(f"error: {error}")
+    if len(errors) > len(shown):
+        print(f"error: {len(errors) - len(shown)} more")
+    print(f"{check} FAIL: {len(errors)} errors" if errors else f"{check} PASS: {summary}")
+    return 1 if errors else 0
+
+
+def run_check(main, check, caught=READ_ERRORS):
+    """Exit with the status of main; an input that cannot be read fails the check"""
+    try:
+        sys.exit(main())
+    except caught as error:
+        print(f"error: {error}")
+        print(f"{check} FAIL")
+        sys.exit(1)

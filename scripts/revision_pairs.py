@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
 # REVISION tie pairs: masters, placement side by side, and the value they set
 import argparse
-import sys
 
-from def_layout import Layout, ReadError
+from def_layout import Layout, run_check, verdict
 
 CELLS = {"high": ("TIEHIx1_ASAP7_75t_R", "H", 1), "low": ("TIELOx1_ASAP7_75t_R", "L", 0)}
 EDGE_TOLERANCE_UM = 0.0005
@@ -80,17 +79,8 @@ def main():
     print(f"REVISION bits read 0x{value:02x}, expected 0x{expected:02x}")
     if value != expected:
         errors.append(f"the pairs set 0x{value:02x}, not 0x{expected:02x}")
-    for error in errors:
-        print(f"error: {error}")
-    print(f"REVISION PAIRS FAIL: {len(errors)} errors" if errors else
-          f"REVISION PAIRS PASS: {arguments.width} pairs set 0x{value:02x}")
-    return 1 if errors else 0
+    return verdict("REVISION PAIRS", errors, f"{arguments.width} pairs set 0x{value:02x}")
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except (ReadError, OSError, ValueError, KeyError) as error:
-        print(f"error: {error}")
-        print("REVISION PAIRS FAIL")
-        sys.exit(1)
+    run_check(main, "REVISION PAIRS")

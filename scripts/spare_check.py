@@ -2,47 +2,37 @@
 # Spare clusters of a layout against the plan and the stage's spare list
 import argparse
 import collections
-import csv
 import re
-import sys
 
-from def_layout import Layout, ReadError, read_plan, spare_components, spare_master
+from def_layout import SITE_COLUMNS, Layout, ReadError, csv_rows, read_plan, run_check, spare_components, spare_master, verdict
 
 PLACE_TOLERANCE_UM = 0.0005
 
 
 def read_spare_list(path):
     rows = {}
-    with open(path, newline="") as handle:
-        reader = csv.reader(handle)
-        if next(reader, None) != ["instance", "master", "kind", "cluster", "x_um", "y_um"]:
-            raise ReadError(f"{path}: header is not instance,master,kind,cluster,x_um,y_um")
-        for number, row in enumerate(reader, start=2):
-            if len(row) != 6:
-                raise ReadError(f"{path}:{number}: unparsed row {row}")
-            try:
-                x, y = float(row[4]), float(row[5])
-            except ValueError:
-                raise ReadError(f"{path}:{number}: unparsed place in {row}")
-            if row[0] in rows:
-                raise ReadError(f"{path}:{number}: {row[0]} is listed twice")
-            rows[row[0]] = (row[1], row[2], row[3], x, y)
+    for number, row in csv_rows(path, ["instance", "master", "kind", "cluster", "x_um", "y_um"]):
+        if len(row) != 6:
+            raise ReadError(f"{path}:{number}: unparsed row {row}")
+        try:
+            x, y = float(row[4]), float(row[5])
+        except ValueError:
+            raise ReadError(f"{path}:{number}: unparsed place in {row}")
+        if row[0] in rows:
+            raise ReadError(f"{path}:{number}: {row[0]} is listed twice")
+        rows[row[0]] = (row[1], row[2], row[3], x, y)
     return rows
 
 
 def read_sites(path):
     sites = {}
-    with open(path, newline="") as handle:
-        reader = csv.reader(handle)
-        if next(reader, None) != ["cluster", "x_um", "y_um", "region"]:
-            raise ReadError(f"{path}: header is not cluster,x_um,y_um,region")
-        for number, row in enumerate(reader, start=2):
-            if len(row) != 4 or row[0] in sites:
-                raise ReadError(f"{path}:{number}: unparsed or repeated row {row}")
-            try:
-                sites[row[0]] = (float(row[1]), float(row[2]), row[3])
-            except ValueError:
-                raise ReadError(f"{path}:{number}: unparsed place in {row}")
+    for number, row in csv_rows(path, SITE_COLUMNS):
+        if len(row) != 4 or row[0] in sites:
+            raise ReadError(f"{path}:{number}: unparsed or repeated row {row}")
+        try:
+            sites[row[0]] = (float(row[1]), float(row[2]), row[3])
+        except ValueError:
+            raise ReadError(f"{path}:{number}: unparsed place in {row}")
     return sites
 
 
@@ -214,19 +204,8 @@ def main():
 
     if not spares:
         errors.append("the layout has no spares")
-    for error in errors[:40]:
-        print(f"error: {error}")
-    if len(errors) > 40:
-        print(f"error: {len(errors) - 40} more")
-    print(f"SPARE CHECK FAIL: {len(errors)} errors" if errors else
-          f"SPARE CHECK PASS: {total} spares in {len(clusters)} clusters as planned")
-    return 1 if errors else 0
+    return verdict("SPARE CHECK", errors, f"{total} spares in {len(clusters)} clusters as planned", most=40)
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except (ReadError, OSError, ValueError, KeyError) as error:
-        print(f"error: {error}")
-        print("SPARE CHECK FAIL")
-        sys.exit(1)
+    run_check(main, "SPARE CHECK")

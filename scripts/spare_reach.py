@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
 # Distance from every logic cell to the nearest spare of each kind
 import argparse
-import sys
 
-from def_layout import Layout, ReadError, read_plan, spare_components
+from def_layout import Layout, ReadError, logic_components, read_plan, run_check, spare_components, verdict
 
 
 def main():
@@ -29,9 +28,7 @@ def main():
     # Logic cells: every placed cell but fill, decap, taps, macros and spares
     cells = []
     unplaced = []
-    for name, component in layout.components.items():
-        if name in spares or layout.is_physical(component):
-            continue
+    for name, component in logic_components(layout, spares):
         if component.status not in ("PLACED", "FIXED"):
             unplaced.append(name)
             continue
@@ -61,17 +58,8 @@ def main():
         if worst > arguments.limit_um:
             errors.append(f"{name} is {worst:.1f} um from the nearest {kind}, over {arguments.limit_um:g} um")
 
-    for error in errors:
-        print(f"error: {error}")
-    print(f"SPARE REACH FAIL: {len(errors)} errors" if errors else
-          f"SPARE REACH PASS: every logic cell within {arguments.limit_um:g} um of a spare of each kind")
-    return 1 if errors else 0
+    return verdict("SPARE REACH", errors, f"every logic cell within {arguments.limit_um:g} um of a spare of each kind")
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except (ReadError, OSError, ValueError, KeyError) as error:
-        print(f"error: {error}")
-        print("SPARE REACH FAIL")
-        sys.exit(1)
+    run_check(main, "SPARE REACH")

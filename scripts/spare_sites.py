@@ -6,11 +6,10 @@
 import argparse
 import csv
 import re
-import sys
 
 import numpy
 
-from def_layout import Layout, ReadError, read_plan, spare_components
+from def_layout import SITE_COLUMNS, Layout, ReadError, csv_rows, logic_components, read_plan, run_check, spare_components, verdict
 
 SEQUENTIAL = re.compile(r"^(S?DF|DHL|DLL|ICG)")
 TIE = re.compile(r"^TIE(HI|LO)")
@@ -73,9 +72,7 @@ def candidates(areas, inset, step):
 
 def logic_cells(layout, spares):
     names, centres, areas = [], [], []
-    for name, component in layout.components.items():
-        if name in spares or layout.is_physical(component):
-            continue
+    for name, component in logic_components(layout, spares):
         if component.status not in ("PLACED", "FIXED"):
             raise ReadError(f"logic cell {name} is not placed")
         left, bottom, right, top = layout.box(component)
@@ -291,11 +288,7 @@ def main():
 
     # Sites, new or from a site file
     if arguments.sites:
-        with open(arguments.sites, newline="") as handle:
-            reader = csv.reader(handle)
-            if next(reader, None) != ["cluster", "x_um", "y_um", "region"]:
-                raise ReadError(f"{arguments.sites}: header is not cluster,x_um,y_um,region")
-            listed = [(row[0], float(row[1]), float(row[2])) for row in reader]
+        listed = [(row[0], float(row[1]), float(row[2])) for _, row in csv_rows(arguments.sites, SITE_COLUMNS)]
         if [cluster for cluster, _, _ in listed] != [f"c{index:02d}" for index in range(arguments.clusters)]:
             raise ReadError(f"{arguments.sites} does not list c00 to c{arguments.clusters - 1:02d} in order")
         sites = numpy.array([(x, y) for _, x, y in listed])
@@ -349,7 +342,7 @@ def main():
     if arguments.out:
         with open(arguments.out, "w", newline="") as handle:
             writer = csv.writer(handle, lineterminator="\n")
-            writer.writerow(["cluster", "x_um", "y_um", "region"])
+            writer.writerow(SITE_COLUMNS)
             writer.writerows(rows)
 
     errors = []
@@ -359,18 +352,9 @@ def main():
     outside = [row[0] for row in rows if row[3] == "outside"]
     if outside:
         errors.append(f"sites in no region: {' '.join(outside)}")
-    for error in errors:
-        print(f"error: {error}")
-    print(f"SPARE SITES FAIL: {len(errors)} errors" if errors else
-          f"SPARE SITES PASS: {len(sites)} sites, every logic cell within {nearest.max():.1f} um of one "
-          f"(design reach {design_reach:g} um)")
-    return 1 if errors else 0
+    return verdict("SPARE SITES", errors, f"{len(sites)} sites, every logic cell within {nearest.max():.1f} um of one "
+                   f"(design reach {design_reach:g} um)")
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except (ReadError, OSError, ValueError, KeyError) as error:
-        print(f"error: {error}")
-        print("SPARE SITES FAIL")
-        sys.exit(1)
+    run_check(main, "SPARE SITES")

@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
 # SRAM names, places and orientations of a layout against a reference layout
 import argparse
-import sys
 
-from def_layout import Layout, ReadError
+from def_layout import READ_ERRORS, Layout, run_check, verdict
 
 
 def srams(layout):
@@ -61,17 +60,8 @@ def main():
             result = "same"
         print(f"{name:54} {place(expected):32} {place(found):32} {result}")
 
-    for error in errors:
-        print(f"error: {error}")
-    print(f"SRAM PLACES FAIL: {len(errors)} errors" if errors else
-          f"SRAM PLACES PASS: {len(reference)} SRAMs as in the reference")
-    return 1 if errors else 0
+    return verdict("SRAM PLACES", errors, f"{len(reference)} SRAMs as in the reference")
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except (ReadError, OSError, ValueError, KeyError, IndexError) as error:
-        print(f"error: {error}")
-        print("SRAM PLACES FAIL")
-        sys.exit(1)
+    run_check(main, "SRAM PLACES", READ_ERRORS + (IndexError,))
