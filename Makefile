@@ -163,11 +163,13 @@ $(eval $(call layout_stage,3_3_place,detail_place,3_2_stitch))
 
 
 # The 1.2 GHz grade copies its pins from the 1.0625 GHz grade's layout.
+# BASE goes empty too, because a variable of the command line reaches the
+# inner make, which would otherwise refuse base 2 without the grade.
 ifneq ($(GRADE),)
 $(FLOW_DIR)/2_3_pins.key: build/flow/2_3_pins.def
 
 build/flow/2_3_pins.def:
-	$(MAKE) --no-print-directory GRADE= build/flow/2_3_pins.odb
+	$(MAKE) --no-print-directory GRADE= BASE= build/flow/2_3_pins.odb
 endif
 
 floorplan: $(FLOW_DIR)/2_6_scan.odb
