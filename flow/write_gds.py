@@ -63,5 +63,9 @@ vias = sum(1 for name in used if name.startswith("VIA") or "via" in name.lower()
 if vias == 0:
     sys.exit("the DEF gave no via cells, so its LEF views were not found")
 
-layout.write(gds_file)
+# The library and cell records get no write time, so that a rebuild gives
+# the same bytes.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"wrote {gds_file}: {len(replaced)} cell layouts, {len(used)} cells under {top.name}")
