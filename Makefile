@@ -689,14 +689,21 @@ RELEASE_DIGESTS = runs/release_digests.sha256
 RELEASE_1_3_FILES = build/spare/synth/rmsc.v build/flow/8_spare.def build/flow/8_spare.v \
   build/grade_1200/spare/synth/rmsc.v build/grade_1200/flow/8_spare.def build/grade_1200/flow/8_spare.v
 RELEASE_1_3_DIGESTS = runs/release_1_3_digests.sha256
+# Release 1.4, base 2 of the 1.2 GHz grade: its final database, DEF and GDS
+# (the GDS carries no write time, so it rebuilds byte for byte too)
+RELEASE_1_4_FILES = build/base2/flow/6_final.odb build/base2/flow/6_final.def build/base2/flow/6_final.gds
+RELEASE_1_4_DIGESTS = runs/release_1_4_digests.sha256
 REBUILD_FOLDER ?= .
 # The DEF and the netlist come with the stage's database, which has the rule.
 RELEASE_STAGES = build/synth/rmsc.v build/flow/6_final.odb build/eco/synth/rmsc.v build/flow/7_eco.odb \
-  build/flow/8_spare.odb release-grade-1200
+  build/flow/8_spare.odb release-grade-1200 release-base2
 
-.PHONY: release-digests release-1.3-digests rebuild-check release-grade-1200
+.PHONY: release-digests release-1.3-digests release-1.4-digests rebuild-check release-grade-1200 release-base2
 release-grade-1200:
 	$(GRADE_1200) build/grade_1200/synth/rmsc.v build/grade_1200/flow/6_final.odb build/grade_1200/flow/8_spare.odb
+
+release-base2:
+	$(BASE2) build/base2/flow/6_final.gds
 
 # REBUILD_FOLDER names the checkout whose build/ the digests are taken from
 # or compared with.
@@ -710,18 +717,26 @@ release-1.3-digests: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_STAGES))
 	  cd $(REBUILD_FOLDER) && sha256sum $(RELEASE_1_3_FILES); } > $(RELEASE_1_3_DIGESTS).new
 	mv $(RELEASE_1_3_DIGESTS).new $(RELEASE_1_3_DIGESTS)
 
-rebuild-check: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_STAGES)) $(RELEASE_DIGESTS) $(RELEASE_1_3_DIGESTS)
+# The header names the commit of the checkout whose build is taken.
+release-1.4-digests: $(if $(filter .,$(REBUILD_FOLDER)),release-base2)
+	{ echo "# Written by make release-1.4-digests from a clean build of base 2 at commit $$(git -C $(REBUILD_FOLDER) describe --always --dirty --abbrev=7), $(FLOW_THREADS) threads"; \
+	  cd $(REBUILD_FOLDER) && sha256sum $(RELEASE_1_4_FILES); } > $(RELEASE_1_4_DIGESTS).new
+	mv $(RELEASE_1_4_DIGESTS).new $(RELEASE_1_4_DIGESTS)
+
+rebuild-check: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_STAGES)) $(RELEASE_DIGESTS) $(RELEASE_1_3_DIGESTS) $(RELEASE_1_4_DIGESTS)
 	@test $$(grep -vc '^#' $(RELEASE_DIGESTS)) -eq $(words $(RELEASE_FILES)) \
 	  || { echo "REBUILD CHECK FAIL: $(RELEASE_DIGESTS) does not list the $(words $(RELEASE_FILES)) files"; exit 1; }
 	@test $$(grep -vc '^#' $(RELEASE_1_3_DIGESTS)) -eq $(words $(RELEASE_1_3_FILES)) \
 	  || { echo "REBUILD CHECK FAIL: $(RELEASE_1_3_DIGESTS) does not list the $(words $(RELEASE_1_3_FILES)) files"; exit 1; }
+	@test $$(grep -vc '^#' $(RELEASE_1_4_DIGESTS)) -eq $(words $(RELEASE_1_4_FILES)) \
+	  || { echo "REBUILD CHECK FAIL: $(RELEASE_1_4_DIGESTS) does not list the $(words $(RELEASE_1_4_FILES)) files"; exit 1; }
 	@failed=0; \
 	while read -r digest file; do \
 	  case "$$digest" in '#'*|'') continue;; esac; \
 	  built=$$(sha256sum < $(REBUILD_FOLDER)/$$file 2>/dev/null | cut -d ' ' -f 1); \
 	  if [ "$$built" = "$$digest" ]; then echo "equal    $$file"; \
 	  else echo "DIFFERS  $$file"; failed=$$((failed + 1)); fi; \
-	done < <(cat $(RELEASE_DIGESTS) $(RELEASE_1_3_DIGESTS)); \
+	done < <(cat $(RELEASE_DIGESTS) $(RELEASE_1_3_DIGESTS) $(RELEASE_1_4_DIGESTS)); \
 	if [ $$failed -eq 0 ]; then echo "REBUILD CHECK PASS"; else echo "REBUILD CHECK FAIL: $$failed files differ"; exit 1; fi
 
 # Threshold mix, utilization and hold into the SRAMs

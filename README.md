@@ -336,7 +336,7 @@ Every layout target below takes `GRADE=1200` for the 1.2 GHz grade.
 | `make bench-revision-bugs`, `make layer-changes`, `make hold-buffer-classes` | The eight one-bit REVISION mutants, the wires and vias by layer that the rehearsal changed, the hold buffers by endpoint class |
 | `make spare-picture`, `make metal-picture` | Release 1.3 with the spare clusters marked, and the rehearsal with the spares it took |
 | `make signoff-1.0` | Release 1.0's configuration on the frozen 1.0 layout with its project checks (ends in SIGNOFF FAIL with the release bars, on the listed shift-hold miss) |
-| `make rebuild-check` | The released databases against `runs/release_digests.sha256` (releases 1.0 to 1.2) and `runs/release_1_3_digests.sha256` (release 1.3's REVISION netlists and spare stages) |
+| `make rebuild-check` | The released databases against `runs/release_digests.sha256` (releases 1.0 to 1.2), `runs/release_1_3_digests.sha256` (release 1.3's REVISION netlists and spare stages) and `runs/release_1_4_digests.sha256` (base 2's final database, DEF and GDS) |
 | `make GRADE=1200 BASE=2 final` | Base 2 of the 1.2 GHz grade in `build/base2`, with its spare and REVISION stages and the recovery steps |
 | `make power-breakdown`, `make recovery-levers`, `make hold-margins` | Power and area by group from a sign-off run, the recovery levers priced on a layout, and the hold margin that each endpoint class needs (`RECOVERY_SIGNOFF`, `RECOVERY_STAGE`; with `BASE=2` base 2's) |
 | `make base2-equiv`, `make sram-places`, `make spare-sites` | Base 2's final netlist against release 1.3's, the SRAM places against release 1.3's, and the spare sites from a placed layout |
