@@ -227,20 +227,7 @@ foreach site $sites {
       lappend new_cells $inst
     }
   }
-  foreach kind {tie_low tie_high} pin {L H} {
-    set tie_inst [lindex [lsearch -inline -index 1 $cluster_cells $kind] 0]
-    set net [odb::dbNet_create $block spare_${cluster}_$kind]
-    [$tie_inst findITerm $pin] connect $net
-    set tie_net([string range $kind 4 end]) $net
-    lappend new_nets $net
-  }
-  foreach entry $cluster_cells {
-    lassign $entry inst kind tie
-    if {$tie eq ""} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { $iterm connect $tie_net($tie) }
-    }
-  }
+  lappend new_nets {*}[dict values [tie_cluster $cluster $cluster_cells]]
   incr cluster_index
 }
 note "spare cells: [llength $spares]"
@@ -325,15 +312,7 @@ report_checks -path_delay min -corner fast -to $data_pins -group_path_count 10 -
   > $spare_reports/8_spare_hold_paths.txt
 
 # Spare list
-set list_file [open $spare_reports/spare_list.csv w]
-puts $list_file "instance,master,kind,cluster,x_um,y_um"
-foreach entry $spares {
-  lassign $entry inst kind cluster
-  lassign [$inst getLocation] x y
-  puts $list_file [format "%s,%s,%s,%s,%.3f,%.3f" [$inst getName] [[$inst getMaster] getName] $kind $cluster \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-close $list_file
+write_spare_list $spares $spare_reports/spare_list.csv
 close $summary
 if {[llength $missed]} { error "new paths miss timing at [join $missed {, }]" }
 if {[file size $spare_reports/8_spare_drc.rpt] > 0} { error "the router left violations, see $spare_reports/8_spare_drc.rpt" }

@@ -59,34 +59,14 @@ foreach site $sites {
       lappend spares [list $inst $kind $cluster]
     }
   }
-  foreach kind {tie_low tie_high} pin {L H} {
-    set tie_inst [lindex [lsearch -inline -index 1 $cluster_cells $kind] 0]
-    set net [odb::dbNet_create $block spare_${cluster}_$kind]
-    [$tie_inst findITerm $pin] connect $net
-    set tie_net([string range $kind 4 end]) $net
-  }
-  foreach entry $cluster_cells {
-    lassign $entry inst kind tie
-    if {$tie eq ""} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { $iterm connect $tie_net($tie) }
-    }
-  }
+  set tie_nets [tie_cluster $cluster $cluster_cells]
   foreach entry $cluster_cells { [lindex $entry 0] setDoNotTouch 1 }
-  foreach tie {low high} { $tie_net($tie) setDoNotTouch 1 }
+  foreach net [dict values $tie_nets] { $net setDoNotTouch 1 }
 }
 note "spare cells: [llength $spares]"
 
 # Spare list
-set list_file [open $spare_reports/spare_list.csv w]
-puts $list_file "instance,master,kind,cluster,x_um,y_um"
-foreach entry $spares {
-  lassign $entry inst kind cluster
-  lassign [$inst getLocation] x y
-  puts $list_file [format "%s,%s,%s,%s,%.3f,%.3f" [$inst getName] [[$inst getMaster] getName] $kind $cluster \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-close $list_file
+write_spare_list $spares $spare_reports/spare_list.csv
 close $summary
 
 write_db $results/2_7_spare.odb

@@ -43,3 +43,40 @@ proc read_spare_plan {gate_vt flop_vt tie_vt} {
   close $plan_file
   return $plan
 }
+
+# Cluster ties
+# The cluster's TIELO and TIEHI each drive a net of their own, and every
+# input of the cluster's other cells goes to the net that the plan names.
+# Outputs stay open. The two nets are returned by tie level.
+proc tie_cluster {cluster cluster_cells} {
+  global block
+  set tie_nets {}
+  foreach kind {tie_low tie_high} pin {L H} {
+    set tie_inst [lindex [lsearch -inline -index 1 $cluster_cells $kind] 0]
+    set net [odb::dbNet_create $block spare_${cluster}_$kind]
+    [$tie_inst findITerm $pin] connect $net
+    dict set tie_nets [string range $kind 4 end] $net
+  }
+  foreach entry $cluster_cells {
+    lassign $entry inst kind tie
+    if {$tie eq ""} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect [dict get $tie_nets $tie] }
+    }
+  }
+  return $tie_nets
+}
+
+# Spare list
+# One line a spare: instance, master, kind, cluster and its place in um
+proc write_spare_list {spares path} {
+  set list_file [open $path w]
+  puts $list_file "instance,master,kind,cluster,x_um,y_um"
+  foreach entry $spares {
+    lassign $entry inst kind cluster
+    lassign [$inst getLocation] x y
+    puts $list_file [format "%s,%s,%s,%s,%.3f,%.3f" [$inst getName] [[$inst getMaster] getName] $kind $cluster \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  close $list_file
+}
