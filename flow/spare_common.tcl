@@ -1,4 +1,4 @@
-# Spare plan, and the start of a new base layer's spare and REVISION stages
+# Spare plan, cluster ties, spare list and the start of a new base layer's spare and REVISION stages
 
 proc note {line} {
   puts $line
