@@ -160,8 +160,8 @@ GLOBAL_INPUT = 2_7_spare
 CTS_INPUT = 3_4_pairs
 $(eval $(call layout_stage,2_7_spare,spare_clusters,2_6_scan))
 $(eval $(call layout_stage,3_4_pairs,revision_pairs,3_3_place))
-$(FLOW_DIR)/2_7_spare.key: flow/free_place.tcl flow/spare_plan.csv $(SPARE_SITES)
-$(FLOW_DIR)/3_4_pairs.key: flow/free_place.tcl
+$(FLOW_DIR)/2_7_spare.key: flow/spare_common.tcl flow/free_place.tcl flow/spare_plan.csv $(SPARE_SITES)
+$(FLOW_DIR)/3_4_pairs.key: flow/spare_common.tcl flow/free_place.tcl
 endif
 
 $(eval $(call layout_stage,3_1_global,global_place,$(GLOBAL_INPUT)))
@@ -171,7 +171,9 @@ $(eval $(call layout_stage,3_3_place,detail_place,3_2_stitch))
 
 
 # The 1.2 GHz grade and the tall outline copy their pins from the 1.0625 GHz
-# grade's layout.
+# grade's layout. BASE and OUTLINE go empty too, because a variable of the
+# command line reaches the inner make, which would otherwise refuse them
+# without the grade.
 ifneq ($(GRADE)$(OUTLINE),)
 $(FLOW_DIR)/2_3_pins.key: build/flow/2_3_pins.def
 
@@ -829,14 +831,21 @@ RELEASE_DIGESTS = runs/release_digests.sha256
 RELEASE_1_3_FILES = build/spare/synth/rmsc.v build/flow/8_spare.def build/flow/8_spare.v \
   build/grade_1200/spare/synth/rmsc.v build/grade_1200/flow/8_spare.def build/grade_1200/flow/8_spare.v
 RELEASE_1_3_DIGESTS = runs/release_1_3_digests.sha256
+# Release 1.4, base 2 of the 1.2 GHz grade: its final database, DEF and GDS
+# (the GDS carries no write time, so it rebuilds byte for byte too)
+RELEASE_1_4_FILES = build/base2/flow/6_final.odb build/base2/flow/6_final.def build/base2/flow/6_final.gds
+RELEASE_1_4_DIGESTS = runs/release_1_4_digests.sha256
 REBUILD_FOLDER ?= .
 # The DEF and the netlist come with the stage's database, which has the rule.
 RELEASE_STAGES = build/synth/rmsc.v build/flow/6_final.odb build/eco/synth/rmsc.v build/flow/7_eco.odb \
-  build/flow/8_spare.odb release-grade-1200
+  build/flow/8_spare.odb release-grade-1200 release-base2
 
-.PHONY: release-digests release-1.3-digests rebuild-check release-grade-1200
+.PHONY: release-digests release-1.3-digests release-1.4-digests rebuild-check release-grade-1200 release-base2
 release-grade-1200:
 	$(GRADE_1200) build/grade_1200/synth/rmsc.v build/grade_1200/flow/6_final.odb build/grade_1200/flow/8_spare.odb
+
+release-base2:
+	$(BASE2) build/base2/flow/6_final.gds
 
 # REBUILD_FOLDER names the checkout whose build/ the digests are taken from
 # or compared with.
@@ -850,18 +859,26 @@ release-1.3-digests: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_STAGES))
 	  cd $(REBUILD_FOLDER) && sha256sum $(RELEASE_1_3_FILES); } > $(RELEASE_1_3_DIGESTS).new
 	mv $(RELEASE_1_3_DIGESTS).new $(RELEASE_1_3_DIGESTS)
 
-rebuild-check: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_STAGES)) $(RELEASE_DIGESTS) $(RELEASE_1_3_DIGESTS)
+# The header names the commit of the checkout whose build is taken.
+release-1.4-digests: $(if $(filter .,$(REBUILD_FOLDER)),release-base2)
+	{ echo "# Written by make release-1.4-digests from a clean build of base 2 at commit $$(git -C $(REBUILD_FOLDER) describe --always --dirty --abbrev=7), $(FLOW_THREADS) threads"; \
+	  cd $(REBUILD_FOLDER) && sha256sum $(RELEASE_1_4_FILES); } > $(RELEASE_1_4_DIGESTS).new
+	mv $(RELEASE_1_4_DIGESTS).new $(RELEASE_1_4_DIGESTS)
+
+rebuild-check: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_STAGES)) $(RELEASE_DIGESTS) $(RELEASE_1_3_DIGESTS) $(RELEASE_1_4_DIGESTS)
 	@test $$(grep -vc '^#' $(RELEASE_DIGESTS)) -eq $(words $(RELEASE_FILES)) \
 	  || { echo "REBUILD CHECK FAIL: $(RELEASE_DIGESTS) does not list the $(words $(RELEASE_FILES)) files"; exit 1; }
 	@test $$(grep -vc '^#' $(RELEASE_1_3_DIGESTS)) -eq $(words $(RELEASE_1_3_FILES)) \
 	  || { echo "REBUILD CHECK FAIL: $(RELEASE_1_3_DIGESTS) does not list the $(words $(RELEASE_1_3_FILES)) files"; exit 1; }
+	@test $$(grep -vc '^#' $(RELEASE_1_4_DIGESTS)) -eq $(words $(RELEASE_1_4_FILES)) \
+	  || { echo "REBUILD CHECK FAIL: $(RELEASE_1_4_DIGESTS) does not list the $(words $(RELEASE_1_4_FILES)) files"; exit 1; }
 	@failed=0; \
 	while read -r digest file; do \
 	  case "$$digest" in '#'*|'') continue;; esac; \
 	  built=$$(sha256sum < $(REBUILD_FOLDER)/$$file 2>/dev/null | cut -d ' ' -f 1); \
 	  if [ "$$built" = "$$digest" ]; then echo "equal    $$file"; \
 	  else echo "DIFFERS  $$file"; failed=$$((failed + 1)); fi; \
-	done < <(cat $(RELEASE_DIGESTS) $(RELEASE_1_3_DIGESTS)); \
+	done < <(cat $(RELEASE_DIGESTS) $(RELEASE_1_3_DIGESTS) $(RELEASE_1_4_DIGESTS)); \
 	if [ $$failed -eq 0 ]; then echo "REBUILD CHECK PASS"; else echo "REBUILD CHECK FAIL: $$failed files differ"; exit 1; fi
 
 # Threshold mix, utilization and hold into the SRAMs
@@ -1229,12 +1246,6 @@ hold-margins-report:
 ECO_PATCHES = eco/10_cancel_rtl.patch eco/20_cancel_tests.patch eco/30_cancel_pair_tests.patch
 ECO_BASE = $(RTL) $(sort $(wildcard model/*.sv tb/*.sv tb/*.tcl tb/models/*.sv)) design.json
 
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/applied
-
-build/eco/src.key: $(ECO_BASE) $(ECO_PATCHES) FORCE
-	$(call write_key)
-
 define apply_patches
 	@for patch in $(2); do \
 	  echo "applying $$patch"; \
@@ -1243,11 +1254,27 @@ define apply_patches
 	touch $(1)/applied
 endef
 
-$(ECO_SRC)/applied: build/eco/src.key
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb design.json $(ECO_SRC)/
-	$(call apply_patches,$(ECO_SRC),$(ECO_PATCHES))
+# Patched copies
+# Arguments: the name of the NAME-src target, the copy's folder (its key sits
+# beside it), the patches in order and the RTL files taken from the copy.
+# The RTL comes from the copy and only its content keys the synthesis, so a
+# patch that changes tests alone leaves the netlist as built.
+define patched_sources
+.PHONY: $(1)-src
+$(1)-src: $(2)/applied
+$(4): $(2)/applied ;
+
+$(2).key: $$(ECO_BASE) $(3) FORCE
+	$$(call write_key)
+
+$(2)/applied: $(2).key
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r rtl model tb design.json $(2)/
+	$$(call apply_patches,$(2),$(3))
+endef
+
+$(eval $(call patched_sources,eco,$(ECO_SRC),$(ECO_PATCHES),$(ECO_RTL)))
 
 # Release 1.1 ECO on the routed database
 # The patched copy is synthesized with the released script, and the ECO
@@ -1255,10 +1282,6 @@ $(ECO_SRC)/applied: build/eco/src.key
 # database of release 1.0.
 .PHONY: eco-synth eco
 eco-synth: build/eco/synth/rmsc.v
-
-# The patched sources come from the copy, and only their content keys the
-# synthesis, so a patch that changes tests alone leaves the netlist as built.
-$(ECO_RTL): $(ECO_SRC)/applied ;
 
 build/eco/synth/rmsc.key: $(ECO_RTL) $(FLOW_SDC) tools/synth.tcl FORCE
 	$(call write_key,NUM_DIRECTIONS=$(NUM_DIRECTIONS))
@@ -1309,58 +1332,14 @@ build/eco/reports/eco_area.png: build/flow/7_eco.odb flow/eco_picture.tcl
 # released databases stay as they were. The rehearsal of a metal-only ECO
 # applies its own patches from rehearsal/ on top, in a third copy.
 
-.PHONY: spare-src metal-src
-spare-src: $(SPARE_SRC)/applied
-metal-src: $(METAL_SRC)/applied
-
-build/spare/src.key: $(ECO_BASE) $(SPARE_PATCHES) FORCE
-	$(call write_key)
-
-$(SPARE_SRC)/applied: build/spare/src.key
-	rm -rf $(SPARE_SRC)
-	mkdir -p $(SPARE_SRC)
-	cp -r rtl model tb design.json $(SPARE_SRC)/
-	$(call apply_patches,$(SPARE_SRC),$(SPARE_PATCHES))
-
-build/metal/src.key: $(ECO_BASE) $(SPARE_PATCHES) $(METAL_PATCHES) FORCE
-	$(call write_key)
-
-$(METAL_SRC)/applied: build/metal/src.key
-	rm -rf $(METAL_SRC)
-	mkdir -p $(METAL_SRC)
-	cp -r rtl model tb design.json $(METAL_SRC)/
-	$(call apply_patches,$(METAL_SRC),$(SPARE_PATCHES) $(METAL_PATCHES))
-
-$(SPARE_RTL): $(SPARE_SRC)/applied ;
-$(BASE2_RTL): $(BASE2_SRC)/applied ;
+$(eval $(call patched_sources,spare,$(SPARE_SRC),$(SPARE_PATCHES),$(SPARE_RTL)))
+$(eval $(call patched_sources,metal,$(METAL_SRC),$(SPARE_PATCHES) $(METAL_PATCHES),$(METAL_RTL)))
 
 # Release 1.4 sources, release 1.3's with the base 2 patches on top
-.PHONY: base2-src
-base2-src: $(BASE2_SRC)/applied
-
-build/base2/src.key: $(ECO_BASE) $(BASE2_PATCHES) FORCE
-	$(call write_key)
-
-$(BASE2_SRC)/applied: build/base2/src.key
-	rm -rf $(BASE2_SRC)
-	mkdir -p $(BASE2_SRC)
-	cp -r rtl model tb design.json $(BASE2_SRC)/
-	$(call apply_patches,$(BASE2_SRC),$(BASE2_PATCHES))
+$(eval $(call patched_sources,base2,$(BASE2_SRC),$(BASE2_PATCHES),$(BASE2_RTL)))
 
 # Release 1.5 sources, release 1.3's with the derivative's patches on top
-.PHONY: tall-src
-tall-src: $(TALL_SRC)/applied
-$(TALL_RTL): $(TALL_SRC)/applied ;
-
-build/tall/src.key: $(ECO_BASE) $(TALL_PATCHES) FORCE
-	$(call write_key)
-
-$(TALL_SRC)/applied: build/tall/src.key
-	rm -rf $(TALL_SRC)
-	mkdir -p $(TALL_SRC)
-	cp -r rtl model tb design.json $(TALL_SRC)/
-	$(call apply_patches,$(TALL_SRC),$(TALL_PATCHES))
-$(METAL_RTL): $(METAL_SRC)/applied ;
+$(eval $(call patched_sources,tall,$(TALL_SRC),$(TALL_PATCHES),$(TALL_RTL)))
 
 # Release 1.3 on each grade's released database
 # The REVISION RTL is synthesized for the grade, the read-data cones that
@@ -1397,7 +1376,7 @@ $(SPARE_DIR)/synth/rmsc.v: $(SPARE_DIR)/synth/rmsc.key | $(SPARE_SRC)/applied
 
 ifeq ($(FRESH),)
 $(FLOW_DIR)/8_spare.key: $(FLOW_DIR)/$(RELEASE_STAGE).key $(SPARE_DIR)/synth/rmsc.key flow/spare.tcl flow/eco_patch.tcl \
-  flow/spare_plan.csv scripts/eco_cones.py flow/corners.tcl $(FLOW_COMMON) FORCE
+  flow/spare_common.tcl flow/spare_plan.csv scripts/eco_cones.py flow/corners.tcl $(FLOW_COMMON) FORCE
 	$(call write_key,$(SPARE_CONE_OPTIONS))
 else
 $(FLOW_DIR)/8_spare.key:

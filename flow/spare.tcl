@@ -32,6 +32,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set summary [open $spare_reports/8_spare_summary.txt w]
 source flow/eco_patch.tcl
+source flow/spare_common.tcl
 
 # Timing of the released layout
 stage_parasitics $spare_dir/${release_stage}_before.spef
@@ -161,21 +162,7 @@ foreach pair $tie_pairs { lappend new_cells [lindex $pair 1] }
 note "REVISION tie pairs: [llength $tie_pairs]"
 
 # Spare plan
-set plan {}
-set plan_file [open flow/spare_plan.csv]
-gets $plan_file
-while {[gets $plan_file line] >= 0} {
-  lassign [split $line ,] kind cell count tie
-  switch -- $kind {
-    flip_flop { set vt $spare_flop_vt }
-    tie_low - tie_high { set vt $spare_tie_vt }
-    default { set vt $spare_gate_vt }
-  }
-  set master [$db findMaster ${cell}_ASAP7_75t_$vt]
-  if {$master eq "NULL"} { error "no master ${cell}_ASAP7_75t_$vt" }
-  lappend plan [list $kind $master $count $tie]
-}
-close $plan_file
+set plan [read_spare_plan $spare_gate_vt $spare_flop_vt $spare_tie_vt]
 
 # Cluster sites
 # Sixteen sites on an 8 by 2 grid in the band under the SRAMs, four in a
@@ -240,20 +227,7 @@ foreach site $sites {
       lappend new_cells $inst
     }
   }
-  foreach kind {tie_low tie_high} pin {L H} {
-    set tie_inst [lindex [lsearch -inline -index 1 $cluster_cells $kind] 0]
-    set net [odb::dbNet_create $block spare_${cluster}_$kind]
-    [$tie_inst findITerm $pin] connect $net
-    set tie_net([string range $kind 4 end]) $net
-    lappend new_nets $net
-  }
-  foreach entry $cluster_cells {
-    lassign $entry inst kind tie
-    if {$tie eq ""} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { $iterm connect $tie_net($tie) }
-    }
-  }
+  lappend new_nets {*}[dict values [tie_cluster $cluster $cluster_cells]]
   incr cluster_index
 }
 note "spare cells: [llength $spares]"
@@ -261,12 +235,7 @@ note "spare cells: [llength $spares]"
 # Legal places
 set fill_vts {R L}
 if {"SLVT" in $vt_flavors} { lappend fill_vts SL }
-set fill_cells {}
-foreach vt $fill_vts {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
+set fill_cells [fill_cell_list $fill_vts]
 note "new cells to place: [llength $new_cells]"
 legalize_new_cells $new_cells $fill_cells
 
@@ -334,17 +303,7 @@ foreach pair $tie_pairs {
 reroute_nets [concat $touched_nets $new_nets] $spare_reports/8_spare_drc.rpt
 
 # Timing of the patched layout
-stage_parasitics $spare_dir/8_spare.spef
-note [format "after: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
-  [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
-set missed {}
-foreach name $reconnected {
-  set pin [get_pins "[string map {[ \\[ ] \\]} $name]/D"]
-  set setup [get_property $pin slack_max]
-  set hold [get_property $pin slack_min]
-  note [format "%s/D: setup slack %.1f ps at slow, hold slack %.1f ps at fast" $name $setup $hold]
-  if {$setup < 0 || $hold < 0} { lappend missed $name }
-}
+set missed [patched_timing $spare_dir/8_spare.spef]
 
 set data_pins [lmap name $reconnected { get_pins "[string map {[ \\[ ] \\]} $name]/D" }]
 report_checks -path_delay max -corner slow -to $data_pins -group_path_count 10 -format full_clock_expanded -digits 1 \
@@ -353,15 +312,7 @@ report_checks -path_delay min -corner fast -to $data_pins -group_path_count 10 -
   > $spare_reports/8_spare_hold_paths.txt
 
 # Spare list
-set list_file [open $spare_reports/spare_list.csv w]
-puts $list_file "instance,master,kind,cluster,x_um,y_um"
-foreach entry $spares {
-  lassign $entry inst kind cluster
-  lassign [$inst getLocation] x y
-  puts $list_file [format "%s,%s,%s,%s,%.3f,%.3f" [$inst getName] [[$inst getMaster] getName] $kind $cluster \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-close $list_file
+write_spare_list $spares $spare_reports/spare_list.csv
 close $summary
 if {[llength $missed]} { error "new paths miss timing at [join $missed {, }]" }
 if {[file size $spare_reports/8_spare_drc.rpt] > 0} { error "the router left violations, see $spare_reports/8_spare_drc.rpt" }

@@ -1,20 +1,9 @@
 # Spare clusters of a new base layer, ahead of global placement
 source flow/settings.tcl
 source flow/load.tcl
-load_stage 2_6_scan
-
-set block [ord::get_db_block]
-set db [ord::get_db]
-set spare_reports $grade_build/spare/reports
-file mkdir $spare_reports
-set summary [open $spare_reports/2_7_spare_summary.txt w]
-proc note {line} {
-  puts $line
-  puts $::summary $line
-}
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+source flow/spare_common.tcl
 source flow/free_place.tcl
+open_spare_stage 2_6_scan 2_7_spare
 
 # Flavours as in release 1.3 of the grade: SLVT gates where the grade takes
 # SLVT, LVT gates at 1.0625 GHz
@@ -38,21 +27,7 @@ foreach inst [$block getInsts] {
 if {$revision_ties != 8} { error "found $revision_ties REVISION tie cells, not 8" }
 
 # Spare plan and sites
-set plan {}
-set plan_file [open flow/spare_plan.csv]
-gets $plan_file
-while {[gets $plan_file line] >= 0} {
-  lassign [split $line ,] kind cell count tie
-  switch -- $kind {
-    flip_flop { set vt $spare_flop_vt }
-    tie_low - tie_high { set vt R }
-    default { set vt $spare_gate_vt }
-  }
-  set master [$db findMaster ${cell}_ASAP7_75t_$vt]
-  if {$master eq "NULL"} { error "no master ${cell}_ASAP7_75t_$vt" }
-  lappend plan [list $kind $master $count $tie]
-}
-close $plan_file
+set plan [read_spare_plan $spare_gate_vt $spare_flop_vt R]
 
 set sites {}
 set site_file [open $spare_sites]
@@ -85,34 +60,14 @@ foreach site $sites {
       lappend spares [list $inst $kind $cluster]
     }
   }
-  foreach kind {tie_low tie_high} pin {L H} {
-    set tie_inst [lindex [lsearch -inline -index 1 $cluster_cells $kind] 0]
-    set net [odb::dbNet_create $block spare_${cluster}_$kind]
-    [$tie_inst findITerm $pin] connect $net
-    set tie_net([string range $kind 4 end]) $net
-  }
-  foreach entry $cluster_cells {
-    lassign $entry inst kind tie
-    if {$tie eq ""} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { $iterm connect $tie_net($tie) }
-    }
-  }
+  set tie_nets [tie_cluster $cluster $cluster_cells]
   foreach entry $cluster_cells { [lindex $entry 0] setDoNotTouch 1 }
-  foreach tie {low high} { $tie_net($tie) setDoNotTouch 1 }
+  foreach net [dict values $tie_nets] { $net setDoNotTouch 1 }
 }
 note "spare cells: [llength $spares]"
 
 # Spare list
-set list_file [open $spare_reports/spare_list.csv w]
-puts $list_file "instance,master,kind,cluster,x_um,y_um"
-foreach entry $spares {
-  lassign $entry inst kind cluster
-  lassign [$inst getLocation] x y
-  puts $list_file [format "%s,%s,%s,%s,%.3f,%.3f" [$inst getName] [[$inst getMaster] getName] $kind $cluster \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-close $list_file
+write_spare_list $spares $spare_reports/spare_list.csv
 close $summary
 
 write_db $results/2_7_spare.odb
