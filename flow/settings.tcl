@@ -63,6 +63,11 @@ switch -- $grade/$base/$outline {
     set placed_stage 3_4_pairs
     set pin_order_reference build/flow/2_3_pins.def
     set flow_scan_en_hold 1
+    set hold_class_margins {internal 10 scan_hop 10}
+    set hold_repair {-hold_margin 22 -setup_margin 40}
+    set flop_recovery_margin 45.0
+    set vt_recovery_margin 45.0
+    set leaf_buffer BUFx8_ASAP7_75t_L
   }
   default { error "unknown outline $outline of speed grade $grade, base $base" }
 }
