@@ -1143,7 +1143,7 @@ hold-buffer-classes: $(FLOW_DIR)/$(STAGE).odb scripts/hold_buffer_classes.tcl sc
 .PHONY: power-breakdown power-breakdown-bugs recovery-levers hold-margins hold-margins-bugs
 
 RECOVERY_STAGE ?= $(if $(FRESH),6_final,8_spare)
-RECOVERY_SIGNOFF ?= $(if $(FRESH),$(FRESH_SIGNOFF),build/signoff/rmsc_$(GRADE)_spare)
+RECOVERY_SIGNOFF ?= $(if $(FRESH),$(FRESH_SIGNOFF),build/signoff/rmsc$(if $(GRADE),_$(GRADE))_spare)
 RECOVERY_DEF ?= $(FLOW_DIR)/$(RECOVERY_STAGE).def
 RECOVERY_HOLD_LIST ?= $(FLOW_DIR)/reports/hold_buffer_classes_$(RECOVERY_STAGE).csv
 RECOVERY_DIR ?= $(GRADE_BUILD)/recovery
