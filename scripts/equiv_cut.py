@@ -7,10 +7,18 @@
 # net gives the value that the netlist reads, which must match --revision.
 # Spare cells are removed once every net they touch is shown to reach no
 # other cell and no port. Scan outputs become plain wires.
+#
+# --cut-data frees the D pin of a register on both sides of a proof, for read
+# data that differs by design. --cones then writes, for a check of its own,
+# the next state that the register loses and the condition under which a
+# REVISION bit is read, both over the register states and inputs.
 import argparse
 import fnmatch
+import gzip
 import re
 import sys
+
+from eco_cones import BOUNDARY, parse_function
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*(?::\s*\d+\s*)?\])?")
 BUFFER = re.compile(r"(BUFx|HB\dx)")
@@ -199,6 +207,19 @@ class Netlist:
         pieces.append(body[last:])
         item["text"] = found.group(1) + "".join(pieces) + found.group(3)
 
+    def connect(self, item, pin, net):
+        found = re.match(r"(\s*[A-Za-z_][\w$]*\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\()(.*)(\)\s*;\s*)$", item["text"], re.S)
+        if found is None:
+            raise CutError(f"cannot connect pin {pin} of {item['name']}")
+        body = found.group(2)
+        for name, start, end in connections(body):
+            if name == pin:
+                item["text"] = found.group(1) + body[:start] + net + body[end:] + found.group(3)
+                item["pins"][pin] = net
+                item["nets"] = {name_of(token) for expression in item["pins"].values() for token in TOKEN.findall(expression)}
+                return
+        raise CutError(f"{item['name']} has no pin {pin}")
+
     def add_input(self, name):
         header = self.items[self.header]
         header["text"] = re.sub(r"\)\s*;\s*$", f",\n    {name});", header["text"])
@@ -367,6 +388,166 @@ def cut_physical(netlist):
     return count
 
 
+def cut_data(netlist, registers):
+    by_name = {item["name"]: item for item in netlist.instances()}
+    sources = []
+    for index, register in enumerate(registers):
+        item = by_name.get(register)
+        if item is None:
+            raise CutError(f"cut data: no register {register}")
+        if not item["master"].startswith(("DFF", "SDF")) or "D" not in item["pins"]:
+            raise CutError(f"cut data: {register} is a {item['master']}, not a flip-flop with a D pin")
+        expression = item["pins"]["D"].strip()
+        if not TOKEN.fullmatch(expression):
+            raise CutError(f"cut data: D of {register} is an expression, {expression}")
+        new = f"cut_data_{index}"
+        netlist.connect(item, "D", new)
+        sources.append((register, name_of(expression)))
+        print(f"cut: D of {register} from net {name_of(expression)}, now input {new}")
+    for index in range(len(registers)):
+        netlist.add_input(f"cut_data_{index}")
+    return sources
+
+
+def read_cells(liberty_files):
+    """Direction and function of every pin, by cell."""
+    cells = {}
+    for path in liberty_files:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as liberty:
+            for line in liberty:
+                found = re.match(r"\s*cell\s*\(\s*\"?([^\s\")]+)", line)
+                if found:
+                    cell, pin = found.group(1), None
+                    cells[cell] = {}
+                    continue
+                found = re.match(r"\s*(?:pin|bus)\s*\(\s*\"?([^\s\")]+)", line)
+                if found and cell:
+                    pin = found.group(1)
+                    cells[cell].setdefault(pin, {"direction": "input", "function": None})
+                    continue
+                found = re.match(r"\s*direction\s*:\s*(\w+)", line)
+                if found and cell and pin:
+                    cells[cell][pin]["direction"] = found.group(1)
+                found = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if found and cell and pin:
+                    cells[cell][pin]["function"] = found.group(1)
+    return cells
+
+
+def write_cones(netlist, cells, sources, read_register, read_input, path):
+    """The cut registers' old next state (REGISTER/D) and the read condition (read) as one BLIF.
+
+    Leaves are named after the register, input or macro pin, so that the
+    files of two netlists share them. A register leaf is its state (the D it
+    took), so a QN pin is its inverse. The read condition is where the read
+    register's next state depends on the read input: its cone is written
+    twice, with the input at 1 and at 0, and the two are compared."""
+    # The cuts before this one renamed nets in the text alone
+    for item in netlist.instances():
+        netlist.parse(item)
+    inputs = {name for name, direction in netlist.ports().items() if direction == "input"}
+    driver = {}
+    for item in netlist.instances():
+        master = item["master"]
+        if master not in cells:
+            raise CutError(f"cones: no Liberty view of {master}")
+        pins = cells[master]
+        outputs = [pin for pin in item["pins"] if pins.get(pin, {}).get("direction") == "output"]
+        sequential = BOUNDARY.match(master) or any(pins[pin]["function"] is None for pin in outputs)
+        for pin in outputs:
+            tokens = [name_of(token) for token in TOKEN.findall(item["pins"][pin])]
+            for offset, net in enumerate(tokens):
+                if not sequential:
+                    driver[net] = ("gate", item, pin)
+                elif pin in FLOP_OUTPUTS and master.startswith(("DFF", "SDF")):
+                    driver[net] = ("leaf", item["name"], pin == "QN")
+                else:
+                    bit = f"[{len(tokens) - 1 - offset}]" if len(tokens) > 1 else ""
+                    driver[net] = ("leaf", f"{item['name']}/{pin}{bit}", False)
+
+    lines = []
+    leaves = set()
+    inverted = set()
+    done = set()
+    pending = []
+    gates = 0
+    reached = set()
+
+    def signal(net, copy):
+        if copy and net == read_input:
+            reached.add(copy)
+            return f"const{copy}"
+        source = driver.get(net)
+        if source is None:
+            if net in inputs or netlist.base(net) in inputs:
+                leaves.add(net)
+                return net
+            raise CutError(f"cones: net {net} has no driver")
+        if source[0] == "leaf":
+            leaves.add(source[1])
+            if not source[2]:
+                return source[1]
+            if source[1] not in inverted:
+                inverted.add(source[1])
+                lines.append(f".names {source[1]} {source[1]}@inverse\n0 1")
+            return f"{source[1]}@inverse"
+        if (net, copy) not in done:
+            done.add((net, copy))
+            pending.append((net, copy))
+        return f"{net}@{copy or 'data'}"
+
+    def emit():
+        nonlocal gates
+        while pending:
+            net, copy = pending.pop()
+            _, item, pin = driver[net]
+            try:
+                function = parse_function(cells[item["master"]][pin]["function"])
+            except ValueError as error:
+                raise CutError(f"cones: {item['master']} pin {pin}: {error}")
+            used = sorted({literal for term in function for literal, _ in term})
+            missing = [name for name in used if not item["pins"].get(name, "").strip()]
+            if missing:
+                raise CutError(f"cones: {item['name']} leaves pin {missing[0]} open")
+            names = [signal(name_of(item["pins"][name].strip()), copy) for name in used]
+            rows = []
+            for term in function:
+                row = ["-"] * len(used)
+                for literal, positive in term:
+                    row[used.index(literal)] = "1" if positive else "0"
+                rows.append(("".join(row) + " 1").strip())
+            lines.append(" ".join([".names"] + names + [f"{net}@{copy or 'data'}"]) + "".join("\n" + row for row in rows))
+            gates += 1
+
+    outputs = []
+    for register, net in sources:
+        lines.append(f".names {signal(net, '')} {register}/D\n1 1")
+        outputs.append(f"{register}/D")
+    emit()
+    register = {item["name"]: item for item in netlist.instances()}.get(read_register)
+    if register is None or "D" not in register["pins"]:
+        raise CutError(f"cones: no read register {read_register} with a D pin")
+    read_net = name_of(register["pins"]["D"].strip())
+    high = signal(read_net, "1")
+    low = signal(read_net, "0")
+    emit()
+    if not reached:
+        raise CutError(f"cones: the next state of {read_register} does not depend on {read_input}")
+    lines.append(f".names {high} {low} read\n10 1\n01 1")
+    lines.append(".names const1\n1")
+    lines.append(".names const0")
+    outputs.append("read")
+    with open(path, "w") as blif:
+        blif.write(".model cones\n")
+        blif.write(".inputs " + " ".join(sorted(leaves)) + "\n")
+        blif.write(".outputs " + " ".join(outputs) + "\n")
+        blif.write("\n".join(lines) + "\n.end\n")
+    print(f"cones: {gates} gates over {len(leaves)} registers and inputs, read condition from "
+          f"{read_register} and {read_input}, written to {path}")
+
+
 def swap_master(netlist, instance, old, new):
     for item in netlist.instances():
         if item["name"] == instance:
@@ -392,6 +573,12 @@ def main():
     parser.add_argument("--spares", default="spare_*", help="instances to remove, a glob")
     parser.add_argument("--remove-output", action="append", default=[], help="output port to turn into a wire")
     parser.add_argument("--clones", default="_clone[0-9]+", help="name ending of register clones to fold onto their source")
+    parser.add_argument("--cut-data", action="append", default=[], metavar="REGISTER",
+                        help="register whose D pin becomes the input cut_data_<k>, k in the order given")
+    parser.add_argument("--cones", metavar="BLIF", help="write the cut registers' old next state and the read condition")
+    parser.add_argument("--read", nargs=2, metavar=("REGISTER", "INPUT"),
+                        help="read condition for --cones: where the next state of REGISTER depends on INPUT")
+    parser.add_argument("--lib", action="append", default=[], help="cell Liberty for --cones, once a file")
     parser.add_argument("--swap", nargs=3, metavar=("INSTANCE", "OLD", "NEW"),
                         help="damage: the start OLD of one instance's master becomes NEW, such as AND2 to OR2")
     arguments = parser.parse_args()
@@ -406,6 +593,12 @@ def main():
         spares, spare_nets = cut_spares(netlist, arguments.spares)
         value = cut_revision(netlist, arguments.width, arguments.revision_cells)
         clones, sources = fold_clones(netlist, arguments.clones)
+        if arguments.cut_data:
+            cut_sources = cut_data(netlist, arguments.cut_data)
+            if arguments.cones:
+                if not arguments.read or not arguments.lib:
+                    raise CutError("--cones needs --read and --lib")
+                write_cones(netlist, read_cells(arguments.lib), cut_sources, *arguments.read, arguments.cones)
         for port in arguments.remove_output:
             netlist.remove_port(port)
         with open(arguments.out, "w") as target:
