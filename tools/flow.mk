@@ -80,42 +80,38 @@ equiv: $(FLOW_DIR)/$(EQUIV_STAGE).odb $(SYNTH_DIR)/rmsc.v
 	  || { tail -n 5 run.log; echo "equivalence: not proved (see $(EQUIV_DIR))"; exit 1; }
 	tail -n 2 $(EQUIV_DIR)/run.log
 
-# Base 2 against release 1.3 of the 1.2 GHz grade
-# Both final netlists are cut by scripts/equiv_cut.py: each REVISION bit's
-# tie net becomes an input of both (revision_tie_0 to 7), spares and scan
-# outputs go, and register clones are folded onto their source. The
-# cut fails unless the ties give 0x10 and 0x20. BASE2_EQUIV_NETLIST can name
-# another netlist of base 2 while its layout is not done, and
-# BASE2_EQUIV_DAMAGE (instance, old master start, new one) damages one gate
-# of base 2 first. Only exit 0 with an EQUIVALENT report passes; a difference
-# (exit 1), no answer (exit 2), a refusal or the outer time-out fails.
-BASE2_EQUIV_GOLDEN = build/grade_1200/flow/8_spare.v
-BASE2_EQUIV_NETLIST ?= build/base2/flow/6_final.v
-BASE2_EQUIV_DIR ?= $(shell realpath -m build/base2)/equiv
-BASE2_EQUIV_DAMAGE ?=
-BASE2_EQUIV_BUDGET_S ?= 900
-BASE2_EQUIV_LIBS = $(call kit_libs,LVT RVT SLVT)
-BASE2_EQUIV_CUT = $(PYTHON_EXE) scripts/equiv_cut.py --remove-output scan_out
+# Final netlist against a released one
+# Both netlists are cut by scripts/equiv_cut.py: each REVISION bit's tie net
+# becomes an input of both (revision_tie_0 to 7), spares and scan outputs go,
+# and register clones are folded onto their source. The cut fails unless the
+# ties give the REVISION value named for each side. Only exit 0 with an
+# EQUIVALENT report passes; a difference (exit 1), no answer (exit 2), a
+# refusal or the outer time-out fails.
+# equiv_cuts: result name, folder, golden, its REVISION, revised netlist, its
+# REVISION, what the revised netlist is called, golden cut options, revised
+# cut options. equiv_prove: result name, folder, libraries, budget.
+EQUIV_CUT = $(PYTHON_EXE) scripts/equiv_cut.py --remove-output scan_out
 
-.PHONY: base2-equiv
-base2-equiv: scripts/equiv_cut.py
-	@for netlist in $(BASE2_EQUIV_GOLDEN) $(BASE2_EQUIV_NETLIST); do \
-	  test -f $$netlist || { echo "BASE2 EQUIV FAIL: no netlist $$netlist"; exit 1; }; \
+define equiv_cuts
+	@for netlist in $(3) $(5); do \
+	  test -f $$netlist || { echo "$(1) EQUIV FAIL: no netlist $$netlist"; exit 1; }; \
 	done
-	@rm -rf $(BASE2_EQUIV_DIR)
-	@mkdir -p $(BASE2_EQUIV_DIR)/in
-	@$(BASE2_EQUIV_CUT) --netlist $(BASE2_EQUIV_GOLDEN) --revision 0x10 --out $(BASE2_EQUIV_DIR)/in/golden.v \
-	  > $(BASE2_EQUIV_DIR)/cut_golden.log 2>&1; status=$$?; grep -v '^ *\(bit\|[0-9]\) ' $(BASE2_EQUIV_DIR)/cut_golden.log; \
-	  test $$status -eq 0 || { echo "BASE2 EQUIV FAIL: the golden was not cut"; exit 1; }
-	@$(BASE2_EQUIV_CUT) --netlist $(BASE2_EQUIV_NETLIST) --revision 0x20 --out $(BASE2_EQUIV_DIR)/in/revised.v \
-	  $(if $(BASE2_EQUIV_DAMAGE),--swap $(BASE2_EQUIV_DAMAGE)) \
-	  > $(BASE2_EQUIV_DIR)/cut_revised.log 2>&1; status=$$?; grep -v '^ *\(bit\|[0-9]\) ' $(BASE2_EQUIV_DIR)/cut_revised.log; \
-	  test $$status -eq 0 || { echo "BASE2 EQUIV FAIL: base 2 was not cut"; exit 1; }
+	@rm -rf $(2)
+	@mkdir -p $(2)/in
+	@$(EQUIV_CUT) --netlist $(3) --revision $(4) --out $(2)/in/golden.v $(8) \
+	  > $(2)/cut_golden.log 2>&1; status=$$?; grep -v '^ *\(bit\|[0-9]\) ' $(2)/cut_golden.log; \
+	  test $$status -eq 0 || { echo "$(1) EQUIV FAIL: the golden was not cut"; exit 1; }
+	@$(EQUIV_CUT) --netlist $(5) --revision $(6) --out $(2)/in/revised.v $(9) \
+	  > $(2)/cut_revised.log 2>&1; status=$$?; grep -v '^ *\(bit\|[0-9]\) ' $(2)/cut_revised.log; \
+	  test $$status -eq 0 || { echo "$(1) EQUIV FAIL: $(7) was not cut"; exit 1; }
+endef
+
+define equiv_prove
 	@printf '%s\n' \
 	  "input_paths: ['in/golden.v', 'in/revised.v']" \
 	  "verilog_design1_top: 'rmsc'" \
 	  "verilog_design2_top: 'rmsc'" \
-	  "liberty_files: $(call quote_list,$(BASE2_EQUIV_LIBS))" \
+	  "liberty_files: $(call quote_list,$(3))" \
 	  "mode: reset" \
 	  "reset: {rst_pix_n: 0, rst_ring_n: 0}" \
 	  "reset_cycles: 4" \
@@ -123,23 +119,74 @@ base2-equiv: scripts/equiv_cut.py
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
 	  "threads: $(FLOW_THREADS)" \
-	  "budget_wall_s: $(BASE2_EQUIV_BUDGET_S)" \
+	  "budget_wall_s: $(4)" \
 	  "report_json: 'report.json'" \
-	  "log_file: 'eqcheck.log'" > $(BASE2_EQUIV_DIR)/job.yaml
-	@cd $(BASE2_EQUIV_DIR) && start=$$(date +%s); \
-	timeout $$(($(BASE2_EQUIV_BUDGET_S) + 300)) eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  "log_file: 'eqcheck.log'" > $(2)/job.yaml
+	@cd $(2) && start=$$(date +%s); \
+	timeout $$(($(4) + 300)) eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	seconds=$$(($$(date +%s) - start)); \
 	grep -m 1 -o 'Verdict: .*' run.log | cut -c 1-400; \
 	points=$$(grep -o '"compare_points_compared":[0-9]*' report.json 2>/dev/null | cut -d: -f2); \
 	if [ $$status -eq 0 ] && grep -q '"verdict":"EQUIVALENT"' report.json; then \
-	  echo "BASE2 EQUIV PASS: equivalent, $$points compare points, $$seconds s"; \
+	  echo "$(1) EQUIV PASS: equivalent, $$points compare points, $$seconds s"; \
 	elif [ $$status -eq 1 ]; then \
 	  grep -m 3 -o 'Found difference for .*\|points that differ.*' run.log | cut -c 1-300; \
-	  echo "BASE2 EQUIV FAIL: not equivalent, $$seconds s (see $(BASE2_EQUIV_DIR))"; exit 1; \
+	  echo "$(1) EQUIV FAIL: not equivalent, $$seconds s (see $(2))"; exit 1; \
 	else \
 	  tail -n 3 run.log | cut -c 1-300; \
-	  echo "BASE2 EQUIV FAIL: no proof (exit $$status), $$seconds s (see $(BASE2_EQUIV_DIR))"; exit 1; \
+	  echo "$(1) EQUIV FAIL: no proof (exit $$status), $$seconds s (see $(2))"; exit 1; \
 	fi
+endef
+
+# Base 2 against release 1.3 of the 1.2 GHz grade
+# The ties must give 0x10 and 0x20. BASE2_EQUIV_NETLIST can name another
+# netlist of base 2 while its layout is not done, and BASE2_EQUIV_DAMAGE
+# (instance, old master start, new one) damages one gate of base 2 first.
+BASE2_EQUIV_GOLDEN = build/grade_1200/flow/8_spare.v
+BASE2_EQUIV_NETLIST ?= build/base2/flow/6_final.v
+BASE2_EQUIV_DIR ?= $(shell realpath -m build/base2)/equiv
+BASE2_EQUIV_DAMAGE ?=
+BASE2_EQUIV_BUDGET_S ?= 900
+BASE2_EQUIV_LIBS = $(call kit_libs,LVT RVT SLVT)
+
+.PHONY: base2-equiv
+base2-equiv: scripts/equiv_cut.py
+	$(call equiv_cuts,BASE2,$(BASE2_EQUIV_DIR),$(BASE2_EQUIV_GOLDEN),0x10,$(BASE2_EQUIV_NETLIST),0x20,base 2,,\
+	  $(if $(BASE2_EQUIV_DAMAGE),--swap $(BASE2_EQUIV_DAMAGE)))
+	$(call equiv_prove,BASE2,$(BASE2_EQUIV_DIR),$(BASE2_EQUIV_LIBS),$(BASE2_EQUIV_BUDGET_S))
+
+# The tall-outline derivative against release 1.3 of the 1.0625 GHz grade
+# Both tie sets give 0x10. PART (REVISION's [11:8]) is 0 in release 1.3 and 1
+# in the derivative, and synthesis folds it into the read logic, so no net
+# carries it. Only bit 8 differs, so only its read register, the ring node's
+# byte_data[40], is cut: its D pin becomes the input cut_data_0 on both sides.
+# scripts/equiv_data.py then proves that the register would load the same in
+# both netlists except at a REVISION read, where it loads 0 and 1. A REVISION
+# read is where the next state of byte_data[32] (METAL bit 0) depends on
+# revision_tie_0, which the check also ties to address 0x09. The cut refuses
+# a cell whose library is not read (SLVT, which neither netlist holds).
+TALL_EQUIV_GOLDEN = build/flow/8_spare.v
+TALL_EQUIV_NETLIST ?= build/tall/flow/6_final.v
+TALL_EQUIV_DIR ?= $(shell realpath -m build/tall)/equiv
+TALL_EQUIV_DAMAGE ?=
+TALL_EQUIV_BUDGET_S ?= 900
+TALL_EQUIV_VTS ?= LVT RVT
+TALL_EQUIV_LIBS = $(call kit_libs,$(TALL_EQUIV_VTS))
+TALL_EQUIV_PART = --cut-data 'u_ring_node.byte_data[40]$$_DFF_P_' \
+  --read 'u_ring_node.byte_data[32]$$_DFF_P_' revision_tie_0 $(addprefix --lib ,$(TALL_EQUIV_LIBS))
+
+.PHONY: tall-equiv
+tall-equiv: scripts/equiv_cut.py scripts/equiv_data.py
+	$(call equiv_cuts,TALL,$(TALL_EQUIV_DIR),$(TALL_EQUIV_GOLDEN),0x10,$(TALL_EQUIV_NETLIST),0x10,the derivative,\
+	  $(TALL_EQUIV_PART) --cones $(TALL_EQUIV_DIR)/golden_cones.blif,\
+	  $(TALL_EQUIV_PART) --cones $(TALL_EQUIV_DIR)/revised_cones.blif $(if $(TALL_EQUIV_DAMAGE),--swap $(TALL_EQUIV_DAMAGE)))
+	@$(PYTHON_EXE) scripts/equiv_data.py --golden $(TALL_EQUIV_DIR)/golden_cones.blif \
+	  --revised $(TALL_EQUIV_DIR)/revised_cones.blif --golden-value 0 --revised-value 1 \
+	  --read-address 'u_ring_node.byte_data[%d]$$_DFF_P_' 40 0x09 --abc $(ABC) \
+	  > $(TALL_EQUIV_DIR)/data.log 2>&1; status=$$?; cat $(TALL_EQUIV_DIR)/data.log; \
+	if [ $$status -eq 1 ]; then echo "TALL EQUIV FAIL: not equivalent in PART's read register (see $(TALL_EQUIV_DIR))"; exit 1; \
+	elif [ $$status -ne 0 ]; then echo "TALL EQUIV FAIL: no proof of PART's read register (see $(TALL_EQUIV_DIR))"; exit 1; fi
+	$(call equiv_prove,TALL,$(TALL_EQUIV_DIR),$(TALL_EQUIV_LIBS),$(TALL_EQUIV_BUDGET_S))
 
 # Clock tree options that OpenROAD's tree builder does not take. Without a
 # bound on skew, laypnr's tree builder spends skew on timing. The tree gets
