@@ -292,31 +292,40 @@ equiv-clones-bugs: $(EQUIV_CLONES_CASES)
 	echo "$$missed of $$cases damaged netlists missed"; \
 	test $$missed -eq 0
 
-# Each damaged gate of base 2 must end its proof against release 1.3 in a
-# difference, not in a missing answer. The undamaged netlist must pass first,
-# or a difference says nothing about the damage.
-BASE2_EQUIV_CASES = tests/cases/equiv_base2_damage.txt
-
-.PHONY: base2-equiv-bugs
-base2-equiv-bugs: $(BASE2_EQUIV_CASES)
-	@$(MAKE) --no-print-directory base2-equiv > $(BASE2_EQUIV_DIR)_undamaged.log 2>&1; \
-	grep '^BASE2 EQUIV' $(BASE2_EQUIV_DIR)_undamaged.log || tail -n 5 $(BASE2_EQUIV_DIR)_undamaged.log; \
-	grep -q '^BASE2 EQUIV PASS' $(BASE2_EQUIV_DIR)_undamaged.log || { echo "undamaged netlist not proved, no case run"; exit 1; }
+# Each damaged gate must end its netlist proof in a difference, not in a
+# missing answer. The undamaged netlist must pass first, or a difference says
+# nothing about the damage. Arguments: proof target, result name (also the
+# start of its variables), folder, case file.
+define equiv_bugs
+	@$(MAKE) --no-print-directory $(1) > $(3)_undamaged.log 2>&1; \
+	grep '^$(2) EQUIV' $(3)_undamaged.log || tail -n 5 $(3)_undamaged.log; \
+	grep -q '^$(2) EQUIV PASS' $(3)_undamaged.log || { echo "undamaged netlist not proved, no case run"; exit 1; }
 	@cases=0; missed=0; \
 	while read -r instance old new; do \
 	  case "$$instance" in ''|'#'*) continue;; esac; \
 	  cases=$$((cases + 1)); \
-	  $(MAKE) --no-print-directory base2-equiv BASE2_EQUIV_DAMAGE="$$instance $$old $$new" \
-	    BASE2_EQUIV_DIR=$(BASE2_EQUIV_DIR)_damage_$$cases > $(BASE2_EQUIV_DIR)_damage_$$cases.log 2>&1; \
-	  if grep -q '^BASE2 EQUIV FAIL: not equivalent' $(BASE2_EQUIV_DIR)_damage_$$cases.log; then \
+	  $(MAKE) --no-print-directory $(1) $(2)_EQUIV_DAMAGE="$$instance $$old $$new" \
+	    $(2)_EQUIV_DIR=$(3)_damage_$$cases > $(3)_damage_$$cases.log 2>&1; \
+	  if grep -q '^$(2) EQUIV FAIL: not equivalent' $(3)_damage_$$cases.log; then \
 	    echo "damage case $$cases ($$instance $$old to $$new): caught"; \
 	  else \
 	    echo "damage case $$cases ($$instance $$old to $$new): missed"; missed=$$((missed + 1)); \
 	  fi; \
-	  grep '^damaged:\|^BASE2 EQUIV' $(BASE2_EQUIV_DIR)_damage_$$cases.log; \
-	done < $(BASE2_EQUIV_CASES); \
+	  grep '^damaged:\|^$(2) EQUIV' $(3)_damage_$$cases.log; \
+	done < $(4); \
 	echo "$$missed of $$cases damaged netlists missed"; \
 	test $$cases -gt 0 && test $$missed -eq 0
+endef
+
+BASE2_EQUIV_CASES = tests/cases/equiv_base2_damage.txt
+TALL_EQUIV_CASES = tests/cases/equiv_tall_damage.txt
+
+.PHONY: base2-equiv-bugs tall-equiv-bugs
+base2-equiv-bugs: $(BASE2_EQUIV_CASES)
+	$(call equiv_bugs,base2-equiv,BASE2,$(BASE2_EQUIV_DIR),$(BASE2_EQUIV_CASES))
+
+tall-equiv-bugs: $(TALL_EQUIV_CASES)
+	$(call equiv_bugs,tall-equiv,TALL,$(TALL_EQUIV_DIR),$(TALL_EQUIV_CASES))
 
 early: $(FLOW_DIR)/3_2_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_2_stitch.def
@@ -587,6 +596,7 @@ BASE2_STEPS = \
   "$(BASE2) revision-pairs" \
   "$(BASE2) sram-places" \
   "$(BASE2) check-floorplan"
+TALL_STEPS = "$(MAKE) --no-print-directory OUTLINE=tall tall-equiv"
 SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory rebuild-check" \
   "$(MAKE) --no-print-directory reset-check BENCH_RTL='$(SPARE_RTL)' SIM_MODELS='$(SPARE_MODELS)'" \
