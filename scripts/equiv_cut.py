@@ -593,11 +593,11 @@ def main():
         spares, spare_nets = cut_spares(netlist, arguments.spares)
         value = cut_revision(netlist, arguments.width, arguments.revision_cells)
         clones, sources = fold_clones(netlist, arguments.clones)
+        if arguments.cones and not (arguments.cut_data and arguments.read and arguments.lib):
+            raise CutError("--cones needs --cut-data, --read and --lib")
         if arguments.cut_data:
             cut_sources = cut_data(netlist, arguments.cut_data)
             if arguments.cones:
-                if not arguments.read or not arguments.lib:
-                    raise CutError("--cones needs --read and --lib")
                 write_cones(netlist, read_cells(arguments.lib), cut_sources, *arguments.read, arguments.cones)
         for port in arguments.remove_output:
             netlist.remove_port(port)
