@@ -164,7 +164,8 @@ base2-equiv: scripts/equiv_cut.py
 # both netlists except at a REVISION read, where it loads 0 and 1. A REVISION
 # read is where the next state of byte_data[32] (METAL bit 0) depends on
 # revision_tie_0, which the check also ties to address 0x09. The cut refuses
-# a cell whose library is not read (SLVT, which neither netlist holds).
+# a cell whose library is not read (SLVT, which neither netlist holds). The
+# golden must match release 1.3's digest byte for byte.
 TALL_EQUIV_GOLDEN = build/flow/8_spare.v
 TALL_EQUIV_NETLIST ?= build/tall/flow/6_final.v
 TALL_EQUIV_DIR ?= $(shell realpath -m build/tall)/equiv
@@ -180,6 +181,9 @@ tall-equiv: scripts/equiv_cut.py scripts/equiv_data.py
 	$(call equiv_cuts,TALL,$(TALL_EQUIV_DIR),$(TALL_EQUIV_GOLDEN),0x10,$(TALL_EQUIV_NETLIST),0x10,the derivative,\
 	  $(TALL_EQUIV_PART) --cones $(TALL_EQUIV_DIR)/golden_cones.blif,\
 	  $(TALL_EQUIV_PART) --cones $(TALL_EQUIV_DIR)/revised_cones.blif $(if $(TALL_EQUIV_DAMAGE),--swap $(TALL_EQUIV_DAMAGE)))
+	@digest=$$(awk '$$2 == "$(TALL_EQUIV_GOLDEN)" { print $$1 }' $(RELEASE_1_3_DIGESTS)); \
+	test -n "$$digest" && test "$$(sha256sum < $(TALL_EQUIV_GOLDEN) | cut -d ' ' -f 1)" = "$$digest" \
+	  || { echo "TALL EQUIV FAIL: $(TALL_EQUIV_GOLDEN) is not release 1.3's netlist in $(RELEASE_1_3_DIGESTS)"; exit 1; }
 	@$(PYTHON_EXE) scripts/equiv_data.py --golden $(TALL_EQUIV_DIR)/golden_cones.blif \
 	  --revised $(TALL_EQUIV_DIR)/revised_cones.blif --golden-value 0 --revised-value 1 \
 	  --read-address 'u_ring_node.byte_data[%d]$$_DFF_P_' 40 0x09 --abc $(ABC) \
