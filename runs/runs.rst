@@ -77,6 +77,7 @@ Base 2 trial 14, hold margins 10, 15 and 22 ps      sign-off, part   +49.4     0
 Whole run of base 2, 129d724 layout, recorded       sign-off         +49.4     0         +9.8     0           0        30,570      base2_1200
 Release 1.4 run, 49d30f2, 1.0625 GHz grade          sign-off         +67.2     0         +8.1     0           0        30,570      signoff_release_1_4
 Release 1.4 run, 49d30f2, 1.2 GHz grade base 2      sign-off         +49.4     0         +9.8     0           0        30,570      signoff_release_1_4
+Derivative against release 1.3, proof, ba4243a      GDS              not read  not read  unread   not read    0        not read    equivalence_tall
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI
