@@ -326,24 +326,27 @@ Every layout target below takes `GRADE=1200` for the 1.2 GHz grade.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the same lock, design and bench checks of the ECO's configuration on the patched copy, the four-state reset check, the two-instance benches, the CANCEL runs, the clock-gate check and its gate-open bugs, synthesis to a stitched global placement with the equivalence checks, the early sign-off and the floorplan check, then the 1.2 GHz grade's lock and design checks and the same flow steps for the grade, then release 1.3's lock, design and bench and the lock and design of its other three configurations, then base 2's lock and design |
-| `make signoff` | Release 1.4: the rebuild check, the reset, clock-gate, CANCEL and REVISION-mutant runs on release 1.3's sources, the sign-off command and the project's own checks on release 1.3 of the 1.0625 GHz grade, then base 2 of the 1.2 GHz grade with its REVISION mutants, its equivalence proof against release 1.3, the sign-off command and its project checks. It exits 0 only when both configurations end in SIGNOFF PASS and every step passes (`SIGNOFF_OPTIONS=--release` applies the release bars, `SIGNOFF_OPTIONS=--record` in a run of its own records the figures) |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the same lock, design and bench checks of the ECO's configuration on the patched copy, the four-state reset check, the two-instance benches, the CANCEL runs, the clock-gate check and its gate-open bugs, synthesis to a stitched global placement with the equivalence checks, the early sign-off and the floorplan check, then the 1.2 GHz grade's lock and design checks and the same flow steps for the grade, then release 1.3's lock, design and bench and the lock and design of its other three configurations, then base 2's and the derivative's lock and design |
+| `make signoff` | Release 1.5: the rebuild check, the reset, clock-gate, CANCEL and REVISION-mutant runs on release 1.3's sources, the sign-off command and the project's own checks on release 1.3 of the 1.0625 GHz grade, then base 2 of the 1.2 GHz grade (REVISION mutants, equivalence with release 1.3, sign-off, hold margins and project checks), then the tall-outline derivative (REVISION mutants, equivalence with release 1.3, sign-off, hold margins and project checks). It exits 0 only when all three configurations end in SIGNOFF PASS and every step passes (`SIGNOFF_OPTIONS=--release` applies the release bars, `SIGNOFF_OPTIONS=--record` in a run of its own records the figures) |
+| `make signoff-1.4` | Release 1.4 as it was signed off: release 1.3 of the 1.0625 GHz grade and base 2 of the 1.2 GHz grade |
 | `make signoff-1.3` | Release 1.3 of both grades with their project checks |
 | `make signoff-1.2` | Release 1.2's two configurations (`rmsc_eco`, `rmsc_1200`) with their project checks |
 | `make rehearsal` | The metal-only rehearsal in both grades: stage `9_metal`, sign-off of `rmsc_metal` and `rmsc_1200_metal`, the spare checks with the spares it used, REVISION at 0x11 and the layers that changed |
 | `make spare`, `make metal` | The release 1.3 stage `8_spare` on the grade's released database, and the rehearsal's metal-only stage `9_metal` on it |
-| `make spare-check spare-reach revision-pairs spare-check-bugs` | The spares against the plan and the spare list, their reach, REVISION's tie pairs, and 19 damaged layouts that each must fail |
+| `make spare-check spare-reach revision-pairs spare-check-bugs` | The spares against the plan and the spare list, their reach, REVISION's tie pairs, and 20 damaged layouts that each must fail |
 | `make bench-revision-bugs`, `make layer-changes`, `make hold-buffer-classes` | The eight one-bit REVISION mutants, the wires and vias by layer that the rehearsal changed, the hold buffers by endpoint class |
 | `make spare-picture`, `make metal-picture` | Release 1.3 with the spare clusters marked, and the rehearsal with the spares it took |
 | `make signoff-1.0` | Release 1.0's configuration on the frozen 1.0 layout with its project checks (ends in SIGNOFF FAIL with the release bars, on the listed shift-hold miss) |
 | `make rebuild-check` | The released databases against `runs/release_digests.sha256` (releases 1.0 to 1.2), `runs/release_1_3_digests.sha256` (release 1.3's REVISION netlists and spare stages) and `runs/release_1_4_digests.sha256` (base 2's final database, DEF and GDS) |
+| `make OUTLINE=tall final` | The tall-outline derivative in `build/tall`, with its spare and REVISION stages and the recovery steps (`TALL_FLOORPLAN` and `FLOOR_TRIAL=1` lay out the trial floorplans of the run record *Floorplan of the tall outline*) |
+| `make OUTLINE=tall tall-equiv`, `make OUTLINE=tall pin-order`, `make OUTLINE=tall check-floorplan-bugs` | The derivative's final netlist against release 1.3's, every pin on release 1.3's edge in its order, and the damaged floorplans that the tall outline's floorplan check must fail (`tall-equiv-bugs` and `pin-order-bugs` likewise) |
 | `make GRADE=1200 BASE=2 final` | Base 2 of the 1.2 GHz grade in `build/base2`, with its spare and REVISION stages and the recovery steps |
 | `make power-breakdown`, `make recovery-levers`, `make hold-margins` | Power and area by group from a sign-off run, the recovery levers priced on a layout, and the hold margin that each endpoint class needs (`RECOVERY_SIGNOFF`, `RECOVERY_STAGE`; with `BASE=2` base 2's, which `make signoff` runs after base 2's sign-off, and with `OUTLINE=tall` the derivative's) |
 | `make base2-equiv`, `make sram-places`, `make spare-sites` | Base 2's final netlist against release 1.3's, the SRAM places against release 1.3's, and the spare sites from a placed layout |
 | `make grade-plan` | Release 1.0's placement timed at 833 ps, stage by stage, with what limits each worst path |
 | `make synth`, `make place`, `make final` | Synthesis, layout through detailed placement, and routing to the final DEF and GDS |
 | `make eco-src`, `make eco-synth`, `make eco` | The patched copy of the frozen sources, its synthesis, and the ECO stage `7_eco` on the routed 1.0 database |
-| `make views`, `make views-check` | Hand-off views of release 1.3 (GDS, LEF, Liberty of each mode at SS and FF, SPEF, SDC of both modes, netlist, stage-slack table, clone list, spare list) and their read-back; with `GRADE=1200` the grade's, whose LEF is also held to the 1.0625 GHz grade's footprint and pins |
+| `make views`, `make views-check` | Hand-off views of release 1.3 (GDS, LEF, Liberty of each mode at SS and FF, SPEF, SDC of both modes, netlist, stage-slack table, clone list, spare list) and their read-back; with `GRADE=1200` the grade's, whose LEF is also held to the 1.0625 GHz grade's footprint and pins, with `GRADE=1200 BASE=2` base 2's and with `OUTLINE=tall` the derivative's |
 | `make check-clocks`, `make stage-slack`, `make timing` | Insertion, skew and port-register arrival; worst setup slack of each pipeline stage at SS, on the flow's own extraction or, with `STAGE_SLACK_SIGNOFF` naming a sign-off run of the same layout, on that run's as sign-off times it (run record *Stage-slack table against sign-off*); setup and hold |
 | `make scan-shift vt-share utilization hold-buffers clone-list` | Scan shift through every chain, Vt share, utilization, hold into the SRAMs, the clone list |
 | `make bench`, `make bench-pair`, `make reset-check`, `make gate-check` | Testbench runs, two instances on one ring, the four-state reset check, the clock-gate check |
