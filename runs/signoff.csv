@@ -143,3 +143,21 @@ rmsc_spare,setup_slack_ns,0.067152
 rmsc_spare,synth_cells,21445
 rmsc_spare,timed_endpoints,20077
 rmsc_spare,wire_length_um,174838
+rmsc_tall,bench_latency_cycles,28
+rmsc_tall,bench_line_cycles,4112
+rmsc_tall,bench_row_pixels,4096
+rmsc_tall,bench_vblank_lines,5
+rmsc_tall,cell_area_um2,3409.17
+rmsc_tall,core_area_um2,56486.9
+rmsc_tall,die_area_um2,57527.4
+rmsc_tall,excepted_endpoints,1248
+rmsc_tall,exceptions,8
+rmsc_tall,frame_time_us,23704.5
+rmsc_tall,hold_slack_ns,0.007554
+rmsc_tall,max_delays_ns,10.941
+rmsc_tall,period_ns,0.941
+rmsc_tall,power_mw,48.5275
+rmsc_tall,setup_slack_ns,0.050242
+rmsc_tall,synth_cells,20640
+rmsc_tall,timed_endpoints,20037
+rmsc_tall,wire_length_um,162811

@@ -181,12 +181,32 @@ run's needs (SRAM inputs 8.7 ps, scan hops 10.6 ps, scan inputs fed by ports
 19.0 ps, against the 22 ps margin), and ``make GRADE=1200 BASE=2
 hold-margins-bugs`` still caught the cut router list.
 
-Derivative: to be measured
---------------------------
+Derivative
+----------
 
-*To be filled in by the release 1.5 run:* the derivative's table with and
-without ``STAGE_SLACK_SIGNOFF``, its sign-off worst setup, and the
-``OUTLINE=tall hold-margins`` step on its sign-off run.
+On the derivative's layout of commit ``b4ec384`` (``build/tall``), with the
+sign-off run that recorded its figures (``signoff run
+signoff/rmsc_tall.toml --record``):
+
+=====================================================  ======================================================
+Table                                                  Worst arithmetic stage
+=====================================================  ======================================================
+``make OUTLINE=tall stage-slack`` (flow's extraction)  +38.9 ps, interpolator s1 (``s4_window[21]`` to
+                                                       ``s1_green_first[11]``)
+``STAGE_SLACK_SIGNOFF=build/signoff/rmsc_tall``        +50.3 ps, interpolator s1 (``s4_phase_x[1]`` to
+                                                       ``s1_green_first[11]``)
+Sign-off's worst setup at SS                           +50.2 ps
+=====================================================  ======================================================
+
+The two timers differ by 11.4 ps here, as on base 2, and the table on
+sign-off's parasitics agrees with sign-off within 0.1 ps. The spread of the
+arithmetic stages is 123.6 ps on sign-off's parasitics (interpolator s6 at
++173.9 ps). We did not trace the derivative's difference path by path, so
+how it splits between the extraction and the joint-input term is not
+measured. The derivative's views take the table on its own sign-off run,
+and so does its hand-off. ``make OUTLINE=tall hold-margins`` runs after the
+derivative's sign-off run in ``make signoff``; its figures are in the run
+record *Tall-outline derivative*.
 
 Not checked
 -----------
