@@ -935,3 +935,102 @@ What a die sees as different:
 - Scan. The eight chains keep their ports, and their lengths follow the
   new placement (519 or 518 flip-flops on each ``clk_pix`` chain and 240
   on the ``clk_ring`` chain). The spare flip-flops are in no chain.
+
+Tall-outline derivative
+-----------------------
+
+Release 1.5 adds ``rmsc_tall``, the block for a die slot 1.3 times as tall
+as wide. It has release 1.3's function at 1.0625 GHz, the same ports and
+SRAMs, and each port on the same edge, in the same order along it. The
+block's views, Liberty, SPEF, SDC, netlist, stage-slack table, clone list
+and spare list are its own (``make OUTLINE=tall views``), so a die takes the
+derivative's views and not release 1.3's. The design is described in
+*Errai-RMSC specification*, *Tall-outline derivative*.
+
+The die is 210.330 x 273.510 um (57,527.4 um2, 1:1.3004), and the core
+starts 1.08 um inside it on every side. The eight SRAMs stand in one row
+flush with the north edge, which carries no pins, and the logic fills a
+band 104.7 um tall along the south edge and the 14.33 um gap between the
+two banks:
+
+===================  ===========  ==========  ==========
+SRAM (``g_sram``)    Orientation  x (um)      y (um)
+===================  ===========  ==========  ==========
+raw 0                MY           1.080       105.792
+raw 1                R0           29.210      105.792
+raw 2                MY           49.540      105.792
+raw 3                R0           77.670      105.792
+chroma 0             MY           112.330     105.792
+chroma 1             R0           140.460     105.792
+chroma 2             MY           160.790     105.792
+chroma 3             R0           188.920     105.792
+===================  ===========  ==========  ==========
+
+The pins keep release 1.3's layers and shapes. The south and west pins keep
+their places measured from the southwest corner, and the east pins keep
+their heights on the new east edge:
+
+================  ======================================  =====  ======================================
+Edge              Ports                                   Layer  Position (um)
+================  ======================================  =====  ======================================
+West              ``s_axis_*`` (19)                       M4     y = 2.0 to 40.6, as in release 1.3
+East              ``m_axis_*`` (19)                       M4     x = 210.330, y = 28.9 to 39.8
+South             ``clk_pix``                             M5     x = 1.98
+South             ``ring_*`` (24), ``clk_ring``,          M5     x = 4.0 to 136.6, as in release 1.3
+                  ``rst_*``, ``scan_*`` (17)
+================  ======================================  =====  ======================================
+
+The supply pins are 9 ``VDD`` and 10 ``VSS`` straps on M9, 1.6 um wide,
+271.4 um long and 21.6 um apart. Each ``VDD`` strap carries about 7.8 mA on
+the workload, 1.3 times the wide part's 6 mA over a length 1.3 times as
+long, so the die's grid must land on the straps at least as densely along
+their length as it does for the wide part, or the share of the drop that
+the die keeps shrinks.
+
+The figures below come from the sign-off run that recorded the derivative's
+figures (``signoff run signoff/rmsc_tall.toml --record``, SIGNOFF PASS with
+29 checks, on the layout of commit ``b4ec384``) and the project's checks on
+that layout. Release 1.3's come from the release 1.3 run and from sign-off's
+power, slack and clock checks on its layout at commit ``15b3183``:
+
+=========================================  ======================  ======================
+Figure                                     Release 1.3             Release 1.5 (tall)
+=========================================  ======================  ======================
+Die (um)                                   273.402 x 210.330       210.330 x 273.510
+REVISION at 0x09                           0x0010                  0x0110
+Placed cells                               23,407                  23,174
+Standard-cell area (um2)                   3,474.4                 3,409.2
+Power, TT workload (mW)                    49.40                   48.53
+Worst setup at SS, func and shift (ps)     +67.2, +281.1           +50.2, +160.5
+Worst hold at FF, func and shift (ps)      +8.1, +8.1              +7.6, +7.6
+``clk_pix`` mean arrival at SS (ps)        272.4                   270.1
+``clk_ring`` mean arrival at SS (ps)       82.1                    111.2
+Clock skew, port registers' skew (ps)      16.8, 8.4               18.2, 9.8
+Static IR drop, VDD and VSS                1.90%, 2.26%            1.58%, 1.48%
+Flip-flops on each ``clk_pix`` chain       518 or 519              517
+=========================================  ======================  ======================
+
+The sign-off clock figures count from the clock port with sign-off's
+driving cell on it, as in *Clocks*. What a die sees as different:
+
+- Outline and pins. The block is turned on its side. The die takes the
+  pins in the same order on the same edges, and the south and west pins at
+  the same places from the southwest corner, but its floorplan around the
+  block changes with the outline.
+- REVISION. Firmware tells the derivative from the wide parts by PART in
+  [11:8] of a read of 0x09. ID and every other register are unchanged.
+- Clock latency. ``clk_pix`` reaches the registers 2.3 ps earlier at SS,
+  and ``clk_ring`` 29.1 ps later. The port budgets count from the mean arrival
+  at the port registers, so the block's own port timing is held as before,
+  but a die that balances its clocks to the block's insertion delay takes
+  it from the derivative's Liberty views.
+- Power and drop. The block draws 0.87 mW less on the workload. Its own
+  drop is 1.58% on ``VDD`` and 1.48% on ``VSS``, so the die keeps 1.42%
+  and 1.52% of the 3%, as estimates on the SRAM's typical view.
+- Views. ``make OUTLINE=tall views views-check`` passed all its steps on
+  the recorded run's parasitics, and the LEF gives the block's size as
+  210.33 by 273.51 um with its 85 pins.
+- Spares. The 28 clusters stand by the derivative's own logic density, 19
+  in the band, 4 in the middle gap and 5 in the channels, and
+  ``spare_list.csv`` of the derivative's views lists their places. The mix,
+  the tie scheme and the 60 um reach bound are those of *Release 1.3*.

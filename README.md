@@ -7,26 +7,104 @@ latency of four line times plus 28 cycles, and is hardened as one flat
 ASAP7 block (`rmsc`) with eight 2048 x 39 SRAMs. The sensor's logic die
 carries two instances, each on a 4,096-column segment of every row.
 
-![Base 2 of the 1.2 GHz grade with the spare clusters marked](doc/images/base2_1200.png)
+![The tall-outline derivative with the spare clusters marked](doc/images/tall.png)
 
-The picture shows release 1.4, base 2 of the 1.2 GHz grade (`make
-spare-picture GRADE=1200 BASE=2` draws it; `doc/images/spare_1200.png` and
-`doc/images/spare.png` are release 1.3 of each grade): the eight SRAMs stand
-flush with the north edge in facing pairs, raw row buffer west and chroma
-row buffer east, and the logic sits in the band below them and in the
-middle gap between the banks. The green dots are the 28 spare clusters,
-placed by the logic's density, 15 in the band, 6 in the middle gap and 7
-in the channels between SRAM pairs, and the yellow cells near the ring
-node are REVISION's tie pairs. Fill and wiring are left out.
+The picture shows release 1.5, the tall-outline derivative (`make
+spare-picture OUTLINE=tall` draws it; `doc/images/base2_1200.png` is base 2
+of the 1.2 GHz grade and `doc/images/spare.png` release 1.3 of the 1.0625 GHz
+grade): the eight SRAMs stand flush with the north edge in one row of facing
+pairs, raw row buffer west and chroma row buffer east, with the middle gap
+between the banks, and the logic sits in the band below them and in the gap.
+The green dots are the 28 spare clusters, placed by the logic's density, 19
+in the band, 4 in the middle gap and 5 in the channels, and the yellow cells
+near the ring node are REVISION's tie pairs. Fill and wiring are left out.
 
-**Status: release 1.4, both speed grades signed off at the block level.**
-Release 1.3 of the 1.0625 GHz grade and base 2 of the 1.2 GHz grade each
-ended in SIGNOFF PASS with the release bars in one `make signoff` of commit
-`49d30f2` on a clean clone, and all 34 steps of that run passed (run record
-*Release 1.4 run*). Release 1.3 of the 1.2 GHz grade stays signed off by
-its own run (`make signoff-1.3`), and the metal-only rehearsal by its own.
-Release 1.0's own configuration still ends in SIGNOFF FAIL on its one
-listed miss, which release 1.1's ECO mends (below).
+@STATUS@
+
+## Release 1.5: the tall-outline derivative
+
+Release 1.5 adds `rmsc_tall`, a derivative for a die slot 1.3 times as tall
+as wide. It has release 1.3's function at 1.0625 GHz, the same eight SRAMs,
+ports and port edges, and every pin keeps its edge and its order along it.
+The outline, the pin positions, the SRAM places, the power grid, the clock
+tree and the placement are new, laid out afresh by the one flow in
+`build/tall` (`make OUTLINE=tall final`). REVISION reads 0x0110 (PART 1,
+BASE 1, METAL 0), and the wide parts keep PART 0. The plan is the
+specification's section *Tall-outline derivative*, its review the release
+1.5 part of *Errai-RMSC design review*, and the runs are in the run records
+*Floorplan of the tall outline*, *Tall-outline derivative* and *Equivalence
+of the derivative with release 1.3*.
+
+The SRAMs stand in one row flush with the north edge, raw bank west and
+chroma bank east, in facing pairs with 7.80 um channels and a 14.33 um
+middle gap between the banks. The logic fills a band 104.7 um tall along the
+south edge and the middle gap. The channels keep rows for the SRAM clock
+spurs and hold buffers, tapped at both ends of every row piece. The SRAM
+clock line climbs the west edge and runs under all four channels on one
+buffer with the trunk's wide rule.
+
+The release 1.3 column comes from release 1.3's layout of the 1.0625 GHz
+grade (`build/flow/8_spare`, which the rebuild check holds byte for byte),
+with `signoff run signoff/rmsc_spare.toml --only
+power,slack,clocks,parasitics` and the project's checks run on it at commit
+`15b3183`, and the derivative's column
+from the sign-off run that recorded its figures (`signoff run
+signoff/rmsc_tall.toml --record`, SIGNOFF PASS with 29 checks, layout of
+commit `b4ec384`) with the project's checks on that layout. The stage-slack
+rows time sign-off's own parasitics (`STAGE_SLACK_SIGNOFF`, run record
+*Stage-slack table against sign-off*). SRAM timing rests on the SRAM's
+typical view, so those figures are estimates.
+
+| Figure | Goal | Release 1.3, 1.0625 GHz | Release 1.5, tall outline | Run |
+|---|---|---|---|---|
+| Outline | 1:1.3 tall, 53% at the first floorplan, die <= 57,600 um2 | 273.402 x 210.330 um (1.3:1 wide), 53.02%, 57,504.6 um2 | 210.330 x 273.510 um (1:1.3004), 53.01%, 57,527.4 um2 | check-floorplan, utilization |
+| Pins | release 1.3's ports, edges and order along each edge | | kept (sign-off frozen ports and pin order), 83 pins on their edges in order | sign-off frozen, pin-order |
+| Setup at SS, func and shift | >= 0 | +67.2 ps, +281.1 ps | +50.2 ps, +160.5 ps | sign-off |
+| Hold at FF, func and shift | >= 0 | +8.1 ps, +8.1 ps | +7.6 ps, +7.6 ps | sign-off |
+| Worst SRAM read path at SS (read data to its register) | | +626.6 ps (chroma) | +629.1 ps (chroma) | stage-slack on sign-off's parasitics |
+| Worst SRAM input path at SS (address, enables, write data) | | +400.4 ps (chroma) | +473.0 ps (chroma) | stage-slack on sign-off's parasitics |
+| Insertion and skew at SS | <= 350 ps, <= 80 ps | 290.4 ps, 66.3 ps | 300.6 ps, 62.4 ps | check-clocks |
+| Port registers from the mean arrival, SS and FF | <= 47 ps | 6.1 ps, 2.1 ps | 10.0 ps, 6.0 ps | check-clocks |
+| `clk_pix` mean arrival at SS | | 272.4 ps | 270.1 ps | sign-off |
+| Stage slack: worst arithmetic stage, spread | every datapath stage positive, spread < 150 ps | +67.1 ps, 140.4 ps | +50.3 ps, 123.6 ps | stage-slack on sign-off's parasitics |
+| Signal wire length | | 174,838 um | 162,810 um | sign-off |
+| Power at TT on the workload | <= 50.0 mW | 49.40 mW | 48.53 mW | sign-off |
+| SRAMs, with 1.2 mW each added | | 33.71 mW | 33.71 mW | sign-off |
+| Flip-flops, logic, clock tree | | 7.08 mW, 5.70 mW, 2.92 mW | 6.93 mW, 5.45 mW, 2.44 mW | sign-off |
+| Internal, switching, leakage | | 32.38 mW, 6.37 mW, 1.04 mW | 31.77 mW, 6.12 mW, 1.04 mW | sign-off |
+| Static drop, worst rail | <= 3% | 2.26% | 1.58% | sign-off |
+| Placed cells, standard-cell area | | 23,407, 3,474.4 um2 | 23,174, 3,409.2 um2 | sign-off size, power-breakdown |
+| Hold buffers (scan paths, SRAM inputs, port registers, ring and reset, datapath) | | 677 (480, 131, 25, 22, 19) | 521 (413, 67, 21, 17, 3) | hold-buffer-classes |
+| SLVT share | <= 32% | 0% | 0% | vt-share |
+| Clones | each with its source and fanout | 24 registers, 170 clones | 17 registers, 162 clones | clone-list |
+| Spare reach, worst kind | <= 60 um | 50.1 um | 50.7 um | spare-reach |
+| REVISION (0x09) | 0x0110 in the derivative | 0x0010 | 0x0110, 12 of 12 one-bit mutants caught | bench-revision-bugs |
+
+What the outline cost or gained:
+- Wire and power. The taller band lets the logic gather in two dimensions
+  instead of along a 41.6 um strip, and the signal wires came out 6.9%
+  shorter (162.8 against 174.8 mm). With base 2's recovery steps, which
+  release 1.3 of this grade never had, the block draws 0.87 mW less: the
+  clock tree 0.48 mW (its leaves to BUFx8), the flip-flops 0.15 mW and the
+  logic 0.24 mW. The SRAMs draw the same.
+- Setup. The derivative keeps +50.2 ps at SS against +67.2 ps. The
+  threshold and flip-flop recovery spend slack down to a 45 ps margin at the
+  cells' own pins, which the grade's limits allow. Release 1.3 has no such
+  recovery.
+- Clock. The middle gap's registers reach 219 um from the trunk's end, so
+  the insertion grows by 10 ps to 300.6 ps, 49 ps under the cap, and the
+  port registers sit 10.0 ps from the mean against 6.1 ps. The SRAM clock
+  line climbs 104 um before it turns east, and it needed the trunk's wide
+  rule and one buffer along the channels to keep the SRAMs 39 to 52 ps
+  ahead of the registers (run record *Floorplan of the tall outline*).
+- SRAM paths. The inputs gained 73 ps of setup margin and the reads stayed
+  where they were, since the read data still leave at the macros' south
+  ends beside the band.
+- Drop. The static drop fell from 2.26% to 1.58%, with the logic spread
+  over a taller band and the same strap pitch. The die's own grid carries
+  more current per M9 strap (integration notes, *Tall-outline derivative*).
+- Hold. 521 hold buffers against 677, from the class margins measured on
+  the derivative's own routed database and sign-off run.
 
 ## Release 1.4: base 2 of the 1.2 GHz grade
 
