@@ -2193,6 +2193,23 @@ pairs as in *ECO readiness*, so the layout stages, the pair check (0x10
 from the pairs) and a later metal-only ECO treat the derivative like the
 wide parts.
 
+As built
+^^^^^^^^
+
+The derivative uses base 2's recovery steps where its own measurements
+support them (run record *Tall-outline derivative*): hold repair by class,
+with the internal endpoints and scan hops at 10 ps, since sign-off read at
+most 5.2 ps and 6.5 ps less hold slack there than the router on the
+derivative's own routed database, and the rest at 22 ps, since its paths
+from ports needed 17.8 ps; flip-flops and LVT cells to RVT where their own
+pins keep 45 ps; and the clock tree's leaves to BUFx8. The sign-off run
+that recorded its figures (layout of commit ``b4ec384``) passed with
+48.53 mW, +50.2 ps of setup at SS, +7.6 ps of hold at FF, 300.6 ps of
+insertion and 62.4 ps of skew, every SRAM clock 38.7 to 52.0 ps ahead of
+the mean register, and a static drop of 1.58%. Every spare stands within
+50.7 um of a logic cell of each kind's nearest cluster, against the 60 um
+bound.
+
 Scan
 ----
 

@@ -79,6 +79,15 @@ Release 1.4 run, 49d30f2, 1.0625 GHz grade          sign-off         +67.2     0
 Release 1.4 run, 49d30f2, 1.2 GHz grade base 2      sign-off         +49.4     0         +9.8     0           0        30,570      signoff_release_1_4
 Stage-slack table against sign-off, base 2          sign-off, part   +49.4     0         +9.8     not read    not run  not read    stage_slack_timers
 Derivative against release 1.3, proof, ba4243a      GDS              not read  not read  unread   not read    0        not read    equivalence_tall
+Tall floorplan row_cut, no spares                   detailed route   +50.7     0         +15.0    0           0        not read    tall_floorplan
+Tall floorplan gap_cut, no spares                   detailed route   +55.3     0         +15.0    0           0        not read    tall_floorplan
+Tall floorplan row, no spares                       detailed route   +50.8     0         +15.1    0           0        not read    tall_floorplan
+Tall floorplan gap, no spares                       detailed route   +51.9     0         +15.0    0           0        not read    tall_floorplan
+Derivative trial 2, line on one buffer              sign-off, part   +67.6     0         -4.4     not read    unread   not read    tall
+Derivative trial 3, line past the channels          sign-off, part   +68.8     0         +0.5     not read    unread   not read    tall
+Derivative trial 4, gap floorplan, own sites        sign-off, part   +66.9     0         +3.7     not read    unread   30,523      tall
+Derivative trial 6, recovery steps                  sign-off, part   +50.2     0         +7.6     not read    unread   30,505      tall
+Whole run of the derivative, b4ec384, recorded      sign-off         +50.2     0         +7.6     0           0        30,505      tall
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI
