@@ -2206,9 +2206,8 @@ pins keep 45 ps; and the clock tree's leaves to BUFx8. The sign-off run
 that recorded its figures (layout of commit ``b4ec384``) passed with
 48.53 mW, +50.2 ps of setup at SS, +7.6 ps of hold at FF, 300.6 ps of
 insertion and 62.4 ps of skew, every SRAM clock 38.7 to 52.0 ps ahead of
-the mean register, and a static drop of 1.58%. Every spare stands within
-50.7 um of a logic cell of each kind's nearest cluster, against the 60 um
-bound.
+the mean register, and a static drop of 1.58%. Every logic cell has a
+spare of each kind within 50.7 um, against the 60 um bound.
 
 Scan
 ----
