@@ -375,9 +375,27 @@ cells at `NUM_DIRECTIONS` = 6, the largest setting the architects accept
 - Base 2's equivalence proof folds each register clone onto its source
   after a structural check, and holds REVISION's eight bits as free inputs
   (run record *Equivalence of base 2 with release 1.3*).
-- Release 1.3 of the 1.2 GHz grade was not signed off again in this
-  release (`make signoff-1.3`), and neither were releases 1.2 and 1.0
-  (`make signoff-1.2`, `make signoff-1.0`).
+- The derivative's floorplans and settings were each laid out once, at
+  one thread count, so their figures carry the flow's scatter. Only the
+  chosen floorplan was run through sign-off with spares.
+- The derivative's SRAM inputs read 14 to 27 ps less hold slack at sign-off
+  than in the router, more than any class margin. The router puts every one
+  of them at 32 ps or more, because their clocks lead, so none is repaired
+  and sign-off's worst keeps 13.4 ps. A layout whose SRAM clocks lead less
+  would need a class margin of its own for them (run record *Tall-outline
+  derivative*).
+- The derivative's equivalence proof sets REVISION's PART bit 0 (read data
+  bit 8) aside and proves that bit's register apart, with registers paired
+  by name, over every state, reachable or not (run record *Equivalence of
+  the derivative with release 1.3*).
+- The derivative's stage-slack difference between the flow's extraction
+  and sign-off (11.4 ps) was measured but not traced path by path.
+- CI runs the derivative's lock and design checks only, not its bench and
+  not its flow to global placement, which `make signoff` covers.
+- Releases 1.4 and 1.3 were not signed off again as such (`make
+  signoff-1.4`, `make signoff-1.3`), apart from the configurations that
+  `make signoff` holds, and neither were releases 1.2 and 1.0 (`make
+  signoff-1.2`, `make signoff-1.0`).
 
 ## Layout of the repository
 
