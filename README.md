@@ -33,7 +33,7 @@ BASE 1, METAL 0), and the wide parts keep PART 0. The plan is the
 specification's section *Tall-outline derivative*, its review the release
 1.5 part of *Errai-RMSC design review*, and the runs are in the run records
 *Floorplan of the tall outline*, *Tall-outline derivative* and *Equivalence
-of the derivative with release 1.3*.
+of the tall-outline derivative with release 1.3*.
 
 The SRAMs stand in one row flush with the north edge, raw bank west and
 chroma bank east, in facing pairs with 7.80 um channels and a 14.33 um
@@ -387,7 +387,7 @@ cells at `NUM_DIRECTIONS` = 6, the largest setting the architects accept
 - The derivative's equivalence proof sets REVISION's PART bit 0 (read data
   bit 8) aside and proves that bit's register apart, with registers paired
   by name, over every state, reachable or not (run record *Equivalence of
-  the derivative with release 1.3*).
+  the tall-outline derivative with release 1.3*).
 - The derivative's stage-slack difference between the flow's extraction
   and sign-off (11.4 ps) was measured but not traced path by path.
 - CI runs the derivative's lock and design checks only, not its bench and
