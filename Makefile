@@ -236,26 +236,38 @@ cell-counts:
 # release 1.1's CANCEL too, and the lock and design of its other
 # configurations
 # Each step runs even when one before it failed, and the last line counts them
-CI_STEPS = \
+CI_STEPS = $(CI_SIMULATION_STEPS) $(CI_LAYOUT_STEPS)
+CI_SIMULATION_STEPS = \
   "signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out build/signoff/ci" \
-  "$(MAKE) --no-print-directory eco-src && signoff run signoff/rmsc_eco.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_eco" \
   "$(MAKE) --no-print-directory reset-check" \
   "$(MAKE) --no-print-directory bench-pair" \
-  "$(MAKE) --no-print-directory bench-pair-cancel bench-cancel-sweep bench-cancel-hazard" \
   "$(MAKE) --no-print-directory gate-check" \
   "$(MAKE) --no-print-directory gate-check-bugs" \
-  "$(MAKE) --no-print-directory ci-flow" \
-  "signoff run signoff/rmsc_1200.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200" \
-  "$(MAKE) --no-print-directory ci-flow GRADE=1200" \
-  "$(MAKE) --no-print-directory spare-src && signoff run signoff/rmsc_spare.toml --only lock,design,bench -j $(FLOW_THREADS) --out build/signoff/ci_spare" \
   "signoff run signoff/rmsc_1200_spare.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_spare" \
   "$(MAKE) --no-print-directory metal-src && signoff run signoff/rmsc_metal.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_metal" \
   "signoff run signoff/rmsc_1200_metal.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_metal" \
   "$(MAKE) --no-print-directory base2-src && signoff run signoff/rmsc_1200_base2.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_base2" \
   "$(MAKE) --no-print-directory tall-src && signoff run signoff/rmsc_tall.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_tall"
+CI_LAYOUT_STEPS = \
+  "$(MAKE) --no-print-directory eco-src && signoff run signoff/rmsc_eco.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_eco" \
+  "$(MAKE) --no-print-directory bench-pair-cancel bench-cancel-sweep bench-cancel-hazard" \
+  "$(MAKE) --no-print-directory ci-flow" \
+  "signoff run signoff/rmsc_1200.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200" \
+  "$(MAKE) --no-print-directory ci-flow GRADE=1200" \
+  "$(MAKE) --no-print-directory spare-src && signoff run signoff/rmsc_spare.toml --only lock,design,bench -j $(FLOW_THREADS) --out build/signoff/ci_spare"
 
+# The two lists share no build folder (the ECO's patched copy, which the
+# CANCEL runs and the 1.2 GHz grade's flow read, is made in the second), so
+# they run side by side; each log is printed when both have ended.
 ci:
-	@$(call run_steps,$(CI_STEPS))
+	@mkdir -p build/ci
+	@( $(call run_steps,$(CI_SIMULATION_STEPS)) ) > build/ci/simulation.log 2>&1 & simulation=$$!; \
+	( $(call run_steps,$(CI_LAYOUT_STEPS)) ) > build/ci/layout.log 2>&1 & layout=$$!; \
+	wait $$simulation; simulation_status=$$?; \
+	wait $$layout; layout_status=$$?; \
+	echo "== simulation and lock steps"; cat build/ci/simulation.log; \
+	echo "== layout steps"; cat build/ci/layout.log; \
+	test $$simulation_status -eq 0 -a $$layout_status -eq 0
 
 ci-flow: $(FLOW_DIR)/3_2_stitch.odb
 	$(MAKE) --no-print-directory equiv
