@@ -243,22 +243,24 @@ CI_SIMULATION_STEPS = \
   "$(MAKE) --no-print-directory bench-pair" \
   "$(MAKE) --no-print-directory gate-check" \
   "$(MAKE) --no-print-directory gate-check-bugs" \
-  "signoff run signoff/rmsc_1200_spare.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_spare" \
-  "$(MAKE) --no-print-directory metal-src && signoff run signoff/rmsc_metal.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_metal" \
-  "signoff run signoff/rmsc_1200_metal.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_metal" \
-  "$(MAKE) --no-print-directory base2-src && signoff run signoff/rmsc_1200_base2.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_base2" \
-  "$(MAKE) --no-print-directory tall-src && signoff run signoff/rmsc_tall.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_tall"
+  "$(MAKE) --no-print-directory spare-src && signoff run signoff/rmsc_spare.toml --only lock,design,bench -j $(FLOW_THREADS) --out build/signoff/ci_spare" \
+  "signoff run signoff/rmsc_1200_spare.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_spare"
 CI_LAYOUT_STEPS = \
   "$(MAKE) --no-print-directory eco-src && signoff run signoff/rmsc_eco.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_eco" \
   "$(MAKE) --no-print-directory bench-pair-cancel bench-cancel-sweep bench-cancel-hazard" \
   "$(MAKE) --no-print-directory ci-flow" \
   "signoff run signoff/rmsc_1200.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200" \
   "$(MAKE) --no-print-directory ci-flow GRADE=1200" \
-  "$(MAKE) --no-print-directory spare-src && signoff run signoff/rmsc_spare.toml --only lock,design,bench -j $(FLOW_THREADS) --out build/signoff/ci_spare"
+  "$(MAKE) --no-print-directory metal-src && signoff run signoff/rmsc_metal.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_metal" \
+  "signoff run signoff/rmsc_1200_metal.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_metal" \
+  "$(MAKE) --no-print-directory base2-src && signoff run signoff/rmsc_1200_base2.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_base2" \
+  "$(MAKE) --no-print-directory tall-src && signoff run signoff/rmsc_tall.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_tall"
 
-# The two lists share no build folder (the ECO's patched copy, which the
-# CANCEL runs and the 1.2 GHz grade's flow read, is made in the second), so
-# they run side by side; each log is printed when both have ended.
+# The two lists share no build folder, so they run side by side: release
+# 1.3's patched copy is made and read in the first, and the ECO's copy,
+# which the CANCEL runs and the 1.2 GHz grade's flow read, in the second,
+# with the rehearsal's, base 2's and the derivative's. Each log is printed
+# when both have ended.
 ci:
 	@mkdir -p build/ci
 	@( $(call run_steps,$(CI_SIMULATION_STEPS)) ) > build/ci/simulation.log 2>&1 & simulation=$$!; \
