@@ -120,3 +120,11 @@ early sign-off and the floorplan check, and the three CANCEL runs added,
 passed through ``.ci/run`` on a clean clone of commit ``70f9b29`` with an
 empty HOME in 20 min 54 s (10 passed, 0 failed), while a view run of four
 threads shared the machine.
+
+The test command of release 1.5, with the derivative's lock and design
+checks added, passed through ``.ci/run`` on a clean clone of commit
+``9694c85`` with an empty HOME in 29 min 23 s (16 passed, 0 failed), beside
+the release run, and in 30 min 28 s on commit ``9266998`` beside the
+derivative's record run. With its simulation and lock steps run beside its
+layout steps, it passed on commit ``02221ab`` in 15 min 53 s (7 and 9
+passed, 0 failed), beside the release run.

@@ -450,8 +450,11 @@ Every layout target below takes `GRADE=1200` for the 1.2 GHz grade.
 | `make final-picture` | The routed picture (release 1.1, or the grade with `GRADE=1200`) |
 
 The test command (`make ci`, through `.ci/run` on a clean clone with an
-empty HOME) passed all 15 steps on commit `49d30f2` in 20 min 10 s, on
-eight threads beside the release run's eight.
+empty HOME) runs its simulation and lock steps beside its layout steps. It
+passed all 16 steps (7 and 9) on commit `02221ab` in 15 min 53 s, beside
+the release run's eight threads. Run one step after another, as on commit
+`9694c85`, the same 16 steps passed in 29 min 23 s beside the release run,
+too close to the 30 minutes that CI allows.
 
 Sign-off is `signoff run signoff/rmsc_spare.toml` for release 1.3 of the
 1.0625 GHz grade and `signoff run signoff/rmsc_1200_base2.toml` for base 2
