@@ -19,7 +19,16 @@ The green dots are the 28 spare clusters, placed by the logic's density, 19
 in the band, 4 in the middle gap and 5 in the channels, and the yellow cells
 near the ring node are REVISION's tie pairs. Fill and wiring are left out.
 
-@STATUS@
+**Status: release 1.5, every configuration of the current release signed
+off at the block level.** Release 1.3 of the 1.0625 GHz grade, base 2 of the
+1.2 GHz grade and the tall-outline derivative each ended in SIGNOFF PASS
+with the release bars in one `make signoff` of commit `6dfc663` on a clean
+clone, and every step of that run passed (run record *Release 1.5 run*).
+Later commits change documents and the test command's order only. Release
+1.3 of the 1.2 GHz grade stays signed off by its own run (`make
+signoff-1.3`), and the metal-only rehearsal by its own. Release 1.0's own
+configuration still ends in SIGNOFF FAIL on its one listed miss, which
+release 1.1's ECO mends (below).
 
 ## Release 1.5: the tall-outline derivative
 
@@ -262,7 +271,10 @@ PASS
 
 ## Targets and results
 
-The release 1.4 column comes from the release 1.4 run of commit
+The release 1.5 column comes from the release 1.5 run of commit `6dfc663`
+(`make signoff SIGNOFF_OPTIONS=--release`, run record *Release 1.5 run*),
+which built the derivative's recorded layout again byte for byte, the
+release 1.4 column from the release 1.4 run of commit
 `49d30f2` (`make signoff SIGNOFF_OPTIONS=--release`, run record *Release 1.4
 run*), the release 1.3 columns from the release 1.3 run of commit
 `b5b30d9` (run record *Release 1.3 run*), the 1.2 GHz grade's release 1.2 column from the release 1.2 run of
@@ -274,34 +286,34 @@ marks the sign-off command's checks, and the other names are the project's
 own steps of `make signoff`. Timing through the SRAMs rests on their
 typical-only view (derated by 10%), so those figures are estimates.
 
-| Target | Specification | Release 1.3, 1.0625 GHz | Release 1.4, 1.2 GHz (base 2) | Release 1.3, 1.2 GHz | Release 1.2, 1.2 GHz grade, `7d29780` | Release 1.1, `0636ff2` | Run |
-|---|---|---|---|---|---|---|---|
-| Pixel clock setup at SS, 0.63 V, 100 C | 833 ps (1.2 GHz grade) or 941 ps, slack >= 0 | +67.2 ps (func), +281.1 ps (shift) at 941 ps | +49.4 ps (func), +93.0 ps (shift) at 833 ps | +54.0 ps (func), +204.3 ps (shift) at 833 ps | +54.1 ps (func), +219.2 ps (shift) at 833 ps | +67.2 ps (func), +303.8 ps (shift) at 941 ps | sign-off |
-| Hold at FF | slack >= 0 | +8.2 ps (func), +8.1 ps (shift) | +9.8 ps (both modes) | +13.1 ps (both modes) | +13.1 ps (both modes) | +8.3 ps (func), +8.2 ps (shift) | sign-off |
-| Ring clock | 20 ns | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | sign-off |
-| Input delay, west edge | 380 ps | met | met | met | met (from the mean clock arrival) | met | sign-off |
-| Output delay, east edge | 470 ps | met | met | met | met (from the mean clock arrival) | met | sign-off |
-| Insertion delay at SS | <= 350 ps | 290.4 ps over 3,635 sinks | 310.4 ps over 3,637 sinks | 295.5 ps over 3,626 sinks | 295.5 ps over 3,626 sinks, SRAM pins included | 290.4 ps over 3,635 sinks | check-clocks |
-| Skew at SS | <= 80 ps | 66.3 ps | 65.0 ps | 65.3 ps | 65.4 ps over the same sinks | 66.3 ps | check-clocks |
-| Port registers from the mean arrival | <= 5% of the period (41.7 ps or 47 ps) | 6.1 ps at SS, 2.1 ps at FF | 8.1 ps at SS, 3.3 ps at FF | 8.4 ps at SS, 1.8 ps at FF | 8.4 ps at SS, 1.8 ps at FF | 6.1 ps at SS, 2.1 ps at FF | check-clocks |
-| Outline | 1.3:1, 53% at the first floorplan | die 273.402 x 210.330 um, 53.02% | die 273.402 x 210.330 um, 53.05% | die 273.402 x 210.330 um, 53.04% | die 273.402 x 210.330 um (1.300:1), 53.04% | die 273.402 x 210.330 um, 53.02% | utilization, check-floorplan |
-| Drop-in | release 1.1's ports, pins, pin order and outline | kept (ports, pins, pin order, outline, placement, clock tree) | kept against release 1.3 (ports, pins, pin order, outline), SRAM places kept, LEF equal in size, pins and pin shapes | kept (the same keeps, against release 1.2) | kept |  | sign-off frozen |
-| Die area (locked at RTL freeze) | <= 57,600 um2 | 57,504.6 um2 | 57,504.6 um2 | 57,504.6 um2 | 57,504.6 um2 | 57,504.6 um2 | sign-off goals |
-| Signal layers | M1 to M7, M8 and M9 for power | the same | the same | the same | M2 to M7 signals, supply pins on M9 | the same | sign-off routing |
-| DRC | no class beyond a stock block's | none beyond a stock block's | none beyond a stock block's | none beyond a stock block's | none beyond a stock block's | the same | sign-off |
-| Static IR drop | <= 3% per rail | 2.26% worst rail, at 49.4 mW | 2.31% worst rail, at 54.1 mW | 2.23% worst rail, at 55.6 mW | 2.23% on VDD, 2.22% on VSS, at 55.6 mW (TT, workload at 833 ps) | 1.90%, 2.26%, at 49.4 mW | sign-off |
-| SLVT share | <= 32% of cells | 0% | 9.9% of logic cells, spares counted | 24.8% of logic cells, spares counted | 24.3% of logic cells | 0% (LVT and RVT only) | vt-share |
-| Size | about 22,600 placed cells | 21,445 cells at synthesis, 23,407 placed | 20,813 and 23,457 | 20,594 and 24,577 | 20,677 cells at synthesis, 23,887 placed | 20,410 and 22,713 | sign-off size, vt-share |
-| Setup slack by pipeline stage at SS | every datapath stage positive, arithmetic stages within 150 ps | worst +56.6 ps, spread 142.1 ps | worst +36.2 ps, spread 53.4 ps | worst +52.0 ps, spread 108.7 ps | worst +52.0 ps, spread 108.7 ps | worst +56.7 ps, spread 141.9 ps | stage-slack |
-| Clone list | each clone with its source and fanout | 24 registers, 170 clones | 29 registers, 172 clones | 22 registers, 161 clones | 22 registers, 161 clones | 24 registers, 170 clones | clone-list |
-| Latency | 4 lines + L, L <= 32, frozen at 28 | L = 28 on every pixel, in every netlist | the same | the same | L = 28 on every pixel, in every netlist | the same | sign-off bench, gatesim and goals |
-| Frame time, two instances at 30 fps | <= 33,333 us | 23,704 us | 20,980 us | 20,980 us | 20,980 us | 23,704 us | sign-off goals |
-| Full-width rows in the workload | >= 4,096 pixels | 4,096 | 4,096 | 4,096 | 4,096 | 4,096 | sign-off goals |
-| Coverage | 90% of lines and branches | passed (3 of 3) | 100% of lines, 99.4% of branches | passed (3 of 3) | 100% of lines, 99.4% of branches | 100%, 99.4% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%) | 27 of 30, 18 of 20 | 27 of 30 (90%) | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off |
-| ECO: start cells moved, cells added, nets rerouted | none, at most 306 (1.1); none, at most 428 + 2 x cone (1.3: 970 and 962), counted | 0, 694, 550 | laid out anew | 0, 690, 568 | | 0, 80, 191 | sign-off frozen and goals |
-| Spare cells | 1.5 to 2% of the logic cells, plan of 28 clusters of 15 | 420 in 28 clusters, reach 50.1 um (at most 60) | 420 in 28 clusters by logic density, reach 58.6 um | 420 in 28 clusters, reach 50.4 um | | | spare-check, spare-reach |
-| REVISION (0x09) | 0x0010, eight tie pairs side by side | 0x10 from the pairs, 0x0010 read in the bench, 8 of 8 one-bit mutants caught | 0x0020 from the pairs, read in the bench, 8 of 8 one-bit mutants caught | the same | BAD_ACCESS | BAD_ACCESS | revision-pairs, sign-off bench, bench-revision-bugs |
+| Target | Specification | Release 1.5, tall outline, 1.0625 GHz | Release 1.3, 1.0625 GHz | Release 1.4, 1.2 GHz (base 2) | Release 1.3, 1.2 GHz | Release 1.2, 1.2 GHz grade, `7d29780` | Release 1.1, `0636ff2` | Run |
+|---|---|---|---|---|---|---|---|---|
+| Pixel clock setup at SS, 0.63 V, 100 C | 833 ps (1.2 GHz grade) or 941 ps, slack >= 0 | +50.2 ps (func), +160.5 ps (shift) at 941 ps | +67.2 ps (func), +281.1 ps (shift) at 941 ps | +49.4 ps (func), +93.0 ps (shift) at 833 ps | +54.0 ps (func), +204.3 ps (shift) at 833 ps | +54.1 ps (func), +219.2 ps (shift) at 833 ps | +67.2 ps (func), +303.8 ps (shift) at 941 ps | sign-off |
+| Hold at FF | slack >= 0 | +7.6 ps (both modes) | +8.2 ps (func), +8.1 ps (shift) | +9.8 ps (both modes) | +13.1 ps (both modes) | +13.1 ps (both modes) | +8.3 ps (func), +8.2 ps (shift) | sign-off |
+| Ring clock | 20 ns | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | sign-off |
+| Input delay, west edge | 380 ps | met | met | met | met | met (from the mean clock arrival) | met | sign-off |
+| Output delay, east edge | 470 ps | met | met | met | met | met (from the mean clock arrival) | met | sign-off |
+| Insertion delay at SS | <= 350 ps | 300.6 ps over 3,627 sinks | 290.4 ps over 3,635 sinks | 310.4 ps over 3,637 sinks | 295.5 ps over 3,626 sinks | 295.5 ps over 3,626 sinks, SRAM pins included | 290.4 ps over 3,635 sinks | check-clocks |
+| Skew at SS | <= 80 ps | 62.4 ps | 66.3 ps | 65.0 ps | 65.3 ps | 65.4 ps over the same sinks | 66.3 ps | check-clocks |
+| Port registers from the mean arrival | <= 5% of the period (41.7 ps or 47 ps) | 10.0 ps at SS, 6.0 ps at FF | 6.1 ps at SS, 2.1 ps at FF | 8.1 ps at SS, 3.3 ps at FF | 8.4 ps at SS, 1.8 ps at FF | 8.4 ps at SS, 1.8 ps at FF | 6.1 ps at SS, 2.1 ps at FF | check-clocks |
+| Outline | 1.3:1, 53% at the first floorplan | die 210.330 x 273.510 um (1:1.3004 tall), 53.01% | die 273.402 x 210.330 um, 53.02% | die 273.402 x 210.330 um, 53.05% | die 273.402 x 210.330 um, 53.04% | die 273.402 x 210.330 um (1.300:1), 53.04% | die 273.402 x 210.330 um, 53.02% | utilization, check-floorplan |
+| Drop-in | release 1.1's ports, pins, pin order and outline | ports kept against release 1.3, and every pin on its edge in release 1.3's order (sign-off frozen, pin-order) | kept (ports, pins, pin order, outline, placement, clock tree) | kept against release 1.3 (ports, pins, pin order, outline), SRAM places kept, LEF equal in size, pins and pin shapes | kept (the same keeps, against release 1.2) | kept |  | sign-off frozen |
+| Die area (locked at RTL freeze) | <= 57,600 um2 | 57,527.4 um2 | 57,504.6 um2 | 57,504.6 um2 | 57,504.6 um2 | 57,504.6 um2 | 57,504.6 um2 | sign-off goals |
+| Signal layers | M1 to M7, M8 and M9 for power | the same | the same | the same | the same | M2 to M7 signals, supply pins on M9 | the same | sign-off routing |
+| DRC | no class beyond a stock block's | none beyond a stock block's | none beyond a stock block's | none beyond a stock block's | none beyond a stock block's | none beyond a stock block's | the same | sign-off |
+| Static IR drop | <= 3% per rail | 1.58% on VDD, 1.48% on VSS, at 48.5 mW | 2.26% worst rail, at 49.4 mW | 2.31% worst rail, at 54.1 mW | 2.23% worst rail, at 55.6 mW | 2.23% on VDD, 2.22% on VSS, at 55.6 mW (TT, workload at 833 ps) | 1.90%, 2.26%, at 49.4 mW | sign-off |
+| SLVT share | <= 32% of cells | 0% | 0% | 9.9% of logic cells, spares counted | 24.8% of logic cells, spares counted | 24.3% of logic cells | 0% (LVT and RVT only) | vt-share |
+| Size | about 22,600 placed cells | 20,640 cells at synthesis, 23,174 placed | 21,445 cells at synthesis, 23,407 placed | 20,813 and 23,457 | 20,594 and 24,577 | 20,677 cells at synthesis, 23,887 placed | 20,410 and 22,713 | sign-off size, vt-share |
+| Setup slack by pipeline stage at SS | every datapath stage positive, arithmetic stages within 150 ps | worst +38.9 ps, spread 129.7 ps (+50.3 ps and 123.6 ps on sign-off's parasitics) | worst +56.6 ps, spread 142.1 ps | worst +36.2 ps, spread 53.4 ps | worst +52.0 ps, spread 108.7 ps | worst +52.0 ps, spread 108.7 ps | worst +56.7 ps, spread 141.9 ps | stage-slack |
+| Clone list | each clone with its source and fanout | 17 registers, 162 clones | 24 registers, 170 clones | 29 registers, 172 clones | 22 registers, 161 clones | 22 registers, 161 clones | 24 registers, 170 clones | clone-list |
+| Latency | 4 lines + L, L <= 32, frozen at 28 | the same | L = 28 on every pixel, in every netlist | the same | the same | L = 28 on every pixel, in every netlist | the same | sign-off bench, gatesim and goals |
+| Frame time, two instances at 30 fps | <= 33,333 us | 23,704 us | 23,704 us | 20,980 us | 20,980 us | 20,980 us | 23,704 us | sign-off goals |
+| Full-width rows in the workload | >= 4,096 pixels | 4,096 | 4,096 | 4,096 | 4,096 | 4,096 | 4,096 | sign-off goals |
+| Coverage | 90% of lines and branches | passed (3 of 3) | passed (3 of 3) | 100% of lines, 99.4% of branches | passed (3 of 3) | 100% of lines, 99.4% of branches | 100%, 99.4% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30 (90%) | 27 of 30, 18 of 20 | 27 of 30 (90%) | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off |
+| ECO: start cells moved, cells added, nets rerouted | none, at most 306 (1.1); none, at most 428 + 2 x cone (1.3: 970 and 962), counted | laid out anew | 0, 694, 550 | laid out anew | 0, 690, 568 | | 0, 80, 191 | sign-off frozen and goals |
+| Spare cells | 1.5 to 2% of the logic cells, plan of 28 clusters of 15 | 420 in 28 clusters by logic density, reach 50.7 um | 420 in 28 clusters, reach 50.1 um (at most 60) | 420 in 28 clusters by logic density, reach 58.6 um | 420 in 28 clusters, reach 50.4 um | | | spare-check, spare-reach |
+| REVISION (0x09) | 0x0010, eight tie pairs side by side | 0x10 from the pairs, 0x0110 read in the bench, 12 of 12 one-bit mutants of PART, BASE and METAL caught | 0x10 from the pairs, 0x0010 read in the bench, 8 of 8 one-bit mutants caught | 0x0020 from the pairs, read in the bench, 8 of 8 one-bit mutants caught | the same | BAD_ACCESS | BAD_ACCESS | revision-pairs, sign-off bench, bench-revision-bugs |
 
 The latency is checked on every output pixel by the testbench, which
 sign-off runs on the RTL and, from three random starts and from all ones,
