@@ -88,6 +88,9 @@ Derivative trial 3, line past the channels          sign-off, part   +68.8     0
 Derivative trial 4, gap floorplan, own sites        sign-off, part   +66.9     0         +3.7     not read    unread   30,523      tall
 Derivative trial 6, recovery steps                  sign-off, part   +50.2     0         +7.6     not read    unread   30,505      tall
 Whole run of the derivative, b4ec384, recorded      sign-off         +50.2     0         +7.6     0           0        30,505      tall
+Release 1.5 run, 6dfc663, 1.0625 GHz grade          sign-off         +67.2     0         +8.1     0           0        30,570      signoff_release_1_5
+Release 1.5 run, 6dfc663, 1.2 GHz grade base 2      sign-off         +49.4     0         +9.8     0           0        30,570      signoff_release_1_5
+Release 1.5 run, 6dfc663, tall derivative           sign-off         +50.2     0         +7.6     0           0        30,505      signoff_release_1_5
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI
