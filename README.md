@@ -59,7 +59,9 @@ power,slack,clocks,parasitics` and the project's checks run on it at commit
 `15b3183`, and the derivative's column
 from the sign-off run that recorded its figures (`signoff run
 signoff/rmsc_tall.toml --record`, SIGNOFF PASS with 29 checks, layout of
-commit `b4ec384`) with the project's checks on that layout. The stage-slack
+commit `b4ec384`) with the project's checks on that layout. The release 1.5
+run of commit `6dfc663` built the same final DEF and netlist again, byte for
+byte, and gave the same sign-off figures. The stage-slack
 rows time sign-off's own parasitics (`STAGE_SLACK_SIGNOFF`, run record
 *Stage-slack table against sign-off*). SRAM timing rests on the SRAM's
 typical view, so those figures are estimates.
