@@ -398,9 +398,9 @@ outcome when it meets other requests, are given in *Errai-RMSC interface*,
 *Commit cancel*, concern the die's firmware directly. The pixel-reset rule
 (*Pixel reset and CANCEL*) says how ``rst_pix_n`` and a CANCEL may overlap,
 and the pair procedure (*Cancel on both instances*) says how firmware
-cancels on both instances and repairs a split. The same section bounds the
-ring clock period with which CANCEL may be used, which matters if the die
-slows ``clk_ring`` at bring-up.
+cancels on both instances and repairs a split. ``clk_ring`` must keep to
+the limit of *Errai-RMSC specification*, *Clocks* (44 pixel periods) in
+every use, bring-up included.
 
 ID reads 0x524D in both releases. A release 1.0 block answers a write to
 0x08 with BAD_ACCESS, and a release 1.1 block answers a CANCEL with no

@@ -28,7 +28,7 @@ ring_in_valid       in     1      clk_ring     Ring byte valid
 ring_in_sop         in     1      clk_ring     First byte of a packet
 ring_in_data        in     8      clk_ring     Ring byte
 ring_out_valid      out    1      clk_ring     Ring byte valid
-ring_out_sop        out    1      clk_ring     First byte of a packet
+ring_out_sop        out    1      clk_ring     First byte of a packet; low while not valid
 ring_out_data       out    8      clk_ring     Ring byte; zero while not valid
 ring_node_id        in     4      static       Node address on the ring (strap)
 scan_en             in     1      static       Scan enable; 0 in functional mode
@@ -89,10 +89,12 @@ A packet is malformed when a byte with RING_IN_SOP arrives before the
 previous packet's fourth byte, when RING_IN_VALID is low between the first and
 fourth byte, or when a valid byte without RING_IN_SOP arrives outside a
 packet. RING_IN_SOP is ignored while RING_IN_VALID is low. A malformed packet is forwarded unchanged and not carried out, even
-if it targets this node, and it sets NODE_STATUS.MALFORMED. A byte with SOP
-that ends a malformed packet starts a new one.
+if it targets this node, and it sets NODE_STATUS.MALFORMED one edge after
+the edge at which it becomes malformed. A byte with SOP that ends a
+malformed packet starts a new one.
 
-A packet cut off by a ring reset is lost and does not set MALFORMED.
+A packet cut off by a ring reset is lost and does not set MALFORMED. Its
+bytes that arrive after the release are a malformed packet of their own.
 
 A request is decoded at the edge after its fourth byte is transferred in,
 and a write to a staging register or to NODE_STATUS takes effect at that
@@ -137,7 +139,9 @@ FRAME_END when a frame ends after its flush rows, and LATE when a commit
 with AT_FRAME is applied after its target frame (*Frame numbers*). They are sticky in the pixel
 domain, read in the ring domain through one synchronizer each, and cleared
 by a pixel reset or by the commit that is applied at a start of frame. A
-read of STATUS reflects events up to about three ring cycles before the read.
+STATUS read returns the flags that the first synchronizer stage took two ring
+edges before its settling edge, as for FRAME, and a flag is set within three
+pixel cycles of its event.
 
 A write to CANCEL withdraws a pending commit with AT_FRAME high. Its data is
 ignored. The CANCEL is carried out (OK) only if all of these hold at the
@@ -232,7 +236,8 @@ Ring reset while a commit is pending               The request drops, the stagin
 Pixel reset within a few pixel cycles after a       Order free: if the ring has seen the acknowledge, the handshake
 commit was applied                                 ends and the reset returns the active registers to reset values;
                                                    otherwise the request is still high and the commit is applied
-                                                   again at the next start of frame
+                                                   again as for a pixel reset while a commit is pending (with
+                                                   AT_FRAME, at its TARGET counted from frame 0)
 Two packets for this node back to back             Both are carried out, in order
 CANCEL with no commit pending, or after the        REFUSED; nothing changes
 acknowledge is seen

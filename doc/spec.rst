@@ -264,8 +264,9 @@ The output is a Bayer frame of the same ``W`` and ``H``. Output pixel
 
 Rows ``0`` to ``3`` of a frame therefore produce no output, and output row
 ``r`` runs alongside input row ``r + 4``. TUSER is high on output pixel
-``(0, 0)`` and TLAST on every pixel ``(W - 1, r)``. M_AXIS_TDATA is zero in
-every cycle in which M_AXIS_TVALID is low. ``L`` is frozen at RTL freeze
+``(0, 0)`` and TLAST on every pixel ``(W - 1, r)``. M_AXIS_TDATA is zero, and
+M_AXIS_TUSER and M_AXIS_TLAST are low, in every cycle in which M_AXIS_TVALID
+is low. ``L`` is frozen at RTL freeze
 because the downstream packer's line timing counts on it.
 
 The RTL is frozen at commit ``6222450`` with ``L = 28`` cycles, measured on
@@ -298,7 +299,9 @@ TUSER transfer while idle                     Starts a frame at pixel (0, 0); lo
 Transfer without TUSER while idle             Discarded                                                        DROP
 Transfer within 16 cycles after a row         Discarded                                                        DROP
 Transfer while flushing or before the frame   Discarded. A frame whose first pixel is discarded is lost        DROP
-end (vertical blanking too short)             whole, because its later rows have no TUSER
+end (vertical blanking too short), or less    whole, because its later rows have no TUSER
+than 32 cycles after the end of a frame that
+ended early
 TUSER on the first pixel of a row             The frame ends at the end of the previous row, with no flush     SOF, DROP
 inside a frame                                rows, and the pixel is discarded. Its frame is lost whole
 TUSER on any other pixel of a row             Ignored; the pixel is taken as data                              SOF
@@ -330,7 +333,9 @@ its active register in that cycle, clears STATUS, and acknowledges. The
 frame that starts in that cycle uses the new values. The request and the
 acknowledge form a four-phase handshake, and the commit is pending from the
 COMMIT write until the acknowledge has been seen low again in the ring
-domain. While it is pending, writes to staging registers and to COMMIT are
+domain, five to six ring cycles after the start of frame that applies it. A
+read settled up to five ring cycles after that start reads COMMIT_PENDING 1,
+and one settled from six ring cycles after it reads 0. While it is pending, writes to staging registers and to COMMIT are
 refused with an error response, so the staging registers never change while
 the pixel domain may copy them.
 
@@ -412,9 +417,8 @@ already due and is applied at the next start of frame. The rule is
 therefore ``2 <= (TARGET - FRAME) mod 256 <= 128``.
 
 The rule needs at most two starts in the window, that is
-``2 Tr + 6 Tp < 94 Tp``, so the ring period must stay below 44 pixel periods
-(41.4 ns at 1.0625 GHz). A slower ring clock, such as one used at bring-up,
-must not be used with CANCEL.
+``2 Tr + 6 Tp < 94 Tp``, which the ring clock limit of *Clocks* (44 pixel
+periods, 41.4 ns at 1.0625 GHz) gives.
 
 The rule is checked at the decoding edge and again at the settling edge.
 The check at the decoding edge matters at the upper bound. A commit written
@@ -467,7 +471,8 @@ Pixel-reset flag
 
 The pixel domain raises a flag while its synchronized reset is asserted and
 holds it for 64 ``clk_pix`` cycles after release (60 ns, three ring periods,
-at 1.0625 GHz), so the ring domain sees even the shortest pixel reset. The
+at 1.0625 GHz), so the ring domain sees even the shortest pixel reset as long
+as ``clk_ring`` keeps to the limit of *Clocks*. The
 flag crosses through a synchronizer and is read as NODE_STATUS.PIXEL_RESET.
 
 A COMMIT write and a read of STATUS or FRAME depend on pixel-domain logic,
@@ -530,9 +535,9 @@ Pixel reset alone
 Ring reset alone
 ^^^^^^^^^^^^^^^^
 
-- From edge 3 of the assertion, RING_OUT_VALID and RING_OUT_SOP are low and
-  RING_OUT_DATA is zero, bytes in flight are lost, and no ring byte is
-  accepted.
+- After edge 3 of the assertion, RING_OUT_VALID and RING_OUT_SOP are low and
+  RING_OUT_DATA is zero. Bytes in flight are lost, and no ring byte at edge 3
+  or later is accepted.
 - The commit request drops at edge 3 and the staging registers return to
   their reset values at edge 4, one ring cycle later. The pixel domain
   therefore never copies a staging register while it changes. The active
@@ -554,8 +559,9 @@ Clock          func         shift        Contents
 The ``clk_pix`` period in the table is the 1.0625 GHz grade's, and the
 1.2 GHz grade runs it at 0.833 ns (*Speed grades*). The two clocks are
 asynchronous, and ``clk_ring`` must not be slower than 44 pixel periods
-(41.4 ns at 1.0625 GHz, 36.7 ns at 1.2 GHz), because the CANCEL margin rests
-on it (*Commit cancel*). Signals cross between them only through
+(41.4 ns at 1.0625 GHz, 36.7 ns at 1.2 GHz) in any use, bring-up included,
+because the CANCEL margin (*Commit cancel*) and the pixel-reset flag
+(*Pixel-reset flag*) rest on it. Signals cross between them only through
 ``rmsc_sync_cell`` (a two-stage synchronizer) or as data qualified by a
 synchronized handshake:
 
@@ -1223,10 +1229,9 @@ Pixel-reset flag after release, 64 cycles          60.2 ns, 3.0 ``Tr``   53.3 ns
 
 Starts of frame are still at least 47 cycles apart, so three span at least
 94 cycles, the window of 54.0 pixel periods holds at most two, and the rule
-``2 <= (TARGET - FRAME) mod 256 <= 128`` stands. The ring period must now
-stay below 36.7 ns (27.3 MHz). The 20 ns ring clock meets that, but a ring
-clock between 36.7 and 41.4 ns, which serves CANCEL in the 1.0625 GHz grade,
-must not be used with CANCEL in this one.
+``2 <= (TARGET - FRAME) mod 256 <= 128`` stands. The ring clock limit of
+*Clocks* is 36.7 ns (27.3 MHz) in this grade, and the 20 ns ring clock meets
+it.
 
 A fall of ``rst_pix_n`` more than 43.3 ns before the settling edge is seen,
 so the 44 ns of *Pixel reset and CANCEL* and of *Errai-RMSC interface*
