@@ -635,14 +635,14 @@ CLONE_LIST_DEF ?= $(FLOW_DIR)/6_final.def
 clone-list: $(CLONE_LIST_DEF) scripts/clone_list.py
 	timeout 300 $(PYTHON_EXE) scripts/clone_list.py --list $(FLOW_DIR)/reports/clone_list.csv --def $(CLONE_LIST_DEF)
 
-# Whole sign-off of the current release, 1.5, from the sources: the check
-# that the released databases still rebuild, release 1.3 of the 1.0625 GHz
-# grade (the spare and REVISION stage on its released database), base 2 of
-# the 1.2 GHz grade and the tall-outline derivative, each with the sign-off
-# command and the project's own checks. Each step runs even when one before
-# it failed, and make exits 0 only when every step passed. Release 1.4 is
-# signed off by make signoff-1.4, and release 1.3 of both grades by make
-# signoff-1.3.
+# Whole sign-off of the current release, 1.6, from the sources: the check
+# that the released databases still rebuild, then metal revision 1 on
+# release 1.3 of both grades, on base 2 of the 1.2 GHz grade and on the
+# tall-outline derivative, each with the sign-off command and the project's
+# own checks. Each step runs even when one before it failed, and make exits
+# 0 only when every step passed. Release 1.5 is signed off by make
+# signoff-1.5, release 1.4 by make signoff-1.4, and release 1.3 of both
+# grades by make signoff-1.3.
 # The block is flat, so there is no join of partition timing to check.
 # SIGNOFF_OPTIONS=--release applies the release bars, and --record, in a run
 # of its own, writes the run's figures to runs/signoff.csv.
@@ -735,7 +735,7 @@ SIGNOFF_1_4_STEPS = \
   $(call SPARE_STEPS,$(MAKE) --no-print-directory,build) \
   $(filter-out "$(BASE2) hold-margins",$(BASE2_STEPS))
 
-SIGNOFF_STEPS = \
+SIGNOFF_1_5_STEPS = \
   "$(MAKE) --no-print-directory rebuild-check" \
   "$(MAKE) --no-print-directory reset-check BENCH_RTL='$(SPARE_RTL)' SIM_MODELS='$(SPARE_MODELS)'" \
   "$(MAKE) --no-print-directory gate-check GATE_RTL=$(SPARE_SRC)/rtl SIM_MODELS='$(SPARE_MODELS)'" \
@@ -746,12 +746,71 @@ SIGNOFF_STEPS = \
   $(BASE2_STEPS) \
   $(TALL_STEPS)
 
-.PHONY: signoff signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.0 grade-1200 rehearsal
-signoff: build/flow/8_spare.gds $(SPARE_SRC)/applied
+# Release 1.6: metal revision 1 of every delivered layout
+# Arguments of M1_STEPS: the make command of the configuration, its sign-off
+# configuration, its build folder, REVISION's BASE and METAL bits and the
+# stage that the change stands on. The checks after the sign-off run read
+# that run.
+M1_STEPS = \
+  "signoff run signoff/$(2).toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
+  "$(1) check-clocks STAGE=9_m1" \
+  "$(1) stage-slack STAGE=9_m1 STAGE_SLACK_SIGNOFF=build/signoff/$(2)" \
+  "$(1) scan-shift SCAN_NETLIST=$(3)/flow/9_m1.v SCAN_UNCHAINED='$(SPARE_FLOPS)'" \
+  "$(1) vt-share VT_SHARE_DEF=$(3)/flow/9_m1.def" \
+  "$(1) hold-buffers STAGE=9_m1" \
+  "$(1) clone-list CLONE_LIST_DEF=$(3)/flow/9_m1.def" \
+  "$(1) spare-check SPARE_CHECK_DEF=$(3)/flow/9_m1.def SPARE_USED=$(3)/m1/reports/used_spares.txt" \
+  "$(1) spare-reach SPARE_CHECK_DEF=$(3)/flow/9_m1.def" \
+  "$(1) revision-pairs SPARE_CHECK_DEF=$(3)/flow/9_m1.def REVISION_BITS=$(4)" \
+  "$(1) layer-changes LAYER_BEFORE=$(3)/flow/$(5).def LAYER_AFTER=$(3)/flow/9_m1.def LAYER_REPORTS=$(3)/m1/reports"
+
+# Checks of a patched copy's RTL: the reset check, the stage clock gates and
+# the REVISION bugs (arguments: the make command, the copy's folder and a
+# name for the bugs' folder)
+m1_models = $(addprefix $(1)/,$(sort $(wildcard tb/models/*.sv)) tb/models/TIEHIx1_ASAP7_75t_R.sv tb/models/TIELOx1_ASAP7_75t_R.sv)
+M1_SOURCE_STEPS = \
+  "$(1) reset-check BENCH_RTL='$(addprefix $(2)/,$(RTL) rtl/rmsc_revision_bit.sv)' SIM_MODELS='$(call m1_models,$(2))'" \
+  "$(1) gate-check GATE_RTL=$(2)/rtl SIM_MODELS='$(call m1_models,$(2))'" \
+  "$(1) bench-revision-bugs REVISION_SRC=$(2) REVISION_BUGS_DIR=build/sim/revision_bugs_$(3)"
+
+# Two lists that share no build folder run side by side: release 1.3 of both
+# grades, and base 2 with the derivative. The rebuild check first holds the
+# layouts that the change stands on to their released digests.
+SIGNOFF_WIDE_STEPS = \
+  "$(MAKE) --no-print-directory rebuild-check" \
+  $(call M1_SOURCE_STEPS,$(MAKE) --no-print-directory,build/m1/src,m1) \
+  "$(MAKE) --no-print-directory bench-pair-cancel bench-cancel-sweep bench-cancel-hazard CANCEL_SRC=build/m1/src CANCEL_DIR=build/sim/cancel_m1" \
+  $(call M1_STEPS,$(MAKE) --no-print-directory,rmsc_spare_m1,build,0x11,8_spare) \
+  $(call M1_STEPS,$(GRADE_1200),rmsc_1200_spare_m1,build/grade_1200,0x11,8_spare)
+SIGNOFF_FRESH_STEPS = \
+  $(call M1_SOURCE_STEPS,$(BASE2),build/base2/m1/src,base2_m1) \
+  $(call M1_STEPS,$(BASE2),rmsc_1200_base2_m1,build/base2,0x21,6_final) \
+  $(call M1_SOURCE_STEPS,$(TALL),build/tall/m1/src,tall_m1) \
+  $(call M1_STEPS,$(TALL),rmsc_tall_m1,build/tall,0x11,6_final)
+SIGNOFF_STEPS = $(SIGNOFF_WIDE_STEPS) $(SIGNOFF_FRESH_STEPS)
+
+.PHONY: signoff signoff-1.5 signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.0 grade-1200 rehearsal
+signoff:
+	$(MAKE) --no-print-directory m1
+	$(GRADE_1200) m1
+	$(BASE2) m1
+	$(TALL) m1
+	@mkdir -p build/signoff_lists
+	@( $(call run_steps,$(SIGNOFF_WIDE_STEPS)) ) > build/signoff_lists/wide.log 2>&1 & wide=$$!; \
+	( $(call run_steps,$(SIGNOFF_FRESH_STEPS)) ) > build/signoff_lists/fresh.log 2>&1 & fresh=$$!; \
+	wait $$wide; wide_status=$$?; \
+	wait $$fresh; fresh_status=$$?; \
+	echo "== release 1.3 of both grades"; cat build/signoff_lists/wide.log; \
+	echo "== base 2 and the derivative"; cat build/signoff_lists/fresh.log; \
+	test $$wide_status -eq 0 -a $$fresh_status -eq 0
+
+# Release 1.5: release 1.3 of the 1.0625 GHz grade, base 2 of the 1.2 GHz
+# grade and the tall-outline derivative, before metal revision 1
+signoff-1.5: build/flow/8_spare.gds $(SPARE_SRC)/applied
 	$(GRADE_1200) spare
 	$(BASE2) final
 	$(TALL) final
-	@$(call run_steps,$(SIGNOFF_STEPS))
+	@$(call run_steps,$(SIGNOFF_1_5_STEPS))
 
 # Release 1.4: release 1.3 of the 1.0625 GHz grade and base 2 of the 1.2 GHz
 # grade
@@ -858,17 +917,24 @@ RELEASE_1_3_DIGESTS = runs/release_1_3_digests.sha256
 # (the GDS carries no write time, so it rebuilds byte for byte too)
 RELEASE_1_4_FILES = build/base2/flow/6_final.odb build/base2/flow/6_final.def build/base2/flow/6_final.gds
 RELEASE_1_4_DIGESTS = runs/release_1_4_digests.sha256
+# Release 1.5, the tall-outline derivative: its final database, DEF and GDS
+RELEASE_1_5_FILES = build/tall/flow/6_final.odb build/tall/flow/6_final.def build/tall/flow/6_final.gds
+RELEASE_1_5_DIGESTS = runs/release_1_5_digests.sha256
 REBUILD_FOLDER ?= .
 # The DEF and the netlist come with the stage's database, which has the rule.
 RELEASE_STAGES = build/synth/rmsc.v build/flow/6_final.odb build/eco/synth/rmsc.v build/flow/7_eco.odb \
-  build/flow/8_spare.odb release-grade-1200 release-base2
+  build/flow/8_spare.odb release-grade-1200 release-base2 release-tall
 
-.PHONY: release-digests release-1.3-digests release-1.4-digests rebuild-check release-grade-1200 release-base2
+.PHONY: release-digests release-1.3-digests release-1.4-digests release-1.5-digests rebuild-check \
+  release-grade-1200 release-base2 release-tall
 release-grade-1200:
 	$(GRADE_1200) build/grade_1200/synth/rmsc.v build/grade_1200/flow/6_final.odb build/grade_1200/flow/8_spare.odb
 
 release-base2:
 	$(BASE2) build/base2/flow/6_final.gds
+
+release-tall:
+	$(TALL) build/tall/flow/6_final.gds
 
 # REBUILD_FOLDER names the checkout whose build/ the digests are taken from
 # or compared with.
@@ -888,20 +954,28 @@ release-1.4-digests: $(if $(filter .,$(REBUILD_FOLDER)),release-base2)
 	  cd $(REBUILD_FOLDER) && sha256sum $(RELEASE_1_4_FILES); } > $(RELEASE_1_4_DIGESTS).new
 	mv $(RELEASE_1_4_DIGESTS).new $(RELEASE_1_4_DIGESTS)
 
-rebuild-check: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_STAGES)) $(RELEASE_DIGESTS) $(RELEASE_1_3_DIGESTS) $(RELEASE_1_4_DIGESTS)
+release-1.5-digests: $(if $(filter .,$(REBUILD_FOLDER)),release-tall)
+	{ echo "# Written by make release-1.5-digests from a clean build of the derivative at commit $$(git -C $(REBUILD_FOLDER) describe --always --dirty --abbrev=7), $(FLOW_THREADS) threads"; \
+	  cd $(REBUILD_FOLDER) && sha256sum $(RELEASE_1_5_FILES); } > $(RELEASE_1_5_DIGESTS).new
+	mv $(RELEASE_1_5_DIGESTS).new $(RELEASE_1_5_DIGESTS)
+
+rebuild-check: $(if $(filter .,$(REBUILD_FOLDER)),$(RELEASE_STAGES)) $(RELEASE_DIGESTS) $(RELEASE_1_3_DIGESTS) $(RELEASE_1_4_DIGESTS) \
+  $(RELEASE_1_5_DIGESTS)
 	@test $$(grep -vc '^#' $(RELEASE_DIGESTS)) -eq $(words $(RELEASE_FILES)) \
 	  || { echo "REBUILD CHECK FAIL: $(RELEASE_DIGESTS) does not list the $(words $(RELEASE_FILES)) files"; exit 1; }
 	@test $$(grep -vc '^#' $(RELEASE_1_3_DIGESTS)) -eq $(words $(RELEASE_1_3_FILES)) \
 	  || { echo "REBUILD CHECK FAIL: $(RELEASE_1_3_DIGESTS) does not list the $(words $(RELEASE_1_3_FILES)) files"; exit 1; }
 	@test $$(grep -vc '^#' $(RELEASE_1_4_DIGESTS)) -eq $(words $(RELEASE_1_4_FILES)) \
 	  || { echo "REBUILD CHECK FAIL: $(RELEASE_1_4_DIGESTS) does not list the $(words $(RELEASE_1_4_FILES)) files"; exit 1; }
+	@test $$(grep -vc '^#' $(RELEASE_1_5_DIGESTS)) -eq $(words $(RELEASE_1_5_FILES)) \
+	  || { echo "REBUILD CHECK FAIL: $(RELEASE_1_5_DIGESTS) does not list the $(words $(RELEASE_1_5_FILES)) files"; exit 1; }
 	@failed=0; \
 	while read -r digest file; do \
 	  case "$$digest" in '#'*|'') continue;; esac; \
 	  built=$$(sha256sum < $(REBUILD_FOLDER)/$$file 2>/dev/null | cut -d ' ' -f 1); \
 	  if [ "$$built" = "$$digest" ]; then echo "equal    $$file"; \
 	  else echo "DIFFERS  $$file"; failed=$$((failed + 1)); fi; \
-	done < <(cat $(RELEASE_DIGESTS) $(RELEASE_1_3_DIGESTS) $(RELEASE_1_4_DIGESTS)); \
+	done < <(cat $(RELEASE_DIGESTS) $(RELEASE_1_3_DIGESTS) $(RELEASE_1_4_DIGESTS) $(RELEASE_1_5_DIGESTS)); \
 	if [ $$failed -eq 0 ]; then echo "REBUILD CHECK PASS"; else echo "REBUILD CHECK FAIL: $$failed files differ"; exit 1; fi
 
 # Threshold mix, utilization and hold into the SRAMs
@@ -1448,7 +1522,7 @@ METAL_CONE_OPTIONS = --conflicts 100000 --no-reuse --pair-ties 'u_ring_node.g_re
 metal: $(FLOW_DIR)/9_metal.gds
 
 ifeq ($(FRESH),)
-$(FLOW_DIR)/9_metal.key: $(FLOW_DIR)/8_spare.key $(METAL_DIR)/synth/rmsc.key flow/metal.tcl flow/eco_patch.tcl \
+$(FLOW_DIR)/9_metal.key: $(FLOW_DIR)/8_spare.key $(METAL_DIR)/synth/rmsc.key flow/metal.tcl flow/revision_ties.tcl flow/eco_patch.tcl \
   scripts/eco_cones.py scripts/spare_cone.py tools/spare_synth.tcl flow/corners.tcl $(FLOW_COMMON) FORCE
 	$(call write_key,$(METAL_CONE_OPTIONS) $(METAL_SPARE_CELLS))
 else
@@ -1478,6 +1552,61 @@ $(FLOW_DIR)/9_metal.gds: $(FLOW_DIR)/9_metal_gds.key | $(FLOW_DIR)/9_metal.odb
 	$(PYTHON_EXE) flow/write_gds.py $(FLOW_DIR)/9_metal.def $@ > $(METAL_DIR)/9_metal_gds.log 2>&1 \
 	  || { tail -n 20 $(METAL_DIR)/9_metal_gds.log; exit 1; }
 
+# Metal revision 1 of every delivered layout
+# STATUS takes LAST, GAP, DROP and SOF from stage 0 (eco/70 and 71), and
+# REVISION's METAL reads 1 (eco/72 for release 1.3 of both grades, 73 for
+# base 2, 74 for the derivative). The change stands on release 1.3's
+# 8_spare in either grade and on the 6_final of base 2 and the derivative,
+# and moves wires and vias alone.
+M1_PATCHES = $(sort $(wildcard eco/7[01]_*.patch))
+ifneq ($(OUTLINE),)
+M1_SRC = build/tall/m1/src
+M1_SOURCE_PATCHES = $(TALL_PATCHES) $(M1_PATCHES) eco/74_metal_tall.patch
+else ifneq ($(BASE),)
+M1_SRC = build/base2/m1/src
+M1_SOURCE_PATCHES = $(BASE2_PATCHES) $(M1_PATCHES) eco/73_metal_base2.patch
+else
+M1_SRC = build/m1/src
+M1_SOURCE_PATCHES = $(SPARE_PATCHES) $(M1_PATCHES) eco/72_metal_release_1_3.patch
+endif
+M1_RTL = $(addprefix $(M1_SRC)/,$(RTL) rtl/rmsc_revision_bit.sv)
+M1_DIR = $(GRADE_BUILD)/m1
+M1_START = $(if $(FRESH),6_final,8_spare)
+M1_TIES = u_ring_node.g_revision*.u_bit.u_*
+
+$(eval $(call patched_sources,m1,$(M1_SRC),$(M1_SOURCE_PATCHES),$(M1_RTL)))
+
+.PHONY: m1-synth m1
+m1-synth: $(M1_DIR)/synth/rmsc.v
+m1: $(FLOW_DIR)/9_m1.gds
+
+$(M1_DIR)/synth/rmsc.key: $(M1_RTL) $(FLOW_SDC) tools/synth.tcl FORCE
+	$(call write_key,NUM_DIRECTIONS=$(NUM_DIRECTIONS)$(if $(GRADE), GRADE=$(GRADE))$(if $(BASE), BASE=$(BASE))$(if $(OUTLINE), OUTLINE=$(OUTLINE)))
+
+$(M1_DIR)/synth/rmsc.v: $(M1_DIR)/synth/rmsc.key | $(M1_SRC)/applied
+	$(SYNTHESIS) $(M1_DIR)/synth "$(NUM_DIRECTIONS)" $(FLOW_THREADS) $(M1_RTL) > $(M1_DIR)/synth/synth.log 2>&1 \
+	  || { tail -n 20 $(M1_DIR)/synth/synth.log; exit 1; }
+
+# The tie cell of each REVISION bit in the new synthesis is the one that
+# must drive it.
+$(FLOW_DIR)/9_m1.key: $(FLOW_DIR)/$(M1_START).key $(M1_DIR)/synth/rmsc.key flow/metal_status.tcl flow/revision_ties.tcl \
+  flow/eco_patch.tcl flow/corners.tcl $(FLOW_COMMON) FORCE
+	$(call write_key)
+
+$(FLOW_DIR)/9_m1.odb: $(FLOW_DIR)/9_m1.key | $(FLOW_DIR)/$(M1_START).odb $(M1_DIR)/synth/rmsc.v
+	mkdir -p $(M1_DIR)/reports
+	grep -o '$(subst *,[^ ]*,$(M1_TIES))' $(M1_DIR)/synth/rmsc.v | sort -u > $(M1_DIR)/ties.txt
+	M1_START=$(M1_START) M1_TIES=$(M1_DIR)/ties.txt FLOW_THREADS=$(FLOW_THREADS) \
+	  $(LAYOUT) flow/metal_status.tcl > $(M1_DIR)/9_m1.log 2>&1 || { tail -n 20 $(M1_DIR)/9_m1.log; exit 1; }
+	cat $(M1_DIR)/reports/9_m1_summary.txt
+
+$(FLOW_DIR)/9_m1_gds.key: $(FLOW_DIR)/9_m1.key flow/write_gds.py FORCE
+	$(call write_key)
+
+$(FLOW_DIR)/9_m1.gds: $(FLOW_DIR)/9_m1_gds.key | $(FLOW_DIR)/9_m1.odb
+	$(PYTHON_EXE) flow/write_gds.py $(FLOW_DIR)/9_m1.def $@ > $(M1_DIR)/9_m1_gds.log 2>&1 \
+	  || { tail -n 20 $(M1_DIR)/9_m1_gds.log; exit 1; }
+
 # Pictures of release 1.3 with the spare clusters marked, and of the
 # rehearsal with the spares that it took (doc/images/spare.png,
 # spare_1200.png, metal.png, metal_1200.png), and of base 2 with BASE=2
@@ -1502,8 +1631,13 @@ $(FLOW_DIR)/reports/metal.png: $(FLOW_DIR)/9_metal.odb flow/spare_picture.tcl
 
 # Wires and vias by layer that the metal-only change drew or took away, and
 # a FAIL if any cell was added, removed, moved or changed
+# (LAYER_BEFORE, LAYER_AFTER and LAYER_REPORTS name another change, such as
+# metal revision 1)
 .PHONY: layer-changes
-layer-changes: $(FLOW_DIR)/8_spare.def $(FLOW_DIR)/9_metal.def scripts/layer_changes.py
-	@mkdir -p $(METAL_DIR)/reports
-	@timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/layer_changes.py --before $(FLOW_DIR)/8_spare.def --after $(FLOW_DIR)/9_metal.def \
-	  > $(METAL_DIR)/reports/layer_changes.txt; status=$$?; cat $(METAL_DIR)/reports/layer_changes.txt; exit $$status
+LAYER_BEFORE ?= $(FLOW_DIR)/8_spare.def
+LAYER_AFTER ?= $(FLOW_DIR)/9_metal.def
+LAYER_REPORTS ?= $(METAL_DIR)/reports
+layer-changes: $(LAYER_BEFORE) $(LAYER_AFTER) scripts/layer_changes.py
+	@mkdir -p $(LAYER_REPORTS)
+	@timeout $(CHECK_TIMEOUT_S) $(PYTHON_EXE) scripts/layer_changes.py --before $(LAYER_BEFORE) --after $(LAYER_AFTER) \
+	  > $(LAYER_REPORTS)/layer_changes.txt; status=$$?; cat $(LAYER_REPORTS)/layer_changes.txt; exit $$status
