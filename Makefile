@@ -91,11 +91,13 @@ include tools/sim.mk
 # before included. It is rewritten only when that hash changes, and stages
 # depend on keys rather than on their inputs' dates, so a stage reruns when
 # the content of an input changes and not when a checkout touches a file.
+# Makes that run side by side may write one key at once, so each writes a
+# file of its own first.
 define write_key
 	@mkdir -p $(@D)
 	@{ echo '$(TOOL_VERSIONS) $(1)'; for file in $(filter-out FORCE,$^); do echo "$$file"; cat "$$file"; done; } \
-	  | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 # Step lists
@@ -233,8 +235,8 @@ cell-counts:
 # sign-off on the placed DEF, and the floorplan and scan targets, for the
 # 1.0 layout and again for the 1.2 GHz grade with its lock and design checks,
 # then the lock, design and bench of release 1.3, whose patched copy holds
-# release 1.1's CANCEL too, and the lock and design of its other
-# configurations
+# release 1.1's CANCEL too, and of metal revision 1 on it, and the lock and
+# design of the other configurations
 # Each step runs even when one before it failed, and the last line counts them
 CI_STEPS = $(CI_SIMULATION_STEPS) $(CI_LAYOUT_STEPS)
 CI_SIMULATION_STEPS = \
@@ -254,12 +256,16 @@ CI_LAYOUT_STEPS = \
   "$(MAKE) --no-print-directory metal-src && signoff run signoff/rmsc_metal.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_metal" \
   "signoff run signoff/rmsc_1200_metal.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_metal" \
   "$(MAKE) --no-print-directory base2-src && signoff run signoff/rmsc_1200_base2.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_base2" \
-  "$(MAKE) --no-print-directory tall-src && signoff run signoff/rmsc_tall.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_tall"
+  "$(MAKE) --no-print-directory tall-src && signoff run signoff/rmsc_tall.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_tall" \
+  "$(MAKE) --no-print-directory m1-src && signoff run signoff/rmsc_spare_m1.toml --only lock,design,bench -j $(FLOW_THREADS) --out build/signoff/ci_spare_m1" \
+  "signoff run signoff/rmsc_1200_spare_m1.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_spare_m1" \
+  "$(BASE2) m1-src && signoff run signoff/rmsc_1200_base2_m1.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_1200_base2_m1" \
+  "$(TALL) m1-src && signoff run signoff/rmsc_tall_m1.toml --only lock,design -j $(FLOW_THREADS) --out build/signoff/ci_tall_m1"
 
 # The two lists share no build folder, so they run side by side: release
 # 1.3's patched copy is made and read in the first, and the ECO's copy,
 # which the CANCEL runs and the 1.2 GHz grade's flow read, in the second,
-# with the rehearsal's, base 2's and the derivative's. Each log is printed
+# with the rehearsal's, base 2's, the derivative's and metal revision 1's. Each log is printed
 # when both have ended.
 ci:
 	@mkdir -p build/ci
@@ -447,7 +453,7 @@ VIEWS_DATABASE ?= $(FLOW_DIR)/8_spare
 VIEWS_SIGNOFF ?= build/signoff/rmsc_$(GRADE)_spare
 VIEWS_BUILD ?= $(GRADE_BUILD)/views
 endif
-VIEWS_SPARE_LIST = $(if $(or $(FRESH),$(filter %/8_spare,$(VIEWS_DATABASE))),$(GRADE_BUILD)/spare/reports/spare_list.csv)
+VIEWS_SPARE_LIST = $(if $(or $(FRESH),$(filter %/8_spare %/9_m1,$(VIEWS_DATABASE))),$(GRADE_BUILD)/spare/reports/spare_list.csv)
 VIEWS_PARASITICS = $(VIEWS_SIGNOFF)/parasitics
 # The released views keep the stage-slack table on the flow's own
 # extraction, so that they rebuild as they were handed off. The derivative's
@@ -751,8 +757,9 @@ SIGNOFF_1_5_STEPS = \
 # configuration, its build folder, REVISION's BASE and METAL bits and the
 # stage that the change stands on. The checks after the sign-off run read
 # that run.
+SIGNOFF_THREADS ?= 4
 M1_STEPS = \
-  "signoff run signoff/$(2).toml -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS)" \
+  "signoff run signoff/$(2).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS)" \
   "$(1) check-clocks STAGE=9_m1" \
   "$(1) stage-slack STAGE=9_m1 STAGE_SLACK_SIGNOFF=build/signoff/$(2)" \
   "$(1) scan-shift SCAN_NETLIST=$(3)/flow/9_m1.v SCAN_UNCHAINED='$(SPARE_FLOPS)'" \
@@ -773,36 +780,50 @@ M1_SOURCE_STEPS = \
   "$(1) gate-check GATE_RTL=$(2)/rtl SIM_MODELS='$(call m1_models,$(2))'" \
   "$(1) bench-revision-bugs REVISION_SRC=$(2) REVISION_BUGS_DIR=build/sim/revision_bugs_$(3)"
 
-# Two lists that share no build folder run side by side: release 1.3 of both
-# grades, and base 2 with the derivative. The rebuild check first holds the
-# layouts that the change stands on to their released digests.
-SIGNOFF_WIDE_STEPS = \
-  "$(MAKE) --no-print-directory rebuild-check" \
-  $(call M1_SOURCE_STEPS,$(MAKE) --no-print-directory,build/m1/src,m1) \
-  "$(MAKE) --no-print-directory bench-pair-cancel bench-cancel-sweep bench-cancel-hazard CANCEL_SRC=build/m1/src CANCEL_DIR=build/sim/cancel_m1" \
-  $(call M1_STEPS,$(MAKE) --no-print-directory,rmsc_spare_m1,build,0x11,8_spare) \
-  $(call M1_STEPS,$(GRADE_1200),rmsc_1200_spare_m1,build/grade_1200,0x11,8_spare)
-SIGNOFF_FRESH_STEPS = \
-  $(call M1_SOURCE_STEPS,$(BASE2),build/base2/m1/src,base2_m1) \
-  $(call M1_STEPS,$(BASE2),rmsc_1200_base2_m1,build/base2,0x21,6_final) \
-  $(call M1_SOURCE_STEPS,$(TALL),build/tall/m1/src,tall_m1) \
-  $(call M1_STEPS,$(TALL),rmsc_tall_m1,build/tall,0x11,6_final)
-SIGNOFF_STEPS = $(SIGNOFF_WIDE_STEPS) $(SIGNOFF_FRESH_STEPS)
+# Four lists run side by side, one for each configuration, since each
+# sign-off run spends most of its time in single-threaded compiles. Each
+# list's simulations run in a folder of its own.
+SIGNOFF_LISTS = spare grade_1200 base2 tall
+SIGNOFF_MAKE_spare = $(MAKE) --no-print-directory SIM_DIR=build/sim/list_spare
+SIGNOFF_MAKE_grade_1200 = $(GRADE_1200) SIM_DIR=build/sim/list_grade_1200
+SIGNOFF_MAKE_base2 = $(BASE2) SIM_DIR=build/sim/list_base2
+SIGNOFF_MAKE_tall = $(TALL) SIM_DIR=build/sim/list_tall
+SIGNOFF_spare_STEPS = \
+  $(call M1_SOURCE_STEPS,$(SIGNOFF_MAKE_spare),build/m1/src,m1) \
+  "$(SIGNOFF_MAKE_spare) bench-pair-cancel bench-cancel-sweep bench-cancel-hazard CANCEL_SRC=build/m1/src CANCEL_DIR=build/sim/cancel_m1" \
+  $(call M1_STEPS,$(SIGNOFF_MAKE_spare),rmsc_spare_m1,build,0x11,8_spare)
+SIGNOFF_grade_1200_STEPS = \
+  $(call M1_STEPS,$(SIGNOFF_MAKE_grade_1200),rmsc_1200_spare_m1,build/grade_1200,0x11,8_spare)
+SIGNOFF_base2_STEPS = \
+  $(call M1_SOURCE_STEPS,$(SIGNOFF_MAKE_base2),build/base2/m1/src,base2_m1) \
+  $(call M1_STEPS,$(SIGNOFF_MAKE_base2),rmsc_1200_base2_m1,build/base2,0x21,6_final)
+SIGNOFF_tall_STEPS = \
+  $(call M1_SOURCE_STEPS,$(SIGNOFF_MAKE_tall),build/tall/m1/src,tall_m1) \
+  $(call M1_STEPS,$(SIGNOFF_MAKE_tall),rmsc_tall_m1,build/tall,0x11,6_final)
 
+# The 1.0625 GHz grade's floorplan, whose pins the others copy, and the
+# patched copies that two lists share are made first. The four layouts are
+# then built side by side. Once all are built, the rebuild check holds the
+# layouts that the change stands on to their released digests, and the four
+# lists run side by side. The logs are printed when all have ended.
 .PHONY: signoff signoff-1.5 signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.0 grade-1200 rehearsal
-signoff:
-	$(MAKE) --no-print-directory m1
-	$(GRADE_1200) m1
-	$(BASE2) m1
-	$(TALL) m1
+signoff: build/flow/2_3_pins.odb build/flow/2_1_floorplan.odb $(ECO_SRC)/applied $(SPARE_SRC)/applied build/m1/src/applied
 	@mkdir -p build/signoff_lists
-	@( $(call run_steps,$(SIGNOFF_WIDE_STEPS)) ) > build/signoff_lists/wide.log 2>&1 & wide=$$!; \
-	( $(call run_steps,$(SIGNOFF_FRESH_STEPS)) ) > build/signoff_lists/fresh.log 2>&1 & fresh=$$!; \
-	wait $$wide; wide_status=$$?; \
-	wait $$fresh; fresh_status=$$?; \
-	echo "== release 1.3 of both grades"; cat build/signoff_lists/wide.log; \
-	echo "== base 2 and the derivative"; cat build/signoff_lists/fresh.log; \
-	test $$wide_status -eq 0 -a $$fresh_status -eq 0
+	@pids=""; \
+	$(foreach list,$(SIGNOFF_LISTS),$(SIGNOFF_MAKE_$(list)) m1 > build/signoff_lists/$(list)_build.log 2>&1 & pids="$$pids $$!";) \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	for list in $(SIGNOFF_LISTS); do echo "== build of $$list"; tail -n 5 build/signoff_lists/$${list}_build.log; done; \
+	test $$failed -eq 0 || { echo "$$failed of $(words $(SIGNOFF_LISTS)) builds failed"; exit 1; }
+	@echo "== rebuild-check"; $(MAKE) --no-print-directory rebuild-check; echo $$? > build/signoff_lists/rebuild.status
+	@pids=""; \
+	$(foreach list,$(SIGNOFF_LISTS),( $(call run_steps,$(SIGNOFF_$(list)_STEPS)) ) > build/signoff_lists/$(list).log 2>&1 & pids="$$pids $$!";) \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	for list in $(SIGNOFF_LISTS); do echo "== $$list"; cat build/signoff_lists/$$list.log; done; \
+	echo "$$failed of $(words $(SIGNOFF_LISTS)) lists failed"; \
+	test $$failed -eq 0 -a "$$(cat build/signoff_lists/rebuild.status)" = 0 \
+	  || { echo "make signoff failed: $$failed lists, rebuild-check exit $$(cat build/signoff_lists/rebuild.status)"; exit 1; }
 
 # Release 1.5: release 1.3 of the 1.0625 GHz grade, base 2 of the 1.2 GHz
 # grade and the tall-outline derivative, before metal revision 1
@@ -1569,6 +1590,7 @@ else
 M1_SRC = build/m1/src
 M1_SOURCE_PATCHES = $(SPARE_PATCHES) $(M1_PATCHES) eco/72_metal_release_1_3.patch
 endif
+M1_SIGNOFF = build/signoff/$(if $(FRESH),$(notdir $(FRESH_SIGNOFF)),rmsc$(if $(GRADE),_1200)_spare)_m1
 M1_RTL = $(addprefix $(M1_SRC)/,$(RTL) rtl/rmsc_revision_bit.sv)
 M1_DIR = $(GRADE_BUILD)/m1
 M1_START = $(if $(FRESH),6_final,8_spare)
@@ -1599,6 +1621,15 @@ $(FLOW_DIR)/9_m1.odb: $(FLOW_DIR)/9_m1.key | $(FLOW_DIR)/$(M1_START).odb $(M1_DI
 	M1_START=$(M1_START) M1_TIES=$(M1_DIR)/ties.txt FLOW_THREADS=$(FLOW_THREADS) \
 	  $(LAYOUT) flow/metal_status.tcl > $(M1_DIR)/9_m1.log 2>&1 || { tail -n 20 $(M1_DIR)/9_m1.log; exit 1; }
 	cat $(M1_DIR)/reports/9_m1_summary.txt
+
+# Hand-off views of the change, on its sign-off run's parasitics, with the
+# stage-slack table on them too. A grade's LEF must equal that of the
+# 1.0625 GHz grade's change.
+.PHONY: m1-views
+m1-views:
+	$(MAKE) --no-print-directory views views-check VIEWS_DATABASE=$(FLOW_DIR)/9_m1 VIEWS_SIGNOFF=$(M1_SIGNOFF) \
+	  VIEWS_BUILD=$(GRADE_BUILD)/views_m1 VIEWS_STAGE_SLACK_SIGNOFF=$(M1_SIGNOFF) \
+	  $(if $(GRADE),VIEWS_LEF_RELEASE=build/views_m1/rmsc.lef)
 
 $(FLOW_DIR)/9_m1_gds.key: $(FLOW_DIR)/9_m1.key flow/write_gds.py FORCE
 	$(call write_key)
