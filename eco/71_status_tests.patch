@@ -1,10 +1,11 @@
-A testbench run, +test=status_clear, on STATUS at a start of frame that applies a commit.
-Events of the cycle before the start (a stray transfer while idle or ending, an early end)
-must be cleared with it, and FRAME_END and TLAST of the start's own cycle must stay set.
+A testbench task on STATUS at a start of frame that applies a commit, run at the end of
+the protocol run after a pixel reset, and alone as +test=status_clear. Events of the
+cycle before the start (a stray transfer while idle or ending, an early end) must be
+cleared with it, and FRAME_END and TLAST of the start's own cycle must stay set.
 
 diff -ruN a/tb/rmsc_tb.sv b/tb/rmsc_tb.sv
---- a/tb/rmsc_tb.sv	2026-12-22 00:38:23.170562279 +0000
-+++ b/tb/rmsc_tb.sv	2026-12-22 00:38:58.714483799 +0000
+--- a/tb/rmsc_tb.sv	2026-12-22 02:36:54.250362012 +0000
++++ b/tb/rmsc_tb.sv	2026-12-22 02:36:54.262415942 +0000
 @@ -3143,6 +3143,119 @@
      expect_status(6'b01_0000);
    endtask
@@ -125,7 +126,16 @@ diff -ruN a/tb/rmsc_tb.sv b/tb/rmsc_tb.sv
    // A pixel reset in blanking between two sequences of one run. We wait for
    // the ring's pixel-reset flag to fall, so the next sequence starts at frame 0
    // with COMMIT accepted, as after power-up.
-@@ -3227,6 +3340,7 @@
+@@ -3218,6 +3331,8 @@
+       "protocol": begin
+         run_protocol();
+         run_cancel_race();
++        reset_between_sequences();
++        run_status_clear();
+       end
+       "random": run_random();
+       "cancel_reset_sweep": run_cancel_reset_sweep();
+@@ -3227,6 +3342,7 @@
          run_frame_wrap();
          run_cancel();
        end

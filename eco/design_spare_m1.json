@@ -68,7 +68,6 @@
       "+test=pixel_reset_ring",
       "+test=protocol",
       "+test=at_frame",
-      "+test=status_clear",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
