@@ -53,6 +53,24 @@ rmsc_1200_base2,setup_slack_ns,0.0494
 rmsc_1200_base2,synth_cells,20813
 rmsc_1200_base2,timed_endpoints,20087
 rmsc_1200_base2,wire_length_um,175992
+rmsc_1200_base2_m1,bench_latency_cycles,28
+rmsc_1200_base2_m1,bench_line_cycles,4112
+rmsc_1200_base2_m1,bench_row_pixels,4096
+rmsc_1200_base2_m1,bench_vblank_lines,5
+rmsc_1200_base2_m1,cell_area_um2,3474.18
+rmsc_1200_base2_m1,core_area_um2,56464.4
+rmsc_1200_base2_m1,die_area_um2,57504.6
+rmsc_1200_base2_m1,excepted_endpoints,1248
+rmsc_1200_base2_m1,exceptions,8
+rmsc_1200_base2_m1,frame_time_us,20979.9
+rmsc_1200_base2_m1,hold_slack_ns,0.00982
+rmsc_1200_base2_m1,max_delays_ns,10.833
+rmsc_1200_base2_m1,period_ns,0.833
+rmsc_1200_base2_m1,power_mw,54.1431
+rmsc_1200_base2_m1,setup_slack_ns,0.0494
+rmsc_1200_base2_m1,synth_cells,20956
+rmsc_1200_base2_m1,timed_endpoints,20087
+rmsc_1200_base2_m1,wire_length_um,176012
 rmsc_1200_metal,bench_latency_cycles,28
 rmsc_1200_metal,bench_line_cycles,4112
 rmsc_1200_metal,bench_row_pixels,4096
@@ -89,6 +107,24 @@ rmsc_1200_spare,setup_slack_ns,0.054049
 rmsc_1200_spare,synth_cells,20594
 rmsc_1200_spare,timed_endpoints,20032
 rmsc_1200_spare,wire_length_um,171815
+rmsc_1200_spare_m1,bench_latency_cycles,28
+rmsc_1200_spare_m1,bench_line_cycles,4112
+rmsc_1200_spare_m1,bench_row_pixels,4096
+rmsc_1200_spare_m1,bench_vblank_lines,5
+rmsc_1200_spare_m1,cell_area_um2,3588.18
+rmsc_1200_spare_m1,core_area_um2,56464.4
+rmsc_1200_spare_m1,die_area_um2,57504.6
+rmsc_1200_spare_m1,excepted_endpoints,1248
+rmsc_1200_spare_m1,exceptions,8
+rmsc_1200_spare_m1,frame_time_us,20979.9
+rmsc_1200_spare_m1,hold_slack_ns,0.013072
+rmsc_1200_spare_m1,max_delays_ns,10.833
+rmsc_1200_spare_m1,period_ns,0.833
+rmsc_1200_spare_m1,power_mw,55.5599
+rmsc_1200_spare_m1,setup_slack_ns,0.054049
+rmsc_1200_spare_m1,synth_cells,21068
+rmsc_1200_spare_m1,timed_endpoints,20032
+rmsc_1200_spare_m1,wire_length_um,171822
 rmsc_eco,bench_latency_cycles,28
 rmsc_eco,bench_line_cycles,4112
 rmsc_eco,bench_row_pixels,4096
@@ -143,6 +179,24 @@ rmsc_spare,setup_slack_ns,0.067152
 rmsc_spare,synth_cells,21445
 rmsc_spare,timed_endpoints,20077
 rmsc_spare,wire_length_um,174838
+rmsc_spare_m1,bench_latency_cycles,28
+rmsc_spare_m1,bench_line_cycles,4112
+rmsc_spare_m1,bench_row_pixels,4096
+rmsc_spare_m1,bench_vblank_lines,5
+rmsc_spare_m1,cell_area_um2,3474.44
+rmsc_spare_m1,core_area_um2,56464.4
+rmsc_spare_m1,die_area_um2,57504.6
+rmsc_spare_m1,excepted_endpoints,1248
+rmsc_spare_m1,exceptions,8
+rmsc_spare_m1,frame_time_us,23704.5
+rmsc_spare_m1,hold_slack_ns,0.008139
+rmsc_spare_m1,max_delays_ns,10.941
+rmsc_spare_m1,period_ns,0.941
+rmsc_spare_m1,power_mw,49.3955
+rmsc_spare_m1,setup_slack_ns,0.067152
+rmsc_spare_m1,synth_cells,20690
+rmsc_spare_m1,timed_endpoints,20077
+rmsc_spare_m1,wire_length_um,174850
 rmsc_tall,bench_latency_cycles,28
 rmsc_tall,bench_line_cycles,4112
 rmsc_tall,bench_row_pixels,4096
@@ -161,3 +215,21 @@ rmsc_tall,setup_slack_ns,0.050242
 rmsc_tall,synth_cells,20640
 rmsc_tall,timed_endpoints,20037
 rmsc_tall,wire_length_um,162811
+rmsc_tall_m1,bench_latency_cycles,28
+rmsc_tall_m1,bench_line_cycles,4112
+rmsc_tall_m1,bench_row_pixels,4096
+rmsc_tall_m1,bench_vblank_lines,5
+rmsc_tall_m1,cell_area_um2,3409.17
+rmsc_tall_m1,core_area_um2,56486.9
+rmsc_tall_m1,die_area_um2,57527.4
+rmsc_tall_m1,excepted_endpoints,1248
+rmsc_tall_m1,exceptions,8
+rmsc_tall_m1,frame_time_us,23704.5
+rmsc_tall_m1,hold_slack_ns,0.007552
+rmsc_tall_m1,max_delays_ns,10.941
+rmsc_tall_m1,period_ns,0.941
+rmsc_tall_m1,power_mw,48.5276
+rmsc_tall_m1,setup_slack_ns,0.050238
+rmsc_tall_m1,synth_cells,20575
+rmsc_tall_m1,timed_endpoints,20037
+rmsc_tall_m1,wire_length_um,162845
