@@ -1631,6 +1631,16 @@ m1-views:
 	  VIEWS_BUILD=$(GRADE_BUILD)/views_m1 VIEWS_STAGE_SLACK_SIGNOFF=$(M1_SIGNOFF) \
 	  $(if $(GRADE),VIEWS_LEF_RELEASE=build/views_m1/rmsc.lef)
 
+# Picture of the change's area (doc/images/m1_base2.png with GRADE=1200
+# BASE=2)
+.PHONY: m1-picture
+m1-picture: $(M1_DIR)/reports/m1.png
+
+$(M1_DIR)/reports/m1.png: $(FLOW_DIR)/9_m1.odb flow/m1_picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/9_m1.def PICTURE_PNG=$@ PICTURE_USED=$(M1_DIR)/reports/used_spares.txt QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init flow/m1_picture.tcl > $(M1_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(M1_DIR)/picture.log; exit 1; }
+
 $(FLOW_DIR)/9_m1_gds.key: $(FLOW_DIR)/9_m1.key flow/write_gds.py FORCE
 	$(call write_key)
 
