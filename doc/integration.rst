@@ -711,15 +711,17 @@ REVISION tells firmware which masks a block was made with. Bits [7:4]
 revisions on that base. The other bits read 0, and the register map is in
 *Errai-RMSC interface*. A read of 0x09 gives:
 
-==================================  ==========  ======================================
-Block                               Result      Data
-==================================  ==========  ======================================
-Release 1.1 or 1.2, either grade    BAD_ACCESS  Bytes 2 and 3 pass unchanged
-Release 1.3, either grade           OK          0x0010 (BASE 1, METAL 0)
-==================================  ==========  ======================================
+==========================================  ==========  ======================================
+Block                                       Result      Data
+==========================================  ==========  ======================================
+Release 1.1 or 1.2, either grade            BAD_ACCESS  Bytes 2 and 3 pass unchanged
+Release 1.3, either grade                   OK          0x0010 (BASE 1, METAL 0)
+Release 1.6 on release 1.3, either grade    OK          0x0011 (BASE 1, METAL 1)
+==========================================  ==========  ======================================
 
-The rehearsal described below reads 0x0011, but it is not a release and no
-block carries it. ID still reads 0x524D, so firmware tells a release 1.3
+The rehearsal described below also reads 0x0011, but it is not a release
+and no block carries it. Base 2 and the derivative read their own values
+(*Release 1.4*, *Tall-outline derivative* and *Release 1.6*). ID still reads 0x524D, so firmware tells a release 1.3
 block from an older one by the result of a read at 0x09. REVISION is the
 same in both grades. A write to REVISION is BAD_ACCESS. A read is never
 refused, so it also works while a commit is pending and while the pixel
@@ -827,7 +829,9 @@ when a new register shares its clock with no placed register, or when the
 router leaves a violation. It runs no repair, because a metal-only change
 cannot add or resize a cell, so a path through the spares that misses
 timing can be mended only by other spares or by a base-layer revision. The stage starts from ``8_spare``, so a second
-metal revision on top of a first is not yet covered by the flow.
+metal revision on top of a first is not yet covered by ``make metal``.
+Metal revision 1 (*Release 1.6*) needed no synthesized cone and has a
+stage of its own.
 
 Rehearsal
 ^^^^^^^^^
@@ -1034,3 +1038,61 @@ driving cell on it, as in *Clocks*. What a die sees as different:
   in the band, 4 in the middle gap and 5 in the channels, and
   ``spare_list.csv`` of the derivative's views lists their places. The mix,
   the tie scheme and the 60 um reach bound are those of *Release 1.3*.
+
+Release 1.6
+-----------
+
+Release 1.6 is metal revision 1 of every delivered layout. STATUS now keeps
+to *Errai-RMSC specification*, *Configuration*, when a LAST, GAP, DROP or
+SOF event falls in the cycle before a start of frame that applies a commit:
+the start's clear removes it, where it used to survive. An event in the
+start's own cycle still sets its flag, and FRAME_END behaves as before. The
+ports, the register map, L and every other behaviour are unchanged. The
+change is made in metal and vias alone (*Errai-RMSC specification*, *Metal
+revision 1*), so each part keeps its base layers:
+
+=======================  ==============================  ===================================  ========
+Part                     Layout                          Sign-off configuration               REVISION
+=======================  ==============================  ===================================  ========
+Release 1.3, 1.0625 GHz  ``build/flow/9_m1``             ``signoff/rmsc_spare_m1.toml``       0x0011
+Release 1.3, 1.2 GHz     ``build/grade_1200/flow/9_m1``  ``signoff/rmsc_1200_spare_m1.toml``  0x0011
+Base 2, 1.2 GHz          ``build/base2/flow/9_m1``       ``signoff/rmsc_1200_base2_m1.toml``  0x0021
+Tall-outline derivative  ``build/tall/flow/9_m1``        ``signoff/rmsc_tall_m1.toml``        0x0111
+=======================  ==============================  ===================================  ========
+
+The figures below come from the sign-off runs that recorded metal revision
+1 (``signoff run signoff/NAME.toml --record`` on the layouts of commit
+``55a4af6``, each SIGNOFF PASS with 29 checks):
+
+=========================================  ===========  ===========  ===========  ===========
+Figure                                     1.3, 1.0625  1.3, 1.2     Base 2       Derivative
+=========================================  ===========  ===========  ===========  ===========
+Setup at SS, func and shift (ps)           +67.2,       +54.0,       +49.4,       +50.2,
+                                           +281.1       +204.3       +93.0        +160.5
+Hold at FF, both modes (ps)                +8.1         +13.1        +9.8         +7.6
+Power, TT workload (mW)                    49.40        55.56        54.14        48.53
+Static IR drop, worst rail                 2.26%        2.23%        2.31%        1.58%
+Nets with changed wires or vias            10           10           12           10
+=========================================  ===========  ===========  ===========  ===========
+
+What a die sees as different:
+
+- REVISION. METAL reads 1 on every part. Firmware that needs to know how
+  STATUS treats the cycle before an applying start reads METAL.
+- Masks. Only M1 to M5 and the vias V12 to V45 change. Sign-off's frozen
+  check found the base layers (every cell, its master and its place, fill
+  included) equal to the delivered database's, with no cell added or moved.
+- Timing and power. Setup, hold and power equal the delivered layouts'
+  records to 0.1 ps and 0.01 mW. The changed flag paths keep 77.9 ps of
+  setup or more at SS in the stage's own timing.
+- Views. ``make m1-views``, with the part's GRADE, BASE or OUTLINE, writes
+  each part's views from its metal revision 1 database and the recorded
+  run's parasitics, and reads them back. The pins and the outline are the
+  delivered part's (sign-off's frozen check), and so is the LEF's
+  abstract of them.
+- Spares. Base 2's change takes ``spare_c02_inverter_0``, which the
+  views' ``spare_list.csv`` still lists by its place but which is no longer
+  free. Every other spare of every part is free.
+- Scan. The chains and their lengths are unchanged. The four event
+  registers of the input unit still shift in their chains, although no
+  function reads them now.

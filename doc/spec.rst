@@ -1511,13 +1511,18 @@ revisions and [3:0] METAL the metal-only revisions on that base. The other
 bits read 0, and the register map is in *Errai-RMSC interface*. A read
 returns:
 
-=============================  ==========  ==============================
-Release                        Result      Data
-=============================  ==========  ==============================
-Release 1.1 and 1.2            BAD_ACCESS  Bytes 2 and 3 pass unchanged
-Release 1.3, both grades       OK          0x0010 (BASE 1, METAL 0)
-Metal-only rehearsal           OK          0x0011 (BASE 1, METAL 1)
-=============================  ==========  ==============================
+==========================================  ==========  ==============================
+Release                                     Result      Data
+==========================================  ==========  ==============================
+Release 1.1 and 1.2                         BAD_ACCESS  Bytes 2 and 3 pass unchanged
+Release 1.3, both grades                    OK          0x0010 (BASE 1, METAL 0)
+Metal revision 1 of release 1.3 (1.6)       OK          0x0011 (BASE 1, METAL 1)
+Metal-only rehearsal, not a release         OK          0x0011 (BASE 1, METAL 1)
+==========================================  ==========  ==============================
+
+Base 2 and the tall-outline derivative have their own values (*Spares and
+REVISION*, *REVISION* of the derivative), which metal revision 1 raises by
+one.
 
 Before release 1.3 the ring node could read only the curve and the
 addresses up to FRAME (0x07), so 0x09 was no register.
@@ -1640,6 +1645,49 @@ registers stand at x = 213 to 232 um, within 16 um of the band cluster at
 x = 222 um, so the parity's wire to the pin is about 50 um long, like the
 released bits'. The rehearsal thus tests the hook-up and the port timing,
 but not the far end of the reach bound.
+
+Metal revision 1
+^^^^^^^^^^^^^^^^
+
+Metal revision 1 (release 1.6) is the first metal-only change of the
+delivered layouts: release 1.3 of both grades, base 2 of the 1.2 GHz grade
+and the tall-outline derivative. Its RTL patch, ``eco/70_status_rtl.patch``,
+makes STATUS keep to *Configuration* when an event falls in the cycle before
+a start of frame that applies a commit. The input unit's LAST, GAP, DROP and
+SOF events now reach the flags in the cycle in which stage 0 decides them,
+which is the cycle of the clear, so an event of the cycle before the start
+is cleared with it. FRAME_END keeps its register, because it is decoded a
+cycle ahead of the frame end. METAL becomes 1 (``eco/72`` to ``74``), so
+REVISION reads 0x0011 on release 1.3, 0x0021 on base 2 and 0x0111 on the
+derivative.
+
+The change needs no new logic. Each of the four event registers keeps its
+place, its D logic and its scan link, and its D net holds the event one
+cycle before its output does. The flag logic now reads the D net where it
+read the register's QN through an inverter, and that inverter's output is
+left open. Where synthesis folded the inversion into the flag's own gate,
+as for GAP in base 2, the D net reaches that gate through the nearest free
+spare inverter. The stage (``flow/metal_status.tcl``, ``make m1`` with the
+configuration's GRADE, BASE or OUTLINE) starts from ``8_spare`` of release
+1.3 and from ``6_final`` of base 2 and the derivative. It moves REVISION's
+bit 0 to its tie-high as in *Metal-only ECO*, routes only the touched nets
+again, and fails if it would add a cell or the router leaves a violation.
+The four registers and their inverters stay in place. The registers still
+shift in their chains, and their outputs feed nothing else.
+
+=======================================  ===========  ===========  ======  ==========
+Stage ``9_m1``                           1.3, 1.0625  1.3, 1.2     Base 2  Derivative
+=======================================  ===========  ===========  ======  ==========
+Spare inverters used                     0            0            1       0
+Nets with changed wires or vias          10           10           12      10
+Worst setup at a changed flag, SS (ps)   +291.4       +188.0       +77.9   +165.0
+Worst hold at a changed flag, FF (ps)    +45.4        +49.3        +35.7   +42.6
+=======================================  ===========  ===========  ======  ==========
+
+The slacks are the stage's own, on the flow's extraction, from its report
+(``9_m1_summary``) in the build of commit ``55a4af6``. The masks to remake
+are M1 to M5 and the vias V12 to V45 in each configuration. The run record
+*Metal revision 1* has the sign-off runs.
 
 Power and area recovery
 -----------------------

@@ -91,6 +91,10 @@ Whole run of the derivative, b4ec384, recorded      sign-off         +50.2     0
 Release 1.5 run, 6dfc663, 1.0625 GHz grade          sign-off         +67.2     0         +8.1     0           0        30,570      signoff_release_1_5
 Release 1.5 run, 6dfc663, 1.2 GHz grade base 2      sign-off         +49.4     0         +9.8     0           0        30,570      signoff_release_1_5
 Release 1.5 run, 6dfc663, tall derivative           sign-off         +50.2     0         +7.6     0           0        30,505      signoff_release_1_5
+Metal revision 1, 1.0625 GHz, 55a4af6, recorded     sign-off         +67.2     0         +8.1     0           0        30,570      metal_revision_1
+Metal revision 1, 1.2 GHz, 55a4af6, recorded        sign-off         +54.0     0         +13.1    0           0        30,684      metal_revision_1
+Metal revision 1, base 2, 55a4af6, recorded         sign-off         +49.4     0         +9.8     0           0        30,570      metal_revision_1
+Metal revision 1, derivative, 55a4af6, recorded     sign-off         +50.2     0         +7.6     0           0        30,505      metal_revision_1
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI
