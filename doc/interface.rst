@@ -179,6 +179,10 @@ Part                                  Release  PART  BASE  METAL  Read
 1.2 GHz grade                         1.3      0     1     0      0x0010
 1.2 GHz grade, second base layer      1.4      0     2     0      0x0020
 Tall-outline derivative (1.0625 GHz)  1.5      1     1     0      0x0110
+1.0625 GHz grade, metal revision 1    1.6      0     1     1      0x0011
+1.2 GHz grade, metal revision 1       1.6      0     1     1      0x0011
+Second base layer, metal revision 1   1.6      0     2     1      0x0021
+Derivative, metal revision 1          1.6      1     1     1      0x0111
 ====================================  =======  ====  ====  =====  ======
 
 A write to REVISION is BAD_ACCESS, as for every read-only register. A read
@@ -190,8 +194,11 @@ of 0x09 there returns BAD_ACCESS with bytes 2 and 3 unchanged, like a read of
 any unmapped address, where release 1.3 and later return OK with the
 revision. Firmware can use this read to tell the base layers and metal
 revisions apart, and PART tells the tall outline from the wide one. The
-two speed grades of release 1.3 both read 0x0010, so the read does not tell
-the grades apart.
+two speed grades of release 1.3 both read 0x0010, and both read 0x0011
+with metal revision 1, so the read does not tell the grades apart. A part
+that reads METAL 1 clears, at a start of frame that applies a commit, the
+STATUS events of the cycle before it, as *Register map* gives. One that
+reads METAL 0 keeps LAST, GAP, DROP or SOF of that cycle.
 
 Outcomes where requests meet
 ----------------------------
