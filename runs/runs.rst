@@ -95,6 +95,10 @@ Metal revision 1, 1.0625 GHz, 55a4af6, recorded     sign-off         +67.2     0
 Metal revision 1, 1.2 GHz, 55a4af6, recorded        sign-off         +54.0     0         +13.1    0           0        30,684      metal_revision_1
 Metal revision 1, base 2, 55a4af6, recorded         sign-off         +49.4     0         +9.8     0           0        30,570      metal_revision_1
 Metal revision 1, derivative, 55a4af6, recorded     sign-off         +50.2     0         +7.6     0           0        30,505      metal_revision_1
+Release 1.6 run, 7078bce, 1.3 at 1.0625 GHz         sign-off         +67.2     0         +8.1     0           0        30,570      signoff_release_1_6
+Release 1.6 run, 7078bce, 1.3 at 1.2 GHz            sign-off         +54.0     0         +13.1    0           0        30,684      signoff_release_1_6
+Release 1.6 run, 7078bce, base 2                    sign-off         +49.4     0         +9.8     0           0        30,570      signoff_release_1_6
+Release 1.6 run, 7078bce, derivative                sign-off         +50.2     0         +7.6     0           0        30,505      signoff_release_1_6
 ==================================================  ===============  ========  ========  =======  ==========  =======  ==========  ========================
 
 Area is that of all cells and the SRAMs by the placement's own count. The CI
@@ -135,3 +139,10 @@ the release run, and in 30 min 28 s on commit ``9266998`` beside the
 derivative's record run. With its simulation and lock steps run beside its
 layout steps, it passed on commit ``02221ab`` in 15 min 53 s (7 and 9
 passed, 0 failed), beside the release run.
+
+The test command of release 1.6, with metal revision 1's lock, design and
+bench on release 1.3 and the lock and design of its other three parts
+added, passed through ``.ci/run`` on a clean clone of commit ``a242bde``
+with an empty HOME in 35 min 53 s (7 and 13 passed, 0 failed), beside the
+release 1.6 run. Its simulation steps ended after 21 min and its layout
+steps after 36 min, of which metal revision 1's bench took 18 min.

@@ -9,8 +9,8 @@ carries two instances, each on a 4,096-column segment of every row.
 
 ![The tall-outline derivative with the spare clusters marked](doc/images/tall.png)
 
-The picture shows release 1.5, the tall-outline derivative (`make
-spare-picture OUTLINE=tall` draws it; `doc/images/base2_1200.png` is base 2
+The picture shows the tall-outline derivative of release 1.5, whose cells
+release 1.6 leaves as they are (`make spare-picture OUTLINE=tall` draws it; `doc/images/base2_1200.png` is base 2
 of the 1.2 GHz grade and `doc/images/spare.png` release 1.3 of the 1.0625 GHz
 grade): the eight SRAMs stand flush with the north edge in one row of facing
 pairs, raw row buffer west and chroma row buffer east, with the middle gap
@@ -19,16 +19,69 @@ The green dots are the 28 spare clusters, placed by the logic's density, 19
 in the band, 4 in the middle gap and 5 in the channels, and the yellow cells
 near the ring node are REVISION's tie pairs. Fill and wiring are left out.
 
-**Status: release 1.5, every configuration of the current release signed
-off at the block level.** Release 1.3 of the 1.0625 GHz grade, base 2 of the
-1.2 GHz grade and the tall-outline derivative each ended in SIGNOFF PASS
-with the release bars in one `make signoff` of commit `6dfc663` on a clean
-clone, and every step of that run passed (run record *Release 1.5 run*).
-Later commits change documents and the test command's order only. Release
-1.3 of the 1.2 GHz grade stays signed off by its own run (`make
-signoff-1.3`), and the metal-only rehearsal by its own. Release 1.0's own
-configuration still ends in SIGNOFF FAIL on its one listed miss, which
-release 1.1's ECO mends (below).
+**Status: release 1.6, every delivered configuration signed off at the
+block level.** Release 1.6 is metal revision 1 of release 1.3 of both
+grades, of base 2 of the 1.2 GHz grade and of the tall-outline derivative.
+All four ended in SIGNOFF PASS with the release bars in one `make signoff`
+of commit `7078bce` on a clean clone, and every step of that run passed
+(run record *Release 1.6 run*). Later commits change documents and add
+the picture of the change only.
+Releases 1.3 to 1.5 were signed off by their own release runs (`make
+signoff-1.5`, `signoff-1.4` and `signoff-1.3`), which were not run again
+for this release. Release 1.0's own configuration still ends in SIGNOFF
+FAIL on its one listed miss, which release 1.1's ECO mends (below).
+
+## Release 1.6: metal revision 1
+
+Release 1.6 mends STATUS on every delivered layout in metal and vias alone.
+An input event (LAST, GAP, DROP or SOF) in the cycle before a start of
+frame that applies a commit used to survive the start's clear of STATUS.
+It is now cleared, as *Errai-RMSC specification*, *Configuration* requires,
+and an event in the start's own cycle still sets its flag. The RTL change
+is `eco/70_status_rtl.patch`, the testbench task that shows the fault and
+its mend is `eco/71_status_tests.patch`, and REVISION's METAL reads 1
+(`eco/72` to `74`).
+
+Each layout already carried the signals that the mended RTL needs: the D
+nets of the four event registers hold each event in the cycle of the
+clear. The stage `make m1` (`flow/metal_status.tcl`, with `GRADE=1200`,
+`GRADE=1200 BASE=2` or `OUTLINE=tall` for the other parts) connects the
+flag logic to those nets, moves REVISION's bit 0 to its tie-high and routes
+only the touched nets again. The registers stay in place and in their scan
+chains. Base 2's GAP flag gate had taken the register's QN itself, so it
+takes the D net through one spare inverter, shown in cyan below with the
+event registers in green, the flag registers in yellow and the D nets in
+red (`make m1-picture GRADE=1200 BASE=2`).
+
+![Metal revision 1 in base 2](doc/images/m1_base2.png)
+
+| Figure | Release 1.3, 1.0625 GHz | Release 1.3, 1.2 GHz | Base 2, 1.2 GHz | Derivative |
+|---|---|---|---|---|
+| Layout, sign-off configuration | `build/flow/9_m1`, `signoff/rmsc_spare_m1.toml` | `build/grade_1200/flow/9_m1`, `signoff/rmsc_1200_spare_m1.toml` | `build/base2/flow/9_m1`, `signoff/rmsc_1200_base2_m1.toml` | `build/tall/flow/9_m1`, `signoff/rmsc_tall_m1.toml` |
+| REVISION (0x09) | 0x0011 | 0x0011 | 0x0021 | 0x0111 |
+| Cells added or moved, spares used | 0, 0 | 0, 0 | 0, 1 inverter | 0, 0 |
+| Nets with changed wires or vias (M1 to M5, V12 to V45) | 10 | 10 | 12 | 10 |
+| Changed flags' setup at SS, hold at FF (stage) | +291.4 ps, +45.4 ps | +188.0 ps, +49.3 ps | +77.9 ps, +35.7 ps | +165.0 ps, +42.6 ps |
+| Setup at SS, func and shift | +67.2 ps, +281.1 ps | +54.0 ps, +204.3 ps | +49.4 ps, +93.0 ps | +50.2 ps, +160.5 ps |
+| Hold at FF, both modes | +8.1 ps | +13.1 ps | +9.8 ps | +7.6 ps |
+| Power at TT on the workload | 49.40 mW | 55.56 mW | 54.14 mW | 48.53 mW |
+| Static drop, worst rail | 2.26% | 2.23% | 2.31% | 1.58% |
+| Mutants, lines, branches | 27 of 30 and 18 of 20, 100%, 99.4% | the same | the same | the same |
+
+The figures come from the four sign-off runs that recorded metal revision 1
+(`signoff run signoff/NAME.toml --record`, SIGNOFF PASS with 29 checks
+each, layouts of commit `55a4af6`) and from the stage's reports. The
+release 1.6 run built the same four layouts again byte for byte. Setup,
+hold and power equal those of the delivered layouts to 0.1 ps and
+0.01 mW, and sign-off's frozen check found each part's base layers
+unchanged. On release 1.3 without `eco/70`, the protocol run fails six
+checks of the STATUS task (STATUS 0x0004, 0x000C and 0x0014 where 0x0000,
+0x0000 and 0x0010 are due), and with it the task passes on all three
+sources. The run record *Metal revision 1* has the cause, the stage report
+and the tests, and *Errai-RMSC integration notes*, *Release 1.6*, what a
+die sees as different. `make m1-views` writes each part's hand-off views
+from its metal revision 1 database, and reading them back passed in all
+four parts.
 
 ## Release 1.5: the tall-outline derivative
 
@@ -273,6 +326,11 @@ PASS
 
 ## Targets and results
 
+Release 1.6 changes wires and vias alone on the layouts of the release 1.5,
+1.4 and 1.3 columns below, and the sign-off figures that it records equal
+theirs to 0.1 ps and 0.01 mW (section *Release 1.6* above), so the columns
+stand for release 1.6's parts too, but for REVISION's METAL, which reads 1.
+
 The release 1.5 column comes from the release 1.5 run of commit `6dfc663`
 (`make signoff SIGNOFF_OPTIONS=--release`, run record *Release 1.5 run*),
 which built the derivative's recorded layout again byte for byte, the
@@ -406,22 +464,26 @@ cells at `NUM_DIRECTIONS` = 6, the largest setting the architects accept
   and sign-off (11.4 ps) was measured but not traced path by path.
 - CI runs the derivative's lock and design checks only, not its bench and
   not its flow to global placement, which `make signoff` covers.
-- Releases 1.4 and 1.3 were not signed off again as such (`make
-  signoff-1.4`, `make signoff-1.3`), apart from the configurations that
-  `make signoff` holds, and neither were releases 1.2 and 1.0 (`make
-  signoff-1.2`, `make signoff-1.0`).
+- Releases 1.5, 1.4 and 1.3 were not signed off again as such (`make
+  signoff-1.5`, `make signoff-1.4`, `make signoff-1.3`), and neither were
+  releases 1.2 and 1.0 (`make signoff-1.2`, `make signoff-1.0`).
+- Metal revision 1 leaves the four event registers of the input unit in
+  their scan chains with no functional load. The tester still shifts them,
+  and no test pattern was regenerated.
+- CI runs metal revision 1's bench on release 1.3 only, and the lock and
+  design checks of its other three parts.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rmsc.sv` is the top (release 1.0, locked) |
-| `eco/` | Release 1.1's patches to the RTL, model and testbench, the later test patches, release 1.3's REVISION patches, base 2's BASE patches, and the patched design lists of each configuration |
+| `eco/` | Release 1.1's patches to the RTL, model and testbench, the later test patches, release 1.3's REVISION patches, base 2's BASE patches, the derivative's PART patches, metal revision 1's STATUS and METAL patches, and the patched design lists of each configuration |
 | `rehearsal/` | The metal-only rehearsal's RTL and test patches and its design lists, outside the released function |
 | `model/`, `tb/` | Reference model, the self-checking testbench and the project's own benches (reset, two instances, clock gates, scan shift) |
 | `doc/` | Specification, interface, design review, integration notes |
 | `constraints/` | SDC for the functional and scan shift modes; the pixel period comes from `PIXEL_PERIOD` |
-| `flow/` | Layout stages (OpenROAD commands) and their settings by grade and base layer, the ECO stages (`eco.tcl`, `spare.tcl`, `metal.tcl`, sharing `eco_patch.tcl`), base 2's spare and REVISION stages (`spare_clusters.tcl`, `revision_pairs.tcl`, which share `spare_common.tcl` with `spare.tcl`), the spare plan (`spare_plan.csv`) and base 2's sites (`spare_sites_base2.csv`) among them |
+| `flow/` | Layout stages (OpenROAD commands) and their settings by grade and base layer, the ECO stages (`eco.tcl`, `spare.tcl`, `metal.tcl` and metal revision 1's `metal_status.tcl`, sharing `eco_patch.tcl`, the last two also `revision_ties.tcl`), base 2's spare and REVISION stages (`spare_clusters.tcl`, `revision_pairs.tcl`, which share `spare_common.tcl` with `spare.tcl`), the spare plan (`spare_plan.csv`) and base 2's sites (`spare_sites_base2.csv`) among them |
 | `tools/` | Everything that names a particular tool: synthesis script, make include, versions (`tools/README.rst`) |
 | `scripts/` | The project's own checks (floorplan and scan, scan chains, per-stage slack, Vt share, utilization, SRAM hold, the clone list, the views' read-back, spares, reach, REVISION pairs, layer changes) and the ECO cone finder |
 | `signoff/` | Sign-off configurations, the locked limits and the open items |
@@ -436,18 +498,20 @@ Every layout target below takes `GRADE=1200` for the 1.2 GHz grade.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the same lock, design and bench checks of the ECO's configuration on the patched copy, the four-state reset check, the two-instance benches, the CANCEL runs, the clock-gate check and its gate-open bugs, synthesis to a stitched global placement with the equivalence checks, the early sign-off and the floorplan check, then the 1.2 GHz grade's lock and design checks and the same flow steps for the grade, then release 1.3's lock, design and bench and the lock and design of its other three configurations, then base 2's and the derivative's lock and design |
-| `make signoff` | Release 1.5: the rebuild check, the reset, clock-gate, CANCEL and REVISION-mutant runs on release 1.3's sources, the sign-off command and the project's own checks on release 1.3 of the 1.0625 GHz grade, then base 2 of the 1.2 GHz grade (REVISION mutants, equivalence with release 1.3, sign-off, hold margins and project checks), then the tall-outline derivative (REVISION mutants, equivalence with release 1.3, sign-off, hold margins and project checks). It exits 0 only when all three configurations end in SIGNOFF PASS and every step passes (`SIGNOFF_OPTIONS=--release` applies the release bars, `SIGNOFF_OPTIONS=--record` in a run of its own records the figures) |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the same lock, design and bench checks of the ECO's configuration on the patched copy, the four-state reset check, the two-instance benches, the CANCEL runs, the clock-gate check and its gate-open bugs, synthesis to a stitched global placement with the equivalence checks, the early sign-off and the floorplan check, then the 1.2 GHz grade's lock and design checks and the same flow steps for the grade, then release 1.3's lock, design and bench and the lock and design of its other three configurations, then base 2's and the derivative's lock and design, then metal revision 1's lock, design and bench on release 1.3 and the lock and design of its other three parts |
+| `make signoff` | Release 1.6: the four metal revision 1 layouts built side by side, the rebuild check, then one list for each part side by side: the reset, clock-gate and REVISION-mutant runs on each patched copy (and the CANCEL runs on release 1.3's), the sign-off command and the project's own checks (clocks, stage slack on sign-off's parasitics, scan shift, Vt share, hold buffers, clones, spares with the used list, REVISION pairs, layer changes). It exits 0 only when all four configurations end in SIGNOFF PASS and every step passes (`SIGNOFF_OPTIONS=--release` applies the release bars, `SIGNOFF_OPTIONS=--record` in a run of its own records the figures; `SIGNOFF_THREADS` sets each sign-off run's threads, 4 by default) |
+| `make signoff-1.5` | Release 1.5 as it was signed off: release 1.3 of the 1.0625 GHz grade, base 2 of the 1.2 GHz grade and the tall-outline derivative |
 | `make signoff-1.4` | Release 1.4 as it was signed off: release 1.3 of the 1.0625 GHz grade and base 2 of the 1.2 GHz grade |
 | `make signoff-1.3` | Release 1.3 of both grades with their project checks |
 | `make signoff-1.2` | Release 1.2's two configurations (`rmsc_eco`, `rmsc_1200`) with their project checks |
 | `make rehearsal` | The metal-only rehearsal in both grades: stage `9_metal`, sign-off of `rmsc_metal` and `rmsc_1200_metal`, the spare checks with the spares it used, REVISION at 0x11 and the layers that changed |
 | `make spare`, `make metal` | The release 1.3 stage `8_spare` on the grade's released database, and the rehearsal's metal-only stage `9_metal` on it |
+| `make m1`, `make m1-views`, `make m1-picture` | Metal revision 1's stage `9_m1` on a delivered layout (release 1.3 of either grade, or with `GRADE=1200 BASE=2` or `OUTLINE=tall` base 2 or the derivative), its hand-off views with their read-back, and the picture of its area |
 | `make spare-check spare-reach revision-pairs spare-check-bugs` | The spares against the plan and the spare list, their reach, REVISION's tie pairs, and 20 damaged layouts that each must fail |
 | `make bench-revision-bugs`, `make layer-changes`, `make hold-buffer-classes` | The eight one-bit REVISION mutants, the wires and vias by layer that the rehearsal changed, the hold buffers by endpoint class |
 | `make spare-picture`, `make metal-picture` | Release 1.3 with the spare clusters marked, and the rehearsal with the spares it took |
 | `make signoff-1.0` | Release 1.0's configuration on the frozen 1.0 layout with its project checks (ends in SIGNOFF FAIL with the release bars, on the listed shift-hold miss) |
-| `make rebuild-check` | The released databases against `runs/release_digests.sha256` (releases 1.0 to 1.2), `runs/release_1_3_digests.sha256` (release 1.3's REVISION netlists and spare stages) and `runs/release_1_4_digests.sha256` (base 2's final database, DEF and GDS) |
+| `make rebuild-check` | The released databases against `runs/release_digests.sha256` (releases 1.0 to 1.2), `runs/release_1_3_digests.sha256` (release 1.3's REVISION netlists and spare stages), `runs/release_1_4_digests.sha256` (base 2's final database, DEF and GDS) and `runs/release_1_5_digests.sha256` (the derivative's) |
 | `make OUTLINE=tall final` | The tall-outline derivative in `build/tall`, with its spare and REVISION stages and the recovery steps (`TALL_FLOORPLAN` and `FLOOR_TRIAL=1` lay out the trial floorplans of the run record *Floorplan of the tall outline*) |
 | `make OUTLINE=tall tall-equiv`, `make OUTLINE=tall pin-order`, `make OUTLINE=tall check-floorplan-bugs` | The derivative's final netlist against release 1.3's, every pin on release 1.3's edge in its order, and the damaged floorplans that the tall outline's floorplan check must fail (`tall-equiv-bugs` and `pin-order-bugs` likewise) |
 | `make GRADE=1200 BASE=2 final` | Base 2 of the 1.2 GHz grade in `build/base2`, with its spare and REVISION stages and the recovery steps |
@@ -465,14 +529,14 @@ Every layout target below takes `GRADE=1200` for the 1.2 GHz grade.
 
 The test command (`make ci`, through `.ci/run` on a clean clone with an
 empty HOME) runs its simulation and lock steps beside its layout steps. It
-passed all 16 steps (7 and 9) on commit `02221ab` in 15 min 53 s, beside
-the release run's eight threads. Run one step after another, as on commit
-`9694c85`, the same 16 steps passed in 29 min 23 s beside the release run,
-too close to the 30 minutes that CI allows.
+passed all 20 steps (7 and 13) on commit `a242bde` in 35 min 53 s, beside
+the release 1.6 run's four sign-off runs. Metal revision 1's bench, added
+in this release, took 18 min of that. Without it, the 16 steps of commit
+`02221ab` passed in 15 min 53 s beside the release 1.5 run.
 
-Sign-off is `signoff run signoff/rmsc_spare.toml` for release 1.3 of the
-1.0625 GHz grade and `signoff run signoff/rmsc_1200_base2.toml` for base 2
-of the 1.2 GHz grade (release 1.3's 1.2 GHz grade is `rmsc_1200_spare.toml`,
-release 1.2's are `rmsc_eco.toml` and `rmsc_1200.toml`, the rehearsal's
-`rmsc_metal.toml` and `rmsc_1200_metal.toml`); only `SIGNOFF PASS` signs a
+Sign-off is `signoff run signoff/NAME.toml`: for release 1.6 `rmsc_spare_m1`,
+`rmsc_1200_spare_m1`, `rmsc_1200_base2_m1` and `rmsc_tall_m1`, and for the
+layouts they stand on `rmsc_spare`, `rmsc_1200_spare`, `rmsc_1200_base2`
+and `rmsc_tall` (release 1.2's are `rmsc_eco` and `rmsc_1200`, the
+rehearsal's `rmsc_metal` and `rmsc_1200_metal`). Only `SIGNOFF PASS` signs a
 configuration off.
