@@ -142,6 +142,7 @@ What was not run
 
 - The four event registers stay in their scan chains with no functional
   load, and the tester still shifts them. No test pattern was regenerated.
-- The directed task runs on the RTL in the bench, and sign-off's gate-level
-  runs of the bench cover the netlists. No separate gate-level run of the
-  task was made.
+- The four recorded runs' bench and gate-level runs predate the task. The
+  release 1.6 run ran it in the protocol run on the RTL and, in sign-off's
+  gate-level runs, on the synthesized and final netlists of every part
+  (run record *Release 1.6 run*).
