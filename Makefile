@@ -1438,7 +1438,7 @@ build/flow/7_eco.gds: build/flow/7_eco_gds.key | build/flow/7_eco.odb
 .PHONY: eco-picture
 eco-picture: build/eco/reports/eco_area.png
 
-build/eco/reports/eco_area.png: build/flow/7_eco.odb flow/eco_picture.tcl
+build/eco/reports/eco_area.png: build/flow/7_eco.odb flow/eco_picture.tcl flow/picture_area.tcl
 	mkdir -p $(@D)
 	PICTURE_DEF=build/flow/7_eco.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init flow/eco_picture.tcl > build/eco/picture.log 2>&1 \
@@ -1636,7 +1636,7 @@ m1-views:
 .PHONY: m1-picture
 m1-picture: $(M1_DIR)/reports/m1.png
 
-$(M1_DIR)/reports/m1.png: $(FLOW_DIR)/9_m1.odb flow/m1_picture.tcl
+$(M1_DIR)/reports/m1.png: $(FLOW_DIR)/9_m1.odb flow/m1_picture.tcl flow/picture_area.tcl
 	PICTURE_DEF=$(FLOW_DIR)/9_m1.def PICTURE_PNG=$@ PICTURE_USED=$(M1_DIR)/reports/used_spares.txt QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init flow/m1_picture.tcl > $(M1_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(M1_DIR)/picture.log; exit 1; }

@@ -4,6 +4,7 @@ source flow/settings.tcl
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_def $::env(PICTURE_DEF)
+source flow/picture_area.tcl
 
 # Event and flag registers, and the spares that the change took
 set block [ord::get_db_block]
@@ -23,23 +24,13 @@ set used [split [string trim [read $used_file]] "\n"]
 close $used_file
 foreach name $used { lappend boxes [[$block findInst $name] getBBox] }
 if {[llength $event_nets] != 4} { error "found [llength $event_nets] event registers, not 4" }
-set margin [ord::microns_to_dbu 4.0]
-set x0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] - $margin}]
-set y0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] - $margin}]
-set x1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] + $margin}]
-set y1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] + $margin}]
-set area [lmap value [list $x0 $y0 $x1 $y1] { ord::dbu_to_microns $value }]
+set area [picture_area $boxes 4.0]
 
 # Display
-# The GUI gives the display controls, so the script ends with exit. Wiring
-# and fill are hidden. The event registers are the first highlight group,
-# the flag registers the second, the used spares the third and the event
-# registers' D nets, which the flags now read, the fourth.
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
+# The event registers are the first highlight group, the flag registers the
+# second, the used spares the third and the event registers' D nets, which
+# the flags now read, the fourth.
+picture_display
 select -type Inst -name u_input.status_events* -highlight 0
 select -type Inst -name u_config_sync.status_flags* -highlight 1
 foreach name $used { select -type Inst -name $name -highlight 2 }
