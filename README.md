@@ -24,8 +24,8 @@ block level.** Release 1.6 is metal revision 1 of release 1.3 of both
 grades, of base 2 of the 1.2 GHz grade and of the tall-outline derivative.
 All four ended in SIGNOFF PASS with the release bars in one `make signoff`
 of commit `7078bce` on a clean clone, and every step of that run passed
-(run record *Release 1.6 run*). Later commits change documents and add
-the picture of the change only.
+(run record *Release 1.6 run*). Later commits change documents and the
+picture scripts only.
 Releases 1.3 to 1.5 were signed off by their own release runs (`make
 signoff-1.5`, `signoff-1.4` and `signoff-1.3`), which were not run again
 for this release. Release 1.0's own configuration still ends in SIGNOFF
